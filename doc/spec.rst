@@ -1,0 +1,681 @@
+=========================
+ldpc_dec specification
+=========================
+
+The block ``ldpc_dec`` is a hard-decision bit-flipping decoder for a
+quasi-cyclic LDPC code of 32,768 bits at rate 7/8. It takes the hard read of
+one codeword on a 128-bit AXI4-Stream, decodes it in place and returns the
+corrected codeword on a second 128-bit AXI4-Stream, followed by a 64-bit status
+record. When a decode ends with a nonzero syndrome, the record carries a
+read-reference shift that the controller applies to its next read retry.
+
+The SSD controller holds four instances, shared by its sixteen flash channels,
+as the fast pass ahead of soft decoding. The block is one hardened level on
+ASAP7 with about 50,000 placed cells and six SRAM macros. It is closed at
+1.0 GHz at SS, 0.63 V, 100 C with 5% OCV, and for hold also at FF, 0.77 V, 0 C.
+Ports, registers and their behaviour are given in the interface specification.
+
+
+Code
+====
+
+The parity-check matrix has 32 row blocks and 256 block columns of
+128 x 128 circulant permutations. The row blocks form four groups
+(g = 0 to 3) of eight (r = 0 to 7). Every block column has exactly one
+circulant in each group, so every code bit is in four checks and every row
+block holds 32 circulants. A codeword is 256 columns of 128 bits, and the
+syndrome is 32 rows of 128 bits (4,096 checks).
+
+Column j is described by one 64-bit table word, which holds the row block
+r\ :sub:`g`\ (j) and the shift s\ :sub:`g`\ (j) of its circulant in each group.
+
+.. list-table:: Table word of column j
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Range
+   * - [16g+6:16g]
+     - s\ :sub:`g`\ (j)
+     - 0 to 127
+   * - [16g+10:16g+8]
+     - r\ :sub:`g`\ (j)
+     - 0 to 7
+   * - all others
+     - none
+     - written as 0, ignored by the decoder
+
+Row i of the circulant with shift s has its one in bit (i + s) mod 128 of the
+column. The syndrome row S[g][r] is therefore::
+
+    S[g][r][i] = XOR over j with r_g(j) = r of  x_j[(i + s_g(j)) mod 128]
+
+and the unsatisfied-check bit that bit k of column j sees in group g is::
+
+    u_g[k] = S[g][r_g(j)][(k - s_g(j)) mod 128]
+
+The table loaded for operation revisits a row block within a group no sooner
+than every fourth column, including across the wrap from column 255 to
+column 0. The decoder also decodes a table that breaks this spacing, with the
+same result and fewer columns per cycle.
+
+
+Decoding algorithm
+==================
+
+The decoder keeps the channel read y, a flip mask f and the syndrome S. The
+current decision is x = y XOR f. Every pass takes the columns in order 0 to
+255, and the result is exactly that of processing them one at a time in that
+order. The reference model computes this column-serial schedule, and the RTL
+must match it bit for bit in every status field and output bit.
+
+Syndrome pass
+-------------
+
+S is cleared and, for each column j, y\ :sub:`j` rotated into each group's row
+order is XORed into row r\ :sub:`g`\ (j)::
+
+    S[g][r_g(j)][i] ^= y_j[(i + s_g(j)) mod 128]
+
+The syndrome weight W0 is the number of ones in S after the pass.
+
+Iterations
+----------
+
+Iteration k uses the 4-bit threshold T\ :sub:`k` and the 2-bit
+channel-mismatch weight w. For each column j in order, and each bit k of it::
+
+    e_k = u_0[k] + u_1[k] + u_2[k] + u_3[k] + (f_k ? w : 0)
+    v_k = (e_k >= T_k)
+
+The flip vector v then updates the column and the four syndrome rows::
+
+    f_j ^= v
+    S[g][r_g(j)][i] ^= v[(i + s_g(j)) mod 128]    for g = 0 to 3
+
+Iteration 1 takes f as zero for every column. Each later iteration reads the
+flip mask left by the one before it. The energy ranges from 0 to 7, so a
+threshold of 8 or more never flips and a threshold of 0 flips every bit.
+
+Two 16-bit saturating counters run over the whole decode. n10 counts flipped
+bits whose decision x\ :sub:`k` before the flip is 1, and n01 those whose
+decision is 0. The syndrome weight after iteration k is Wk. The weight change
+of one column is exact, because a circulant is a permutation and every
+flipped bit toggles four distinct checks::
+
+    dW = 4 * popcount(v) - 2 * sum over flipped bits k of (u_0[k] + u_1[k] + u_2[k] + u_3[k])
+
+In the syndrome pass the same formula holds with v = y\ :sub:`j`.
+
+Stop decision
+-------------
+
+The decode has a maximum of 1 to 16 iterations and an abort window A of 0 to
+15. A run counter starts at zero. After iteration k the following rules are
+applied in this order, and the first that holds ends the decode:
+
+1. Wk = 0 ends the decode as corrected.
+2. The run counter is incremented when Wk >= W(k-1) and cleared otherwise.
+   When A is not 0 and the counter reaches A, the decode ends as early abort.
+3. When k equals the maximum, the decode ends as iteration limit.
+4. Otherwise iteration k+1 follows.
+
+Early abort therefore takes precedence over the iteration limit when both hold
+after the same iteration.
+
+When W0 = 0 the codeword is clean. It gets one copy pass with flipping
+disabled, which writes y to the output, and is reported as corrected with
+zero iterations, weight 0, n10 = n01 = 0 and shift 0, whatever the threshold
+of iteration 1. No iteration is run.
+
+The output codeword is y XOR f after the last iteration, or y after the copy
+pass. The status record carries the outcome, the shift, the number of
+iterations run, the syndrome weight after the last pass and both counts.
+
+Shift estimator
+---------------
+
+On early abort and on iteration limit the shift is::
+
+    shift = trunc( gain * (n10 - n01) / (16 * (n10 + n01)) )
+
+where gain is the unsigned 8-bit register value with four fraction bits, n10
+and n01 are the saturated 16-bit counts and trunc rounds toward zero. The
+result is saturated to a signed 6-bit value (-32 to 31 reference steps) and is
+0 when n10 + n01 = 0. A corrected decode reports shift 0.
+
+The saturation is unreachable. Since abs(n10 - n01) <= n10 + n01, the
+magnitude of the quotient is at most gain / 16 <= 255 / 16 = 15.94, so the
+truncated shift lies in -15 to 15. The saturation is built as specified, and
+its branch is excluded from coverage with this proof. Because the quotient
+needs only four magnitude bits, the sequential divider finishes in four
+restoring steps on the 24-bit numerator gain x abs(n10 - n01) and the 21-bit
+denominator 16 x (n10 + n01), and the sign is applied afterwards.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 16 36
+
+   * - Unit
+     - Module
+     - Instance
+     - Contents
+   * - Page loader
+     - ``page_loader``
+     - ``u_loader``
+     - frames the read stream, writes the free page buffer, marks framing
+       errors
+   * - Syndrome register file
+     - ``synd_regfile``
+     - ``u_synd``
+     - 4 banks of 8 rows of 128 bits in flip-flops, one read and one toggle
+       write per bank and cycle, one clock gate per row
+   * - Flip pipeline
+     - ``flip_pipe``, ``qc_rotate``
+     - ``u_flip``
+     - forward rotation, energy, compare, flip, reverse rotation, write-back,
+       eight 128-bit rotators, flag tail buffer
+   * - Counters
+     - ``decode_counters``
+     - ``u_count``
+     - n10, n01 and the running syndrome weight
+   * - Iteration control
+     - ``iter_ctrl``
+     - ``u_ctrl``
+     - pass sequencing, table prefetch, hazard interlock, stop decision,
+       speculative issue and squash
+   * - Shift estimator
+     - ``shift_est``
+     - ``u_shift``
+     - four-step signed divider and saturation
+   * - Output streamer
+     - ``out_streamer``
+     - ``u_stream``
+     - drains the output buffer to the corrected-data stream, queues and sends
+       status records
+   * - Configuration
+     - ``apb_if``, ``cfg_regs``
+     - ``u_apb``, ``u_cfg``
+     - APB slave, request and acknowledge handshake, registers and table port
+       in the core domain
+   * - Wrappers
+     - ``sram_256x128``, ``sram_256x64``, ``clock_gate``, ``sync_2ff``
+     - macros and cells
+     - the PDK's fakeram macros, ICG cells and two-flop synchronizers
+
+The macros are ``u_page0``, ``u_page1``, ``u_flag0``, ``u_flag1`` and
+``u_outbuf`` (fakeram_256x128) and ``u_table`` (fakeram_256x64).
+
+
+Syndrome loop
+=============
+
+A column reads its four syndrome rows, decides its flips and writes the rows
+back in four stages. A row read in cycle t is written at the end of cycle
+t+3, so the read of column j+4 sees the write of column j. Because the table
+revisits a row block no sooner than every fourth column, this gives the
+column-serial result at one column per cycle. The stage names are fixed,
+since the stage-balance table from the routed database is reported by them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 58
+
+   * - Stage
+     - Registers
+     - Logic
+   * - L1 read
+     - ``u_synd`` rows to ``l1_*``
+     - 8:1 row select in each bank, forward rotation by the high shift bits
+   * - L2 decide
+     - ``l1_*`` to ``l2_*``
+     - rest of the forward rotation, four-input count plus weight, threshold
+       compare, flip, new flags, output word
+   * - L3 return
+     - ``l2_*`` to ``l3_*``
+     - reverse rotation by the high shift bits in each group
+   * - L4 write
+     - ``l3_*`` to ``u_synd`` rows
+     - rest of the reverse rotation, XOR into the addressed row
+
+The boundaries are balancing parameters over the whole loop, not only the
+split of each rotator. The L2/L3 boundary may fall inside the decision (energy
+registered in L2, compare in L3), because the forward half carries the row
+select, seven rotator levels and the decision while the reverse half carries
+seven levels and the XOR. The first synthesis places the boundaries so that no
+stage's worst setup slack is more than 150 ps above the loop's worst.
+
+A prefetch stage ahead of L1 reads the table word and registers separate
+copies of the row selects and shifts for each stage. These are the
+high-fanout control registers. Each shift bit drives about 128 selects in a
+rotator level, so it is cloned about six times from placed timing, and no
+control register may drive more than 24 loads.
+
+Hazard interlock
+----------------
+
+The prefetch stage compares the four row blocks of the incoming column with
+those of the three columns in L1 to L3. On any match in the same group it
+holds the column and issues a bubble, until the matching column has written
+its row. The interlock works across the wrap from column 255 to column 0 and
+across passes, so a table that breaks the spacing decodes to the same result.
+The table for operation never triggers it.
+
+Counts and weight
+-----------------
+
+The flip counts and the weight change of a column are computed from L2 values
+in pipelined adders outside the loop, and accumulated into n10, n01 and the
+running weight. A pass-end marker travels with the last column of each pass
+through these adders. The weight, n10, n01 and the iteration count are taken
+when the marker arrives, and the stop decision, the status record and the
+estimator use only those values.
+
+Flag tail buffer
+----------------
+
+Iteration k reads the flag bank written by iteration k-1 and writes the other
+bank. The flag word of a column is written at most four cycles after it is
+read, so at a pass boundary the writes of columns 252 to 255 would meet the
+next pass's reads of columns 0 to 3 on the same single-port bank. The flag
+words of columns 252 to 255 therefore go to a four-entry register tail buffer
+instead of the bank. The next pass reads these four columns from the buffer
+and rewrites each entry after reading it. Iteration 1 takes f as zero for all
+256 columns and reads neither a bank nor the tail buffer, since the buffer
+still holds the previous codeword's flags.
+
+Speculative issue and squash
+----------------------------
+
+The stop decision is known a few cycles after the last column of a pass. The
+next pass's first columns are issued before it, so passes follow each other
+without bubbles. When the decision is to continue, these columns are simply
+the next pass. When the decision is a stop, they are squashed:
+
+* Their valid bits in L2 to L4 and in the count and weight adders are cleared,
+  so they never reach n10, n01, the weight, the iteration count or the output
+  buffer. Output-buffer writes are placed after the decision point for this
+  reason.
+* Their writes to the register file and to a flag bank may already have
+  happened. These are discarded. The register file and the accumulators are
+  cleared after the last squashed column has left the loop and the adders, and
+  no later pass reads a flag bank before iteration 1 of the next codeword has
+  rewritten it.
+* The page buffer of the codeword is released only at the decision, after its
+  last speculative read.
+
+The decision after the syndrome pass is handled the same way. When W0 = 0,
+the speculative columns of iteration 1 are squashed. The register file, the
+weight and both counts are cleared after the last squashed column has left
+the loop and the adders, and only then does the copy pass start at column 0.
+A clean codeword is thus reported as corrected with zero iterations, weight 0
+and zero counts, whatever the iteration-1 threshold.
+
+
+Memories and passes
+===================
+
+All macros are single-port, with one-cycle read latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 30 32
+
+   * - Instance
+     - Macro
+     - Holds
+     - Access in a pass
+   * - ``u_page0``, ``u_page1``
+     - fakeram_256x128
+     - channel read y, ping-pong between loading and decoding
+     - the loader writes one, the decoder reads the other in every pass
+   * - ``u_flag0``, ``u_flag1``
+     - fakeram_256x128
+     - flip mask f, ping-pong by iteration
+     - one bank read, the other written, none in the syndrome pass
+   * - ``u_outbuf``
+     - fakeram_256x128
+     - corrected word y XOR f
+     - written in every pass after the syndrome pass, read by the streamer
+   * - ``u_table``
+     - fakeram_256x64
+     - parity-check table
+     - read in every pass, accessed over APB only while disabled and idle
+
+Throughput
+----------
+
+A pass issues one column per cycle, 256 cycles. With the tail buffer and
+speculative issue, the passes of one codeword follow without bubbles, so a
+three-iteration decode (the syndrome pass and three iterations) issues columns
+for 4 x 256 = 1,024 cycles. The only gap per codeword is at its final stop.
+The next codeword's syndrome pass needs a cleared register file, so it waits
+for the decision (table fetch, four loop stages, three adder stages, about ten
+cycles after the last issue) and the clear. This gives about 1,035 cycles per
+codeword, and the requirement of at most 1,040 leaves the gap 16 cycles.
+
+The streamer drains codeword N from the output buffer while codeword N+1 runs
+its syndrome pass. The drain starts when N's record is taken and issues its
+256 reads in 256 cycles when the corrected-data consumer is ready. N+1's first
+output-buffer write comes at least 256 cycles plus the write delay after its
+syndrome pass starts, so a ready consumer never stalls the decoder. The
+decoder writes the output buffer only while no drain is in progress, and a
+consumer that stalls therefore slows decoding. The loader fills a page in 256
+cycles, well inside a decode, and takes frame N+2 into a page only after that
+page has been released by the decode of frame N.
+
+Frames and records
+------------------
+
+A frame closes at tlast or at its 256th beat, whichever comes first. A frame
+of exactly 256 beats with tlast on the last is good. A frame that ends early
+is a framing error. A frame whose 256th beat comes without tlast is a framing
+error, and only in this case are the following beats accepted and dropped
+through the next tlast. A short frame of 100 beats followed by a good frame
+thus gives a framing-error record for the first and a normal decode of the
+second.
+
+Frames fill the two page buffers in strict alternation, page 0 first after a
+core reset. A framing-error frame keeps its turn, the decoder skips it, and
+its record (outcome framing error, all other fields 0) goes out in order with
+no data beats. Every frame gives exactly one record, and records leave in
+frame order. The record of a decoded codeword is offered after its last data
+beat has been accepted. The streamer has two record slots, one waiting at the
+status port and one with the codeword in the output buffer. A codeword closes
+only when its record has a slot, so a stalled status consumer stalls decoding
+as a stalled data consumer does. The shift divider runs after the decision and
+adds its four steps before the record is offered.
+
+Enable and idle
+---------------
+
+Clearing CTRL.enable stops the loader at the next frame boundary. A frame in
+progress is completed, including the dropped beats of a long frame, and
+frames already accepted are decoded and delivered. The block is idle when no
+frame is in progress or held in a page buffer, no column is in flight, no
+codeword is in the output buffer and no record waits. STATUS.idle shows this
+over APB, and the table can be read or written only while the block is
+disabled and idle.
+
+Configuration registers can be written at any time. Each codeword copies them
+when its syndrome pass starts and uses that copy to the end of its decode.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Clock
+     - Domain
+     - func
+     - shift
+   * - ``clk``
+     - core, streams, macros
+     - 1.0 ns
+     - 10 ns
+   * - ``apb_clk``
+     - APB slave side
+     - 5.0 ns, asynchronous to ``clk``
+     - 10 ns
+
+Uncertainty is 30 ps for setup and 8 ps for hold in both modes. The mode
+``shift`` holds ``scan_en`` at 1 and shifts at 100 MHz. All flip-flops are
+positive-edge scan flip-flops with synchronous reset or none, since the PDK's
+scan cells have no asynchronous reset. There is no latch and no negative edge.
+Data-path registers that are always qualified by a valid bit have no reset.
+
+Each reset port is asynchronous and enters its domain through a two-flop
+synchronizer (``u_rst_sync`` for ``rst_n``, ``u_apb_rst_sync`` for
+``apb_rst_n``). A third synchronizer (``u_core_rst_apb_sync``) lets the APB
+side see the core reset. ``rst_n`` must be low for at least three ``apb_clk``
+periods so that the APB side always sees it, and both clocks must run while
+any reset is low.
+
+All configuration and the table port live in the core domain. An APB access
+crosses as a four-phase request and acknowledge through two-flop
+synchronizers. Address, direction and write data are held in the APB domain
+while the request is high, and read data and error in the core domain while
+the acknowledge is high. The APB side raises a request only while it sees the
+acknowledge low, also in its first cycle after a reset, so a stale
+acknowledge is never taken for a new access. ``apb_prdata``, ``apb_pready``
+and ``apb_pslverr`` come from flip-flops, as does every other output port.
+
+Scan uses 16 chains on ``clk`` (``scan_in[15:0]``) and one on ``apb_clk``
+(``scan_in[16]``), stitched after the first global placement, with no chain
+ending on a synchronizer's first stage. Clock gates are ICG cells whose test
+enable is ``scan_en``. The register file has one gate per row.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 1.3:1 rectangle at 52% starting utilization, counted as
+standard cells after scan swap plus macros over the core area. The estimate
+before synthesis is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Area
+   * - 50,000 standard cells
+     - 6,500 um\ :sup:`2`
+   * - 5 x fakeram_256x128, 16.72 x 84.0 um each
+     - 7,022 um\ :sup:`2`
+   * - 1 x fakeram_256x64, 16.72 x 42.0 um
+     - 702 um\ :sup:`2`
+   * - Total
+     - 14,225 um\ :sup:`2`
+   * - Core at 52%
+     - 27,356 um\ :sup:`2`
+
+A 1.3:1 core of that area is 188.6 um wide and 145.1 um high. The first
+synthesis replaces the cell estimate and fixes the outline, which is then
+snapped to the 0.27 um row and 0.054 um site grid.
+
+Macro row
+---------
+
+The six macros stand in one row along the north edge, flush with it, with
+their 84 um height running north to south. Their pins are on one long side,
+so they form three pairs whose pin sides face each other across a channel of
+at least 20 um, and neighbouring pairs stand back to back. From west to east
+the pairs are ``u_page0`` and ``u_page1`` above the loader, ``u_flag0`` and
+``u_flag1`` in the middle, and ``u_outbuf`` and ``u_table`` above the
+streamer. Each channel holds the macros' launch and capture registers.
+
+The row takes 6 x 16.72 + 3 x 20 = 160.3 um of the 188.6 um core width,
+leaving 28.3 um for the halos between pairs and the margins at the row's
+ends. With 2 um halos a 20 um channel keeps 16 um of rows. Any row shorter than
+14 um beside a macro is blocked, since it would get no tap cell. Below the
+84 um macro row, the lower 61 um holds the logic: the loader in the
+south-west next to the read-stream pins, the register file and flip pipeline
+in the centre, and the streamer in the south-east next to the corrected-data
+and status pins.
+
+Pins
+----
+
+The 328 stream and status pins are on the south edge in the order given in
+the integration notes. At four M5 tracks (0.192 um) apart they need 63 um of
+the 188.6 um edge. The 120 clock, reset, APB and scan pins are on the north
+edge, in the channels of the macro pairs and the margins at the row's ends,
+never over a macro. The three 20 um channels alone offer 60 um.
+
+Power grid and cells
+--------------------
+
+Signals use M1 to M7. M8 and M9 carry only power. The standard-cell rails on
+M1 and M2 connect by via stacks to horizontal M8 straps, which connect to
+vertical M9 straps. The M9 straps are the block's supply pins. The macros
+connect from their M4 supply pins up to the M8 straps. Static IR drop is
+checked with 3.5 mW for each fakeram_256x128 and 2 mW for the fakeram_256x64,
+19.5 mW in all, about 28 mA for each rail at 0.7 V before the cells' share.
+
+Cells are LVT, with SLVT on critical paths for at most 25% of cells, to hold
+the controller's leakage budget.
+
+
+Timing budgets
+==============
+
+The figures below are hand estimates from the PDK's Liberty views at SS and
+FF. The macro figures rest on the fakeram models, which have a single typical
+corner, and are estimates until the extracted runs replace them. Flat timing
+across levels does not arise, because the block is one hardened level.
+
+Syndrome loop stages
+--------------------
+
+A clk stage has 1,000 ps. Uncertainty takes 30 ps, a scan flip-flop's setup
+about 30 ps and its clock-to-Q about 80 ps at SS, and 5% OCV on the data path
+brings the logic budget to about (1,000 - 30 - 30 - 84) / 1.05 = 815 ps.
+
+.. list-table:: Estimated logic per loop stage at SS
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Stage
+     - Contents
+     - Logic
+   * - L1 read
+     - 8:1 select (97 ps), four rotator levels (180 ps)
+     - 277 ps
+   * - L2 decide
+     - three rotator levels (135 ps), energy (170 ps)
+     - 305 ps
+   * - L3 return
+     - compare and flip (165 ps), three reverse levels (135 ps)
+     - 300 ps
+   * - L4 write
+     - four reverse levels (180 ps), XOR into the row (99 ps)
+     - 279 ps
+
+With the split given only by the rotators, the forward stages carry about
+374 ps each and the reverse stages about 207 ps, a spread of 167 ps that
+breaks the 150 ps balance target. Moving the L2/L3 boundary into the decision
+as above brings the spread to about 30 ps. Every stage keeps over 500 ps of
+slack at this estimate, so the 25% SLVT limit need not bind on the loop.
+
+Ports
+-----
+
+Inputs have the period less the external delay and uncertainty to reach their
+port register. Outputs have the same less the clock insertion delay (about
+100 ps), clock-to-Q (80 ps) and the output buffer and wire (60 ps, 80 ps for
+the 10 fF status load). Every port is registered next to its pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 20 20
+
+   * - Ports
+     - External
+     - Available
+     - Estimated use
+     - Margin
+   * - ``s_axis_*`` in, ``s_axis_tready`` out
+     - 400 ps
+     - 570 ps
+     - 70 ps in, 240 ps out
+     - 500 ps in, 330 ps out
+   * - ``m_axis_*`` out, ``m_axis_tready`` in
+     - 450 ps
+     - 520 ps
+     - 240 ps out, 70 ps in
+     - 280 ps out, 450 ps in
+   * - ``sts_*`` out, ``sts_ready`` in
+     - 500 ps
+     - 470 ps
+     - 260 ps out, 70 ps in
+     - 210 ps out, 400 ps in
+   * - ``apb_p*``
+     - 2.5 ns
+     - 2.47 ns
+     - 0.3 ns
+     - 2.17 ns
+   * - all ports in shift
+     - 2.5 ns
+     - 7.47 ns
+     - 0.3 ns
+     - 7.17 ns
+
+A path from an APB input to an APB output would have
+5.0 - 2.5 - 2.5 - 0.03 = -0.03 ns, which is why the APB outputs come from
+flip-flops.
+
+Macro clock offset
+------------------
+
+The macros are clocked early so that their inputs need no hold buffers. A
+macro input needs 50 ps of hold, 55 ps after derate, plus 8 ps of
+uncertainty, 63 ps. At FF a launching flip-flop gives about 31 ps of
+clock-to-Q, and 5% OCV on about 130 ps of unshared clock path costs 13 ps.
+The offset must therefore be at least 63 + 13 - 31 = 45 ps at FF, and is set
+to at least 60 ps at FF to keep 15 ps of margin. That is about 100 ps at SS.
+Setup into a macro then has about 1,000 - 100 - 50 - 30 - 84 = 736 ps, about
+700 ps after OCV. A macro read (218 ps) launched 100 ps early leaves about
+800 ps for the logic behind it.
+
+IR drop
+-------
+
+The specification's limit of 3% static IR drop per rail holds at the cells,
+where the controller's grid adds its own drop to the block's. The block is
+designed for at most 1% from its M9 pins to the cell rails and is checked fed
+at those pins. The controller's grid keeps the other 2% down to the block's
+pins.
+
+
+Implementation status
+=====================
+
+The flow has not run yet. The cell counts by unit come from the first
+synthesis and replace the estimate above.
+
+.. list-table:: First synthesis, cells by unit
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Unit
+     - Cells
+     - Area (um\ :sup:`2`)
+   * - Page loader
+     - not yet measured
+     - not yet measured
+   * - Syndrome register file
+     - not yet measured
+     - not yet measured
+   * - Flip pipeline
+     - not yet measured
+     - not yet measured
+   * - Counters
+     - not yet measured
+     - not yet measured
+   * - Iteration control
+     - not yet measured
+     - not yet measured
+   * - Shift estimator
+     - not yet measured
+     - not yet measured
+   * - Output streamer
+     - not yet measured
+     - not yet measured
+   * - Configuration
+     - not yet measured
+     - not yet measured
+   * - Total
+     - not yet measured
+     - not yet measured
