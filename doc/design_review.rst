@@ -1,0 +1,206 @@
+=============
+Design review
+=============
+
+The plan was reviewed by reading it against the requirements and working
+concrete cases through it by hand: area and pins against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans and
+the design's own hazards. Rows R1 to R11 come from that reading and rows S1 to
+S3 from a second reading of the same kind. Rows D1 onward were found while the
+specification was written. Figures are hand estimates from the PDK's Liberty
+and LEF views, not from a run. Every fix is part of the decoder specification
+and the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The flag of column j is written about four cycles after its read. With
+       passes back to back, iteration 2 reads columns 0 to 3 from the bank in
+       the cycles where iteration 1 writes columns 252 to 255 into it, and the
+       single-port macro can serve only one. Stalling costs 4 cycles a pass
+       and breaks 1,040 cycles.
+     - high
+     - Columns 252 to 255 go to a four-entry tail buffer that the next pass
+       reads and rewrites. Iteration 1 reads no bank.
+     - weights, workload
+   * - R2
+     - Abort after iteration 5 with gain 4.0, n10 = 40, n01 = 24 gives shift 1.
+       Speculative column 0 of iteration 6 flips three zeros to one before the
+       decision, so n01 = 27 and shift 0 are reported, possibly with 6
+       iterations, and squashed columns write the register file after the
+       next codeword's clear.
+     - high
+     - Pass-end marker through the adders, values taken at the marker, squash
+       of valid bits in L2 to L4 and the adders, clear after the last squashed
+       column.
+     - stops
+   * - R3
+     - Clean codeword with iteration-1 threshold 0. Speculative columns 0 to 4
+       have energy 0 >= 0 and invert 640 bits before the copy decision, and
+       the record still says corrected.
+     - medium
+     - The decision after the syndrome pass squashes like a stop and restarts
+       at column 0 as the copy pass.
+     - clean
+   * - R4
+     - A 10-beat frame behind a long decode gets its record about 1,300 cycles
+       before the decode's, so every later record pairs with the wrong
+       codeword. A second short frame or a stalled status consumer finds no
+       record slot.
+     - high
+     - One record per frame in frame order, error frames keep their page turn
+       and are skipped, a codeword closes only when its record has a slot.
+     - framing, sts_stall
+   * - R5
+     - A 3 ns ``rst_n`` pulse between two ``apb_clk`` edges during a write of
+       enable = 1 clears the acknowledge unseen. The APB side then waits
+       forever, or the write runs twice and re-enables a decoder that the
+       reset disabled.
+     - high
+     - ``rst_n`` held for at least three ``apb_clk`` periods, access in
+       flight ended with PSLVERR on the synchronized core reset, a request
+       found high after reset acknowledged with an error.
+     - core_reset, apb_reset
+   * - R6
+     - A threshold written during iteration 2 lands at a column set by the
+       synchronizer latency, which the model cannot predict. A table access
+       meets the decoder's fetch in every cycle of a pass.
+     - medium
+     - Configuration copied per codeword at its syndrome pass, table only
+       while disabled and idle, otherwise PSLVERR.
+     - config
+   * - R7
+     - A path from an APB input to PREADY has
+       5.0 - 2.5 - 2.5 - 0.03 = -0.03 ns.
+     - medium
+     - PRDATA, PREADY and PSLVERR from flip-flops.
+     - placement timing
+   * - R8
+     - Macros clocked 50 ps early at SS keep only about 29 ps at FF. Against
+       63 ps of hold, 31 ps of clock-to-Q and 13 ps of OCV this leaves -16 ps
+       on 764 macro inputs, about 3,800 unbudgeted hold buffers.
+     - medium
+     - Offset of at least 60 ps at FF, about 100 ps at SS.
+     - clock tree run
+   * - R9
+     - The controller's grid adds 1.3% to 2.7% to the block's drop, so a block
+       using the whole 3% leaves cells at up to 5.7%.
+     - medium
+     - Block designed for 1% fed at its M9 pins, the limit stays 3%.
+     - sign-off ir
+   * - R10
+     - Splitting only the rotators leaves the forward stages at about 374 ps
+       and the reverse stages at about 207 ps, a spread of 167 ps against
+       150 ps.
+     - medium
+     - Boundaries balanced over the whole loop, L2/L3 may fall inside the
+       decision.
+     - placement timing
+   * - R11
+     - With 18 um channels and 2 um halos the rows beside the macros are
+       13.99 um and the openings between pairs 12.3 um. Such rows get no tap
+       cells and fail the 30 um tap rule.
+     - medium
+     - Channels of at least 20 um, pairs back to back, rows under 14 um
+       beside a macro blocked.
+     - floorplan check
+   * - S1
+     - A short frame of 100 beats followed by a good frame. Closed only at beat
+       256, the first frame swallows 156 beats of the second, and dropping
+       through the next tlast discards the rest, so two frames give one error
+       record and the good codeword is lost.
+     - high
+     - A frame closes at tlast or beat 256, whichever comes first. Beats are
+       dropped only after a beat 256 without tlast.
+     - framing
+   * - S2
+     - Enable is cleared at beat 120 so that software can load a new table.
+       Neither the effect of clearing enable nor idle was defined, so the
+       remaining beats could be framed as a new frame after re-enabling, and
+       software could not tell when a table access would be accepted.
+     - medium
+     - The loader stops at the next frame boundary, accepted frames are
+       decoded and delivered, idle is defined and readable as STATUS.idle,
+       the table is reached only while disabled and idle.
+     - config
+   * - S3
+     - Clean codeword with iteration-1 threshold 0. The copy pass restarted at
+       column 0 while squashed columns were still in the loop and adders, and
+       nothing cleared the register file, weight or counts, so the record
+       could report corrected with zero iterations and nonzero counts.
+     - medium
+     - Register file, weight and counts cleared after the last squashed
+       column has left the loop and adders, before the copy pass.
+     - clean
+   * - D1
+     - A 300-beat frame with no tlast at beat 256, and enable cleared at beat
+       270. A loader that stops at beat 256 leaves beats 271 to 300 on the
+       stream, framed after re-enabling as a short frame with a spurious
+       error record.
+     - medium
+     - Dropping belongs to the long frame and goes on through tlast whatever
+       the enable. The block is not idle before that tlast.
+     - framing
+   * - D2
+     - The tail buffer still holds the previous codeword's flags for columns
+       252 to 255. If iteration 1 reads it, a bit with two unsatisfied checks
+       and a stale flag reaches energy 4 with w = 2 and flips at the reset
+       threshold 4, where the model gives 2 and no flip.
+     - high
+     - Iteration 1 takes f as zero for all 256 columns and ignores the tail
+       buffer, which it rewrites before iteration 2 reads it.
+     - weights, traffic
+   * - D3
+     - A decode stops after iteration 3 and its page is released with the read
+       of column 255. The loader writes beat 0 of the next frame into that
+       page while squashed column 1 of iteration 4 reads it, and the single
+       port serves only one.
+     - medium
+     - A page is released at the stop decision, after its last speculative
+       read.
+     - workload, traffic
+   * - D4
+     - A TABLE_HI write that the core has executed meets a core reset before
+       the acknowledge is seen. The bus reports PSLVERR with no effect, but the
+       table keeps its contents over the reset and holds the new word.
+     - low
+     - After such an error the column holds either its old or its new word,
+       and software rewrites it.
+     - core_reset
+   * - D5
+     - A read is in flight and the core has raised its acknowledge when
+       ``apb_rst_n`` pulses. The acknowledge synchronizer has no reset, so a
+       write started in the first cycle after the APB reset could be ended by
+       the stale acknowledge with the read's data and never executed.
+     - medium
+     - The APB side raises a request only while it sees the acknowledge low,
+       also right after reset.
+     - apb_reset
+   * - D6
+     - The plan says nothing of a speculative column is committed before the
+       decision, yet the loop writes the register file three cycles and the
+       flag bank four cycles after the read, well before a decision about ten
+       cycles after the pass end. Holding those writes would break the
+       four-cycle loop and need a ten-entry tail buffer.
+     - low
+     - Squashed columns may write the register file and a flag bank, whose
+       contents are discarded. They never reach the counts, weight, iteration
+       count or output buffer.
+     - stops, clean
+
+The reading also confirmed the following without finding a fault. The
+four-cycle loop gives the column-serial result, and the interlock covers
+tables that break the spacing, including the wrap (tight). The weight change
+4 popcount(v) - 2 sum(u) is exact. The estimator cannot exceed 15.94, so its
+saturation is unreachable (limits). The status fields use 58 of 64 bits. The
+estimated outline gives 52% utilization, and 328 south and 120 north pins fit
+on M5. Registered ports keep over 200 ps against their budgets, and each loop
+stage has about 815 ps against at most about 375 ps of logic, so the 25% SLVT
+limit need not bind.
