@@ -151,6 +151,9 @@ def main():
                                        ("table_tight.hex", TIGHT_SEED, TIGHT_BREAKS, False)):
         table = build(seed, breaks)
         problems = check_table(table, spaced)
+        missing = [b for b in breaks if table.rows[b[1]][b[0]] != table.rows[b[2]][b[0]]]
+        if missing:
+            problems.append(f"planned spacing breaks missing: {missing}")
         for problem in problems:
             print(f"{name}: {problem}", file=sys.stderr)
         failed |= bool(problems)
