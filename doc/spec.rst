@@ -572,10 +572,13 @@ slack at this estimate, so the 25% SLVT limit need not bind on the loop.
 Ports
 -----
 
-Inputs have the period less the external delay and uncertainty to reach their
-port register. Outputs have the same less the clock insertion delay (about
-100 ps), clock-to-Q (80 ps) and the output buffer and wire (60 ps, 80 ps for
-the 10 fF status load). Every port is registered next to its pins.
+Inputs have the period less the external delay and uncertainty to reach
+their first register. A data input needs about 70 ps for its buffer, wire and
+setup, and a handshake input (tvalid, tlast, tready) about 200 ps through its
+control logic. Outputs have the same time less the clock insertion delay
+(about 100 ps), clock-to-Q (80 ps) and the output buffer and wire (60 ps,
+80 ps for the 10 fF status load). Every output comes from a flip-flop placed
+next to its pin.
 
 .. list-table::
    :header-rows: 1
@@ -589,18 +592,18 @@ the 10 fF status load). Every port is registered next to its pins.
    * - ``s_axis_*`` in, ``s_axis_tready`` out
      - 400 ps
      - 570 ps
-     - 70 ps in, 240 ps out
-     - 500 ps in, 330 ps out
+     - 200 ps in, 240 ps out
+     - 370 ps in, 330 ps out
    * - ``m_axis_*`` out, ``m_axis_tready`` in
      - 450 ps
      - 520 ps
-     - 240 ps out, 70 ps in
-     - 280 ps out, 450 ps in
+     - 240 ps out, 200 ps in
+     - 280 ps out, 320 ps in
    * - ``sts_*`` out, ``sts_ready`` in
      - 500 ps
      - 470 ps
-     - 260 ps out, 70 ps in
-     - 210 ps out, 400 ps in
+     - 260 ps out, 200 ps in
+     - 210 ps out, 270 ps in
    * - ``apb_p*``
      - 2.5 ns
      - 2.47 ns
