@@ -8,8 +8,8 @@ timing budgets across boundaries and corners, the clock and power plans and
 the design's own hazards. Rows R1 to R11 come from that reading and rows S1 to
 S3 from a second reading of the same kind. Rows D1 onward were found while the
 specification was written. Figures are hand estimates from the PDK's Liberty
-and LEF views, not from a run. Every fix is part of the decoder specification
-and the interface specification.
+and LEF views, not from a run. Every fix is part of the ldpc_dec specification
+and the ldpc_dec interface specification.
 
 .. list-table::
    :header-rows: 1

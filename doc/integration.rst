@@ -10,8 +10,8 @@ order. Every instance has its own APB window of 4 KB and its own
 parity-check table, which must be loaded into each instance after power-up.
 The table survives a core reset but not a power cycle.
 
-The block's ports, registers and reset behaviour are given in the interface
-specification.
+The block's ports, registers and reset behaviour are given in the ldpc_dec
+interface specification.
 
 
 Pins

@@ -5,7 +5,7 @@ ldpc_dec interface specification
 The decoder is seen through three streams on ``clk``, an APB slave on
 ``apb_clk`` and the scan ports. Every output port comes straight from a
 flip-flop. The decoding itself, which fixes the data and status values, is
-given in the decoder specification.
+given in the ldpc_dec specification.
 
 
 Ports
@@ -25,8 +25,8 @@ Ports
      - in
      - 1
      - 
-     - 1.0 ns
-     - core clock
+     - 
+     - core clock, 1.0 ns period
    * - ``rst_n``
      - in
      - 1
@@ -37,8 +37,8 @@ Ports
      - in
      - 1
      - 
-     - 5.0 ns
-     - APB clock, asynchronous to ``clk``
+     - 
+     - APB clock, 5.0 ns period, asynchronous to ``clk``
    * - ``apb_rst_n``
      - in
      - 1

@@ -13,7 +13,8 @@ The SSD controller holds four instances, shared by its sixteen flash channels,
 as the fast pass ahead of soft decoding. The block is one hardened level on
 ASAP7 with about 50,000 placed cells and six SRAM macros. It is closed at
 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV, and for hold also at FF, 0.77 V, 0 C.
-Ports, registers and their behaviour are given in the interface specification.
+Ports, registers and their behaviour are given in the ldpc_dec interface
+specification.
 
 
 Code
