@@ -12,8 +12,8 @@ for variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
 import numpy as np
 
 from ldpc_model import (COLUMNS, GROUPS, ROW_BLOCKS, CIRCULANT, MASK, CORRECTED, EARLY_ABORT,
-                        ITERATION_LIMIT, COUNT_MAX, OUTCOME_NAMES, CaseFrame, Config, Table,
-                        case_words, decode, next_pass_flips, write_hex)
+                        ITERATION_LIMIT, COUNT_MAX, OUTCOME_NAMES, CaseFrame, Config, DecoderState, Table,
+                        case_words, decode, next_pass_flips, unpack_status, write_hex)
 
 BITS = COLUMNS * CIRCULANT
 WORDS = BITS // 64
@@ -56,6 +56,7 @@ def row_reduce(matrix):
 
 class Encoder:
     def __init__(self, table):
+        self.table = table
         matrix = parity_matrix(table)
         pivots = row_reduce(matrix)
         self.rank = len(pivots)
@@ -73,7 +74,10 @@ class Encoder:
             parity ^= parity >> np.uint64(step)
         parity &= np.uint64(1)
         np.bitwise_or.at(words, self.pivot_words, np.left_shift(parity, self.pivot_bits))
-        return [int(words[2 * j]) | int(words[2 * j + 1]) << 64 for j in range(COLUMNS)]
+        codeword = [int(words[2 * j]) | int(words[2 * j + 1]) << 64 for j in range(COLUMNS)]
+        if DecoderState(self.table, codeword).syndrome_pass() != 0:
+            raise RuntimeError("encoder produced a word outside the code")
+        return codeword
 
 
 # error patterns
@@ -352,7 +356,6 @@ def main():
 
 
 def describe(frame):
-    from ldpc_model import unpack_status
     fields = unpack_status(frame.status)
     config = frame.config
     return (f"{OUTCOME_NAMES[fields['outcome']]:15} it {fields['iterations']:2} W {fields['weight']:4} "
