@@ -1,0 +1,458 @@
+module ldpc_dec (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          apb_clk,
+  input  logic          apb_rst_n,
+
+  input  logic [127:0]  s_axis_tdata,
+  input  logic          s_axis_tvalid,
+  input  logic          s_axis_tlast,
+  output logic          s_axis_tready,
+
+  output logic [127:0]  m_axis_tdata,
+  output logic          m_axis_tvalid,
+  output logic          m_axis_tlast,
+  input  logic          m_axis_tready,
+
+  output logic [63:0]   sts_data,
+  output logic          sts_valid,
+  input  logic          sts_ready,
+
+  input  logic [11:0]   apb_paddr,
+  input  logic          apb_psel,
+  input  logic          apb_penable,
+  input  logic          apb_pwrite,
+  input  logic [31:0]   apb_pwdata,
+  output logic [31:0]   apb_prdata,
+  output logic          apb_pready,
+  output logic          apb_pslverr,
+
+  input  logic          scan_en,
+  input  logic [16:0]   scan_in,
+  output logic [16:0]   scan_out
+);
+
+  // rotation levels done in L1 and L3: shift bits 6 down to the split
+  localparam int FWD_SPLIT = 4;
+  localparam int REV_SPLIT = 4;
+
+  // chains are stitched after placement
+  assign scan_out = '0;
+
+  // resets
+  logic core_rst_n;
+  logic apb_rst_sync_n;
+  logic core_rst_apb_n;
+
+  sync_2ff u_rst_sync (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (core_rst_n)
+  );
+
+  sync_2ff u_apb_rst_sync (
+    .clk (apb_clk),
+    .d   (apb_rst_n),
+    .q   (apb_rst_sync_n)
+  );
+
+  sync_2ff u_core_rst_apb_sync (
+    .clk (apb_clk),
+    .d   (rst_n),
+    .q   (core_rst_apb_n)
+  );
+
+  // configuration
+  logic        cfg_req;
+  logic        cfg_write;
+  logic [11:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+  logic        cfg_done;
+  logic [31:0] cfg_rdata;
+  logic        cfg_err;
+
+  logic        enable;
+  logic [3:0]  max_iter_m1;
+  logic [3:0]  abort_window;
+  logic [1:0]  weight;
+  logic [7:0]  gain;
+  logic [63:0] thresholds;
+  logic        block_idle;
+
+  logic        table_ce;
+  logic        table_we;
+  logic [7:0]  table_addr;
+  logic [63:0] table_wdata;
+  logic [63:0] table_rdata;
+  logic        dec_tbl_rd_en;
+  logic [7:0]  dec_tbl_addr;
+  logic [63:0] dec_tbl_data;
+
+  apb_if u_apb (
+    .apb_clk        (apb_clk),
+    .apb_rst_n      (apb_rst_sync_n),
+    .core_rst_apb_n (core_rst_apb_n),
+    .apb_paddr      (apb_paddr),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .cfg_req        (cfg_req),
+    .cfg_write      (cfg_write),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
+    .cfg_done       (cfg_done),
+    .cfg_rdata      (cfg_rdata),
+    .cfg_err        (cfg_err)
+  );
+
+  cfg_regs u_cfg (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .cfg_req       (cfg_req),
+    .cfg_write     (cfg_write),
+    .cfg_addr      (cfg_addr),
+    .cfg_wdata     (cfg_wdata),
+    .cfg_done      (cfg_done),
+    .cfg_rdata     (cfg_rdata),
+    .cfg_err       (cfg_err),
+    .enable        (enable),
+    .max_iter_m1   (max_iter_m1),
+    .abort_window  (abort_window),
+    .weight        (weight),
+    .gain          (gain),
+    .thresholds    (thresholds),
+    .block_idle    (block_idle),
+    .table_ce      (table_ce),
+    .table_we      (table_we),
+    .table_addr    (table_addr),
+    .table_wdata   (table_wdata),
+    .table_rdata   (table_rdata),
+    .dec_tbl_rd_en (dec_tbl_rd_en),
+    .dec_tbl_addr  (dec_tbl_addr),
+    .dec_tbl_data  (dec_tbl_data)
+  );
+
+  sram_256x64 u_table (
+    .clk   (clk),
+    .ce    (table_ce),
+    .we    (table_we),
+    .addr  (table_addr),
+    .wdata (table_wdata),
+    .rdata (table_rdata)
+  );
+
+  // page loader and page buffers
+  logic         page0_ce;
+  logic         page0_we;
+  logic [7:0]   page0_addr;
+  logic [127:0] page0_wdata;
+  logic [127:0] page0_rdata;
+  logic         page1_ce;
+  logic         page1_we;
+  logic [7:0]   page1_addr;
+  logic [127:0] page1_wdata;
+  logic [127:0] page1_rdata;
+
+  logic         frame_valid;
+  logic         frame_error;
+  logic         frame_page;
+  logic         frame_release;
+  logic         dec_rd_en;
+  logic         dec_rd_page;
+  logic [7:0]   dec_rd_addr;
+  logic [127:0] dec_rd_data;
+  logic         loader_idle;
+
+  page_loader u_loader (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .enable        (enable),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .page0_ce      (page0_ce),
+    .page0_we      (page0_we),
+    .page0_addr    (page0_addr),
+    .page0_wdata   (page0_wdata),
+    .page0_rdata   (page0_rdata),
+    .page1_ce      (page1_ce),
+    .page1_we      (page1_we),
+    .page1_addr    (page1_addr),
+    .page1_wdata   (page1_wdata),
+    .page1_rdata   (page1_rdata),
+    .frame_valid   (frame_valid),
+    .frame_error   (frame_error),
+    .frame_page    (frame_page),
+    .frame_release (frame_release),
+    .dec_rd_en     (dec_rd_en),
+    .dec_rd_page   (dec_rd_page),
+    .dec_rd_addr   (dec_rd_addr),
+    .dec_rd_data   (dec_rd_data),
+    .loader_idle   (loader_idle)
+  );
+
+  sram_256x128 u_page0 (
+    .clk   (clk),
+    .ce    (page0_ce),
+    .we    (page0_we),
+    .addr  (page0_addr),
+    .wdata (page0_wdata),
+    .rdata (page0_rdata)
+  );
+
+  sram_256x128 u_page1 (
+    .clk   (clk),
+    .ce    (page1_ce),
+    .we    (page1_we),
+    .addr  (page1_addr),
+    .wdata (page1_wdata),
+    .rdata (page1_rdata)
+  );
+
+  // flag banks
+  logic         flag0_ce;
+  logic         flag0_we;
+  logic [7:0]   flag0_addr;
+  logic [127:0] flag0_rdata;
+  logic         flag1_ce;
+  logic         flag1_we;
+  logic [7:0]   flag1_addr;
+  logic [127:0] flag1_rdata;
+  logic [127:0] new_flags;
+
+  sram_256x128 u_flag0 (
+    .clk   (clk),
+    .ce    (flag0_ce),
+    .we    (flag0_we),
+    .addr  (flag0_addr),
+    .wdata (new_flags),
+    .rdata (flag0_rdata)
+  );
+
+  sram_256x128 u_flag1 (
+    .clk   (clk),
+    .ce    (flag1_ce),
+    .we    (flag1_we),
+    .addr  (flag1_addr),
+    .wdata (new_flags),
+    .rdata (flag1_rdata)
+  );
+
+  // syndrome loop
+  logic [3:0][7:0][7:0]            rd_select;
+  logic [3:0][127:0]               rd_data;
+  logic [3:0][7:0]                 wr_row;
+  logic [3:0][127:0]               wr_data;
+  logic [3:0]                      synd_clear;
+  logic [3:0][6:FWD_SPLIT][7:0]    fwd_high_shift;
+  logic [3:0][FWD_SPLIT-1:0][7:0]  fwd_low_shift;
+  logic [7:0]                      decide_synd;
+  logic [7:0][4:0]                 decide_mask0;
+  logic [7:0][4:0]                 decide_mask1;
+  logic [3:0][6:REV_SPLIT][7:0]    rev_high_shift;
+  logic [3:0][REV_SPLIT-1:0][7:0]  rev_low_shift;
+  logic [127:0]                    f_word;
+  logic [127:0]                    flip_vector;
+  logic [127:0]                    decision;
+  logic [3:0][127:0]               at_least;
+  logic [127:0]                    out_word;
+
+  synd_regfile u_synd (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .rd_select (rd_select),
+    .rd_data   (rd_data),
+    .wr_row    (wr_row),
+    .wr_data   (wr_data),
+    .clear     (synd_clear)
+  );
+
+  flip_pipe #(.FWD_SPLIT(FWD_SPLIT), .REV_SPLIT(REV_SPLIT)) u_flip (
+    .clk            (clk),
+    .rd_data        (rd_data),
+    .fwd_high_shift (fwd_high_shift),
+    .y_word         (dec_rd_data),
+    .f_word         (f_word),
+    .fwd_low_shift  (fwd_low_shift),
+    .decide_synd    (decide_synd),
+    .decide_mask0   (decide_mask0),
+    .decide_mask1   (decide_mask1),
+    .rev_high_shift (rev_high_shift),
+    .rev_low_shift  (rev_low_shift),
+    .wr_data        (wr_data),
+    .flip_vector    (flip_vector),
+    .decision       (decision),
+    .at_least       (at_least),
+    .new_flags      (new_flags),
+    .out_word       (out_word)
+  );
+
+  // counters and estimator
+  logic        count_valid;
+  logic        count_flips;
+  logic        count_last;
+  logic        count_flush;
+  logic [12:0] syndrome_weight;
+  logic [15:0] n10;
+  logic [15:0] n01;
+  logic        pass_end;
+
+  logic        est_start;
+  logic [15:0] est_n10;
+  logic [15:0] est_n01;
+  logic [7:0]  est_gain;
+  logic        est_busy;
+  logic [5:0]  est_shift;
+
+  decode_counters u_count (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .flush       (count_flush),
+    .in_valid    (count_valid),
+    .in_flips    (count_flips),
+    .in_last     (count_last),
+    .flip_vector (flip_vector),
+    .decision    (decision),
+    .at_least    (at_least),
+    .weight      (syndrome_weight),
+    .n10         (n10),
+    .n01         (n01),
+    .pass_end    (pass_end)
+  );
+
+  shift_est u_shift (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .start (est_start),
+    .n10   (est_n10),
+    .n01   (est_n01),
+    .gain  (est_gain),
+    .busy  (est_busy),
+    .shift (est_shift)
+  );
+
+  // iteration control
+  logic         dec_wr_en;
+  logic [7:0]   dec_wr_addr;
+  logic         ob_busy;
+  logic         rec_valid;
+  logic [63:0]  rec_data;
+  logic         rec_has_data;
+  logic         rec_ready;
+  logic         decoder_idle;
+
+  iter_ctrl #(.FWD_SPLIT(FWD_SPLIT), .REV_SPLIT(REV_SPLIT)) u_ctrl (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .max_iter_m1     (max_iter_m1),
+    .abort_window    (abort_window),
+    .weight          (weight),
+    .gain            (gain),
+    .thresholds      (thresholds),
+    .frame_valid     (frame_valid),
+    .frame_error     (frame_error),
+    .frame_page      (frame_page),
+    .frame_release   (frame_release),
+    .dec_rd_en       (dec_rd_en),
+    .dec_rd_page     (dec_rd_page),
+    .dec_rd_addr     (dec_rd_addr),
+    .dec_tbl_rd_en   (dec_tbl_rd_en),
+    .dec_tbl_addr    (dec_tbl_addr),
+    .dec_tbl_data    (dec_tbl_data),
+    .flag0_ce        (flag0_ce),
+    .flag0_we        (flag0_we),
+    .flag0_addr      (flag0_addr),
+    .flag0_rdata     (flag0_rdata),
+    .flag1_ce        (flag1_ce),
+    .flag1_we        (flag1_we),
+    .flag1_addr      (flag1_addr),
+    .flag1_rdata     (flag1_rdata),
+    .new_flags       (new_flags),
+    .f_word          (f_word),
+    .rd_select       (rd_select),
+    .fwd_high_shift  (fwd_high_shift),
+    .fwd_low_shift   (fwd_low_shift),
+    .decide_synd     (decide_synd),
+    .decide_mask0    (decide_mask0),
+    .decide_mask1    (decide_mask1),
+    .rev_high_shift  (rev_high_shift),
+    .rev_low_shift   (rev_low_shift),
+    .wr_row          (wr_row),
+    .synd_clear      (synd_clear),
+    .count_valid     (count_valid),
+    .count_flips     (count_flips),
+    .count_last      (count_last),
+    .count_flush     (count_flush),
+    .syndrome_weight (syndrome_weight),
+    .n10             (n10),
+    .n01             (n01),
+    .pass_end        (pass_end),
+    .dec_wr_en       (dec_wr_en),
+    .dec_wr_addr     (dec_wr_addr),
+    .ob_busy         (ob_busy),
+    .rec_valid       (rec_valid),
+    .rec_data        (rec_data),
+    .rec_has_data    (rec_has_data),
+    .rec_ready       (rec_ready),
+    .est_start       (est_start),
+    .est_n10         (est_n10),
+    .est_n01         (est_n01),
+    .est_gain        (est_gain),
+    .est_busy        (est_busy),
+    .est_shift       (est_shift),
+    .decoder_idle    (decoder_idle)
+  );
+
+  // output streamer and buffer
+  logic         outbuf_ce;
+  logic         outbuf_we;
+  logic [7:0]   outbuf_addr;
+  logic [127:0] outbuf_wdata;
+  logic [127:0] outbuf_rdata;
+  logic         streamer_idle;
+
+  out_streamer u_stream (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready),
+    .sts_data      (sts_data),
+    .sts_valid     (sts_valid),
+    .sts_ready     (sts_ready),
+    .outbuf_ce     (outbuf_ce),
+    .outbuf_we     (outbuf_we),
+    .outbuf_addr   (outbuf_addr),
+    .outbuf_wdata  (outbuf_wdata),
+    .outbuf_rdata  (outbuf_rdata),
+    .dec_wr_en     (dec_wr_en),
+    .dec_wr_addr   (dec_wr_addr),
+    .dec_wr_data   (out_word),
+    .rec_valid     (rec_valid),
+    .rec_data      (rec_data),
+    .rec_has_data  (rec_has_data),
+    .rec_ready     (rec_ready),
+    .ob_busy       (ob_busy),
+    .streamer_idle (streamer_idle)
+  );
+
+  sram_256x128 u_outbuf (
+    .clk   (clk),
+    .ce    (outbuf_ce),
+    .we    (outbuf_we),
+    .addr  (outbuf_addr),
+    .wdata (outbuf_wdata),
+    .rdata (outbuf_rdata)
+  );
+
+  assign block_idle = loader_idle && decoder_idle && streamer_idle;
+
+endmodule
