@@ -1,0 +1,28 @@
+# synthesis, place and route and equivalence programs
+SYNTH_BIN := gatesyn
+PNR_BIN := /usr/local/bin/laypnr
+EQUIV_BIN := eqcheck
+
+# synthesis: gatesyn runs tools/synth.tcl; $(1) is the output folder
+define run_synthesis
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(THREADS) \
+	SYNTH_SDC=$(SYNTH_SDC) DESIGN_NAME=$(DESIGN) \
+	$(PIN) $(SYNTH_BIN) tools/synth.tcl $(1) $(RTL_FILES) > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; false)
+endef
+
+# the OpenROAD flow, run by laypnr
+ORFS_TOOLS := OPENROAD_EXE=$(PNR_BIN)
+
+# a script of OpenROAD commands, run by laypnr; $(1) script, $(2) log
+define run_pnr
+	$(PIN) $(PNR_BIN) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || (tail -20 $(2); false)
+endef
+
+# messages of laypnr's timer that name a constraint that matches nothing
+PNR_UNMATCHED := not found|STA-0337|STA-0349|STA-0351|STA-0352|STA-0353|STA-0354|STA-0355|STA-0356|STA-0357|STA-0358
+
+# equivalence of the placed netlist with the RTL: tools/equiv.sh
+define run_equiv
+	EQUIV_LIBS="$(EQUIV_LIBS)" SYNTH_BIN=$(SYNTH_BIN) EQUIV_BIN=$(EQUIV_BIN) THREADS=$(THREADS) \
+	DESIGN_NAME=$(DESIGN) PIN="$(PIN)" tools/equiv.sh $(1) $(2) $(3) $(RTL_FILES)
+endef
