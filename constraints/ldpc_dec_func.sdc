@@ -1,0 +1,84 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name apb_clk -period 5000 [get_ports apb_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the SRAM views are typical only, so their delays get 10% either way
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+
+# functional mode holds the scan flip-flops and clock gates out of test
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports {sts_data* sts_valid}]
+
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival apb_clk]
+
+# read stream
+set_input_delay {*}$core -max 400 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
+set_input_delay {*}$core -min 0 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
+set_output_delay {*}$core -max 400 [get_ports s_axis_tready]
+set_output_delay {*}$core -min 0 [get_ports s_axis_tready]
+
+# corrected data
+set_output_delay {*}$core -max 450 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
+set_output_delay {*}$core -min 0 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
+set_input_delay {*}$core -max 450 [get_ports m_axis_tready]
+set_input_delay {*}$core -min 0 [get_ports m_axis_tready]
+
+# status record
+set_output_delay {*}$core -max 500 [get_ports {sts_data* sts_valid}]
+set_output_delay {*}$core -min 0 [get_ports {sts_data* sts_valid}]
+set_input_delay {*}$core -max 500 [get_ports sts_ready]
+set_input_delay {*}$core -min 0 [get_ports sts_ready]
+
+# apb
+set_input_delay {*}$apb -max 2500 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+set_input_delay {*}$apb -min 0 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+set_output_delay {*}$apb -max 2500 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay {*}$apb -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+
+# scan, a quarter of each chain's period; chain 16 runs on apb_clk, and scan_en counts from clk
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
+set core_scan_in [get_ports [lmap chain $core_chains { format {scan_in[%d]} $chain }]]
+set core_scan_out [get_ports [lmap chain $core_chains { format {scan_out[%d]} $chain }]]
+set_input_delay {*}$core -max 250 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$core -max 250 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 250 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$apb -max 1250 [get_ports {scan_in[16]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$apb -max 1250 [get_ports {scan_out[16]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[16]}]
+
+# clock domain crossings
+# clk and apb_clk are asynchronous. Every crossing enters a two-flop synchronizer or is data held
+# steady while a synchronized handshake is high, so the wire is bounded to one core period and hold is not checked.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
+# same reason, apb_clk to clk
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+# asynchronous crossing, no hold relation between the clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
+# asynchronous crossing, no hold relation between the clocks
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
+
+# asynchronous resets
+# rst_n and apb_rst_n are asynchronous and reach only two-flop synchronizers, so only their wire is bounded
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
+# asynchronous reset inputs have no hold relation to either clock
+set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
