@@ -408,7 +408,8 @@ module ldpc_dec_tb;
 
     if (((!apb_rst_n && apb_since_fall >= 4) || (apb_rst_n && apb_since_rise <= 2)) && apb_pready === 1'b1)
       fail("apb_pready high while the APB side is in reset");
-    if (monitors_on && apb_rst_n && apb_since_rise > 3 && apb_pready && !(apb_psel && apb_penable))
+    // the host drops apb_psel as apb_rst_n falls, before the slave can see the reset
+    if (monitors_on && apb_pready && !(apb_psel && apb_penable) && !(!apb_rst_n && apb_since_fall < 4))
       fail("apb_pready high outside an access phase");
   end
 
@@ -437,8 +438,8 @@ module ldpc_dec_tb;
       fail("nothing was compared");
     if (errors == 0 && sent == 0)
       fail("no frame was sent");
-    $display("%s: %0d checks, %0d frames due, %0d records, %0d data beats, %0d frames lost to core reset, %0d errors",
-             test_name, checks, sent, record_index, data_beats, lost, errors);
+    $display("%s: %0d checks, %0d frames sent, %0d records compared, %0d data beats, %0d frames lost to core reset, %0d errors",
+             test_name, checks, sent, record_index - lost, data_beats, lost, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -498,6 +499,8 @@ module ldpc_dec_tb;
           apb_phase = 0;
           apb_complete = 1'b1;
           last_progress = cycle;
+          if (apb_pready && apb_waited == 0)
+            fail($sformatf("APB access to 0x%03h ended without a wait state", request_address));
         end else begin
           apb_waited++;
           if (apb_waited == 10 && core_steady)
@@ -733,6 +736,10 @@ module ldpc_dec_tb;
     config_word = frame_config(frame);
     queue_frame(frame);
     apb_access(1'b1, THRESH0, config_word[31:0], read_data, error, cut);
+    if (error)
+      $display("%0.3f ns: first access after core reset ended with PSLVERR", $realtime);
+    else
+      $display("%0.3f ns: first access after core reset ended normally", $realtime);
     apb_read(THRESH0, value);
     if (error)
       check(value === THRESH0_RESET,
@@ -751,13 +758,19 @@ module ldpc_dec_tb;
     enable_block();
   endtask
 
+  task automatic wait_record_of(input int index);
+    while (record_index <= index && !finished)
+      @(posedge clk);
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] read_data;
     bit error;
     bit cut;
     longint base;
+    int restarted;
     load_case("workload");
-    if (frame_count < 4)
+    if (frame_count < 12)
       return;
     program_config(frame_config(0));
     enable_block();
@@ -769,12 +782,14 @@ module ldpc_dec_tb;
     #0.37;
     core_reset_pulse();
     base = accepted_beats;
+    restarted = sent;
     restart_after_core_reset(3);
-    queue_frame(1);
-    queue_frame(2);
+    queue_frame(4);
+    queue_frame(5);
+    wait_record_of(restarted);
 
     // during an APB write of enable
-    wait_beats(base + 256 + 100);
+    wait_beats(base + 2 * 256 + 100);
     fork
       begin
         apb_access(1'b1, CTRL, 32'h1, read_data, error, cut);
@@ -787,12 +802,14 @@ module ldpc_dec_tb;
       end
     join
     base = accepted_beats;
-    restart_after_core_reset(2);
-    queue_frame(0);
-    queue_frame(1);
+    restarted = sent;
+    restart_after_core_reset(6);
+    queue_frame(7);
+    queue_frame(8);
+    wait_record_of(restarted);
 
     // during an APB read
-    wait_beats(base + 256 + 150);
+    wait_beats(base + 2 * 256 + 150);
     fork
       begin
         apb_access(1'b0, ITER, 32'h0, read_data, error, cut);
@@ -804,8 +821,28 @@ module ldpc_dec_tb;
         core_reset_pulse();
       end
     join
-    restart_after_core_reset(1);
-    queue_frame(3);
+    restarted = sent;
+    restart_after_core_reset(9);
+    queue_frame(10);
+    queue_frame(11);
+    wait_record_of(restarted);
+
+    // accesses made while the APB side sees the core in reset
+    fork
+      begin
+        rst_n = 1'b0;
+        #60.3;
+        rst_n = 1'b1;
+        core_rise_ns = $realtime;
+      end
+      begin
+        #12.0;
+        apb_write_error(CTRL, 32'h1);
+        apb_read_error(ITER);
+      end
+    join
+    restart_after_core_reset(0);
+    queue_frame(1);
     finish_run();
   endtask
 
@@ -883,7 +920,7 @@ module ldpc_dec_tb;
     end
     mean = real'(record_cycle[record_index - 1] - record_cycle[first]) / real'(record_index - 1 - first);
     $display("mean %0.2f cycles between status records %0d to %0d", mean, first, record_index - 1);
-    $display("FIGURE codeword_cycles %0d", longint'(mean + 0.5));
+    $display("FIGURE codeword_cycles %0d", longint'(mean));
     finish_run();
   endtask
 
