@@ -29,13 +29,15 @@ module decode_counters (
       count_chunks = count_chunks + 8'(chunks[i]);
   endfunction
 
-  // per-bit terms: flips, flips of ones, and the flipped bits' check count in binary
+  // per-bit terms: flips, flips of ones and of zeros, and the flipped bits' check count in binary
   logic [127:0] flip_one;
+  logic [127:0] flip_zero;
   logic [127:0] flip_count0;
   logic [127:0] flip_count1;
   logic [127:0] flip_count2;
 
   assign flip_one    = flip_vector & decision;
+  assign flip_zero   = flip_vector & ~decision;
   assign flip_count0 = flip_vector & (at_least[0] ^ at_least[1] ^ at_least[2] ^ at_least[3]);
   assign flip_count1 = flip_vector & at_least[1] & ~at_least[3];
   assign flip_count2 = flip_vector & at_least[3];
@@ -46,6 +48,7 @@ module decode_counters (
   logic               c1_last;
   logic [15:0][3:0]   c1_all;
   logic [15:0][3:0]   c1_ones;
+  logic [15:0][3:0]   c1_zeros;
   logic [15:0][3:0]   c1_count0;
   logic [15:0][3:0]   c1_count1;
   logic [15:0][3:0]   c1_count2;
@@ -63,6 +66,7 @@ module decode_counters (
     for (int c = 0; c < 16; c++) begin
       c1_all[c]    <= count8(flip_vector[8*c +: 8]);
       c1_ones[c]   <= count8(flip_one[8*c +: 8]);
+      c1_zeros[c]  <= count8(flip_zero[8*c +: 8]);
       c1_count0[c] <= count8(flip_count0[8*c +: 8]);
       c1_count1[c] <= count8(flip_count1[8*c +: 8]);
       c1_count2[c] <= count8(flip_count2[8*c +: 8]);
@@ -75,6 +79,7 @@ module decode_counters (
   logic        c2_last;
   logic [7:0]  c2_all;
   logic [7:0]  c2_ones;
+  logic [7:0]  c2_zeros;
   logic [7:0]  c2_count0;
   logic [7:0]  c2_count1;
   logic [7:0]  c2_count2;
@@ -91,6 +96,7 @@ module decode_counters (
     c2_last   <= c1_last;
     c2_all    <= count_chunks(c1_all);
     c2_ones   <= count_chunks(c1_ones);
+    c2_zeros  <= count_chunks(c1_zeros);
     c2_count0 <= count_chunks(c1_count0);
     c2_count1 <= count_chunks(c1_count1);
     c2_count2 <= count_chunks(c1_count2);
@@ -105,7 +111,7 @@ module decode_counters (
   assign weight_next = weight + {3'b0, c2_all, 2'b0} - {4'b0, c2_count0, 1'b0}
                      - {3'b0, c2_count1, 2'b0} - {2'b0, c2_count2, 3'b0};
   assign n10_sum     = {1'b0, n10} + {9'b0, c2_ones};
-  assign n01_sum     = {1'b0, n01} + {9'b0, c2_all} - {9'b0, c2_ones};
+  assign n01_sum     = {1'b0, n01} + {9'b0, c2_zeros};
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin

@@ -26,12 +26,13 @@ module shift_est (
 
   // restoring division step on {remainder, product}
   logic [21:0] trial;
-  logic        fits;
+  logic        borrow;
   logic [20:0] reduced;
+  logic        fits;
 
-  assign trial      = {remainder, product[23]};
-  assign fits       = trial >= {1'b0, divisor};
-  assign reduced    = trial[20:0] - divisor;
+  assign trial             = {remainder, product[23]};
+  assign {borrow, reduced} = {1'b0, trial[20:0]} - {1'b0, divisor};
+  assign fits              = trial[21] || !borrow;
 
   // the magnitude never exceeds 15.94 with an 8-bit gain, so these limits are not reached
   logic [5:0] limited;
