@@ -6,21 +6,21 @@ module flip_pipe #(
 
   // L1 read
   input  logic [3:0][127:0]               rd_data,
-  input  logic [3:0][6:FWD_SPLIT][7:0]    fwd_high_shift,
+  input  logic [3:0][6:FWD_SPLIT][15:0]    fwd_high_shift,
   input  logic [127:0]                    y_word,
   input  logic [127:0]                    f_word,
 
   // L2 decide
-  input  logic [3:0][FWD_SPLIT-1:0][7:0]  fwd_low_shift,
+  input  logic [3:0][FWD_SPLIT-1:0][15:0]  fwd_low_shift,
 
   // L3 return
-  input  logic [7:0]                      decide_synd,
-  input  logic [7:0][4:0]                 decide_mask0,
-  input  logic [7:0][4:0]                 decide_mask1,
-  input  logic [3:0][6:REV_SPLIT][7:0]    rev_high_shift,
+  input  logic [15:0]                     decide_synd,
+  input  logic [15:0][4:0]                decide_mask0,
+  input  logic [15:0][4:0]                decide_mask1,
+  input  logic [3:0][6:REV_SPLIT][15:0]    rev_high_shift,
 
   // L4 write
-  input  logic [3:0][REV_SPLIT-1:0][7:0]  rev_low_shift,
+  input  logic [3:0][REV_SPLIT-1:0][15:0]  rev_low_shift,
   output logic [3:0][127:0]               wr_data,
 
   // to the counters, during L3
@@ -109,10 +109,10 @@ module flip_pipe #(
     logic       flip_set;
 
     assign counts     = {l2_at_least[3][k], l2_at_least[2][k], l2_at_least[1][k], l2_at_least[0][k], 1'b1};
-    assign flip_clear = |(counts & decide_mask0[k/16]);
-    assign flip_set   = |(counts & decide_mask1[k/16]);
+    assign flip_clear = |(counts & decide_mask0[k/8]);
+    assign flip_set   = |(counts & decide_mask1[k/8]);
 
-    assign flip_vector[k] = decide_synd[k/16] ? l2_y[k] : (l2_f[k] ? flip_set : flip_clear);
+    assign flip_vector[k] = decide_synd[k/8] ? l2_y[k] : (l2_f[k] ? flip_set : flip_clear);
   end
 
   assign decision = l2_y ^ l2_f;

@@ -38,15 +38,15 @@ module iter_ctrl #(
   input  logic [127:0]                    new_flags,
   output logic [127:0]                    f_word,
 
-  // loop control, one copy per 16-lane slice
+  // loop control: row selects per 16-lane slice, shifts and decision per 8-lane slice
   output logic [3:0][7:0][7:0]            rd_select,
-  output logic [3:0][6:FWD_SPLIT][7:0]    fwd_high_shift,
-  output logic [3:0][FWD_SPLIT-1:0][7:0]  fwd_low_shift,
-  output logic [7:0]                      decide_synd,
-  output logic [7:0][4:0]                 decide_mask0,
-  output logic [7:0][4:0]                 decide_mask1,
-  output logic [3:0][6:REV_SPLIT][7:0]    rev_high_shift,
-  output logic [3:0][REV_SPLIT-1:0][7:0]  rev_low_shift,
+  output logic [3:0][6:FWD_SPLIT][15:0]    fwd_high_shift,
+  output logic [3:0][FWD_SPLIT-1:0][15:0]  fwd_low_shift,
+  output logic [15:0]                     decide_synd,
+  output logic [15:0][4:0]                decide_mask0,
+  output logic [15:0][4:0]                decide_mask1,
+  output logic [3:0][6:REV_SPLIT][15:0]    rev_high_shift,
+  output logic [3:0][REV_SPLIT-1:0][15:0]  rev_low_shift,
   output logic [3:0][7:0]                 wr_row,
   output logic [3:0]                      synd_clear,
 
@@ -446,7 +446,7 @@ module iter_ctrl #(
   always_ff @(posedge clk) begin
     for (int g = 0; g < 4; g++)
       for (int s = FWD_SPLIT; s < 7; s++)
-        for (int q = 0; q < 8; q++)
+        for (int q = 0; q < 16; q++)
           fwd_high_shift[g][s][q] <= pre_shift[g][s];
   end
 
@@ -484,7 +484,7 @@ module iter_ctrl #(
   always_ff @(posedge clk) begin
     for (int g = 0; g < 4; g++)
       for (int s = 0; s < FWD_SPLIT; s++)
-        for (int q = 0; q < 8; q++)
+        for (int q = 0; q < 16; q++)
           fwd_low_shift[g][s][q] <= l0_shift[g][s];
   end
 
@@ -506,14 +506,14 @@ module iter_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    for (int q = 0; q < 8; q++) begin
+    for (int q = 0; q < 16; q++) begin
       decide_synd[q]  <= l1_synd;
       decide_mask0[q] <= l1_mask0;
       decide_mask1[q] <= l1_mask1;
     end
     for (int g = 0; g < 4; g++)
       for (int s = REV_SPLIT; s < 7; s++)
-        for (int q = 0; q < 8; q++)
+        for (int q = 0; q < 16; q++)
           rev_high_shift[g][s][q] <= l1_shift[g][s];
   end
 
@@ -540,7 +540,7 @@ module iter_ctrl #(
         l3_row_hot[b][r] <= l2_valid && !squash && l2_row[b] == 3'(r);
     for (int g = 0; g < 4; g++)
       for (int s = 0; s < REV_SPLIT; s++)
-        for (int q = 0; q < 8; q++)
+        for (int q = 0; q < 16; q++)
           rev_low_shift[g][s][q] <= l2_shift[g][s];
   end
 

@@ -33,8 +33,8 @@ module ldpc_dec (
 );
 
   // rotation levels done in L1 and L3: shift bits 6 down to the split
-  localparam int FWD_SPLIT = 4;
-  localparam int REV_SPLIT = 4;
+  localparam int FWD_SPLIT = 3;
+  localparam int REV_SPLIT = 3;
 
   // chains are stitched after placement
   assign scan_out = '0;
@@ -251,13 +251,13 @@ module ldpc_dec (
   logic [3:0][7:0]                 wr_row;
   logic [3:0][127:0]               wr_data;
   logic [3:0]                      synd_clear;
-  logic [3:0][6:FWD_SPLIT][7:0]    fwd_high_shift;
-  logic [3:0][FWD_SPLIT-1:0][7:0]  fwd_low_shift;
-  logic [7:0]                      decide_synd;
-  logic [7:0][4:0]                 decide_mask0;
-  logic [7:0][4:0]                 decide_mask1;
-  logic [3:0][6:REV_SPLIT][7:0]    rev_high_shift;
-  logic [3:0][REV_SPLIT-1:0][7:0]  rev_low_shift;
+  logic [3:0][6:FWD_SPLIT][15:0]    fwd_high_shift;
+  logic [3:0][FWD_SPLIT-1:0][15:0]  fwd_low_shift;
+  logic [15:0]                     decide_synd;
+  logic [15:0][4:0]                decide_mask0;
+  logic [15:0][4:0]                decide_mask1;
+  logic [3:0][6:REV_SPLIT][15:0]    rev_high_shift;
+  logic [3:0][REV_SPLIT-1:0][15:0]  rev_low_shift;
   logic [127:0]                    f_word;
   logic [127:0]                    flip_vector;
   logic [127:0]                    decision;
