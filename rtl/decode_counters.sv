@@ -29,7 +29,7 @@ module decode_counters (
       count_chunks = count_chunks + 8'(chunks[i]);
   endfunction
 
-  // per-bit terms: flips, flips of ones and of zeros, and the flipped bits' check count in binary
+  // flips, flips of ones and zeros, flipped bits' check count in binary
   logic [127:0] flip_one;
   logic [127:0] flip_zero;
   logic [127:0] flip_count0;
@@ -42,7 +42,7 @@ module decode_counters (
   assign flip_count1 = flip_vector & at_least[1] & ~at_least[3];
   assign flip_count2 = flip_vector & at_least[3];
 
-  // first stage: counts of 8-bit chunks
+  // counts of 8-bit chunks
   logic               c1_valid;
   logic               c1_flips;
   logic               c1_last;
@@ -73,7 +73,7 @@ module decode_counters (
     end
   end
 
-  // second stage: column totals
+  // column totals
   logic        c2_valid;
   logic        c2_flips;
   logic        c2_last;
@@ -102,7 +102,7 @@ module decode_counters (
     c2_count2 <= count_chunks(c1_count2);
   end
 
-  // third stage: running weight and saturating flip counts
+  // running weight and saturating flip counts
   logic [12:0] weight_next;
   logic [16:0] n10_sum;
   logic [16:0] n01_sum;

@@ -48,7 +48,7 @@ module flip_pipe #(
   logic [127:0]      out_hold1;
   logic [127:0]      out_hold2;
 
-  // L1: high forward rotation
+  // L1 high forward rotation
   for (genvar g = 0; g < 4; g++) begin : g_fwd_high
     logic [127:0] rotated;
 
@@ -67,7 +67,7 @@ module flip_pipe #(
     l1_f <= f_word;
   end
 
-  // L2: low forward rotation and check counts
+  // L2 low forward rotation and check counts
   logic [3:0][127:0] unsatisfied;
 
   for (genvar g = 0; g < 4; g++) begin : g_fwd_low
@@ -102,7 +102,7 @@ module flip_pipe #(
     l2_f <= l1_f;
   end
 
-  // L3: threshold, flip, high reverse rotation
+  // L3 threshold, flip and high reverse rotation
   for (genvar k = 0; k < 128; k++) begin : g_decide
     logic [4:0] counts;
     logic       flip_clear;
@@ -136,7 +136,7 @@ module flip_pipe #(
     l3_flags <= l2_f ^ flip_vector;
   end
 
-  // L4: low reverse rotation into the register file
+  // L4 low reverse rotation into the register file
   for (genvar g = 0; g < 4; g++) begin : g_rev_low
     qc_rotate #(.LOW(0), .HIGH(REV_SPLIT-1), .REVERSE(1'b1)) u_rotate (
       .data_in  (l3_rev[g]),

@@ -38,7 +38,7 @@ module iter_ctrl #(
   input  logic [127:0]                    new_flags,
   output logic [127:0]                    f_word,
 
-  // loop control: row selects per 16-lane slice, shifts and decision per 8-lane slice
+  // loop control copies, per 16-lane slice for row selects and per 8-lane slice for the rest
   output logic [3:0][7:0][7:0]            rd_select,
   output logic [3:0][6:FWD_SPLIT][15:0]    fwd_high_shift,
   output logic [3:0][FWD_SPLIT-1:0][15:0]  fwd_low_shift,
@@ -118,7 +118,7 @@ module iter_ctrl #(
 
   assign ob_free = !ob_busy && !rec_pending;
 
-  // sequencer: the next column to fetch
+  // next column to fetch
 
   logic       next_valid;
   logic [7:0] next_col;
@@ -126,14 +126,14 @@ module iter_ctrl #(
   logic [4:0] next_iter;
   logic       next_page;
 
-  // fetch: table read issued last cycle
+  // table read issued last cycle
   logic       fetch_valid;
   logic [7:0] fetch_col;
   logic [1:0] fetch_kind;
   logic [4:0] fetch_iter;
   logic       fetch_page;
 
-  // L0: table word registered, hazard check, page and flag reads
+  // table word held in L0
   logic            pre_valid;
   logic [7:0]      pre_col;
   logic [1:0]      pre_kind;
@@ -379,7 +379,7 @@ module iter_ctrl #(
     end
   end
 
-  // L0: page and flag reads, decision masks
+  // L0 page and flag reads, decision masks
 
   logic       pre_flag_read;
   logic       pre_tail;
@@ -435,7 +435,7 @@ module iter_ctrl #(
     l0_mask1  <= pre_mask1;
   end
 
-  // per-slice copies for L1: row selects and high forward shifts
+  // row select and high forward shift copies for L1
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++)
       for (int q = 0; q < 8; q++)
@@ -450,7 +450,7 @@ module iter_ctrl #(
           fwd_high_shift[g][s][q] <= pre_shift[g][s];
   end
 
-  // L1: flag word
+  // L1 flag word
 
   logic [3:0][127:0] tail;
 
@@ -488,7 +488,7 @@ module iter_ctrl #(
           fwd_low_shift[g][s][q] <= l0_shift[g][s];
   end
 
-  // L2: copies for the decision and the high reverse shifts
+  // L2 copies for the decision and high reverse shifts
 
   always_ff @(posedge clk) begin
     if (!rst_n || squash)
@@ -517,7 +517,7 @@ module iter_ctrl #(
           rev_high_shift[g][s][q] <= l1_shift[g][s];
   end
 
-  // L3: counters, copies for the write
+  // L3 counters and copies for the write
 
   assign count_valid = l2_valid;
   assign count_flips = l2_kind == KIND_ITER;
@@ -544,7 +544,7 @@ module iter_ctrl #(
           rev_low_shift[g][s][q] <= l2_shift[g][s];
   end
 
-  // L4: register file, flag and tail writes
+  // L4 register file, flag and tail writes
 
   logic l3_flag_write;
   logic l3_tail;

@@ -32,7 +32,7 @@ module ldpc_dec (
   output logic [16:0]   scan_out
 );
 
-  // rotation levels done in L1 and L3: shift bits 6 down to the split
+  // shift bits 6 down to the split are applied in L1 and L3
   localparam int FWD_SPLIT = 3;
   localparam int REV_SPLIT = 3;
 
