@@ -178,6 +178,7 @@ module ldpc_dec_tb;
   int expected_case [MAX_EXPECTED];
   bit data_done [MAX_EXPECTED];
   longint record_cycle [MAX_EXPECTED];
+  real record_ns [MAX_EXPECTED];
   int sent = 0;
   int record_index = 0;
   int data_index = 0;
@@ -250,6 +251,7 @@ module ldpc_dec_tb;
       check(data_done[record_index],
             $sformatf("%s status record arrived before its last data beat", frame_name(record_index)));
     record_cycle[record_index] = cycle;
+    record_ns[record_index] = $realtime;
     record_index++;
   endfunction
 
@@ -276,6 +278,7 @@ module ldpc_dec_tb;
   bit presenting_end = 1'b0;
   int gap_percent = 0;
   longint accepted_beats = 0;
+  longint queued_beats = 0;
   int frames_accepted = 0;
 
   always @(posedge clk) begin
@@ -288,6 +291,7 @@ module ldpc_dec_tb;
     end
 
     if (stream_flush) begin
+      queued_beats -= beat_queue.size() + (presenting ? 1 : 0);
       beat_queue.delete();
       presenting = 1'b0;
       stream_flush = 1'b0;
@@ -317,6 +321,7 @@ module ldpc_dec_tb;
       beat.frame_end = frame_end && b == first + count - 1;
       beat_queue.push_back(beat);
     end
+    queued_beats += count;
   endfunction
 
   function automatic void queue_frame(input int frame);
@@ -393,24 +398,18 @@ module ldpc_dec_tb;
     end
   end
 
-  // APB reset: no transfer completes while the APB side is in reset
-  int apb_since_fall = 0;
-  int apb_since_rise = 0;
+  // APB reset: the slave is surely in reset at an edge when apb_rst_n was low three edges before
+  logic [2:0] apb_reset_history = '0;
 
   always @(posedge apb_clk) begin
-    if (!apb_rst_n) begin
-      apb_since_fall++;
-      apb_since_rise = 0;
-    end else begin
-      apb_since_rise++;
-      apb_since_fall = 0;
-    end
-
-    if (((!apb_rst_n && apb_since_fall >= 4) || (apb_rst_n && apb_since_rise <= 2)) && apb_pready === 1'b1)
+    if (apb_reset_history[2] && apb_pready === 1'b1)
       fail("apb_pready high while the APB side is in reset");
+
     // the host drops apb_psel as apb_rst_n falls, before the slave can see the reset
-    if (monitors_on && apb_pready && !(apb_psel && apb_penable) && !(!apb_rst_n && apb_since_fall < 4))
+    if (monitors_on && apb_pready && !(apb_psel && apb_penable) && apb_rst_n && apb_reset_history[1:0] == 2'b00)
       fail("apb_pready high outside an access phase");
+
+    apb_reset_history = {apb_reset_history[1:0], !apb_rst_n};
   end
 
   // watchdogs
@@ -722,7 +721,7 @@ module ldpc_dec_tb;
 
   task automatic apb_reset_pulse();
     apb_rst_n = 1'b0;
-    #(8.0 * APB_HALF_NS + 0.4);
+    #(4.0 * APB_HALF_NS + 0.4);
     apb_rst_n = 1'b1;
   endtask
 
@@ -846,6 +845,12 @@ module ldpc_dec_tb;
     finish_run();
   endtask
 
+  task automatic apb_reset_pulse_at(input int edges, input real offset);
+    repeat (edges) @(posedge apb_clk);
+    #(offset);
+    apb_reset_pulse();
+  endtask
+
   task automatic test_apb_reset();
     logic [31:0] read_data;
     logic [31:0] value;
@@ -860,42 +865,39 @@ module ldpc_dec_tb;
     for (int f = 0; f < 5; f++)
       queue_frame(f);
 
-    // mid-read
+    // reads cut at each cycle of the access, each followed at once by a read of another register
     wait_beats(256 + 80);
-    fork
-      begin
-        apb_access(1'b0, ITER, 32'h0, read_data, error, cut);
-        if (!cut)
-          check(!error && read_data === (current_config[95:64] & ITER_MASK),
-                $sformatf("ITER read before an APB reset returned %h error %b", read_data, error));
-      end
-      begin
-        repeat (3) @(posedge apb_clk);
-        #1.1;
-        apb_reset_pulse();
-      end
-    join
-    apb_read_check(ITER, current_config[95:64] & ITER_MASK);
+    for (int edges = 1; edges <= 7; edges++) begin
+      fork
+        begin
+          apb_access(1'b0, WEIGHT, 32'h0, read_data, error, cut);
+          if (!cut)
+            check(!error && read_data === (current_config[127:96] & WEIGHT_MASK),
+                  $sformatf("WEIGHT read before an APB reset returned %h error %b", read_data, error));
+        end
+        apb_reset_pulse_at(edges, 1.1);
+      join
+      apb_read_check(ITER, current_config[95:64] & ITER_MASK);
+    end
 
-    // mid-write of a threshold that three-iteration decodes never use
+    // writes cut the same way, of a threshold that three-iteration decodes never use
     wait_beats(3 * 256 + 40);
     thresh1 = current_config[63:32];
-    fork
-      begin
-        apb_access(1'b1, THRESH1, ~thresh1, read_data, error, cut);
-        if (!cut)
-          check(!error, "THRESH1 write before an APB reset ended with PSLVERR");
-      end
-      begin
-        repeat (3) @(posedge apb_clk);
-        #2.3;
-        apb_reset_pulse();
-      end
-    join
-    apb_read(THRESH1, value);
-    check(value === thresh1 || value === ~thresh1,
-          $sformatf("THRESH1 reads %h after a write cut by an APB reset", value));
-    apb_write(THRESH1, thresh1);
+    for (int edges = 2; edges <= 6; edges += 2) begin
+      fork
+        begin
+          apb_access(1'b1, THRESH1, ~thresh1, read_data, error, cut);
+          if (!cut)
+            check(!error, "THRESH1 write before an APB reset ended with PSLVERR");
+        end
+        apb_reset_pulse_at(edges, 2.3);
+      join
+      apb_read(THRESH1, value);
+      check(value === thresh1 || value === ~thresh1,
+            $sformatf("THRESH1 reads %h after a write cut by an APB reset", value));
+      apb_write(THRESH1, thresh1);
+    end
+    apb_read_check(THRESH1, thresh1);
     apb_read_check(WEIGHT, current_config[127:96] & WEIGHT_MASK);
     apb_read_check(THRESH0, current_config[31:0]);
     apb_read_check(CTRL, 32'h1);
@@ -921,6 +923,8 @@ module ldpc_dec_tb;
     mean = real'(record_cycle[record_index - 1] - record_cycle[first]) / real'(record_index - 1 - first);
     $display("mean %0.2f cycles between status records %0d to %0d", mean, first, record_index - 1);
     $display("FIGURE codeword_cycles %0d", longint'(mean));
+    $display("FIGURE sustained_start_ns %0d", longint'(record_ns[first]));
+    $display("FIGURE sustained_end_ns %0d", longint'(record_ns[record_index - 1]));
     finish_run();
   endtask
 
@@ -958,6 +962,23 @@ module ldpc_dec_tb;
     queue_beats(-1, 0, 256, 1'b0, 1'b0);
     queue_beats(-1, 0, 20, 1'b1, 1'b1);
     queue_frame(3);
+
+    // long frame paused among its dropped beats, which are taken after enable is cleared
+    expect_frame(-1);
+    queue_beats(-1, 0, 256, 1'b0, 1'b0);
+    queue_beats(-1, 0, 9, 1'b0, 1'b0);
+    wait_beats(queued_beats);
+    wait_records();
+    wait_cycles(50);
+    apb_read_check(STATUS, 32'h0);
+    apb_write(CTRL, 32'h0);
+    enabled = 1'b0;
+    queue_beats(-1, 0, 4, 1'b1, 1'b1);
+    wait_beats(queued_beats);
+    wait_cycles(20);
+    apb_read_check(STATUS, 32'h1);
+    apb_read_check(table_hi(9), table_words[9][63:32]);
+    enable_block();
 
     // missing tlast: the whole next frame is dropped with it
     expect_frame(-1);
@@ -1002,6 +1023,15 @@ module ldpc_dec_tb;
     check(data_beats - beats_before <= 512,
           $sformatf("%0d data beats left during the second status stall", data_beats - beats_before));
     sts_hold = 1'b0;
+
+    // release the port while the codeword behind the waiting record drains
+    for (int round = 0; round < 2 && !finished; round++) begin
+      wait_cycles(10);
+      sts_hold = 1'b1;
+      while (!finished && !(data_index > record_index && data_beat >= 60 + 50 * round))
+        @(posedge clk);
+      sts_hold = 1'b0;
+    end
     finish_run();
   endtask
 
