@@ -19,7 +19,7 @@ define run_pnr
 endef
 
 # messages of laypnr's timer that name a constraint that matches nothing
-PNR_UNMATCHED := not found|STA-0337|STA-0349|STA-0351|STA-0352|STA-0353|STA-0354|STA-0355|STA-0356|STA-0357|STA-0358
+PNR_UNMATCHED := STA-[0-9]+\] .*(not found|does nothing)
 
 # equivalence of the placed netlist with the RTL: tools/equiv.sh
 define run_equiv

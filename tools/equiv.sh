@@ -1,0 +1,67 @@
+#!/bin/sh
+# Proves a placed netlist equal to the RTL with eqcheck, in functional mode: scan_en is held at 0
+# and the scan outputs, which the RTL ties low, are taken off both designs.
+# arguments: work folder, netlist, synthesis stages folder, RTL sources
+set -e
+work=$1
+netlist=$2
+stages=$3
+shift 3
+
+# eqcheck refuses paths through symbolic links and inputs in its own folder
+rm -rf "$work"
+mkdir -p "$work/in"
+work=$(realpath "$work")
+cp -r "$stages" "$work/in/stages"
+
+libs=""
+for lib in $EQUIV_LIBS; do
+  libs="$libs --lib $lib"
+done
+$PIN $SYNTH_BIN ref --top "$DESIGN_NAME" $libs --remove-port scan_out --findings "$work/in/ref.found" \
+  -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
+
+python3 - "$netlist" "$work/in/net.v" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+text = re.sub(r'\n\s*scan_out,', '\n', text, count=1)
+text = re.sub(r',\s*\n\s*scan_out\);', ');', text, count=1)
+text = re.sub(r'\boutput\s+\[16:0\]\s+scan_out;', 'wire [16:0] scan_out;', text, count=1)
+open(sys.argv[2], 'w').write(text)
+PYTHON
+
+{
+  echo "input_paths:"
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"
+  echo "verilog_design1_top: $DESIGN_NAME"
+  echo "verilog_design2_top: $DESIGN_NAME"
+  printf "liberty_files: ["
+  first=1
+  for lib in $EQUIV_LIBS; do
+    [ $first = 1 ] || printf ", "
+    printf "'%s'" "$lib"
+    first=0
+  done
+  echo "]"
+  echo "mode: replace"
+  echo "golden_x: free"
+  echo "coarse_cells: true"
+  echo "clock: [clk, apb_clk]"
+  echo "control_rule: off"
+  echo "constants: {scan_en: 0}"
+  echo "hints: ['in/stages']"
+  echo "threads: $THREADS"
+  echo "budget_wall_s: 1500"
+  echo "report_json: report.json"
+  echo "log_file: eqcheck.log"
+} > "$work/job.yaml"
+
+cd "$work"
+$PIN $EQUIV_BIN --config job.yaml > run.log 2>&1 && status=0 || status=$?
+tail -5 run.log
+if [ $status -ne 0 ]; then
+  echo "equivalence: not proved (exit $status)"
+  exit 1
+fi
+echo "equivalence: proved"
