@@ -1,0 +1,151 @@
+DESIGN := ldpc_dec
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD := build/flow
+RESULTS := $(BUILD)/results
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+KEYS := $(BUILD)/keys
+
+# eight threads, pinned
+THREADS := 8
+CPUS ?= 0-7
+PIN := taskset -c $(CPUS)
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LVT_SS_LIBS := $(foreach group,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz \
+  OA_LVT_SS_nldm_211120.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group))
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
+
+# synthesis maps to LVT at the slow corner; timing repair may later take SLVT
+SYNTH_LIBS := $(LVT_SS_LIBS) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(MACRO_LIBS)
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
+SYNTH_SDC := constraints/ldpc_dec_func.sdc
+FLOW_LIBS := $(LVT_SS_LIBS) $(subst LVT,SLVT,$(LVT_SS_LIBS)) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(MACRO_LIBS)
+EQUIV_LIBS := $(LVT_SS_LIBS) $(subst LVT,SLVT,$(LVT_SS_LIBS)) $(MACRO_LIBS)
+
+include tools/flow.mk
+
+ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(CURDIR)/$(BUILD) \
+  RESULTS_DIR=$(CURDIR)/$(RESULTS) REPORTS_DIR=$(CURDIR)/$(REPORTS) LOG_DIR=$(CURDIR)/$(LOGS) \
+  OBJECTS_DIR=$(CURDIR)/$(BUILD)/objects NUM_CORES=$(THREADS) $(ORFS_TOOLS)
+
+.PHONY: all synth floorplan place ci-flow picture check-flow check-floorplan check-floorplan-test equiv report clean-flow FORCE
+all: place
+
+# stage keys
+# A key holds the hash of its stage's inputs and of the key before it, and is rewritten only when
+# that changes, so a stage is redone when the content of its inputs changes, not their dates.
+define key
+$(KEYS)/$(1).key: $(2) FORCE
+	@mkdir -p $(KEYS)
+	@cat $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stage $(1): inputs changed"; fi
+endef
+
+$(eval $(call key,synth,$(RTL_FILES) design.json $(wildcard constraints/*.sdc) tools/synth.tcl tools/flow.mk))
+$(eval $(call key,2_1,$(KEYS)/synth.key flow/config.mk flow/outline.tcl flow/pins.tcl flow/macro_row.tcl flow/scan_swap.tcl))
+$(eval $(call key,2_2,$(KEYS)/2_1.key flow/macros.tcl flow/macro_row.tcl))
+$(eval $(call key,2_3,$(KEYS)/2_2.key flow/taps.tcl))
+$(eval $(call key,2_4,$(KEYS)/2_3.key flow/pdn.tcl))
+$(eval $(call key,3_1,$(KEYS)/2_4.key flow/scan_stitch.tcl))
+$(eval $(call key,3_3,$(KEYS)/3_1.key))
+$(eval $(call key,3_4,$(KEYS)/3_3.key))
+$(eval $(call key,3_5,$(KEYS)/3_4.key))
+$(eval $(call key,export,$(KEYS)/3_5.key flow/export.tcl))
+
+# synthesis
+synth: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_synth.v: $(KEYS)/synth.key
+	@mkdir -p $(RESULTS) $(REPORTS)/synth
+	rm -rf $(REPORTS)/synth/stages
+	$(call run_synthesis,$(REPORTS)/synth)
+	cp $(REPORTS)/synth/1_synth.v $@
+
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_synth.v
+	cp $(RESULTS)/1_synth.v $(RESULTS)/1_2_yosys.v
+	cp constraints/ldpc_dec_flow.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+# floorplan: outline, pins and scan swap, macros, taps, power grid
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_1_floorplan.odb: $(KEYS)/2_1.key $(RESULTS)/1_synth.odb
+	$(ORFS) do-2_1_floorplan
+
+$(RESULTS)/2_2_floorplan_macro.odb: $(KEYS)/2_2.key $(RESULTS)/2_1_floorplan.odb
+	$(ORFS) do-2_2_floorplan_macro
+
+$(RESULTS)/2_3_floorplan_tapcell.odb: $(KEYS)/2_3.key $(RESULTS)/2_2_floorplan_macro.odb
+	$(ORFS) do-2_3_floorplan_tapcell
+
+$(RESULTS)/2_floorplan.odb: $(KEYS)/2_4.key $(RESULTS)/2_3_floorplan_tapcell.odb
+	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# placement: first placement and scan stitching, global placement, repair, detailed placement
+place: $(RESULTS)/3_place.def
+
+$(RESULTS)/3_2_place_iop.odb: $(KEYS)/3_1.key $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
+
+$(RESULTS)/3_3_place_gp.odb: $(KEYS)/3_3.key $(RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp
+
+$(RESULTS)/3_4_place_resized.odb: $(KEYS)/3_4.key $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized
+
+$(RESULTS)/3_place.odb: $(KEYS)/3_5.key $(RESULTS)/3_4_place_resized.odb
+	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(RESULTS)/3_place.def: $(KEYS)/export.key $(RESULTS)/3_place.odb
+	RESULTS_DIR=$(RESULTS) TAP_CELL=TAPCELL_ASAP7_75t_L $(call run_pnr,flow/export.tcl,$(LOGS)/3_export.log)
+
+# reports at placement: worst paths, syndrome loop stages, congestion
+report: $(REPORTS)/place_timing.txt
+
+$(REPORTS)/place_timing.txt: $(RESULTS)/3_place.odb flow/report_place.tcl
+	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LIBS="$(FLOW_LIBS)" \
+	  $(call run_pnr,flow/report_place.tcl,$(LOGS)/3_report.log)
+
+# checks on the placed design
+check-flow: $(RESULTS)/3_place.odb
+	RESULTS_DIR=$(RESULTS) FLOW_LIBS="$(FLOW_LIBS)" FLOW_SDC=constraints/ldpc_dec_flow.sdc \
+	  $(call run_pnr,flow/check_placed.tcl,$(LOGS)/3_check.log)
+	@if grep -E "$(PNR_UNMATCHED)" $(LOGS)/3_check.log; then echo "check-flow: a constraint matches nothing"; false; fi
+	@echo "check-flow: passed"
+
+check-floorplan: $(RESULTS)/3_place.def
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(RESULTS)/3_place.def FLOW_CONFIG=flow/config.mk \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# the check must reject a placed design with known faults
+check-floorplan-test: $(RESULTS)/3_place.def
+	-PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(RESULTS)/3_place.def FLOW_CONFIG=flow/config.mk \
+	  EDIT=tests/cases/floorplan_faults.tcl openroad -exit -no_splash scripts/check_floorplan.tcl \
+	  > $(LOGS)/check_floorplan_test.log 2>&1
+	@grep "^fault:" $(LOGS)/check_floorplan_test.log || true
+	@grep -q "south pin 3 is s_axis_tdata.1., not s_axis_tdata.0." $(LOGS)/check_floorplan_test.log
+	@grep -q "macro u_table.u_macro is MY, not R0" $(LOGS)/check_floorplan_test.log
+	@grep -q "lies within the halo of u_page0.u_macro" $(LOGS)/check_floorplan_test.log
+	@grep -q "^check_floorplan: [0-9]* faults" $(LOGS)/check_floorplan_test.log
+	@echo "check-floorplan-test: each planted fault was found"
+
+equiv: $(RESULTS)/3_place.def
+	$(call run_equiv,$(CURDIR)/$(BUILD)/equiv,$(RESULTS)/3_place.v,$(REPORTS)/synth/stages)
+
+ci-flow: place check-flow equiv check-floorplan
+
+# picture of the placement
+picture: $(REPORTS)/place.png
+
+$(REPORTS)/place.png: $(RESULTS)/3_place.def scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(RESULTS)/3_place.def IMAGE=$@ \
+	  openroad -exit -no_splash scripts/picture.tcl > $(LOGS)/picture.log 2>&1
+
+clean-flow:
+	rm -rf $(BUILD)
+
+FORCE:
