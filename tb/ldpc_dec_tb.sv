@@ -446,8 +446,7 @@ module ldpc_dec_tb;
     $finish(0);
   endfunction
 
-  // APB master
-  // APB master, run from apb_clk so that its drives never race the slave's sampling
+  // APB master in an always block, because the simulator lets a task's nonblocking drives reach the slave at the same edge
   real core_rise_ns = 0.0;
   bit apb_request = 1'b0;
   bit apb_complete = 1'b0;
@@ -1148,7 +1147,7 @@ module ldpc_dec_tb;
     if (core_reset_width < 4.0 * clk_period)
       core_reset_width = 4.0 * clk_period;
 
-    // both resets, rst_n low for at least 20 clk cycles and three apb_clk periods
+    // both resets
     rst_n = 1'b0;
     apb_rst_n = 1'b0;
     #(25.0 * clk_period > 20.0 ? 25.0 * clk_period : 20.0);
