@@ -32,7 +32,7 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   RESULTS_DIR=$(CURDIR)/$(RESULTS) REPORTS_DIR=$(CURDIR)/$(REPORTS) LOG_DIR=$(CURDIR)/$(LOGS) \
   OBJECTS_DIR=$(CURDIR)/$(BUILD)/objects NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 
-.PHONY: all synth floorplan place ci-flow picture check-flow check-floorplan check-floorplan-test equiv report clean-flow FORCE
+.PHONY: all synth floorplan place ci-flow picture ir check-flow check-floorplan check-floorplan-test equiv report clean-flow FORCE
 all: place
 
 # stage keys
@@ -109,6 +109,12 @@ report: $(REPORTS)/place_timing.txt
 $(REPORTS)/place_timing.txt: $(RESULTS)/3_place.odb flow/report_place.tcl
 	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LIBS="$(FLOW_LIBS)" \
 	  $(call run_pnr,flow/report_place.tcl,$(LOGS)/3_report.log)
+
+# static drop of the grid, estimated at placement
+ir: $(RESULTS)/3_place.odb flow/ir_estimate.tcl
+	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) IR_LIBS="$(subst _SS_,_TT_,$(FLOW_LIBS))" \
+	  $(call run_pnr,flow/ir_estimate.tcl,$(LOGS)/3_ir.log)
+	@grep -h "Percentage drop" $(REPORTS)/place_ir_VDD.txt $(REPORTS)/place_ir_VSS.txt
 
 # checks on the placed design
 check-flow: $(RESULTS)/3_place.odb

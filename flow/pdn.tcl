@@ -5,12 +5,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# Rails on M1 and M2 feed M5 and M6 straps at the platform's pitch. M7 to M9 spread the current
-# from the block's supply pins, which are the M9 straps, so that the drop stays within 1% of the supply.
+# The block is held to 1% of drop, fed at its M9 pins, since the controller's grid adds its own.
+# M7 to M9 spread the current from those pins. The M5 straps stand at half the platform's pitch:
+# at 5.4 um the rails between them dropped 1.2% under the clock gates.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 1.2
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.4

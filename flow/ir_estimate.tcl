@@ -1,0 +1,36 @@
+# static drop of the supply grid, fed at the block's M9 pins, at the typical corner
+# Until the workload's activity exists, every net toggles at 0.2 of the clock. The SRAMs take the
+# power that the specification assumes for them.
+foreach lib $::env(IR_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/3_place.odb
+read_sdc $::env(RESULTS_DIR)/3_place.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# the platform leaves M8 and M9 without resistance
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
+estimate_parasitics -placement
+
+set_power_activity -global -activity 0.2
+set_power_activity -input -activity 0.2
+report_power > $::env(REPORTS_DIR)/place_power.txt
+
+set macro_power {fakeram_256x128 0.0035 fakeram_256x64 0.002}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $macro_power $master]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
+  }
+}
+
+set_pdnsim_net_voltage -net VDD -voltage 0.7
+set_pdnsim_net_voltage -net VSS -voltage 0
+foreach net {VDD VSS} {
+  with_output_to_variable report { analyze_power_grid -net $net -fed_at_ports }
+  puts $report
+  set drop [open $::env(REPORTS_DIR)/place_ir_$net.txt w]
+  puts $drop $report
+  close $drop
+}
