@@ -72,7 +72,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 
 # asynchronous resets
-# rst_n and apb_rst_n are asynchronous and reach only two-flop synchronizers, so only their wire is bounded
+# Each reset is given its own domain's clock at the port so that its paths are timed at all, and
+# rst_n and apb_rst_n reach only two-flop synchronizers, so only their wire is bounded.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$apb 0 [get_ports apb_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
 # asynchronous reset inputs have no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
