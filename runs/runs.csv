@@ -1,0 +1,6 @@
+run,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell area um2,cells,note
+flow-01,ae99671,placement,-0.574,-5193.09,0.009,0,-,14909.7,47726,scan_en counted from apb_clk as well; every scan_en path into clk fell under the 1 ns crossing bound
+flow-02,627fa42,placement,0.119,0.000,0.008,0,-,-,-,the flow's check found the three reset synchronizers' first stages unconstrained
+flow-03,2915632,placement,0.119,0.000,0.009,0,-,15176.5,49102,M5 straps at 2.7 um; static drop 1.19% to 0.85% (VDD) and 1.10% to 0.74% (VSS)
+flow-04,0d735f1,placement,0.118,0.000,0.008,0,-,-,-,equivalence of the placed netlist: paired registers inconclusive; mode replace proved it
+flow-05,490dca3,placement,0.119,0.000,0.009,0,-,15176.5,49102,ci-flow from a clean build in 42 s; loop stages L1 443 L2 549 L3 354 L4 502 ps
