@@ -437,6 +437,8 @@ module ldpc_dec_tb;
       fail("nothing was compared");
     if (errors == 0 && sent == 0)
       fail("no frame was sent");
+    if (errors == 0 && record_index < sent)
+      fail($sformatf("%0d frames got no status record", sent - record_index));
     $display("%s: %0d checks, %0d frames sent, %0d records compared, %0d data beats, %0d frames lost to core reset, %0d errors",
              test_name, checks, sent, record_index - lost, data_beats, lost, errors);
     if (errors == 0)
