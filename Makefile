@@ -32,8 +32,8 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   RESULTS_DIR=$(CURDIR)/$(RESULTS) REPORTS_DIR=$(CURDIR)/$(REPORTS) LOG_DIR=$(CURDIR)/$(LOGS) \
   OBJECTS_DIR=$(CURDIR)/$(BUILD)/objects NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 
-.PHONY: all synth floorplan place ci-flow picture ir check-flow check-floorplan check-floorplan-test equiv report clean-flow FORCE
-all: place
+.PHONY: all synth floorplan place ci-flow ci picture ir check-flow check-floorplan check-floorplan-test equiv report clean-flow FORCE
+all: place report ir picture
 
 # stage keys
 # A key holds the hash of its stage's inputs and of the key before it, and is rewritten only when
@@ -143,6 +143,12 @@ equiv: $(RESULTS)/3_place.def
 	$(call run_equiv,$(CURDIR)/$(BUILD)/equiv,$(RESULTS)/3_place.v,$(REPORTS)/synth/stages)
 
 ci-flow: place check-flow equiv check-floorplan
+
+# continuous integration: the design and bench checks of sign-off, the flow, and sign-off's early
+# checks on the placed design
+ci: ci-flow
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
 
 # picture of the placement
 picture: $(REPORTS)/place.png
