@@ -1,4 +1,5 @@
 run,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell area um2,cells,note
+flow-00,ae99671,synthesis,-0.146,-29.105,-,-,-,13704.0,41354,first synthesis; figures by ideal clocks and fan-out wires; core sized 190.94 x 146.88 um
 flow-01,ae99671,placement,-0.574,-5193.09,0.009,0,-,14909.7,47726,scan_en counted from apb_clk as well; every scan_en path into clk fell under the 1 ns crossing bound
 flow-02,627fa42,placement,0.119,0.000,0.008,0,-,-,-,the flow's check found the three reset synchronizers' first stages unconstrained
 flow-03,2915632,placement,0.119,0.000,0.009,0,-,15176.5,49102,M5 straps at 2.7 um; static drop 1.19% to 0.85% (VDD) and 1.10% to 0.74% (VSS)
