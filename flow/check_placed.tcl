@@ -1,11 +1,9 @@
-# the placed design against the flow's own rules: every endpoint constrained, every constraint
-# matching something, every macro legal and every supply pin connected
+# placed design
 foreach lib $::env(FLOW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/3_place.odb
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set faults 0
 
 # the committed constraints, read afresh, so that a name that matches nothing is reported

@@ -1,6 +1,4 @@
-# static drop of the supply grid, fed at the block's M9 pins, at the typical corner
-# Until the workload's activity exists, every net toggles at 0.2 of the clock. The SRAMs take the
-# power that the specification assumes for them.
+# placed design at the typical corner
 foreach lib $::env(IR_LIBS) {
   read_liberty $lib
 }
@@ -13,6 +11,9 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
 estimate_parasitics -placement
 
+# power
+# Until the workload's activity exists, every net toggles at 0.2 of the clock. The SRAMs take the
+# power that the specification assumes for them.
 set_power_activity -global -activity 0.2
 set_power_activity -input -activity 0.2
 report_power > $::env(REPORTS_DIR)/place_power.txt
@@ -25,6 +26,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# drop, fed at the block's M9 pins
 set_pdnsim_net_voltage -net VDD -voltage 0.7
 set_pdnsim_net_voltage -net VSS -voltage 0
 foreach net {VDD VSS} {

@@ -1,4 +1,4 @@
-# timing and congestion of the placed design, at the slow corner
+# placed design at the slow corner
 foreach lib $::env(FLOW_LIBS) {
   read_liberty $lib
 }

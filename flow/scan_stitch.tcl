@@ -1,7 +1,3 @@
-# scan chains, stitched by location
-# Sixteen chains run on clk and one on apb_clk. The clk flip-flops are dealt out to sixteen strips
-# from west to east with equal counts. Each chain runs down the west half of its strip and back up
-# the east half, so that it starts and ends near the macro row, where its pins are.
 set block [ord::get_db_block]
 
 # the pins were fixed in the floorplan, so the flow skipped its own first placement
@@ -122,6 +118,10 @@ foreach inst $scan_cells {
   }
 }
 
+# chains
+# Sixteen chains run on clk and one on apb_clk. The clk flip-flops are dealt out to sixteen strips
+# from west to east with equal counts. Each chain runs down the west half of its strip and back up
+# the east half, so that it starts and ends near the macro row, where its pins are.
 set chains {}
 set by_x [lmap entry [lsort -integer -index 1 [lmap inst $core_cells { list $inst {*}[centre $inst] }]] { lindex $entry 0 }]
 set count [llength $by_x]

@@ -1,10 +1,10 @@
-# full scan: every flip-flop becomes the kit's scan flip-flop of the same drive
-# The instance keeps its name and its D, CLK and QN nets. SE joins scan_en, and SI is left open
-# until the chains are stitched by location after the first global placement.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# every flip-flop becomes the kit's scan flip-flop of the same drive
+# The instance keeps its name and its D, CLK and QN nets. SE joins scan_en, and SI is left open
+# until the chains are stitched by location after the first global placement.
 set swapped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

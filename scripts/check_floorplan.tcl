@@ -1,4 +1,4 @@
-# the placed design against the floorplan and scan targets and the flow's settings
+# placed design
 set platform $::env(PLATFORM_DIR)
 foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef
              fakeram_256x128.lef fakeram_256x64.lef} {
