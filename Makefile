@@ -125,12 +125,12 @@ check-flow: $(RESULTS)/3_place.odb
 
 check-floorplan: $(RESULTS)/3_place.def
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(RESULTS)/3_place.def FLOW_CONFIG=flow/config.mk \
-	  openroad -exit -no_splash scripts/check_floorplan.tcl
+	  $(PIN) openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # the check must reject a placed design with known faults
 check-floorplan-test: $(RESULTS)/3_place.def
 	-PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(RESULTS)/3_place.def FLOW_CONFIG=flow/config.mk \
-	  EDIT=tests/cases/floorplan_faults.tcl openroad -exit -no_splash scripts/check_floorplan.tcl \
+	  EDIT=tests/cases/floorplan_faults.tcl $(PIN) openroad -exit -no_splash scripts/check_floorplan.tcl \
 	  > $(LOGS)/check_floorplan_test.log 2>&1
 	@grep "^fault:" $(LOGS)/check_floorplan_test.log || true
 	@grep -q "south pin 3 is s_axis_tdata.1., not s_axis_tdata.0." $(LOGS)/check_floorplan_test.log
@@ -147,15 +147,15 @@ ci-flow: place check-flow equiv check-floorplan
 # continuous integration: the design and bench checks of sign-off, the flow, and sign-off's early
 # checks on the placed design
 ci: ci-flow
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
-	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
+	$(PIN) signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench
+	$(PIN) signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(RESULTS)/3_place.def
 
 # picture of the placement
 picture: $(REPORTS)/place.png
 
 $(REPORTS)/place.png: $(RESULTS)/3_place.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(RESULTS)/3_place.def IMAGE=$@ \
-	  openroad -exit -no_splash scripts/picture.tcl > $(LOGS)/picture.log 2>&1
+	  $(PIN) openroad -exit -no_splash scripts/picture.tcl > $(LOGS)/picture.log 2>&1
 
 clean-flow:
 	rm -rf $(BUILD)
