@@ -5,3 +5,4 @@ flow-02,627fa42,placement,0.119,0.000,0.008,0,-,-,-,the flow's check found the t
 flow-03,2915632,placement,0.119,0.000,0.009,0,-,15176.5,49102,M5 straps at 2.7 um; static drop 1.19% to 0.85% (VDD) and 1.10% to 0.74% (VSS)
 flow-04,0d735f1,placement,0.118,0.000,0.008,0,-,-,-,equivalence of the placed netlist: paired registers inconclusive; mode replace proved it
 flow-05,490dca3,placement,0.119,0.000,0.009,0,-,15176.5,49102,ci-flow from a clean build in 42 s; loop stages L1 443 L2 549 L3 354 L4 502 ps
+flow-06,a592c46,placement,0.119,0.000,-0.016,0,-,15176.5,49102,early sign-off passes in func and shift; hold at FF with ideal clocks misses only on 211 SRAM inputs
