@@ -67,21 +67,22 @@ set_output_delay {*}$apb -max 1250 [get_ports {scan_out[16]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[16]}]
 
 # clock domain crossings
-# clk and apb_clk are asynchronous. Every crossing enters a two-flop synchronizer or is data held
-# steady while a synchronized handshake is high, so the wire is bounded to one core period and hold is not checked.
+# The acknowledge and the read data held while it is high cross from clk. Bounding the wire to one
+# core period keeps the held data ahead of its synchronized acknowledge.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
-# same reason, apb_clk to clk
+# The request and the address and write data held while it is high cross from apb_clk. Bounding
+# the wire to one core period keeps the held data ahead of its synchronized request.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
-# asynchronous crossing, no hold relation between the clocks
+# the clocks are asynchronous, so a crossing has no hold relation
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
-# asynchronous crossing, no hold relation between the clocks
+# the clocks are asynchronous, so a crossing has no hold relation
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 
 # asynchronous resets
-# Each reset is given its own domain's clock at the port so that its paths are timed at all, and
-# rst_n and apb_rst_n reach only two-flop synchronizers, so only their wire is bounded.
+# Each reset gets its own domain's clock at the port, so that its paths are timed at all.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$apb 0 [get_ports apb_rst_n]
+# rst_n and apb_rst_n are asynchronous and reach only two-flop synchronizers, so only their wire is bounded
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
-# asynchronous reset inputs have no hold relation to either clock
+# an asynchronous reset has no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
