@@ -33,8 +33,8 @@ module ldpc_dec (
 );
 
   // shift bits 6 down to the split are applied in L1 and L3
-  localparam int FWD_SPLIT = 3;
-  localparam int REV_SPLIT = 3;
+  localparam int FWD_SPLIT = 4;
+  localparam int REV_SPLIT = 5;
 
   // chains are stitched after placement
   assign scan_out = '0;
