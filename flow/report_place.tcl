@@ -32,21 +32,30 @@ foreach cell [all_registers -edge_triggered -cells] {
     }
   }
 }
-set table [open $reports/place_loop_stages.txt w]
 set paths [open $reports/place_loop_paths.txt w]
-puts $table [format "%-6s %-22s %-22s %10s %s" stage from to "slack ps" "worst path"]
+set found {}
 foreach {stage from to} [list L1 $rows [dict get $stages l1] L2 [dict get $stages l1] [dict get $stages l2] \
   L3 [dict get $stages l2] [dict get $stages l3] L4 [dict get $stages l3] $rows] \
   {from_name to_name} {{u_synd rows} u_flip.l1_* u_flip.l1_* u_flip.l2_* u_flip.l2_* u_flip.l3_* u_flip.l3_* {u_synd rows}} {
   set path [lindex [find_timing_paths -from $from -to $to -path_delay max] 0]
-  puts $paths "$stage"
+  lappend found [list $stage $from_name $to_name [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  puts $paths $stage
   with_output_to_variable text { report_checks -from $from -to $to -fields {fanout cap slew} -digits 1 }
   puts $paths $text
-  puts $table [format "%-6s %-22s %-22s %10.1f %s -> %s" $stage $from_name $to_name [get_property $path slack] \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $paths
+
+# each stage's slack above the loop's worst, which the specification holds within 150 ps
+set worst [tcl::mathfunc::min {*}[lmap entry $found { lindex $entry 3 }]]
+set table [open $reports/place_loop_stages.txt w]
+puts $table [format "%-6s %-13s %-13s %9s %11s  %s" stage from to "slack ps" "above worst" "worst path"]
+foreach entry $found {
+  lassign $entry stage from_name to_name slack start end
+  puts $table [format "%-6s %-13s %-13s %9.1f %11.1f  %s -> %s" $stage $from_name $to_name $slack \
+    [expr {$slack - $worst}] $start $end]
 }
 close $table
-close $paths
 
 report_design_area > $reports/place_area.txt
 report_cell_usage >> $reports/place_area.txt
