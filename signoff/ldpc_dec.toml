@@ -6,6 +6,16 @@ synth = "build/flow/results/1_synth.v"
 def = "build/flow/results/final.def"
 gds = "build/flow/results/final.gds"
 
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ldpc_dec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ldpc_dec_shift.sdc"]
+
+# memories
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
@@ -13,3 +23,33 @@ model = ["tb/models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
+
+# scan is added in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after the first global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each entering its domains only through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_apb.ack"]
+reason = "four-phase request and acknowledge between apb_clk and clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_addr", "u_apb.req_write", "u_apb.req_wdata", "u_apb.ack_rdata", "u_apb.ack_err"]
+reason = "address, direction and write data held while the request is high, read data and error held while the acknowledge is high"
+
+# power from the sustained workload, after the table load
+[power]
+workload = "test=workload"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
