@@ -51,4 +51,5 @@ export PIN_LAYER = M5
 # placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/clock_gates.tcl
 export SKIP_REPORT_METRICS = 1
