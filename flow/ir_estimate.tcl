@@ -30,7 +30,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_pdnsim_net_voltage -net VDD -voltage 0.7
 set_pdnsim_net_voltage -net VSS -voltage 0
 foreach net {VDD VSS} {
-  with_output_to_variable report { analyze_power_grid -net $net -fed_at_ports }
+  with_output_to_variable report { analyze_power_grid -net $net -fed_at_ports -voltage_file $::env(REPORTS_DIR)/place_ir_$net.csv }
   puts $report
   set drop [open $::env(REPORTS_DIR)/place_ir_$net.txt w]
   puts $drop $report
