@@ -6,3 +6,4 @@ flow-03,2915632,placement,0.119,0.000,0.009,0,-,15176.5,49102,M5 straps at 2.7 u
 flow-04,0d735f1,placement,0.118,0.000,0.008,0,-,-,-,equivalence of the placed netlist: paired registers inconclusive; mode replace proved it
 flow-05,490dca3,placement,0.119,0.000,0.009,0,-,15176.5,49102,ci-flow from a clean build in 42 s; loop stages L1 443 L2 549 L3 354 L4 502 ps
 flow-06,a592c46,placement,0.119,0.000,-0.016,0,-,15176.5,49102,early sign-off passes in func and shift; hold at FF with ideal clocks misses only on 211 SRAM inputs
+flow-07,9c7a1e5,placement,0.090,0.000,0.008,0,-,15122.8,48241,clock gates moved to their registers (73 um to 2 um); loop stages L1 507 L2 522 L3 383 L4 422 ps
