@@ -32,7 +32,7 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   RESULTS_DIR=$(CURDIR)/$(RESULTS) REPORTS_DIR=$(CURDIR)/$(REPORTS) LOG_DIR=$(CURDIR)/$(LOGS) \
   OBJECTS_DIR=$(CURDIR)/$(BUILD)/objects NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 
-.PHONY: all synth floorplan place ci-flow ci picture ir check-flow check-floorplan check-floorplan-test equiv report clean-flow FORCE
+.PHONY: all synth floorplan place cts report-cts ci-flow ci picture ir check-flow check-floorplan check-floorplan-test equiv report clean-flow FORCE
 all: place report ir picture
 
 # stage keys
@@ -46,7 +46,7 @@ $(KEYS)/$(1).key: $(2) FORCE
 endef
 
 $(eval $(call key,synth,$(RTL_FILES) design.json $(wildcard constraints/*.sdc) tools/synth.tcl tools/flow.mk))
-$(eval $(call key,2_1,$(KEYS)/synth.key flow/config.mk flow/outline.tcl flow/pins.tcl flow/macro_row.tcl flow/scan_swap.tcl))
+$(eval $(call key,2_1,$(KEYS)/synth.key flow/config.mk flow/rc.tcl flow/outline.tcl flow/pins.tcl flow/macro_row.tcl flow/scan_swap.tcl))
 $(eval $(call key,2_2,$(KEYS)/2_1.key flow/macros.tcl flow/macro_row.tcl))
 $(eval $(call key,2_3,$(KEYS)/2_2.key flow/taps.tcl))
 $(eval $(call key,2_4,$(KEYS)/2_3.key flow/pdn.tcl))
@@ -55,6 +55,7 @@ $(eval $(call key,3_3,$(KEYS)/3_1.key flow/clock_gates.tcl))
 $(eval $(call key,3_4,$(KEYS)/3_3.key))
 $(eval $(call key,3_5,$(KEYS)/3_4.key))
 $(eval $(call key,export,$(KEYS)/3_5.key flow/export.tcl))
+$(eval $(call key,4_1,$(KEYS)/3_5.key flow/sram_clock_detach.tcl flow/cts_repair.tcl))
 
 # synthesis
 synth: $(RESULTS)/1_synth.odb
@@ -102,6 +103,22 @@ $(RESULTS)/3_place.odb: $(KEYS)/3_5.key $(RESULTS)/3_4_place_resized.odb
 
 $(RESULTS)/3_place.def: $(KEYS)/export.key $(RESULTS)/3_place.odb
 	RESULTS_DIR=$(RESULTS) TAP_CELL=TAPCELL_ASAP7_75t_L $(call run_pnr,flow/export.tcl,$(LOGS)/3_export.log)
+
+# clock tree: SRAM clocks taken off, tree, SRAM clocks tapped early, constraints read again, repair
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(KEYS)/4_1.key $(RESULTS)/3_place.odb
+	$(ORFS) do-4_1_cts do-4_cts
+
+# clock report: insertion, spread, SRAM offsets and pins
+FAST_LIBS := $(subst _SS_,_FF_,$(FLOW_LIBS))
+
+report-cts: $(REPORTS)/cts_clock.txt
+
+$(REPORTS)/cts_clock.txt: $(RESULTS)/4_cts.odb flow/report_cts.tcl
+	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS="$(FLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  $(call run_pnr,flow/report_cts.tcl,$(LOGS)/4_report.log)
+	@cat $@
 
 # reports at placement: worst paths, syndrome loop stages, congestion
 report: $(REPORTS)/place_timing.txt

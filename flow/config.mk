@@ -20,6 +20,17 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
+# corners
+# Repair reads setup at the slow corner and hold at the fast one. The SRAM views are typical only and
+# serve both corners, with the derates that the constraints give them.
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz $(MACRO_LIBS)
+
+# wire values for estimates, the clock's on M5
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/rc.tcl
+
 # the platform assigns its own list after this file, so this one is an override
 override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R ICG* DFFHQN* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
 export DONT_USE_CELLS
@@ -53,3 +64,15 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/clock_gates.tcl
 export SKIP_REPORT_METRICS = 1
+
+# clock tree
+# BUFx12 cells throughout, skew held to 30 ps so that the port registers stay near the mean arrival.
+# Timing repair runs in the tree's own hook, after the SRAMs are clocked early and the constraints
+# are read again against the built tree.
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L -max_skew 30 -repair_clock_nets
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/sram_clock_detach.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TREE_SDC = $(PROJECT_DIR)/constraints/ldpc_dec_flow.sdc
+export SRAM_CLOCK_OFFSET = 110
+export HOLD_SLACK_MARGIN = 10
