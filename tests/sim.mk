@@ -1,0 +1,39 @@
+include tools/sim.mk
+
+SIM_DIR := build/sim
+SIM_PIN := taskset -c 11-12
+SIM_CELLS := $(SIM_DIR)/cells/asap7.v
+SIM_MACROS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+
+.PHONY: scan-sim scan-sim-test xprop-sim xprop-sim-test
+
+# the kit's models renamed to the L and SL cells, outside the repository
+$(SIM_CELLS): tests/scan/kit_cells.py
+	@mkdir -p $(@D)
+	python3 tests/scan/kit_cells.py $(PLATFORM_DIR)/verilog/stdcell $@
+
+# scan shift through every chain: make scan-sim SCAN_NETLIST=build/flow/results/6_final.v
+SCAN_NETLIST ?= $(RESULTS)/3_place.v
+SCAN_TEST := $(SIM_DIR)/scan/test
+SCAN_SIM = $(SIM_PIN) python3 tests/scan/scan_sim.py --cells $(SIM_CELLS) --models $(SIM_MACROS) \
+  --simulator "$(SIM_RUN)"
+
+scan-sim: $(SIM_CELLS)
+	$(SCAN_SIM) $(SCAN_NETLIST) $(SIM_DIR)/scan/$(notdir $(basename $(SCAN_NETLIST)))
+
+# the check must fail on two chains swapped at their ports and on a flip-flop that does not shift
+scan-sim-test: $(SIM_CELLS)
+	@mkdir -p $(SCAN_TEST)
+	python3 tests/cases/scan_faults.py swap $(SCAN_NETLIST) $(SCAN_TEST)/swap.v
+	-$(SCAN_SIM) $(SCAN_TEST)/swap.v $(SCAN_TEST)/swap > $(SCAN_TEST)/swap.log 2>&1
+	@grep -E "^fault:|mismatches$$|^scan-sim" $(SCAN_TEST)/swap.log | grep -v " 0 mismatches"
+	@grep -q "^fault: scan_out.3. traces back to scan_in.4., not scan_in.3.$$" $(SCAN_TEST)/swap.log
+	@grep -q "^fault: scan_out.4. traces back to scan_in.3., not scan_in.4.$$" $(SCAN_TEST)/swap.log
+	@grep -q "^scan-sim FAIL" $(SCAN_TEST)/swap.log
+	python3 tests/cases/scan_faults.py scan-enable $(SCAN_NETLIST) $(SCAN_TEST)/scan_enable.v
+	-$(SCAN_SIM) $(SCAN_TEST)/scan_enable.v $(SCAN_TEST)/scan_enable > $(SCAN_TEST)/scan_enable.log 2>&1
+	@grep -E "^fault:|mismatches$$|^scan-sim" $(SCAN_TEST)/scan_enable.log | grep -v " 0 mismatches"
+	@! grep -q "^fault:" $(SCAN_TEST)/scan_enable.log
+	@grep -q " [1-9][0-9]* mismatches$$" $(SCAN_TEST)/scan_enable.log
+	@grep -q "^scan-sim FAIL" $(SCAN_TEST)/scan_enable.log
+	@echo "scan-sim-test: PASS, both planted faults failed the check"
