@@ -1,0 +1,96 @@
+# measurement and closure checks
+# Each check reads one database (CHECK_DB, by default the placed one) and writes its table to
+# build/checks/STEM/NAME.txt, where STEM is the database's name. Each -test target runs its check on
+# a planted fault and passes only when the check fails with the expected message.
+CHECKS := build/checks
+CHECK_CPUS ?= 8-10
+CHECK_THREADS ?= 3
+CHECK_PIN := taskset -c $(CHECK_CPUS)
+CHECK_DB ?= $(RESULTS)/3_place.odb
+CHECK_SPEF ?=
+CHECK_SDC := constraints/ldpc_dec_func.sdc
+FLOORPLAN_DB ?= $(RESULTS)/2_floorplan.odb
+PLACED_DB := $(RESULTS)/3_place.odb
+CHECK_OUT = $(CHECKS)/$(basename $(notdir $(CHECK_DB)))
+TEST_OUT := $(CHECKS)/tests
+
+CHECK_NAMES := stage-table fanout vt-share utilization
+.PHONY: checks checks-test $(CHECK_NAMES) $(addsuffix -test,$(CHECK_NAMES))
+checks: $(CHECK_NAMES)
+checks-test: $(addsuffix -test,$(CHECK_NAMES))
+
+# $(1) script, $(2) database, $(3) report, $(4) log, $(5) further variables
+define run_check
+	@test -f $(2) || (echo "$(1): no database $(2)"; false)
+	@mkdir -p $(dir $(3)) $(dir $(4))
+	@echo "$(1) on $(2)$(if $(5), with $(5))"
+	@CHECK_DB=$(2) REPORT=$(3) CHECK_SDC=$(CHECK_SDC) SPEF=$(CHECK_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  FLOW_LIBS="$(FLOW_LIBS)" $(5) $(CHECK_PIN) $(PNR_BIN) -threads $(CHECK_THREADS) -exit $(1) > $(4) 2>&1
+endef
+
+# the same, expected to fail; the log is kept for the test's own greps
+define run_fault
+	@test -f $(2) || (echo "$(1): no database $(2)"; false)
+	@mkdir -p $(dir $(3)) $(dir $(4))
+	@echo "$(1) on $(2)$(if $(5), with $(5)), which must fail"
+	@! CHECK_DB=$(2) REPORT=$(3) CHECK_SDC=$(CHECK_SDC) SPEF=$(CHECK_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  FLOW_LIBS="$(FLOW_LIBS)" $(5) $(CHECK_PIN) $(PNR_BIN) -threads $(CHECK_THREADS) -exit $(1) > $(4) 2>&1
+endef
+
+# syndrome loop stages
+stage-table:
+	$(call run_check,scripts/stage_table.tcl,$(CHECK_DB),$(CHECK_OUT)/stage_table.txt,$(CHECK_OUT)/stage_table.log,REPORT_PATHS=$(CHECK_OUT)/stage_paths.txt) \
+	  || (tail -12 $(CHECK_OUT)/stage_table.log; false)
+	@cat $(CHECK_OUT)/stage_table.txt
+
+stage-table-test:
+	$(call run_fault,scripts/stage_table.tcl,$(PLACED_DB),$(TEST_OUT)/stage_faults.txt,$(TEST_OUT)/stage_faults.log,REPORT_PATHS=$(TEST_OUT)/stage_faults_paths.txt EDIT=tests/cases/stage_faults.tcl)
+	@grep "^spread" $(TEST_OUT)/stage_faults.log
+	@grep -q "^stage_table: failed" $(TEST_OUT)/stage_faults.log
+	@grep -q "^L4 .*u_flip.l3_rev\[481\]" $(TEST_OUT)/stage_faults.log
+	$(call run_fault,scripts/stage_table.tcl,$(PLACED_DB),$(TEST_OUT)/stage_no_path.txt,$(TEST_OUT)/stage_no_path.log,REPORT_PATHS=$(TEST_OUT)/stage_no_path_paths.txt EDIT=tests/cases/stage_no_path.tcl)
+	@grep "finds no path" $(TEST_OUT)/stage_no_path.log
+	@grep -q "^stage_table: stage L2 finds no path" $(TEST_OUT)/stage_no_path.log
+	@echo "stage-table-test: the moved L3 flip-flop and the cut L2 stage were both reported"
+
+# fanout of registers
+fanout:
+	$(call run_check,scripts/fanout.tcl,$(CHECK_DB),$(CHECK_OUT)/fanout.txt,$(CHECK_OUT)/fanout.log) \
+	  || (tail -28 $(CHECK_OUT)/fanout.log; false)
+	@cat $(CHECK_OUT)/fanout.txt
+
+fanout-test:
+	$(call run_fault,scripts/fanout.tcl,$(PLACED_DB),$(TEST_OUT)/fanout_merged.txt,$(TEST_OUT)/fanout_merged.log,EDIT=tests/cases/merge_copies.tcl)
+	@grep "^largest fanout" $(TEST_OUT)/fanout_merged.log
+	@grep -F 'u_ctrl.fwd_low_shift\[0\]$$_DFF_P_' $(TEST_OUT)/fanout_merged.txt
+	@grep -q "^fanout: failed" $(TEST_OUT)/fanout_merged.log
+	@awk '$$1 == "u_ctrl.fwd_low_shift\\[0\\]$$_DFF_P_" && $$3 > 24 { found = 1 } END { exit !found }' $(TEST_OUT)/fanout_merged.txt
+	@echo "fanout-test: the merged shift copy was found over the limit"
+
+# share of SLVT cells
+vt-share:
+	$(call run_check,scripts/vt_share.tcl,$(CHECK_DB),$(CHECK_OUT)/vt_share.txt,$(CHECK_OUT)/vt_share.log) \
+	  || (tail -14 $(CHECK_OUT)/vt_share.log; false)
+	@cat $(CHECK_OUT)/vt_share.txt
+
+vt-share-test:
+	$(call run_fault,scripts/vt_share.tcl,$(PLACED_DB),$(TEST_OUT)/vt_swapped.txt,$(TEST_OUT)/vt_swapped.log,EDIT=tests/cases/vt_swap.tcl)
+	@grep "^SLVT share" $(TEST_OUT)/vt_swapped.log
+	@grep -q "^vt_share: failed" $(TEST_OUT)/vt_swapped.log
+	@echo "vt-share-test: a design with a third of its cells in SLVT was rejected"
+
+# utilization, starting and current
+utilization:
+	$(call run_check,scripts/utilization.tcl,$(FLOORPLAN_DB),$(CHECKS)/2_floorplan/utilization.txt,$(CHECKS)/2_floorplan/utilization.log) \
+	  || (tail -16 $(CHECKS)/2_floorplan/utilization.log; false)
+	@cat $(CHECKS)/2_floorplan/utilization.txt
+	$(call run_check,scripts/utilization.tcl,$(CHECK_DB),$(CHECK_OUT)/utilization.txt,$(CHECK_OUT)/utilization.log) \
+	  || (tail -16 $(CHECK_OUT)/utilization.log; false)
+	@cat $(CHECK_OUT)/utilization.txt
+
+utilization-test:
+	$(call run_fault,scripts/utilization.tcl,$(FLOORPLAN_DB),$(TEST_OUT)/outline.txt,$(TEST_OUT)/outline.log,EDIT=tests/cases/outline_faults.tcl)
+	@grep -E "^(core aspect|starting)" $(TEST_OUT)/outline.log
+	@grep -q "^core aspect 1.4[0-9]*, not 1.3" $(TEST_OUT)/outline.log
+	@grep -q "^starting utilization is off its target" $(TEST_OUT)/outline.log
+	@echo "utilization-test: the widened outline failed on both aspect and utilization"
