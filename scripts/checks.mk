@@ -7,14 +7,19 @@ CHECK_CPUS ?= 8-10
 CHECK_THREADS ?= 3
 CHECK_PIN := taskset -c $(CHECK_CPUS)
 CHECK_DB ?= $(RESULTS)/3_place.odb
-CHECK_SPEF ?=
+# a routed database is timed with the flow's SPEF of the same name, where there is one
+CHECK_SPEF ?= $(wildcard $(basename $(CHECK_DB)).spef)
+TREE_SPEF ?= $(wildcard $(basename $(TREE_DB)).spef)
 CHECK_SDC := constraints/ldpc_dec_func.sdc
 FLOORPLAN_DB ?= $(RESULTS)/2_floorplan.odb
 PLACED_DB := $(RESULTS)/3_place.odb
 CHECK_OUT = $(CHECKS)/$(basename $(notdir $(CHECK_DB)))
 TEST_OUT := $(CHECKS)/tests
 
-CHECK_NAMES := stage-table fanout vt-share utilization
+# the latest database with a clock tree, if the flow has made one
+TREE_DB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb))
+
+CHECK_NAMES := stage-table fanout vt-share utilization clock-report macro-pins
 .PHONY: checks checks-test $(CHECK_NAMES) $(addsuffix -test,$(CHECK_NAMES))
 checks: $(CHECK_NAMES)
 checks-test: $(addsuffix -test,$(CHECK_NAMES))
@@ -94,3 +99,33 @@ utilization-test:
 	@grep -q "^core aspect 1.4[0-9]*, not 1.3" $(TEST_OUT)/outline.log
 	@grep -q "^starting utilization is off its target" $(TEST_OUT)/outline.log
 	@echo "utilization-test: the widened outline failed on both aspect and utilization"
+
+# clock tree: insertion, skew and the SRAMs' early clock
+clock-report:
+	@test -n "$(TREE_DB)" || (echo "clock-report: no database with a clock tree in $(RESULTS)"; false)
+	$(call run_check,scripts/clock_report.tcl,$(TREE_DB),$(CHECKS)/$(basename $(notdir $(TREE_DB)))/clock_report.txt,$(CHECKS)/$(basename $(notdir $(TREE_DB)))/clock_report.log,SPEF=$(TREE_SPEF)) \
+	  || (tail -30 $(CHECKS)/$(basename $(notdir $(TREE_DB)))/clock_report.log; false)
+	@cat $(CHECKS)/$(basename $(notdir $(TREE_DB)))/clock_report.txt
+
+clock-report-test:
+	$(call run_fault,scripts/clock_report.tcl,$(PLACED_DB),$(TEST_OUT)/clock_no_tree.txt,$(TEST_OUT)/clock_no_tree.log)
+	@grep "no clock tree" $(TEST_OUT)/clock_no_tree.log
+	@grep -q "^clock_report: failed, .* has no clock tree" $(TEST_OUT)/clock_no_tree.log
+	@test -n "$(TREE_DB)" || (echo "clock-report-test: no database with a clock tree, so the late macro clock is untried"; false)
+	$(call run_fault,scripts/clock_report.tcl,$(TREE_DB),$(TEST_OUT)/clock_late_macro.txt,$(TEST_OUT)/clock_late_macro.log,SPEF= EDIT=tests/cases/late_macro_clock.tcl)
+	@grep "^u_page0.u_macro" $(TEST_OUT)/clock_late_macro.log
+	@grep -q "^u_page0.u_macro: early by [-0-9.]* ps at ff, less than 60 ps" $(TEST_OUT)/clock_late_macro.log
+	@echo "clock-report-test: the placed design and the late page buffer clock were both rejected"
+
+# SRAM pins
+macro-pins:
+	$(call run_check,scripts/macro_pins.tcl,$(CHECK_DB),$(CHECK_OUT)/macro_pins.txt,$(CHECK_OUT)/macro_pins.log,REPORT_PINS=$(CHECK_OUT)/macro_pin_list.txt) \
+	  || (tail -40 $(CHECK_OUT)/macro_pins.log; false)
+	@cat $(CHECK_OUT)/macro_pins.txt
+
+macro-pins-test:
+	$(call run_fault,scripts/macro_pins.tcl,$(PLACED_DB),$(TEST_OUT)/macro_pin_faults.txt,$(TEST_OUT)/macro_pin_faults.log,REPORT_PINS=$(TEST_OUT)/macro_pin_faults_list.txt EDIT=tests/cases/macro_pin_faults.tcl)
+	@grep "^macro_pins: " $(TEST_OUT)/macro_pin_faults.log
+	@grep -q "^macro_pins: no path through u_flag1.u_macro/we_in" $(TEST_OUT)/macro_pin_faults.log
+	@grep -q "^macro_pins: failed, 1 pins could not be measured" $(TEST_OUT)/macro_pin_faults.log
+	@echo "macro-pins-test: the open write enable of u_flag1 was found"

@@ -20,7 +20,7 @@ read_sdc $::env(CHECK_SDC)
 if {$tree} {
   set_propagated_clock [all_clocks]
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 
 # parasitics: the SPEF where one is given, else estimated from the placement
 set routed 0
