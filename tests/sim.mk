@@ -37,3 +37,27 @@ scan-sim-test: $(SIM_CELLS)
 	@grep -q " [1-9][0-9]* mismatches$$" $(SCAN_TEST)/scan_enable.log
 	@grep -q "^scan-sim FAIL" $(SCAN_TEST)/scan_enable.log
 	@echo "scan-sim-test: PASS, both planted faults failed the check"
+
+# four-state run from power-up, on the RTL and on the synthesized netlist
+XPROP_NETLIST ?= $(RESULTS)/1_synth.v
+XPROP_TEST := $(SIM_DIR)/xprop/test
+XPROP_SIM = $(SIM_PIN) python3 tests/xprop/xprop_sim.py --simulator "$(SIM_RUN)"
+
+xprop-sim: $(SIM_CELLS)
+	$(XPROP_SIM) $(SIM_DIR)/xprop/rtl --models $(SIM_MACROS) tb/models/ICGx1_ASAP7_75t_L.v
+	$(XPROP_SIM) $(SIM_DIR)/xprop/$(notdir $(basename $(XPROP_NETLIST))) --netlist $(XPROP_NETLIST) \
+	  --cells $(SIM_CELLS) --models $(SIM_MACROS)
+
+# the check must see the X of a register whose reset was taken out of a copy of the RTL
+xprop-sim-test:
+	rm -rf $(XPROP_TEST)
+	mkdir -p $(XPROP_TEST)
+	cp -r rtl $(XPROP_TEST)/
+	patch -s -p1 -d $(XPROP_TEST) < tests/cases/xprop_no_reset.patch
+	-$(XPROP_SIM) $(XPROP_TEST) --rtl-root $(XPROP_TEST) --models $(SIM_MACROS) tb/models/ICGx1_ASAP7_75t_L.v \
+	  > $(XPROP_TEST)/run.log 2>&1
+	@grep -m 3 "control output unknown" $(XPROP_TEST)/run.log || true
+	@grep "^xprop-sim" $(XPROP_TEST)/run.log || true
+	@grep -q "s_axis_tready x" $(XPROP_TEST)/run.log
+	@grep -q "^xprop-sim FAIL" $(XPROP_TEST)/run.log
+	@echo "xprop-sim-test: PASS, the X of the unreset in_frame reached s_axis_tready"
