@@ -19,7 +19,7 @@ TEST_OUT := $(CHECKS)/tests
 # the latest database with a clock tree, if the flow has made one
 TREE_DB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb))
 
-CHECK_NAMES := stage-table fanout vt-share utilization clock-report macro-pins
+CHECK_NAMES := stage-table fanout clone-fanout vt-share utilization clock-report macro-pins
 .PHONY: checks checks-test $(CHECK_NAMES) $(addsuffix -test,$(CHECK_NAMES))
 checks: $(CHECK_NAMES)
 checks-test: $(addsuffix -test,$(CHECK_NAMES))
@@ -71,6 +71,21 @@ fanout-test:
 	@grep -q "^fanout: failed" $(TEST_OUT)/fanout_merged.log
 	@awk '$$1 == "u_ctrl.fwd_low_shift\\[0\\]$$_DFF_P_" && $$3 > 24 { found = 1 } END { exit !found }' $(TEST_OUT)/fanout_merged.txt
 	@echo "fanout-test: the merged shift copy was found over the limit"
+
+# register cloning in the repair step, tried on a copy of the placed design
+clone-fanout:
+	$(call run_check,flow/clone_fanout.tcl,$(PLACED_DB),$(CHECKS)/clone/clone_fanout.txt,$(CHECKS)/clone/clone_fanout.log,CLONE_OUT=$(CHECKS)/clone/3_place_cloned) \
+	  || (tail -30 $(CHECKS)/clone/clone_fanout.log; false)
+	@cat $(CHECKS)/clone/clone_fanout.txt
+
+clone-fanout-test:
+	$(call run_check,flow/clone_fanout.tcl,$(PLACED_DB),$(TEST_OUT)/clone_merged.txt,$(TEST_OUT)/clone_merged.log,EDIT=tests/cases/merge_copies.tcl) \
+	  || (tail -30 $(TEST_OUT)/clone_merged.log; false)
+	@grep -E "^(before|after|legal|clone_fanout)" $(TEST_OUT)/clone_merged.log
+	@grep -q "^legal: detailed placement and check_placement passed" $(TEST_OUT)/clone_merged.log
+	@grep -q "^after: .* 0 registers over the limit" $(TEST_OUT)/clone_merged.log
+	@grep -qF 'clone u_ctrl.fwd_low_shift\[0\]$$_DFF_P_ ' $(TEST_OUT)/clone_merged.log
+	@echo "clone-fanout-test: the merged shift copy was cloned back under the limit, and placement stayed legal"
 
 # share of SLVT cells
 vt-share:
