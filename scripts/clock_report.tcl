@@ -27,13 +27,20 @@ set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 source flow/rc.tcl
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef -corner ss $::env(SPEF)
   read_spef -corner ff $::env(SPEF)
   set parasitics "read from $::env(SPEF)"
 } else {
   estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  set parasitics [expr {$routed ? "estimated from placement, since no SPEF was given for this routed database" : "estimated from placement"}]
 }
 
 # the rising edge at a clock pin, midway between early and late, in ps

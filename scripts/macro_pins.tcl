@@ -22,13 +22,20 @@ if {$tree} {
   set_propagated_clock [all_clocks]
 }
 source flow/rc.tcl
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef -corner ss $::env(SPEF)
   read_spef -corner ff $::env(SPEF)
   set parasitics "read from $::env(SPEF)"
 } else {
   estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  set parasitics [expr {$routed ? "estimated from placement, since no SPEF was given for this routed database" : "estimated from placement"}]
 }
 
 # worst slack through a pin, or "" where no path passes it
