@@ -1,7 +1,6 @@
 # measurement and closure checks
-# Each check reads one database (CHECK_DB, by default the placed one) and writes its table to
-# build/checks/STEM/NAME.txt, where STEM is the database's name. Each -test target runs its check on
-# a planted fault and passes only when the check fails with the expected message.
+# Tables go to build/checks/STEM/NAME.txt, where STEM names the database. A -test target passes
+# only when its check fails on the planted fault with the expected message.
 CHECKS := build/checks
 CHECK_CPUS ?= 8-10
 CHECK_THREADS ?= 3
@@ -38,7 +37,7 @@ define run_fault
 	@test -f $(2) || (echo "$(1): no database $(2)"; false)
 	@mkdir -p $(dir $(3)) $(dir $(4))
 	@echo "$(1) on $(2)$(if $(5), with $(5)), which must fail"
-	@! CHECK_DB=$(2) REPORT=$(3) CHECK_SDC=$(CHECK_SDC) SPEF=$(CHECK_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	@! CHECK_DB=$(2) REPORT=$(3) CHECK_SDC=$(CHECK_SDC) SPEF= PLATFORM_DIR=$(PLATFORM_DIR) \
 	  FLOW_LIBS="$(FLOW_LIBS)" $(5) $(CHECK_PIN) $(PNR_BIN) -threads $(CHECK_THREADS) -exit $(1) > $(4) 2>&1
 endef
 
