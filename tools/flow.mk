@@ -10,8 +10,8 @@ define run_synthesis
 	$(PIN) $(SYNTH_BIN) tools/synth.tcl $(1) $(RTL_FILES) > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; false)
 endef
 
-# the OpenROAD flow, run by laypnr
-ORFS_TOOLS := OPENROAD_EXE=$(PNR_BIN)
+# the OpenROAD flow, run by laypnr; its tree builder spends skew on timing unless -max_skew bounds it
+ORFS_TOOLS := OPENROAD_EXE=$(PNR_BIN) CTS_SKEW_ARGS="-max_skew 30"
 
 # a script of OpenROAD commands, run by laypnr; $(1) script, $(2) log
 define run_pnr
