@@ -65,6 +65,69 @@ proc clone_loads {net} {
   list $sinks $ports $repeaters
 }
 
+# what drives a pin, through buffers and inverters, and through clock gates for a clock pin:
+# {port NAME} or {cell INST}
+proc clone_source {iterm} {
+  while 1 {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[clone_repeater $inst] ne ""} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal]} {
+          set iterm $pin
+        }
+      }
+    } else {
+      return [list cell $inst]
+    }
+  }
+}
+
+proc clone_clock {inst} {
+  lindex [clone_source [$inst findITerm CLK]] 1
+}
+
+# synchronizer stages
+# A first stage takes a port or another clock's register into D, and a second stage takes a first
+# stage. Copies of a second stage would each resolve the first stage on their own, so a late
+# resolution could release parts of the design a cycle apart. Such a register is held back, and a
+# distribution register behind it, which can be cloned safely, is for the RTL to add.
+proc clone_first_stage {inst} {
+  lassign [clone_source [$inst findITerm D]] kind source
+  switch $kind {
+    port { return 1 }
+    cell { return [expr {[[$source getMaster] isSequential] && ![[$source getMaster] isBlock] && [clone_clock $source] ne [clone_clock $inst]}] }
+    default { return 0 }
+  }
+}
+
+proc clone_synchronizer {inst} {
+  if {[clone_first_stage $inst]} {
+    return 1
+  }
+  lassign [clone_source [$inst findITerm D]] kind source
+  expr {$kind eq "cell" && [[$source getMaster] isSequential] && ![[$source getMaster] isBlock] && [clone_first_stage $source]}
+}
+
 proc clone_candidates {} {
   set found {}
   foreach inst [$::clone_block getInsts] {
@@ -329,17 +392,23 @@ set before_wns [clone_worst_slack]
 set lines {}
 set added 0
 set first_over ""
+set held {}
 for {set round 1} {$round <= 8} {incr round} {
   set over {}
   foreach entry [clone_candidates] {
     lassign $entry inst loads
-    if {$loads > $::clone_limit} {
-      set slack [get_property [get_pins "[$inst getName]/QN"] slack_max]
-      lappend over [list $inst $loads $slack]
+    if {$loads <= $::clone_limit} {
+      continue
     }
+    if {[clone_synchronizer $inst]} {
+      dict set held [$inst getName] $loads
+      continue
+    }
+    set slack [get_property [get_pins "[$inst getName]/QN"] slack_max]
+    lappend over [list $inst $loads $slack]
   }
   if {$first_over eq ""} {
-    set first_over [llength $over]
+    set first_over [expr {[llength $over] + [dict size $held]}]
   }
   if {![llength $over]} {
     break
@@ -354,7 +423,10 @@ for {set round 1} {$round <= 8} {incr round} {
   estimate_parasitics -placement
 }
 if {!$added} {
-  lappend lines "clone_fanout: no register drives more than $::clone_limit loads, nothing cloned"
+  lappend lines "clone_fanout: no register that may be cloned drives more than $::clone_limit loads, nothing cloned"
+}
+dict for {name loads} $held {
+  lappend lines "held back: $name drives $loads loads but is a synchronizer stage"
 }
 
 # what is left
@@ -367,13 +439,13 @@ foreach entry [clone_candidates] {
     set largest $loads
     set largest_name [$inst getName]
   }
-  if {$loads > $::clone_limit} {
+  if {$loads > $::clone_limit && ![dict exists $held [$inst getName]]} {
     incr remaining
   }
 }
 lappend lines [format "before: %d registers over %d loads, worst setup slack %.1f ps" $first_over $::clone_limit $before_wns]
-lappend lines [format "after: %d clones added in %d rounds, largest fanout %d loads (%s), %d registers over the limit, worst setup slack %.1f ps" \
-  $added [expr {min($round, 8)}] $largest $largest_name $remaining [clone_worst_slack]]
+lappend lines [format "after: %d clones added in %d rounds, largest fanout %d loads (%s), %d registers over the limit and %d held back, worst setup slack %.1f ps" \
+  $added [expr {min($round, 8)}] $largest $largest_name $remaining [dict size $held] [clone_worst_slack]]
 
 if {$::clone_standalone} {
   detailed_placement
@@ -402,4 +474,13 @@ puts [join $lines \n]
 if {$remaining} {
   error "clone_fanout: $remaining registers still drive more than $::clone_limit loads"
 }
-puts "clone_fanout: passed"
+
+# a held-back register misses the limit, which the fanout check reports; the flow goes on
+if {$largest > $::clone_limit} {
+  puts "clone_fanout: the limit is still missed, largest fanout $largest loads on $largest_name"
+  if {$::clone_standalone} {
+    exit 1
+  }
+} else {
+  puts "clone_fanout: passed"
+}

@@ -77,13 +77,18 @@ clone-fanout:
 	  || (tail -30 $(CHECKS)/clone/clone_fanout.log; false)
 	@cat $(CHECKS)/clone/clone_fanout.txt
 
+# The held-back reset synchronizer still misses the limit here, so the run's status is not the
+# test's; the greps are.
 clone-fanout-test:
-	$(call run_check,flow/clone_fanout.tcl,$(PLACED_DB),$(TEST_OUT)/clone_merged.txt,$(TEST_OUT)/clone_merged.log,EDIT=tests/cases/merge_copies.tcl) \
-	  || (tail -30 $(TEST_OUT)/clone_merged.log; false)
-	@grep -E "^(before|after|legal|clone_fanout)" $(TEST_OUT)/clone_merged.log
+	@mkdir -p $(TEST_OUT)
+	@echo "flow/clone_fanout.tcl on $(PLACED_DB) with EDIT=tests/cases/merge_copies.tcl"
+	-@CHECK_DB=$(PLACED_DB) REPORT=$(TEST_OUT)/clone_merged.txt CHECK_SDC=$(CHECK_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  FLOW_LIBS="$(FLOW_LIBS)" EDIT=tests/cases/merge_copies.tcl $(CHECK_PIN) $(PNR_BIN) -threads $(CHECK_THREADS) \
+	  -exit flow/clone_fanout.tcl > $(TEST_OUT)/clone_merged.log 2>&1
+	@grep -E "^(before|after|legal|held|clone_fanout)" $(TEST_OUT)/clone_merged.log
+	@grep -qF 'clone u_ctrl.fwd_low_shift\[0\]$$_DFF_P_ ' $(TEST_OUT)/clone_merged.log
 	@grep -q "^legal: detailed placement and check_placement passed" $(TEST_OUT)/clone_merged.log
 	@grep -q "^after: .* 0 registers over the limit" $(TEST_OUT)/clone_merged.log
-	@grep -qF 'clone u_ctrl.fwd_low_shift\[0\]$$_DFF_P_ ' $(TEST_OUT)/clone_merged.log
 	@echo "clone-fanout-test: the merged shift copy was cloned back under the limit, and placement stayed legal"
 
 # share of SLVT cells
