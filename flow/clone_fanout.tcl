@@ -1,6 +1,6 @@
-# Run on its own, with CHECK_DB set, the script loads that database, clones, legalizes and
-# reports; sourced as a flow hook it works on the design that the step has loaded and leaves
-# legalization to the flow's detailed placement.
+# standalone run
+# With CHECK_DB set and no design loaded, the script reads the database itself and legalizes after
+# cloning. As a flow hook it leaves legalization to the flow's detailed placement.
 set ::clone_standalone [expr {[info exists ::env(CHECK_DB)] && [ord::get_db_block] eq "NULL"}]
 if {$::clone_standalone} {
   foreach lib $::env(FLOW_LIBS) {
@@ -15,6 +15,12 @@ if {$::clone_standalone} {
 }
 set ::clone_block [ord::get_db_block]
 set ::clone_limit 24
+set ::clone_macros {}
+foreach inst [$::clone_block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend ::clone_macros $inst
+  }
+}
 
 # a buffer or inverter passes its loads on to the net that it drives
 proc clone_repeater {inst} {
@@ -159,10 +165,7 @@ proc clone_spot {x y master} {
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
   set halo [expr {2 * [$::clone_block getDbUnitsPerMicron]}]
-  foreach inst [$::clone_block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
+  foreach inst $::clone_macros {
     set box [$inst getBBox]
     set west [expr {[$box xMin] - $halo - [$master getWidth]}]
     set east [expr {[$box xMax] + $halo}]
@@ -185,7 +188,7 @@ proc clone_spot {x y master} {
   list $x $y
 }
 
-# split sinks by location into groups of at most size: strips by x, then runs by y within each strip
+# split sinks by location into about as many groups as asked: strips by x, then runs by y in each
 proc clone_split {sinks groups} {
   set located [lmap sink $sinks { list $sink {*}[clone_centre [[lindex $sink 0] getInst]] }]
   set strips [expr {int(ceil(sqrt($groups)))}]
@@ -334,7 +337,9 @@ proc clone_register {inst} {
     if {$fits && ($keep >= 0 || $home_capacity == 0)} {
       break
     }
-    incr groups
+    if {[incr groups] > [llength $movable] + 1} {
+      error "clone_fanout: the loads of $name cannot be split into groups of $capacity"
+    }
   }
 
   # clones, each with the same D, clock and scan enable as the original

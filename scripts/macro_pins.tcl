@@ -40,7 +40,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 
 # worst slack through a pin, or "" where no path passes it
 proc pin_slack {pin delay scene} {
-  set path [lindex [find_timing_paths -through $pin -path_delay $delay -scenes $scene] 0]
+  set path [lindex [find_timing_paths -through $pin -path_delay $delay -scenes $scene -sort_by_slack] 0]
   if {$path eq ""} {
     return ""
   }

@@ -76,7 +76,7 @@ foreach {stage from to from_name to_name} [list \
     set failed 1
     continue
   }
-  set path [lindex [find_timing_paths -from $from -to [data_pins $to] -path_delay max] 0]
+  set path [lindex [find_timing_paths -from $from -to [data_pins $to] -path_delay max -sort_by_slack] 0]
   if {$path eq ""} {
     puts "stage_table: stage $stage finds no path from $from_name to $to_name"
     set failed 1
