@@ -9,6 +9,11 @@ module ldpc_dec_tb;
   localparam real RUN_LIMIT_NS = 3000000.0;
   localparam real APB_HALF_NS = 2.502;
 
+  // A read set up at the first edge after an APB reset finds the slave in reset for two more edges,
+  // and the slave then holds its request low four cycles so that a late acknowledge of the cut
+  // access drains first. With the handshake after it, the read has at least eight wait states.
+  localparam int APB_RESET_WAITS = 8;
+
   localparam logic [11:0] CTRL = 12'h000;
   localparam logic [11:0] STATUS = 12'h004;
   localparam logic [11:0] ITER = 12'h008;
@@ -458,6 +463,7 @@ module ldpc_dec_tb;
   logic [31:0] result_data = '0;
   bit result_error = 1'b0;
   bit result_cut = 1'b0;
+  int result_waits = 0;
   int apb_phase = 0;
   int apb_waited = 0;
   bit core_steady = 1'b0;
@@ -489,6 +495,7 @@ module ldpc_dec_tb;
         core_steady &= rst_n;
         if (!apb_rst_n || apb_pready || apb_waited > 400) begin
           result_cut = !apb_rst_n;
+          result_waits = apb_waited;
           result_data = apb_prdata;
           result_error = apb_pslverr;
           if (apb_rst_n && !apb_pready)
@@ -843,6 +850,31 @@ module ldpc_dec_tb;
     join
     restart_after_core_reset(0);
     queue_frame(1);
+    wait_idle();
+
+    // A glitch on rst_n, far shorter than the reset minimum, reaches the core synchronizer at the
+    // edge that takes a one-beat frame, so the core is reset at exactly the edge where that frame
+    // is skipped. The skipped frame's page release must not outlive the reset.
+    expect_frame(-1);
+    queue_beats(-1, 0, 1, 1'b1, 1'b1);
+    do
+      @(negedge clk);
+    while (!(s_axis_tvalid && s_axis_tready && s_axis_tlast) && !finished);
+    rst_n = 1'b0;
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    core_rise_ns = $realtime;
+    drop_expected();
+    wait_cycles(10);
+    apb_read_check(CTRL, 32'h0);
+    apb_read_check(STATUS, 32'h1);
+    enabled = 1'b0;
+    config_valid = 1'b0;
+    program_config(frame_config(2));
+    enable_block();
+    queue_frame(2);
+    queue_frame(3);
     finish_run();
   endtask
 
@@ -879,6 +911,9 @@ module ldpc_dec_tb;
         apb_reset_pulse_at(edges, 1.1);
       join
       apb_read_check(ITER, current_config[95:64] & ITER_MASK);
+      check(result_waits >= APB_RESET_WAITS,
+            $sformatf("ITER read right after an APB reset ended after %0d wait states, fewer than %0d",
+                      result_waits, APB_RESET_WAITS));
     end
 
     // writes cut the same way, of a threshold that three-iteration decodes never use
