@@ -27,12 +27,17 @@ EQUIV_LIBS := $(LVT_SS_LIBS) $(subst LVT,SLVT,$(LVT_SS_LIBS)) $(MACRO_LIBS)
 
 include tools/flow.mk
 
+# measurement checks, on the flow's own cores
+CHECK_CPUS := $(CPUS)
+CHECK_THREADS := $(THREADS)
+include scripts/checks.mk
+
 ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(CURDIR)/$(BUILD) \
   RESULTS_DIR=$(CURDIR)/$(RESULTS) REPORTS_DIR=$(CURDIR)/$(REPORTS) LOG_DIR=$(CURDIR)/$(LOGS) \
   OBJECTS_DIR=$(CURDIR)/$(BUILD)/objects NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 
-.PHONY: all synth floorplan place cts report-cts ci-flow ci picture ir check-flow check-floorplan check-floorplan-test equiv report clean-flow FORCE
+.PHONY: all synth floorplan place cts report-cts grt route finish eco ci-flow ci picture ir check-flow check-floorplan check-floorplan-test equiv report clean-flow FORCE
 all: place report ir picture
 
 # stage keys
@@ -52,10 +57,14 @@ $(eval $(call key,2_3,$(KEYS)/2_2.key flow/taps.tcl))
 $(eval $(call key,2_4,$(KEYS)/2_3.key flow/pdn.tcl))
 $(eval $(call key,3_1,$(KEYS)/2_4.key flow/scan_stitch.tcl))
 $(eval $(call key,3_3,$(KEYS)/3_1.key flow/clock_gates.tcl))
-$(eval $(call key,3_4,$(KEYS)/3_3.key))
+$(eval $(call key,3_4,$(KEYS)/3_3.key flow/clone_fanout.tcl))
 $(eval $(call key,3_5,$(KEYS)/3_4.key))
 $(eval $(call key,export,$(KEYS)/3_5.key flow/export.tcl))
 $(eval $(call key,4_1,$(KEYS)/3_5.key flow/sram_clock_detach.tcl flow/cts_repair.tcl))
+$(eval $(call key,5_1,$(KEYS)/4_1.key))
+$(eval $(call key,5_2,$(KEYS)/5_1.key))
+$(eval $(call key,6_1,$(KEYS)/5_2.key))
+$(eval $(call key,eco,$(KEYS)/6_1.key flow/eco.tcl))
 
 # synthesis
 synth: $(RESULTS)/1_synth.odb
@@ -110,8 +119,46 @@ cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(KEYS)/4_1.key $(RESULTS)/3_place.odb
 	$(ORFS) do-4_1_cts do-4_cts
 
-# clock report: insertion, spread, SRAM offsets and pins
+# routing: global route with repair, detailed route, fillers
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_1_grt.odb: $(KEYS)/5_1.key $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(KEYS)/5_2.key $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# finishing: the routed database, DEF, netlist and parasitics, and the stream
+finish: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.odb: $(KEYS)/6_1.key $(RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+# ECO on the routed database: hold, setup, slew and load repaired on extracted wires, rerouted
+# incrementally, and streamed again. ECO_SPEF_DIR names sign-off's parasitics when they are at hand.
 FAST_LIBS := $(subst _SS_,_FF_,$(FLOW_LIBS))
+GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+ECO_SPEF_DIR ?=
+eco: $(RESULTS)/final.gds
+
+$(RESULTS)/final.def: $(KEYS)/eco.key $(RESULTS)/6_final.odb
+	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS="$(FLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules HOLD_SLACK_MARGIN=10 \
+	  $(if $(ECO_SPEF_DIR),ECO_SPEF_SLOW=$(ECO_SPEF_DIR)/SS.spef ECO_SPEF_FAST=$(ECO_SPEF_DIR)/FF.spef) \
+	  $(call run_pnr,flow/eco.tcl,$(LOGS)/7_eco.log)
+	@cat $(REPORTS)/eco.txt
+
+$(RESULTS)/final.gds: $(RESULTS)/final.def $(RESULTS)/6_final.gds
+	GDS_ALLOW_EMPTY='fakeram.*' $(PIN) klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(CURDIR)/$(RESULTS)/final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(CURDIR)/$@ \
+	  -rd tech_file=$(CURDIR)/$(BUILD)/objects/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(LOGS)/7_merge.log 2>&1 || (tail -20 $(LOGS)/7_merge.log; false)
+
+# clock report: insertion, spread, SRAM offsets and pins
 
 report-cts: $(REPORTS)/cts_clock.txt
 

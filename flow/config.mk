@@ -63,16 +63,24 @@ export PIN_LAYER = M5
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/clock_gates.tcl
+
+# repair after global placement: registers over 24 loads are cloned first
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/clone_fanout.tcl
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
-# BUFx12 cells throughout, skew held to 30 ps so that the port registers stay near the mean arrival.
-# Timing repair runs in the tree's own hook, after the SRAMs are clocked early and the constraints
-# are read again against the built tree.
-export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L -max_skew 30 -repair_clock_nets
+# BUFx12 cells throughout. The bound on skew, which keeps the port registers near the mean arrival,
+# is an option of the tree builder in use and comes from tools/flow.mk as CTS_SKEW_ARGS. Timing
+# repair runs in the tree's own hook, after the SRAMs are clocked early and the constraints are
+# read again against the built tree.
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L -repair_clock_nets $(CTS_SKEW_ARGS)
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/sram_clock_detach.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC = $(PROJECT_DIR)/constraints/ldpc_dec_flow.sdc
 export SRAM_CLOCK_OFFSET = 110
 export HOLD_SLACK_MARGIN = 10
+
+# fillers and decaps of the base flavour alone, so that fill adds nothing to the SLVT share
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+                    DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
