@@ -1,5 +1,8 @@
 include tools/sim.mk
 
+# the default goal stays that of the including make file
+SIM_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
 SIM_DIR := build/sim
 SIM_PIN := taskset -c 11-12
 SIM_CELLS := $(SIM_DIR)/cells/asap7.v
@@ -61,3 +64,5 @@ xprop-sim-test:
 	@grep -q "s_axis_tready x" $(XPROP_TEST)/run.log
 	@grep -q "^xprop-sim FAIL" $(XPROP_TEST)/run.log
 	@echo "xprop-sim-test: PASS, the X of the unreset in_frame reached s_axis_tready"
+
+.DEFAULT_GOAL := $(SIM_DEFAULT_GOAL)

@@ -1,6 +1,8 @@
 """Reader for the flat gate-level netlists that the layout writes."""
 import re
 
+ASSIGN = "assign"
+
 
 def strip_comments(text):
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
@@ -52,15 +54,18 @@ class Netlist:
                     pins[pin] = net_name(value)
             self.instances[net_name(name)] = (master, pins)
 
-        if re.search(r"^\s*assign\b", body, re.M):
-            raise ValueError(f"{path}: assign statements are not handled")
+        # a plain assign joins two nets, and counts as a buffer
+        for number, (target, source) in enumerate(re.findall(r"^\s*assign\s+([^=;]+?)\s*=\s*([^;]+?)\s*;", body, re.M)):
+            if not re.fullmatch(r"\\\S+|[\w$]+(\s*\[\s*\d+\s*\])?", source):
+                raise ValueError(f"{path}: assign of an expression to {target} is not handled")
+            self.instances[f"assign {number}"] = (ASSIGN, {"A": net_name(source), "Y": net_name(target)})
 
     def drivers(self, output_pins):
         """Map each net to the (instance, pin) that drives it."""
         driven = {}
         for name, (master, pins) in self.instances.items():
             for pin, net in pins.items():
-                if pin in output_pins.get(master, ()):
+                if pin in output_pins.get(master, ()) or (master == ASSIGN and pin == "Y"):
                     driven.setdefault(net, []).append((name, pin))
         return driven
 

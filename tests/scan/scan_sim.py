@@ -83,7 +83,7 @@ class Tracer:
                 flops.append(instance)
                 inversions += 1
                 net = pins.get("SI")
-            elif BUFFER.match(master):
+            elif BUFFER.match(master) or master == netlist.ASSIGN:
                 net = pins.get("A")
             elif INVERTER.match(master):
                 inversions += 1
@@ -100,7 +100,7 @@ class Tracer:
             if instance is None:
                 return None
             master, pins = self.design.instances[instance]
-            if BUFFER.match(master) or INVERTER.match(master):
+            if BUFFER.match(master) or INVERTER.match(master) or master == netlist.ASSIGN:
                 net = pins.get("A")
             elif CLOCK_GATE.match(master):
                 net = pins.get("CLK")
