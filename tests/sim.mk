@@ -29,13 +29,13 @@ scan-sim-test: $(SIM_CELLS)
 	@mkdir -p $(SCAN_TEST)
 	python3 tests/cases/scan_faults.py swap $(SCAN_NETLIST) $(SCAN_TEST)/swap.v
 	-$(SCAN_SIM) $(SCAN_TEST)/swap.v $(SCAN_TEST)/swap > $(SCAN_TEST)/swap.log 2>&1
-	@grep -E "^fault:|mismatches$$|^scan-sim" $(SCAN_TEST)/swap.log | grep -v " 0 mismatches"
+	@grep -E "^fault:|mismatches$$|^scan-sim" $(SCAN_TEST)/swap.log | grep -v " 0 mismatches" || true
 	@grep -q "^fault: scan_out.3. traces back to scan_in.4., not scan_in.3.$$" $(SCAN_TEST)/swap.log
 	@grep -q "^fault: scan_out.4. traces back to scan_in.3., not scan_in.4.$$" $(SCAN_TEST)/swap.log
 	@grep -q "^scan-sim FAIL" $(SCAN_TEST)/swap.log
 	python3 tests/cases/scan_faults.py scan-enable $(SCAN_NETLIST) $(SCAN_TEST)/scan_enable.v
 	-$(SCAN_SIM) $(SCAN_TEST)/scan_enable.v $(SCAN_TEST)/scan_enable > $(SCAN_TEST)/scan_enable.log 2>&1
-	@grep -E "^fault:|mismatches$$|^scan-sim" $(SCAN_TEST)/scan_enable.log | grep -v " 0 mismatches"
+	@grep -E "^fault:|mismatches$$|^scan-sim" $(SCAN_TEST)/scan_enable.log | grep -v " 0 mismatches" || true
 	@! grep -q "^fault:" $(SCAN_TEST)/scan_enable.log
 	@grep -q " [1-9][0-9]* mismatches$$" $(SCAN_TEST)/scan_enable.log
 	@grep -q "^scan-sim FAIL" $(SCAN_TEST)/scan_enable.log
