@@ -83,7 +83,7 @@ set largest [lindex $found 0 2]
 set head {}
 lappend head "database $::env(CHECK_DB)"
 lappend head "[llength $found] registers counted, syndrome rows and clock gates excluded"
-lappend head "loads are sink pins and output ports reached through buffers and inverters, clock pins excluded"
+lappend head "loads are sink pins, scan inputs among them, and output ports reached through buffers and inverters; clock pins are no loads"
 lappend head ""
 lappend head [format "%-48s %-22s %6s" register cell loads]
 set rows {}
