@@ -64,8 +64,10 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/clock_gates.tcl
 
-# repair after global placement: registers over 24 loads are cloned first
+# repair after global placement: registers over 24 loads are cloned first, and every output port
+# keeps a buffer of its own afterwards
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/clone_fanout.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
 export SKIP_REPORT_METRICS = 1
 
 # clock tree

@@ -24,6 +24,12 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# structure
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are whole words at byte addresses, so the interface ignores address bits 1 and 0"
+
 # scan is added in layout
 [[inserted]]
 hold = { scan_en = 0 }
