@@ -31,13 +31,14 @@ include tools/flow.mk
 CHECK_CPUS := $(CPUS)
 CHECK_THREADS := $(THREADS)
 include scripts/checks.mk
+include tests/sim.mk
 
 ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(CURDIR)/$(BUILD) \
   RESULTS_DIR=$(CURDIR)/$(RESULTS) REPORTS_DIR=$(CURDIR)/$(REPORTS) LOG_DIR=$(CURDIR)/$(LOGS) \
   OBJECTS_DIR=$(CURDIR)/$(BUILD)/objects NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 
-.PHONY: all synth floorplan place cts report-cts grt route finish eco ci-flow ci picture ir check-flow check-floorplan check-floorplan-test equiv report clean-flow FORCE
+.PHONY: all synth floorplan place cts report-cts grt route finish eco handoff signoff layout-picture ci-flow ci picture ir check-flow check-floorplan check-floorplan-test equiv report clean-flow FORCE
 all: place report ir picture
 
 # stage keys
@@ -57,7 +58,7 @@ $(eval $(call key,2_3,$(KEYS)/2_2.key flow/taps.tcl))
 $(eval $(call key,2_4,$(KEYS)/2_3.key flow/pdn.tcl))
 $(eval $(call key,3_1,$(KEYS)/2_4.key flow/scan_stitch.tcl))
 $(eval $(call key,3_3,$(KEYS)/3_1.key flow/clock_gates.tcl))
-$(eval $(call key,3_4,$(KEYS)/3_3.key flow/clone_fanout.tcl))
+$(eval $(call key,3_4,$(KEYS)/3_3.key flow/clone_fanout.tcl flow/port_buffers.tcl))
 $(eval $(call key,3_5,$(KEYS)/3_4.key))
 $(eval $(call key,export,$(KEYS)/3_5.key flow/export.tcl))
 $(eval $(call key,4_1,$(KEYS)/3_5.key flow/sram_clock_detach.tcl flow/cts_repair.tcl))
@@ -157,6 +158,44 @@ $(RESULTS)/final.gds: $(RESULTS)/final.def $(RESULTS)/6_final.gds
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(CURDIR)/$@ \
 	  -rd tech_file=$(CURDIR)/$(BUILD)/objects/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(LOGS)/7_merge.log 2>&1 || (tail -20 $(LOGS)/7_merge.log; false)
+
+# layout picture for the README, from the final DEF
+layout-picture: $(RESULTS)/final.def scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(RESULTS)/final.def IMAGE=doc/images/$(DESIGN)_layout.png \
+	  WIDTH=700 $(PIN) openroad -exit -no_splash scripts/picture.tcl > $(LOGS)/layout_picture.log 2>&1
+	@ls -l doc/images/$(DESIGN)_layout.png
+
+# full sign-off from a clean build: the flow through the ECO's stream, the sign-off command whole,
+# then the project's own checks and simulations on the final database and netlist. Every step runs,
+# and the target fails if any of them failed.
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) eco
+	status=0; \
+	$(PIN) signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff_full || status=1; \
+	$(MAKE) -k checks CHECK_DB=$(RESULTS)/final.odb TREE_DB=$(RESULTS)/final.odb || status=1; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(RESULTS)/final.v || status=1; \
+	$(MAKE) xprop-sim || status=1; \
+	exit $$status
+
+# hand-off views: GDS, abstract, a timing model per corner, netlist, parasitics and constraints
+HANDOFF := build/handoff
+
+handoff: $(RESULTS)/final.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(RESULTS)/final.v $(HANDOFF)/$(DESIGN).v
+	cp $(RESULTS)/final.spef $(HANDOFF)/$(DESIGN).spef
+	cp constraints/ldpc_dec_func.sdc constraints/ldpc_dec_shift.sdc $(HANDOFF)/
+	RESULTS_DIR=$(RESULTS) HANDOFF_DIR=$(HANDOFF) $(call run_pnr,flow/abstract.tcl,$(HANDOFF)/abstract.log)
+	for corner in SS TT FF; do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  RESULTS_DIR=$(RESULTS) HANDOFF_DIR=$(HANDOFF) VIEW_SDC=constraints/ldpc_dec_func.sdc VIEW_CORNER=$$lower \
+	    VIEW_LIBS="$$(echo $(FLOW_LIBS) | sed s/_SS_/_$${corner}_/g)" \
+	    $(call run_pnr,flow/timing_view.tcl,$(HANDOFF)/timing_$$lower.log) || exit 1; \
+	done
+	ls -l $(HANDOFF)
 
 # clock report: insertion, spread, SRAM offsets and pins
 
