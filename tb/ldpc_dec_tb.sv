@@ -267,7 +267,7 @@ module ldpc_dec_tb;
   bit stream_flush = 1'b0;
 
   function automatic bit core_live();
-    return monitors_on && rst_n && since_rise >= 4;
+    return monitors_on && rst_n && since_rise >= 5;
   endfunction
 
   // read stream driver
@@ -377,7 +377,7 @@ module ldpc_dec_tb;
     sts_ready <= monitors_on && !sts_hold && !chance(sts_state, sts_stall_percent);
   end
 
-  // core reset: ports stay quiet from the fourth edge until the block is enabled again
+  // core reset: ports stay quiet from the fifth edge until the block is enabled again
   always @(posedge clk) begin
     if (!rst_n) begin
       since_fall++;
@@ -387,7 +387,7 @@ module ldpc_dec_tb;
       since_fall = 0;
     end
 
-    if (since_fall == 4) begin
+    if (since_fall == 5) begin
       quiet = 1'b1;
       drop_expected();
       stream_flush = 1'b1;
@@ -852,19 +852,20 @@ module ldpc_dec_tb;
     queue_frame(1);
     wait_idle();
 
-    // A glitch on rst_n, far shorter than the reset minimum, reaches the core synchronizer at the
-    // edge that takes a one-beat frame, so the core is reset at exactly the edge where that frame
+    // A glitch on rst_n, far shorter than the reset minimum, reaches the core synchronizer one edge
+    // before a one-beat frame is taken, so the core is reset at exactly the edge where that frame
     // is skipped. The skipped frame's page release must not outlive the reset.
     expect_frame(-1);
+    @(negedge clk);
     queue_beats(-1, 0, 1, 1'b1, 1'b1);
-    do
-      @(negedge clk);
-    while (!(s_axis_tvalid && s_axis_tready && s_axis_tlast) && !finished);
     rst_n = 1'b0;
     @(posedge clk);
     #0.2;
     rst_n = 1'b1;
     core_rise_ns = $realtime;
+    @(negedge clk);
+    check(s_axis_tvalid && s_axis_tready && s_axis_tlast,
+          "one-beat frame not offered at the edge after the core reset glitch");
     drop_expected();
     wait_cycles(10);
     apb_read_check(CTRL, 32'h0);
@@ -1181,8 +1182,8 @@ module ldpc_dec_tb;
     sts_state = 32'hC2B2_AE35 ^ (seed << 7);
     data_state = 32'h27D4_EB2F ^ (seed << 11);
     core_reset_width = 3.0 * 2.0 * APB_HALF_NS + 0.2;
-    if (core_reset_width < 4.0 * clk_period)
-      core_reset_width = 4.0 * clk_period;
+    if (core_reset_width < 5.0 * clk_period)
+      core_reset_width = 5.0 * clk_period;
 
     // both resets
     rst_n = 1'b0;
