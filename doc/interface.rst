@@ -420,8 +420,10 @@ Resets
 ======
 
 Each reset is asynchronous at its port and enters its domain through a
-two-flop synchronizer, so a domain enters and leaves reset at the second or
-third edge of its own clock after the port changes. ``rst_n`` must be low for
+two-flop synchronizer. The APB domain enters and leaves reset at the second or
+third edge of ``apb_clk`` after the port changes. The core domain takes one
+more register after its synchronizer, which carries the reset to every unit,
+so it enters and leaves reset at the third or fourth edge of ``clk``. ``rst_n`` must be low for
 at least three ``apb_clk`` periods and ``apb_rst_n`` for at least two, and
 both clocks must run while either is low.
 
@@ -452,7 +454,7 @@ both clocks must run while either is low.
      - an access started in the first cycle completes normally, after the
        acknowledge of any cut access has fallen
 
-A beat transferred in the two or three ``clk`` cycles between the fall of
+A beat transferred in the three or four ``clk`` cycles between the fall of
 ``rst_n`` and the core entering reset is lost with its frame. After a core
 reset the source must restart at a frame boundary, because the rest of a frame
 cut by the reset is otherwise taken as a frame of its own.
@@ -462,7 +464,7 @@ Register writes are undone by the reset in any case. A table write that the
 core executed before the reset reached it stays in the table, so column c
 then holds either its old or its new word and is rewritten after the error.
 
-Around the release of ``rst_n`` the core leaves reset within three ``clk``
+Around the release of ``rst_n`` the core leaves reset within four ``clk``
 cycles but the APB side sees it up to three ``apb_clk`` cycles later. An
 access in that window either ends with PSLVERR and no effect or executes
 normally, and the order is free. An access started after it executes. An

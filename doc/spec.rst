@@ -436,7 +436,10 @@ Data-path registers that are always qualified by a valid bit have no reset.
 Each reset port is asynchronous and enters its domain through a two-flop
 synchronizer (``u_rst_sync`` for ``rst_n``, ``u_apb_rst_sync`` for
 ``apb_rst_n``). A third synchronizer (``u_core_rst_apb_sync``) lets the APB
-side see the core reset. ``rst_n`` must be low for at least three ``apb_clk``
+side see the core reset. In the core domain one register (``core_reset_n``)
+follows the synchronizer and drives the reset of every unit. The flow copies
+that register by location so that none drives more than 24 loads, and never
+copies a synchronizer's own stages. ``rst_n`` must be low for at least three ``apb_clk``
 periods so that the APB side always sees it, and both clocks must run while
 any reset is low.
 

@@ -50,6 +50,13 @@ module ldpc_dec (
     .q   (core_rst_n)
   );
 
+  // One register after the synchronizer carries the core reset to every unit. The flow copies it
+  // by location to hold its fanout, which it must never do to the synchronizer's own stages.
+  logic core_reset_n;
+
+  always_ff @(posedge clk)
+    core_reset_n <= core_rst_n;
+
   sync_2ff u_apb_rst_sync (
     .clk (apb_clk),
     .d   (apb_rst_n),
@@ -101,7 +108,7 @@ module ldpc_dec (
     .apb_pready     (apb_pready),
     .apb_pslverr    (apb_pslverr),
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_reset_n),
     .cfg_req        (cfg_req),
     .cfg_write      (cfg_write),
     .cfg_addr       (cfg_addr),
@@ -113,7 +120,7 @@ module ldpc_dec (
 
   cfg_regs u_cfg (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_reset_n),
     .cfg_req       (cfg_req),
     .cfg_write     (cfg_write),
     .cfg_addr      (cfg_addr),
@@ -171,7 +178,7 @@ module ldpc_dec (
 
   page_loader u_loader (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_reset_n),
     .enable        (enable),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
@@ -313,7 +320,7 @@ module ldpc_dec (
 
   decode_counters u_count (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_reset_n),
     .flush       (count_flush),
     .in_valid    (count_valid),
     .in_flips    (count_flips),
@@ -329,7 +336,7 @@ module ldpc_dec (
 
   shift_est u_shift (
     .clk   (clk),
-    .rst_n (core_rst_n),
+    .rst_n (core_reset_n),
     .start (est_start),
     .n10   (est_n10),
     .n01   (est_n01),
@@ -350,7 +357,7 @@ module ldpc_dec (
 
   iter_ctrl #(.FWD_SPLIT(FWD_SPLIT), .REV_SPLIT(REV_SPLIT)) u_ctrl (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_reset_n),
     .max_iter_m1     (max_iter_m1),
     .abort_window    (abort_window),
     .weight          (weight),
@@ -420,7 +427,7 @@ module ldpc_dec (
 
   out_streamer u_stream (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_reset_n),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tlast  (m_axis_tlast),
