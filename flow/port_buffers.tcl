@@ -35,3 +35,6 @@ foreach port [$block getBTerms] {
   puts "port buffers: $name gets [$buffer getName]"
 }
 puts "port buffers: $added added"
+
+# supplies of the cells that this step's hooks made by hand, clones and port buffers
+global_connect
