@@ -1,6 +1,7 @@
 #!/bin/sh
 # Proves a placed netlist equal to the RTL with eqcheck, in functional mode: scan_en is held at 0
-# and the scan outputs, which the RTL ties low, are taken off both designs.
+# and the scan outputs, which the RTL ties low, are taken off both designs. Register copies that
+# the repair step made are folded into their originals first; eqcheck finds no partner for them.
 # arguments: work folder, netlist, synthesis stages folder, RTL sources
 set -e
 work=$1
@@ -29,6 +30,9 @@ text = re.sub(r',\s*\n\s*scan_out\);', ');', text, count=1)
 text = re.sub(r'\boutput\s+\[16:0\]\s+scan_out;', 'wire [16:0] scan_out;', text, count=1)
 open(sys.argv[2], 'w').write(text)
 PYTHON
+
+# register copies of the repair step, folded back where they take their original's inputs
+python3 scripts/merge_clones.py "$work/in/net.v" "$work/in/net.v"
 
 {
   echo "input_paths:"
