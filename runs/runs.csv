@@ -7,3 +7,8 @@ flow-04,0d735f1,placement,0.118,0.000,0.008,0,-,-,-,equivalence of the placed ne
 flow-05,490dca3,placement,0.119,0.000,0.009,0,-,15176.5,49102,ci-flow from a clean build in 42 s; loop stages L1 443 L2 549 L3 354 L4 502 ps
 flow-06,a592c46,placement,0.119,0.000,-0.016,0,-,15176.5,49102,early sign-off passes in func and shift; hold at FF with ideal clocks misses only on 211 SRAM inputs
 flow-07,9c7a1e5,placement,0.090,0.000,0.008,0,-,15122.8,48241,clock gates moved to their registers (73 um to 2 um); loop stages L1 507 L2 522 L3 383 L4 422 ps
+flow-08,f1e3486,clock tree,0.111,0.000,0.008,-,-,-,-,SRAMs fed from the tree's first level 138 to 144 ps ahead at SS and 86 to 93 at FF; no hold buffer on a macro input; register spread 8 ps
+flow-09,f1e3486,detailed route,0.160,0.000,0.008,0,16,-,-,first route; 16 spacing markers between the 1.6 um M8 and M9 straps set 0.4 um apart
+flow-10,5212e54,ECO,0.124,0.000,0.008,0,0,8270.4,51372,straps 1 um apart; registers over 24 loads cloned before repair; the ECO found nothing to repair
+flow-11,5212e54,sign-off,0.129,0.000,0.006,0,0,8270.4,51372,SIGNOFF FAIL: apb_paddr[1:0] unread; scan_out[6] without a port buffer; no record yet
+flow-12,feaa27f,sign-off,0.138,0.000,0.007,0,0,8251.0,51078,SIGNOFF PASS in func and shift at SS TT FF; IR 0.87% VDD and 0.95% VSS fed at M9; own fanout check failed on u_rst_sync.q (203 loads)
