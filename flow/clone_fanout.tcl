@@ -220,12 +220,12 @@ proc clone_group_centre {group} {
   list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
 }
 
-proc clone_unique {name} {
+proc clone_unique {name word} {
   set index 1
-  while {[$::clone_block findInst "${name}_clone$index"] ne "NULL"} {
+  while {[$::clone_block findInst "${name}_$word$index"] ne "NULL"} {
     incr index
   }
-  return "${name}_clone$index"
+  return "${name}_$word$index"
 }
 
 # moves a load to a new net, through one inverter per group where its path had an odd count of them
@@ -234,7 +234,7 @@ proc clone_move {load parity net inverter_var spot} {
   if {$parity} {
     if {$inverter eq ""} {
       set master [[ord::get_db] findMaster INVx2_ASAP7_75t_L]
-      set name [clone_unique "[$net getName]_inverter"]
+      set name [clone_unique [$net getName] inverter]
       set inverter [odb::dbInst_create $::clone_block $master $name]
       lassign [clone_spot {*}$spot $master] x y
       $inverter setLocation $x $y
@@ -350,7 +350,7 @@ proc clone_register {inst} {
       continue
     }
     set group [lindex $split $index]
-    set clone_name [clone_unique $name]
+    set clone_name [clone_unique $name clone]
     set clone [odb::dbInst_create $::clone_block $master $clone_name]
     foreach pin {D CLK SE} {
       set net [[$inst findITerm $pin] getNet]

@@ -77,8 +77,8 @@ clone-fanout:
 	  || (tail -30 $(CHECKS)/clone/clone_fanout.log; false)
 	@cat $(CHECKS)/clone/clone_fanout.txt
 
-# The held-back reset synchronizer still misses the limit here, so the run's status is not the
-# test's; the greps are.
+# A synchronizer stage that the hook holds back can still miss the limit, so the run's status is
+# not the test's; the greps are.
 clone-fanout-test:
 	@mkdir -p $(TEST_OUT)
 	@echo "flow/clone_fanout.tcl on $(PLACED_DB) with EDIT=tests/cases/merge_copies.tcl"
@@ -89,7 +89,11 @@ clone-fanout-test:
 	@grep -qF 'clone u_ctrl.fwd_low_shift\[0\]$$_DFF_P_ ' $(TEST_OUT)/clone_merged.log
 	@grep -q "^legal: detailed placement and check_placement passed" $(TEST_OUT)/clone_merged.log
 	@grep -q "^after: .* 0 registers over the limit" $(TEST_OUT)/clone_merged.log
-	@echo "clone-fanout-test: the merged shift copy was cloned back under the limit, and placement stayed legal"
+	$(call run_fault,flow/clone_fanout.tcl,$(PLACED_DB),$(TEST_OUT)/clone_sync.txt,$(TEST_OUT)/clone_sync.log,EDIT=tests/cases/sync_fanout.tcl)
+	@grep -E "^(held|clone_fanout)" $(TEST_OUT)/clone_sync.log
+	@grep -qF 'held back: u_rst_sync.q$$_DFF_P_ drives' $(TEST_OUT)/clone_sync.log
+	@grep -q "^clone_fanout: the limit is still missed, largest fanout [0-9]* loads on u_rst_sync.q" $(TEST_OUT)/clone_sync.log
+	@echo "clone-fanout-test: the merged shift copy was cloned back under the limit with placement legal, and the loaded synchronizer stage was held back"
 
 # share of SLVT cells
 vt-share:
