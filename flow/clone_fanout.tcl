@@ -427,6 +427,9 @@ for {set round 1} {$round <= 8} {incr round} {
   }
   estimate_parasitics -placement
 }
+if {$added} {
+  global_connect
+}
 if {!$added} {
   lappend lines "clone_fanout: no register that may be cloned drives more than $::clone_limit loads, nothing cloned"
 }
