@@ -6,7 +6,13 @@ module xprop_tb;
   localparam real APB_PERIOD_NS = 5.0;
   localparam real CORE_RESET_NS = 15.2;
   localparam real APB_RESET_NS = 10.2;
-  localparam int JUDGE_EDGE = 3;
+
+  // A domain's outputs are judged, in reset too, from the last edge at which the interface lets
+  // its reset act. That is the third apb_clk edge behind the two-flop synchronizer, and one clk
+  // edge later in the core because of the register that follows its synchronizer.
+  localparam int APB_JUDGE_EDGE = 3;
+  localparam int CORE_JUDGE_EDGE = APB_JUDGE_EDGE + 1;
+
   localparam int RUN_CYCLES = 3000;
   localparam int ACCESS_LIMIT = 40;
 
@@ -95,15 +101,14 @@ module xprop_tb;
       $display("%0.3f ns: %s", $realtime, message);
   endfunction
 
-  // Each domain's reset acts at its third clock edge, when the synchronizer has passed the
-  // asserted level through both stages, so its outputs are judged from then on, in reset too.
+  // edges since power-up
   always @(posedge clk)
     core_edges++;
 
   // the design's assertions wait for the core reset too, because their disable condition is unknown before it
   initial begin
     $assertoff(0, dut);
-    wait (core_edges == JUDGE_EDGE);
+    wait (core_edges == CORE_JUDGE_EDGE);
     $asserton(0, dut);
   end
 
@@ -111,7 +116,7 @@ module xprop_tb;
     apb_edges++;
 
   always @(negedge clk) begin
-    if (core_edges >= JUDGE_EDGE) begin
+    if (core_edges >= CORE_JUDGE_EDGE) begin
       core_judged++;
       if ($isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast, sts_valid}))
         fail($sformatf("core control output unknown: s_axis_tready %b m_axis_tvalid %b m_axis_tlast %b sts_valid %b",
@@ -120,7 +125,7 @@ module xprop_tb;
   end
 
   always @(negedge apb_clk) begin
-    if (apb_edges >= JUDGE_EDGE) begin
+    if (apb_edges >= APB_JUDGE_EDGE) begin
       apb_judged++;
       if ($isunknown({apb_pready, apb_pslverr}))
         fail($sformatf("APB control output unknown: apb_pready %b apb_pslverr %b", apb_pready, apb_pslverr));
@@ -211,8 +216,8 @@ module xprop_tb;
 
     while (core_edges < RUN_CYCLES)
       @(posedge clk);
-    $display("xprop: core outputs judged in %0d cycles and APB outputs in %0d, from edge %0d of each clock; %0d accesses",
-             core_judged, apb_judged, JUDGE_EDGE, accesses);
+    $display("xprop: core outputs judged in %0d cycles from clk edge %0d and APB outputs in %0d from apb_clk edge %0d; %0d accesses",
+             core_judged, CORE_JUDGE_EDGE, apb_judged, APB_JUDGE_EDGE, accesses);
     if (errors == 0 && core_judged > 0 && apb_judged > 0 && accesses > 0) begin
       $display("XPROP PASS");
     end else begin
