@@ -36,3 +36,7 @@ The four-state simulation on the RTL failed, so the target failed as it must::
 
 It judges the control outputs from the third edge of each clock, and with the added reset register
 the units leave their unknown state one edge later. That row stands in ``signoff/pending``.
+
+A second ``make signoff`` at e48a2c8, after the four-state run was set to judge from the fourth
+clk edge, passed every step in 17 min with the same layout figures (setup +124 ps, hold +4.9 ps at
+FF), both four-state runs included, so the pending row was removed.
