@@ -80,7 +80,7 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/sram_clock_detach.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC = $(PROJECT_DIR)/constraints/ldpc_dec_flow.sdc
-export SRAM_CLOCK_OFFSET = 110
+export SRAM_CLOCK_OFFSET = 100
 export HOLD_SLACK_MARGIN = 10
 
 # fillers and decaps of the base flavour alone, so that fill adds nothing to the SLVT share

@@ -97,6 +97,19 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
 }
+# The nearest branch can still land a feed well ahead of the aim, as the first level does here.
+# Such a feed gets up to two BUFx2 delay cells in front of its buffer.
+foreach feed $feeds {
+  lassign $feed inst buffer x y
+  for {set added 0} {$added < 2} {incr added} {
+    estimate_parasitics -placement
+    if {[clock_arrival [get_pins [$inst getName]/clk] slow] - $target > -12.0} {
+      break
+    }
+    lappend buffers [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$buffer getName]/A] \
+      -location [list $x $y] -buffer_name sram_clock_delay -net_name sram_clock_delay]
+  }
+}
 set_dont_touch $buffers
 estimate_parasitics -placement
 set registers_fast [mean_clock_arrival clk fast]
@@ -105,8 +118,8 @@ foreach feed $feeds {
   set pin [get_pins [$inst getName]/clk]
   set slow [clock_arrival $pin slow]
   set fast [clock_arrival $pin fast]
-  puts [format "sram clocks: %s fed from %s, %.1f ps ahead of the registers at slow, %.1f at fast" \
-    [$inst getName] [[[$buffer findITerm A] getNet] getName] [expr {$registers - $slow}] [expr {$registers_fast - $fast}]]
+  puts [format "sram clocks: %s, %.1f ps ahead of the registers at slow, %.1f at fast" \
+    [$inst getName] [expr {$registers - $slow}] [expr {$registers_fast - $fast}]]
 }
 
 # constraints against the built tree
