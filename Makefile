@@ -248,11 +248,33 @@ equiv: $(RESULTS)/3_place.def
 
 ci-flow: place check-flow equiv check-floorplan
 
-# continuous integration: the design and bench checks of sign-off, the flow, and sign-off's early
-# checks on the placed design
-ci: ci-flow
-	$(PIN) signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench
-	$(PIN) signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(RESULTS)/3_place.def
+# continuous integration: the model's checks, sign-off's function checks, the flow through placement
+# with its own checks, sign-off's early checks on the placed design, the simulations of the placed
+# netlist and the planted-fault tests of the project's own checks; every step runs, and the last line
+# counts them
+CI_STEPS := model-check ci-function ci-flow ci-early check-floorplan-test scan-sim scan-sim-test \
+  xprop-sim xprop-sim-test
+
+.PHONY: model-check ci-function ci-early
+model-check:
+	$(PIN) python3 -m pytest -q model
+
+ci-function:
+	$(PIN) signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff_ci
+
+ci-early: $(RESULTS)/3_place.def
+	$(PIN) signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(RESULTS)/3_place.def \
+	  --out build/signoff_ci_early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # picture of the placement
 picture: $(REPORTS)/place.png
