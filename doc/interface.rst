@@ -464,6 +464,10 @@ Register writes are undone by the reset in any case. A table write that the
 core executed before the reset reached it stays in the table, so column c
 then holds either its old or its new word and is rewritten after the error.
 
+A pulse on ``rst_n`` shorter than the minimum still resets the core domain
+when its synchronizer samples it low, with the same effect as a longer core
+reset, but the APB side may miss it.
+
 Around the release of ``rst_n`` the core leaves reset within four ``clk``
 cycles but the APB side sees it up to three ``apb_clk`` cycles later. An
 access in that window either ends with PSLVERR and no effect or executes
@@ -471,7 +475,10 @@ normally, and the order is free. An access started after it executes. An
 access is never executed twice.
 
 An access cut by an APB reset is executed once or not at all and never
-completes on the bus. The APB host must be reset with ``apb_rst_n`` and hold
+completes on the bus. After ``apb_rst_n`` is released the slave issues no
+request for four ``apb_clk`` cycles, so that a late acknowledge of the cut
+access has fallen first. A read whose setup phase comes at the first
+``apb_clk`` edge after the release therefore has at least eight wait states. The APB host must be reset with ``apb_rst_n`` and hold
 ``apb_psel`` low while it is asserted.
 
 When both resets are asserted together, each domain behaves as in its own
