@@ -7,7 +7,8 @@ concrete cases through it by hand: area and pins against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans and
 the design's own hazards. Rows R1 to R11 come from that reading and rows S1 to
 S3 from a second reading of the same kind. Rows D1 onward were found while the
-specification was written. Figures are hand estimates from the PDK's Liberty
+specification was written, and rows I1 onward in the implementation runs,
+whose records in runs/ give their figures. Other figures are hand estimates from the PDK's Liberty
 and LEF views, not from a run. Every fix is part of the ldpc_dec specification
 and the ldpc_dec interface specification.
 
@@ -194,6 +195,35 @@ and the ldpc_dec interface specification.
        contents are discarded. They never reach the counts, weight, iteration
        count or output buffer.
      - stops, clean
+   * - I1
+     - At the first placement the loop's stages had 443 (L1), 549 (L2), 354
+       (L3) and 502 ps (L4) of setup slack, a spread of 196 ps against the
+       150 ps allowed. L3 carried the flip decision, its fanout to four
+       rotators and four reverse levels.
+     - medium
+     - One forward rotator level moved into L2 and two reverse levels into
+       L4. The spread fell to 137 ps at placement and 122 ps on the routed
+       database.
+     - flow-07, flow-14 stage table
+   * - I2
+     - The core reset left its synchronizer with 203 loads, and the repair
+       step must not copy a synchronizer's stage.
+     - medium
+     - One register after the synchronizer carries the reset to the units and
+       is copied by location. The core enters and leaves reset one ``clk``
+       edge later, as the interface specification now states.
+     - flow-13 fanout check, core_reset, xprop-sim
+   * - I3
+     - The squash register, which kills speculative columns and clears the
+       register file, reaches 8,230 loads. Copying it and the other wide
+       control registers to 24 loads each adds about 1,300 flip-flops, costs
+       about 60 ps of placed slack and lengthens the scan chain that holds
+       the copies to 1,065 flip-flops against about 720.
+     - low
+     - None yet, since the targets are met. A clear by per-row valid flags
+       in the register file would remove most of the copies and is the
+       candidate change after a report that calls for it.
+     - flow-13 fanout check, scan-sim
 
 The reading also confirmed the following without finding a fault. The
 four-cycle loop gives the column-serial result, and the interlock covers
