@@ -14,3 +14,4 @@ flow-11,5212e54,sign-off,0.129,0.000,0.006,0,0,8270.4,51372,SIGNOFF FAIL: apb_pa
 flow-12,feaa27f,sign-off,0.138,0.000,0.007,0,0,8251.0,51078,SIGNOFF PASS in func and shift at SS TT FF; IR 0.87% VDD and 0.95% VSS fed at M9; own fanout check failed on u_rst_sync.q (203 loads)
 flow-13,6926446,sign-off,0.124,0.000,0.005,0,0,8300.0,50934,make signoff from an empty build: SIGNOFF PASS; largest fanout 24; scan shift passed; four-state run on the RTL failed at its third edge after the added reset register
 flow-14,e48a2c8,sign-off,0.124,0.000,0.005,0,0,8300.0,50934,make signoff passed every step: SIGNOFF PASS; checks; scan shift and four-state runs on RTL and netlist
+flow-15,1ee8ea7,sign-off,0.141,0.000,0.003,0,0,8305.2,50803,SRAM feeds delayed to 112-116 ps early at SS and 75-80 at FF; make signoff passed every step; IR 0.87% VDD and 0.95% VSS
