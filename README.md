@@ -18,29 +18,30 @@ recorded in [runs/](runs/).
 
 ## Status
 
-The figures below come from `make signoff` at commit e48a2c8 (run flow-14 in
+The figures below come from `make signoff` at commit 1ee8ea7 (run flow-15 in
 [runs/runs.csv](runs/runs.csv)), which rebuilt the design from an empty build folder and
 gave **SIGNOFF PASS** in the modes func and shift at SS, TT and FF, with every project
-script passing. The RTL is frozen at commit 8eb8f38.
+script passing, so the design is signed off at that commit. The RTL is frozen at commit
+8eb8f38.
 
 | Target (the specification's) | Limit | Measured |
 |---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns | setup slack +124 ps (func), +672 ps (shift) |
-| Hold at FF 0.77 V 0 C, 8 ps uncertainty | 0 ps | +4.9 ps |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns | setup slack +141 ps (func), +660 ps (shift) |
+| Hold at FF 0.77 V 0 C, 8 ps uncertainty | 0 ps | +3.4 ps |
 | APB clock, asynchronous | 5.0 ns | met in the same runs |
-| Port budgets (400, 450, 500 ps, 2.5 ns) | from the mean clock arrival | met (sign-off checks sdc and clocks) |
+| Port budgets (400, 450, 500 ps, 2.5 ns) | from the mean clock arrival | met; port register skew 7.2 ps |
 | Throughput, sustained three-iteration decodes | at most 1,040 cycles | 1,034 cycles per codeword |
-| Syndrome loop stage balance, routed database | at most 150 ps spread | 121.7 ps (L1 509, L2 456, L3 388, L4 405 ps slack) |
+| Syndrome loop stage balance, routed database | at most 150 ps spread | 113.3 ps (L1 513, L2 472, L3 400, L4 420 ps slack) |
 | Largest control register fanout, routed database | at most 24 loads | 24 |
-| SLVT share of cells | at most 25% | 0.86% |
-| Outline | 1.3:1 at 52% starting utilization | core 192.73 x 148.23 um, 1.300, 51.9% starting, 56.3% routed |
+| SLVT share of cells | at most 25% | 0.57% |
+| Outline | 1.3:1 at 52% starting utilization | core 192.73 x 148.23 um, 1.300, 51.9% starting, 56.1% routed |
 | Static IR drop per rail, fed at the M9 pins (estimate) | 3%, of which the block takes 1% | 0.87% VDD, 0.95% VSS |
-| Placed cells | about 50,000 | 50,934 (8,300 um2), six macros |
+| Placed cells | about 50,000 | 50,803 (8,305 um2), six macros |
 | Routing, DRC and LVS | no violation | 0 router violations, 0 DRC markers beyond a stock block's, LVS clean |
 | Coverage of the RTL | 90% lines and branches | 100% and 100% |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 |
 
-The IR drop and the power of 61 mW rest on the fakeram models, which have a typical
+The IR drop and the power of 62 mW rest on the fakeram models, which have a typical
 view only, and on the specification's assumed macro power (3.5 mW for each 256x128
 macro, 2 mW for the table), so they are estimates. Flat timing across levels does not
 arise, because the block is one hardened level.
@@ -59,7 +60,9 @@ Open and known weaknesses:
 - The equivalence proof in CI folds the register copies back into their originals
   before the proof, since a proof with the copies in place did not finish. Sign-off's own
   equivalence checks run on the netlist with the copies.
-- Hold repair inserts about 4,000 buffers (2,625 after the clock tree and 1,382 after global routing).
+- Hold repair inserts about 3,950 buffers (2,628 after the clock tree and 1,322 at global
+  routing), most of them on scan inputs. The thinnest hold margin is +3.4 ps at FF, from
+  `s_axis_tdata[5]` into the loader.
 
 ## Building and testing
 
