@@ -718,162 +718,3 @@ therefore stands.
 
 The RTL is frozen at commit 8eb8f38. A later change to the RTL cites the
 report, review finding or failing test that calls for it.
-
-Cells are LVT, with SLVT on critical paths for at most 25% of cells, to hold
-the controller's leakage budget.
-
-
-Timing budgets
-==============
-
-The figures below are hand estimates from the PDK's Liberty views at SS and
-FF. The macro figures rest on the fakeram models, which have a single typical
-corner, and are estimates until the extracted runs replace them. Flat timing
-across levels does not arise, because the block is one hardened level.
-
-Syndrome loop stages
---------------------
-
-A clk stage has 1,000 ps. Uncertainty takes 30 ps, a scan flip-flop's setup
-about 30 ps and its clock-to-Q about 80 ps at SS, and 5% OCV on the data path
-brings the logic budget to about (1,000 - 30 - 30 - 84) / 1.05 = 815 ps.
-
-.. list-table:: Estimated logic per loop stage at SS
-   :header-rows: 1
-   :widths: 20 60 20
-
-   * - Stage
-     - Contents
-     - Logic
-   * - L1 read
-     - 8:1 select (97 ps), four rotator levels (180 ps)
-     - 277 ps
-   * - L2 decide
-     - three rotator levels (135 ps), energy (170 ps)
-     - 305 ps
-   * - L3 return
-     - compare and flip (165 ps), three reverse levels (135 ps)
-     - 300 ps
-   * - L4 write
-     - four reverse levels (180 ps), XOR into the row (99 ps)
-     - 279 ps
-
-With the split given only by the rotators, the forward stages carry about
-374 ps each and the reverse stages about 207 ps, a spread of 167 ps that
-breaks the 150 ps balance target. Moving the L2/L3 boundary into the decision
-as above brings the spread to about 30 ps. Every stage keeps over 500 ps of
-slack at this estimate, so the 25% SLVT limit need not bind on the loop.
-
-Ports
------
-
-Inputs have the period less the external delay and uncertainty to reach
-their first register. A data input needs about 70 ps for its buffer, wire and
-setup, and a handshake input (tvalid, tlast, tready) about 200 ps through its
-control logic. Outputs have the same time less the clock insertion delay
-(about 100 ps), clock-to-Q (80 ps) and the output buffer and wire (60 ps,
-80 ps for the 10 fF status load). Every output comes from a flip-flop placed
-next to its pin.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 15 15 20 20
-
-   * - Ports
-     - External
-     - Available
-     - Estimated use
-     - Margin
-   * - ``s_axis_*`` in, ``s_axis_tready`` out
-     - 400 ps
-     - 570 ps
-     - 200 ps in, 240 ps out
-     - 370 ps in, 330 ps out
-   * - ``m_axis_*`` out, ``m_axis_tready`` in
-     - 450 ps
-     - 520 ps
-     - 240 ps out, 200 ps in
-     - 280 ps out, 320 ps in
-   * - ``sts_*`` out, ``sts_ready`` in
-     - 500 ps
-     - 470 ps
-     - 260 ps out, 200 ps in
-     - 210 ps out, 270 ps in
-   * - ``apb_p*``
-     - 2.5 ns
-     - 2.47 ns
-     - 0.3 ns
-     - 2.17 ns
-   * - all ports in shift
-     - 2.5 ns
-     - 7.47 ns
-     - 0.3 ns
-     - 7.17 ns
-
-A path from an APB input to an APB output would have
-5.0 - 2.5 - 2.5 - 0.03 = -0.03 ns, which is why the APB outputs come from
-flip-flops.
-
-Macro clock offset
-------------------
-
-The macros are clocked early so that their inputs need no hold buffers. A
-macro input needs 50 ps of hold, 55 ps after derate, plus 8 ps of
-uncertainty, 63 ps. At FF a launching flip-flop gives about 31 ps of
-clock-to-Q, and 5% OCV on about 130 ps of unshared clock path costs 13 ps.
-The offset must therefore be at least 63 + 13 - 31 = 45 ps at FF, and is set
-to at least 60 ps at FF to keep 15 ps of margin. That is about 100 ps at SS.
-Setup into a macro then has about 1,000 - 100 - 50 - 30 - 84 = 736 ps, about
-700 ps after OCV. A macro read (218 ps) launched 100 ps early leaves about
-800 ps for the logic behind it.
-
-IR drop
--------
-
-The specification's limit of 3% static IR drop per rail holds at the cells,
-where the controller's grid adds its own drop to the block's. The block is
-designed for at most 1% from its M9 pins to the cell rails and is checked fed
-at those pins. The controller's grid keeps the other 2% down to the block's
-pins.
-
-
-Implementation status
-=====================
-
-The flow has not run yet. The cell counts by unit come from the first
-synthesis and replace the estimate above.
-
-.. list-table:: First synthesis, cells by unit
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - Unit
-     - Cells
-     - Area (um\ :sup:`2`)
-   * - Page loader
-     - not yet measured
-     - not yet measured
-   * - Syndrome register file
-     - not yet measured
-     - not yet measured
-   * - Flip pipeline
-     - not yet measured
-     - not yet measured
-   * - Counters
-     - not yet measured
-     - not yet measured
-   * - Iteration control
-     - not yet measured
-     - not yet measured
-   * - Shift estimator
-     - not yet measured
-     - not yet measured
-   * - Output streamer
-     - not yet measured
-     - not yet measured
-   * - Configuration
-     - not yet measured
-     - not yet measured
-   * - Total
-     - not yet measured
-     - not yet measured
