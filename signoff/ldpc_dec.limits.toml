@@ -91,3 +91,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_codeword_cycles"
 max = 1040
+
+# outline at RTL freeze: 1.3:1 core at 52% starting utilization, with its margin rows
+[[goal]]
+figure = "die_area_um2"
+max = 29700
