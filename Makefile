@@ -20,7 +20,7 @@ MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
 
 # synthesis maps to LVT at the slow corner; timing repair may later take SLVT
 SYNTH_LIBS := $(LVT_SS_LIBS) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(MACRO_LIBS)
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
 SYNTH_SDC := constraints/ldpc_dec_func.sdc
 FLOW_LIBS := $(LVT_SS_LIBS) $(subst LVT,SLVT,$(LVT_SS_LIBS)) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(MACRO_LIBS)
 EQUIV_LIBS := $(LVT_SS_LIBS) $(subst LVT,SLVT,$(LVT_SS_LIBS)) $(MACRO_LIBS)
@@ -240,6 +240,7 @@ check-floorplan-test: $(RESULTS)/3_place.def
 	@grep -q "south pin 3 is s_axis_tdata.1., not s_axis_tdata.0." $(LOGS)/check_floorplan_test.log
 	@grep -q "macro u_table.u_macro is MY, not R0" $(LOGS)/check_floorplan_test.log
 	@grep -q "lies within the halo of u_page0.u_macro" $(LOGS)/check_floorplan_test.log
+	@grep -q "die is 0.000 0.000 194.886 152.550, not the fixed 0.000 0.000 194.886 152.280" $(LOGS)/check_floorplan_test.log
 	@grep -q "^check_floorplan: [0-9]* faults" $(LOGS)/check_floorplan_test.log
 	@echo "check-floorplan-test: each planted fault was found"
 
@@ -252,8 +253,8 @@ ci-flow: place check-flow equiv check-floorplan
 # with its own checks, sign-off's early checks on the placed design, the simulations of the placed
 # netlist and the planted-fault tests of the project's own checks; every step runs, and the last line
 # counts them
-CI_STEPS := model-check ci-function ci-flow ci-early check-floorplan-test scan-sim scan-sim-test \
-  xprop-sim xprop-sim-test
+CI_STEPS := model-check ci-function ci-flow ci-early check-floorplan-test utilization utilization-test \
+  scan-sim scan-sim-test xprop-sim xprop-sim-test
 
 .PHONY: model-check ci-function ci-early
 model-check:

@@ -37,9 +37,12 @@ export DONT_USE_CELLS
 
 # floorplan
 export PLACE_SITE = asap7sc7p5t
-export CORE_UTILIZATION_TARGET = 0.52
+# The outline was sized at RTL freeze for 52% utilization at 1.3:1 and is fixed since then, because
+# the controller's top level reserves it. The core is 3,569 sites by 549 rows (192.73 x 148.23 um)
+# over a bottom margin of 11 rows, which puts the macros' north-edge pins on the M4 track grid.
+export DIE_AREA = 0 0 194.886 152.28
+export CORE_AREA = 1.08 2.97 193.806 151.2
 export CORE_ASPECT = 1.3
-export CORE_MARGIN_ROWS = 4
 export MACRO_CHANNEL_MIN = 20
 export MACRO_HALO = 2
 export ROW_MIN_WIDTH = 14

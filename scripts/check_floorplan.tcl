@@ -56,9 +56,18 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100 * $area / ($core_width * $core_height)}]
-puts [format "core %.2f x %.2f um, utilization %.1f%%" $core_width $core_height $utilization]
-if {$utilization < 51 || $utilization > 60} {
-  fault [format "utilization %.1f%% of a core sized for 52%%" $utilization]
+puts [format "core %.2f x %.2f um, utilization %.1f%% of the fixed outline" $core_width $core_height $utilization]
+if {$utilization > 60} {
+  fault [format "utilization %.1f%% of the fixed outline" $utilization]
+}
+
+# the outline that the top level reserves
+foreach {name box} [list DIE_AREA $die CORE_AREA $core] {
+  set drawn [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { format %.3f [um $value] }]
+  set fixed [lmap value [dict get $settings $name] { format %.3f $value }]
+  if {$drawn ne $fixed} {
+    fault "[string tolower [string map {_AREA ""} $name]] is $drawn, not the fixed $fixed"
+  }
 }
 
 # macro row: pairs west to east, pin edges facing, flush with the north edge

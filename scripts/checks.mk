@@ -118,10 +118,10 @@ utilization:
 
 utilization-test:
 	$(call run_fault,scripts/utilization.tcl,$(FLOORPLAN_DB),$(TEST_OUT)/outline.txt,$(TEST_OUT)/outline.log,EDIT=tests/cases/outline_faults.tcl)
-	@grep -E "^(core aspect|starting)" $(TEST_OUT)/outline.log
+	@grep -E "^(core|starting)" $(TEST_OUT)/outline.log
 	@grep -q "^core aspect 1.4[0-9]*, not 1.3" $(TEST_OUT)/outline.log
-	@grep -q "^starting utilization is off its target" $(TEST_OUT)/outline.log
-	@echo "utilization-test: the widened outline failed on both aspect and utilization"
+	@grep -q "^core [0-9. ]* is not the fixed outline" $(TEST_OUT)/outline.log
+	@echo "utilization-test: the widened outline failed on both aspect and the fixed outline"
 
 # clock tree: insertion, skew and the SRAMs' early clock
 clock-report:

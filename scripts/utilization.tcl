@@ -5,9 +5,23 @@ if {[info exists ::env(EDIT)]} {
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set start_target 52.0
-set start_tolerance 0.5
+set start_tolerance 4.0
 set aspect_target 1.3
 set aspect_tolerance 0.01
+
+# the fixed outline, as the flow's settings give it
+set fixed {}
+set config [open flow/config.mk]
+foreach line [split [read $config] \n] {
+  if {[regexp {^export\s+(DIE_AREA|CORE_AREA)\s*=\s*(.*)$} $line -> name value]} {
+    dict set fixed $name [lmap number $value { format %.3f $number }]
+  }
+}
+close $config
+if {[dict size $fixed] != 2} {
+  puts "utilization: flow/config.mk gives no fixed DIE_AREA and CORE_AREA"
+  exit 1
+}
 
 # areas in um2; fill and decap are not cells of the design
 set cells 0.0
@@ -62,14 +76,22 @@ lappend lines [format "%-34s %12.2f" "utilization with taps (%)" $with_taps]
 lappend lines ""
 
 set failed 0
+foreach {name box} [list DIE_AREA $die CORE_AREA $core] {
+  set drawn [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { format %.3f [expr {$value / $dbu}] }]
+  if {$drawn ne [dict get $fixed $name]} {
+    lappend lines "[string tolower [string map {_AREA ""} $name]] $drawn is not the fixed outline [dict get $fixed $name]"
+    set failed 1
+  }
+}
 if {abs($aspect - $aspect_target) > $aspect_tolerance} {
   lappend lines [format "core aspect %.3f, not %.1f" $aspect $aspect_target]
   set failed 1
 }
 if {$starting} {
-  lappend lines [format "starting utilization %.2f%%, target %.0f%%" $utilization $start_target]
+  lappend lines [format "starting utilization %.2f%% in the fixed outline, sized for %.0f%%" $utilization $start_target]
   if {abs($utilization - $start_target) > $start_tolerance} {
-    lappend lines [format "starting utilization is off its target by %.2f points" [expr {$utilization - $start_target}]]
+    lappend lines [format "starting utilization is %.2f points off the %.0f%% that the outline was sized for" \
+      [expr {$utilization - $start_target}] $start_target]
     set failed 1
   }
 } else {

@@ -1,6 +1,6 @@
 # Faults that check_floorplan must report, made on a copy of the placed design in memory: two
 # south pins trade places, the table macro turns its pins away from its channel, and a cell moves
-# into the halo of the first page buffer.
+# into the halo of the first page buffer. Last, the die grows by one row.
 set block [ord::get_db_block]
 
 set dbu [$block getDbUnitsPerMicron]
@@ -26,3 +26,8 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+set die [$block getDieArea]
+set grown [odb::Rect]
+$grown init [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 270}]
+$block setDieArea $grown
