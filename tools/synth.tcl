@@ -23,7 +23,17 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# clock gates on every enabled register group of 8 bits or more
+# Synchronizers, the core reset register, the squash register and the valid bits must see every
+# edge, so they keep their enables as logic. Synthesis times a gate of up to -max_bits flip-flops as
+# driving them without a tree, and an ICGx1 still gives a usable edge to 16 at the slow corner.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -max_bits 16 -except {
+  u_rst_sync u_apb_rst_sync u_core_rst_apb_sync u_apb/u_req_sync u_apb/u_ack_sync
+  core_reset_n u_ctrl/squash *_valid
+}
+
 synthesize -stages $out/stages
+write_hints $out/stages
 report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_cells_by_unit.txt
 report_cell_usage -flat > $out/synth_cells.txt
