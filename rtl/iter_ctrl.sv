@@ -423,31 +423,37 @@ module iter_ctrl #(
       l0_valid <= advance;
   end
 
+  // These copies load while L0 holds a column, stalled or not, since advance settles too late to
+  // enable a clock gate. A column enters L1 only from a valid L0, so it always finds its own values.
   always_ff @(posedge clk) begin
-    l0_col    <= pre_col;
-    l0_kind   <= pre_kind;
-    l0_bank   <= pre_iter[0];
-    l0_row    <= pre_row;
-    l0_shift  <= pre_shift;
-    l0_source <= pre_source;
-    l0_synd   <= pre_kind == KIND_SYND;
-    l0_mask0  <= pre_mask0;
-    l0_mask1  <= pre_mask1;
+    if (pre_valid) begin
+      l0_col    <= pre_col;
+      l0_kind   <= pre_kind;
+      l0_bank   <= pre_iter[0];
+      l0_row    <= pre_row;
+      l0_shift  <= pre_shift;
+      l0_source <= pre_source;
+      l0_synd   <= pre_kind == KIND_SYND;
+      l0_mask0  <= pre_mask0;
+      l0_mask1  <= pre_mask1;
+    end
   end
 
   // row select and high forward shift copies for L1
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++)
-      for (int q = 0; q < 8; q++)
-        for (int r = 0; r < 8; r++)
-          rd_select[b][q][r] <= pre_row[b] == 3'(r);
+    if (pre_valid)
+      for (int b = 0; b < 4; b++)
+        for (int q = 0; q < 8; q++)
+          for (int r = 0; r < 8; r++)
+            rd_select[b][q][r] <= pre_row[b] == 3'(r);
   end
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 4; g++)
-      for (int s = FWD_SPLIT; s < 7; s++)
-        for (int q = 0; q < 16; q++)
-          fwd_high_shift[g][s][q] <= pre_shift[g][s];
+    if (pre_valid)
+      for (int g = 0; g < 4; g++)
+        for (int s = FWD_SPLIT; s < 7; s++)
+          for (int q = 0; q < 16; q++)
+            fwd_high_shift[g][s][q] <= pre_shift[g][s];
   end
 
   // L1 flag word
@@ -471,21 +477,24 @@ module iter_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    l1_col   <= l0_col;
-    l1_kind  <= l0_kind;
-    l1_bank  <= l0_bank;
-    l1_row   <= l0_row;
-    l1_shift <= l0_shift;
-    l1_synd  <= l0_synd;
-    l1_mask0 <= l0_mask0;
-    l1_mask1 <= l0_mask1;
+    if (l0_valid) begin
+      l1_col   <= l0_col;
+      l1_kind  <= l0_kind;
+      l1_bank  <= l0_bank;
+      l1_row   <= l0_row;
+      l1_shift <= l0_shift;
+      l1_synd  <= l0_synd;
+      l1_mask0 <= l0_mask0;
+      l1_mask1 <= l0_mask1;
+    end
   end
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 4; g++)
-      for (int s = 0; s < FWD_SPLIT; s++)
-        for (int q = 0; q < 16; q++)
-          fwd_low_shift[g][s][q] <= l0_shift[g][s];
+    if (l0_valid)
+      for (int g = 0; g < 4; g++)
+        for (int s = 0; s < FWD_SPLIT; s++)
+          for (int q = 0; q < 16; q++)
+            fwd_low_shift[g][s][q] <= l0_shift[g][s];
   end
 
   // L2 copies for the decision and high reverse shifts
@@ -498,23 +507,27 @@ module iter_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    l2_col   <= l1_col;
-    l2_kind  <= l1_kind;
-    l2_bank  <= l1_bank;
-    l2_row   <= l1_row;
-    l2_shift <= l1_shift;
+    if (l1_valid) begin
+      l2_col   <= l1_col;
+      l2_kind  <= l1_kind;
+      l2_bank  <= l1_bank;
+      l2_row   <= l1_row;
+      l2_shift <= l1_shift;
+    end
   end
 
   always_ff @(posedge clk) begin
-    for (int q = 0; q < 16; q++) begin
-      decide_synd[q]  <= l1_synd;
-      decide_mask0[q] <= l1_mask0;
-      decide_mask1[q] <= l1_mask1;
+    if (l1_valid) begin
+      for (int q = 0; q < 16; q++) begin
+        decide_synd[q]  <= l1_synd;
+        decide_mask0[q] <= l1_mask0;
+        decide_mask1[q] <= l1_mask1;
+      end
+      for (int g = 0; g < 4; g++)
+        for (int s = REV_SPLIT; s < 7; s++)
+          for (int q = 0; q < 16; q++)
+            rev_high_shift[g][s][q] <= l1_shift[g][s];
     end
-    for (int g = 0; g < 4; g++)
-      for (int s = REV_SPLIT; s < 7; s++)
-        for (int q = 0; q < 16; q++)
-          rev_high_shift[g][s][q] <= l1_shift[g][s];
   end
 
   // L3 counters and copies for the write
@@ -532,16 +545,23 @@ module iter_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    l3_col  <= l2_col;
-    l3_kind <= l2_kind;
-    l3_bank <= l2_bank;
+    if (l2_valid) begin
+      l3_col  <= l2_col;
+      l3_kind <= l2_kind;
+      l3_bank <= l2_bank;
+      for (int g = 0; g < 4; g++)
+        for (int s = 0; s < REV_SPLIT; s++)
+          for (int q = 0; q < 16; q++)
+            rev_low_shift[g][s][q] <= l2_shift[g][s];
+    end
+  end
+
+  // The row selects carry the valid and the squash, and the register file's row gates read them
+  // unqualified in every cycle, so they load on every edge like the valid bits.
+  always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++)
       for (int r = 0; r < 8; r++)
         l3_row_hot[b][r] <= l2_valid && !squash && l2_row[b] == 3'(r);
-    for (int g = 0; g < 4; g++)
-      for (int s = 0; s < REV_SPLIT; s++)
-        for (int q = 0; q < 16; q++)
-          rev_low_shift[g][s][q] <= l2_shift[g][s];
   end
 
   // L4 register file, flag and tail writes
@@ -592,8 +612,10 @@ module iter_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    out1_col <= l3_col;
-    out2_col <= out1_col;
+    if (l3_valid)
+      out1_col <= l3_col;
+    if (out1_valid)
+      out2_col <= out1_col;
   end
 
   assign dec_wr_en   = out2_valid && !squash;
