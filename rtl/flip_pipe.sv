@@ -4,6 +4,13 @@ module flip_pipe #(
 ) (
   input  logic                            clk,
 
+  // stage valids, L1 to the second output hold
+  input  logic                            read_valid,
+  input  logic                            decide_valid,
+  input  logic                            return_valid,
+  input  logic                            write_valid,
+  input  logic                            hold_valid,
+
   // L1 read
   input  logic [3:0][127:0]               rd_data,
   input  logic [3:0][6:FWD_SPLIT][15:0]    fwd_high_shift,
@@ -59,12 +66,15 @@ module flip_pipe #(
     );
 
     always_ff @(posedge clk)
-      l1_rot[g] <= rotated;
+      if (read_valid)
+        l1_rot[g] <= rotated;
   end
 
   always_ff @(posedge clk) begin
-    l1_y <= y_word;
-    l1_f <= f_word;
+    if (read_valid) begin
+      l1_y <= y_word;
+      l1_f <= f_word;
+    end
   end
 
   // L2 low forward rotation and check counts
@@ -90,16 +100,20 @@ module flip_pipe #(
     assign u3 = unsatisfied[3][k];
 
     always_ff @(posedge clk) begin
-      l2_at_least[0][k] <= u0 | u1 | u2 | u3;
-      l2_at_least[1][k] <= (u0 & u1) | (u0 & u2) | (u0 & u3) | (u1 & u2) | (u1 & u3) | (u2 & u3);
-      l2_at_least[2][k] <= (u0 & u1 & u2) | (u0 & u1 & u3) | (u0 & u2 & u3) | (u1 & u2 & u3);
-      l2_at_least[3][k] <= u0 & u1 & u2 & u3;
+      if (decide_valid) begin
+        l2_at_least[0][k] <= u0 | u1 | u2 | u3;
+        l2_at_least[1][k] <= (u0 & u1) | (u0 & u2) | (u0 & u3) | (u1 & u2) | (u1 & u3) | (u2 & u3);
+        l2_at_least[2][k] <= (u0 & u1 & u2) | (u0 & u1 & u3) | (u0 & u2 & u3) | (u1 & u2 & u3);
+        l2_at_least[3][k] <= u0 & u1 & u2 & u3;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    l2_y <= l1_y;
-    l2_f <= l1_f;
+    if (decide_valid) begin
+      l2_y <= l1_y;
+      l2_f <= l1_f;
+    end
   end
 
   // L3 threshold, flip and high reverse rotation
@@ -128,12 +142,15 @@ module flip_pipe #(
     );
 
     always_ff @(posedge clk)
-      l3_rev[g] <= rotated;
+      if (return_valid)
+        l3_rev[g] <= rotated;
   end
 
   always_ff @(posedge clk) begin
-    l3_out   <= decision ^ flip_vector;
-    l3_flags <= l2_f ^ flip_vector;
+    if (return_valid) begin
+      l3_out   <= decision ^ flip_vector;
+      l3_flags <= l2_f ^ flip_vector;
+    end
   end
 
   // L4 low reverse rotation into the register file
@@ -147,10 +164,13 @@ module flip_pipe #(
 
   assign new_flags = l3_flags;
 
-  // output words wait until a squashed pass can no longer reach the buffer
+  // Output words wait until a squashed pass can no longer reach the buffer. A squash clears only the
+  // valids that follow these holds, so a squashed word may still be loaded but is never written.
   always_ff @(posedge clk) begin
-    out_hold1 <= l3_out;
-    out_hold2 <= out_hold1;
+    if (write_valid)
+      out_hold1 <= l3_out;
+    if (hold_valid)
+      out_hold2 <= out_hold1;
   end
 
   assign out_word = out_hold2;

@@ -50,6 +50,13 @@ module iter_ctrl #(
   output logic [3:0][7:0]                 wr_row,
   output logic [3:0]                      synd_clear,
 
+  // flip pipeline loads
+  output logic                            read_valid,
+  output logic                            decide_valid,
+  output logic                            return_valid,
+  output logic                            write_valid,
+  output logic                            hold_valid,
+
   // counters
   output logic                            count_valid,
   output logic                            count_flips,
@@ -617,6 +624,12 @@ module iter_ctrl #(
     if (out1_valid)
       out2_col <= out1_col;
   end
+
+  assign read_valid   = l0_valid;
+  assign decide_valid = l1_valid;
+  assign return_valid = l2_valid;
+  assign write_valid  = l3_valid;
+  assign hold_valid   = out1_valid;
 
   assign dec_wr_en   = out2_valid && !squash;
   assign dec_wr_addr = out2_col;

@@ -270,6 +270,11 @@ module ldpc_dec (
   logic [127:0]                    decision;
   logic [3:0][127:0]               at_least;
   logic [127:0]                    out_word;
+  logic                            read_valid;
+  logic                            decide_valid;
+  logic                            return_valid;
+  logic                            write_valid;
+  logic                            hold_valid;
 
   synd_regfile u_synd (
     .clk       (clk),
@@ -283,6 +288,11 @@ module ldpc_dec (
 
   flip_pipe #(.FWD_SPLIT(FWD_SPLIT), .REV_SPLIT(REV_SPLIT)) u_flip (
     .clk            (clk),
+    .read_valid     (read_valid),
+    .decide_valid   (decide_valid),
+    .return_valid   (return_valid),
+    .write_valid    (write_valid),
+    .hold_valid     (hold_valid),
     .rd_data        (rd_data),
     .fwd_high_shift (fwd_high_shift),
     .y_word         (dec_rd_data),
@@ -393,6 +403,11 @@ module ldpc_dec (
     .rev_low_shift   (rev_low_shift),
     .wr_row          (wr_row),
     .synd_clear      (synd_clear),
+    .read_valid      (read_valid),
+    .decide_valid    (decide_valid),
+    .return_valid    (return_valid),
+    .write_valid     (write_valid),
+    .hold_valid      (hold_valid),
     .count_valid     (count_valid),
     .count_flips     (count_flips),
     .count_last      (count_last),
