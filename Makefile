@@ -160,10 +160,10 @@ $(RESULTS)/final.gds: $(RESULTS)/final.def $(RESULTS)/6_final.gds
 	  > $(LOGS)/7_merge.log 2>&1 || (tail -20 $(LOGS)/7_merge.log; false)
 
 # layout picture for the README, from the final DEF
-layout-picture: $(RESULTS)/final.def scripts/picture.tcl
-	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(RESULTS)/final.def IMAGE=doc/images/$(DESIGN)_layout.png \
-	  WIDTH=500 HIDE_LAYERS="M1 M2 M3 M4" $(PIN) openroad -exit -no_splash scripts/picture.tcl > $(LOGS)/layout_picture.log 2>&1
+layout-picture: $(RESULTS)/final.def scripts/layout_picture.py
+	mkdir -p doc/images $(LOGS)
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(RESULTS)/final.def IMAGE=doc/images/$(DESIGN)_layout.png \
+	  $(PIN) klayout -zz -r scripts/layout_picture.py > $(LOGS)/layout_picture.log 2>&1 || (cat $(LOGS)/layout_picture.log; false)
 	@ls -l doc/images/$(DESIGN)_layout.png
 
 # full sign-off from a clean build: the flow through the ECO's stream, the sign-off command whole,
