@@ -1,6 +1,6 @@
 # clock gates beside their registers
 # Global placement leaves clock nets out, so each gate lands where its enable pulls it, up to 70 um
-# from the 128 flip-flops that it clocks. Each gate moves to the centre of its flip-flops, and
+# from the flip-flops that it clocks. Each gate moves to the centre of its flip-flops, and
 # detailed placement makes the spot legal, so that the gated branches of the tree stay short.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {

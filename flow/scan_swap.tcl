@@ -26,6 +26,70 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# clock gates in test
+# Synthesis ties low the test enable of each gate that it infers, and the floorplan has given every
+# load of a tie cell a tie cell of its own. Each gate's SE joins scan_en, and a tie cell left without
+# a load goes with its net.
+set released {}
+set rejoined 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    $test_enable disconnect
+    lappend released $net
+  }
+  $test_enable connect $scan_enable
+  incr rejoined
+}
+
+set ties 0
+foreach net [lsort -unique $released] {
+  if {[llength [$net getBTerms]]} {
+    continue
+  }
+  set drivers {}
+  set loaded 0
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      lappend drivers [$pin getInst]
+    } else {
+      set loaded 1
+    }
+  }
+  if {$loaded} {
+    continue
+  }
+  foreach inst $drivers {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+      error "scan swap: [$inst getName] ([[$inst getMaster] getName]) drove a clock gate's test enable"
+    }
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    odb::dbInst_destroy $inst
+    incr ties
+  }
+}
+
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+    error "scan swap: the test enable of clock gate [$inst getName] is not on scan_en"
+  }
+  incr gates
+}
+puts "scan swap: $gates clock gates on scan_en, $rejoined joined to it, $ties tie cells removed"
+
 # nothing else may hold state
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
