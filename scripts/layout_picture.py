@@ -7,7 +7,7 @@ units = ["u_synd", "u_flip", "u_ctrl", "u_stream", "u_count", "u_apb", "u_loader
 colors = dict(zip(units, [0x4e9ad6, 0xf28e2b, 0x59a14f, 0xb07aa1, 0xe8c43a, 0x76c7c0, 0xff9da7, 0x9c755f, 0x8c8cf0]))
 colors.update(other=0x6e6e6e, filler=0xe4e4e4, macro=0x37474f, VDD=0xd01c1c, VSS=0x1a2a80,
               outline=0x000000, label=0xffffff, legend=0x000000)
-names = {"other": "buffers, clock tree", "filler": "filler, decap, tap", "macro": "SRAM macro",
+names = {"other": "other cells", "filler": "filler, decap, tap", "macro": "SRAM macro",
          "VDD": "VDD strap M8/M9", "VSS": "VSS strap M8/M9"}
 physical = re.compile(r"(FILLER|DECAP|TAPCELL)")
 
