@@ -18,7 +18,7 @@ TEST_OUT := $(CHECKS)/tests
 # the latest database with a clock tree, if the flow has made one
 TREE_DB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb))
 
-CHECK_NAMES := stage-table fanout clone-fanout vt-share utilization clock-report macro-pins
+CHECK_NAMES := stage-table fanout clone-fanout vt-share utilization clock-report macro-pins gated-share
 .PHONY: checks checks-test $(CHECK_NAMES) $(addsuffix -test,$(CHECK_NAMES))
 checks: $(CHECK_NAMES)
 checks-test: $(addsuffix -test,$(CHECK_NAMES))
@@ -152,3 +152,22 @@ macro-pins-test:
 	@grep -q "^macro_pins: no path through u_flag1.u_macro/we_in" $(TEST_OUT)/macro_pin_faults.log
 	@grep -q "^macro_pins: failed, 1 pins could not be measured" $(TEST_OUT)/macro_pin_faults.log
 	@echo "macro-pins-test: the open write enable of u_flag1 was found"
+
+# flip-flops behind clock gates, and the gates' test enable
+gated-share:
+	$(call run_check,scripts/gated_share.tcl,$(CHECK_DB),$(CHECK_OUT)/gated_share.txt,$(CHECK_OUT)/gated_share.log) \
+	  || (grep "^gated_share: " $(CHECK_OUT)/gated_share.log | head -20; false)
+	@cat $(CHECK_OUT)/gated_share.txt
+
+gated-share-test:
+	$(call run_fault,scripts/gated_share.tcl,$(PLACED_DB),$(TEST_OUT)/gate_tied.txt,$(TEST_OUT)/gate_tied.log,EDIT=tests/cases/gate_test_tied.tcl)
+	@grep -E "^(fault|gated_share):" $(TEST_OUT)/gate_tied.log
+	@grep -q "^gated_share: .* has its test enable from fault_tie (TIELOx1_ASAP7_75t_L), not from scan_en$$" $(TEST_OUT)/gate_tied.log
+	@! grep -q "below the floor" $(TEST_OUT)/gate_tied.log
+	@grep -q "^gated_share: failed" $(TEST_OUT)/gate_tied.log
+	$(call run_fault,scripts/gated_share.tcl,$(PLACED_DB),$(TEST_OUT)/gated_free_clock.txt,$(TEST_OUT)/gated_free_clock.log,EDIT=tests/cases/gated_free_clock.tcl)
+	@grep -E "^(fault|gated_share):" $(TEST_OUT)/gated_free_clock.log
+	@grep -q "^gated_share: the gated share [0-9.]*% is below the floor of [0-9.]*%$$" $(TEST_OUT)/gated_free_clock.log
+	@grep -q "^u_synd.g_bank.*row  *128 " $(TEST_OUT)/gated_free_clock.log
+	@grep -q "^gated_share: failed" $(TEST_OUT)/gated_free_clock.log
+	@echo "gated-share-test: the tied test enable and the register file on the free clock were both rejected"
