@@ -18,7 +18,7 @@ TEST_OUT := $(CHECKS)/tests
 # the latest database with a clock tree, if the flow has made one
 TREE_DB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb))
 
-CHECK_NAMES := stage-table fanout clone-fanout vt-share utilization clock-report macro-pins gated-share
+CHECK_NAMES := stage-table fanout clone-fanout vt-share utilization clock-report macro-pins gated-share hold-buffers
 .PHONY: checks checks-test $(CHECK_NAMES) $(addsuffix -test,$(CHECK_NAMES))
 checks: $(CHECK_NAMES)
 checks-test: $(addsuffix -test,$(CHECK_NAMES))
@@ -139,6 +139,23 @@ clock-report-test:
 	@grep "^u_page0.u_macro" $(TEST_OUT)/clock_late_macro.log
 	@grep -q "^u_page0.u_macro: early by [-0-9.]* ps at ff, less than 60 ps" $(TEST_OUT)/clock_late_macro.log
 	@echo "clock-report-test: the placed design and the late page buffer clock were both rejected"
+
+# hold buffers by class and cause, on the latest database with a clock tree
+hold-buffers:
+	@test -n "$(TREE_DB)" || (echo "hold-buffers: no database with a clock tree in $(RESULTS)"; false)
+	$(call run_check,scripts/hold_buffers.tcl,$(TREE_DB),$(CHECKS)/$(basename $(notdir $(TREE_DB)))/hold_buffers.txt,$(CHECKS)/$(basename $(notdir $(TREE_DB)))/hold_buffers.log) \
+	  || (tail -20 $(CHECKS)/$(basename $(notdir $(TREE_DB)))/hold_buffers.log; false)
+	@cat $(CHECKS)/$(basename $(notdir $(TREE_DB)))/hold_buffers.txt
+
+hold-buffers-test:
+	$(call run_fault,scripts/hold_buffers.tcl,$(PLACED_DB),$(TEST_OUT)/hold_no_tree.txt,$(TEST_OUT)/hold_no_tree.log)
+	@grep "^hold_buffers:" $(TEST_OUT)/hold_no_tree.log
+	@grep -q "^hold_buffers: failed, .* has no clock tree" $(TEST_OUT)/hold_no_tree.log
+	@test -n "$(TREE_DB)" || (echo "hold-buffers-test: no database with a clock tree, so the unmarked buffers are untried"; false)
+	$(call run_fault,scripts/hold_buffers.tcl,$(TREE_DB),$(TEST_OUT)/hold_unmarked.txt,$(TEST_OUT)/hold_unmarked.log,EDIT=tests/cases/hold_unmarked.tcl)
+	@grep "^hold_" $(TEST_OUT)/hold_unmarked.log
+	@grep -q "^hold_buffers: failed, no cell of .* is named as the repair names its hold buffers" $(TEST_OUT)/hold_unmarked.log
+	@echo "hold-buffers-test: the placed design and the database with its hold buffers renamed were both rejected"
 
 # SRAM pins
 macro-pins:
