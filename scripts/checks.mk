@@ -187,4 +187,8 @@ gated-share-test:
 	@grep -q "^gated_share: the gated share [0-9.]*% is below the floor of [0-9.]*%$$" $(TEST_OUT)/gated_free_clock.log
 	@grep -q "^u_synd.g_bank.*row  *128 " $(TEST_OUT)/gated_free_clock.log
 	@grep -q "^gated_share: failed" $(TEST_OUT)/gated_free_clock.log
-	@echo "gated-share-test: the tied test enable and the register file on the free clock were both rejected"
+	$(call run_fault,scripts/gated_share.tcl,$(PLACED_DB),$(TEST_OUT)/gated_synchronizer.txt,$(TEST_OUT)/gated_synchronizer.log,EDIT=tests/cases/gated_synchronizer.tcl)
+	@grep -E "^(fault|gated_share):" $(TEST_OUT)/gated_synchronizer.log
+	@grep -q "^gated_share: u_rst_sync.meta.* must see every clock edge but is behind a clock gate$$" $(TEST_OUT)/gated_synchronizer.log
+	@grep -q "^gated_share: failed" $(TEST_OUT)/gated_synchronizer.log
+	@echo "gated-share-test: the tied test enable, the register file on the free clock and the gated synchronizer were all rejected"

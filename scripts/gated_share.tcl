@@ -3,7 +3,7 @@ if {[info exists ::env(EDIT)]} {
   source $::env(EDIT)
 }
 set block [ord::get_db_block]
-set floor 85.0
+set floor 92.0
 set units {u_synd u_flip u_ctrl u_stream u_count u_apb u_loader u_cfg u_shift other}
 set repeater {^(BUF|INV|CKINV|HB)}
 
