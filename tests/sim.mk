@@ -24,7 +24,8 @@ SCAN_SIM = $(SIM_PIN) python3 tests/scan/scan_sim.py --cells $(SIM_CELLS) --mode
 scan-sim: $(SIM_CELLS)
 	$(SCAN_SIM) $(SCAN_NETLIST) $(SIM_DIR)/scan/$(notdir $(basename $(SCAN_NETLIST)))
 
-# the check must fail on two chains swapped at their ports and on a flip-flop that does not shift
+# the check must fail on two chains swapped at their ports, on a flip-flop that does not shift and on
+# a clock gate whose test enable is tied low
 scan-sim-test: $(SIM_CELLS)
 	@mkdir -p $(SCAN_TEST)
 	python3 tests/cases/scan_faults.py swap $(SCAN_NETLIST) $(SCAN_TEST)/swap.v
@@ -39,7 +40,13 @@ scan-sim-test: $(SIM_CELLS)
 	@! grep -q "^fault:" $(SCAN_TEST)/scan_enable.log
 	@grep -q " [1-9][0-9]* mismatches$$" $(SCAN_TEST)/scan_enable.log
 	@grep -q "^scan-sim FAIL" $(SCAN_TEST)/scan_enable.log
-	@echo "scan-sim-test: PASS, both planted faults failed the check"
+	python3 tests/cases/gate_faults.py $(SCAN_NETLIST) $(SCAN_TEST)/gate_test_enable.v
+	-$(SCAN_SIM) $(SCAN_TEST)/gate_test_enable.v $(SCAN_TEST)/gate_test_enable > $(SCAN_TEST)/gate_test_enable.log 2>&1
+	@grep -E "^fault:|mismatches$$|^scan-sim" $(SCAN_TEST)/gate_test_enable.log | grep -v " 0 mismatches" || true
+	@! grep -q "^fault:" $(SCAN_TEST)/gate_test_enable.log
+	@grep -q " [1-9][0-9]* mismatches$$" $(SCAN_TEST)/gate_test_enable.log
+	@grep -q "^scan-sim FAIL" $(SCAN_TEST)/gate_test_enable.log
+	@echo "scan-sim-test: PASS, all three planted faults failed the check"
 
 # four-state run from power-up, on the RTL and on the synthesized netlist
 XPROP_NETLIST ?= $(RESULTS)/1_synth.v
