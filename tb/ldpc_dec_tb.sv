@@ -9,6 +9,9 @@ module ldpc_dec_tb;
   localparam real RUN_LIMIT_NS = 3000000.0;
   localparam real APB_HALF_NS = 2.502;
 
+  // the workload run's sustained window, 20,577 to 29,883 ns, so that idle and workload power cover equal lengths
+  localparam real IDLE_WINDOW_NS = 9306.0;
+
   // A read set up at the first edge after an APB reset finds the slave in reset for two more edges,
   // and the slave then holds its request low four cycles so that a late acknowledge of the cut
   // access drains first. With the handshake after it, the read has at least eight wait states.
@@ -104,6 +107,7 @@ module ldpc_dec_tb;
 
   // run state
   string test_name = "";
+  string next_case = "";
   int unsigned seed = 1;
   longint cycle = 0;
   longint last_progress = 0;
@@ -965,11 +969,50 @@ module ldpc_dec_tb;
     finish_run();
   endtask
 
+  // enabled with no frame for the idle window, then one frame to show the block still decodes
+  task automatic test_idle();
+    longint window_cycles;
+    load_case("workload");
+    if (frame_count == 0)
+      return;
+    program_config(frame_config(0));
+    enable_block();
+    wait_cycles(20);
+    apb_read_check(STATUS, 32'h1);
+
+    // no APB access inside the window
+    window_cycles = longint'(IDLE_WINDOW_NS / clk_period);
+    @(posedge clk);
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    repeat (window_cycles) begin
+      check(s_axis_tready === 1'b1 && m_axis_tvalid === 1'b0 && sts_valid === 1'b0,
+            $sformatf("enabled with no frame: s_axis_tready %b m_axis_tvalid %b sts_valid %b",
+                      s_axis_tready, m_axis_tvalid, sts_valid));
+      @(posedge clk);
+    end
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    apb_read_check(STATUS, 32'h1);
+    apb_read_check(CTRL, 32'h1);
+
+    queue_frame(0);
+    finish_run();
+  endtask
+
+  // +next names a second case, run after the first has drained, with the table loaded again
   task automatic test_vectors(input string name);
     load_case(name);
     if (frame_count == 0)
       return;
     send_case();
+    if (next_case != "") begin
+      wait_idle();
+      apb_write(CTRL, 32'h0);
+      enabled = 1'b0;
+      load_case(next_case);
+      if (frame_count == 0)
+        return;
+      send_case();
+    end
     finish_run();
   endtask
 
@@ -1177,6 +1220,7 @@ module ldpc_dec_tb;
     void'($value$plusargs("period_ns=%f", clk_period));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("next=%s", next_case));
     gap_state = 32'h9E37_79B9 ^ seed;
     m_state = 32'h85EB_CA6B ^ (seed << 3);
     sts_state = 32'hC2B2_AE35 ^ (seed << 7);
@@ -1200,6 +1244,7 @@ module ldpc_dec_tb;
 
     case (test_name)
       "workload": test_workload();
+      "idle": test_idle();
       "traffic": begin
         gap_percent = 25;
         m_stall_percent = 30;
