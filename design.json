@@ -33,10 +33,10 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=idle",
       "+test=traffic +seed=1",
       "+test=weights",
-      "+test=stops",
-      "+test=clean",
+      "+test=stops +next=clean",
       "+test=framing",
       "+test=sts_stall",
       "+test=core_reset",
