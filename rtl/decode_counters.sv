@@ -61,15 +61,17 @@ module decode_counters (
   end
 
   always_ff @(posedge clk) begin
-    c1_flips <= in_flips;
-    c1_last  <= in_last;
-    for (int c = 0; c < 16; c++) begin
-      c1_all[c]    <= count8(flip_vector[8*c +: 8]);
-      c1_ones[c]   <= count8(flip_one[8*c +: 8]);
-      c1_zeros[c]  <= count8(flip_zero[8*c +: 8]);
-      c1_count0[c] <= count8(flip_count0[8*c +: 8]);
-      c1_count1[c] <= count8(flip_count1[8*c +: 8]);
-      c1_count2[c] <= count8(flip_count2[8*c +: 8]);
+    if (in_valid) begin
+      c1_flips <= in_flips;
+      c1_last  <= in_last;
+      for (int c = 0; c < 16; c++) begin
+        c1_all[c]    <= count8(flip_vector[8*c +: 8]);
+        c1_ones[c]   <= count8(flip_one[8*c +: 8]);
+        c1_zeros[c]  <= count8(flip_zero[8*c +: 8]);
+        c1_count0[c] <= count8(flip_count0[8*c +: 8]);
+        c1_count1[c] <= count8(flip_count1[8*c +: 8]);
+        c1_count2[c] <= count8(flip_count2[8*c +: 8]);
+      end
     end
   end
 
@@ -92,14 +94,16 @@ module decode_counters (
   end
 
   always_ff @(posedge clk) begin
-    c2_flips  <= c1_flips;
-    c2_last   <= c1_last;
-    c2_all    <= count_chunks(c1_all);
-    c2_ones   <= count_chunks(c1_ones);
-    c2_zeros  <= count_chunks(c1_zeros);
-    c2_count0 <= count_chunks(c1_count0);
-    c2_count1 <= count_chunks(c1_count1);
-    c2_count2 <= count_chunks(c1_count2);
+    if (c1_valid) begin
+      c2_flips  <= c1_flips;
+      c2_last   <= c1_last;
+      c2_all    <= count_chunks(c1_all);
+      c2_ones   <= count_chunks(c1_ones);
+      c2_zeros  <= count_chunks(c1_zeros);
+      c2_count0 <= count_chunks(c1_count0);
+      c2_count1 <= count_chunks(c1_count1);
+      c2_count2 <= count_chunks(c1_count2);
+    end
   end
 
   // running weight and saturating flip counts
