@@ -127,10 +127,12 @@ module page_loader (
   end
 
   always_ff @(posedge clk) begin
-    write_page <= fill_page;
-    write_addr <= beat;
-    write_data <= s_axis_tdata;
-    close_error <= ~(s_axis_tlast & last_beat);
+    if (store) begin
+      write_page <= fill_page;
+      write_addr <= beat;
+      write_data <= s_axis_tdata;
+      close_error <= ~(s_axis_tlast & last_beat);
+    end
   end
 
   // oldest closed frame, visible once its last word is written
