@@ -160,9 +160,12 @@ module out_streamer (
     end
   end
 
+  // issue settles too late to enable a clock gate, so the address loads on ob_busy, which covers it
   always_ff @(posedge clk) begin
-    outbuf_addr <= issue ? read_addr : dec_wr_addr;
-    outbuf_wdata <= dec_wr_data;
+    if (ob_busy || dec_wr_en)
+      outbuf_addr <= issue ? read_addr : dec_wr_addr;
+    if (dec_wr_en)
+      outbuf_wdata <= dec_wr_data;
   end
 
   // output queue next state
