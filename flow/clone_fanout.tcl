@@ -274,7 +274,8 @@ proc clone_prune {repeaters} {
 # original, one after another: the first clone's SI takes the original's output, and the original's
 # successor (an SI pin or a scan_out port) moves to the last clone. Every SI keeps exactly one driver
 # and no flip-flop drops out. Where the chains are not stitched yet, the clones' SI pins stay open
-# for the stitch to take.
+# for the stitch to take. After the last round the chains are stitched again by location, which
+# spreads the clones over all chains.
 proc clone_register {inst} {
   set name [$inst getName]
   set master [$inst getMaster]
@@ -429,6 +430,16 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 if {$added} {
   global_connect
+  set stitched 0
+  foreach inst [$::clone_block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"} {
+      set stitched 1
+      break
+    }
+  }
+  if {$stitched} {
+    source [file join [file dirname [info script]] scan_stitch.tcl]
+  }
 }
 if {!$added} {
   lappend lines "clone_fanout: no register that may be cloned drives more than $::clone_limit loads, nothing cloned"

@@ -122,6 +122,12 @@ foreach feed $feeds {
     [$inst getName] [expr {$registers - $slow}] [expr {$registers_fast - $fast}]]
 }
 
+# scan chains by leaf net
+# A scan hop between two branches of the tree sees their skew and the derate on both, which
+# hold repair pads with buffers. The chains are stitched again now that the leaf nets exist,
+# before any repair.
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 # constraints against the built tree
 # Port delays count from the mean clock arrival, which exists only now.
 source $::env(TREE_SDC)

@@ -11,8 +11,21 @@ if {![[lindex $scan_cells 0] isPlaced]} {
   global_placement -density $::env(PLACE_DENSITY)
 }
 
+proc scan_repeater {inst} {
+  expr {![[$inst getMaster] isBlock] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]}
+}
+
+proc scan_output_net {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getNet]
+    }
+  }
+  return NULL
+}
+
 # what drives a pin, looked for through buffers, inverters and clock gates: {port NAME} or {cell INST}
-proc source_of {iterm} {
+proc scan_source {iterm} {
   while 1 {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -21,13 +34,8 @@ proc source_of {iterm} {
     foreach bterm [$net getBTerms] {
       return [list port [$bterm getName]]
     }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
       return {}
     }
     set inst [$driver getInst]
@@ -47,22 +55,22 @@ proc source_of {iterm} {
   }
 }
 
-proc clock_of {inst} {
-  lindex [source_of [$inst findITerm CLK]] 1
+proc scan_clock {inst} {
+  lindex [scan_source [$inst findITerm CLK]] 1
 }
 
 # a synchronizer's first stage takes a port or another domain's register straight into D
-proc first_stage {inst} {
-  lassign [source_of [$inst findITerm D]] kind origin
+proc scan_first_stage {inst} {
+  lassign [scan_source [$inst findITerm D]] kind origin
   switch $kind {
     port { return 1 }
-    cell { return [expr {[string match SDFH* [[$origin getMaster] getName]] && [clock_of $origin] ne [clock_of $inst]}] }
+    cell { return [expr {[string match SDFH* [[$origin getMaster] getName]] && [scan_clock $origin] ne [scan_clock $inst]}] }
     default { return 0 }
   }
 }
 
-# a net that no longer reaches a load goes, with the cells that only drove it
-proc drop_unloaded {net} {
+# a net that no longer reaches a load goes, with the buffers, inverters and tie cells that only drove it
+proc scan_drop {net} {
   if {$net eq "NULL" || [llength [$net getBTerms]]} {
     return
   }
@@ -71,7 +79,11 @@ proc drop_unloaded {net} {
     if {![$pin isOutputSignal]} {
       return
     }
-    lappend drivers [$pin getInst]
+    set inst [$pin getInst]
+    if {![scan_repeater $inst] && ![string match TIE* [[$inst getMaster] getName]]} {
+      return
+    }
+    lappend drivers $inst
   }
   odb::dbNet_destroy $net
   foreach inst $drivers {
@@ -83,60 +95,120 @@ proc drop_unloaded {net} {
     }
     odb::dbInst_destroy $inst
     foreach input $inputs {
-      drop_unloaded $input
+      scan_drop $input
     }
   }
 }
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+proc scan_centre {entries} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach entry $entries {
+    lassign $entry inst x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  list [expr {$sum_x / [llength $entries]}] [expr {$sum_y / [llength $entries]}]
 }
 
-# down the west half, up the east half
-proc serpentine {cells} {
-  set by_x [lsort -integer -index 1 [lmap inst $cells { list $inst {*}[centre $inst] }]]
-  set half [expr {[llength $by_x] / 2}]
-  set down [lsort -integer -decreasing -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-  set up [lsort -integer -increasing -index 2 [lrange $by_x $half end]]
-  lmap entry [concat $down $up] { lindex $entry 0 }
+# a group larger than the limit is halved across its longer side until each part fits
+proc scan_split {entries limit} {
+  if {[llength $entries] <= $limit} {
+    return [list $entries]
+  }
+  set xs [lmap entry $entries { lindex $entry 1 }]
+  set ys [lmap entry $entries { lindex $entry 2 }]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $entries]
+  set half [expr {[llength $sorted] / 2}]
+  concat [scan_split [lrange $sorted 0 [expr {$half - 1}]] $limit] [scan_split [lrange $sorted $half end] $limit]
 }
 
-set core_cells {}
-set apb_cells {}
+# groups dealt west to east into parts of equal count; a group on a boundary is cut by x
+proc scan_cut {groups parts} {
+  set total 0
+  foreach group $groups {
+    incr total [llength $group]
+  }
+  set bounds {}
+  for {set part 1} {$part <= $parts} {incr part} {
+    lappend bounds [expr {$part * $total / $parts}]
+  }
+  set sorted [lsort -real -index 0 [lmap group $groups { list [lindex [scan_centre $group] 0] $group }]]
+  set result {}
+  set current {}
+  set filled 0
+  set part 0
+  foreach entry $sorted {
+    set group [lsort -integer -index 1 [lindex $entry 1]]
+    while {[llength $group]} {
+      set room [expr {[lindex $bounds $part] - $filled}]
+      if {[llength $group] <= $room} {
+        lappend current $group
+        incr filled [llength $group]
+        set group {}
+      } elseif {$room > 0} {
+        lappend current [lrange $group 0 [expr {$room - 1}]]
+        incr filled $room
+        set group [lrange $group $room end]
+      }
+      if {$filled == [lindex $bounds $part] && $part < $parts - 1} {
+        lappend result $current
+        set current {}
+        incr part
+      }
+    }
+  }
+  lappend result $current
+}
+
+# groups in a run north to south (down) or south to north (up), each group whole
+proc scan_run {groups direction} {
+  set order [expr {$direction eq "down" ? "-decreasing" : "-increasing"}]
+  set cells {}
+  foreach entry [lsort -real $order -index 0 [lmap group $groups { list [lindex [scan_centre $group] 1] $group }]] {
+    foreach member [lsort -integer $order -index 2 [lindex $entry 1]] {
+      lappend cells [lindex $member 0]
+    }
+  }
+  return $cells
+}
+
+# groups by clock net
+# Flip-flops on one clock net are kept together, so that neighbours in a chain share their leaf
+# of the clock tree, which leaves a scan hop with almost no skew to pad for hold. Before the tree
+# is built a clock net is cut by location into groups of at most 40, about a leaf's size.
+set members {}
 foreach inst $scan_cells {
-  switch [clock_of $inst] {
-    clk {
-      lappend core_cells $inst
-    }
-    apb_clk {
-      lappend apb_cells $inst
-    }
-    default {
-      error "scan stitch: [$inst getName] is clocked by neither clk nor apb_clk"
-    }
+  set clock [scan_clock $inst]
+  if {$clock ni {clk apb_clk}} {
+    error "scan stitch: [$inst getName] is clocked by neither clk nor apb_clk"
   }
+  set box [$inst getBBox]
+  dict lappend members [list $clock [[[$inst findITerm CLK] getNet] getName]] \
+    [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set domains [dict create clk {} apb_clk {}]
+dict for {key entries} $members {
+  dict lappend domains [lindex $key 0] {*}[scan_split $entries 40]
 }
 
 # chains
-# Sixteen chains run on clk and one on apb_clk. The clk flip-flops are dealt out to sixteen strips
+# Sixteen chains run on clk and one on apb_clk. The clk groups are dealt out to sixteen strips
 # from west to east with equal counts. Each chain runs down the west half of its strip and back up
 # the east half, so that it starts and ends near the macro row, where its pins are.
 set chains {}
-set by_x [lmap entry [lsort -integer -index 1 [lmap inst $core_cells { list $inst {*}[centre $inst] }]] { lindex $entry 0 }]
-set count [llength $by_x]
-for {set chain 0} {$chain < 16} {incr chain} {
-  set first [expr {$chain * $count / 16}]
-  set last [expr {($chain + 1) * $count / 16 - 1}]
-  lappend chains [serpentine [lrange $by_x $first $last]]
+foreach strip [concat [scan_cut [dict get $domains clk] 16] [scan_cut [dict get $domains apb_clk] 1]] {
+  lassign [scan_cut $strip 2] west east
+  lappend chains [concat [scan_run $west down] [scan_run $east up]]
 }
-lappend chains [serpentine $apb_cells]
 
 # no chain may end on a synchronizer's first stage, so such an end trades places with a neighbour
 for {set index 0} {$index < [llength $chains]} {incr index} {
   set cells [lindex $chains $index]
   set end [expr {[llength $cells] - 1}]
-  while {[first_stage [lindex $cells $end]]} {
+  while {[scan_first_stage [lindex $cells $end]]} {
     incr end -1
   }
   if {$end != [llength $cells] - 1} {
@@ -145,26 +217,81 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
   }
 }
 
-# wiring: scan_in to the first SI, each QN to the next SI, the last QN to scan_out
+# every scan input leaves its net; nets left without a load are dropped after the wiring
+set freed {}
+foreach inst $scan_cells {
+  set pin [$inst findITerm SI]
+  if {[$pin getNet] ne "NULL"} {
+    lappend freed [[$pin getNet] getName]
+    $pin disconnect
+  }
+}
+
+# wiring: scan_in, through its port buffer, to the first SI, each QN to the next SI, the last QN to
+# scan_out or to the buffer that drives it
+set crossings 0
 for {set index 0} {$index < [llength $chains]} {incr index} {
   set cells [lindex $chains $index]
   set scan_in [$block findBTerm "scan_in\[$index\]"]
-  set scan_out [$block findBTerm "scan_out\[$index\]"]
   set net [$scan_in getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block "scan_in\[$index\]"]
     $scan_in connect $net
   }
+  while 1 {
+    set loads {}
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend loads [$pin getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+      break
+    }
+    set net [scan_output_net [lindex $loads 0]]
+  }
+  set previous ""
   foreach inst $cells {
     [$inst findITerm SI] connect $net
-    set net [[$inst findITerm QN] getNet]
+    if {$previous ne "" && [[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+      incr crossings
+    }
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan"]
+      $output connect $net
+    }
+    set previous $inst
   }
 
-  # the port was tied low until now
-  set tied [$scan_out getNet]
-  $scan_out disconnect
-  $scan_out connect $net
-  drop_unloaded $tied
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set port_net [$scan_out getNet]
+  set driver [expr {$port_net eq "NULL" ? "NULL" : [$port_net getFirstOutput]}]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] &&
+      [llength [$port_net getITerms]] == 1} {
+    set input [[$driver getInst] findITerm A]
+    lappend freed [[$input getNet] getName]
+    $input disconnect
+    $input connect $net
+  } else {
+    if {$port_net ne "NULL"} {
+      lappend freed [$port_net getName]
+    }
+    $scan_out disconnect
+    $scan_out connect $net
+  }
   puts [format "scan chain %2d: %5d flip-flops, %s to %s" $index [llength $cells] \
     [[lindex $cells 0] getName] [[lindex $cells end] getName]]
 }
+foreach name [lsort -unique $freed] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    scan_drop $net
+  }
+}
+
+set lengths [lmap cells [lrange $chains 0 15] { llength $cells }]
+set mean [expr {[tcl::mathop::+ {*}$lengths] / 16.0}]
+puts [format "scan stitch: clk chains of %d to %d flip-flops (mean %.1f), %d hops between clock nets" \
+  [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $mean $crossings]

@@ -252,6 +252,7 @@ foreach inst [$block getInsts] {
   dict set next $key $inst
 }
 set covered 0
+set lengths {}
 for {set chain 0} {$chain < 17} {incr chain} {
   set key "scan_in\[$chain\]"
   set cells {}
@@ -265,6 +266,9 @@ for {set chain 0} {$chain < 17} {incr chain} {
     continue
   }
   incr covered [llength $cells]
+  if {$chain < 16} {
+    dict set lengths $chain [llength $cells]
+  }
   set last [lindex $cells end]
   if {[lindex [source_of [[$block findBTerm "scan_out\[$chain\]"] getNet]] 1] ne $last} {
     fault "chain $chain does not end on scan_out\[$chain\]"
@@ -280,6 +284,19 @@ for {set chain 0} {$chain < 17} {incr chain} {
     fault "chain $chain ends on a synchronizer's first stage, [$last getName]"
   }
   puts [format "chain %2d: %5d flip-flops on %s" $chain [llength $cells] $clocks]
+}
+
+# the longest clk chain sets the shift time, so it may stand at most 2% above the mean
+if {[dict size $lengths]} {
+  set mean [expr {double([tcl::mathop::+ {*}[dict values $lengths]]) / [dict size $lengths]}]
+  lassign [lsort -integer -stride 2 -index 1 -decreasing $lengths] chain longest
+  set over [expr {100.0 * ($longest / $mean - 1)}]
+  puts [format "clk chains: longest %d flip-flops (chain %d), mean %.1f, %.1f%% above the mean, %d shift cycles a pattern" \
+    $longest $chain $mean $over [expr {$longest + 1}]]
+  if {$over > 2.0} {
+    fault [format "the longest clk chain, chain %d with %d flip-flops, stands %.1f%% above the mean of %.1f" \
+      $chain $longest $over $mean]
+  }
 }
 if {$covered != [llength $scan_cells]} {
   fault "the chains hold $covered of [llength $scan_cells] scan flip-flops"

@@ -1,6 +1,7 @@
 # Faults that check_floorplan must report, made on a copy of the placed design in memory: two
 # south pins trade places, the table macro turns its pins away from its channel, and a cell moves
-# into the halo of the first page buffer. Last, the die grows by one row.
+# into the halo of the first page buffer. The die grows by one row, and the first 40 flip-flops of
+# scan chain 1 move to the end of chain 0.
 set block [ord::get_db_block]
 
 set dbu [$block getDbUnitsPerMicron]
@@ -31,3 +32,46 @@ set die [$block getDieArea]
 set grown [odb::Rect]
 $grown init [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 270}]
 $block setDieArea $grown
+
+# chain 0 takes the first 40 flip-flops of chain 1, so that it stands about 5% above the mean
+proc scan_load {net} {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      if {[string match SDFH* [[$inst getMaster] getName]] && [[$pin getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+set leader [scan_load [[$block findBTerm {scan_in[1]}] getNet]]
+set moved [list $leader]
+while {[llength $moved] < 40} {
+  lappend moved [scan_load [[[lindex $moved end] findITerm QN] getNet]]
+}
+set follower [scan_load [[[lindex $moved end] findITerm QN] getNet]]
+set head [[$leader findITerm SI] getNet]
+[$follower findITerm SI] disconnect
+[$follower findITerm SI] connect $head
+
+set scan_out [$block findBTerm {scan_out[0]}]
+set driver [[[$scan_out getNet] getFirstOutput] getInst]
+set end_pin [expr {[string match BUF* [[$driver getMaster] getName]] ? [$driver findITerm A] : $scan_out}]
+set tail [[$end_pin getNet] getFirstOutput]
+[$leader findITerm SI] disconnect
+[$leader findITerm SI] connect [$tail getNet]
+$end_pin disconnect
+$end_pin connect [[[lindex $moved end] findITerm QN] getNet]
