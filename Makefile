@@ -179,24 +179,71 @@ signoff:
 	$(MAKE) xprop-sim || status=1; \
 	exit $$status
 
-# hand-off views: GDS, abstract, a timing model per corner, netlist, parasitics and constraints
+# hand-off views for the controller's top level
+# The flow extracts one RC corner, so one SPEF goes with every timing corner. The timing models are
+# written from the functional constraints.
 HANDOFF := build/handoff
+HANDOFF_WORK = $(HANDOFF)/work
+HANDOFF_TEST = $(HANDOFF)/test
+HANDOFF_CORNERS := ss tt ff
+handoff_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+handoff_libs = $(subst _SS_,_$(call handoff_upper,$(1))_,$(FLOW_LIBS))
+.PHONY: handoff-check handoff-test
 
 handoff: $(RESULTS)/final.gds
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
+	mkdir -p $(HANDOFF_WORK)
 	cp $(RESULTS)/final.gds $(HANDOFF)/$(DESIGN).gds
 	cp $(RESULTS)/final.v $(HANDOFF)/$(DESIGN).v
 	cp $(RESULTS)/final.spef $(HANDOFF)/$(DESIGN).spef
 	cp constraints/ldpc_dec_func.sdc constraints/ldpc_dec_shift.sdc $(HANDOFF)/
-	RESULTS_DIR=$(RESULTS) HANDOFF_DIR=$(HANDOFF) $(call run_pnr,flow/abstract.tcl,$(HANDOFF)/abstract.log)
-	for corner in SS TT FF; do \
-	  lower=$$(echo $$corner | tr A-Z a-z); \
-	  RESULTS_DIR=$(RESULTS) HANDOFF_DIR=$(HANDOFF) VIEW_SDC=constraints/ldpc_dec_func.sdc VIEW_CORNER=$$lower \
-	    VIEW_LIBS="$$(echo $(FLOW_LIBS) | sed s/_SS_/_$${corner}_/g)" \
-	    $(call run_pnr,flow/timing_view.tcl,$(HANDOFF)/timing_$$lower.log) || exit 1; \
-	done
+	RESULTS_DIR=$(RESULTS) HANDOFF_DIR=$(HANDOFF_WORK) $(call run_pnr,flow/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
+	python3 scripts/handoff_views.py lef $(HANDOFF_WORK)/$(DESIGN).lef $(RESULTS)/final.def $(HANDOFF)/$(DESIGN).lef
+	$(foreach corner,$(HANDOFF_CORNERS), \
+	  RESULTS_DIR=$(RESULTS) HANDOFF_DIR=$(HANDOFF_WORK) VIEW_SDC=constraints/$(DESIGN)_func.sdc VIEW_CORNER=$(corner) \
+	    VIEW_SPEF=$(RESULTS)/final.spef VIEW_LIBS="$(call handoff_libs,$(corner))" \
+	    $(call run_pnr,flow/timing_view.tcl,$(HANDOFF_WORK)/timing_$(corner).log) && \
+	  python3 scripts/handoff_views.py liberty $(HANDOFF_WORK)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).lib \
+	    --corner $(corner) &&) true
+	python3 scripts/handoff_views.py pins $(RESULTS)/final.def $(HANDOFF)/$(DESIGN)_pins.csv
+	python3 scripts/handoff_views.py scan $(RESULTS)/final.v $(HANDOFF)/$(DESIGN)_scan.csv
+	$(MAKE) --no-print-directory handoff-check
 	ls -l $(HANDOFF)
+
+handoff-check:
+	python3 scripts/check_handoff.py liberty $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+	python3 scripts/check_handoff.py lef $(HANDOFF)/$(DESIGN).lef $(RESULTS)/final.def
+	python3 scripts/check_handoff.py pins $(HANDOFF)/$(DESIGN)_pins.csv
+
+# each check of the views must reject a planted fault: a fast model that is the slow one, a model
+# without its APB arcs, the abstract with its top layer blocked or a supply pin emptied, two stream
+# pins swapped and two scan outputs swapped
+handoff-test:
+	rm -rf $(HANDOFF_TEST)
+	mkdir -p $(HANDOFF_TEST)
+	-python3 scripts/check_handoff.py liberty $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_tt.lib \
+	  $(HANDOFF)/$(DESIGN)_ss.lib > $(HANDOFF_TEST)/slow_as_fast.log 2>&1
+	@grep -q "clock to output does not fall" $(HANDOFF_TEST)/slow_as_fast.log
+	sed 's/related_pin : "apb_clk"/related_pin : "clk"/' $(HANDOFF)/$(DESIGN)_ff.lib > $(HANDOFF_TEST)/no_apb.lib
+	-python3 scripts/check_handoff.py liberty $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_tt.lib \
+	  $(HANDOFF_TEST)/no_apb.lib > $(HANDOFF_TEST)/no_apb.log 2>&1
+	@grep -q "apb in: apb_paddr.2. has no setup_rising arc against apb_clk" $(HANDOFF_TEST)/no_apb.log
+	-python3 scripts/check_handoff.py lef $(HANDOFF_WORK)/$(DESIGN).lef $(RESULTS)/final.def > $(HANDOFF_TEST)/raw_lef.log 2>&1
+	@grep -q "an obstruction covers M9" $(HANDOFF_TEST)/raw_lef.log
+	sed '/PIN VSS/,/END VSS/{/RECT/d}' $(HANDOFF)/$(DESIGN).lef > $(HANDOFF_TEST)/no_vss.lef
+	-python3 scripts/check_handoff.py lef $(HANDOFF_TEST)/no_vss.lef $(RESULTS)/final.def > $(HANDOFF_TEST)/no_vss.log 2>&1
+	@grep -q "VSS pins are not the 9 M9 straps" $(HANDOFF_TEST)/no_vss.log
+	awk -F, -v OFS=, 'NR == FNR { position[$$1] = $$4; next } \
+	  $$1 == "s_axis_tdata[0]" { $$4 = position["s_axis_tdata[1]"] } $$1 == "s_axis_tdata[1]" { $$4 = position["s_axis_tdata[0]"] } \
+	  { print }' $(HANDOFF)/$(DESIGN)_pins.csv $(HANDOFF)/$(DESIGN)_pins.csv > $(HANDOFF_TEST)/swapped.csv
+	-python3 scripts/check_handoff.py pins $(HANDOFF_TEST)/swapped.csv > $(HANDOFF_TEST)/swapped.log 2>&1
+	@grep -q "south pin 4 from the west is s_axis_tdata.1., the interface has s_axis_tdata.0." $(HANDOFF_TEST)/swapped.log
+	sed -e 's/\.Y(scan_out\[3\])/.Y(scan_out_swap)/' -e 's/\.Y(scan_out\[4\])/.Y(scan_out[3])/' \
+	  -e 's/\.Y(scan_out_swap)/.Y(scan_out[4])/' $(RESULTS)/final.v > $(HANDOFF_TEST)/swapped_chains.v
+	-python3 scripts/handoff_views.py scan $(HANDOFF_TEST)/swapped_chains.v $(HANDOFF_TEST)/swapped_chains.csv \
+	  > $(HANDOFF_TEST)/swapped_chains.log 2>&1
+	@grep -q "scan: chain 3 ends at scan_out.4." $(HANDOFF_TEST)/swapped_chains.log
+	@echo "handoff-test: each planted fault was found"
 
 # clock report: insertion, spread, SRAM offsets and pins
 

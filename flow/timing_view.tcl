@@ -6,11 +6,12 @@ foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/final.odb
+read_spef $::env(VIEW_SPEF)
 
 set constraints [open $::env(VIEW_SDC)]
 set text [read $constraints]
 close $constraints
-set stripped [open $::env(HANDOFF_DIR)/ldpc_dec_views.sdc w]
+set stripped [open $::env(HANDOFF_DIR)/ldpc_dec_views_$::env(VIEW_CORNER).sdc w]
 foreach line [split $text \n] {
   if {![string match set_driving_cell* $line]} {
     puts $stripped $line
@@ -19,9 +20,8 @@ foreach line [split $text \n] {
 close $stripped
 
 set ::clock_tree_built 1
-source $::env(HANDOFF_DIR)/ldpc_dec_views.sdc
+source $::env(HANDOFF_DIR)/ldpc_dec_views_$::env(VIEW_CORNER).sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/final.spef
 report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name ldpc_dec_$::env(VIEW_CORNER) -cell_name ldpc_dec \
