@@ -181,13 +181,23 @@ signoff:
 
 # hand-off views for the controller's top level
 # The flow extracts one RC corner, so one SPEF goes with every timing corner. The timing models are
-# written from the functional constraints.
+# written from the functional constraints, and the constraints are resolved to plain SDC for each
+# mode and corner, since their port budgets count from the block's own clock arrival.
 HANDOFF := build/handoff
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_TEST = $(HANDOFF)/test
 HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+HANDOFF_JOBS := 3
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).sdc))
 handoff_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 handoff_libs = $(subst _SS_,_$(call handoff_upper,$(1))_,$(FLOW_LIBS))
+handoff_mode = $(firstword $(subst _, ,$*))
+handoff_corner = $(lastword $(subst _, ,$*))
+HANDOFF_MODEL_TOLERANCE := 12
+# unread address bits, and resets whose 1 ns wire bound a model arc cannot hold exactly
+HANDOFF_MODEL_SKIP := apb_paddr[0] apb_paddr[1] rst_n apb_rst_n
+HANDOFF_STA = $(PIN) sta -no_init -exit
 .PHONY: handoff-check handoff-test
 
 handoff: $(RESULTS)/final.gds
@@ -196,7 +206,6 @@ handoff: $(RESULTS)/final.gds
 	cp $(RESULTS)/final.gds $(HANDOFF)/$(DESIGN).gds
 	cp $(RESULTS)/final.v $(HANDOFF)/$(DESIGN).v
 	cp $(RESULTS)/final.spef $(HANDOFF)/$(DESIGN).spef
-	cp constraints/ldpc_dec_func.sdc constraints/ldpc_dec_shift.sdc $(HANDOFF)/
 	RESULTS_DIR=$(RESULTS) HANDOFF_DIR=$(HANDOFF_WORK) $(call run_pnr,flow/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
 	python3 scripts/handoff_views.py lef $(HANDOFF_WORK)/$(DESIGN).lef $(RESULTS)/final.def $(HANDOFF)/$(DESIGN).lef
 	$(foreach corner,$(HANDOFF_CORNERS), \
@@ -207,8 +216,28 @@ handoff: $(RESULTS)/final.gds
 	    --corner $(corner) &&) true
 	python3 scripts/handoff_views.py pins $(RESULTS)/final.def $(HANDOFF)/$(DESIGN)_pins.csv
 	python3 scripts/handoff_views.py scan $(RESULTS)/final.v $(HANDOFF)/$(DESIGN)_scan.csv
+	python3 scripts/handoff_views.py wrapper $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF_WORK)/$(DESIGN)_wrap.v
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(HANDOFF_SDCS)
 	$(MAKE) --no-print-directory handoff-check
 	ls -l $(HANDOFF)
+
+# plain constraints of one mode and corner, read back in a bare timer on the netlist, where every
+# port must keep the slack of the project's constraints, and on the timing model
+$(HANDOFF)/$(DESIGN)_%.sdc:
+	VIEW_LIBS="$(call handoff_libs,$(handoff_corner))" NETLIST=$(RESULTS)/final.v SPEF=$(RESULTS)/final.spef \
+	  MODE=$(handoff_mode) CORNER=$(handoff_corner) MODE_SDC=constraints/$(DESIGN)_$(handoff_mode).sdc PLAIN_SDC=$@ \
+	  SLACKS=$(HANDOFF_WORK)/$*_project.tsv WORK_DIR=$(HANDOFF_WORK) \
+	  $(HANDOFF_STA) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$*_sdc.log 2>&1 || (tail -20 $(HANDOFF_WORK)/$*_sdc.log; false)
+	VIEW_LIBS="$(call handoff_libs,$(handoff_corner))" NETLIST=$(RESULTS)/final.v TOP=$(DESIGN) SPEF=$(RESULTS)/final.spef \
+	  PLAIN_SDC=$@ SLACKS=$(HANDOFF_WORK)/$*_netlist.tsv \
+	  $(HANDOFF_STA) scripts/handoff_sdc_check.tcl > $(HANDOFF_WORK)/$*_netlist.log 2>&1 || (tail -20 $(HANDOFF_WORK)/$*_netlist.log; false)
+	python3 scripts/check_handoff.py slacks $(HANDOFF_WORK)/$*_project.tsv $(HANDOFF_WORK)/$*_netlist.tsv
+	VIEW_LIBS="$(filter %INVBUF_RVT_$(call handoff_upper,$(handoff_corner))_nldm_220122.lib.gz,$(call handoff_libs,$(handoff_corner))) \
+	  $(HANDOFF)/$(DESIGN)_$(handoff_corner).lib" NETLIST=$(HANDOFF_WORK)/$(DESIGN)_wrap.v TOP=$(DESIGN)_wrap \
+	  PLAIN_SDC=$@ SLACKS=$(HANDOFF_WORK)/$*_model.tsv \
+	  $(HANDOFF_STA) scripts/handoff_sdc_check.tcl > $(HANDOFF_WORK)/$*_model.log 2>&1 || (tail -20 $(HANDOFF_WORK)/$*_model.log; false)
+	$(if $(filter func,$(handoff_mode)),python3 scripts/check_handoff.py slacks $(HANDOFF_WORK)/$*_project.tsv \
+	  $(HANDOFF_WORK)/$*_model.tsv --tolerance $(HANDOFF_MODEL_TOLERANCE) --skip $(HANDOFF_MODEL_SKIP))
 
 handoff-check:
 	python3 scripts/check_handoff.py liberty $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
@@ -217,7 +246,8 @@ handoff-check:
 
 # each check of the views must reject a planted fault: a fast model that is the slow one, a model
 # without its APB arcs, the abstract with its top layer blocked or a supply pin emptied, two stream
-# pins swapped and two scan outputs swapped
+# pins swapped, two scan outputs swapped, and constraints with an unknown command, a port that is
+# not there or a budget 1 ps off
 handoff-test:
 	rm -rf $(HANDOFF_TEST)
 	mkdir -p $(HANDOFF_TEST)
@@ -243,6 +273,24 @@ handoff-test:
 	-python3 scripts/handoff_views.py scan $(HANDOFF_TEST)/swapped_chains.v $(HANDOFF_TEST)/swapped_chains.csv \
 	  > $(HANDOFF_TEST)/swapped_chains.log 2>&1
 	@grep -q "scan: chain 3 ends at scan_out.4." $(HANDOFF_TEST)/swapped_chains.log
+	(cat $(HANDOFF)/$(DESIGN)_func_ss.sdc; echo "set_port_budget 400 [get_ports sts_ready]") > $(HANDOFF_TEST)/unknown.sdc
+	-VIEW_LIBS="$(filter %INVBUF_RVT_SS_nldm_220122.lib.gz,$(FLOW_LIBS)) $(HANDOFF)/$(DESIGN)_ss.lib" \
+	  NETLIST=$(HANDOFF_WORK)/$(DESIGN)_wrap.v TOP=$(DESIGN)_wrap PLAIN_SDC=$(HANDOFF_TEST)/unknown.sdc \
+	  SLACKS=$(HANDOFF_TEST)/unknown.tsv $(HANDOFF_STA) scripts/handoff_sdc_check.tcl > $(HANDOFF_TEST)/unknown.log 2>&1
+	@grep -q "unknown.sdc does not read: .*set_port_budget" $(HANDOFF_TEST)/unknown.log
+	(cat $(HANDOFF)/$(DESIGN)_func_ss.sdc; echo "set_load 5 [get_ports sts_data_valid]") > $(HANDOFF_TEST)/unmatched.sdc
+	-VIEW_LIBS="$(filter %INVBUF_RVT_SS_nldm_220122.lib.gz,$(FLOW_LIBS)) $(HANDOFF)/$(DESIGN)_ss.lib" \
+	  NETLIST=$(HANDOFF_WORK)/$(DESIGN)_wrap.v TOP=$(DESIGN)_wrap PLAIN_SDC=$(HANDOFF_TEST)/unmatched.sdc \
+	  SLACKS=$(HANDOFF_TEST)/unmatched.tsv $(HANDOFF_STA) scripts/handoff_sdc_check.tcl > $(HANDOFF_TEST)/unmatched.log 2>&1
+	@grep -q "unmatched.sdc reads with messages" $(HANDOFF_TEST)/unmatched.log
+	awk '$$1 == "set_input_delay" && / -max / && /sts_ready/ { $$2 = $$2 + 1 } { print }' $(HANDOFF)/$(DESIGN)_func_ss.sdc \
+	  > $(HANDOFF_TEST)/budget_off.sdc
+	VIEW_LIBS="$(call handoff_libs,ss)" NETLIST=$(RESULTS)/final.v TOP=$(DESIGN) SPEF=$(RESULTS)/final.spef \
+	  PLAIN_SDC=$(HANDOFF_TEST)/budget_off.sdc SLACKS=$(HANDOFF_TEST)/budget_off.tsv \
+	  $(HANDOFF_STA) scripts/handoff_sdc_check.tcl > $(HANDOFF_TEST)/budget_off.log 2>&1
+	-python3 scripts/check_handoff.py slacks $(HANDOFF_WORK)/func_ss_project.tsv $(HANDOFF_TEST)/budget_off.tsv \
+	  > $(HANDOFF_TEST)/budget_off_slacks.log 2>&1
+	@grep -q "sts_ready setup: .* with the project's constraints" $(HANDOFF_TEST)/budget_off_slacks.log
 	@echo "handoff-test: each planted fault was found"
 
 # clock report: insertion, spread, SRAM offsets and pins

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import math
 import re
 import sys
 
@@ -161,6 +162,34 @@ def check_pins(args):
     return faults
 
 
+def read_slacks(path):
+    with open(path) as handle:
+        return {row["port"]: (float(row["setup_ps"]), float(row["hold_ps"]))
+                for row in csv.DictReader(handle, delimiter="\t")}
+
+
+def check_slacks(args):
+    faults = []
+    reference = read_slacks(args.reference)
+    plain = read_slacks(args.plain)
+    if set(reference) != set(plain):
+        faults.append(f"ports differ: {sorted(set(reference) ^ set(plain))[:5]}")
+    worst = (0.0, None)
+    for port in sorted(set(reference) & set(plain) - set(args.skip)):
+        for side, one, two in zip(("setup", "hold"), reference[port], plain[port]):
+            if math.isinf(one) or math.isinf(two):
+                if one != two:
+                    faults.append(f"{port} {side}: {one} against {two}")
+                continue
+            if abs(one - two) > worst[0]:
+                worst = (abs(one - two), f"{port} {side} {one:.3f} against {two:.3f}")
+            if abs(one - two) > args.tolerance:
+                faults.append(f"{port} {side}: {one:.3f} ps with the project's constraints, {two:.3f} ps here")
+    print(f"slacks: {args.plain}: {len(plain)} ports, largest difference {worst[0]:.3f} ps"
+          + (f" ({worst[1]})" if worst[1] else ""))
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -177,6 +206,12 @@ def main():
     pins.add_argument("csv")
     pins.add_argument("--count", type=int, default=448)
     pins.set_defaults(run=check_pins)
+    slacks = commands.add_parser("slacks", help="port slacks of the plain constraints against the project's")
+    slacks.add_argument("reference")
+    slacks.add_argument("plain")
+    slacks.add_argument("--tolerance", type=float, default=0.01)
+    slacks.add_argument("--skip", nargs="*", default=[], help="ports left out of the comparison")
+    slacks.set_defaults(run=check_slacks)
     args = parser.parse_args()
     faults = args.run(args)
     for fault in faults[:20]:

@@ -320,6 +320,28 @@ def write_scan(args):
           f"{sum(row[4] for row in rows)} in all, {longest} shift cycles a load")
 
 
+# wrapper for timing the model in a bare timer
+
+def write_wrapper(args):
+    pins = liberty_pins(read_liberty(args.lib))
+    buses = {}
+    singles = []
+    for name, (direction, _) in pins.items():
+        match = re.match(r"(\w+)\[(\d+)\]$", name)
+        if match:
+            buses.setdefault((match.group(1), direction), []).append(int(match.group(2)))
+        else:
+            singles.append((name, direction))
+    ports = sorted([name for name, _ in singles] + [name for name, _ in buses])
+    lines = [f"module {DESIGN}_wrap ({', '.join(ports)});"]
+    lines += [f"  {direction} {name};" for name, direction in sorted(singles)]
+    lines += [f"  {direction} [{max(bits)}:{min(bits)}] {name};" for (name, direction), bits in sorted(buses.items())]
+    lines.append(f"  {DESIGN} u_block ({', '.join(f'.{port}({port})' for port in ports)});")
+    lines.append("endmodule")
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -343,6 +365,10 @@ def main():
     scan.add_argument("out")
     scan.add_argument("--chains", type=int, default=17)
     scan.set_defaults(run=write_scan)
+    wrapper = commands.add_parser("wrapper")
+    wrapper.add_argument("lib")
+    wrapper.add_argument("out")
+    wrapper.set_defaults(run=write_wrapper)
     args = parser.parse_args()
     try:
         args.run(args)
