@@ -59,3 +59,16 @@ reason = "address, direction and write data held while the request is high, read
 workload = "test=workload"
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
+
+# hand-off views, committed at each release and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/ldpc_dec.lef"
+built = "build/handoff/ldpc_dec.lef"
+
+[[rebuilt]]
+committed = "views/ldpc_dec_*.lib"
+built = "build/handoff/ldpc_dec_*.lib"
+
+[[rebuilt]]
+committed = "views/ldpc_dec_pins.csv"
+built = "build/handoff/ldpc_dec_pins.csv"
