@@ -8,17 +8,161 @@ controller's channel data path routes each read to a free instance and pairs
 its records with the frames it sent, which leave each instance in frame
 order. Every instance has its own APB window of 4 KB and its own
 parity-check table, which must be loaded into each instance after power-up.
-The table survives a core reset but not a power cycle.
 
 The block's ports, registers and reset behaviour are given in the ldpc_dec
 interface specification.
 
 
+Views
+=====
+
+``make handoff`` writes every view from the routed database that sign-off
+passed, into ``build/handoff``. The abstract, the three timing models and
+the pin order of each release are also committed in ``views/``, and every
+whole sign-off run checks that they equal the views that ``make handoff``
+built. The kit's SRAM macros have an abstract but no layout, so their cells
+in the GDS are empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Contents
+   * - ``ldpc_dec.gds``
+     - layout merged with the standard cells, the six SRAM macros as empty
+       cells of their names
+   * - ``ldpc_dec.lef``
+     - abstract: outline, signal pins, obstructions on M1 to M8 and the
+       implant layers, and the M9 supply straps as the pins ``VDD`` and
+       ``VSS``
+   * - ``ldpc_dec_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing models at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C
+   * - ``ldpc_dec.v``
+     - routed netlist, scan chains stitched
+   * - ``ldpc_dec.spef``
+     - parasitics of the routed block
+   * - ``ldpc_dec_func_ss.sdc`` and the other five
+     - plain constraints for each mode (func, shift) and corner
+   * - ``ldpc_dec_pins.csv``
+     - pin order: name, edge, layer and position from the edge's west end
+   * - ``ldpc_dec_scan.csv``
+     - scan chains: ports, clock, length and inversion
+
+The layout flow extracts a single RC corner with the platform's rules, so
+the one SPEF serves the SS, TT and FF corners alike. Sign-off extracts its
+own parasitics with the kit's via resistances, and the worst hold at the
+ports reads 0.7 ps better on this SPEF (+4.1 ps at FF against +3.4 ps).
+
+
+Timing
+======
+
+The block can be timed through its Liberty models or through its netlist
+with the SPEF. Either is read with the plain constraints of the same mode
+and corner, which hold only SDC commands with numbers and need none of the
+project's tools.
+
+The block's own constraints place each port budget against the mean clock
+arrival at its registers. The plain constraints give the same budgets from
+the ideal clock edge at the block's clock pins, so they carry the block's
+clock insertion at their corner. Read on the netlist with the SPEF, every
+port keeps exactly the slack that the block's own constraints give. The
+models' arcs count from the block's clock pins and hold the same insertion.
+
+.. list-table:: Clock insertion at the register nearest the mean arrival, early to late (ps), run flow-15
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 215 to 254
+     - 160 to 188
+     - 130 to 152
+   * - ``apb_clk``
+     - 48 to 58
+     - 36 to 43
+     - 29 to 34
+
+The models are written one corner to a session, from the functional
+constraints without their driving cells. Each holds setup and hold arcs for
+every input and clock-to-output arcs for every output, against ``clk`` or
+``apb_clk`` as the interface specification gives. ``scan_en``, which the
+functional mode holds at 0, and ``apb_paddr[1:0]``, which are unread, have
+no arcs. The resets have setup arcs only. Every output arc has a late group
+and an early group, the early one marked by an ``sdf_cond``.
+
+The setup and hold arcs already hold the block's 5% OCV. The
+clock-to-output arcs do not, so the top must derate them as its own cells,
+which the plain constraints do with ``set_timing_derate``. With the netlist
+and SPEF the top must also derate the SRAM macros by 10% either way
+(``set_timing_derate -cell_delay`` on the lib cells ``fakeram_256x128`` and
+``fakeram_256x64``), since the plain constraints name nothing inside the
+block.
+
+In run flow-15 the models gave port slacks within 10.5 ps (SS), 7.4 ps (TT)
+and 5.7 ps (FF) of the netlist. They read hold up to 3.4 ps optimistic on
+the read stream inputs and 2.2 ps on ``scan_in``, and elsewhere were
+pessimistic or within 0.4 ps. The narrowest hold at the ports is on the
+read stream at FF, so hold there is judged on the netlist with SPEF. The
+1 ns wire bound on ``rst_n`` and ``apb_rst_n`` reads 25 to 44 ps looser in
+the models than on the netlist. ``make handoff`` holds every port of each
+build to the block's own constraints, on the netlist within 0.01 ps and on
+the functional models within 12 ps, the resets and unread inputs aside.
+
+The port arcs pass through no SRAM macro. The macros' Liberty views have a
+typical corner only, so the internal timing of the macro paths, the power
+and the IR drop below are estimates.
+
+Boundary budgets
+----------------
+
+The block is closed against the external delays below, at SS with 5% OCV
+and for hold also at FF, with 30 ps of setup and 8 ps of hold uncertainty.
+The top level must deliver its side within them, including its own clock
+skew to the block's clock pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - External delay
+     - Load
+   * - ``s_axis_*``
+     - 400 ps
+     - 5 fF
+   * - ``m_axis_*``
+     - 450 ps
+     - 5 fF
+   * - ``sts_*``
+     - 500 ps
+     - 10 fF
+   * - ``apb_p*``
+     - 2.5 ns
+     - 5 fF
+   * - ``scan_in``, ``scan_out``, ``scan_en``, func
+     - a quarter of the chain's clock period
+     - 5 fF
+   * - all ports, scan shift
+     - 2.5 ns
+     - 5 fF
+
+``rst_n`` and ``apb_rst_n`` reach only their synchronizers, and the wire
+from each port is bounded to 1 ns. Inputs are assumed to be driven by
+BUFx4_ASAP7_75t_R. Every output comes from a flip-flop, so no path crosses
+the block combinationally.
+
+
 Pins
 ====
 
-The stream and status pins are on the south edge in the order of the
-abutting channel data path's interface. From west to east:
+Every signal pin is an M5 pin of 0.024 x 0.084 um on the die edge. The
+stream and status pins are on the south edge in the order of the abutting
+channel data path's interface, at a pitch of 0.576 um. From west to east:
 
 .. list-table::
    :header-rows: 1
@@ -41,17 +185,38 @@ abutting channel data path's interface. From west to east:
 
 The north edge holds ``clk``, ``rst_n``, ``apb_clk``, ``apb_rst_n``, the APB
 ports, ``scan_en``, ``scan_in[16:0]`` and ``scan_out[16:0]``. They sit in the
-openings of the macro row, in the channels between the macros of a pair and
-the margins at the row's ends, never over a macro. No pin is on the east or
-west edge.
+openings of the macro row, never over a macro. No pin is on the east or west
+edge. The pin order file lists the south pins in the order above and then
+the north pins from west to east, each with its position, and
+``make handoff`` checks that the south edge keeps the interface's order.
 
-Signal pins are on M4 to M7 and the block routes signals on M1 to M7 only.
-M8 and M9 carry power. The supply pins ``VDD`` and ``VSS`` are the block's
-vertical M9 straps, which the top's grid must strap over.
+The block routes signals on M1 to M7 only. M8 carries the block's
+horizontal supply straps and is obstructed. M9 holds only the supply pins
+and is not obstructed.
 
 
-Power and IR drop
-=================
+Power
+=====
+
+The supply pins ``VDD`` and ``VSS`` are the block's vertical M9 straps. The
+top's M9 straps continue them across the block and must land on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - straps
+     - 9 for each net, 1.6 um wide, 21.6 um pitch for each net
+   * - ``VSS`` straps, west edges
+     - x = 2.68 + 21.6 k um, k = 0 to 8
+   * - ``VDD`` straps, west edges
+     - x = 5.28 + 21.6 k um, k = 0 to 8
+   * - extent
+     - y = 2.961 to 151.209 um
+   * - die
+     - 194.886 x 152.28 um
 
 The specification's limit is 3% static IR drop per rail, measured at the
 cells and counting both grids. It is split as follows.
@@ -69,8 +234,9 @@ cells and counting both grids. It is split as follows.
    * - total
      - at most 3%
 
-The block's figure is checked with the block fed at its M9 pins, with
-3.5 mW assumed for each fakeram_256x128 and 2 mW for the fakeram_256x64.
+Fed at its M9 pins, the block dropped 0.87% on ``VDD`` and 0.95% on ``VSS``
+in run flow-15. The figure is an estimate, with 3.5 mW assumed for each
+fakeram_256x128 and 2 mW for the fakeram_256x64.
 
 
 Clocks and resets
@@ -88,79 +254,99 @@ Clocks and resets
      - 100 MHz
    * - ``apb_clk``
      - 200 MHz, asynchronous to ``clk``
-     - 100 MHz
+     - 100 MHz, asynchronous to ``clk``
 
 Every reset in the block is synchronous behind a two-flop synchronizer, so
-both clocks must run while either reset is asserted. ``rst_n`` must be held
-low for at least three ``apb_clk`` periods (15 ns) and ``apb_rst_n`` for at
-least two (10 ns). The APB host must be reset with ``apb_rst_n``. After a
-core reset the channel data path must restart at a frame boundary, and
-software must write CTRL.enable before the block accepts a frame.
+both clocks must run while either reset is asserted. The sequence after
+power-up is:
 
-``scan_en`` is held at 0 in functional operation. The 17 scan chains are 16
-on ``clk`` and one on ``apb_clk``, at ``scan_in[16]`` and ``scan_out[16]``.
+#. Start ``clk`` and ``apb_clk`` with ``rst_n`` and ``apb_rst_n`` asserted,
+   and hold the APB host in reset with ``apb_rst_n``, ``apb_psel`` low.
+#. Hold ``rst_n`` low for at least three ``apb_clk`` periods (15 ns) and
+   ``apb_rst_n`` for at least two (10 ns), then release both.
+#. The core leaves reset at the third or fourth ``clk`` edge. The APB side
+   issues no request for four ``apb_clk`` cycles after ``apb_rst_n`` rises,
+   so a read started at once takes at least eight wait states.
+#. Load the table, set the registers and write CTRL.enable = 1, as given
+   below. ``s_axis_tready`` stays low until then.
+
+After a core reset the channel data path must restart at a frame boundary,
+and software must write CTRL.enable again. The table survives a core reset
+but not a power cycle.
 
 
-Timing at the boundary
-======================
+Table load
+==========
 
-The block is closed against the external delays below, at SS, 0.63 V,
-100 C with 5% OCV, and for hold also at FF, 0.77 V, 0 C. The top level must
-deliver its side within them, including its own clock skew to the block's
-clock pin.
+After power-up the table is undefined, and each instance's 256 column words
+must be written before CTRL.enable is set. The table can be written only
+while CTRL.enable is 0 and STATUS.idle is 1, which holds after reset. For
+each column c, software writes the low half to TABLE_LO(c) at 0x800 + 8c
+and then the high half to TABLE_HI(c) at 0x804 + 8c, which stores the whole
+word. TABLE_HI stores its data with that of the last TABLE_LO write since
+the core reset, so the low half is written first for every column. Reads
+return each word as written.
+
+To change the table in operation:
+
+#. Write CTRL.enable = 0. The loader stops at the next frame boundary.
+#. Keep ``m_axis_tready`` and ``sts_ready`` serving the instance, and poll
+   STATUS.idle until it reads 1, after the last record has been accepted.
+#. Rewrite the columns, TABLE_LO then TABLE_HI for each.
+#. Write CTRL.enable = 1.
+
+A table access while enabled or busy ends with PSLVERR and has no effect. A
+table write cut by a core reset leaves its column with either word, so the
+column is rewritten after the error. ITER, WEIGHT, THRESH0 and THRESH1 can
+be written at any time, but a change spread over several of them is seen
+whole only by codewords started after its last write.
+
+
+Scan
+====
+
+The block has 17 scan chains: 16 on ``clk`` at ``scan_in[15:0]`` and
+``scan_out[15:0]``, and one on ``apb_clk`` at ``scan_in[16]`` and
+``scan_out[16]``. ``scan_en`` is held at 0 in functional operation. At 1 it
+selects every flip-flop's scan input and opens every clock gate, since the
+ICG cells take ``scan_en`` as their test enable. Both clocks shift at
+100 MHz.
+
+The scan table of ``make handoff`` gives each chain's length, its clock and
+whether it inverts. The scan flip-flops have only an inverting output, so a
+chain inverts where the count of flip-flops and inverters on it is odd. A
+load or unload takes as many shift cycles as the longest chain.
+
+
+Figures
+=======
+
+The figures below come from ``make signoff`` of run flow-15, at the
+signed-off layout. Power is taken on the testbench's sustained workload at
+TT, with the activity of the routed netlist.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 50 50
 
-   * - Ports
-     - External delay
-     - Load
-   * - ``s_axis_*``
-     - 400 ps
-     - 5 fF
-   * - ``m_axis_*``
-     - 450 ps
-     - 5 fF
-   * - ``sts_*``
-     - 500 ps
-     - 10 fF
-   * - ``apb_p*``
-     - 2.5 ns
-     - 5 fF
-   * - all ports, scan shift
-     - 2.5 ns
-     - 5 fF
-
-Inputs are assumed to be driven by BUFx4_ASAP7_75t_R. Every output comes from
-a flip-flop, so no path crosses the block combinationally. The block is one hardened level, and the
-top times it through its Liberty models or its netlist with SPEF.
-
-
-Hand-off views
-==============
-
-``make handoff`` builds the views from the routed database into
-``build/handoff``. The flow owner runs it, and the views are not committed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
-
-   * - View
-     - Contents
-   * - GDS
-     - merged layout of the block with the macros
-   * - LEF
-     - abstract with outline, pins, M1 to M7 obstructions and M9 supply pins
-   * - Liberty
-     - one timing model per corner, SS 0.63 V 100 C and FF 0.77 V 0 C
-   * - netlist
-     - Verilog netlist after routing, with scan stitched
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - the block's constraints for each mode, func and shift
-
-The macros' Liberty views have a single typical corner, so timing figures and
-models that rest on them are estimates.
+   * - Figure
+     - Value
+   * - die
+     - 194.886 x 152.28 um, 29,677 um\ :sup:`2`
+   * - core
+     - 192.73 x 148.23 um
+   * - placed cells
+     - 50,803
+   * - cell area
+     - 8,305 um\ :sup:`2`
+   * - SRAM macros
+     - 6, 7,725 um\ :sup:`2`
+   * - power on the workload (estimate)
+     - 62.1 mW, of which 36.7 mW in the SRAM macros and 5.8 mW in the
+       clock network
+   * - leakage at TT (estimate)
+     - 0.85 mW
+   * - setup slack, SS, func
+     - +141 ps
+   * - hold slack, FF
+     - +3.4 ps
