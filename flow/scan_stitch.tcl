@@ -163,22 +163,53 @@ proc scan_cut {groups parts} {
   lappend result $current
 }
 
-# groups in a run north to south (down) or south to north (up), each group whole
+# groups in a run north to south (down) or south to north (up), each group whole, and the groups
+# of one parent net one after another
 proc scan_run {groups direction} {
   set order [expr {$direction eq "down" ? "-decreasing" : "-increasing"}]
+  set heights {}
+  foreach group $groups {
+    foreach entry $group {
+      dict lappend heights [lindex $entry 3] [lindex $entry 2]
+    }
+  }
+  set keyed {}
+  foreach group $groups {
+    set ys [dict get $heights [lindex $group 0 3]]
+    lappend keyed [list [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}] [lindex [scan_centre $group] 1] $group]
+  }
   set cells {}
-  foreach entry [lsort -real $order -index 0 [lmap group $groups { list [lindex [scan_centre $group] 1] $group }]] {
-    foreach member [lsort -integer $order -index 2 [lindex $entry 1]] {
+  foreach entry [lsort -real $order -index 0 [lsort -real $order -index 1 $keyed]] {
+    foreach member [lsort -integer $order -index 2 [lindex $entry 2]] {
       lappend cells [lindex $member 0]
     }
   }
   return $cells
 }
 
+# the clock net one level up from a leaf: the input of the buffer or clock gate that drives it
+proc scan_parent {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return $net
+  }
+  set inst [$driver getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [[$inst findITerm CLK] getNet]
+  }
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal]} {
+      return [$pin getNet]
+    }
+  }
+  return $net
+}
+
 # groups by clock net
 # Flip-flops on one clock net are kept together, so that neighbours in a chain share their leaf
-# of the clock tree, which leaves a scan hop with almost no skew to pad for hold. Before the tree
-# is built a clock net is cut by location into groups of at most 40, about a leaf's size.
+# of the clock tree, which leaves a scan hop with almost no skew to pad for hold. Where a chain
+# must change leaves, it moves to a leaf of the same parent net first. Before the tree is built a
+# clock net is cut by location into groups of at most 40, about a leaf's size.
 set members {}
 foreach inst $scan_cells {
   set clock [scan_clock $inst]
@@ -186,8 +217,9 @@ foreach inst $scan_cells {
     error "scan stitch: [$inst getName] is clocked by neither clk nor apb_clk"
   }
   set box [$inst getBBox]
-  dict lappend members [list $clock [[[$inst findITerm CLK] getNet] getName]] \
-    [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set leaf [[$inst findITerm CLK] getNet]
+  dict lappend members [list $clock [$leaf getName]] [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}] [[scan_parent $leaf] getName]]
 }
 set domains [dict create clk {} apb_clk {}]
 dict for {key entries} $members {
@@ -230,6 +262,7 @@ foreach inst $scan_cells {
 # wiring: scan_in, through its port buffer, to the first SI, each QN to the next SI, the last QN to
 # scan_out or to the buffer that drives it
 set crossings 0
+set far_crossings 0
 for {set index 0} {$index < [llength $chains]} {incr index} {
   set cells [lindex $chains $index]
   set scan_in [$block findBTerm "scan_in\[$index\]"]
@@ -253,8 +286,12 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
   set previous ""
   foreach inst $cells {
     [$inst findITerm SI] connect $net
-    if {$previous ne "" && [[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$previous ne "" && [[$previous findITerm CLK] getNet] ne $leaf} {
       incr crossings
+      if {[scan_parent [[$previous findITerm CLK] getNet]] ne [scan_parent $leaf]} {
+        incr far_crossings
+      }
     }
     set output [$inst findITerm QN]
     set net [$output getNet]
@@ -293,5 +330,5 @@ foreach name [lsort -unique $freed] {
 
 set lengths [lmap cells [lrange $chains 0 15] { llength $cells }]
 set mean [expr {[tcl::mathop::+ {*}$lengths] / 16.0}]
-puts [format "scan stitch: clk chains of %d to %d flip-flops (mean %.1f), %d hops between clock nets" \
-  [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $mean $crossings]
+puts [format "scan stitch: clk chains of %d to %d flip-flops (mean %.1f), %d hops between clock nets, %d of them between parent nets" \
+  [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $mean $crossings $far_crossings]
