@@ -86,6 +86,9 @@ export TREE_SDC = $(PROJECT_DIR)/constraints/ldpc_dec_flow.sdc
 export SRAM_CLOCK_OFFSET = 100
 export HOLD_SLACK_MARGIN = 10
 
+# hold repair may take the kit's delay cells, at the tree and at global routing alike
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hold_repair.tcl
+
 # fillers and decaps of the base flavour alone, so that fill adds nothing to the SLVT share
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
                     DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L

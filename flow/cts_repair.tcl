@@ -135,6 +135,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # repair
+source [file join [file dirname [info script]] hold_repair.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
