@@ -166,14 +166,17 @@ layout-picture: $(RESULTS)/final.def scripts/layout_picture.py
 	  $(PIN) klayout -zz -r scripts/layout_picture.py > $(LOGS)/layout_picture.log 2>&1 || (cat $(LOGS)/layout_picture.log; false)
 	@ls -l doc/images/$(DESIGN)_layout.png
 
-# full sign-off from a clean build: the flow through the ECO's stream, the sign-off command whole,
+# full sign-off from a clean build: the flow through the ECO's stream, the hand-off views, which the
+# sign-off command holds equal to the committed ones, the sign-off command whole,
 # then the project's own checks and simulations on the final database and netlist. Every step runs,
-# and the target fails if any of them failed.
+# and the target fails if any of them failed. SIGNOFF_FLAGS=--record writes the run's figures to
+# runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars.
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) eco
 	status=0; \
-	$(PIN) signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff_full || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(PIN) signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff_full || status=1; \
 	$(MAKE) -k checks CHECK_DB=$(RESULTS)/final.odb TREE_DB=$(RESULTS)/final.odb || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(RESULTS)/final.v || status=1; \
 	$(MAKE) xprop-sim || status=1; \
