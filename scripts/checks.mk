@@ -66,9 +66,9 @@ fanout:
 fanout-test:
 	$(call run_fault,scripts/fanout.tcl,$(PLACED_DB),$(TEST_OUT)/fanout_merged.txt,$(TEST_OUT)/fanout_merged.log,EDIT=tests/cases/merge_copies.tcl)
 	@grep "^largest fanout" $(TEST_OUT)/fanout_merged.log
-	@grep -F 'u_ctrl.fwd_low_shift\[0\]$$_DFF_P_' $(TEST_OUT)/fanout_merged.txt
+	@grep -F 'u_ctrl.fwd_low_shift\[0\]$$_DFFE_PP_' $(TEST_OUT)/fanout_merged.txt
 	@grep -q "^fanout: failed" $(TEST_OUT)/fanout_merged.log
-	@awk '$$1 == "u_ctrl.fwd_low_shift\\[0\\]$$_DFF_P_" && $$3 > 24 { found = 1 } END { exit !found }' $(TEST_OUT)/fanout_merged.txt
+	@awk '$$1 == "u_ctrl.fwd_low_shift\\[0\\]$$_DFFE_PP_" && $$3 > 24 { found = 1 } END { exit !found }' $(TEST_OUT)/fanout_merged.txt
 	@echo "fanout-test: the merged shift copy was found over the limit"
 
 # register cloning in the repair step, tried on a copy of the placed design
@@ -86,7 +86,7 @@ clone-fanout-test:
 	  FLOW_LIBS="$(FLOW_LIBS)" EDIT=tests/cases/merge_copies.tcl $(CHECK_PIN) $(PNR_BIN) -threads $(CHECK_THREADS) \
 	  -exit flow/clone_fanout.tcl > $(TEST_OUT)/clone_merged.log 2>&1
 	@grep -E "^(before|after|legal|held|clone_fanout)" $(TEST_OUT)/clone_merged.log
-	@grep -qF 'clone u_ctrl.fwd_low_shift\[0\]$$_DFF_P_ ' $(TEST_OUT)/clone_merged.log
+	@grep -qF 'clone u_ctrl.fwd_low_shift\[0\]$$_DFFE_PP_ ' $(TEST_OUT)/clone_merged.log
 	@grep -q "^legal: detailed placement and check_placement passed" $(TEST_OUT)/clone_merged.log
 	@grep -q "^after: .* 0 registers over the limit" $(TEST_OUT)/clone_merged.log
 	$(call run_fault,flow/clone_fanout.tcl,$(PLACED_DB),$(TEST_OUT)/clone_sync.txt,$(TEST_OUT)/clone_sync.log,EDIT=tests/cases/sync_fanout.tcl)

@@ -3,9 +3,9 @@
 # into the first, which takes over the loads of the other fifteen. The others keep only their scan
 # chain successor, so the function and the chains stay as they were.
 set block [ord::get_db_block]
-set keep [[[$block findInst {u_ctrl.fwd_low_shift[0]$_DFF_P_}] findITerm QN] getNet]
+set keep [[[$block findInst {u_ctrl.fwd_low_shift[0]$_DFFE_PP_}] findITerm QN] getNet]
 for {set copy 1} {$copy < 16} {incr copy} {
-  set net [[[$block findInst "u_ctrl.fwd_low_shift\[$copy\]\$_DFF_P_"] findITerm QN] getNet]
+  set net [[[$block findInst "u_ctrl.fwd_low_shift\[$copy\]\$_DFFE_PP_"] findITerm QN] getNet]
   foreach pin [$net getITerms] {
     if {[$pin isInputSignal] && [[$pin getMTerm] getName] ne "SI"} {
       $pin disconnect

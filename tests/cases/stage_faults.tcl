@@ -3,6 +3,6 @@
 # and L4 lose slack to its long wires while L1 and L2 keep theirs.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set inst [$block findInst {u_flip.l3_rev[481]$_DFF_P_}]
+set inst [$block findInst {u_flip.l3_rev[481]$_DFFE_PP_}]
 $inst setPlacementStatus PLACED
 $inst setLocation [$core xMin] [$core yMin]
