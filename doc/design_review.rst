@@ -220,10 +220,44 @@ and the ldpc_dec interface specification.
        about 60 ps of placed slack and lengthens the scan chain that holds
        the copies to 1,065 flip-flops against about 720.
      - low
-     - None yet, since the targets are met. A clear by per-row valid flags
-       in the register file would remove most of the copies and is the
-       candidate change after a report that calls for it.
+     - The copies stay, since the targets are met. A clear by per-row valid
+       flags in the register file would remove most of them and is the
+       candidate change after a report that calls for it. The chains are
+       stitched again after the copies are made (I6), so the copies no
+       longer lengthen one chain.
      - flow-13 fanout check, scan-sim
+   * - I4
+     - Only the register file was behind clock gates (4,096 of about 12,000
+       flip-flops). The loop's stage registers, counters, loader, streamer,
+       estimator and configuration ran on the free clock, although the
+       specification asks for clock gating throughout. A gate whose enable
+       arrives a cycle late loses or repeats a load, and a gate left closed
+       in shift stops its flip-flops from shifting.
+     - medium
+     - Synthesis gates every group of eight bits or more with a load enable,
+       and the loop's stage registers, the counters' stages, the loader's
+       write stage and the output buffer's write port load only while their
+       stage holds data. Every enable comes from a register. The scan swap
+       joins every gate's test enable to ``scan_en``.
+     - equivalence of the placed netlist, bench, gated-share check,
+       scan-sim with a gate's test enable tied low (scan-sim-test)
+   * - I5
+     - Hold repair added 2,625 buffers after the clock tree and 1,382 at
+       global routing, 2,818 of the tree stage's 3,089 on scan inputs, where
+       two neighbours of a chain hung on different branches of the tree.
+     - low
+     - The chains are stitched again after the tree with the flip-flops of
+       one leaf together, and hold repair alone may use the PDK's delay
+       cells. 891 hold buffers remain on the routed layout of scan-hold.
+     - hold-buffers check, scan-hold record
+   * - I6
+     - The copies of the squash register were stitched behind their
+       original, so one chain held 1,065 flip-flops against about 720 and
+       set the shift time.
+     - low
+     - The chains are dealt out to equal strips after the copies are made
+       and again after the tree, 750 to 751 flip-flops each.
+     - check-floorplan (2% balance), check-floorplan-test, scan-sim
 
 The reading also confirmed the following without finding a fault. The
 four-cycle loop gives the column-serial result, and the interlock covers

@@ -453,9 +453,64 @@ acknowledge is never taken for a new access. ``apb_prdata``, ``apb_pready``
 and ``apb_pslverr`` come from flip-flops, as does every other output port.
 
 Scan uses 16 chains on ``clk`` (``scan_in[15:0]``) and one on ``apb_clk``
-(``scan_in[16]``), stitched after the first global placement, with no chain
-ending on a synchronizer's first stage. Clock gates are ICG cells whose test
-enable is ``scan_en``. The register file has one gate per row.
+(``scan_in[16]``), with no chain ending on a synchronizer's first stage.
+Every clock gate is an ICG cell whose test enable is ``scan_en``, so every
+gate is open while the chains shift. The chains are stitched after the first
+placement, again after the fanout copies are made and again after the clock
+tree is built, before any repair. Each time the flip-flops of each domain are
+dealt out to 16 strips of equal count (one for ``apb_clk``), keeping the
+flip-flops of one clock leaf together, so that neighbours in a chain seldom
+see the skew between two branches and scan inputs need little hold padding.
+The ``clk`` chains must stay within 2% of their mean length, which the
+floorplan check holds. The lengths of each layout are written by
+``make handoff`` into the scan table of the hand-off views.
+
+
+Clock gating
+============
+
+Every register group of eight bits or more that has a load enable is behind a
+clock gate. The register file has one gate per row in the RTL
+(``clock_gate``). Synthesis gates the other groups from their load enables,
+with at least 8 and at most 16 flip-flops behind a gate, and ties the gates'
+test enables low. The scan swap after the floorplan joins every test enable
+to ``scan_en`` and stops the flow if any gate's test enable is left on
+another net. The loop's stage registers load only while their stage holds a
+column, so their gates close while no column is in flight, and the same holds
+for the counters' stages, the loader's write stage and the output buffer's
+write port.
+
+The groups below stay on the free clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Registers
+     - Reason
+   * - ``u_rst_sync``, ``u_apb_rst_sync``, ``u_core_rst_apb_sync``,
+       ``u_apb.u_req_sync``, ``u_apb.u_ack_sync``
+     - synchronizers sample an asynchronous input at every edge
+   * - ``core_reset_n`` and its copies
+     - the core reset must reach every unit at the next edge
+   * - ``u_ctrl.squash`` and the stage valid bits
+     - they are the qualifiers from which the gates' enables come, and load
+       at every edge
+   * - ``u_ctrl.l3_row_hot`` (32 bits)
+     - it feeds the register file's row gates at every edge, and a held value
+       would repeat the last row write
+   * - ``u_apb.cfg_addr`` (10 bits)
+     - gated, it would load the held APB address straight from the
+       ``apb_clk`` domain, and the fanout hook does not copy a register that
+       captures another domain's data, which left ``cfg_addr[2]`` at 41 loads
+   * - single flags and groups under eight bits
+     - a gate would cost more than it saves
+
+A gate's enable must meet the ICG's setup at SS with the full uncertainty.
+Every enable comes from a register or one gate behind registers, never from
+the loop's datapath, so the gates add no logic to the loop. The share of
+flip-flops behind a gate is reported by unit by ``make gated-share``, which
+fails below 92% and on any gate whose test enable is not ``scan_en``.
 
 
 Floorplan
@@ -485,9 +540,30 @@ before synthesis is:
    * - Core at 52%
      - 27,356 um\ :sup:`2`
 
-A 1.3:1 core of that area is 188.6 um wide and 145.1 um high. The first
-synthesis replaces the cell estimate and fixes the outline, which is then
-snapped to the 0.27 um row and 0.054 um site grid.
+A 1.3:1 core of that area is 188.6 um wide and 145.1 um high. At RTL freeze
+the synthesized netlist replaced the cell estimate (7,106 um\ :sup:`2` of
+cells after scan swap, 7,725 um\ :sup:`2` of macros), and the outline was
+snapped to the 0.27 um row and 0.054 um site grid. It has been fixed since
+then, because the controller's top level reserves it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Core
+     - 3,569 sites by 549 rows, 192.73 x 148.23 um, from (1.08, 2.97) um
+   * - Die
+     - 194.886 x 152.28 um, 29,677 um\ :sup:`2`
+   * - Margins
+     - 1.08 um (four row heights) west, east and north, 2.97 um (11 rows) south
+
+The south margin is 11 rows so that the macros' pins, on the north edge of
+the core, lie on the M4 track grid. A later netlist changes the utilization,
+not the outline. The floorplan and utilization checks report the utilization
+that the current netlist gives in the fixed outline, and fail if the die or
+core differs from it.
 
 Macro row
 ---------
@@ -513,8 +589,8 @@ Pins
 ----
 
 The 328 stream and status pins are on the south edge in the order given in
-the integration notes. At four M5 tracks (0.192 um) apart they need 63 um of
-the 188.6 um edge. The 120 clock, reset, APB and scan pins are on the north
+the integration notes. They spread over the whole 192.7 um edge on whole M5
+tracks, which puts them 0.576 um (three tracks) apart. The 120 clock, reset, APB and scan pins are on the north
 edge, in the channels of the macro pairs and the margins at the row's ends,
 never over a macro. The three 20 um channels alone offer 60 um.
 
