@@ -794,3 +794,37 @@ therefore stands.
 
 The RTL is frozen at commit 8eb8f38. A later change to the RTL cites the
 report, review finding or failing test that calls for it.
+
+The changes after the freeze are these. Each keeps every value that reaches
+a port, cycle for cycle, and the bench runs unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Commit
+     - Unit
+     - Change and reason
+   * - 64c96e7
+     - ``iter_ctrl``
+     - The stage copies of the shift amounts, selects, masks, rows and
+       columns load only while the stage that feeds them holds a column
+       (``pre_valid``, ``l0_valid``, ``l1_valid``, ``l2_valid``,
+       ``l3_valid``, ``out1_valid``), so that synthesis can gate them
+       (review row I4).
+   * - 367300d
+     - ``flip_pipe``
+     - The rotation, energy, decision, reverse and hold registers load only
+       while their stage holds a column, through five new valid inputs
+       (review row I4).
+   * - 006a7d8
+     - ``decode_counters``
+     - The chunk and column sums load only while their stage holds a column
+       (review row I4).
+   * - 98d78e2
+     - ``page_loader``
+     - The write stage loads only on a stored beat (review row I4).
+   * - f0926d0
+     - ``out_streamer``
+     - The output buffer's write data and address load only when a write or
+       a read can use them (review row I4).
