@@ -201,7 +201,7 @@ HANDOFF_MODEL_TOLERANCE := 12
 # unread address bits, and resets whose 1 ns wire bound a model arc cannot hold exactly
 HANDOFF_MODEL_SKIP := apb_paddr[0] apb_paddr[1] rst_n apb_rst_n
 HANDOFF_STA = $(PIN) sta -no_init -exit
-.PHONY: handoff-check handoff-test
+.PHONY: handoff-check handoff-test views
 
 handoff: $(RESULTS)/final.gds
 	rm -rf $(HANDOFF)
@@ -223,6 +223,11 @@ handoff: $(RESULTS)/final.gds
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(HANDOFF_SDCS)
 	$(MAKE) --no-print-directory handoff-check
 	ls -l $(HANDOFF)
+
+# the release's copies of the abstract, the timing models and the pin order
+views: $(HANDOFF)/$(DESIGN).lef
+	cp $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) \
+	  $(HANDOFF)/$(DESIGN)_pins.csv views/
 
 # plain constraints of one mode and corner, read back in a bare timer on the netlist, where every
 # port must keep the slack of the project's constraints, and on the timing model
