@@ -248,8 +248,8 @@ and the ldpc_dec interface specification.
      - low
      - The chains are stitched again after the tree with the flip-flops of
        one leaf together, and hold repair alone may use the PDK's delay
-       cells. 891 hold buffers remain on the routed layout of scan-hold.
-     - hold-buffers check, scan-hold record
+       cells. 891 hold buffers remain on the routed layout of flow-16.
+     - hold-buffers check, flow-16 record
    * - I6
      - The copies of the squash register were stitched behind their
        original, so one chain held 1,065 flip-flops against about 720 and

@@ -15,3 +15,6 @@ flow-12,feaa27f,sign-off,0.138,0.000,0.007,0,0,8251.0,51078,SIGNOFF PASS in func
 flow-13,6926446,sign-off,0.124,0.000,0.005,0,0,8300.0,50934,make signoff from an empty build: SIGNOFF PASS; largest fanout 24; scan shift passed; four-state run on the RTL failed at its third edge after the added reset register
 flow-14,e48a2c8,sign-off,0.124,0.000,0.005,0,0,8300.0,50934,make signoff passed every step: SIGNOFF PASS; checks; scan shift and four-state runs on RTL and netlist
 flow-15,1ee8ea7,sign-off,0.141,0.000,0.003,0,0,8305.2,50803,SRAM feeds delayed to 112-116 ps early at SS and 75-80 at FF; make signoff passed every step; IR 0.87% VDD and 0.95% VSS
+flow-16a,309cae1,sign-off slack,0.156,0.000,0.006,-,0,8488.8,51856,clock-gated netlist with the old stitching: longest clk chain 1069; 6261 hold buffers (5178 on scan inputs)
+flow-16,ebd2dde,sign-off slack,0.164,0.000,0.005,-,0,8046.7,46601,chains by clock leaf 750-751 (752 shift cycles); delay cells for hold repair; 891 hold buffers; margin kept at 10 ps
+flow-17,cf18d0c,sign-off,0.164,0.000,0.005,0,0,8046.7,46601,clock gating throughout (453 gates; 95.5% of flip-flops); fixed outline; idle power 51.84 to 39.68 mW; SIGNOFF FAIL on the record check alone before --record

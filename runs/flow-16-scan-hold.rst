@@ -1,5 +1,5 @@
-scan-hold: scan chains by clock leaf, delay cells for hold repair
-==================================================================
+flow-16: scan chains by clock leaf, delay cells for hold repair
+===============================================================
 
 The scan chains were stitched once, after the first global placement, and each register copy of
 the cloning step was stitched behind its original. The copies of the squash register therefore
@@ -20,7 +20,7 @@ Hold repair may now also take the kit's delay cells HB1xp67 to HB4xp67, which th
 bars from every other step. The repair after the tree and the repair at global routing fix setup
 first, free the delay cells for hold, and bar them again afterwards.
 
-Both layouts below were built from the same netlist (commit 309cae1, with the synthesized clock
+Both layouts below (flow-16a before, flow-16 after) were built from the same netlist (commit 309cae1, with the synthesized clock
 gates) with the same flow settings. Before is the stitching of commit b7c5b07, after is that of
 commit ebd2dde. Sign-off ran with ``--only slack,electrical`` on each final DEF.
 
