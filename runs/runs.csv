@@ -18,3 +18,4 @@ flow-15,1ee8ea7,sign-off,0.141,0.000,0.003,0,0,8305.2,50803,SRAM feeds delayed t
 flow-16a,309cae1,sign-off slack,0.156,0.000,0.006,-,0,8488.8,51856,clock-gated netlist with the old stitching: longest clk chain 1069; 6261 hold buffers (5178 on scan inputs)
 flow-16,ebd2dde,sign-off slack,0.164,0.000,0.005,-,0,8046.7,46601,chains by clock leaf 750-751 (752 shift cycles); delay cells for hold repair; 891 hold buffers; margin kept at 10 ps
 flow-17,cf18d0c,sign-off,0.164,0.000,0.005,0,0,8046.7,46601,clock gating throughout (453 gates; 95.5% of flip-flops); fixed outline; idle power 51.84 to 39.68 mW; SIGNOFF FAIL on the record check alone before --record
+flow-18,829621a,sign-off,0.164,0.000,0.005,0,0,8046.7,46601,make signoff --record from an empty build: SIGNOFF PASS; hand-off views rebuilt equal to views/; every project check and simulation passed

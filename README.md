@@ -10,59 +10,77 @@ macros, and the controller holds four of them.
 
 ![Routed layout](doc/images/ldpc_dec_layout.png)
 
+Routed layout of release 1.0 (194.9 x 152.3 um). Standard cells are coloured by unit,
+fill, decap and tap cells are light grey, and other cells (mostly buffers and the clock
+tree) dark grey. The six SRAM macros are dark and labelled. The M8 and M9 straps of `VDD`
+(red) and `VSS` (blue) are outlined, and signal routing is not drawn. `make
+layout-picture` draws it.
+
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the integration notes in
-[doc/integration.rst](doc/integration.rst) and the review of the plan in
-[doc/design_review.rst](doc/design_review.rst). The runs that decided something are
-recorded in [runs/](runs/).
+[doc/integration.rst](doc/integration.rst), the review of the plan in
+[doc/design_review.rst](doc/design_review.rst) and the release note in
+[doc/release-1.0.rst](doc/release-1.0.rst). The hand-off views of the release are in
+[views/](views/). The runs that decided something are recorded in [runs/](runs/).
 
 ## Status
 
-The figures below come from `make signoff` at commit 1ee8ea7 (run flow-15 in
-[runs/runs.csv](runs/runs.csv)), which rebuilt the design from an empty build folder and
-gave **SIGNOFF PASS** in the modes func and shift at SS, TT and FF, with every project
-script passing, so the design is signed off at that commit. The RTL is frozen at commit
-8eb8f38.
+Release 1.0 is the commit tagged `release-1.0`. The figures below come from
+`make signoff SIGNOFF_FLAGS=--record` at commit 829621a (run flow-18 in
+[runs/runs.csv](runs/runs.csv)), which rebuilt the design from an empty build folder,
+wrote the hand-off views and gave **SIGNOFF PASS** in the modes func and shift at SS, TT
+and FF, with every project script passing. The RTL was frozen at commit 8eb8f38 and
+changed after it only for clock gating (listed in the specification).
 
 | Target (the specification's) | Limit | Measured |
 |---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns | setup slack +141 ps (func), +660 ps (shift) |
-| Hold at FF 0.77 V 0 C, 8 ps uncertainty | 0 ps | +3.4 ps |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns | setup slack +164 ps (func), +659 ps (shift) |
+| Hold at FF 0.77 V 0 C, 8 ps uncertainty | 0 ps | +5.4 ps (func and shift) |
 | APB clock, asynchronous | 5.0 ns | met in the same runs |
-| Port budgets (400, 450, 500 ps, 2.5 ns) | from the mean clock arrival | met; port register skew 7.2 ps |
+| Port budgets (400, 450, 500 ps, 2.5 ns) | from the mean clock arrival | met; port register skew 8.5 ps |
 | Throughput, sustained three-iteration decodes | at most 1,040 cycles | 1,034 cycles per codeword |
-| Syndrome loop stage balance, routed database | at most 150 ps spread | 113.3 ps (L1 513, L2 472, L3 400, L4 420 ps slack) |
+| Syndrome loop stage balance, routed database | at most 150 ps spread | 139.7 ps (L1 496, L2 470, L3 357, L4 379 ps slack) |
 | Largest control register fanout, routed database | at most 24 loads | 24 |
-| SLVT share of cells | at most 25% | 0.57% |
-| Outline | 1.3:1 at 52% starting utilization | core 192.73 x 148.23 um, 1.300, 51.9% starting, 56.1% routed |
-| Static IR drop per rail, fed at the M9 pins (estimate) | 3%, of which the block takes 1% | 0.87% VDD, 0.95% VSS |
-| Placed cells | about 50,000 | 50,803 (8,305 um2), six macros |
+| SLVT share of cells | at most 25% | 0.55% |
+| Outline | 1.3:1 at 52% starting utilization, die at most 29,700 um2 | fixed core 192.73 x 148.23 um (1.300), die 29,677 um2, 51.6% starting, 55.2% routed |
+| Full scan and clock gating throughout | every register group of 8 bits or more with a load enable | 453 gates, 95.5% of flip-flops gated; 17 chains, clk chains 750 to 751 (752 shift cycles) |
+| Static IR drop per rail, fed at the M9 pins (estimate) | 3%, of which the block takes 1% | 0.86% VDD, 0.93% VSS |
+| Placed cells | about 50,000 | 46,601 (8,047 um2), six macros |
 | Routing, DRC and LVS | no violation | 0 router violations, 0 DRC markers beyond a stock block's, LVS clean |
 | Coverage of the RTL | 90% lines and branches | 100% and 100% |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control (one more proved equivalent) |
 
-The IR drop and the power of 62 mW rest on the fakeram models, which have a typical
-view only, and on the specification's assumed macro power (3.5 mW for each 256x128
-macro, 2 mW for the table), so they are estimates. Flat timing across levels does not
-arise, because the block is one hardened level.
+Power on the workload is 62.1 mW and while idle 39.7 mW, at TT. Power and IR drop rest on
+the fakeram models, which have a typical view only, and on the specification's assumed
+macro power (3.5 mW for each 256x128 macro, 2 mW for the table), so they are estimates.
+Flat timing across levels does not arise, because the block is one hardened level.
 
 Closed: the specification and its review, the reference model and vectors, the full RTL,
-the testbench, constraints for both modes, synthesis, scan, floorplan, power grid,
-placement, clock tree, routing, the ECO stage, the GDS, the hand-off views and the
-sign-off run.
+the testbench, constraints for both modes, synthesis with clock gating, scan, the fixed
+floorplan, power grid, placement, clock tree, hold repair, routing, the ECO stage, the
+GDS, the hand-off views with their checks, the integration notes and the sign-off run.
 
 Open and known weaknesses:
 
 - Register cloning in the repair step adds about 1,300 flip-flops, most of them copies of
   the squash register that clears the syndrome register file (8,230 loads before
-  cloning). Each clone is stitched behind its original, so one scan chain holds 1,065
-  flip-flops against about 720 in the others and sets the shift time.
+  cloning).
+- `u_apb.cfg_addr` (10 bits) stays on the free clock: gated, it would capture the held
+  APB address straight from the other domain, and the fanout hook does not copy such a
+  register, which left 41 loads on `cfg_addr[2]`.
 - The equivalence proof in CI folds the register copies back into their originals
   before the proof, since a proof with the copies in place did not finish. Sign-off's own
   equivalence checks run on the netlist with the copies.
-- Hold repair inserts about 3,950 buffers (2,628 after the clock tree and 1,322 at global
-  routing), most of them on scan inputs. The thinnest hold margin is +3.4 ps at FF, from
-  `s_axis_tdata[5]` into the loader.
+- The thinnest hold margin is +5.4 ps at FF, from the read stream into the loader; the
+  timing models read it up to 3.5 ps optimistic, so the integration notes judge it on the
+  netlist with SPEF. 891 hold buffers remain.
+- Control mutant 105 (the reset term of `u_ctrl.pre_valid` stuck at 0) survives the
+  bench, and sign-off's proof of it ended without an answer. By reasoning no port can see
+  it, since the squash that the reset sets blocks every use of `pre_valid` in the one cycle
+  where the two differ; the control score is 19 of 20 with it.
+- Workload power did not fall with clock gating (62.05 to 62.09 mW), because the stage
+  registers load nearly every cycle under load and the deeper tree costs 2.2 mW more;
+  idle power fell from 51.8 to 39.7 mW.
 
 ## Building and testing
 
@@ -72,10 +90,13 @@ The test command, which CI runs on a clean checkout, is:
 
 It runs the model's self-checks, sign-off's lock, design, bench, coverage and mutant
 checks, synthesis and the flow through placement with its own checks, the equivalence
-proof of the placed netlist, the floorplan check and sign-off's early checks on the
-placed design. `make signoff` rebuilds every level from the sources to GDS, ECO
-included, and runs the whole sign-off and the project's own scripts. `make handoff`
-writes the views for the controller's top level into `build/handoff`.
+proof of the placed netlist, the floorplan and scan check, the utilization in the fixed
+outline, the gated share, sign-off's early checks on the placed design, the scan shift
+and four-state simulations of the placed netlist, and the planted-fault test of each of
+these checks. Its last line counts the steps that passed and failed. `make signoff` rebuilds every level from the sources to GDS, ECO
+included, writes the hand-off views and runs the whole sign-off and the project's own
+scripts. `make handoff` writes the views for the controller's top level into
+`build/handoff`, and `make views` copies the committed ones from there.
 
 The project needs the `signoff` command, which is the project's sign-off, and the
 synthesis, layout, simulation and equivalence programs named in
