@@ -32,6 +32,7 @@ CHECK_CPUS := $(CPUS)
 CHECK_THREADS := $(THREADS)
 include scripts/checks.mk
 include tests/sim.mk
+include tests/mutants.mk
 
 ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(CURDIR)/$(BUILD) \
