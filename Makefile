@@ -359,7 +359,7 @@ ci-flow: place check-flow equiv check-floorplan
 # netlist and the planted-fault tests of the project's own checks; every step runs, and the last line
 # counts them
 CI_STEPS := model-check ci-function ci-flow ci-early check-floorplan-test utilization utilization-test \
-  gated-share gated-share-test scan-sim scan-sim-test xprop-sim xprop-sim-test
+  gated-share gated-share-test scan-sim scan-sim-test xprop-sim xprop-sim-test mutant-proof mutant-proof-test
 
 .PHONY: model-check ci-function ci-early
 model-check:

@@ -92,8 +92,9 @@ It runs the model's self-checks, sign-off's lock, design, bench, coverage and mu
 checks, synthesis and the flow through placement with its own checks, the equivalence
 proof of the placed netlist, the floorplan and scan check, the utilization in the fixed
 outline, the gated share, sign-off's early checks on the placed design, the scan shift
-and four-state simulations of the placed netlist, and the planted-fault test of each of
-these checks. Its last line counts the steps that passed and failed. `make signoff` rebuilds every level from the sources to GDS, ECO
+and four-state simulations of the placed netlist, the proof that the mutant which
+sign-off's mutant check leaves alive is equivalent ([tests/mutants](tests/mutants/README.rst)),
+and the planted-fault test of each of these checks. Its last line counts the steps that passed and failed. `make signoff` rebuilds every level from the sources to GDS, ECO
 included, writes the hand-off views and runs the whole sign-off and the project's own
 scripts. `make handoff` writes the views for the controller's top level into
 `build/handoff`, and `make views` copies the committed ones from there.
