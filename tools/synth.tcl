@@ -27,12 +27,9 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Synchronizers, the core reset register, the squash register and the valid bits must see every
 # edge, so they keep their enables as logic. Synthesis times a gate of up to -max_bits flip-flops as
 # driving them without a tree, and an ICGx1 still gives a usable edge to 16 at the slow corner.
-# u_apb/cfg_addr keeps its enable too. Gated, it would take the held APB address straight into D,
-# and the cloning hook, which copies no register that looks like a synchronizer stage, would then
-# leave cfg_addr[2] at 41 loads.
 set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -max_bits 16 -except {
   u_rst_sync u_apb_rst_sync u_core_rst_apb_sync u_apb/u_req_sync u_apb/u_ack_sync
-  core_reset_n u_ctrl/squash *_valid u_apb/cfg_addr
+  core_reset_n u_ctrl/squash *_valid
 }
 
 synthesize -stages $out/stages
