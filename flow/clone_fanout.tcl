@@ -116,12 +116,23 @@ proc clone_clock {inst} {
 # A first stage takes a port or another clock's register into D, and a second stage takes a first
 # stage. Copies of a second stage would each resolve the first stage on their own, so a late
 # resolution could release parts of the design a cycle apart. Such a register is held back, and a
-# distribution register behind it, which can be cloned safely, is for the RTL to add.
+# distribution register behind it, which can be cloned safely, is for the RTL to add. Data that
+# another domain holds still while its request is high (CLONE_HELD_SOURCES) is no synchronizer
+# input: every copy of the register that captures it takes the same settled value.
+proc clone_held_source {inst} {
+  regsub {(\\?\[|\$).*$} [$inst getName] {} register
+  expr {[info exists ::env(CLONE_HELD_SOURCES)] && $register in $::env(CLONE_HELD_SOURCES)}
+}
+
 proc clone_first_stage {inst} {
   lassign [clone_source [$inst findITerm D]] kind source
   switch $kind {
     port { return 1 }
-    cell { return [expr {[[$source getMaster] isSequential] && ![[$source getMaster] isBlock] && [clone_clock $source] ne [clone_clock $inst]}] }
+    cell {
+      set master [$source getMaster]
+      return [expr {[$master isSequential] && ![$master isBlock] && [clone_clock $source] ne [clone_clock $inst]
+                    && ![clone_held_source $source]}]
+    }
     default { return 0 }
   }
 }
@@ -131,7 +142,8 @@ proc clone_synchronizer {inst} {
     return 1
   }
   lassign [clone_source [$inst findITerm D]] kind source
-  expr {$kind eq "cell" && [[$source getMaster] isSequential] && ![[$source getMaster] isBlock] && [clone_first_stage $source]}
+  expr {$kind eq "cell" && [[$source getMaster] isSequential] && ![[$source getMaster] isBlock] && [clone_first_stage $source]
+        && ![clone_held_source $source]}
 }
 
 proc clone_candidates {} {

@@ -70,6 +70,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/clock_gates.tcl
 # repair after global placement: registers over 24 loads are cloned first, and every output port
 # keeps a buffer of its own afterwards
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/clone_fanout.tcl
+# held while the APB request or acknowledge is high, as the qualified crossings of the sign-off
+# configuration name them, so the registers that capture them may be copied
+export CLONE_HELD_SOURCES = u_apb.req_addr u_apb.req_write u_apb.req_wdata u_apb.ack_rdata u_apb.ack_err
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
 export SKIP_REPORT_METRICS = 1
 
