@@ -77,9 +77,9 @@ Known weaknesses
 
 * Register cloning adds about 1,300 flip-flops, most of them copies of the
   squash register that clears the syndrome register file (8,230 loads).
-* ``u_apb.cfg_addr`` (10 bits) is the one group with a load enable on the
-  free clock, because the fanout hook does not copy a register that captures
-  another domain's data.
+* Control mutant 105 of sign-off's draw survives the bench. It is proved
+  equivalent by ``make mutant-proof``, not by sign-off, whose own proof of
+  it ends without an answer.
 * The equivalence proof in CI folds the register copies into their originals
   first. Sign-off's own equivalence checks run with the copies.
 * The thinnest hold margin is +5.4 ps at FF, on the read stream inputs into

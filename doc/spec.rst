@@ -499,10 +499,6 @@ The groups below stay on the free clock.
    * - ``u_ctrl.l3_row_hot`` (32 bits)
      - it feeds the register file's row gates at every edge, and a held value
        would repeat the last row write
-   * - ``u_apb.cfg_addr`` (10 bits)
-     - gated, it would load the held APB address straight from the
-       ``apb_clk`` domain, and the fanout hook does not copy a register that
-       captures another domain's data, which left ``cfg_addr[2]`` at 41 loads
    * - single flags and groups under eight bits
      - a gate would cost more than it saves
 

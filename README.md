@@ -48,7 +48,7 @@ changed after it only for clock gating (listed in the specification).
 | Placed cells | about 50,000 | 46,601 (8,047 um2), six macros |
 | Routing, DRC and LVS | no violation | 0 router violations, 0 DRC markers beyond a stock block's, LVS clean |
 | Coverage of the RTL | 90% lines and branches | 100% and 100% |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control (one more proved equivalent) |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30; 19 of 20 in control, the other proved equivalent by `make mutant-proof` (sign-off proved one more) |
 
 Power on the workload is 62.1 mW and while idle 39.7 mW, at TT. Power and IR drop rest on
 the fakeram models, which have a typical view only, and on the specification's assumed
@@ -65,9 +65,6 @@ Open and known weaknesses:
 - Register cloning in the repair step adds about 1,300 flip-flops, most of them copies of
   the squash register that clears the syndrome register file (8,230 loads before
   cloning).
-- `u_apb.cfg_addr` (10 bits) stays on the free clock: gated, it would capture the held
-  APB address straight from the other domain, and the fanout hook does not copy such a
-  register, which left 41 loads on `cfg_addr[2]`.
 - The equivalence proof in CI folds the register copies back into their originals
   before the proof, since a proof with the copies in place did not finish. Sign-off's own
   equivalence checks run on the netlist with the copies.
@@ -75,9 +72,11 @@ Open and known weaknesses:
   timing models read it up to 3.5 ps optimistic, so the integration notes judge it on the
   netlist with SPEF. 891 hold buffers remain.
 - Control mutant 105 (the reset term of `u_ctrl.pre_valid` stuck at 0) survives the
-  bench, and sign-off's proof of it ended without an answer. By reasoning no port can see
-  it, since the squash that the reset sets blocks every use of `pre_valid` in the one cycle
-  where the two differ; the control score is 19 of 20 with it.
+  bench, since no port can see it: the squash that the reset sets blocks every use of
+  `pre_valid` in the one cycle where the two differ. Sign-off's own proof of it ends
+  without an answer, and `make mutant-proof` proves it equivalent by one-cycle induction
+  on a miter of the two RTLs (SRAMs cut at their pins, the APB domain's registers shared),
+  so the control score stays 19 of 20.
 - Workload power did not fall with clock gating (62.05 to 62.09 mW), because the stage
   registers load nearly every cycle under load and the deeper tree costs 2.2 mW more;
   idle power fell from 51.8 to 39.7 mW.
