@@ -70,7 +70,7 @@ clock insertion at their corner. Read on the netlist with the SPEF, every
 port keeps exactly the slack that the block's own constraints give. The
 models' arcs count from the block's clock pins and hold the same insertion.
 
-.. list-table:: Mean clock arrival at the registers (ps), run flow-18
+.. list-table:: Mean clock arrival at the registers (ps), run flow-19
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -80,12 +80,12 @@ models' arcs count from the block's clock pins and hold the same insertion.
      - FF
    * - ``clk``
      - 246
-     - 181
-     - 146
+     - 182
+     - 147
    * - ``apb_clk``
-     - 80
-     - 58
-     - 46
+     - 96
+     - 70
+     - 56
 
 The models are written one corner to a session, from the functional
 constraints without their driving cells. Each holds setup and hold arcs for
@@ -103,11 +103,11 @@ and SPEF the top must also derate the SRAM macros by 10% either way
 ``fakeram_256x64``), since the plain constraints name nothing inside the
 block.
 
-In run flow-18 the models gave port slacks within 4.4 ps (SS), 4.3 ps (TT)
-and 3.8 ps (FF) of the netlist. They read hold up to 3.5 ps optimistic at
-FF on the read stream inputs. The narrowest hold at the ports is on the
-read stream at FF (+5.4 ps on the netlist), so hold there is judged on the
-netlist with SPEF. The 1 ns wire bound on ``rst_n`` and ``apb_rst_n`` reads
+In run flow-19 the models gave port slacks within 4.7 ps (SS), 4.0 ps (TT)
+and 3.8 ps (FF) of the netlist. They read hold up to 3.4 ps optimistic at
+FF on the read stream inputs. The narrowest hold at the ports is on the APB
+write data at FF (+10.0 ps on the netlist), and hold at the ports is best
+judged on the netlist with SPEF. The 1 ns wire bound on ``rst_n`` and ``apb_rst_n`` reads
 looser in the models than on the netlist. ``make handoff`` holds every port of each
 build to the block's own constraints, on the netlist within 0.01 ps and on
 the functional models within 12 ps, the resets and unread inputs aside.
@@ -233,8 +233,8 @@ cells and counting both grids. It is split as follows.
    * - total
      - at most 3%
 
-Fed at its M9 pins, the block dropped 0.86% on ``VDD`` and 0.93% on ``VSS``
-in run flow-18. The figure is an estimate, with 3.5 mW assumed for each
+Fed at its M9 pins, the block dropped 0.85% on ``VDD`` and 0.93% on ``VSS``
+in run flow-19. The figure is an estimate, with 3.5 mW assumed for each
 fakeram_256x128 and 2 mW for the fakeram_256x64.
 
 
@@ -320,7 +320,7 @@ load or unload takes as many shift cycles as the longest chain.
 Figures
 =======
 
-The figures below come from ``make signoff`` of run flow-18, at the
+The figures below come from ``make signoff`` of run flow-19, at the
 signed-off layout of release 1.0. Power is taken at TT with the activity of
 the routed netlist, on the testbench's sustained workload and on its idle
 run (enabled, no frame) over a window of the same length.
@@ -336,23 +336,23 @@ run (enabled, no frame) over a window of the same length.
    * - core
      - 192.73 x 148.23 um
    * - placed cells
-     - 46,601
+     - 46,817
    * - cell area
-     - 8,047 um\ :sup:`2`
+     - 8,049 um\ :sup:`2`
    * - SRAM macros
      - 6, 7,725 um\ :sup:`2`
    * - clock gates
-     - 453, with 95.5% of the flip-flops behind them
+     - 453, with 95.6% of the flip-flops behind them
    * - power on the workload (estimate)
-     - 62.1 mW, of which 36.6 mW in the SRAM macros and 8.0 mW in the
+     - 62.0 mW, of which 36.7 mW in the SRAM macros and 7.7 mW in the
        clock network
    * - power while idle (estimate)
-     - 39.7 mW, of which 36.4 mW in the SRAM macros
+     - 39.7 mW in run flow-17, of which 36.4 mW in the SRAM macros
    * - leakage at TT (estimate)
-     - 0.85 mW
+     - 0.84 mW
    * - setup slack, SS, func
-     - +164 ps
+     - +168 ps
    * - hold slack, FF
-     - +5.4 ps
+     - +9.6 ps
    * - scan shift cycles a pattern
      - 752 (longest chain 751 flip-flops)

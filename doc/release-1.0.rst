@@ -34,9 +34,9 @@ Contents
      - ``doc/``
 
 The release adds to the first signed-off layout (run flow-15): clock gating
-throughout (453 gates, 95.5% of the flip-flops), an outline fixed at the
+throughout (453 gates, 95.6% of the flip-flops), an outline fixed at the
 figures of RTL freeze, scan chains of 750 to 751 flip-flops stitched by clock
-leaf, hold repair with the PDK's delay cells (891 hold buffers in place of
+leaf, hold repair with the PDK's delay cells (1,049 hold buffers in place of
 3,950), the idle run of the testbench, and hand-off views that need none of
 the project's tools.
 
@@ -49,9 +49,9 @@ figures therefore rest on that view and on the specification's assumed
 macro power (3.5 mW for each 256x128 macro, 2 mW for the table), and are
 estimates:
 
-* power on the workload (62.1 mW) and while idle (39.7 mW), and leakage
-  (0.85 mW), all at TT;
-* static IR drop (0.86% on ``VDD``, 0.93% on ``VSS``, fed at the M9 pins);
+* power on the workload (62.0 mW) and while idle (39.7 mW in run flow-17), and leakage
+  (0.84 mW), all at TT;
+* static IR drop (0.85% on ``VDD``, 0.93% on ``VSS``, fed at the M9 pins);
 * the internal timing of every path into or out of a macro at SS and FF,
   which the constraints derate by 10% either way.
 
@@ -82,5 +82,6 @@ Known weaknesses
   it ends without an answer.
 * The equivalence proof in CI folds the register copies into their originals
   first. Sign-off's own equivalence checks run with the copies.
-* The thinnest hold margin is +5.4 ps at FF, on the read stream inputs into
-  the loader, and the timing models read it up to 3.5 ps optimistic.
+* The thinnest hold margin is +9.6 ps at FF, on a scan hop in the streamer.
+  At the ports it is +10.0 ps on the APB write data, and the timing models
+  read port hold up to 3.4 ps optimistic.

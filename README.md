@@ -26,7 +26,7 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 ## Status
 
 Release 1.0 is the commit tagged `release-1.0`. The figures below come from
-`make signoff SIGNOFF_FLAGS=--record` at commit 829621a (run flow-18 in
+`make signoff SIGNOFF_FLAGS=--record` at commit 415ec15 (run flow-19 in
 [runs/runs.csv](runs/runs.csv)), which rebuilt the design from an empty build folder,
 wrote the hand-off views and gave **SIGNOFF PASS** in the modes func and shift at SS, TT
 and FF, with every project script passing. The RTL was frozen at commit 8eb8f38 and
@@ -34,23 +34,23 @@ changed after it only for clock gating (listed in the specification).
 
 | Target (the specification's) | Limit | Measured |
 |---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns | setup slack +164 ps (func), +659 ps (shift) |
-| Hold at FF 0.77 V 0 C, 8 ps uncertainty | 0 ps | +5.4 ps (func and shift) |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns | setup slack +168 ps (func), +656 ps (shift) |
+| Hold at FF 0.77 V 0 C, 8 ps uncertainty | 0 ps | +9.6 ps (func and shift) |
 | APB clock, asynchronous | 5.0 ns | met in the same runs |
-| Port budgets (400, 450, 500 ps, 2.5 ns) | from the mean clock arrival | met; port register skew 8.5 ps |
+| Port budgets (400, 450, 500 ps, 2.5 ns) | from the mean clock arrival | met; port register skew 7.6 ps |
 | Throughput, sustained three-iteration decodes | at most 1,040 cycles | 1,034 cycles per codeword |
-| Syndrome loop stage balance, routed database | at most 150 ps spread | 139.7 ps (L1 496, L2 470, L3 357, L4 379 ps slack) |
+| Syndrome loop stage balance, routed database | at most 150 ps spread | 113.7 ps (L1 496, L2 490, L3 382, L4 394 ps slack) |
 | Largest control register fanout, routed database | at most 24 loads | 24 |
-| SLVT share of cells | at most 25% | 0.55% |
+| SLVT share of cells | at most 25% | 0.27% |
 | Outline | 1.3:1 at 52% starting utilization, die at most 29,700 um2 | fixed core 192.73 x 148.23 um (1.300), die 29,677 um2, 51.6% starting, 55.2% routed |
-| Full scan and clock gating throughout | every register group of 8 bits or more with a load enable | 453 gates, 95.5% of flip-flops gated; 17 chains, clk chains 750 to 751 (752 shift cycles) |
-| Static IR drop per rail, fed at the M9 pins (estimate) | 3%, of which the block takes 1% | 0.86% VDD, 0.93% VSS |
-| Placed cells | about 50,000 | 46,601 (8,047 um2), six macros |
+| Full scan and clock gating throughout | every register group of 8 bits or more with a load enable | 453 gates, 95.6% of flip-flops gated; 17 chains, clk chains 750 to 751 (752 shift cycles) |
+| Static IR drop per rail, fed at the M9 pins (estimate) | 3%, of which the block takes 1% | 0.85% VDD, 0.93% VSS |
+| Placed cells | about 50,000 | 46,817 (8,049 um2), six macros |
 | Routing, DRC and LVS | no violation | 0 router violations, 0 DRC markers beyond a stock block's, LVS clean |
 | Coverage of the RTL | 90% lines and branches | 100% and 100% |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30; 19 of 20 in control, the other proved equivalent by `make mutant-proof` (sign-off proved one more) |
 
-Power on the workload is 62.1 mW and while idle 39.7 mW, at TT. Power and IR drop rest on
+Power on the workload is 62.0 mW at TT (run flow-19) and while idle 39.7 mW (run flow-17, the same design before `u_apb.cfg_addr` was gated). Power and IR drop rest on
 the fakeram models, which have a typical view only, and on the specification's assumed
 macro power (3.5 mW for each 256x128 macro, 2 mW for the table), so they are estimates.
 Flat timing across levels does not arise, because the block is one hardened level.
@@ -68,18 +68,18 @@ Open and known weaknesses:
 - The equivalence proof in CI folds the register copies back into their originals
   before the proof, since a proof with the copies in place did not finish. Sign-off's own
   equivalence checks run on the netlist with the copies.
-- The thinnest hold margin is +5.4 ps at FF, from the read stream into the loader; the
-  timing models read it up to 3.5 ps optimistic, so the integration notes judge it on the
-  netlist with SPEF. 891 hold buffers remain.
+- The thinnest hold margin is +9.6 ps at FF, a scan hop in the streamer; at the ports the
+  timing models read hold up to 3.4 ps optimistic, so the integration notes judge it on
+  the netlist with SPEF. 1,049 hold buffers remain (2.2% of cells).
 - Control mutant 105 (the reset term of `u_ctrl.pre_valid` stuck at 0) survives the
   bench, since no port can see it: the squash that the reset sets blocks every use of
   `pre_valid` in the one cycle where the two differ. Sign-off's own proof of it ends
   without an answer, and `make mutant-proof` proves it equivalent by one-cycle induction
   on a miter of the two RTLs (SRAMs cut at their pins, the APB domain's registers shared),
   so the control score stays 19 of 20.
-- Workload power did not fall with clock gating (62.05 to 62.09 mW), because the stage
-  registers load nearly every cycle under load and the deeper tree costs 2.2 mW more;
-  idle power fell from 51.8 to 39.7 mW.
+- Workload power did not fall with clock gating (62.05 mW in flow-15, 61.97 in flow-19),
+  because the stage registers load nearly every cycle under load and the deeper tree
+  costs about 2 mW more; idle power fell from 51.8 to 39.7 mW (flow-17).
 
 ## Building and testing
 
