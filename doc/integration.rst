@@ -347,7 +347,7 @@ run (enabled, no frame) over a window of the same length.
      - 62.0 mW, of which 36.7 mW in the SRAM macros and 7.7 mW in the
        clock network
    * - power while idle (estimate)
-     - 39.7 mW in run flow-17, of which 36.4 mW in the SRAM macros
+     - 39.6 mW, of which 36.4 mW in the SRAM macros
    * - leakage at TT (estimate)
      - 0.84 mW
    * - setup slack, SS, func

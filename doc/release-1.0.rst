@@ -49,7 +49,7 @@ figures therefore rest on that view and on the specification's assumed
 macro power (3.5 mW for each 256x128 macro, 2 mW for the table), and are
 estimates:
 
-* power on the workload (62.0 mW) and while idle (39.7 mW in run flow-17), and leakage
+* power on the workload (62.0 mW) and while idle (39.6 mW), and leakage
   (0.84 mW), all at TT;
 * static IR drop (0.85% on ``VDD``, 0.93% on ``VSS``, fed at the M9 pins);
 * the internal timing of every path into or out of a macro at SS and FF,

@@ -38,7 +38,7 @@ placed cells, cell area                    46,601, 8,046.7   46,817, 8,049.3 um2
 utilization, starting / routed             51.6% / 55.2%     51.6% / 55.2%
 IR drop VDD / VSS (estimate)               0.86% / 0.93%     0.85% / 0.93%
 workload power, TT (estimate)              62.09 mW          61.97 mW
-idle power, TT (estimate)                  39.68 mW          not in this run
+idle power, TT (estimate)                  39.68 mW          39.63 mW
 coverage, lines and branches               100% / 100%       100% / 100%
 mutants, all / control                     30/30, 19/20      30/30, 19/20
 ========================================== ================= =================
@@ -52,4 +52,5 @@ worst setup at SS is the status ready port into the streamer (``sts_ready`` to
 
 The control mutant that the bench leaves alive is 105, the reset term of ``u_ctrl.pre_valid``
 stuck at 0, which ``make mutant-proof`` proves equivalent. Sign-off's power check measures only
-the configured workload run, so the idle power is left to ``scripts/power_idle.sh``.
+the configured workload run, so the idle power of both columns comes from
+``scripts/power_idle.sh`` on the same layouts (build folders copied aside for it).

@@ -20,3 +20,4 @@ flow-16,ebd2dde,sign-off slack,0.164,0.000,0.005,-,0,8046.7,46601,chains by cloc
 flow-17,cf18d0c,sign-off,0.164,0.000,0.005,0,0,8046.7,46601,clock gating throughout (453 gates; 95.5% of flip-flops); fixed outline; idle power 51.84 to 39.68 mW; SIGNOFF FAIL on the record check alone before --record
 flow-18,829621a,sign-off,0.164,0.000,0.005,0,0,8046.7,46601,make signoff --record from an empty build: SIGNOFF PASS; hand-off views rebuilt equal to views/; every project check and simulation passed
 flow-19,415ec15,sign-off,0.168,0.000,0.010,0,0,8049.3,46817,u_apb.cfg_addr gated and copied as a capture of held APB data; make signoff --record from an empty build: SIGNOFF PASS with every project check
+flow-20,9fcbeb8,release,0.168,0.000,0.010,0,0,8049.3,46817,make signoff with the release bars from an empty build at release-1.0: SIGNOFF PASS (30 passed) with every project check

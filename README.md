@@ -25,11 +25,13 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-Release 1.0 is the commit tagged `release-1.0`. The figures below come from
-`make signoff SIGNOFF_FLAGS=--record` at commit 415ec15 (run flow-19 in
-[runs/runs.csv](runs/runs.csv)), which rebuilt the design from an empty build folder,
-wrote the hand-off views and gave **SIGNOFF PASS** in the modes func and shift at SS, TT
-and FF, with every project script passing. The RTL was frozen at commit 8eb8f38 and
+Release 1.0 is commit 9fcbeb8 (tag `release-1.0`). There `make signoff
+SIGNOFF_FLAGS=--release` rebuilt the design from an empty build folder and gave **SIGNOFF
+PASS** under the release bars, with every project script passing (run flow-20). The
+figures below come from `make signoff SIGNOFF_FLAGS=--record` at commit 415ec15 (run
+flow-19 in [runs/runs.csv](runs/runs.csv)), which gave SIGNOFF PASS in the modes func and
+shift at SS, TT and FF on the same layout; the release run reproduced each of them. Later
+commits change only documents and run records. The RTL was frozen at commit 8eb8f38 and
 changed after it only for clock gating (listed in the specification).
 
 | Target (the specification's) | Limit | Measured |
@@ -50,7 +52,8 @@ changed after it only for clock gating (listed in the specification).
 | Coverage of the RTL | 90% lines and branches | 100% and 100% |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30; 19 of 20 in control, the other proved equivalent by `make mutant-proof` (sign-off proved one more) |
 
-Power on the workload is 62.0 mW at TT (run flow-19) and while idle 39.7 mW (run flow-17, the same design before `u_apb.cfg_addr` was gated). Power and IR drop rest on
+Power on the workload is 62.0 mW and while idle 39.6 mW, at TT on the layout of run flow-19
+(the idle figure from `scripts/power_idle.sh`). Power and IR drop rest on
 the fakeram models, which have a typical view only, and on the specification's assumed
 macro power (3.5 mW for each 256x128 macro, 2 mW for the table), so they are estimates.
 Flat timing across levels does not arise, because the block is one hardened level.
@@ -79,7 +82,7 @@ Open and known weaknesses:
   so the control score stays 19 of 20.
 - Workload power did not fall with clock gating (62.05 mW in flow-15, 61.97 in flow-19),
   because the stage registers load nearly every cycle under load and the deeper tree
-  costs about 2 mW more; idle power fell from 51.8 to 39.7 mW (flow-17).
+  costs about 2 mW more; idle power fell from 51.8 to 39.6 mW.
 
 ## Building and testing
 
