@@ -7,6 +7,13 @@ REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 KEYS := $(BUILD)/keys
 
+# The layout closes at the core period of the 1.25 GHz grade, and both grades' sign-off configurations
+# judge it. The constraints read the period from CORE_PERIOD_PS, and the checks run once at each.
+CORE_PERIOD_PS ?= 800
+export CORE_PERIOD_PS
+GRADES := ldpc_dec ldpc_dec_1g25
+grade_period = $(if $(filter ldpc_dec_1g25,$(1)),800,1000)
+
 # eight threads, pinned
 THREADS := 8
 CPUS ?= 0-7

@@ -1,7 +1,13 @@
 source /opt/signoff/sdc.tcl
 
+# The functional core period in ps: 1000 for the specification's targets, 800 for the 1.25 GHz
+# grade. Each sign-off configuration sets CORE_PERIOD_PS for its modes, and the Makefile for the
+# flow and the project's checks; there is no default, so that no reader times the wrong grade.
+if {![info exists ::env(CORE_PERIOD_PS)]} { error "CORE_PERIOD_PS is not set" }
+set core_period $::env(CORE_PERIOD_PS)
+
 # clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name apb_clk -period 5000 [get_ports apb_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -55,11 +61,11 @@ set_output_delay {*}$apb -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
 set core_scan_in [get_ports [lmap chain $core_chains { format {scan_in[%d]} $chain }]]
 set core_scan_out [get_ports [lmap chain $core_chains { format {scan_out[%d]} $chain }]]
-set_input_delay {*}$core -max 250 [get_ports scan_en]
+set_input_delay {*}$core -max [expr {$core_period / 4}] [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_input_delay {*}$core -max 250 $core_scan_in
+set_input_delay {*}$core -max [expr {$core_period / 4}] $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 250 $core_scan_out
+set_output_delay {*}$core -max [expr {$core_period / 4}] $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$apb -max 1250 [get_ports {scan_in[16]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[16]}]
@@ -69,10 +75,10 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[16]}]
 # clock domain crossings
 # The acknowledge and the read data held while it is high cross from clk. Bounding the wire to one
 # core period keeps the held data ahead of its synchronized acknowledge.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 # The request and the address and write data held while it is high cross from apb_clk. Bounding
 # the wire to one core period keeps the held data ahead of its synchronized request.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
 # the clocks are asynchronous, so a crossing has no hold relation
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 # the clocks are asynchronous, so a crossing has no hold relation
@@ -83,6 +89,6 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$apb 0 [get_ports apb_rst_n]
 # rst_n and apb_rst_n are asynchronous and reach only two-flop synchronizers, so only their wire is bounded
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
 # an asynchronous reset has no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]

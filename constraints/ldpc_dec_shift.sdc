@@ -1,5 +1,11 @@
 source /opt/signoff/sdc.tcl
 
+# The functional core period in ps: 1000 for the specification's targets, 800 for the 1.25 GHz
+# grade. Each sign-off configuration sets CORE_PERIOD_PS for its modes, and the Makefile for the
+# flow and the project's checks; there is no default, so that no reader times the wrong grade.
+if {![info exists ::env(CORE_PERIOD_PS)]} { error "CORE_PERIOD_PS is not set" }
+set core_period $::env(CORE_PERIOD_PS)
+
 # clocks
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
@@ -64,10 +70,10 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[16]}]
 # clk and apb_clk stay asynchronous in shift, and the chains never cross between them.
 # The acknowledge and the read data held while it is high cross from clk. Bounding the wire to one
 # core period keeps the held data ahead of its synchronized acknowledge.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 # The request and the address and write data held while it is high cross from apb_clk. Bounding
 # the wire to one core period keeps the held data ahead of its synchronized request.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
 # the clocks are asynchronous, so a crossing has no hold relation
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 # the clocks are asynchronous, so a crossing has no hold relation
@@ -78,6 +84,6 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$apb 0 [get_ports apb_rst_n]
 # rst_n and apb_rst_n are asynchronous and reach only two-flop synchronizers, so only their wire is bounded
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
 # an asynchronous reset has no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]

@@ -10,10 +10,12 @@ gds = "build/flow/results/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/ldpc_dec_func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ldpc_dec_shift.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
 
 # memories
 [[macro]]
