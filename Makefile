@@ -175,8 +175,9 @@ layout-picture: $(RESULTS)/final.def scripts/layout_picture.py
 	@ls -l doc/images/$(DESIGN)_layout.png
 
 # full sign-off from a clean build: the flow through the ECO's stream, the hand-off views, which the
-# sign-off command holds equal to the committed ones, the sign-off command whole,
-# then the project's own checks and simulations on the final database and netlist. Every step runs,
+# sign-off command holds equal to the committed ones, the sign-off command whole for each grade on the
+# one layout, then the project's own checks at each grade's period and the simulations on the final
+# database and netlist. Every step runs,
 # and the target fails if any of them failed. SIGNOFF_FLAGS=--record writes the run's figures to
 # runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars.
 signoff:
@@ -184,8 +185,12 @@ signoff:
 	$(MAKE) eco
 	status=0; \
 	$(MAKE) handoff || status=1; \
-	$(PIN) signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff_full || status=1; \
-	$(MAKE) -k checks CHECK_DB=$(RESULTS)/final.odb TREE_DB=$(RESULTS)/final.odb || status=1; \
+	for grade in $(GRADES); do \
+	  $(PIN) signoff run signoff/$$grade.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff_full/$$grade || status=1; \
+	done; \
+	for period in $(foreach grade,$(GRADES),$(call grade_period,$(grade))); do \
+	  $(MAKE) -k checks CORE_PERIOD_PS=$$period CHECK_DB=$(RESULTS)/final.odb TREE_DB=$(RESULTS)/final.odb || status=1; \
+	done; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(RESULTS)/final.v || status=1; \
 	$(MAKE) xprop-sim || status=1; \
 	exit $$status
@@ -200,11 +205,14 @@ HANDOFF_TEST = $(HANDOFF)/test
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_JOBS := 3
-HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).sdc))
+HANDOFF_GRADES := $(DESIGN) $(DESIGN)_1g25
+HANDOFF_SDCS = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(grade)_$(mode)_$(corner).sdc)))
 handoff_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 handoff_libs = $(subst _SS_,_$(call handoff_upper,$(1))_,$(FLOW_LIBS))
-handoff_mode = $(firstword $(subst _, ,$*))
-handoff_corner = $(lastword $(subst _, ,$*))
+handoff_stem = $(patsubst 1g25_%,%,$*)
+handoff_mode = $(firstword $(subst _, ,$(handoff_stem)))
+handoff_corner = $(lastword $(subst _, ,$(handoff_stem)))
+handoff_period = $(if $(filter 1g25_%,$*),800,1000)
 HANDOFF_MODEL_TOLERANCE := 12
 # unread address bits, and resets whose 1 ns wire bound a model arc cannot hold exactly
 HANDOFF_MODEL_SKIP := apb_paddr[0] apb_paddr[1] rst_n apb_rst_n
@@ -237,18 +245,18 @@ views: $(HANDOFF)/$(DESIGN).lef
 	cp $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) \
 	  $(HANDOFF)/$(DESIGN)_pins.csv views/
 
-# plain constraints of one mode and corner, read back in a bare timer on the netlist, where every
-# port must keep the slack of the project's constraints, and on the timing model
+# plain constraints of one grade, mode and corner, read back in a bare timer on the netlist, where
+# every port must keep the slack of the project's constraints, and on the timing model
 $(HANDOFF)/$(DESIGN)_%.sdc:
-	VIEW_LIBS="$(call handoff_libs,$(handoff_corner))" NETLIST=$(RESULTS)/final.v SPEF=$(RESULTS)/final.spef \
+	CORE_PERIOD_PS=$(handoff_period) VIEW_LIBS="$(call handoff_libs,$(handoff_corner))" NETLIST=$(RESULTS)/final.v SPEF=$(RESULTS)/final.spef \
 	  MODE=$(handoff_mode) CORNER=$(handoff_corner) MODE_SDC=constraints/$(DESIGN)_$(handoff_mode).sdc PLAIN_SDC=$@ \
 	  SLACKS=$(HANDOFF_WORK)/$*_project.tsv WORK_DIR=$(HANDOFF_WORK) \
 	  $(HANDOFF_STA) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$*_sdc.log 2>&1 || (tail -20 $(HANDOFF_WORK)/$*_sdc.log; false)
-	VIEW_LIBS="$(call handoff_libs,$(handoff_corner))" NETLIST=$(RESULTS)/final.v TOP=$(DESIGN) SPEF=$(RESULTS)/final.spef \
+	CORE_PERIOD_PS=$(handoff_period) VIEW_LIBS="$(call handoff_libs,$(handoff_corner))" NETLIST=$(RESULTS)/final.v TOP=$(DESIGN) SPEF=$(RESULTS)/final.spef \
 	  PLAIN_SDC=$@ SLACKS=$(HANDOFF_WORK)/$*_netlist.tsv \
 	  $(HANDOFF_STA) scripts/handoff_sdc_check.tcl > $(HANDOFF_WORK)/$*_netlist.log 2>&1 || (tail -20 $(HANDOFF_WORK)/$*_netlist.log; false)
 	python3 scripts/check_handoff.py slacks $(HANDOFF_WORK)/$*_project.tsv $(HANDOFF_WORK)/$*_netlist.tsv
-	VIEW_LIBS="$(filter %INVBUF_RVT_$(call handoff_upper,$(handoff_corner))_nldm_220122.lib.gz,$(call handoff_libs,$(handoff_corner))) \
+	CORE_PERIOD_PS=$(handoff_period) VIEW_LIBS="$(filter %INVBUF_RVT_$(call handoff_upper,$(handoff_corner))_nldm_220122.lib.gz,$(call handoff_libs,$(handoff_corner))) \
 	  $(HANDOFF)/$(DESIGN)_$(handoff_corner).lib" NETLIST=$(HANDOFF_WORK)/$(DESIGN)_wrap.v TOP=$(DESIGN)_wrap \
 	  PLAIN_SDC=$@ SLACKS=$(HANDOFF_WORK)/$*_model.tsv \
 	  $(HANDOFF_STA) scripts/handoff_sdc_check.tcl > $(HANDOFF_WORK)/$*_model.log 2>&1 || (tail -20 $(HANDOFF_WORK)/$*_model.log; false)
@@ -365,20 +373,31 @@ ci-flow: place check-flow equiv check-floorplan
 # with its own checks, sign-off's early checks on the placed design, the simulations of the placed
 # netlist and the planted-fault tests of the project's own checks; every step runs, and the last line
 # counts them
-CI_STEPS := model-check ci-function ci-flow ci-early check-floorplan-test utilization utilization-test \
+CI_STEPS := model-check grade-design ci-function ci-flow ci-early check-floorplan-test utilization utilization-test \
   gated-share gated-share-test scan-sim scan-sim-test xprop-sim xprop-sim-test mutant-proof mutant-proof-test
 
-.PHONY: model-check ci-function ci-early
+.PHONY: model-check grade-design ci-function ci-early
 model-check:
 	$(PIN) python3 -m pytest -q model
+
+# the grade's design description is the specification's with the core clock at 0.8 ns
+grade-design:
+	sed 's/{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}/{"port": "clk", "period_ns": 0.8, "target_ns": 0.8}/' \
+	  design.json > build/design_1g25.json
+	@test "$$(diff design.json build/design_1g25.json | grep -c '^>')" = 1 || (echo "grade-design: design.json has no 1.0 ns clk line"; false)
+	@diff -u design_1g25.json build/design_1g25.json || (echo "grade-design: design_1g25.json differs from design.json beyond the clock"; false)
+	@echo "grade-design: design_1g25.json is design.json with clk at 0.8 ns"
 
 ci-function:
 	$(PIN) signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff_ci
+	$(PIN) signoff run signoff/$(DESIGN)_1g25.toml -j $(THREADS) --only lock,design,bench \
+	  --out build/signoff_ci_1g25
 
 ci-early: $(RESULTS)/3_place.def
-	$(PIN) signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(RESULTS)/3_place.def \
-	  --out build/signoff_ci_early
+	set -e; for grade in $(GRADES); do \
+	  $(PIN) signoff run signoff/$$grade.toml -j $(THREADS) --early $(RESULTS)/3_place.def --out build/signoff_ci_early/$$grade; \
+	done
 
 ci:
 	@passed=0; failed=0; \

@@ -1,7 +1,8 @@
 # measurement and closure checks
-# Tables go to build/checks/STEM/NAME.txt, where STEM names the database. A -test target passes
+# Tables go to build/checks/PERIOD/STEM/NAME.txt, where PERIOD is the core period in ps that the
+# constraints were read with and STEM names the database. A -test target passes
 # only when its check fails on the planted fault with the expected message.
-CHECKS := build/checks
+CHECKS := build/checks/$(CORE_PERIOD_PS)ps
 CHECK_CPUS ?= 8-10
 CHECK_THREADS ?= 3
 CHECK_PIN := taskset -c $(CHECK_CPUS)
