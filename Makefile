@@ -333,9 +333,12 @@ $(REPORTS)/place_timing.txt: $(RESULTS)/3_place.odb flow/report_place.tcl
 	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LIBS="$(FLOW_LIBS)" \
 	  $(call run_pnr,flow/report_place.tcl,$(LOGS)/3_report.log)
 
-# static drop of the grid, estimated at placement
+# static drop of the grid, estimated at placement, with the macro power that each grade's limits assume
+IR_MACRO_MW_1000 := fakeram_256x128 3.5 fakeram_256x64 2.0
+IR_MACRO_MW_800 := fakeram_256x128 4.4 fakeram_256x64 2.5
 ir: $(RESULTS)/3_place.odb flow/ir_estimate.tcl
 	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) IR_LIBS="$(subst _SS_,_TT_,$(FLOW_LIBS))" \
+	  IR_MACRO_MW="$(IR_MACRO_MW_$(CORE_PERIOD_PS))" \
 	  $(call run_pnr,flow/ir_estimate.tcl,$(LOGS)/3_ir.log)
 	@grep -h "Percentage drop" $(REPORTS)/place_ir_VDD.txt $(REPORTS)/place_ir_VSS.txt
 

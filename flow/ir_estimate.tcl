@@ -13,16 +13,16 @@ estimate_parasitics -placement
 
 # power
 # Until the workload's activity exists, every net toggles at 0.2 of the clock. The SRAMs take the
-# power that the specification assumes for them.
+# power in mW that the grade's limits assume for them at its clock (IR_MACRO_MW).
 set_power_activity -global -activity 0.2
 set_power_activity -input -activity 0.2
 report_power > $::env(REPORTS_DIR)/place_power.txt
 
-set macro_power {fakeram_256x128 0.0035 fakeram_256x64 0.002}
+set macro_power $::env(IR_MACRO_MW)
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {[dict exists $macro_power $master]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $macro_power $master] * 1e-3}]
   }
 }
 
