@@ -46,45 +46,77 @@ module page_loader (
 
   logic         read_page;
 
-  logic         accept;
-  logic         store;
+  typedef struct packed {
+    logic store;
+    logic close;
+    logic in_frame;
+    logic dropping;
+    logic fill_page;
+    logic ready;
+  } frame_t;
+
+  // framing state after one cycle
+  function automatic frame_t frame_after(input logic accept, input logic tlast, input logic in_frame_now,
+                                         input logic dropping_now, input logic fill_page_now,
+                                         input logic last_beat, input logic enabled, input logic [1:0] full);
+    frame_t next;
+
+    next.store = accept & ~dropping_now;
+    next.close = next.store & (tlast | last_beat);
+
+    next.in_frame = in_frame_now;
+    if (next.store)
+      next.in_frame = ~next.close;
+
+    next.dropping = dropping_now;
+    if (next.store & last_beat & ~tlast)
+      next.dropping = 1'b1;
+    if (accept & dropping_now & tlast)
+      next.dropping = 1'b0;
+
+    next.fill_page = fill_page_now ^ next.close;
+
+    // a new frame starts only when enabled and its page is free
+    next.ready = next.in_frame | next.dropping | (enabled & ~full[next.fill_page]);
+    return next;
+  endfunction
+
+  // The next state is built from registers for each value of s_axis_tvalid and s_axis_tlast, and
+  // the two inputs only pick among them in front of the flip-flops. The beat count and the write
+  // stage load whenever a beat could be stored and hold inside that enable through their kept next
+  // values, because synthesis would otherwise fold the hold, and with it s_axis_tvalid, into the
+  // enable of a clock gate.
+
   logic         last_beat;
-  logic         close;
-  logic         in_frame_next;
-  logic         dropping_next;
-  logic         fill_page_next;
+  logic         beat_open;
   logic [1:0]   page_full_next;
-  logic         ready_next;
+  frame_t       frame_case [2][2];
+  frame_t       frame_next;
 
-  // beat classification
-  assign accept = s_axis_tvalid & s_axis_tready;
-  assign store = accept & ~dropping;
   assign last_beat = (beat == 8'd255);
-  assign close = store & (s_axis_tlast | last_beat);
+  assign beat_open = s_axis_tready & ~dropping;
 
-  // next state
   always_comb begin
-    in_frame_next = in_frame;
-    if (store)
-      in_frame_next = ~close;
-
-    dropping_next = dropping;
-    if (store & last_beat & ~s_axis_tlast)
-      dropping_next = 1'b1;
-    if (accept & dropping & s_axis_tlast)
-      dropping_next = 1'b0;
-
-    fill_page_next = fill_page ^ close;
-
     page_full_next = page_full;
     if (frame_release)
       page_full_next[head_page] = 1'b0;
     if (close_valid)
       page_full_next[write_page] = 1'b1;
 
-    // a new frame starts only when enabled and its page is free
-    ready_next = in_frame_next | dropping_next | (enable & ~page_full_next[fill_page_next]);
+    // indexed by s_axis_tvalid and s_axis_tlast
+    for (int valid = 0; valid < 2; valid++)
+      for (int tlast = 0; tlast < 2; tlast++)
+        frame_case[valid][tlast] = frame_after((valid != 0) & s_axis_tready, tlast != 0, in_frame, dropping,
+                                               fill_page, last_beat, enable, page_full_next);
+    frame_next = s_axis_tvalid ? frame_case[1][s_axis_tlast] : frame_case[0][s_axis_tlast];
   end
+
+  // beat count
+  logic [7:0]            beat_step;
+  (* keep *) logic [7:0] beat_next;
+
+  assign beat_step = last_beat ? 8'd0 : beat + 8'd1;
+  assign beat_next = s_axis_tvalid ? (s_axis_tlast ? 8'd0 : beat_step) : beat;
 
   // framing registers
   always_ff @(posedge clk) begin
@@ -97,14 +129,14 @@ module page_loader (
       head_page <= 1'b0;
       s_axis_tready <= 1'b0;
     end else begin
-      in_frame <= in_frame_next;
-      dropping <= dropping_next;
-      if (store)
-        beat <= close ? 8'd0 : beat + 8'd1;
-      fill_page <= fill_page_next;
+      in_frame <= frame_next.in_frame;
+      dropping <= frame_next.dropping;
+      if (beat_open)
+        beat <= beat_next;
+      fill_page <= frame_next.fill_page;
       page_full <= page_full_next;
       head_page <= head_page ^ frame_release;
-      s_axis_tready <= ready_next;
+      s_axis_tready <= frame_next.ready;
     end
   end
 
@@ -121,17 +153,27 @@ module page_loader (
       write_valid <= 1'b0;
       close_valid <= 1'b0;
     end else begin
-      write_valid <= store;
-      close_valid <= close;
+      write_valid <= frame_next.store;
+      close_valid <= frame_next.close;
     end
   end
 
+  (* keep *) logic         write_page_next;
+  (* keep *) logic [7:0]   write_addr_next;
+  (* keep *) logic [127:0] write_data_next;
+  (* keep *) logic         close_error_next;
+
+  assign write_page_next = s_axis_tvalid ? fill_page : write_page;
+  assign write_addr_next = s_axis_tvalid ? beat : write_addr;
+  assign write_data_next = s_axis_tvalid ? s_axis_tdata : write_data;
+  assign close_error_next = s_axis_tvalid ? ~(s_axis_tlast & last_beat) : close_error;
+
   always_ff @(posedge clk) begin
-    if (store) begin
-      write_page <= fill_page;
-      write_addr <= beat;
-      write_data <= s_axis_tdata;
-      close_error <= ~(s_axis_tlast & last_beat);
+    if (beat_open) begin
+      write_page <= write_page_next;
+      write_addr <= write_addr_next;
+      write_data <= write_data_next;
+      close_error <= close_error_next;
     end
   end
 
