@@ -19,10 +19,15 @@ module shift_est (
   logic [4:0]  step;
   logic        dividing;
   logic [7:0]  multiplier;
-  logic [23:0] multiplicand;
+  logic [15:0] multiplicand;
   logic [23:0] product;
   logic [20:0] divisor;
   logic [20:0] remainder;
+
+  // shift-right multiply step, the partial sum in the upper 16 bits of the product
+  logic [16:0] partial;
+
+  assign partial = {1'b0, product[23:8]} + {1'b0, multiplier[0] ? multiplicand : 16'd0};
 
   // restoring division step on {remainder, product}
   logic [21:0] trial;
@@ -44,12 +49,13 @@ module shift_est (
       limited = (product > 24'd31) ? 6'd31 : 6'(product);
   end
 
+  // the total is zero exactly when both counts are, which needs no adder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy  <= 1'b0;
       shift <= '0;
     end else if (start) begin
-      busy  <= (total != '0);
+      busy  <= (n10 | n01) != '0;
       shift <= '0;
     end else if (busy && dividing && step == 5'd24) begin
       busy  <= 1'b0;
@@ -57,24 +63,22 @@ module shift_est (
     end
   end
 
-  // eight multiply steps, 24 divide steps, then the result
+  // capture at start, eight multiply steps, 24 divide steps, then the result
   always_ff @(posedge clk) begin
     if (start) begin
       negative     <= n01 > n10;
       step         <= '0;
       dividing     <= 1'b0;
       multiplier   <= gain;
-      multiplicand <= {8'b0, difference};
+      multiplicand <= difference;
       product      <= '0;
       divisor      <= {total, 4'b0};
       remainder    <= '0;
     end else if (busy && !dividing) begin
-      multiplier   <= multiplier >> 1;
-      multiplicand <= multiplicand << 1;
-      if (multiplier[0])
-        product <= product + multiplicand;
-      step     <= (step == 5'd7) ? 5'd0 : step + 5'd1;
-      dividing <= (step == 5'd7);
+      multiplier <= multiplier >> 1;
+      product    <= {partial, product[7:1]};
+      step       <= (step == 5'd7) ? 5'd0 : step + 5'd1;
+      dividing   <= (step == 5'd7);
     end else if (busy && step != 5'd24) begin
       step <= step + 5'd1;
       remainder <= fits ? reduced : trial[20:0];
