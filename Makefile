@@ -286,7 +286,7 @@ handoff-test:
 	@grep -q "an obstruction covers M9" $(HANDOFF_TEST)/raw_lef.log
 	sed '/PIN VSS/,/END VSS/{/RECT/d}' $(HANDOFF)/$(DESIGN).lef > $(HANDOFF_TEST)/no_vss.lef
 	-python3 scripts/check_handoff.py lef $(HANDOFF_TEST)/no_vss.lef $(RESULTS)/final.def > $(HANDOFF_TEST)/no_vss.log 2>&1
-	@grep -q "VSS pins are not the 9 M9 straps" $(HANDOFF_TEST)/no_vss.log
+	@grep -q "VSS pins are not the 10 M9 straps" $(HANDOFF_TEST)/no_vss.log
 	awk -F, -v OFS=, 'NR == FNR { position[$$1] = $$4; next } \
 	  $$1 == "s_axis_tdata[0]" { $$4 = position["s_axis_tdata[1]"] } $$1 == "s_axis_tdata[1]" { $$4 = position["s_axis_tdata[0]"] } \
 	  { print }' $(HANDOFF)/$(DESIGN)_pins.csv $(HANDOFF)/$(DESIGN)_pins.csv > $(HANDOFF_TEST)/swapped.csv

@@ -207,11 +207,11 @@ top's M9 straps continue them across the block and must land on them.
    * - Item
      - Value
    * - straps
-     - 9 for each net, 1.6 um wide, 21.6 um pitch for each net
+     - 10 for each net, 1.6 um wide, 20 um pitch for each net
    * - ``VSS`` straps, west edges
-     - x = 2.68 + 21.6 k um, k = 0 to 8
+     - x = 2.68 + 20 k um, k = 0 to 9
    * - ``VDD`` straps, west edges
-     - x = 5.28 + 21.6 k um, k = 0 to 8
+     - x = 5.28 + 20 k um, k = 0 to 9
    * - extent
      - y = 2.961 to 151.209 um
    * - die

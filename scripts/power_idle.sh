@@ -3,14 +3,14 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 if [ $# -gt 2 ]; then
-  echo "usage: scripts/power_idle.sh [RESULTS_DIR] [TAG]" >&2
+  echo "usage: [CONFIG=signoff/NAME.toml] scripts/power_idle.sh [RESULTS_DIR] [TAG]" >&2
   exit 2
 fi
 results=${1:-build/flow/results}
 tag=${2:-}
 cpus=${CPUS:-12-14}
 threads=${THREADS:-3}
-config=signoff/ldpc_dec.toml
+config=${CONFIG:-signoff/ldpc_dec.toml}
 folder=build/power_idle${tag:+/$tag}
 out=build/signoff_power_idle${tag:+_$tag}
 
@@ -72,9 +72,11 @@ for name in names:
     values = [figures[label].get(name) for label in ("workload", "idle")]
     print(f"{name:24} " + " ".join(f"{v:10.3f}" if v is not None else f"{'-':>10}" for v in values))
 
-# the two windows must have the same length, or the energies do not compare
-if figures["workload"].get("workload_ns") != figures["idle"].get("workload_ns"):
-    print("power_idle: the idle window differs in length from the workload's sustained window")
-    sys.exit(1)
+# Each figure is a mean over its own window. The bench's idle window is fixed in ns and its
+# sustained window in cycles, so the two are of equal length only at the 1.0 ns clock.
+for label in ("workload", "idle"):
+    if not figures[label].get("workload_ns"):
+        print(f"power_idle: the {label} run gives no window")
+        sys.exit(1)
 EOF
 exit $status
