@@ -43,8 +43,10 @@ puts $report [format "before: setup %.1f ps, hold %.1f ps, %d slew and %d capaci
 
 # repair
 # Cells that stand are locked so that only new and resized cells move, and each net whose pins
-# changed or moved loses its wires before the incremental route.
-if {$setup < 0 || $hold < 0 || $slews || $loads} {
+# changed or moved loses its wires before the incremental route. Hold is repaired back to the
+# flow's margin, since routing can take a path that the tree's repair left at the margin below it.
+set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]
+if {$setup < 0 || $hold < $hold_margin || $slews || $loads} {
   set places {}
   foreach inst [$block getInsts] {
     dict set places [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
@@ -57,7 +59,7 @@ if {$setup < 0 || $hold < 0 || $slews || $loads} {
   if {$setup < 0} {
     repair_timing -setup
   }
-  if {$hold < 0} {
+  if {$hold < $hold_margin} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   }
   set locked {}
