@@ -35,18 +35,17 @@ def files_at(commit, folder):
 
 
 def plant(files, target, old, new, folder):
-    # the gate copy of one file with exactly one occurrence of old replaced
-    source = Path(target)
-    text = source.read_text()
+    # the revision's file of this name, with exactly one occurrence of old replaced
+    matches = [f for f in files if Path(f).name == Path(target).name]
+    if len(matches) != 1:
+        sys.exit("prove: %s is not among the revision's files" % target)
+    text = Path(matches[0]).read_text()
     if text.count(old) != 1:
         sys.exit("prove: %r occurs %d times in %s, not once" % (old, text.count(old), target))
     folder.mkdir(parents=True, exist_ok=True)
-    copy = folder / source.name
+    copy = folder / Path(target).name
     copy.write_text(text.replace(old, new))
-    resolved = [str(Path(f).resolve()) for f in files]
-    if str(source.resolve()) not in resolved:
-        sys.exit("prove: %s is not among the gate files" % target)
-    return [str(copy) if f == str(source.resolve()) else f for f in resolved]
+    return [str(copy) if f == matches[0] else f for f in files]
 
 
 def main():
@@ -55,15 +54,20 @@ def main():
     gold = parser.add_mutually_exclusive_group(required=True)
     gold.add_argument("--gold", nargs="+", help="RTL files of the reference")
     gold.add_argument("--gold-commit", help="take the reference's files of design.json from this commit")
-    parser.add_argument("--gate", nargs="+", help="RTL files of the revision (default: design.json)")
+    gate = parser.add_mutually_exclusive_group()
+    gate.add_argument("--gate", nargs="+", help="RTL files of the revision (default: design.json)")
+    gate.add_argument("--gate-commit", help="take the revision's files of design.json from this commit")
     parser.add_argument("--plant", nargs=3, metavar=("FILE", "OLD", "NEW"),
-                        help="replace OLD by NEW once in FILE of the revision; the proof must then fail")
+                        help="replace OLD by NEW once in the revision's file named FILE; the proof must then fail")
     args = parser.parse_args()
 
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     gold_files = files_at(args.gold_commit, out / "gold") if args.gold_commit else args.gold
-    gate_files = args.gate or [str(ROOT / f) for f in design_files()]
+    if args.gate_commit:
+        gate_files = files_at(args.gate_commit, out / "gate")
+    else:
+        gate_files = args.gate or [str(ROOT / f) for f in design_files()]
     if args.plant:
         gate_files = plant(gate_files, *args.plant, out / "planted")
 
