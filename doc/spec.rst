@@ -149,10 +149,11 @@ result is saturated to a signed 6-bit value (-32 to 31 reference steps) and is
 The saturation is unreachable. Since abs(n10 - n01) <= n10 + n01, the
 magnitude of the quotient is at most gain / 16 <= 255 / 16 = 15.94, so the
 truncated shift lies in -15 to 15. The saturation is built as specified, and
-its branch is excluded from coverage with this proof. Because the quotient
-needs only four magnitude bits, the sequential divider finishes in four
-restoring steps on the 24-bit numerator gain x abs(n10 - n01) and the 21-bit
-denominator 16 x (n10 + n01), and the sign is applied afterwards.
+its branch is excluded from coverage with this proof. The estimator forms the
+24-bit numerator gain x abs(n10 - n01) in eight multiply steps and divides it
+by the 21-bit denominator 16 x (n10 + n01) in 24 restoring steps, one quotient
+bit a cycle, and applies the sign afterwards. The result is ready 34 cycles
+after the estimate starts.
 
 
 Units
@@ -193,7 +194,7 @@ Units
    * - Shift estimator
      - ``shift_est``
      - ``u_shift``
-     - four-step signed divider and saturation
+     - sequential multiplier and divider, sign and saturation
    * - Output streamer
      - ``out_streamer``
      - ``u_stream``
@@ -420,7 +421,7 @@ Clocks, resets and modes
      - shift
    * - ``clk``
      - core, streams, macros
-     - 1.0 ns
+     - 1.0 ns (0.8 ns in the 1.25 GHz grade)
      - 10 ns
    * - ``apb_clk``
      - APB slave side
@@ -504,7 +505,8 @@ The groups below stay on the free clock.
 
 A gate's enable must meet the ICG's setup at SS with the full uncertainty.
 Every enable comes from a register or one gate behind registers, never from
-the loop's datapath, so the gates add no logic to the loop. The share of
+the loop's datapath or from a port, so the gates add no logic to the loop and
+no handshake input reaches a gate. The share of
 flip-flops behind a gate is reported by unit by ``make gated-share``, which
 fails below 92% and on any gate whose test enable is not ``scan_en``.
 
@@ -596,9 +598,11 @@ Power grid and cells
 Signals use M1 to M7. M8 and M9 carry only power. The standard-cell rails on
 M1 and M2 connect by via stacks to horizontal M8 straps, which connect to
 vertical M9 straps. The M9 straps are the block's supply pins. The macros
-connect from their M4 supply pins up to the M8 straps. Static IR drop is
-checked with 3.5 mW for each fakeram_256x128 and 2 mW for the fakeram_256x64,
-19.5 mW in all, about 28 mA for each rail at 0.7 V before the cells' share.
+connect from their M4 supply pins up to the M8 straps. The M8 and M9 straps
+stand in ten pairs of 1.6 um at a 20 um pitch. Static IR drop is checked with
+3.5 mW for each fakeram_256x128 and 2 mW for the fakeram_256x64, 19.5 mW in
+all, about 28 mA for each rail at 0.7 V before the cells' share, and with
+4.4 and 2.5 mW (24.5 mW) in the 1.25 GHz grade.
 
 Cells are LVT, with SLVT on critical paths for at most 25% of cells, to hold
 the controller's leakage budget.
@@ -716,6 +720,168 @@ where the controller's grid adds its own drop to the block's. The block is
 designed for at most 1% from its M9 pins to the cell rails and is checked fed
 at those pins. The controller's grid keeps the other 2% down to the block's
 pins.
+
+
+The 1.25 GHz grade
+==================
+
+The block has a second speed grade, with ``clk`` at 0.8 ns in func. It is the
+same layout and the same netlist: the outline, macros, port budgets in ns,
+uncertainty, corners and test clocks are those of the 1.0 GHz targets. The
+flow closes the layout at 0.8 ns, and two sign-off configurations judge the
+one routed database, ``ldpc_dec`` against the specification's targets at
+1.0 ns and ``ldpc_dec_1g25`` against the grade's at 0.8 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 1.0 GHz
+     - 1.25 GHz
+   * - ``clk`` in func
+     - 1.0 ns
+     - 0.8 ns
+   * - ``apb_clk`` in func, both clocks in shift
+     - 5.0 ns, 10 ns
+     - 5.0 ns, 10 ns
+   * - macro power assumed for IR drop, fakeram_256x128 and fakeram_256x64
+     - 3.5 and 2.0 mW
+     - 4.4 and 2.5 mW
+   * - cycles per codeword, sustained three-iteration decodes
+     - at most 1,040
+     - at most 1,040
+   * - codeword interval at 1,034 cycles
+     - 1.034 us
+     - 0.827 us
+
+The constraints read the core period from ``CORE_PERIOD_PS`` (1000 or 800),
+which each sign-off configuration sets for its modes and the Makefile for the
+flow and the checks. The bounds that count in core periods follow it: the
+wire bound of the APB crossings and of the reset ports, and the functional
+scan budgets, a quarter of the period.
+
+Port handshakes
+---------------
+
+At 0.8 ns an input has the period less its external delay and the 30 ps of
+uncertainty to reach its first flip-flop, which leaves 370 ps after
+``s_axis_*``, 320 ps after ``m_axis_tready`` and 270 ps after ``sts_ready``.
+In the release RTL each handshake input ran through several levels of
+next-state logic and into the enables of clock gates, whose setup falls at
+the gate's own clock pin, 30 to 50 ps ahead of the flip-flops behind it.
+Timed at 0.8 ns, the release layout missed by up to 32 ps on these paths
+(run flow-21 in the run records gives the classes), and the flow alone closed
+them by 9 ps.
+
+The streamer and the loader now build their next state from registers for
+each value of a handshake input (``sts_ready``, ``m_axis_tready``,
+``s_axis_tvalid``, ``s_axis_tlast``), and the input only picks among them in
+the last select ahead of the flip-flops. The wide registers (status words,
+queue words, drain address, beat count and write stage) load on an enable
+made from registers alone, such as "the queue holds a word or a read
+returns", and hold inside it through their kept value, so that no handshake
+input reaches a clock gate's enable. ``s_axis_tready`` stays a flip-flop.
+
+The change adds no register and no cycle. Every value at the ports and at the
+macro pins is unchanged cycle for cycle, which a one-step induction on a
+miter of the whole design against the RTL before the change proves for every
+input sequence, resets included (``tests/equiv``). The protocol of the
+interface specification therefore stands as written.
+
+.. list-table:: Port paths at 0.8 ns, SS
+   :header-rows: 1
+   :widths: 30 15 15 20 20
+
+   * - Ports
+     - External
+     - Available
+     - Estimated use
+     - Margin
+   * - ``s_axis_*`` in, ``s_axis_tready`` out
+     - 400 ps
+     - 370 ps
+     - 110 ps in, 140 ps out
+     - 260 ps in, 230 ps out
+   * - ``m_axis_*`` out, ``m_axis_tready`` in
+     - 450 ps
+     - 320 ps
+     - 140 ps out, 110 ps in
+     - 180 ps out, 210 ps in
+   * - ``sts_*`` out, ``sts_ready`` in
+     - 500 ps
+     - 270 ps
+     - 160 ps out, 110 ps in
+     - 110 ps out, 160 ps in
+
+An input's use is its port buffer and wire (60 ps), one select (25 ps) and
+the flip-flop's setup (25 ps). An output's use is clock-to-Q (80 ps) and the
+output buffer and wire (60 ps, 80 ps for the 10 fF status load).
+
+Shift estimator
+---------------
+
+The estimator is a sequential unit of 34 cycles, and each of its steps is a
+single-cycle path, so it needs no multicycle exception at either grade. At
+start it captures the magnitude abs(n10 - n01), its sign and the total
+n10 + n01 from the count registers of ``u_ctrl``. Eight multiply steps then
+add the 16-bit magnitude into the upper 17 bits of the product and shift it
+right, in place of a 24-bit add of a shifting multiplicand, and 24 restoring
+steps divide. ``busy`` is set at start from the OR of the two counts, which
+needs no adder. The result, its saturation and its sign, and the cycle in
+which it appears, are as before, which a side-by-side simulation against the
+release unit checks over 4,000 estimates (``tests/equiv``). Timed at 0.8 ns,
+the multiply step keeps 126 ps at SS and the start path 131 ps, where the
+release layout's multiply missed by 30 ps.
+
+Syndrome loop at 0.8 ns
+-----------------------
+
+A stage has (800 - 30 - 30 - 84) / 1.05 = 625 ps of logic at SS, against the
+277 to 305 ps estimated for the four stages, so the loop stays four cycles a
+column with about 320 ps of margin a stage and needs no SLVT. The stage
+spread limit stays 150 ps at 0.8 ns. The routed figures are in the
+implementation status.
+
+APB crossings at 0.8 ns
+-----------------------
+
+The address, direction and write data are launched by the same ``apb_clk``
+edge as the request, and held until the acknowledge returns. The request
+reaches the core through the two flip-flops of ``u_req_sync``. If its first
+stage samples the request at a ``clk`` edge t1, the second stage raises
+``req_sync`` at t1 + T, and ``cfg_addr``, ``cfg_write`` and ``cfg_wdata``
+capture the held data at t1 + 2T, where T is the core period. Since t1 lies
+after the launch, the held data has 2T less its wire delay, less setup and
+skew, to settle. The constraints bound that wire to one core period, so at
+least T (800 ps at the grade) less setup and skew remains, and a first stage
+that resolves late only adds a period. In the other direction the read data
+and error are loaded at the same ``clk`` edge that raises the acknowledge,
+whose two ``apb_clk`` synchronizer stages give the held data at least 10 ns
+against its 0.8 ns wire bound. The reset ports reach only synchronizers'
+first stages, and their wire bound of one core period only keeps the wire
+short.
+
+Macro clock offset at 0.8 ns
+----------------------------
+
+The macros stay clocked about 100 ps early at SS (at least 60 ps at FF),
+since their hold need does not depend on the period. Setup into a macro then
+has about 800 - 100 - 50 - 30 - 84 = 536 ps, about 510 ps after OCV, and a
+macro read (218 ps) launched 100 ps early leaves about 600 ps for the logic
+behind it.
+
+Power and IR drop
+-----------------
+
+Power grows with the clock. On the release layout the workload took 62.0 mW
+at 1.0 GHz and 77.4 mW at 1.25 GHz, and the drop fed at the M9 pins grew from
+0.85% to 1.06% on ``VDD`` and from 0.93% to 1.16% on ``VSS``, past the
+block's 1% share. The drop map put the worst point on ``u_table`` at the
+east edge, which lay beyond the last M8 and M9 strap pair, while the logic
+stayed under 0.72%. The M8 and M9 straps now stand in ten pairs at a 20 um
+pitch, so that the last pair lies over ``u_table``, and the drop at 1.25 GHz
+fell to 0.65% on ``VDD`` and 0.77% on ``VSS``. All of these are estimates.
 
 
 Implementation status
