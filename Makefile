@@ -40,6 +40,7 @@ CHECK_THREADS := $(THREADS)
 include scripts/checks.mk
 include tests/sim.mk
 include tests/mutants.mk
+include tests/equiv.mk
 
 ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(CURDIR)/$(BUILD) \
@@ -377,7 +378,8 @@ ci-flow: place check-flow equiv check-floorplan
 # netlist and the planted-fault tests of the project's own checks; every step runs, and the last line
 # counts them
 CI_STEPS := model-check grade-design ci-function ci-flow ci-early check-floorplan-test utilization utilization-test \
-  gated-share gated-share-test scan-sim scan-sim-test xprop-sim xprop-sim-test mutant-proof mutant-proof-test
+  gated-share gated-share-test gate-enables gate-enables-test scan-sim scan-sim-test xprop-sim xprop-sim-test \
+  mutant-proof mutant-proof-test rtl-equiv rtl-equiv-test
 
 .PHONY: model-check grade-design ci-function ci-early
 model-check:

@@ -19,7 +19,7 @@ TEST_OUT := $(CHECKS)/tests
 # the latest database with a clock tree, if the flow has made one
 TREE_DB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb))
 
-CHECK_NAMES := stage-table fanout clone-fanout vt-share utilization clock-report macro-pins gated-share hold-buffers
+CHECK_NAMES := stage-table fanout clone-fanout vt-share utilization clock-report macro-pins gated-share gate-enables hold-buffers
 .PHONY: checks checks-test $(CHECK_NAMES) $(addsuffix -test,$(CHECK_NAMES))
 checks: $(CHECK_NAMES)
 checks-test: $(addsuffix -test,$(CHECK_NAMES))
@@ -193,3 +193,16 @@ gated-share-test:
 	@grep -q "^gated_share: u_rst_sync.meta.* must see every clock edge but is behind a clock gate$$" $(TEST_OUT)/gated_synchronizer.log
 	@grep -q "^gated_share: failed" $(TEST_OUT)/gated_synchronizer.log
 	@echo "gated-share-test: the tied test enable, the register file on the free clock and the gated synchronizer were all rejected"
+
+# no port in the fan-in of a clock gate's enable
+gate-enables:
+	$(call run_check,scripts/gate_enables.tcl,$(CHECK_DB),$(CHECK_OUT)/gate_enables.txt,$(CHECK_OUT)/gate_enables.log) \
+	  || (grep "^gate_enables: " $(CHECK_OUT)/gate_enables.log | head -20; false)
+	@grep "^gate_enables: " $(CHECK_OUT)/gate_enables.log
+
+gate-enables-test:
+	$(call run_fault,scripts/gate_enables.tcl,$(PLACED_DB),$(TEST_OUT)/gate_enable_port.txt,$(TEST_OUT)/gate_enable_port.log,EDIT=tests/cases/gate_enable_port.tcl)
+	@grep -E "^(fault|gate_enables):" $(TEST_OUT)/gate_enable_port.log
+	@grep -q "^gate_enables: u_stream.* has sts_ready in the fan-in of its enable$$" $(TEST_OUT)/gate_enable_port.log
+	@grep -q "^gate_enables: failed, 1 of [0-9]* clock gates read a stream or status port$$" $(TEST_OUT)/gate_enable_port.log
+	@echo "gate-enables-test: the gate enabled from sts_ready was rejected"

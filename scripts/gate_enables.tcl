@@ -1,0 +1,84 @@
+read_db $::env(CHECK_DB)
+if {[info exists ::env(EDIT)]} {
+  source $::env(EDIT)
+}
+set block [ord::get_db_block]
+
+# The stream and status ports reach a gate's enable only through registers. Such a port in the
+# combinational fan-in of an ENA pin would have to settle before the gate's own clock pin, ahead of
+# the flip-flops behind it, which their budgets of 270 to 370 ps at 0.8 ns do not allow for. The
+# APB inputs keep half of a 5 ns period and may enable the gates of the request's capture.
+set sequential {^(DFF|SDF|ICG|DHL|DLL|fakeram)}
+set watched {s_axis_* m_axis_* sts_*}
+
+# ports in the combinational fan-in of a net, walked back through every cell that is not a register
+proc ports_behind {net} {
+  global sequential visited watched
+  if {[info exists visited($net)]} {
+    return {}
+  }
+  set visited($net) 1
+  set ports {}
+  foreach bterm [$net getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $watched {
+      if {[$bterm getIoType] eq "INPUT" && [string match $pattern $name]} {
+        lappend ports $name
+      }
+    }
+  }
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal]} {
+      continue
+    }
+    set inst [$pin getInst]
+    if {[regexp $sequential [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend ports {*}[ports_behind [$input getNet]]
+      }
+    }
+  }
+  return $ports
+}
+
+set gates 0
+set faults {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  array unset visited
+  set net [[$inst findITerm ENA] getNet]
+  if {$net eq "NULL"} {
+    lappend faults "[$inst getName] has no net on its enable"
+    continue
+  }
+  set ports [lsort -unique [ports_behind $net]]
+  if {[llength $ports]} {
+    lappend faults "[$inst getName] has [join $ports {, }] in the fan-in of its enable"
+  }
+}
+
+set report [open $::env(REPORT) w]
+puts $report "clock gates $gates, with a stream or status port in the fan-in of the enable [llength $faults]"
+foreach fault $faults {
+  puts $report $fault
+}
+close $report
+
+if {$gates == 0} {
+  puts "gate_enables: failed, $::env(CHECK_DB) has no clock gate"
+  exit 1
+}
+foreach fault $faults {
+  puts "gate_enables: $fault"
+}
+if {[llength $faults]} {
+  puts "gate_enables: failed, [llength $faults] of $gates clock gates read a stream or status port"
+  exit 1
+}
+puts "gate_enables: passed, no stream or status port reaches the enable of any of the $gates clock gates"
