@@ -362,12 +362,23 @@ cycles after the last issue) and the clear. This gives about 1,035 cycles per
 codeword, and the requirement of at most 1,040 leaves the gap 16 cycles.
 
 The streamer drains codeword N from the output buffer while codeword N+1 runs
-its syndrome pass. The drain starts when N's record is taken and issues its
-256 reads in 256 cycles when the corrected-data consumer is ready. N+1's first
-output-buffer write comes at least 256 cycles plus the write delay after its
-syndrome pass starts, so a ready consumer never stalls the decoder. The
-decoder writes the output buffer only while no drain is in progress, and a
-consumer that stalls therefore slows decoding. The loader fills a page in 256
+its syndrome pass. The drain starts when the streamer takes N's record into a
+slot and issues its 256 reads in 256 cycles when the corrected-data consumer
+is ready. N+1's first output-buffer write comes at least 256 cycles plus the
+write delay after its syndrome pass starts, so a ready consumer never stalls
+the decoder. The decoder writes the output buffer only while no drain is in
+progress and no record waits to be taken, and N+1 stalls at its first write
+otherwise, so a consumer that stalls slows decoding and a codeword in the
+output buffer is never overwritten before its drain.
+
+A codeword that ends by early abort or at the iteration limit waits for its
+shift estimate, 35 cycles after the decision, before the streamer takes its
+record, and its drain starts that much later. Back to back, such codewords
+therefore take up to about 30 cycles more than a corrected one, since N+1's
+first write can come before N's drain ends. The throughput requirement is
+stated for corrected three-iteration decodes, which the bench's workload
+measures, and is not affected. The figure of about 30 cycles is an estimate
+from this timeline and has not been measured. The loader fills a page in 256
 cycles, well inside a decode, and takes frame N+2 into a page only after that
 page has been released by the decode of frame N.
 
@@ -390,8 +401,11 @@ frame order. The record of a decoded codeword is offered after its last data
 beat has been accepted. The streamer has two record slots, one waiting at the
 status port and one with the codeword in the output buffer. A codeword closes
 only when its record has a slot, so a stalled status consumer stalls decoding
-as a stalled data consumer does. The shift divider runs after the decision and
-adds its four steps before the record is offered.
+as a stalled data consumer does. The record's fields are copied at the
+decision, so a later codeword cannot change them while the record waits. The
+estimator starts in the cycle after the decision of an aborted or
+iteration-limited codeword, its result comes 34 cycles later (one cycle when
+both counts are 0), and the record waits for it before the streamer takes it.
 
 Enable and idle
 ---------------
@@ -478,8 +492,10 @@ test enables low. The scan swap after the floorplan joins every test enable
 to ``scan_en`` and stops the flow if any gate's test enable is left on
 another net. The loop's stage registers load only while their stage holds a
 column, so their gates close while no column is in flight, and the same holds
-for the counters' stages, the loader's write stage and the output buffer's
-write port.
+for the counters' stages and the output buffer's write port. The loader's
+write stage loads whenever a beat could be stored, and the streamer's words
+while they hold or receive data, so that no stream or status input reaches a
+gate's enable (see the 1.25 GHz grade).
 
 The groups below stay on the free clock.
 
@@ -598,8 +614,9 @@ Power grid and cells
 Signals use M1 to M7. M8 and M9 carry only power. The standard-cell rails on
 M1 and M2 connect by via stacks to horizontal M8 straps, which connect to
 vertical M9 straps. The M9 straps are the block's supply pins. The macros
-connect from their M4 supply pins up to the M8 straps. The M8 and M9 straps
-stand in ten pairs of 1.6 um at a 20 um pitch. Static IR drop is checked with
+connect from their M4 supply pins up to the M8 straps. The straps are 1.6 um
+wide in pairs at a 20 um pitch, ten vertical pairs on M9 and eight horizontal
+pairs on M8. Static IR drop is checked with
 3.5 mW for each fakeram_256x128 and 2 mW for the fakeram_256x64, 19.5 mW in
 all, about 28 mA for each rail at 0.7 V before the cells' share, and with
 4.4 and 2.5 mW (24.5 mW) in the 1.25 GHz grade.
@@ -777,46 +794,109 @@ them by 9 ps.
 The streamer and the loader now build their next state from registers for
 each value of a handshake input (``sts_ready``, ``m_axis_tready``,
 ``s_axis_tvalid``, ``s_axis_tlast``), and the input only picks among them in
-the last select ahead of the flip-flops. The wide registers (status words,
-queue words, drain address, beat count and write stage) load on an enable
-made from registers alone, such as "the queue holds a word or a read
-returns", and hold inside it through their kept value, so that no handshake
-input reaches a clock gate's enable. ``s_axis_tready`` stays a flip-flop.
+the last select ahead of the flip-flops. The wide registers load on an enable
+made from registers alone and hold inside it through their kept next value,
+so that no handshake input reaches a clock gate's enable.
+
+.. list-table:: Enables of the wide registers
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Registers
+     - Enable
+   * - ``sts_data``
+     - ``sts_valid`` with both record slots full, or a record taken
+   * - ``slot1_data``
+     - a record taken
+   * - ``m_axis_tdata``, ``entry1_data``
+     - a read returning, or ``m_axis_tvalid``
+   * - ``entry2_data``
+     - a read returning
+   * - ``read_addr``, ``outbuf_addr``
+     - ``ob_busy``, and for ``outbuf_addr`` also a decoder write
+   * - ``u_loader.beat``, the write stage
+     - ``s_axis_tready`` outside a dropped tail, that is, whenever a beat
+       could be stored
+
+The next-value wires carry the ``keep`` attribute, because synthesis would
+otherwise fold the hold, and with it the handshake, back into the gate's
+enable. ``make gate-enables`` fails on any clock gate whose enable has a
+stream or status input in its fan-in. On the release layout 43 of the 453
+gates had one (25 from ``m_axis_tready``, 10 from ``s_axis_tvalid``, 8 from
+``sts_ready``), and none has now. ``s_axis_tready`` stays a flip-flop.
+
+Each handshake input reaches only the D pins of the registers below, all in
+its own unit. ``rec_ready``, ``ob_busy`` and the output buffer's pins come
+from flip-flops, so no handshake reaches ``u_ctrl`` or a macro pin in the
+same cycle.
+
+.. list-table:: Registers reached by the handshake inputs (flip-flops)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Input
+     - Registers
+   * - ``sts_ready``
+     - ``sts_data`` (64), ``slot1_data`` (64), ``slot_valid``,
+       ``slot_wait``, ``sts_valid``, ``rec_ready``, ``streamer_idle``;
+       135 in all
+   * - ``m_axis_tready``
+     - ``m_axis_tdata``, ``entry1_data``, ``entry2_data`` (128 each),
+       ``entry_valid``, ``entry_last``, ``read_addr``, ``outbuf_addr``,
+       ``issue_valid``, ``issue_last``, ``ob_busy``, ``outbuf_ce``,
+       ``slot_wait``, ``sts_valid``; 413 in all
+   * - ``s_axis_tvalid``
+     - ``write_data`` (128), ``write_addr``, ``beat``, ``write_page``,
+       ``write_valid``, ``close_valid``, ``close_error``, ``in_frame``,
+       ``dropping``, ``fill_page``, ``s_axis_tready``; 152 in all
+   * - ``s_axis_tlast``
+     - ``beat``, ``close_valid``, ``close_error``, ``in_frame``,
+       ``dropping``, ``fill_page``, ``s_axis_tready``; 14 in all
 
 The change adds no register and no cycle. Every value at the ports and at the
 macro pins is unchanged cycle for cycle, which a one-step induction on a
-miter of the whole design against the RTL before the change proves for every
-input sequence, resets included (``tests/equiv``). The protocol of the
-interface specification therefore stands as written.
+miter of the whole design against the RTL before each change proves for
+every input sequence, resets included (``tests/equiv``). The miter pairs
+equal registers, so it covers the streamer and the loader but not the
+estimator, whose registers changed (see below). The protocol of the interface
+specification therefore stands as written.
+
+Port budgets count from the mean clock arrival at the registers, so the
+clock's insertion delay cancels on both sides of a port path, and an output
+is charged only its clock-to-Q and its output buffer and wire. An input is
+charged its port buffer, the buffer tree to every select that it drives and
+the flip-flop's setup. The table gives the estimate and the slack of the
+routed layout at SS.
 
 .. list-table:: Port paths at 0.8 ns, SS
    :header-rows: 1
-   :widths: 30 15 15 20 20
+   :widths: 28 12 12 24 24
 
    * - Ports
      - External
      - Available
      - Estimated use
-     - Margin
+     - Routed slack
    * - ``s_axis_*`` in, ``s_axis_tready`` out
      - 400 ps
      - 370 ps
-     - 110 ps in, 140 ps out
-     - 260 ps in, 230 ps out
+     - 200 ps in, 140 ps out
+     - +75 ps in, +205 ps out
    * - ``m_axis_*`` out, ``m_axis_tready`` in
      - 450 ps
      - 320 ps
-     - 140 ps out, 110 ps in
-     - 180 ps out, 210 ps in
+     - 140 ps out, 240 ps in
+     - +52 ps in, +119 ps out
    * - ``sts_*`` out, ``sts_ready`` in
      - 500 ps
      - 270 ps
-     - 160 ps out, 110 ps in
-     - 110 ps out, 160 ps in
+     - 160 ps out, 200 ps in
+     - +35 ps in, +126 ps out
 
-An input's use is its port buffer and wire (60 ps), one select (25 ps) and
-the flip-flop's setup (25 ps). An output's use is clock-to-Q (80 ps) and the
-output buffer and wire (60 ps, 80 ps for the 10 fF status load).
+An input's use is its port buffer and wire (60 ps), a buffer tree of two or
+three levels to its 135 to 413 selects (80 to 120 ps), one select (25 ps) and
+the setup (30 ps). An output's use is clock-to-Q (80 ps) and the output
+buffer and wire (60 ps, 80 ps for the 10 fF status load).
 
 Shift estimator
 ---------------
@@ -838,8 +918,9 @@ Syndrome loop at 0.8 ns
 -----------------------
 
 A stage has (800 - 30 - 30 - 84) / 1.05 = 625 ps of logic at SS, against the
-277 to 305 ps estimated for the four stages, so the loop stays four cycles a
-column with about 320 ps of margin a stage and needs no SLVT. The stage
+277 to 305 ps estimated for the four stages, so the loop stays four stages
+long at one column a cycle, with about 320 ps of margin a stage, and needs no
+SLVT. The stage
 spread limit stays 150 ps at 0.8 ns. The routed figures are in the
 implementation status.
 
@@ -879,8 +960,9 @@ at 1.0 GHz and 77.4 mW at 1.25 GHz, and the drop fed at the M9 pins grew from
 0.85% to 1.06% on ``VDD`` and from 0.93% to 1.16% on ``VSS``, past the
 block's 1% share. The drop map put the worst point on ``u_table`` at the
 east edge, which lay beyond the last M8 and M9 strap pair, while the logic
-stayed under 0.72%. The M8 and M9 straps now stand in ten pairs at a 20 um
-pitch, so that the last pair lies over ``u_table``, and the drop at 1.25 GHz
+stayed under 0.72%. The M9 straps now stand in ten vertical pairs at a 20 um
+pitch, and the M8 straps in eight horizontal pairs at the same pitch, so that
+the last M9 pair lies over ``u_table``, and the drop at 1.25 GHz
 fell to 0.65% on ``VDD`` and 0.77% on ``VSS``. All of these are estimates.
 
 
@@ -957,8 +1039,11 @@ therefore stands.
 The RTL is frozen at commit 8eb8f38. A later change to the RTL cites the
 report, review finding or failing test that calls for it.
 
-The changes after the freeze are these. Each keeps every value that reaches
-a port, cycle for cycle, and the bench runs unchanged.
+The 1.25 GHz grade is a change of the design, not an ECO, so its RTL changes
+are listed here with the others and the one layout is rebuilt from the
+sources for both grades. The changes after the freeze are these. Each keeps
+every value that reaches a port, cycle for cycle, and the bench runs
+unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -985,8 +1070,26 @@ a port, cycle for cycle, and the bench runs unchanged.
        (review row I4).
    * - 98d78e2
      - ``page_loader``
-     - The write stage loads only on a stored beat (review row I4).
+     - The write stage loads only on a stored beat (review row I4). Changed
+       again by 753d9d7.
    * - f0926d0
      - ``out_streamer``
      - The output buffer's write data and address load only when a write or
        a read can use them (review row I4).
+   * - 0c020f1
+     - ``out_streamer``
+     - ``sts_ready`` and ``m_axis_tready`` reach only the last select ahead
+       of the flip-flops, and the wide registers load on enables from
+       registers alone, for the 1.25 GHz grade (run flow-21, review row G4).
+       Proved equal at every port and macro pin to the RTL before.
+   * - 753d9d7
+     - ``page_loader``
+     - The same for ``s_axis_tvalid`` and ``s_axis_tlast``. The beat count
+       and write stage load whenever a beat could be stored (run flow-21,
+       review row G4). Proved equal at every port and macro pin.
+   * - 5b427b6
+     - ``shift_est``
+     - Shift-right multiply steps with a 17-bit add, and ``busy`` set from
+       the OR of the counts, for the 1.25 GHz grade (run flow-21, the
+       multiply's 24-bit add missed by 30 ps). Result and latency unchanged,
+       checked side by side over 4,000 estimates.
