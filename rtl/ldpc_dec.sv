@@ -51,7 +51,9 @@ module ldpc_dec (
   );
 
   // One register after the synchronizer carries the core reset to every unit. The flow copies it
-  // by location to hold its fanout, which it must never do to the synchronizer's own stages.
+  // by location to hold its fanout, which it must never do to the synchronizer's own stages. The
+  // stream ports' flip-flops also take the synchronizer's output, so that they fall at the same
+  // edge as core_reset_n and no transfer is taken at the edge that resets the units behind them.
   logic core_reset_n;
 
   always_ff @(posedge clk)
@@ -179,6 +181,7 @@ module ldpc_dec (
   page_loader u_loader (
     .clk           (clk),
     .rst_n         (core_reset_n),
+    .port_rst_n    (core_rst_n),
     .enable        (enable),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
@@ -443,6 +446,7 @@ module ldpc_dec (
   out_streamer u_stream (
     .clk           (clk),
     .rst_n         (core_reset_n),
+    .port_rst_n    (core_rst_n),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tlast  (m_axis_tlast),

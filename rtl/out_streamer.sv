@@ -1,6 +1,7 @@
 module out_streamer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   output logic [127:0] m_axis_tdata,
   output logic         m_axis_tvalid,
   output logic         m_axis_tlast,
@@ -155,16 +156,23 @@ module out_streamer (
     if (!rst_n) begin
       slot_valid <= 2'b00;
       slot_wait <= 2'b00;
-      sts_valid <= 1'b0;
       rec_ready <= 1'b0;
       streamer_idle <= 1'b1;
     end else begin
       slot_valid <= slots_next.valid;
       slot_wait <= slots_next.waiting;
-      sts_valid <= slots_next.offered;
       rec_ready <= slots_next.ready;
       streamer_idle <= slots_next.idle;
     end
+  end
+
+  // The port flip-flops also reset from port_rst_n, which falls one edge ahead of rst_n, so that no
+  // beat or record is offered at the edge that resets the streamer.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n)
+      sts_valid <= 1'b0;
+    else
+      sts_valid <= slots_next.offered;
   end
 
   // status word and slot 1
@@ -259,7 +267,7 @@ module out_streamer (
   assign queue_next = m_axis_tready ? queue_taken : queue_held;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       entry_valid <= 3'b000;
       entry_last <= 3'b000;
     end else begin

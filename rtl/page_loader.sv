@@ -1,6 +1,7 @@
 module page_loader (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         enable,
   input  logic [127:0] s_axis_tdata,
   input  logic         s_axis_tvalid,
@@ -127,7 +128,6 @@ module page_loader (
       fill_page <= 1'b0;
       page_full <= 2'b00;
       head_page <= 1'b0;
-      s_axis_tready <= 1'b0;
     end else begin
       in_frame <= frame_next.in_frame;
       dropping <= frame_next.dropping;
@@ -136,8 +136,16 @@ module page_loader (
       fill_page <= frame_next.fill_page;
       page_full <= page_full_next;
       head_page <= head_page ^ frame_release;
-      s_axis_tready <= frame_next.ready;
     end
+  end
+
+  // The port flip-flop also resets from port_rst_n, which falls one edge ahead of rst_n, so that no
+  // beat is taken at the edge that resets the loader.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n)
+      s_axis_tready <= 1'b0;
+    else
+      s_axis_tready <= frame_next.ready;
   end
 
   always_ff @(posedge clk) begin
