@@ -95,7 +95,8 @@ if {$setup < 0 || $hold < $hold_margin || $slews || $loads} {
   }
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
-  filler_placement {FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_L}
+  # a gap beside an SLVT cell takes a filler of that flavour, as in the flow's own fill step
+  filler_placement {FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_SL}
   global_connect
   puts $report "changed: [dict size $touched] nets rerouted"
   unset -nocomplain ::env(ECO_SPEF_SLOW)
