@@ -92,6 +92,7 @@ export HOLD_SLACK_MARGIN = 10
 # hold repair may take the kit's delay cells, at the tree and at global routing alike
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hold_repair.tcl
 
-# fillers and decaps of the base flavour alone, so that fill adds nothing to the SLVT share
+# fillers and decaps of the base flavour; the platform adds the same in SLVT for the gaps beside SLVT
+# cells, and the SLVT share counts only cells with logic
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
                     DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
