@@ -6,8 +6,13 @@ The plan was reviewed by reading it against the requirements and working
 concrete cases through it by hand: area and pins against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans and
 the design's own hazards. Rows R1 to R11 come from that reading and rows S1 to
-S3 from a second reading of the same kind. Rows D1 onward were found while the
-specification was written, and rows I1 onward in the implementation runs,
+S3 from a second reading of the same kind. Rows G1 to G10 come from a reading
+of the 1.25 GHz grade, made with only the requirements and the changed
+specification at hand, and working through the ports in the first cycle after
+each reset, stalls of the status and data consumers in mid-frame and an
+abort whose estimate lands while the status port is stalled. Rows D1 onward
+were found while the specification was written, and rows I1 onward in the
+implementation runs,
 whose records in runs/ give their figures. Other figures are hand estimates from the PDK's Liberty
 and LEF views, not from a run. Every fix is part of the ldpc_dec specification
 and the ldpc_dec interface specification.
@@ -258,6 +263,92 @@ and the ldpc_dec interface specification.
      - The chains are dealt out to equal strips after the copies are made
        and again after the tree, 750 to 751 flip-flops each.
      - check-floorplan (2% balance), check-floorplan-test, scan-sim
+   * - G1
+     - The port table at 0.8 ns charged an output no clock insertion delay.
+       With 100 ps of insertion, ``sts_*`` out would keep about 10 ps.
+     - low
+     - No fault of the design. Port budgets count from the mean clock
+       arrival at the registers, so the insertion cancels, as the
+       specification now states. The routed layout keeps +126 ps on
+       ``sts_*`` out at SS.
+     - sign-off slack and clocks checks at 0.8 ns
+   * - G2
+     - The specification gave the estimator four steps in one place and 34
+       cycles in others. With 34, a record of an aborted codeword, and its
+       drain, wait for the estimate, so back-to-back aborted codewords take
+       up to about 30 cycles more than 1,034.
+     - medium
+     - The four steps were stale, and 34 cycles (one when both counts are 0)
+       now stands everywhere. The record's wait and its cost for aborted
+       codewords are stated, as an estimate. The throughput requirement is
+       for corrected decodes, and the bench measures 1,034 cycles at both
+       grades. The aborted case is not measured.
+     - bench workload, limits and stops runs, spec text
+   * - G3
+     - The one-step miter pairs equal registers, so it cannot cover the
+       estimator, whose registers changed. Its result rests on simulation.
+     - medium
+     - The specification says so. A side-by-side run against the release
+       unit checks busy and shift in every cycle over 4,000 estimates with
+       the corner cases (both counts 0, equal counts, 65,535, gains 0 and
+       255) and fails on two planted changes. BOUNDED_PROOF
+     - make rtl-equiv, rtl-equiv-test
+   * - G4
+     - Nothing kept a handshake input off an inferred clock gate's enable.
+       Synthesis folds a hold multiplexer into the gate's enable, and the
+       release specification already claimed that no port reached a gate,
+       which was not so.
+     - medium
+     - The next-value wires carry ``keep``, and ``make gate-enables`` fails
+       on a gate whose enable has a stream or status input in its fan-in:
+       43 of 453 gates on the release layout, none now.
+     - make gate-enables, gate-enables-test (in CI)
+   * - G5
+     - The specification did not say which registers a handshake input
+       reaches, so a same-cycle path into ``u_ctrl`` or a macro pin could be
+       kept unbudgeted.
+     - medium
+     - The registers that each input reaches are listed, all in its own
+       unit. ``rec_ready``, ``ob_busy`` and the output buffer's pins are
+       flip-flops.
+     - netlist fan-out of the routed layout, sign-off slack at 0.8 ns
+   * - G6
+     - With both record slots full, the specification did not say where a
+       decided codeword waits. If N+1 wrote the output buffer whenever no
+       drain ran, it could overwrite N before N's drain.
+     - medium
+     - The decoder writes the output buffer only while no drain runs and no
+       record waits to be taken, and the record's fields are copied at the
+       decision. The RTL already did both, and the specification now says
+       so.
+     - sts_stall and traffic runs
+   * - G7
+     - RESET_CASE
+     - medium
+     - RESET_FIX
+     - RESET_COVER
+   * - G8
+     - The specification did not say whether the grade is an ECO, and its
+       RTL changes were missing from the table of changes after the freeze.
+     - medium
+     - The grade is a change of the design, rebuilt from the sources. The
+       three commits are listed with their reasons.
+     - spec text
+   * - G9
+     - "Ten pairs" of M8 straps at 20 um do not fit a 148 um core height.
+     - low
+     - The straps are given by layer: ten vertical pairs on M9, eight
+       horizontal pairs on M8.
+     - spec and integration notes, hand-off LEF check
+   * - G10
+     - Wording and figures: the input estimate left out the buffer tree to
+       135 to 413 selects, the interface table gave ``clk`` as 1.0 ns only,
+       the integration notes gave no current for the grade, and the loop's
+       length was stated as four cycles a column.
+     - low
+     - Corrected in the specification, the interface specification and the
+       integration notes.
+     - spec text
 
 The reading also confirmed the following without finding a fault. The
 four-cycle loop gives the column-serial result, and the interlock covers

@@ -26,7 +26,7 @@ Ports
      - 1
      - 
      - 
-     - core clock, 1.0 ns period
+     - core clock, 1.0 ns period (0.8 ns in the 1.25 GHz grade)
    * - ``rst_n``
      - in
      - 1

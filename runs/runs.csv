@@ -21,3 +21,6 @@ flow-17,cf18d0c,sign-off,0.164,0.000,0.005,0,0,8046.7,46601,clock gating through
 flow-18,829621a,sign-off,0.164,0.000,0.005,0,0,8046.7,46601,make signoff --record from an empty build: SIGNOFF PASS; hand-off views rebuilt equal to views/; every project check and simulation passed
 flow-19,415ec15,sign-off,0.168,0.000,0.010,0,0,8049.3,46817,u_apb.cfg_addr gated and copied as a capture of held APB data; make signoff --record from an empty build: SIGNOFF PASS with every project check
 flow-20,9fcbeb8,release,0.168,0.000,0.010,0,0,8049.3,46817,make signoff with the release bars from an empty build at release-1.0: SIGNOFF PASS (30 passed) with every project check
+flow-21,2c88a48,sign-off timing at 0.8 ns,-0.032,-0.412,0.010,-,-,8049.3,46817,release layout against the 1.25 GHz grade: 27 endpoints miss at SS; the status and stream handshakes and the estimator's multiply
+flow-22,ee04b29,sign-off timing at 0.8 ns,0.009,0.000,0.010,0,-,8076.8,46909,release RTL through the flow at 800 ps: met with +9.2 ps; every worst class starts at a handshake input
+flow-23,17e9715,sign-off at 0.8 ns,0.035,0.000,0.009,0,0,8129.7,47224,handshakes at the last select; 17-bit multiply steps; straps at 20 um: IR 0.63/0.77% at 1.25 GHz; all but rebuilt and record passed
