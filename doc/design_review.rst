@@ -323,10 +323,16 @@ and the ldpc_dec interface specification.
        so.
      - sts_stall and traffic runs
    * - G7
-     - RESET_CASE
+     - On core reset entry ``s_axis_tready``, ``m_axis_tvalid`` and
+       ``sts_valid`` fell one edge after the units' reset register. At the
+       edge that reset the loader, a beat could still be taken and was then
+       dropped, against the requirement that no port takes a transfer while
+       the logic behind it is in reset.
      - medium
-     - RESET_FIX
-     - RESET_COVER
+     - The three ports' flip-flops also take the reset synchronizer's
+       output, so they fall at the same edge as ``core_reset_n``. The
+       interface specification gives the edges.
+     - core_reset run (glitch at an exact edge), bench at both grades
    * - G8
      - The specification did not say whether the grade is an ECO, and its
        RTL changes were missing from the table of changes after the freeze.

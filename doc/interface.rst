@@ -454,8 +454,12 @@ both clocks must run while either is low.
      - an access started in the first cycle completes normally, after the
        acknowledge of any cut access has fallen
 
-A beat transferred in the three or four ``clk`` cycles between the fall of
-``rst_n`` and the core entering reset is lost with its frame. After a core
+``s_axis_tready``, ``m_axis_tvalid`` and ``sts_valid`` fall at the same
+``clk`` edge at which the core's units enter reset, the third edge after the
+fall of ``rst_n`` (the fourth where the synchronizer samples the fall one
+edge late), so no port takes a transfer while the logic behind it is in
+reset. A beat transferred at one of the edges before is lost with its frame,
+and a codeword or record transferred in part is cut. After a core
 reset the source must restart at a frame boundary, because the rest of a frame
 cut by the reset is otherwise taken as a frame of its own.
 

@@ -452,9 +452,12 @@ Each reset port is asynchronous and enters its domain through a two-flop
 synchronizer (``u_rst_sync`` for ``rst_n``, ``u_apb_rst_sync`` for
 ``apb_rst_n``). A third synchronizer (``u_core_rst_apb_sync``) lets the APB
 side see the core reset. In the core domain one register (``core_reset_n``)
-follows the synchronizer and drives the reset of every unit. The flow copies
-that register by location so that none drives more than 24 loads, and never
-copies a synchronizer's own stages. ``rst_n`` must be low for at least three ``apb_clk``
+follows the synchronizer and drives the reset of every unit. The flip-flops
+of ``s_axis_tready``, ``m_axis_tvalid`` and ``sts_valid`` also take the
+synchronizer's output, so that they fall at the same edge as
+``core_reset_n`` and no port takes a transfer at the edge that resets its
+unit. The flow copies ``core_reset_n`` by location so that none drives more
+than 24 loads, and never copies a synchronizer's own stages. ``rst_n`` must be low for at least three ``apb_clk``
 periods so that the APB side always sees it, and both clocks must run while
 any reset is low.
 
@@ -1041,9 +1044,9 @@ report, review finding or failing test that calls for it.
 
 The 1.25 GHz grade is a change of the design, not an ECO, so its RTL changes
 are listed here with the others and the one layout is rebuilt from the
-sources for both grades. The changes after the freeze are these. Each keeps
-every value that reaches a port, cycle for cycle, and the bench runs
-unchanged.
+sources for both grades. The changes after the freeze are these. Each but
+87b49d5 keeps every value that reaches a port, cycle for cycle, and the bench
+runs unchanged with every one.
 
 .. list-table::
    :header-rows: 1
@@ -1087,6 +1090,13 @@ unchanged.
      - The same for ``s_axis_tvalid`` and ``s_axis_tlast``. The beat count
        and write stage load whenever a beat could be stored (run flow-21,
        review row G4). Proved equal at every port and macro pin.
+   * - 87b49d5
+     - ``ldpc_dec``, ``page_loader``, ``out_streamer``
+     - ``s_axis_tready``, ``m_axis_tvalid`` and ``sts_valid`` also take the
+       reset synchronizer's output and fall at the same edge as
+       ``core_reset_n``, one edge earlier than before, so that no port takes
+       a transfer at the edge that resets its unit (review row G7). This
+       change alone moves a port, on reset entry only.
    * - 5b427b6
      - ``shift_est``
      - Shift-right multiply steps with a 17-bit add, and ``busy`` set from
