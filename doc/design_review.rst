@@ -291,7 +291,10 @@ and the ldpc_dec interface specification.
      - The specification says so. A side-by-side run against the release
        unit checks busy and shift in every cycle over 4,000 estimates with
        the corner cases (both counts 0, equal counts, 65,535, gains 0 and
-       255) and fails on two planted changes. BOUNDED_PROOF
+       255) and fails on two planted changes. A bounded proof from reset,
+       with the counts and gain free, shows busy and shift equal in every
+       cycle to 40 cycles after start. Estimates cut short by a new start
+       or a reset rest on the simulation alone.
      - make rtl-equiv, rtl-equiv-test
    * - G4
      - Nothing kept a handshake input off an inferred clock gate's enable.

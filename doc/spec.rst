@@ -912,8 +912,10 @@ add the 16-bit magnitude into the upper 17 bits of the product and shift it
 right, in place of a 24-bit add of a shifting multiplicand, and 24 restoring
 steps divide. ``busy`` is set at start from the OR of the two counts, which
 needs no adder. The result, its saturation and its sign, and the cycle in
-which it appears, are as before, which a side-by-side simulation against the
-release unit checks over 4,000 estimates (``tests/equiv``). Timed at 0.8 ns,
+which it appears, are as before. A bounded proof from reset against the
+release unit, with the counts and gain free, shows busy and shift equal in
+every cycle to 40 cycles after start, and a side-by-side simulation checks
+4,000 estimates, some of them cut short by a new start (``tests/equiv``). Timed at 0.8 ns,
 the multiply step keeps 126 ps at SS and the start path 131 ps, where the
 release layout's multiply missed by 30 ps.
 

@@ -1,5 +1,5 @@
 # proofs that the grade's restructured units keep every port and macro pin, and the estimator's
-# side-by-side test, each against the commit before the change
+# side-by-side test and bounded proof from reset, each against the commit before the change
 EQUIV_RTL_DIR := build/equiv_rtl
 EQUIV_RTL_PIN := taskset -c 12-14
 
@@ -10,6 +10,8 @@ rtl-equiv:
 	$(EQUIV_RTL_PIN) python3 tests/equiv/prove.py --gold-commit 753d9d7^ --gate-commit 753d9d7 --out $(EQUIV_RTL_DIR)/loader
 	$(EQUIV_RTL_PIN) python3 tests/equiv/shift_est_test.py --reference-commit 5b427b6^ --unit rtl/shift_est.sv \
 	  --out $(EQUIV_RTL_DIR)/shift_est
+	$(EQUIV_RTL_PIN) python3 tests/equiv/shift_est_prove.py --reference-commit 5b427b6^ --unit rtl/shift_est.sv \
+	  --out $(EQUIV_RTL_DIR)/shift_est_prove
 
 # each must fail on a planted change of one next-state term
 rtl-equiv-test:
@@ -19,4 +21,6 @@ rtl-equiv-test:
 	  --plant rtl/page_loader.sv "assign write_data_next = s_axis_tvalid ? s_axis_tdata : write_data;" "assign write_data_next = s_axis_tdata;"
 	$(EQUIV_RTL_PIN) python3 tests/equiv/shift_est_test.py --reference-commit 5b427b6^ --unit rtl/shift_est.sv \
 	  --out $(EQUIV_RTL_DIR)/test/shift_est --plant "{1'b0, product[23:8]}" "{2'b0, product[22:8]}"
+	$(EQUIV_RTL_PIN) python3 tests/equiv/shift_est_prove.py --reference-commit 5b427b6^ --unit rtl/shift_est.sv \
+	  --out $(EQUIV_RTL_DIR)/test/shift_est_prove --plant "busy  <= (n10 | n01) != '0;" "busy  <= n10 != '0;"
 	@echo "rtl-equiv-test: each planted change failed"
