@@ -387,6 +387,7 @@ model-check:
 
 # the grade's design description is the specification's with the core clock at 0.8 ns
 grade-design:
+	@mkdir -p build
 	sed 's/{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}/{"port": "clk", "period_ns": 0.8, "target_ns": 0.8}/' \
 	  design.json > build/design_1g25.json
 	@test "$$(diff design.json build/design_1g25.json | grep -c '^>')" = 1 || (echo "grade-design: design.json has no 1.0 ns clk line"; false)
