@@ -13,6 +13,49 @@ The block's ports, registers and reset behaviour are given in the ldpc_dec
 interface specification.
 
 
+Speed grades
+============
+
+One layout serves two speed grades. At 1.0 GHz the block meets the
+specification's targets, and at 1.25 GHz those of the 1.25 GHz grade, with
+``clk`` at 0.8 ns. Both are signed off on the same routed database, each
+with its own sign-off configuration. The outline, pins, macros, port budgets
+in ns, loads, uncertainty, corners and scan clocks are the same at both, so a
+top level may run an instance at either clock. The grades differ in the
+period, in the bounds that count in core periods (the APB crossings' and the
+reset ports' wire bounds, a core period, and the functional scan budgets, a
+quarter of it) and in power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 1.0 GHz
+     - 1.25 GHz
+   * - plain constraints
+     - ``ldpc_dec_MODE_CORNER.sdc``
+     - ``ldpc_dec_1g25_MODE_CORNER.sdc``
+   * - setup slack, SS, func (run flow-24)
+     - +228 ps
+     - +27.8 ps
+   * - hold slack, FF
+     - +12.1 ps
+     - +12.1 ps
+   * - workload power, TT (estimate)
+     - 61.5 mW
+     - 76.8 mW
+   * - mean supply current a rail at 0.7 V (estimate)
+     - about 88 mA
+     - about 110 mA
+   * - block's drop, VDD and VSS, fed at its M9 pins (estimate)
+     - 0.56% and 0.62%
+     - 0.69% and 0.77%
+
+The timing models serve both grades, since their arcs do not depend on the
+period.
+
+
 Views
 =====
 
@@ -42,8 +85,9 @@ in the GDS are empty.
      - routed netlist, scan chains stitched
    * - ``ldpc_dec.spef``
      - parasitics of the routed block
-   * - ``ldpc_dec_func_ss.sdc`` and the other five
-     - plain constraints for each mode (func, shift) and corner
+   * - ``ldpc_dec_func_ss.sdc`` and the other eleven
+     - plain constraints for each grade (``ldpc_dec_`` at 1.0 GHz,
+       ``ldpc_dec_1g25_`` at 1.25 GHz), mode (func, shift) and corner
    * - ``ldpc_dec_pins.csv``
      - pin order: name, edge, layer and position from the edge's west end
    * - ``ldpc_dec_scan.csv``
@@ -51,8 +95,8 @@ in the GDS are empty.
 
 The layout flow extracts a single RC corner with the platform's rules, so
 the one SPEF serves the SS, TT and FF corners alike. Sign-off extracts its
-own parasitics with the kit's via resistances, and the worst hold at the
-ports reads 0.7 ps better on this SPEF (+4.1 ps at FF against +3.4 ps).
+own parasitics with the kit's via resistances, so port slacks on this SPEF
+can differ from sign-off's by a few ps.
 
 
 Timing
@@ -70,22 +114,22 @@ clock insertion at their corner. Read on the netlist with the SPEF, every
 port keeps exactly the slack that the block's own constraints give. The
 models' arcs count from the block's clock pins and hold the same insertion.
 
-.. list-table:: Mean clock arrival at the registers (ps), run flow-19
+.. list-table:: Mean clock arrival at the registers (ps), run flow-24
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 40 30 30
 
    * - Clock
      - SS
-     - TT
      - FF
    * - ``clk``
-     - 246
-     - 182
-     - 147
+     - 243
+     - 144
    * - ``apb_clk``
-     - 96
-     - 70
-     - 56
+     - 83
+     - 47
+
+The arrivals are taken midway between the early and late edges, and TT lies
+between SS and FF.
 
 The models are written one corner to a session, from the functional
 constraints without their driving cells. Each holds setup and hold arcs for
@@ -103,12 +147,12 @@ and SPEF the top must also derate the SRAM macros by 10% either way
 ``fakeram_256x64``), since the plain constraints name nothing inside the
 block.
 
-In run flow-19 the models gave port slacks within 4.7 ps (SS), 4.0 ps (TT)
-and 3.8 ps (FF) of the netlist. They read hold up to 3.4 ps optimistic at
-FF on the read stream inputs. The narrowest hold at the ports is on the APB
-write data at FF (+10.0 ps on the netlist), and hold at the ports is best
-judged on the netlist with SPEF. The 1 ns wire bound on ``rst_n`` and ``apb_rst_n`` reads
-looser in the models than on the netlist. ``make handoff`` holds every port of each
+In run flow-24 the models gave port slacks within 6.1 ps (SS), 4.9 ps (TT)
+and 4.1 ps (FF) of the netlist, at both grades. They read hold up to 3.5 ps
+optimistic at FF on the read stream inputs. The narrowest hold at the ports
+is on the APB address at FF (+12.5 ps on the netlist), and hold at the ports
+is best judged on the netlist with SPEF. The wire bound of one core period on
+``rst_n`` and ``apb_rst_n`` reads looser in the models than on the netlist. ``make handoff`` holds every port of each
 build to the block's own constraints, on the netlist within 0.01 ps and on
 the functional models within 12 ps, the resets and unread inputs aside.
 
@@ -119,7 +163,7 @@ and the IR drop below are estimates.
 Boundary budgets
 ----------------
 
-The block is closed against the external delays below, at SS with 5% OCV
+The block is closed against the external delays below at both grades, at SS with 5% OCV
 and for hold also at FF, with 30 ps of setup and 8 ps of hold uncertainty.
 The top level must deliver its side within them, including its own clock
 skew to the block's clock pins.
@@ -151,7 +195,8 @@ skew to the block's clock pins.
      - 5 fF
 
 ``rst_n`` and ``apb_rst_n`` reach only their synchronizers, and the wire
-from each port is bounded to 1 ns. Inputs are assumed to be driven by
+from each port is bounded to one core period (1 ns, or 0.8 ns at
+1.25 GHz). Inputs are assumed to be driven by
 BUFx4_ASAP7_75t_R. Every output comes from a flip-flop, so no path crosses
 the block combinationally.
 
@@ -233,9 +278,12 @@ cells and counting both grids. It is split as follows.
    * - total
      - at most 3%
 
-Fed at its M9 pins, the block dropped 0.85% on ``VDD`` and 0.93% on ``VSS``
-in run flow-19. The figure is an estimate, with 3.5 mW assumed for each
-fakeram_256x128 and 2 mW for the fakeram_256x64.
+Fed at its M9 pins, the block dropped 0.56% on ``VDD`` and 0.62% on ``VSS``
+at 1.0 GHz and 0.69% and 0.77% at 1.25 GHz in run flow-24, within its 1% at
+both grades, so the controller's grid keeps its 2% at the grade's current of
+about 110 mA a rail. The figures are estimates, with 3.5 mW assumed for each
+fakeram_256x128 and 2 mW for the fakeram_256x64 at 1.0 GHz, and 4.4 and
+2.5 mW at 1.25 GHz.
 
 
 Clocks and resets
@@ -249,7 +297,7 @@ Clocks and resets
      - Functional
      - Scan shift
    * - ``clk``
-     - 1.0 GHz
+     - 1.0 GHz, or 1.25 GHz in the 1.25 GHz grade
      - 100 MHz
    * - ``apb_clk``
      - 200 MHz, asynchronous to ``clk``
@@ -320,39 +368,50 @@ load or unload takes as many shift cycles as the longest chain.
 Figures
 =======
 
-The figures below come from ``make signoff`` of run flow-19, at the
-signed-off layout of release 1.0. Power is taken at TT with the activity of
-the routed netlist, on the testbench's sustained workload and on its idle
-run (enabled, no frame) over a window of the same length.
+The figures below come from ``make signoff`` of run flow-24, at the layout
+signed off at both grades. Power is taken at TT with the activity of the
+routed netlist, on the testbench's sustained workload and on its idle run
+(enabled, no frame).
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - Figure
-     - Value
+     - 1.0 GHz
+     - 1.25 GHz
    * - die
      - 194.886 x 152.28 um, 29,677 um\ :sup:`2`
+     - the same
    * - core
      - 192.73 x 148.23 um
-   * - placed cells
-     - 46,817
-   * - cell area
-     - 8,049 um\ :sup:`2`
+     - the same
+   * - placed cells, cell area
+     - 46,603, 8,073 um\ :sup:`2`
+     - the same
    * - SRAM macros
      - 6, 7,725 um\ :sup:`2`
+     - the same
    * - clock gates
-     - 453, with 95.6% of the flip-flops behind them
+     - 452, with 95.5% of the flip-flops behind them
+     - the same
    * - power on the workload (estimate)
-     - 62.0 mW, of which 36.7 mW in the SRAM macros and 7.7 mW in the
+     - 61.5 mW, of which 36.6 mW in the SRAM macros and 7.8 mW in the
+       clock network
+     - 76.8 mW, of which 45.7 mW in the SRAM macros and 9.7 mW in the
        clock network
    * - power while idle (estimate)
-     - 39.6 mW, of which 36.4 mW in the SRAM macros
+     - 39.9 mW, of which 36.4 mW in the SRAM macros
+     - 49.7 mW, of which 45.4 mW in the SRAM macros
    * - leakage at TT (estimate)
-     - 0.84 mW
+     - 0.85 mW
+     - 0.85 mW
    * - setup slack, SS, func
-     - +168 ps
+     - +228 ps
+     - +27.8 ps
    * - hold slack, FF
-     - +9.6 ps
+     - +12.1 ps
+     - +12.1 ps
    * - scan shift cycles a pattern
-     - 752 (longest chain 751 flip-flops)
+     - 743 (longest chain 742 flip-flops)
+     - the same

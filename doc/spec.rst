@@ -869,7 +869,7 @@ clock's insertion delay cancels on both sides of a port path, and an output
 is charged only its clock-to-Q and its output buffer and wire. An input is
 charged its port buffer, the buffer tree to every select that it drives and
 the flip-flop's setup. The table gives the estimate and the slack of the
-routed layout at SS.
+routed layout at SS (run flow-24).
 
 .. list-table:: Port paths at 0.8 ns, SS
    :header-rows: 1
@@ -884,17 +884,17 @@ routed layout at SS.
      - 400 ps
      - 370 ps
      - 200 ps in, 140 ps out
-     - +75 ps in, +205 ps out
+     - +42 ps in, +169 ps out
    * - ``m_axis_*`` out, ``m_axis_tready`` in
      - 450 ps
      - 320 ps
      - 140 ps out, 240 ps in
-     - +52 ps in, +119 ps out
+     - +38 ps in, +127 ps out
    * - ``sts_*`` out, ``sts_ready`` in
      - 500 ps
      - 270 ps
      - 160 ps out, 200 ps in
-     - +35 ps in, +126 ps out
+     - +28 ps in, +88 ps out
 
 An input's use is its port buffer and wire (60 ps), a buffer tree of two or
 three levels to its 135 to 413 selects (80 to 120 ps), one select (25 ps) and
@@ -915,9 +915,10 @@ needs no adder. The result, its saturation and its sign, and the cycle in
 which it appears, are as before. A bounded proof from reset against the
 release unit, with the counts and gain free, shows busy and shift equal in
 every cycle to 40 cycles after start, and a side-by-side simulation checks
-4,000 estimates, some of them cut short by a new start (``tests/equiv``). Timed at 0.8 ns,
-the multiply step keeps 126 ps at SS and the start path 131 ps, where the
-release layout's multiply missed by 30 ps.
+4,000 estimates, some of them cut short by a new start (``tests/equiv``). Timed at 0.8 ns in run flow-24,
+the multiply step keeps 89 ps at SS, the division step 142 ps and the start
+path, whose longest branch is the total's add into the divisor, 56 ps, where
+the release layout's multiply missed by 30 ps.
 
 Syndrome loop at 0.8 ns
 -----------------------
@@ -925,9 +926,9 @@ Syndrome loop at 0.8 ns
 A stage has (800 - 30 - 30 - 84) / 1.05 = 625 ps of logic at SS, against the
 277 to 305 ps estimated for the four stages, so the loop stays four stages
 long at one column a cycle, with about 320 ps of margin a stage, and needs no
-SLVT. The stage
-spread limit stays 150 ps at 0.8 ns. The routed figures are in the
-implementation status.
+SLVT. The stage spread limit stays 150 ps at 0.8 ns. On the routed layout
+of run flow-24 the stages keep 286, 261, 195 and 237 ps at 0.8 ns (L1 to L4),
+a spread of 90 ps.
 
 APB crossings at 0.8 ns
 -----------------------
@@ -963,12 +964,14 @@ Power and IR drop
 Power grows with the clock. On the release layout the workload took 62.0 mW
 at 1.0 GHz and 77.4 mW at 1.25 GHz, and the drop fed at the M9 pins grew from
 0.85% to 1.06% on ``VDD`` and from 0.93% to 1.16% on ``VSS``, past the
-block's 1% share. The drop map put the worst point on ``u_table`` at the
+block's 1% share. At 1.25 GHz the block draws about 110 mA from each rail at
+0.7 V. The drop map put the worst point on ``u_table`` at the
 east edge, which lay beyond the last M8 and M9 strap pair, while the logic
 stayed under 0.72%. The M9 straps now stand in ten vertical pairs at a 20 um
 pitch, and the M8 straps in eight horizontal pairs at the same pitch, so that
-the last M9 pair lies over ``u_table``, and the drop at 1.25 GHz
-fell to 0.65% on ``VDD`` and 0.77% on ``VSS``. All of these are estimates.
+the last M9 pair lies over ``u_table``. On the layout of run flow-24 the
+drop is 0.69% on ``VDD`` and 0.77% on ``VSS`` at 1.25 GHz (76.8 mW) and
+0.56% and 0.62% at 1.0 GHz (61.5 mW). All of these are estimates.
 
 
 Implementation status
