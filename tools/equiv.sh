@@ -1,7 +1,8 @@
 #!/bin/sh
-# Proves a placed netlist equal to the RTL with eqcheck, in functional mode: scan_en is held at 0
-# and the scan outputs, which the RTL ties low, are taken off both designs. Register copies that
-# the repair step made are folded into their originals first; eqcheck finds no partner for them.
+# Proves a placed or synthesized netlist equal to the RTL with eqcheck, in functional mode: scan_en
+# is held at 0 and the scan outputs, which the RTL ties low, are taken off both designs. Register
+# copies that the repair step made are folded into their originals first; eqcheck finds no partner
+# for them.
 # arguments: work folder, netlist, synthesis stages folder, RTL sources
 set -e
 work=$1
@@ -25,10 +26,12 @@ $PIN $SYNTH_BIN ref --top "$DESIGN_NAME" $libs --remove-port scan_out --findings
 python3 - "$netlist" "$work/in/net.v" <<'PYTHON'
 import re, sys
 text = open(sys.argv[1]).read()
-text = re.sub(r'\n\s*scan_out,', '\n', text, count=1)
-text = re.sub(r',\s*\n\s*scan_out\);', ');', text, count=1)
-text = re.sub(r'\boutput\s+\[16:0\]\s+scan_out;', 'wire [16:0] scan_out;', text, count=1)
-open(sys.argv[2], 'w').write(text)
+end = text.index(');') + 2
+header, count = re.subn(r'\s*,\s*scan_out(?=\s*\))|\bscan_out\s*,\s*', '', text[:end], count=1)
+body, declared = re.subn(r'\boutput\s+\[16:0\]\s+scan_out;', 'wire [16:0] scan_out;', text[end:], count=1)
+if count != 1 or declared != 1:
+    sys.exit("equiv: no scan_out port in %s" % sys.argv[1])
+open(sys.argv[2], 'w').write(header + body)
 PYTHON
 
 # register copies of the repair step, folded back where they take their original's inputs
@@ -56,7 +59,7 @@ python3 scripts/merge_clones.py "$work/in/net.v" "$work/in/net.v"
   echo "constants: {scan_en: 0}"
   echo "hints: ['in/stages']"
   echo "threads: $THREADS"
-  echo "budget_wall_s: 1500"
+  echo "budget_wall_s: ${EQUIV_BUDGET:-1500}"
   echo "report_json: report.json"
   echo "log_file: eqcheck.log"
 } > "$work/job.yaml"
