@@ -5,11 +5,17 @@ EQUIV_RTL_PIN := taskset -c 12-14
 
 .PHONY: rtl-equiv rtl-equiv-test
 
+# synthesis and the equivalence checker on the same cores
+rtl-equiv rtl-equiv-test: PIN = $(EQUIV_RTL_PIN)
+rtl-equiv rtl-equiv-test: THREADS = 3
+
+# streamer and loader, through a netlist of 753d9d7 against the RTL before 0c020f1
 rtl-equiv:
+	$(call run_rtl_equiv,$(EQUIV_RTL_DIR)/netlist,0c020f1^,753d9d7)
 	$(EQUIV_RTL_PIN) python3 tests/equiv/prove.py --gold-commit 0c020f1^ --gate-commit 0c020f1 --out $(EQUIV_RTL_DIR)/streamer
 	$(EQUIV_RTL_PIN) python3 tests/equiv/prove.py --gold-commit 753d9d7^ --gate-commit 753d9d7 --out $(EQUIV_RTL_DIR)/loader
 	$(EQUIV_RTL_PIN) python3 tests/equiv/shift_est_test.py --reference-commit 5b427b6^ --unit rtl/shift_est.sv \
-	  --out $(EQUIV_RTL_DIR)/shift_est
+	  --simulator "$(SIM_RTL_RUN)" --out $(EQUIV_RTL_DIR)/shift_est
 	$(EQUIV_RTL_PIN) python3 tests/equiv/shift_est_prove.py --reference-commit 5b427b6^ --unit rtl/shift_est.sv \
 	  --out $(EQUIV_RTL_DIR)/shift_est_prove
 
@@ -20,7 +26,18 @@ rtl-equiv-test:
 	$(EQUIV_RTL_PIN) python3 tests/equiv/prove.py --gold-commit 753d9d7^ --gate-commit 753d9d7 --out $(EQUIV_RTL_DIR)/test/loader \
 	  --plant rtl/page_loader.sv "assign write_data_next = s_axis_tvalid ? s_axis_tdata : write_data;" "assign write_data_next = s_axis_tdata;"
 	$(EQUIV_RTL_PIN) python3 tests/equiv/shift_est_test.py --reference-commit 5b427b6^ --unit rtl/shift_est.sv \
-	  --out $(EQUIV_RTL_DIR)/test/shift_est --plant "{1'b0, product[23:8]}" "{2'b0, product[22:8]}"
+	  --simulator "$(SIM_RTL_RUN)" --out $(EQUIV_RTL_DIR)/test/shift_est --plant "{1'b0, product[23:8]}" "{2'b0, product[22:8]}"
 	$(EQUIV_RTL_PIN) python3 tests/equiv/shift_est_prove.py --reference-commit 5b427b6^ --unit rtl/shift_est.sv \
 	  --out $(EQUIV_RTL_DIR)/test/shift_est_prove --plant "busy  <= (n10 | n01) != '0;" "busy  <= n10 != '0;"
+	@mkdir -p $(EQUIV_RTL_DIR)/test
+	$(call run_rtl_equiv,$(EQUIV_RTL_DIR)/test/netlist_streamer,0c020f1^,753d9d7,rtl/out_streamer.sv \
+	  "sts_valid <= slots_next.offered;" "sts_valid <= slots_next.offered ^ (record_take & sts_ready);") \
+	  > $(EQUIV_RTL_DIR)/test/netlist_streamer.log 2>&1 || true
+	@tail -2 $(EQUIV_RTL_DIR)/test/netlist_streamer.log
+	@grep -q "^equivalence: not proved (exit 1)$$" $(EQUIV_RTL_DIR)/test/netlist_streamer.log
+	$(call run_rtl_equiv,$(EQUIV_RTL_DIR)/test/netlist_loader,0c020f1^,753d9d7,rtl/page_loader.sv \
+	  "assign write_data_next = s_axis_tvalid ? s_axis_tdata : write_data;" "assign write_data_next = s_axis_tdata;") \
+	  > $(EQUIV_RTL_DIR)/test/netlist_loader.log 2>&1 || true
+	@tail -2 $(EQUIV_RTL_DIR)/test/netlist_loader.log
+	@grep -q "^equivalence: not proved (exit 1)$$" $(EQUIV_RTL_DIR)/test/netlist_loader.log
 	@echo "rtl-equiv-test: each planted change failed"

@@ -16,6 +16,7 @@ def main():
     reference.add_argument("--reference-commit", help="take rtl/shift_est.sv from this commit")
     parser.add_argument("--unit", default=str(ROOT / "rtl/shift_est.sv"), help="the shift_est.sv under test")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--simulator", required=True, help="command that takes an argument file")
     parser.add_argument("--plant", nargs=2, metavar=("OLD", "NEW"),
                         help="replace OLD by NEW once in the unit; the test must then fail")
     args = parser.parse_args()
@@ -41,17 +42,18 @@ def main():
         unit = out / "shift_est.sv"
         unit.write_text(text.replace(old, new))
 
-    build = subprocess.run(["verilator", "--binary", "--timing", "-Wno-fatal", "--top-module", "shift_est_tb",
-                            "-Mdir", str(out / "obj"), "-j", "4", str(reference), str(unit),
-                            str(HERE / "shift_est_tb.sv")], capture_output=True, text=True)
-    (out / "build.log").write_text(build.stdout + build.stderr)
-    if build.returncode != 0:
-        print(build.stderr[-2000:])
-        sys.exit("shift_est_test: FAIL, the bench did not build")
+    # the bench is the only top, and it reads its seed as a plusarg
+    sources = out / "sources.f"
+    sources.write_text("%s\n%s\n%s\n+seed=%d\n" % (reference, unit, HERE / "shift_est_tb.sv", args.seed))
+    with open(out / "run.log", "w") as handle:
+        run = subprocess.run("%s %s" % (args.simulator, sources), shell=True, cwd=out, stdout=handle,
+                             stderr=subprocess.STDOUT)
+    text = (out / "run.log").read_text()
+    if run.returncode != 0 and "shift_est_tb:" not in text:
+        print(text[-2000:])
+        sys.exit("shift_est_test: FAIL, the simulator exited with %d" % run.returncode)
 
-    run = subprocess.run([str(out / "obj/Vshift_est_tb"), "+seed=%d" % args.seed], capture_output=True, text=True)
-    (out / "run.log").write_text(run.stdout + run.stderr)
-    lines = [line for line in run.stdout.splitlines() if line.startswith("shift_est_tb:")]
+    lines = [line for line in text.splitlines() if line.startswith("shift_est_tb:")]
     print("\n".join(lines[-12:]))
     passed = run.returncode == 0 and lines and lines[-1] == "shift_est_tb: PASS"
     if args.plant:
