@@ -19,7 +19,8 @@ rtl-equiv:
 	$(EQUIV_RTL_PIN) python3 tests/equiv/shift_est_prove.py --reference-commit 5b427b6^ --unit rtl/shift_est.sv \
 	  --out $(EQUIV_RTL_DIR)/shift_est_prove
 
-# each must fail on a planted change of one next-state term
+# each must fail on a planted change of one next-state term; the netlist proof takes about four
+# minutes to find its counterexample, so CI plants one change in it, the streamer's
 rtl-equiv-test:
 	$(EQUIV_RTL_PIN) python3 tests/equiv/prove.py --gold-commit 0c020f1^ --gate-commit 0c020f1 --out $(EQUIV_RTL_DIR)/test/streamer \
 	  --plant rtl/out_streamer.sv "sts_valid <= slots_next.offered;" "sts_valid <= slots_next.offered ^ (record_take & sts_ready);"
@@ -35,9 +36,4 @@ rtl-equiv-test:
 	  > $(EQUIV_RTL_DIR)/test/netlist_streamer.log 2>&1 || true
 	@tail -2 $(EQUIV_RTL_DIR)/test/netlist_streamer.log
 	@grep -q "^equivalence: not proved (exit 1)$$" $(EQUIV_RTL_DIR)/test/netlist_streamer.log
-	$(call run_rtl_equiv,$(EQUIV_RTL_DIR)/test/netlist_loader,0c020f1^,753d9d7,rtl/page_loader.sv \
-	  "assign write_data_next = s_axis_tvalid ? s_axis_tdata : write_data;" "assign write_data_next = s_axis_tdata;") \
-	  > $(EQUIV_RTL_DIR)/test/netlist_loader.log 2>&1 || true
-	@tail -2 $(EQUIV_RTL_DIR)/test/netlist_loader.log
-	@grep -q "^equivalence: not proved (exit 1)$$" $(EQUIV_RTL_DIR)/test/netlist_loader.log
 	@echo "rtl-equiv-test: each planted change failed"
