@@ -859,7 +859,9 @@ same cycle.
 The change adds no register and no cycle. Every value at the ports and at the
 macro pins is unchanged cycle for cycle, which a one-step induction on a
 miter of the whole design against the RTL before each change proves for
-every input sequence, resets included (``tests/equiv``). The miter pairs
+every input sequence, resets included, and the equivalence checker proves a
+netlist of the changed RTL equal to the RTL before both changes
+(``tests/equiv``). The miter pairs
 equal registers, so it covers the streamer and the loader but not the
 estimator, whose registers changed (see below). The protocol of the interface
 specification therefore stands as written.
