@@ -27,13 +27,15 @@ in [runs/](runs/).
 
 ## Status
 
-Both grades are signed off on one layout. `make signoff SIGNOFF_FLAGS=--record` at
-commit 1ecf96a rebuilt the design from an empty build folder, closed at 800 ps, and gave
-**SIGNOFF PASS** with the specification's configuration (`signoff/ldpc_dec.toml`, 1.0 ns)
-and with the grade's (`signoff/ldpc_dec_1g25.toml`, 0.8 ns), with every project script
-passing at both periods (run flow-24 in [runs/runs.csv](runs/runs.csv)). The figures
-below come from that run. Later commits change only documents, run records and CI steps.
-Release 1.0 is commit 9fcbeb8 (tag `release-1.0`). The RTL was frozen at commit 8eb8f38 and
+Release 1.1 is commit 856a4ac (tag `release-1.1`). There `make signoff
+SIGNOFF_FLAGS=--release` rebuilt the design from an empty build folder, closed it at
+800 ps, and gave **SIGNOFF PASS** under the release bars with the specification's
+configuration (`signoff/ldpc_dec.toml`, 1.0 ns) and with the grade's
+(`signoff/ldpc_dec_1g25.toml`, 0.8 ns), with every project script passing at both periods
+(run flow-25 in [runs/runs.csv](runs/runs.csv)). The figures below come from `make signoff
+SIGNOFF_FLAGS=--record` at commit 1ecf96a (run flow-24), which the release run reproduced
+exactly. Later commits change only documents, run records, tests and CI steps. Release 1.0
+is commit 9fcbeb8 (tag `release-1.0`). The RTL was frozen at commit 8eb8f38 and
 changed after it for clock gating and for the grade, as the specification lists.
 
 | Target | Limit, 1.0 GHz | Measured, 1.0 GHz | Limit, 1.25 GHz | Measured, 1.25 GHz |
