@@ -92,8 +92,14 @@ Open and known weaknesses:
   before its record and drain, so back-to-back such codewords take up to about 30 cycles
   more than 1,034. This is an estimate from the specification's timeline, not measured,
   and lies outside the throughput target, which is stated for corrected decodes.
+- At placement, with ideal clocks and before timing repair, the layout stands at -54.4 ps
+  at 0.8 ns (6.8% of the period, against the aim of about 5%), on the stop decision from
+  `u_count.weight` into the copies of `u_ctrl.squash`. The repair after the clock tree
+  meets it (+15.6 ps before routing), and the routed layout keeps +74.9 ps on that class.
 - The thinnest hold margin is +12.1 ps at FF, a scan hop in the APB interface. 1,054 hold
   buffers remain (2.3% of cells).
+- Idle power rose by 0.2 to 0.3 mW against release 1.0, because the loader's write stage
+  now loads whenever a beat could be stored.
 
 ## Building and testing
 
