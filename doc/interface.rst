@@ -194,11 +194,11 @@ Beat b of a frame (b = 0 to 255) carries block column b, with
      - next frame
    * - tlast on beat n < 256 (short)
      - beat n
-     - framing error
+     - framing error, bit 16 clear
      - next frame
    * - no tlast on beat 256 (long)
      - beat 256
-     - framing error
+     - framing error, bit 16 set
      - accepted and dropped through the next tlast, inclusive
 
 Only a long frame drops beats. A short frame of 100 beats followed by a good
@@ -248,7 +248,8 @@ all records before it have been accepted.
      - 0
    * - [28:16]
      - weight
-     - syndrome weight after the last pass, 0 to 4,096
+     - syndrome weight after the last pass, 0 to 4,096. In a framing-error
+       record, bit 16 is 1 for a long frame and 0 for a short one
    * - [31:29]
      - 
      - 0
@@ -259,7 +260,11 @@ all records before it have been accepted.
      - n01
      - zeros flipped to one, saturated at 65,535
 
-A framing-error record has outcome 3 and every other field 0.
+A framing-error record has outcome 3, bit 16 set for a long frame (no tlast
+on beat 256, its later beats dropped) and clear for a short one (tlast before
+beat 256), and every other bit 0. It reads 0x0000_0000_0001_0003 for a long
+frame and 0x0000_0000_0000_0003 for a short one. Records of decoded frames
+are unchanged.
 
 Throughput
 ----------
@@ -298,7 +303,7 @@ ignored.
    * - 0x008
      - ITER
      - RW
-     - 0x0000_0207
+     - 0x0000_020F
      - [3:0] maximum iterations minus one, [11:8] abort window A (0 never
        aborts)
    * - 0x00C
@@ -450,9 +455,12 @@ both clocks must run while either is low.
      - ``apb_pready`` and ``apb_pslverr`` low, no access ends
    * - First cycle after
      - ``s_axis_tready`` stays low until CTRL.enable is written 1. The next
-       beat is beat 0 of a frame into page 0.
+       beat is beat 0 of a frame into page 0. ITER reads 0x0000_020F, so a
+       frame decoded before ITER is written runs up to 16 iterations with an
+       abort window of 2.
      - an access started in the first cycle completes normally, after the
-       acknowledge of any cut access has fallen
+       acknowledge of any cut access has fallen. ITER and the other
+       registers keep the values they held
 
 ``s_axis_tready``, ``m_axis_tvalid`` and ``sts_valid`` fall at the same
 ``clk`` edge at which the core's units enter reset, the third edge after the

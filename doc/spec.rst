@@ -395,8 +395,14 @@ second.
 
 Frames fill the two page buffers in strict alternation, page 0 first after a
 core reset. A framing-error frame keeps its turn, the decoder skips it, and
-its record (outcome framing error, all other fields 0) goes out in order with
-no data beats. Every frame gives exactly one record, and records leave in
+its record goes out in order with no data beats. The record has outcome
+framing error and bit 16, the lowest bit of the weight field, set for a long
+frame and clear for a short one. Every other field is 0. The loader keeps a
+long-frame bit for each page beside its error bit. Both are written when the
+write stage closes the frame, the long-frame bit from the loader's dropping
+state, which is set in that cycle exactly when the frame closed at its 256th
+beat without tlast. The long-frame bit has no reset, because it is read only
+with the page's error bit, which has one. Every frame gives exactly one record, and records leave in
 frame order. The record of a decoded codeword is offered after its last data
 beat has been accepted. The streamer has two record slots, one waiting at the
 status port and one with the codeword in the output buffer. A codeword closes
@@ -420,6 +426,10 @@ disabled and idle.
 
 Configuration registers can be written at any time. Each codeword copies them
 when its syndrome pass starts and uses that copy to the end of its decode.
+ITER resets to 0x0000_020F, a maximum of 16 iterations with an abort window
+of 2, so a codeword decoded after a core reset and before ITER is written may
+run every threshold of THRESH0 and THRESH1. An APB reset alone leaves ITER as
+it was.
 
 
 Clocks, resets and modes
