@@ -65,7 +65,8 @@ export PIN_LAYER = M5
 # placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/clock_gates.tcl
+# clock gates beside their registers, then the spare-cell array
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_hooks.tcl
 
 # repair after global placement: registers over 24 loads are cloned first, and every output port
 # keeps a buffer of its own afterwards

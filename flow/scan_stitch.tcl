@@ -1,9 +1,14 @@
 set block [ord::get_db_block]
 
 # the pins were fixed in the floorplan, so the flow skipped its own first placement
+# Spare flip-flops, whose clock is tied, stay out of the chains until an ECO uses them.
 set scan_cells {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$clock_driver eq "NULL" || ![string match TIE* [[[$clock_driver getInst] getMaster] getName]]} {
     lappend scan_cells $inst
   }
 }

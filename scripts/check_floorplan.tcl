@@ -239,6 +239,11 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
+  # unused spares have their clock tied and stand outside the chains
+  set clock_driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$clock_driver ne "NULL" && [string match TIE* [[[$clock_driver getInst] getMaster] getName]]} {
+    continue
+  }
   lappend scan_cells $inst
   lassign [source_of [[$inst findITerm SI] getNet]] kind source
   if {$kind eq ""} {

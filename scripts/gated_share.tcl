@@ -129,6 +129,7 @@ foreach unit $units {
   set gated($unit) 0
 }
 set gates {}
+set spares 0
 set ungated_groups [dict create]
 set wrongly_gated {}
 foreach inst [$block getInsts] {
@@ -144,6 +145,12 @@ foreach inst [$block getInsts] {
   if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
     puts "gated_share: [$inst getName] ([$master getName]) has no clock net"
     exit 1
+  }
+  # unused spares have their clock tied, and are not counted
+  set clock_driver [driver_of [$clock getNet]]
+  if {$clock_driver ne "" && [string match TIE* [[[$clock_driver getInst] getMaster] getName]]} {
+    incr spares
+    continue
   }
   set name [$inst getName]
   set unit [lindex [split $name .] 0]
@@ -191,6 +198,7 @@ foreach unit $units {
 }
 set share [expr {100.0 * $all_gated / $all}]
 lappend lines [format "%-8s %8d %8d %8.1f" total $all $all_gated $share]
+lappend lines "$spares unused spare flip-flops, with their clock tied, not counted"
 lappend lines ""
 lappend lines "[llength $gates] clock gates, [expr {[llength $gates] - [llength $stray]}] with the test enable from scan_en"
 

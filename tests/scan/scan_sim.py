@@ -119,7 +119,10 @@ def trace(args):
     chain_count = len([port for port in design.outputs if port.startswith("scan_out[")])
     if chain_count == 0:
         raise ScanError("the netlist has no scan_out port")
-    scan_flops = {name for name, (master, _) in design.instances.items() if SCAN_FLOP.match(master)}
+    # a flip-flop whose clock is tied is an unused spare, and stands outside the chains
+    tied = {net for name, (master, pins) in design.instances.items() if master.startswith("TIE") for net in pins.values()}
+    scan_flops = {name for name, (master, pins) in design.instances.items()
+                  if SCAN_FLOP.match(master) and pins.get("CLK") not in tied}
     if not scan_flops:
         raise ScanError("the netlist has no scan flip-flop")
 
