@@ -986,6 +986,190 @@ drop is 0.69% on ``VDD`` and 0.77% on ``VSS`` at 1.25 GHz (76.8 mW) and
 0.56% and 0.62% at 1.0 GHz (61.5 mW). All of these are estimates.
 
 
+Spare cells
+===========
+
+The layout carries an array of spare cells, so that a later functional
+change can be made in the metal and via layers alone and the base masks are
+reused. Spares are placed in groups. Each group holds the cells that the
+netlist uses most, in the base flavour (LVT), so that any spare can take a
+path at either grade. SLVT stays with timing repair.
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 30 30 15 25
+
+   * - Kind
+     - Cell
+     - Count
+     - Area (um\ :sup:`2`)
+   * - scan flip-flop
+     - SDFHx1
+     - 2
+     - 0.729
+   * - AND-OR and OR-AND
+     - AO32x1, AO22x1, OA211x2
+     - 1 each
+     - 0.365
+   * - inverting AND-OR and OR-AND
+     - AOI22x1, OAI22x1
+     - 1 each
+     - 0.292
+   * - NAND and NOR
+     - NAND2xp67, NOR2xp67
+     - 2 each
+     - 0.350
+   * - AND, OR, XOR
+     - AND2x2, OR2x2, XOR2x2
+     - 1 each
+     - 0.335
+   * - inverter, buffer
+     - INVx1, BUFx2
+     - 2, 1
+     - 0.160
+   * - hold buffer
+     - HB1xp67
+     - 2
+     - 0.117
+   * - tie low
+     - TIELOx1
+     - 2
+     - 0.087
+   * - Group
+     -
+     - 21
+     - 2.44
+
+The groups stand on a regular lattice over each unit's placement region.
+After the first global placement, the core is cut into bins of 6 um, and
+each bin is given to a unit: a control unit (``u_ctrl``, ``u_stream``,
+``u_loader``, ``u_cfg``, ``u_apb``, ``u_shift``) when at least a quarter of
+the bin's cells are its own, otherwise the unit with most cells there, with
+at least six. A lattice point every 12 um in x and y takes a group where a
+control unit owns the bin, and every 24 um where a datapath unit
+(``u_synd``, ``u_flip``, ``u_count``) does, so control logic gets four times
+the density. A unit that no point reaches gets one group at its densest
+bin. The cells of a group start in two rows around the point, and detailed
+placement makes them legal with the rest. ``flow/spares.tcl`` does this by
+query, in the hook after global placement.
+
+Every input of a spare is tied low, through one tie cell for the group's
+flip-flops and one for its gates, and every output is left open. The
+flip-flops' clock pins are tied too, so they are off the clock tree and
+outside the scan chains, which are stitched before the spares exist. Timing
+repair may not take the spare gates, their tie cells or tie nets, which are
+marked. The spare flip-flops stay unmarked, because the tree builder
+refuses a marked flip-flop. An unused spare is known by its tied clock or
+inputs, and the checks of the chains, the gated share and the hold buffers
+leave such cells out.
+
+The base layout (run flow-26) has 44 groups, 924 cells (836 spares and 88
+tie cells) in 107.1 um\ :sup:`2`, 1.3% of its standard-cell area and 1.8% of
+the planned 50,000 placed cells. They raise the placed utilization by 0.4
+points. The starting utilization in the fixed outline, which is measured
+before the spares go in, stays 51.9%.
+
+.. list-table:: Spare groups by unit region in the base layout
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Groups
+     - Flip-flops
+     - Gates
+   * - ``u_ctrl``
+     - 11
+     - 22
+     - 187
+   * - ``u_stream``
+     - 3
+     - 6
+     - 51
+   * - ``u_loader``
+     - 3
+     - 6
+     - 51
+   * - ``u_cfg``
+     - 2
+     - 4
+     - 34
+   * - ``u_apb``
+     - 2
+     - 4
+     - 34
+   * - ``u_shift``
+     - 2
+     - 4
+     - 34
+   * - ``u_synd``
+     - 12
+     - 24
+     - 204
+   * - ``u_flip``
+     - 7
+     - 14
+     - 119
+   * - ``u_count``
+     - 2
+     - 4
+     - 34
+   * - Total
+     - 44
+     - 88
+     - 748
+
+No group is kept out of the syndrome loop's rows. On the base layout the
+loop's stage spread is 86.5 ps at 0.8 ns, against 90.3 ps without spares.
+
+Metal-only change
+=================
+
+Release 1.2 changes the function (see Frames and records, and Enable and
+idle) on the base layout by metal and vias alone. The RTL carries the change
+as ordinary logic, and its synthesis is the reference that the equivalence
+check proves the changed layout against. ``flow/metal_eco.tcl`` starts from
+the base's routed database, finds every register it joins by name and every
+spare by query, nearest first, and writes each connection it makes or breaks
+to its report. No cell of the base is added, removed, moved or resized, and
+the fill stays. Each touched net loses its wires and is routed again
+incrementally.
+
+.. list-table:: The change as made on spares
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Function
+     - Spares
+     - Connection
+   * - ITER resets to 0x020F
+     - NAND2 in ``u_cfg``
+     - ``max_iter_m1[3]`` took cfg_wdata[3] AND run from a gate shared with
+       three registers whose reset value stays 0. Its D now takes
+       NAND(~cfg_wdata[3], run), which is cfg_wdata[3] OR reset.
+   * - ``page_long[1:0]``
+     - two SDFHx1, two NAND2, two NOR2, an OAI22 and an AOI22, inverters
+       where no complement is at hand, in ``u_loader``
+     - Each bit loads ``dropping`` when ``close_valid`` is high and
+       ``write_page`` selects it, and holds otherwise, through its own QN.
+   * - ``frame_long``
+     - AOI22 in ``u_loader``
+     - ``page_long[head_page]`` from the two QN outputs.
+   * - record bit 16
+     - AO32 beside ``u_ctrl.rec_weight[0]``, its inputs doubled to serve as
+       an AO21
+     - D becomes (weight[0] AND stop) OR (frame_long AND NOT stop). The
+       register still loads only behind its clock gate, on a stop or a
+       skipped frame.
+
+A spare flip-flop that becomes a register is clocked from the leaf of the
+free-running register tree that clocks its nearest scan flip-flop on such a
+leaf, and enters that flip-flop's chain just ahead of it, with its scan
+enable. Both scan hops then stay within one leaf, the chain grows by one, and
+the leaf gains one sink. ``make metal-eco`` runs the stage on the base's
+routed database and streams the result. The base's own sign-off, the ECO's
+sign-off with ``[frozen]`` (base layers, pins, pin order and outline kept),
+and the project's checks judge both layouts.
+
 Implementation status
 =====================
 
