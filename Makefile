@@ -47,7 +47,7 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   RESULTS_DIR=$(CURDIR)/$(RESULTS) REPORTS_DIR=$(CURDIR)/$(REPORTS) LOG_DIR=$(CURDIR)/$(LOGS) \
   OBJECTS_DIR=$(CURDIR)/$(BUILD)/objects NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 
-.PHONY: all synth floorplan place cts report-cts grt route finish eco handoff signoff layout-picture ci-flow ci picture ir check-flow check-floorplan check-floorplan-test equiv report clean-flow FORCE
+.PHONY: all synth floorplan place cts report-cts grt route finish eco metal-eco handoff signoff layout-picture ci-flow ci picture ir check-flow check-floorplan check-floorplan-test equiv report clean-flow FORCE
 all: place report ir picture
 
 # stage keys
@@ -168,24 +168,103 @@ $(RESULTS)/final.gds: $(RESULTS)/final.def $(RESULTS)/6_final.gds
 	  -rd tech_file=$(CURDIR)/$(BUILD)/objects/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(LOGS)/7_merge.log 2>&1 || (tail -20 $(LOGS)/7_merge.log; false)
 
-# layout picture for the README, from the final DEF
-layout-picture: $(RESULTS)/final.def scripts/layout_picture.py
-	mkdir -p doc/images $(LOGS)
-	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(RESULTS)/final.def IMAGE=doc/images/$(DESIGN)_layout.png \
-	  $(PIN) klayout -zz -r scripts/layout_picture.py > $(LOGS)/layout_picture.log 2>&1 || (cat $(LOGS)/layout_picture.log; false)
+# Release 1.2 is a metal-only ECO of the frozen base. The base's RTL and scripts stay as they are,
+# so the flow above rebuilds its database, and the change of function is a set of patches in eco/,
+# applied to a copy of the RTL, the bench, the model and the vectors under build/eco/src. The
+# patched RTL is synthesized as the reference of the equivalence check, and the ECO script makes the
+# change on the base's routed database with spare cells and wires alone.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_RESULTS := $(ECO_DIR)/results
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := $(RTL_FILES) $(shell find tb model tests/cases -type f -not -name '*.pyc' 2>/dev/null | sort)
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+.PHONY: eco-src eco-synth eco-layers-test
+
+$(eval $(call key,eco_src,$(ECO_PATCHES) $(ECO_COPIED)))
+$(eval $(call key,eco_synth,$(KEYS)/eco_src.key design.json $(wildcard constraints/*.sdc) tools/synth.tcl tools/flow.mk))
+$(eval $(call key,metal_eco,$(KEYS)/eco_synth.key flow/metal_eco.tcl scripts/absolute_lyt.py))
+
+eco-src: $(ECO_SRC)/patched
+$(ECO_SRC)/patched: $(KEYS)/eco_src.key
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
+	@echo "eco-src: $(words $(ECO_PATCHES)) patches applied to a copy in $(ECO_SRC)"
+	touch $@
+
+eco-synth: $(ECO_DIR)/synth/1_synth.v
+$(ECO_DIR)/synth/1_synth.v: RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_DIR)/synth/1_synth.v: $(KEYS)/eco_synth.key $(ECO_SRC)/patched
+	@mkdir -p $(ECO_DIR)/synth
+	$(call run_synthesis,$(ECO_DIR)/synth)
+
+# the ECO on the base's routed database, rerouted incrementally and streamed with the base's
+# technology view
+metal-eco: $(ECO_RESULTS)/final.gds
+
+$(ECO_RESULTS)/final.def: $(KEYS)/metal_eco.key $(RESULTS)/final.def
+	@mkdir -p $(ECO_RESULTS) $(ECO_DIR)/reports $(ECO_DIR)/logs
+	BASE_RESULTS=$(RESULTS) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_DIR)/reports PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SLOW_LIBS="$(FLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  $(call run_pnr,flow/metal_eco.tcl,$(ECO_DIR)/logs/metal_eco.log)
+	python3 scripts/eco_layers.py $(RESULTS)/final.def $@ > $(ECO_DIR)/reports/eco_layers.txt
+	@grep -v "^ " $(ECO_DIR)/reports/metal_eco.txt | head -40
+	@cat $(ECO_DIR)/reports/eco_layers.txt
+
+$(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.def
+	@mkdir -p $(ECO_DIR)/objects
+	python3 scripts/absolute_lyt.py $(BUILD)/objects/klayout.lyt $(RESULTS) $(ECO_DIR)/objects/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' $(PIN) klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(CURDIR)/$(ECO_RESULTS)/final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(CURDIR)/$@ \
+	  -rd tech_file=$(CURDIR)/$(ECO_DIR)/objects/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(ECO_DIR)/logs/merge.log 2>&1 || (tail -20 $(ECO_DIR)/logs/merge.log; false)
+
+# the comparison must fail on a placed database with one cell moved by a site
+eco-layers-test: $(RESULTS)/3_place.def
+	@mkdir -p $(ECO_DIR)/test
+	awk '/^COMPONENTS/ { inside = 1 } inside && !moved && match($$0, /PLACED \( [0-9]+ /) { \
+	  x = substr($$0, RSTART + 9, RLENGTH - 10); sub("PLACED \\( " x " ", "PLACED ( " (x + 54) " "); moved = 1 } { print }' \
+	  $(RESULTS)/3_place.def > $(ECO_DIR)/test/moved.def
+	-python3 scripts/eco_layers.py $(RESULTS)/3_place.def $(ECO_DIR)/test/moved.def > $(ECO_DIR)/test/moved.log 2>&1
+	@cat $(ECO_DIR)/test/moved.log
+	@grep -q "the COMPONENTS section differs, so the change is not metal-only" $(ECO_DIR)/test/moved.log
+	@echo "eco-layers-test: the moved cell was found"
+
+# layout picture for the README, from the release's DEF, the metal ECO's
+PICTURE_DEF ?= $(ECO_RESULTS)/final.def
+layout-picture: $(PICTURE_DEF) scripts/layout_picture.py
+	mkdir -p doc/images $(ECO_DIR)/logs
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PICTURE_DEF) IMAGE=doc/images/$(DESIGN)_layout.png \
+	  $(PIN) klayout -zz -r scripts/layout_picture.py > $(ECO_DIR)/logs/layout_picture.log 2>&1 || (cat $(ECO_DIR)/logs/layout_picture.log; false)
 	@ls -l doc/images/$(DESIGN)_layout.png
 
-# full sign-off from a clean build: the flow through the ECO's stream, the hand-off views, which the
-# sign-off command holds equal to the committed ones, the sign-off command whole for each grade on the
-# one layout, then the project's own checks at each grade's period and the simulations on the final
-# database and netlist. Every step runs,
-# and the target fails if any of them failed. SIGNOFF_FLAGS=--record writes the run's figures to
-# runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars.
+# Full sign-off from a clean build. The base: the flow through its ECO stage's stream, its views
+# (which sign-off holds equal to the committed ones in views/base), its sign-off with both grades'
+# configurations, and the project's checks at both periods. Then the metal ECO on the base's routed
+# database, the release's views, the ECO's sign-off with both grades' configurations, and the
+# checks at both periods; and the scan shift and four-state simulations of both. Every step runs, and
+# the target fails if any failed. SIGNOFF_FLAGS=--record writes the runs' figures to
+# runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars. The base is built from
+# sources unchanged since its commit, which base-unchanged holds.
+BASE_COMMIT := 9f13aec
+BASE_SOURCES := rtl constraints flow tools/synth.tcl tools/flow.mk design.json flow/config.mk
+ECO_GRADES := $(addsuffix _eco,$(GRADES))
+.PHONY: base-unchanged
+
+base-unchanged:
+	@git diff --quiet $(BASE_COMMIT) HEAD -- $(BASE_SOURCES) \
+	  || (echo "base-unchanged: the base's sources differ from commit $(BASE_COMMIT):"; git diff --stat $(BASE_COMMIT) HEAD -- $(BASE_SOURCES); false)
+	@git diff --quiet HEAD -- $(BASE_SOURCES) || (echo "base-unchanged: the base's sources have uncommitted changes"; false)
+	@echo "base-unchanged: the base's sources are those of commit $(BASE_COMMIT)"
+
 signoff:
-	rm -rf $(BUILD)
-	$(MAKE) eco
+	rm -rf $(BUILD) $(ECO_DIR) build/handoff build/handoff_base build/signoff_full build/checks
 	status=0; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) base-unchanged || status=1; \
+	$(MAKE) eco || exit 1; \
+	$(MAKE) handoff HANDOFF=build/handoff_base || status=1; \
 	for grade in $(GRADES); do \
 	  $(PIN) signoff run signoff/$$grade.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff_full/$$grade || status=1; \
 	done; \
@@ -194,13 +273,26 @@ signoff:
 	done; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(RESULTS)/final.v || status=1; \
 	$(MAKE) xprop-sim || status=1; \
+	$(MAKE) eco-synth metal-eco || exit 1; \
+	$(MAKE) handoff HANDOFF_RESULTS=$(ECO_RESULTS) || status=1; \
+	for grade in $(ECO_GRADES); do \
+	  $(PIN) signoff run signoff/$$grade.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff_full/$$grade || status=1; \
+	done; \
+	for period in $(foreach grade,$(GRADES),$(call grade_period,$(grade))); do \
+	  $(MAKE) -k checks CORE_PERIOD_PS=$$period CHECKS=build/checks/eco/$${period}ps CHECK_DB=$(ECO_RESULTS)/final.odb \
+	    TREE_DB=$(ECO_RESULTS)/final.odb || status=1; \
+	done; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_RESULTS)/final.v || status=1; \
+	$(MAKE) xprop-sim XPROP_RTL_ROOT=$(ECO_SRC) XPROP_NETLIST=$(ECO_DIR)/synth/1_synth.v || status=1; \
 	exit $$status
 
 # hand-off views for the controller's top level
 # The flow extracts one RC corner, so one SPEF goes with every timing corner. The timing models are
 # written from the functional constraints, and the constraints are resolved to plain SDC for each
 # mode and corner, since their port budgets count from the block's own clock arrival.
-HANDOFF := build/handoff
+HANDOFF ?= build/handoff
+# the layout whose views are written: the flow's own, or the metal ECO's in a release
+HANDOFF_RESULTS ?= $(RESULTS)
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_TEST = $(HANDOFF)/test
 HANDOFF_CORNERS := ss tt ff
@@ -220,40 +312,43 @@ HANDOFF_MODEL_SKIP := apb_paddr[0] apb_paddr[1] rst_n apb_rst_n
 HANDOFF_STA = $(PIN) sta -no_init -exit
 .PHONY: handoff-check handoff-test views
 
-handoff: $(RESULTS)/final.gds
+handoff: $(HANDOFF_RESULTS)/final.gds
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_WORK)
-	cp $(RESULTS)/final.gds $(HANDOFF)/$(DESIGN).gds
-	cp $(RESULTS)/final.v $(HANDOFF)/$(DESIGN).v
-	cp $(RESULTS)/final.spef $(HANDOFF)/$(DESIGN).spef
-	RESULTS_DIR=$(RESULTS) HANDOFF_DIR=$(HANDOFF_WORK) $(call run_pnr,flow/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
-	python3 scripts/handoff_views.py lef $(HANDOFF_WORK)/$(DESIGN).lef $(RESULTS)/final.def $(HANDOFF)/$(DESIGN).lef
+	cp $(HANDOFF_RESULTS)/final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(HANDOFF_RESULTS)/final.v $(HANDOFF)/$(DESIGN).v
+	cp $(HANDOFF_RESULTS)/final.spef $(HANDOFF)/$(DESIGN).spef
+	RESULTS_DIR=$(HANDOFF_RESULTS) HANDOFF_DIR=$(HANDOFF_WORK) $(call run_pnr,flow/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
+	python3 scripts/handoff_views.py lef $(HANDOFF_WORK)/$(DESIGN).lef $(HANDOFF_RESULTS)/final.def $(HANDOFF)/$(DESIGN).lef
 	$(foreach corner,$(HANDOFF_CORNERS), \
-	  RESULTS_DIR=$(RESULTS) HANDOFF_DIR=$(HANDOFF_WORK) VIEW_SDC=constraints/$(DESIGN)_func.sdc VIEW_CORNER=$(corner) \
-	    VIEW_SPEF=$(RESULTS)/final.spef VIEW_LIBS="$(call handoff_libs,$(corner))" \
+	  RESULTS_DIR=$(HANDOFF_RESULTS) HANDOFF_DIR=$(HANDOFF_WORK) VIEW_SDC=constraints/$(DESIGN)_func.sdc VIEW_CORNER=$(corner) \
+	    VIEW_SPEF=$(HANDOFF_RESULTS)/final.spef VIEW_LIBS="$(call handoff_libs,$(corner))" \
 	    $(call run_pnr,flow/timing_view.tcl,$(HANDOFF_WORK)/timing_$(corner).log) && \
 	  python3 scripts/handoff_views.py liberty $(HANDOFF_WORK)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).lib \
 	    --corner $(corner) &&) true
-	python3 scripts/handoff_views.py pins $(RESULTS)/final.def $(HANDOFF)/$(DESIGN)_pins.csv
-	python3 scripts/handoff_views.py scan $(RESULTS)/final.v $(HANDOFF)/$(DESIGN)_scan.csv
+	python3 scripts/handoff_views.py pins $(HANDOFF_RESULTS)/final.def $(HANDOFF)/$(DESIGN)_pins.csv
+	python3 scripts/handoff_views.py scan $(HANDOFF_RESULTS)/final.v $(HANDOFF)/$(DESIGN)_scan.csv
 	python3 scripts/handoff_views.py wrapper $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF_WORK)/$(DESIGN)_wrap.v
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(HANDOFF_SDCS)
 	$(MAKE) --no-print-directory handoff-check
 	ls -l $(HANDOFF)
 
-# the release's copies of the abstract, the timing models and the pin order
+# the release's copies of the abstract, the timing models and the pin order; the base's go to
+# views/base (make views HANDOFF=build/handoff_base VIEWS=views/base)
+VIEWS ?= views
 views: $(HANDOFF)/$(DESIGN).lef
+	mkdir -p $(VIEWS)
 	cp $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) \
-	  $(HANDOFF)/$(DESIGN)_pins.csv views/
+	  $(HANDOFF)/$(DESIGN)_pins.csv $(VIEWS)/
 
 # plain constraints of one grade, mode and corner, read back in a bare timer on the netlist, where
 # every port must keep the slack of the project's constraints, and on the timing model
 $(HANDOFF)/$(DESIGN)_%.sdc:
-	CORE_PERIOD_PS=$(handoff_period) VIEW_LIBS="$(call handoff_libs,$(handoff_corner))" NETLIST=$(RESULTS)/final.v SPEF=$(RESULTS)/final.spef \
+	CORE_PERIOD_PS=$(handoff_period) VIEW_LIBS="$(call handoff_libs,$(handoff_corner))" NETLIST=$(HANDOFF_RESULTS)/final.v SPEF=$(HANDOFF_RESULTS)/final.spef \
 	  MODE=$(handoff_mode) CORNER=$(handoff_corner) MODE_SDC=constraints/$(DESIGN)_$(handoff_mode).sdc PLAIN_SDC=$@ \
 	  SLACKS=$(HANDOFF_WORK)/$*_project.tsv WORK_DIR=$(HANDOFF_WORK) \
 	  $(HANDOFF_STA) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$*_sdc.log 2>&1 || (tail -20 $(HANDOFF_WORK)/$*_sdc.log; false)
-	CORE_PERIOD_PS=$(handoff_period) VIEW_LIBS="$(call handoff_libs,$(handoff_corner))" NETLIST=$(RESULTS)/final.v TOP=$(DESIGN) SPEF=$(RESULTS)/final.spef \
+	CORE_PERIOD_PS=$(handoff_period) VIEW_LIBS="$(call handoff_libs,$(handoff_corner))" NETLIST=$(HANDOFF_RESULTS)/final.v TOP=$(DESIGN) SPEF=$(HANDOFF_RESULTS)/final.spef \
 	  PLAIN_SDC=$@ SLACKS=$(HANDOFF_WORK)/$*_netlist.tsv \
 	  $(HANDOFF_STA) scripts/handoff_sdc_check.tcl > $(HANDOFF_WORK)/$*_netlist.log 2>&1 || (tail -20 $(HANDOFF_WORK)/$*_netlist.log; false)
 	python3 scripts/check_handoff.py slacks $(HANDOFF_WORK)/$*_project.tsv $(HANDOFF_WORK)/$*_netlist.tsv
@@ -266,7 +361,7 @@ $(HANDOFF)/$(DESIGN)_%.sdc:
 
 handoff-check:
 	python3 scripts/check_handoff.py liberty $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
-	python3 scripts/check_handoff.py lef $(HANDOFF)/$(DESIGN).lef $(RESULTS)/final.def
+	python3 scripts/check_handoff.py lef $(HANDOFF)/$(DESIGN).lef $(HANDOFF_RESULTS)/final.def
 	python3 scripts/check_handoff.py pins $(HANDOFF)/$(DESIGN)_pins.csv
 
 # each check of the views must reject a planted fault: a fast model that is the slow one, a model
@@ -283,10 +378,10 @@ handoff-test:
 	-python3 scripts/check_handoff.py liberty $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_tt.lib \
 	  $(HANDOFF_TEST)/no_apb.lib > $(HANDOFF_TEST)/no_apb.log 2>&1
 	@grep -q "apb in: apb_paddr.2. has no setup_rising arc against apb_clk" $(HANDOFF_TEST)/no_apb.log
-	-python3 scripts/check_handoff.py lef $(HANDOFF_WORK)/$(DESIGN).lef $(RESULTS)/final.def > $(HANDOFF_TEST)/raw_lef.log 2>&1
+	-python3 scripts/check_handoff.py lef $(HANDOFF_WORK)/$(DESIGN).lef $(HANDOFF_RESULTS)/final.def > $(HANDOFF_TEST)/raw_lef.log 2>&1
 	@grep -q "an obstruction covers M9" $(HANDOFF_TEST)/raw_lef.log
 	sed '/PIN VSS/,/END VSS/{/RECT/d}' $(HANDOFF)/$(DESIGN).lef > $(HANDOFF_TEST)/no_vss.lef
-	-python3 scripts/check_handoff.py lef $(HANDOFF_TEST)/no_vss.lef $(RESULTS)/final.def > $(HANDOFF_TEST)/no_vss.log 2>&1
+	-python3 scripts/check_handoff.py lef $(HANDOFF_TEST)/no_vss.lef $(HANDOFF_RESULTS)/final.def > $(HANDOFF_TEST)/no_vss.log 2>&1
 	@grep -q "VSS pins are not the 10 M9 straps" $(HANDOFF_TEST)/no_vss.log
 	awk -F, -v OFS=, 'NR == FNR { position[$$1] = $$4; next } \
 	  $$1 == "s_axis_tdata[0]" { $$4 = position["s_axis_tdata[1]"] } $$1 == "s_axis_tdata[1]" { $$4 = position["s_axis_tdata[0]"] } \
@@ -294,7 +389,7 @@ handoff-test:
 	-python3 scripts/check_handoff.py pins $(HANDOFF_TEST)/swapped.csv > $(HANDOFF_TEST)/swapped.log 2>&1
 	@grep -q "south pin 4 from the west is s_axis_tdata.1., the interface has s_axis_tdata.0." $(HANDOFF_TEST)/swapped.log
 	sed -e 's/\.Y(scan_out\[3\])/.Y(scan_out_swap)/' -e 's/\.Y(scan_out\[4\])/.Y(scan_out[3])/' \
-	  -e 's/\.Y(scan_out_swap)/.Y(scan_out[4])/' $(RESULTS)/final.v > $(HANDOFF_TEST)/swapped_chains.v
+	  -e 's/\.Y(scan_out_swap)/.Y(scan_out[4])/' $(HANDOFF_RESULTS)/final.v > $(HANDOFF_TEST)/swapped_chains.v
 	-python3 scripts/handoff_views.py scan $(HANDOFF_TEST)/swapped_chains.v $(HANDOFF_TEST)/swapped_chains.csv \
 	  > $(HANDOFF_TEST)/swapped_chains.log 2>&1
 	@grep -q "scan: chain 3 ends at scan_out.4." $(HANDOFF_TEST)/swapped_chains.log
@@ -310,7 +405,7 @@ handoff-test:
 	@grep -q "unmatched.sdc reads with messages" $(HANDOFF_TEST)/unmatched.log
 	awk '$$1 == "set_input_delay" && / -max / && /sts_ready/ { $$2 = $$2 + 1 } { print }' $(HANDOFF)/$(DESIGN)_func_ss.sdc \
 	  > $(HANDOFF_TEST)/budget_off.sdc
-	VIEW_LIBS="$(call handoff_libs,ss)" NETLIST=$(RESULTS)/final.v TOP=$(DESIGN) SPEF=$(RESULTS)/final.spef \
+	VIEW_LIBS="$(call handoff_libs,ss)" NETLIST=$(HANDOFF_RESULTS)/final.v TOP=$(DESIGN) SPEF=$(HANDOFF_RESULTS)/final.spef \
 	  PLAIN_SDC=$(HANDOFF_TEST)/budget_off.sdc SLACKS=$(HANDOFF_TEST)/budget_off.tsv \
 	  $(HANDOFF_STA) scripts/handoff_sdc_check.tcl > $(HANDOFF_TEST)/budget_off.log 2>&1
 	-python3 scripts/check_handoff.py slacks $(HANDOFF_WORK)/func_ss_project.tsv $(HANDOFF_TEST)/budget_off.tsv \
@@ -387,12 +482,15 @@ model-check:
 
 # the grade's design description is the specification's with the core clock at 0.8 ns
 grade-design:
-	@mkdir -p build
-	sed 's/{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}/{"port": "clk", "period_ns": 0.8, "target_ns": 0.8}/' \
-	  design.json > build/design_1g25.json
-	@test "$$(diff design.json build/design_1g25.json | grep -c '^>')" = 1 || (echo "grade-design: design.json has no 1.0 ns clk line"; false)
-	@diff -u design_1g25.json build/design_1g25.json || (echo "grade-design: design_1g25.json differs from design.json beyond the clock"; false)
-	@echo "grade-design: design_1g25.json is design.json with clk at 0.8 ns"
+	@mkdir -p build/grade
+	@for stem in design eco/design; do \
+	  mkdir -p build/grade/$$(dirname $$stem); \
+	  sed 's/{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}/{"port": "clk", "period_ns": 0.8, "target_ns": 0.8}/' \
+	    $$stem.json > build/grade/$${stem}_1g25.json; \
+	  test "$$(diff $$stem.json build/grade/$${stem}_1g25.json | grep -c '^>')" = 1 || (echo "grade-design: $$stem.json has no 1.0 ns clk line"; exit 1); \
+	  diff -u $${stem}_1g25.json build/grade/$${stem}_1g25.json || (echo "grade-design: $${stem}_1g25.json differs from $$stem.json beyond the clock"; exit 1); \
+	  echo "grade-design: $${stem}_1g25.json is $$stem.json with clk at 0.8 ns"; \
+	done
 
 ci-function:
 	$(PIN) signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants \

@@ -5,9 +5,9 @@ import pya
 
 units = ["u_synd", "u_flip", "u_ctrl", "u_stream", "u_count", "u_apb", "u_loader", "u_cfg", "u_shift"]
 colors = dict(zip(units, [0x4e9ad6, 0xf28e2b, 0x59a14f, 0xb07aa1, 0xe8c43a, 0x76c7c0, 0xff9da7, 0x9c755f, 0x8c8cf0]))
-colors.update(other=0x6e6e6e, filler=0xe4e4e4, macro=0x37474f, VDD=0xd01c1c, VSS=0x1a2a80,
+colors.update(spare=0xd4007a, other=0x6e6e6e, filler=0xe4e4e4, macro=0x37474f, VDD=0xd01c1c, VSS=0x1a2a80,
               outline=0x000000, label=0xffffff, legend=0x000000)
-names = {"other": "other cells", "filler": "filler, decap, tap", "macro": "SRAM macro",
+names = {"spare": "spare cells", "other": "other cells", "filler": "filler, decap, tap", "macro": "SRAM macro",
          "VDD": "VDD strap M8/M9", "VSS": "VSS strap M8/M9"}
 physical = re.compile(r"(FILLER|DECAP|TAPCELL)")
 
@@ -76,10 +76,10 @@ rows = sorted(rows)
 pitch = min(upper - lower for lower, upper in zip(rows, rows[1:]))
 
 # shapes by group
-groups = ["legend", "filler"] + units + ["other", "macro", "VDD", "VSS", "outline", "label"]
+groups = ["legend", "filler"] + units + ["spare", "other", "macro", "VDD", "VSS", "outline", "label"]
 regions = {group: pya.Region() for group in groups}
 macros = []
-counts = dict.fromkeys(units + ["other"], 0)
+counts = dict.fromkeys(units + ["spare", "other"], 0)
 for name, cell, x, y, orient in instances:
     width, height = (round(size * micron) for size in sizes[cell])
     if orient in ("E", "W", "FE", "FW"):
@@ -91,7 +91,7 @@ for name, cell, x, y, orient in instances:
         continue
     regions["filler"].insert(box)
     if not physical.match(cell):
-        group = prefix if prefix in units else "other"
+        group = prefix if prefix in units else "spare" if prefix.startswith("spare_") else "other"
         counts[group] += 1
         regions[group].insert(box)
 for net, path in straps:
@@ -123,7 +123,7 @@ for prefix, cell, box in macros:
 
 swatch = 11 * pitch
 left = die.left
-for column in [units[:4], units[4:8], [units[8], "other", "filler", "macro"], ["VDD", "VSS"]]:
+for column in [units[:4], units[4:8], [units[8], "other", "filler", "macro"], ["spare", "VDD", "VSS"]]:
     for row, group in enumerate(column):
         bottom = die.bottom - (26 + 18 * row) * pitch
         top.shapes(layers[group]).insert(pya.Box(left, bottom, left + swatch, bottom + swatch))

@@ -50,11 +50,12 @@ scan-sim-test: $(SIM_CELLS)
 
 # four-state run from power-up, on the RTL and on the synthesized netlist
 XPROP_NETLIST ?= $(RESULTS)/1_synth.v
+XPROP_RTL_ROOT ?= .
 XPROP_TEST := $(SIM_DIR)/xprop/test
 XPROP_SIM = $(SIM_PIN) python3 tests/xprop/xprop_sim.py --simulator "$(SIM_RUN)"
 
 xprop-sim: $(SIM_CELLS)
-	$(XPROP_SIM) $(SIM_DIR)/xprop/rtl --models $(SIM_MACROS) tb/models/ICGx1_ASAP7_75t_L.v
+	$(XPROP_SIM) $(SIM_DIR)/xprop/rtl --rtl-root $(XPROP_RTL_ROOT) --models $(SIM_MACROS) tb/models/ICGx1_ASAP7_75t_L.v
 	$(XPROP_SIM) $(SIM_DIR)/xprop/$(notdir $(basename $(XPROP_NETLIST))) --netlist $(XPROP_NETLIST) \
 	  --cells $(SIM_CELLS) --models $(SIM_MACROS)
 
