@@ -10,7 +10,12 @@ S3 from a second reading of the same kind. Rows G1 to G10 come from a reading
 of the 1.25 GHz grade, made with only the requirements and the changed
 specification at hand, and working through the ports in the first cycle after
 each reset, stalls of the status and data consumers in mid-frame and an
-abort whose estimate lands while the status port is stalled. Rows D1 onward
+abort whose estimate lands while the status port is stalled. Rows E1 to E11
+come from a reading of release 1.2, the spare cells and the metal-only
+change, made in the same way, which worked framing errors of both kinds in
+mid-traffic, back to back and under a stalled status port, a core reset in a
+dropped tail, the first APB access after each reset, and the change as made
+on spares in each unit. Rows D1 onward
 were found while the specification was written, and rows I1 onward in the
 implementation runs,
 whose records in runs/ give their figures. Other figures are hand estimates from the PDK's Liberty
@@ -357,6 +362,86 @@ and the ldpc_dec interface specification.
      - low
      - Corrected in the specification, the interface specification and the
        integration notes.
+     - spec text
+   * - E1
+     - The record bit's AO32, with its inputs doubled, was read as
+       (weight[0] AND stop) OR frame_long, because the table named no
+       source for NOT stop.
+     - high as read
+     - The layout takes NOT stop from the input of the inverter that drives
+       the stop net. The table now names every complement and its source.
+     - ECO sign-off, equiv against the patched RTL's synthesis
+   * - E2
+     - The metal-only change named one sign-off of the ECO, so the layout
+       was not judged at 0.8 ns.
+     - high
+     - Two configurations judge the ECO layout, ``ldpc_dec_eco`` at 1.0 ns
+       and ``ldpc_dec_1g25_eco`` at 0.8 ns.
+     - ECO sign-off at both grades
+   * - E3
+     - The cycle in which a framing record's fields, bit 16 among them, are
+       copied was not given, nor whether a skip can overwrite a record that
+       waits for the estimator.
+     - medium
+     - A skip waits until no record is pending. Its fields are copied at the
+       skip from the page that ``head_page`` names, and the page is released
+       at the next edge.
+     - framing_stall and framing_pairs runs
+   * - E4
+     - ``s_axis_tready`` and STATUS.idle were not defined while a long
+       frame's beats are dropped, nor what happens to a frame that runs into
+       them.
+     - medium
+     - The interface specification states both, and that the next frame is
+       lost into the dropped beats until its tlast.
+     - framing and framing_traffic runs
+   * - E5
+     - The spares were said to be outside the chains because the chains are
+       stitched first, but the chains are stitched again after the fanout
+       copies and after the clock tree.
+     - medium
+     - Every stitch leaves out flip-flops whose clock is tied, and the
+       specification says so.
+     - scan shift simulation and floorplan check on the base and the ECO
+   * - E6
+     - Routing the clock leaf again moves its other sinks, and the scan hop
+       into the spare can cross leaves.
+     - medium
+     - The hop into the spare replaces one that already existed, so it
+       crosses leaves only where that one did. The ECO's run record gives
+       the leaf's arrivals and the skew before and after.
+     - ECO sign-off hold and port skew, clock report
+   * - E7
+     - The ECO adds loads to the run state, the stop net's inverter and
+       ``head_page`` with no fanout check.
+     - medium
+     - The fanout check runs on the ECO layout.
+     - the fanout check on the ECO layout
+   * - E8
+     - The loader's gated share after the ECO was not stated, and whether
+       the 92% floor is per unit.
+     - medium
+     - The floor is for the whole design, and the gated-share check counts
+       the ECO layout.
+     - make gated-share on the ECO
+   * - E9
+     - The documents gave only release 1.2's values, while the base keeps
+       release 1.1's function, and did not say how the change is carried.
+     - medium
+     - A table gives both layouts' values. The change is a set of patches in
+       ``eco/`` applied to a copy.
+     - base sign-off with the base bench, ECO sign-off with the patched one
+   * - E10
+     - The new registers keep their spares' names, so pairing them with the
+       reference by name cannot work.
+     - medium
+     - The equivalence check pairs registers by function and passes with
+       the spares' names.
+     - ECO sign-off, equiv
+   * - E11
+     - The change table named no source for the complements it uses.
+     - low
+     - Sources named.
      - spec text
 
 The reading also confirmed the following without finding a fault. The

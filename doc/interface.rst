@@ -208,7 +208,10 @@ second.
 ``s_axis_tready`` is low while ``rst_n`` is asserted, while no page buffer is
 free for the next frame, and at a frame boundary while CTRL.enable is 0. A
 frame that has transferred its first beat is always completed, including the
-dropped beats of a long frame, whatever the enable. After a core reset the
+dropped beats of a long frame, whatever the enable. While the beats of a long
+frame are dropped, ``s_axis_tready`` stays high and the block is not idle,
+until the beat with tlast. A source whose tlast never comes thus loses its
+next frame into the dropped beats, and only that frame's tlast ends them. After a core reset the
 next beat accepted is beat 0 of a new frame.
 
 Corrected data

@@ -402,7 +402,11 @@ long-frame bit for each page beside its error bit. Both are written when the
 write stage closes the frame, the long-frame bit from the loader's dropping
 state, which is set in that cycle exactly when the frame closed at its 256th
 beat without tlast. The long-frame bit has no reset, because it is read only
-with the page's error bit, which has one. Every frame gives exactly one record, and records leave in
+with the page's error bit, which has one. A framing-error frame is skipped
+only when no record is pending, so its record never overwrites one that waits
+for the estimator. The record's fields, bit 16 among them, are copied at the
+skip, from the page that ``head_page`` names in that cycle, and the page is
+released at the next edge. Every frame gives exactly one record, and records leave in
 frame order. The record of a decoded codeword is offered after its last data
 beat has been accepted. The streamer has two record slots, one waiting at the
 status port and one with the codeword in the output buffer. A codeword closes
@@ -1056,7 +1060,9 @@ query, in the hook after global placement.
 Every input of a spare is tied low, through one tie cell for the group's
 flip-flops and one for its gates, and every output is left open. The
 flip-flops' clock pins are tied too, so they are off the clock tree and
-outside the scan chains, which are stitched before the spares exist. Timing
+outside the scan chains. The first stitch comes before the spares exist, and
+the stitches after the fanout copies and after the clock tree leave out every
+flip-flop whose clock is tied. Timing
 repair may not take the spare gates, their tie cells or tie nets, which are
 marked. The spare flip-flops stay unmarked, because the tree builder
 refuses a marked flip-flop. An unused spare is known by its tied clock or
@@ -1125,18 +1131,40 @@ Metal-only change
 =================
 
 Release 1.2 changes the function (see Frames and records, and Enable and
-idle) on the base layout by metal and vias alone. The RTL carries the change
-as ordinary logic, and its synthesis is the reference that the equivalence
-check proves the changed layout against. ``flow/metal_eco.tcl`` starts from
-the base's routed database, finds every register it joins by name and every
-spare by query, nearest first, and writes each connection it makes or breaks
-to its report. No cell of the base is added, removed, moved or resized, and
-the fill stays. Each touched net loses its wires and is routed again
-incrementally.
+idle) on the base layout by metal and vias alone. The base's RTL, constraints
+and scripts stay as they are, so that the flow rebuilds the base's database,
+and the base keeps the function of release 1.1.
+
+.. list-table:: Function of the two layouts
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Base (release 1.1 function)
+     - Release 1.2 (ECO)
+   * - ITER after a core reset
+     - 0x0000_0207
+     - 0x0000_020F
+   * - framing-error record, long frame
+     - 0x0000_0000_0000_0003
+     - 0x0000_0000_0001_0003
+   * - framing-error record, short frame
+     - 0x0000_0000_0000_0003
+     - 0x0000_0000_0000_0003
+
+The change of RTL, bench, model and vectors is a set of patches in ``eco/``,
+which make applies to a copy under ``build/eco/src``. The patched RTL is the
+ordinary RTL of the new function, and its synthesis is the reference that
+the equivalence check proves the changed layout against. ``flow/metal_eco.tcl``
+starts from the base's routed database, finds every register it joins by name
+and every spare by query, nearest first, and writes each connection it makes
+or breaks to its report. No cell of the base is added, removed, moved or
+resized, and the fill stays. Each net whose pins changed loses its wires and
+is routed again incrementally.
 
 .. list-table:: The change as made on spares
    :header-rows: 1
-   :widths: 25 35 40
+   :widths: 22 30 48
 
    * - Function
      - Spares
@@ -1145,30 +1173,51 @@ incrementally.
      - NAND2 in ``u_cfg``
      - ``max_iter_m1[3]`` took cfg_wdata[3] AND run from a gate shared with
        three registers whose reset value stays 0. Its D now takes
-       NAND(~cfg_wdata[3], run), which is cfg_wdata[3] OR reset.
+       NAND(QN of ``u_apb.cfg_wdata[3]``, run), which is cfg_wdata[3] OR
+       reset. The register sits behind the ITER clock gate, which opens in
+       reset.
    * - ``page_long[1:0]``
-     - two SDFHx1, two NAND2, two NOR2, an OAI22 and an AOI22, inverters
-       where no complement is at hand, in ``u_loader``
+     - two SDFHx1, two NAND2, two NOR2, an OAI22 and an AOI22 in
+       ``u_loader``, and an inverter for ``close_valid``
      - Each bit loads ``dropping`` when ``close_valid`` is high and
        ``write_page`` selects it, and holds otherwise, through its own QN.
+       The NAND2 and NOR2 form the load enable and its complement from the
+       QN outputs of ``close_valid`` and ``write_page`` and their
+       complements.
    * - ``frame_long``
-     - AOI22 in ``u_loader``
+     - AOI22 in ``u_loader``, and an inverter for ``head_page``
      - ``page_long[head_page]`` from the two QN outputs.
    * - record bit 16
-     - AO32 beside ``u_ctrl.rec_weight[0]``, its inputs doubled to serve as
-       an AO21
-     - D becomes (weight[0] AND stop) OR (frame_long AND NOT stop). The
-       register still loads only behind its clock gate, on a stop or a
-       skipped frame.
+     - AO32 beside ``u_ctrl.rec_weight[0]``
+     - D becomes (weight[0] AND stop) OR (frame_long AND NOT stop). The AO32
+       takes NOT stop and frame_long on its A inputs (frame_long twice) and
+       the old AND gate's output on both B inputs. NOT stop is the input of
+       the inverter that drives the stop net. The register still loads only
+       behind its clock gate, on a stop or a skipped frame, and has no
+       reset.
 
 A spare flip-flop that becomes a register is clocked from the leaf of the
 free-running register tree that clocks its nearest scan flip-flop on such a
 leaf, and enters that flip-flop's chain just ahead of it, with its scan
-enable. Both scan hops then stay within one leaf, the chain grows by one, and
-the leaf gains one sink. ``make metal-eco`` runs the stage on the base's
-routed database and streams the result. The base's own sign-off, the ECO's
-sign-off with ``[frozen]`` (base layers, pins, pin order and outline kept),
-and the project's checks judge both layouts.
+enable. The hop into the spare replaces the hop into that flip-flop, so it
+crosses leaves only where that hop did, and the hop out of the spare stays
+within the leaf. The chain grows by one, and the leaf gains one sink. Since
+the leaf's net is routed again, its other sinks' arrivals move as well, and
+the ECO's run record gives the leaf's arrivals and the design's skew before
+and after. The two new registers are on the free clock, like the loader's
+other groups of fewer than eight bits, and the gated share, whose floor is
+for the whole design, is counted again on the ECO layout.
+
+The new registers keep the names of the spares they were made from. The
+equivalence check pairs them with ``page_long[1:0]`` of the reference by
+their function, as it pairs renamed and copied registers.
+
+``make metal-eco`` runs the stage and streams the result. Two sign-off
+configurations judge the ECO layout, ``ldpc_dec_eco`` at 1.0 ns and
+``ldpc_dec_1g25_eco`` at 0.8 ns, with the same limits as the base's, the
+patched bench, and ``[frozen]``, which holds the base layers, pins, pin order
+and outline of the base's routed database. The base keeps its own two
+configurations.
 
 Implementation status
 =====================
