@@ -472,13 +472,17 @@ ci-flow: place check-flow equiv check-floorplan
 # with its own checks, sign-off's early checks on the placed design, the simulations of the placed
 # netlist and the planted-fault tests of the project's own checks; every step runs, and the last line
 # counts them
-CI_STEPS := model-check grade-design ci-function ci-flow ci-early check-floorplan-test utilization utilization-test \
-  gated-share gated-share-test gate-enables gate-enables-test scan-sim scan-sim-test xprop-sim xprop-sim-test \
-  mutant-proof mutant-proof-test rtl-equiv rtl-equiv-test
+CI_STEPS := model-check eco-model-check grade-design ci-function ci-function-eco ci-flow ci-early check-floorplan-test \
+  utilization utilization-test gated-share gated-share-test gate-enables gate-enables-test scan-sim scan-sim-test \
+  xprop-sim xprop-sim-test mutant-proof mutant-proof-test rtl-equiv rtl-equiv-test eco-layers-test
 
-.PHONY: model-check grade-design ci-function ci-early
+.PHONY: model-check eco-model-check grade-design ci-function ci-function-eco ci-early
 model-check:
 	$(PIN) python3 -m pytest -q model
+
+# the patched model, in the copy
+eco-model-check: $(ECO_SRC)/patched
+	cd $(ECO_SRC) && $(PIN) python3 -m pytest -q -p no:cacheprovider model
 
 # the grade's design description is the specification's with the core clock at 0.8 ns
 grade-design:
@@ -497,6 +501,13 @@ ci-function:
 	  --out build/signoff_ci
 	$(PIN) signoff run signoff/$(DESIGN)_1g25.toml -j $(THREADS) --only lock,design,bench \
 	  --out build/signoff_ci_1g25
+
+# the release's function: the patched RTL with the patched bench
+ci-function-eco: $(ECO_SRC)/patched
+	$(PIN) signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff_ci_eco
+	$(PIN) signoff run signoff/$(DESIGN)_1g25_eco.toml -j $(THREADS) --only lock,design,bench \
+	  --out build/signoff_ci_eco_1g25
 
 ci-early: $(RESULTS)/3_place.def
 	set -e; for grade in $(GRADES); do \
