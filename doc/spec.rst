@@ -433,8 +433,9 @@ when its syndrome pass starts and uses that copy to the end of its decode.
 ITER resets to 0x0000_020F, a maximum of 16 iterations with an abort window
 of 2, so a codeword decoded after a core reset and before ITER is written may
 run up to 16 iterations. With THRESH0 and WEIGHT also at their reset values,
-iteration 2 uses threshold 4 at weight 1, at which no flip can lower the
-weight, so such decodes end by early abort by iteration 3. The 16-iteration
+iteration 1 flips only bits whose four checks all fail, which satisfies them,
+and iterations 2 and 3, still at threshold 4, find no bit to flip, so such a
+decode ends corrected or by early abort by iteration 3. The 16-iteration
 limit shows at the ports once THRESH0 or WEIGHT has been written. An APB
 reset alone leaves ITER as it was.
 
