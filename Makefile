@@ -179,7 +179,7 @@ ECO_RESULTS := $(ECO_DIR)/results
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := $(RTL_FILES) $(shell find tb model tests/cases -type f -not -name '*.pyc' 2>/dev/null | sort)
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-.PHONY: eco-src eco-synth eco-layers-test
+.PHONY: eco-src eco-synth eco-layers-test mutant-proof-eco
 
 $(eval $(call key,eco_src,$(ECO_PATCHES) $(ECO_COPIED)))
 $(eval $(call key,eco_synth,$(KEYS)/eco_src.key design.json $(wildcard constraints/*.sdc) tools/synth.tcl tools/flow.mk))
@@ -220,6 +220,10 @@ $(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.def
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(CURDIR)/$@ \
 	  -rd tech_file=$(CURDIR)/$(ECO_DIR)/objects/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(ECO_DIR)/logs/merge.log 2>&1 || (tail -20 $(ECO_DIR)/logs/merge.log; false)
+
+# the sign-off mutant that survives the bench, proved equivalent in the patched RTL too
+mutant-proof-eco: $(ECO_SRC)/patched
+	$(MAKE) mutant-proof MUTANT_ROOT=$(ECO_SRC)/ MUTANT_LINE=371 MUTANT_DIR=build/mutant105_eco
 
 # the comparison must fail on a placed database with one cell moved by a site
 eco-layers-test: $(RESULTS)/3_place.def
@@ -474,7 +478,7 @@ ci-flow: place check-flow equiv check-floorplan
 # counts them
 CI_STEPS := model-check eco-model-check grade-design ci-function ci-function-eco ci-flow ci-early check-floorplan-test \
   utilization utilization-test gated-share gated-share-test gate-enables gate-enables-test scan-sim scan-sim-test \
-  xprop-sim xprop-sim-test mutant-proof mutant-proof-test rtl-equiv rtl-equiv-test eco-layers-test
+  xprop-sim xprop-sim-test mutant-proof mutant-proof-test mutant-proof-eco rtl-equiv rtl-equiv-test eco-layers-test
 
 .PHONY: model-check eco-model-check grade-design ci-function ci-function-eco ci-early
 model-check:
