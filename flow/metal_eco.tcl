@@ -268,8 +268,14 @@ spare_gate aoi22 $long1 [list Y $long1_d] [list A1 $load1 A2 $dropping_low B1 $l
 
 # frame_long = page_long[head_page]
 set head [complement $head_low [register {u_loader.head_page}] eco_head_page]
+set frame_long_near [new_net eco_frame_long_near]
+set select [spare_gate aoi22 [register {u_loader.head_page}] [list Y $frame_long_near] \
+  [list A1 $head A2 $long1_low B1 $head_low B2 $long0_low]]
+
+# The AOI22's weak output drove the wire to the control unit past the slew limit at SS, so a spare
+# buffer beside it drives that wire.
 set frame_long [new_net eco_frame_long]
-spare_gate aoi22 [register {u_loader.head_page}] [list Y $frame_long] [list A1 $head A2 $long1_low B1 $head_low B2 $long0_low]
+spare_gate buf $select [list Y $frame_long] [list A $frame_long_near]
 
 # record: weight bit 0 of a framing record is frame_long
 # rec_weight[0] loads behind its clock gate on a stop or a skipped frame. Its D was the syndrome
@@ -314,6 +320,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/final.spef
 read_spef -corner slow $results/final.spef
 read_spef -corner fast $results/final.spef
+note [format "%d slew and %d capacitance violations after" [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 note [format "setup %.1f ps before, %.1f ps after; hold %.1f ps before, %.1f ps after" \
   [expr {$start_setup * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}] \
   [expr {$start_hold * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
