@@ -209,7 +209,7 @@ $(ECO_RESULTS)/final.def: $(KEYS)/metal_eco.key $(RESULTS)/final.def
 	BASE_RESULTS=$(RESULTS) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_DIR)/reports PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SLOW_LIBS="$(FLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  $(call run_pnr,flow/metal_eco.tcl,$(ECO_DIR)/logs/metal_eco.log)
-	python3 scripts/eco_layers.py $(RESULTS)/final.def $@ > $(ECO_DIR)/reports/eco_layers.txt
+	python3 scripts/eco_layers.py $(RESULTS)/final.def $@ $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef > $(ECO_DIR)/reports/eco_layers.txt
 	@grep -v "^ " $(ECO_DIR)/reports/metal_eco.txt | head -40
 	@cat $(ECO_DIR)/reports/eco_layers.txt
 

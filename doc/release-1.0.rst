@@ -41,6 +41,14 @@ leaf, hold repair with the PDK's delay cells (1,049 hold buffers in place of
 the project's tools.
 
 
+Rebuilding
+==========
+
+Release 1.0 is commit 9fcbeb8. A checkout of that commit rebuilds and signs
+it off with ``make signoff SIGNOFF_FLAGS=--release``, from an empty build
+folder (run flow-20).
+
+
 Estimates
 =========
 
@@ -75,8 +83,10 @@ Not run
 Known weaknesses
 ================
 
-* Register cloning adds about 1,300 flip-flops, most of them copies of the
-  squash register that clears the syndrome register file (8,230 loads).
+* Register cloning adds 1,355 flip-flops. The cloning report of commit
+  9fcbeb8 gives 360 copies of the squash register that clears the syndrome
+  register file (8,230 loads), 768 of the stage shift amounts, 164 of the
+  read selects, and 63 of other control, valid and APB registers.
 * Control mutant 105 of sign-off's draw survives the bench. It is proved
   equivalent by ``make mutant-proof``, not by sign-off, whose own proof of
   it ends without an answer.

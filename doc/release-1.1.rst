@@ -49,6 +49,14 @@ The specification gives the grade in its section on the 1.25 GHz grade, and
 the review table its rows G1 to G10.
 
 
+Rebuilding
+==========
+
+Release 1.1 is commit 856a4ac. A checkout of that commit rebuilds and signs
+it off with ``make signoff SIGNOFF_FLAGS=--release``, from an empty build
+folder, in about 50 minutes on eight cores (run flow-25).
+
+
 Contents
 ========
 
@@ -86,8 +94,13 @@ the specification and not measured.
 Known weaknesses
 ================
 
-* Register cloning adds about 1,300 flip-flops, most of them copies of the
-  squash register that clears the syndrome register file.
+* Register cloning adds 1,214 flip-flops (run flow-24). The cloning report
+  gives 360 copies of the squash register that clears the syndrome register
+  file, 598 of the stage shift amounts (``rev_low_shift`` 209,
+  ``fwd_low_shift`` 178, ``rev_high_shift`` 107, ``fwd_high_shift`` 45 and
+  the stage copies 59), 186 of the read selects, 19 of the loader's
+  ``read_page``, 16 of ``decide_synd``, 15 of the stage valid bits, 8 each of
+  ``core_reset_n`` and the streamer's ``data_valid``, and 4 others.
 * Control mutant 104 of sign-off's draw (the reset term of
   ``u_ctrl.pre_valid`` stuck at 0) survives the bench. It is proved
   equivalent by ``make mutant-proof``, not by sign-off.

@@ -43,11 +43,12 @@ def layers(segment_list, vias):
             if word in vias:
                 found.update(vias[word])
             elif re.fullmatch(r"V\d+|VIA\w*", word):
-                found.add(word)
+                sys.exit(f"eco_layers: via {word} is defined neither in the DEF nor in the technology LEF")
     return found
 
 
 base_path, changed_path = sys.argv[1:3]
+technology = sys.argv[3] if len(sys.argv) > 3 else None
 base = sections(base_path)
 changed = sections(changed_path)
 for name in ("COMPONENTS", "PINS", "SPECIALNETS"):
@@ -61,6 +62,11 @@ for match in re.finditer(r"^ *- (\S+)(.*?);", re.search(r"^VIAS \d+ ;\n(.*?)^END
                          re.S | re.M):
     vias[match.group(1)] = set(re.findall(r"\+ (?:LAYERS|RECT) (\w+)(?: (\w+) (\w+))?", match.group(2))[0]) - {""} \
         if "+ LAYERS" in match.group(2) else set(re.findall(r"\+ RECT (\w+)", match.group(2)))
+
+# vias of the technology LEF, by the layers they hold
+if technology:
+    for match in re.finditer(r"^VIA (\S+).*?\n(.*?)^END \1", open(technology).read(), re.S | re.M):
+        vias[match.group(1)] = set(re.findall(r"LAYER (\w+)", match.group(2)))
 
 old = nets(base["NETS"])
 new = nets(changed["NETS"])

@@ -7,99 +7,65 @@ place and returns the corrected codeword on a second 128-bit stream with a 64-bi
 record. When a decode ends uncorrected, the record carries a read-reference shift for the
 next read retry. The block is one hardened level on ASAP7 with six SRAM macros, and the
 controller holds four of them. One layout serves two speed grades: 1.0 GHz, the
-specification's targets, and 1.25 GHz, the grade with `clk` at 0.8 ns.
+specification's targets, and 1.25 GHz, the grade with `clk` at 0.8 ns. Release 1.2 is a
+metal-only ECO of a base layout that carries spare cells, so its base masks are those
+of the base.
 
 ![Routed layout](doc/images/ldpc_dec_layout.png)
 
-Routed layout of run flow-24 (194.9 x 152.3 um). Standard cells are coloured by unit,
-fill, decap and tap cells are light grey, and other cells (mostly buffers and the clock
-tree) dark grey. The six SRAM macros are dark and labelled. The M8 and M9 straps of `VDD`
-(red) and `VSS` (blue) are outlined, and signal routing is not drawn. `make
-layout-picture` draws it.
+Routed layout of release 1.2, the ECO of the base (run flow-27, 194.9 x 152.3 um).
+Standard cells are coloured by unit and the 44 spare groups in magenta, fill, decap and
+tap cells are light grey, and other cells (mostly buffers and the clock tree) dark grey.
+The six SRAM macros are dark and labelled. The M8 and M9 straps of `VDD` (red) and `VSS`
+(blue) are outlined, and signal routing is not drawn. `make layout-picture` draws it.
 
-The specification is [doc/spec.rst](doc/spec.rst), with the 1.25 GHz grade in its own
-section, the ports and registers are in [doc/interface.rst](doc/interface.rst), the
-integration notes in [doc/integration.rst](doc/integration.rst), the review of the plan
-and of the grade in [doc/design_review.rst](doc/design_review.rst) and the release notes in
-[doc/release-1.1.rst](doc/release-1.1.rst) and [doc/release-1.0.rst](doc/release-1.0.rst).
-The hand-off views are in [views/](views/). The runs that decided something are recorded
-in [runs/](runs/).
+The specification is [doc/spec.rst](doc/spec.rst), with the 1.25 GHz grade, the spare
+cells and the metal-only change in sections of their own, the ports and registers are in
+[doc/interface.rst](doc/interface.rst), the integration notes in
+[doc/integration.rst](doc/integration.rst), the reviews in
+[doc/design_review.rst](doc/design_review.rst) and the release notes in
+[doc/release-1.2.rst](doc/release-1.2.rst), [doc/release-1.1.rst](doc/release-1.1.rst) and
+[doc/release-1.0.rst](doc/release-1.0.rst). The change of release 1.2 is in [eco/](eco/),
+the hand-off views in [views/](views/), and the runs that decided something in
+[runs/](runs/).
+
+## Releases
+
+| Release | Commit | Layout | Signed off in |
+|---|---|---|---|
+| 1.2 | RELEASE_COMMIT | metal-only ECO of the base, new function | flow-28 (release bars), flow-27 (record) |
+| 1.2 base | 9f13aec | release 1.1's function with 44 spare groups | flow-26 (record), again in flow-27 and flow-28 |
+| 1.1 | 856a4ac | one layout for 1.0 and 1.25 GHz | flow-25 (release bars), flow-24 (record) |
+| 1.0 | 9fcbeb8 | 1.0 GHz | flow-20 (release bars) |
+
+The repository holds no tags, so each release is named by its commit. At a release's
+commit, `make signoff SIGNOFF_FLAGS=--release` rebuilds it from an empty build folder and
+signs it off, as its release notes say. At release 1.2's commit that command builds the
+base from its sources, which `make base-unchanged` holds equal to those of commit 9f13aec,
+signs the base off with both grades' configurations, makes the ECO on the base's routed
+database and signs the ECO off with both grades' configurations, with every project check
+on both layouts.
 
 ## Status
 
-Release 1.1 is commit 856a4ac (tag `release-1.1`). There `make signoff
-SIGNOFF_FLAGS=--release` rebuilt the design from an empty build folder, closed it at
-800 ps, and gave **SIGNOFF PASS** under the release bars with the specification's
-configuration (`signoff/ldpc_dec.toml`, 1.0 ns) and with the grade's
-(`signoff/ldpc_dec_1g25.toml`, 0.8 ns), with every project script passing at both periods
-(run flow-25 in [runs/runs.csv](runs/runs.csv)). The figures below come from `make signoff
-SIGNOFF_FLAGS=--record` at commit 1ecf96a (run flow-24), which the release run reproduced
-exactly. Later commits change only documents, run records, tests and CI steps. Release 1.0
-is commit 9fcbeb8 (tag `release-1.0`). The RTL was frozen at commit 8eb8f38 and
-changed after it for clock gating and for the grade, as the specification lists.
+STATUS_TEXT
 
 | Target | Limit, 1.0 GHz | Measured, 1.0 GHz | Limit, 1.25 GHz | Measured, 1.25 GHz |
 |---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns | setup slack +228 ps (func), +648 ps (shift) | 0.8 ns | +27.8 ps (func), +448 ps (shift) |
-| Hold at FF 0.77 V 0 C, 8 ps uncertainty | 0 ps | +12.1 ps (func and shift) | 0 ps | +12.1 ps |
-| APB clock, asynchronous | 5.0 ns | met | 5.0 ns | met |
-| Port budgets (400, 450, 500 ps, 2.5 ns) | from the mean clock arrival | met; port register skew 9.8 ps | the same in ns | met; worst +27.8 ps on `sts_ready` |
-| Throughput, sustained three-iteration decodes | at most 1,040 cycles | 1,034 cycles | at most 1,040 cycles | 1,034 cycles |
-| Syndrome loop stage balance, routed database | at most 150 ps spread | 90.3 ps | at most 150 ps spread | 90.3 ps (L1 286, L2 261, L3 195, L4 237 ps slack) |
-| Largest control register fanout | at most 24 loads | 24 | at most 24 loads | 24 |
-| SLVT share of cells | at most 25% | 1.15% | at most 25% | 1.15% |
-| Outline | 1.3:1 at 52% starting utilization, die at most 29,700 um2 | fixed core 192.73 x 148.23 um, die 29,677 um2, 51.9% starting, 55.3% routed | the same | the same layout |
-| Full scan and clock gating throughout | every register group of 8 bits or more with a load enable | 452 gates, 95.5% of flip-flops gated; 17 chains, clk chains 741 to 742 (743 shift cycles) | the same | the same layout |
-| Static IR drop per rail, fed at the M9 pins (estimate) | 3%, of which the block takes 1% | 0.56% VDD, 0.62% VSS | 3%, of which the block takes 1% | 0.69% VDD, 0.77% VSS |
-| Placed cells | about 50,000 | 46,603 (8,073 um2), six macros | | the same layout |
-| Routing, DRC and LVS | no violation | 0 router violations, 0 DRC markers beyond a stock block's, LVS clean | | the same layout |
-| Coverage of the RTL | 90% lines and branches | 100% and 100% | | |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30; 19 of 20 in control, the other proved equivalent by `make mutant-proof` | | the same draw |
+TARGET_ROWS
 
-Power on the workload is 61.5 mW at 1.0 GHz and 76.8 mW at 1.25 GHz, at TT on the layout of
-run flow-24. While idle it is 39.9 mW at 1.0 GHz and 49.7 mW at 1.25 GHz, of which 36.4 and 45.4 mW are
-the SRAM macros' (from `scripts/power_idle.sh`). Power and IR drop
-rest on the fakeram models, which have a typical view only, and on the limits' assumed
-macro power (3.5 and 2.0 mW a macro at 1.0 GHz, 4.4 and 2.5 mW at 1.25 GHz), so they are
-estimates. Flat timing across levels does not arise, because the block is one hardened
-level.
+FIGURE_TEXT
 
 Closed: the specification and its reviews, the reference model and vectors, the full RTL,
 the testbench, constraints for both modes and both grades, synthesis with clock gating,
-scan, the fixed floorplan, the power grid, placement, clock tree, hold repair, routing,
-the ECO stage, the GDS, the hand-off views with their checks, the integration notes and
-the sign-off runs of both grades.
+scan, the fixed floorplan, the power grid, placement, the spare-cell array, clock tree,
+hold repair, routing, the flow's ECO stage, the metal-only ECO of release 1.2 with its
+patches, the GDS, the hand-off views with their checks, the integration notes and the
+sign-off runs of both layouts at both grades.
 
 Open and known weaknesses:
 
-- The worst setup path at 0.8 ns is `sts_ready` into the record slots and the 128 status
-  registers that it selects (+27.8 ps), then `m_axis_tready` (+38 ps) and `s_axis_tvalid`
-  (+42 ps). Each handshake now drives only the last select of its registers, and their
-  fanout of 135 to 413 selects takes most of the budget.
-- The handshake restructuring rests on the `keep` attribute of the hold values. A synthesis
-  that dropped it would fold the handshakes back into clock gates' enables, which `make
-  gate-enables` reports.
-- Register cloning in the repair step adds about 1,200 flip-flops, most of them copies of
-  the squash register that clears the syndrome register file. The equivalence proof in CI
-  folds the copies into their originals first. Sign-off's own checks run with the copies.
-- Control mutant 104 (the reset term of `u_ctrl.pre_valid` stuck at 0) survives the
-  bench, since no port can see it. Sign-off's own proof of it ends without an answer, and
-  `make mutant-proof` proves it equivalent by one-cycle induction on a miter of the two
-  RTLs, so the control score stays 19 of 20.
-- The estimator's bounded proof against the release unit starts each estimate from reset.
-  Estimates cut short by a new start or a reset rest on a side-by-side simulation.
-- A codeword that ends by abort or at the iteration limit waits 35 cycles for its estimate
-  before its record and drain, so back-to-back such codewords take up to about 30 cycles
-  more than 1,034. This is an estimate from the specification's timeline, not measured,
-  and lies outside the throughput target, which is stated for corrected decodes.
-- At placement, with ideal clocks and before timing repair, the layout stands at -54.4 ps
-  at 0.8 ns (6.8% of the period, against the aim of about 5%), on the stop decision from
-  `u_count.weight` into the copies of `u_ctrl.squash`. The repair after the clock tree
-  meets it (+15.6 ps before routing), and the routed layout keeps +74.9 ps on that class.
-- The thinnest hold margin is +12.1 ps at FF, a scan hop in the APB interface. 1,054 hold
-  buffers remain (2.3% of cells).
-- Idle power rose by 0.2 to 0.3 mW against release 1.0, because the loader's write stage
-  now loads whenever a beat could be stored.
+WEAKNESSES
 
 ## Building and testing
 
