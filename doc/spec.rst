@@ -1189,8 +1189,10 @@ is routed again incrementally.
        QN outputs of ``close_valid`` and ``write_page`` and their
        complements.
    * - ``frame_long``
-     - AOI22 in ``u_loader``, and an inverter for ``head_page``
-     - ``page_long[head_page]`` from the two QN outputs.
+     - AOI22 and BUFx2 in ``u_loader``, and an inverter for ``head_page``
+     - ``page_long[head_page]`` from the two QN outputs. The buffer drives
+       the wire to the control unit, which the AOI22 alone drove past the
+       320 ps slew limit at SS.
    * - record bit 16
      - AO32 beside ``u_ctrl.rec_weight[0]``
      - D becomes (weight[0] AND stop) OR (frame_long AND NOT stop). The AO32
