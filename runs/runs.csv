@@ -27,3 +27,4 @@ flow-23,17e9715,sign-off at 0.8 ns,0.035,0.000,0.009,0,0,8129.7,47224,handshakes
 flow-24,1ecf96a,sign-off,0.028,0.000,0.012,0,0,8072.7,46603,make signoff --record from an empty build: SIGNOFF PASS at 1.0 GHz (+228 ps) and at 1.25 GHz (+27.8 ps) on one layout with every project check at both periods
 flow-25,856a4ac,release,0.028,0.000,0.012,0,0,8072.7,46603,make signoff with the release bars from an empty build at release-1.1: SIGNOFF PASS with both grades (30 passed each) and every project check; flow-24 reproduced exactly
 flow-26,9f13aec,sign-off,0.004,0.000,0.010,0,0,8179.4,47477,base with 44 spare groups (924 cells): make signoff --record from an empty build: SIGNOFF PASS at 1.0 GHz (+204 ps) and at 1.25 GHz (+3.9 ps) with every project check at both periods
+flow-27,8b080f8,sign-off,0.002,0.000,0.010,0,0,8179.4,47477,make signoff --record from an empty build: base and metal-only ECO (14 spares, 32 nets rerouted, 0 cells added or moved); SIGNOFF PASS with all four configurations and every project check but base-unchanged (since fixed)

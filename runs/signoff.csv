@@ -35,3 +35,39 @@ ldpc_dec_1g25,setup_slack_ns,0.003932
 ldpc_dec_1g25,synth_cells,40702
 ldpc_dec_1g25,timed_endpoints,50710
 ldpc_dec_1g25,wire_length_um,408243
+ldpc_dec_1g25_eco,bench_codeword_cycles,1034
+ldpc_dec_1g25_eco,bench_idle_end_ns,25038
+ldpc_dec_1g25_eco,bench_idle_start_ns,15732
+ldpc_dec_1g25_eco,bench_sustained_end_ns,26027
+ldpc_dec_1g25_eco,bench_sustained_start_ns,18582
+ldpc_dec_1g25_eco,cell_area_um2,8179.37
+ldpc_dec_1g25_eco,core_area_um2,28567.8
+ldpc_dec_1g25_eco,die_area_um2,29677.2
+ldpc_dec_1g25_eco,excepted_endpoints,328
+ldpc_dec_1g25_eco,exceptions,14
+ldpc_dec_1g25_eco,hold_slack_ns,0.009522
+ldpc_dec_1g25_eco,max_delays_ns,0.8
+ldpc_dec_1g25_eco,period_ns,0.8
+ldpc_dec_1g25_eco,power_mw,76.7398
+ldpc_dec_1g25_eco,setup_slack_ns,0.002494
+ldpc_dec_1g25_eco,synth_cells,41118
+ldpc_dec_1g25_eco,timed_endpoints,50718
+ldpc_dec_1g25_eco,wire_length_um,408638
+ldpc_dec_eco,bench_codeword_cycles,1034
+ldpc_dec_eco,bench_idle_end_ns,26309
+ldpc_dec_eco,bench_idle_start_ns,17003
+ldpc_dec_eco,bench_sustained_end_ns,29883
+ldpc_dec_eco,bench_sustained_start_ns,20577
+ldpc_dec_eco,cell_area_um2,8179.37
+ldpc_dec_eco,core_area_um2,28567.8
+ldpc_dec_eco,die_area_um2,29677.2
+ldpc_dec_eco,excepted_endpoints,328
+ldpc_dec_eco,exceptions,14
+ldpc_dec_eco,hold_slack_ns,0.009522
+ldpc_dec_eco,max_delays_ns,1
+ldpc_dec_eco,period_ns,1
+ldpc_dec_eco,power_mw,61.465
+ldpc_dec_eco,setup_slack_ns,0.202494
+ldpc_dec_eco,synth_cells,41118
+ldpc_dec_eco,timed_endpoints,50718
+ldpc_dec_eco,wire_length_um,408638
