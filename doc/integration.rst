@@ -13,6 +13,41 @@ The block's ports, registers and reset behaviour are given in the ldpc_dec
 interface specification.
 
 
+Release 1.2
+===========
+
+Release 1.2 is a metal-only ECO of a base layout that carries spare cells.
+For the top level it changes this:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Change
+   * - framing-error record
+     - bit 16 is 1 for a long frame (0x0000_0000_0001_0003), 0 for a short
+       one (0x0000_0000_0000_0003), as the interface specification gives
+   * - ITER after a core reset
+     - 0x0000_020F (16 iterations, abort window 2), where it was 0x0000_0207
+   * - LEF abstract, pin order, outline
+     - unchanged, equal byte for byte to the base's
+   * - timing models
+     - rebuilt. Read on the models, each port's slack is within 4.3 ps of
+       the base's at SS and 2.8 ps at FF (``s_axis_tdata[106]`` setup and
+       ``s_axis_tlast`` hold move most)
+   * - scan
+     - chain 3 holds 743 flip-flops, two more than before, so a pattern
+       takes 744 shift cycles
+   * - masks
+     - M1 to M7 and the vias V1 to V6 changed. Every base layer (wells,
+       diffusion, gates, local interconnect and contacts) is the base's, as
+       are M8, M9 and the vias between them.
+
+Software that reads a framing record must accept bit 16, and firmware that
+relied on ITER's old reset value of eight iterations must write ITER.
+
+
 Speed grades
 ============
 
@@ -36,21 +71,21 @@ quarter of it) and in power.
    * - plain constraints
      - ``ldpc_dec_MODE_CORNER.sdc``
      - ``ldpc_dec_1g25_MODE_CORNER.sdc``
-   * - setup slack, SS, func (run flow-24)
-     - +228 ps
-     - +27.8 ps
+   * - setup slack, SS, func (release 1.2, run flow-27)
+     - +202.5 ps
+     - +2.5 ps
    * - hold slack, FF
-     - +12.1 ps
-     - +12.1 ps
+     - +9.5 ps
+     - +9.5 ps
    * - workload power, TT (estimate)
      - 61.5 mW
-     - 76.8 mW
+     - 76.7 mW
    * - mean supply current a rail at 0.7 V (estimate)
      - about 88 mA
      - about 110 mA
-   * - block's drop, VDD and VSS, fed at its M9 pins (estimate)
-     - 0.56% and 0.62%
-     - 0.69% and 0.77%
+   * - block's drop on the worst rail, fed at its M9 pins (estimate)
+     - 0.62%
+     - 0.77%
 
 The timing models serve both grades, since their arcs do not depend on the
 period.
@@ -114,7 +149,7 @@ clock insertion at their corner. Read on the netlist with the SPEF, every
 port keeps exactly the slack that the block's own constraints give. The
 models' arcs count from the block's clock pins and hold the same insertion.
 
-.. list-table:: Mean clock arrival at the registers (ps), run flow-24
+.. list-table:: Mean clock arrival at the registers (ps), run flow-27
    :header-rows: 1
    :widths: 40 30 30
 
@@ -147,11 +182,11 @@ and SPEF the top must also derate the SRAM macros by 10% either way
 ``fakeram_256x64``), since the plain constraints name nothing inside the
 block.
 
-In run flow-24 the models gave port slacks within 6.1 ps (SS), 4.9 ps (TT)
-and 4.1 ps (FF) of the netlist, at both grades. They read hold up to 3.5 ps
-optimistic at FF on the read stream inputs. The narrowest hold at the ports
-is on the APB address at FF (+12.5 ps on the netlist), and hold at the ports
-is best judged on the netlist with SPEF. The wire bound of one core period on
+In run flow-27 the models gave port slacks within 6.1 ps (SS), 4.7 ps (TT)
+and 3.9 ps (FF) of the netlist, at both grades. They read hold up to 3.4 ps
+optimistic at FF on the read stream inputs. The narrowest functional hold at
+the ports is on ``scan_in[16]`` at FF (+10.9 ps on the netlist), and hold at
+the ports is best judged on the netlist with SPEF. The wire bound of one core period on
 ``rst_n`` and ``apb_rst_n`` reads looser in the models than on the netlist. ``make handoff`` holds every port of each
 build to the block's own constraints, on the netlist within 0.01 ps and on
 the functional models within 12 ps, the resets and unread inputs aside.
@@ -278,8 +313,8 @@ cells and counting both grids. It is split as follows.
    * - total
      - at most 3%
 
-Fed at its M9 pins, the block dropped 0.56% on ``VDD`` and 0.62% on ``VSS``
-at 1.0 GHz and 0.69% and 0.77% at 1.25 GHz in run flow-24, within its 1% at
+Fed at its M9 pins, the block dropped 0.50% on ``VDD`` and 0.62% on ``VSS``
+at 1.0 GHz and 0.63% and 0.77% at 1.25 GHz in run flow-27, within its 1% at
 both grades, so the controller's grid keeps its 2% at the grade's current of
 about 110 mA a rail. The figures are estimates, with 3.5 mW assumed for each
 fakeram_256x128 and 2 mW for the fakeram_256x64 at 1.0 GHz, and 4.4 and
@@ -368,8 +403,9 @@ load or unload takes as many shift cycles as the longest chain.
 Figures
 =======
 
-The figures below come from ``make signoff`` of run flow-24, at the layout
-signed off at both grades. Power is taken at TT with the activity of the
+The figures below come from ``make signoff`` of run flow-27, at the ECO
+layout of release 1.2 signed off at both grades, the idle power from
+``scripts/power_idle.sh`` on the same layout. Power is taken at TT with the activity of the
 routed netlist, on the testbench's sustained workload and on its idle run
 (enabled, no frame).
 
@@ -387,7 +423,7 @@ routed netlist, on the testbench's sustained workload and on its idle run
      - 192.73 x 148.23 um
      - the same
    * - placed cells, cell area
-     - 46,603, 8,073 um\ :sup:`2`
+     - 47,477, 8,179 um\ :sup:`2`, with 924 spare and tie cells
      - the same
    * - SRAM macros
      - 6, 7,725 um\ :sup:`2`
@@ -396,22 +432,22 @@ routed netlist, on the testbench's sustained workload and on its idle run
      - 452, with 95.5% of the flip-flops behind them
      - the same
    * - power on the workload (estimate)
-     - 61.5 mW, of which 36.6 mW in the SRAM macros and 7.8 mW in the
+     - 61.5 mW, of which 36.6 mW in the SRAM macros and 7.7 mW in the
        clock network
-     - 76.8 mW, of which 45.7 mW in the SRAM macros and 9.7 mW in the
+     - 76.7 mW, of which 45.7 mW in the SRAM macros and 9.6 mW in the
        clock network
    * - power while idle (estimate)
-     - 39.9 mW, of which 36.4 mW in the SRAM macros
-     - 49.7 mW, of which 45.4 mW in the SRAM macros
+     - 39.8 mW, of which 36.4 mW in the SRAM macros
+     - 49.6 mW, of which 45.4 mW in the SRAM macros
    * - leakage at TT (estimate)
      - 0.85 mW
      - 0.85 mW
    * - setup slack, SS, func
-     - +228 ps
-     - +27.8 ps
+     - +202.5 ps
+     - +2.5 ps
    * - hold slack, FF
-     - +12.1 ps
-     - +12.1 ps
+     - +9.5 ps
+     - +9.5 ps
    * - scan shift cycles a pattern
-     - 743 (longest chain 742 flip-flops)
+     - 744 (longest chain 743 flip-flops)
      - the same
