@@ -1075,9 +1075,9 @@ leave such cells out.
 
 The base layout (run flow-26) has 44 groups, 924 cells (836 spares and 88
 tie cells) in 107.1 um\ :sup:`2`, 1.3% of its standard-cell area and 1.8% of
-the planned 50,000 placed cells. They raise the placed utilization by 0.4
-points. The starting utilization in the fixed outline, which is measured
-before the spares go in, stays 51.9%.
+the planned 50,000 placed cells. The starting utilization in the fixed
+outline, measured on the floorplan before the spares go in, is 51.9%, and
+52.3% with their area added. Routed, the base stands at 55.7%.
 
 .. list-table:: Spare groups by unit region in the base layout
    :header-rows: 1
