@@ -33,8 +33,8 @@ the hand-off views in [views/](views/), and the runs that decided something in
 
 | Release | Commit | Layout | Signed off in |
 |---|---|---|---|
-| 1.2 | to be named after its release run | metal-only ECO of the base, new function | flow-27 (record) |
-| 1.2 base | 9f13aec | release 1.1's function with 44 spare groups | flow-26 (record), again in flow-27 |
+| 1.2 | b5465bd | metal-only ECO of the base, new function | flow-28 (release bars), flow-27 (record) |
+| 1.2 base | 9f13aec | release 1.1's function with 44 spare groups | flow-26 (record), again in flow-27 and flow-28 |
 | 1.1 | 856a4ac | one layout for 1.0 and 1.25 GHz | flow-25 (release bars), flow-24 (record) |
 | 1.0 | 9fcbeb8 | 1.0 GHz | flow-20 (release bars) |
 
@@ -48,14 +48,15 @@ on both layouts.
 
 ## Status
 
-The figures below are those of release 1.2's ECO layout from `make signoff
-SIGNOFF_FLAGS=--record` at commit 8b080f8 (run flow-27), which rebuilt the base and the ECO
-from an empty build folder and gave **SIGNOFF PASS** with all four configurations: the
-base's (`signoff/ldpc_dec.toml` at 1.0 ns and `signoff/ldpc_dec_1g25.toml` at 0.8 ns) and the
-release's (`signoff/ldpc_dec_eco.toml` and `signoff/ldpc_dec_1g25_eco.toml`), with every
-project script passing on both layouts at both periods but `make base-unchanged`, whose
-scope has since been corrected. The run under the release bars at the release commit is
-still open. The base's own figures are in run flow-26, and both layouts are compared in
+Release 1.2 is commit b5465bd. There `make signoff SIGNOFF_FLAGS=--release` rebuilt the base and
+the ECO from an empty build folder and gave **SIGNOFF PASS** under the release bars with all
+four configurations: the base's (`signoff/ldpc_dec.toml` at 1.0 ns and
+`signoff/ldpc_dec_1g25.toml` at 0.8 ns) and the release's (`signoff/ldpc_dec_eco.toml` and
+`signoff/ldpc_dec_1g25_eco.toml`), with every project script passing on both layouts at both
+periods (run flow-28 in [runs/runs.csv](runs/runs.csv)). The figures below are those of the
+ECO layout from `make signoff SIGNOFF_FLAGS=--record` at commit 8b080f8 (run flow-27), which
+the release run reproduced exactly. Later commits change only documents
+and run records. The base's own figures are in run flow-26, and both layouts are compared in
 the runs and the release notes.
 
 | Target | Limit, 1.0 GHz | Measured, 1.0 GHz | Limit, 1.25 GHz | Measured, 1.25 GHz |
