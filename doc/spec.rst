@@ -1913,6 +1913,254 @@ patched bench, and ``[frozen]``, which held the base layers, pins, pin order
 and outline of the base's routed database. The base kept its own two
 configurations.
 
+Compact derivative
+==================
+
+``ldpc_dec_compact`` is the same design in a shorter outline. It has the
+RTL, the synthesized netlist and the function of the full outline, the same
+width and south edge, and every pin at the x position it has there, so the
+abutment with the channel data path is unchanged. The core is only as high as
+60% starting utilization needs, which gives about 13% of each decoder's area
+back to the controller's top level. The derivative is signed off at 1.0 GHz.
+The 1.25 GHz grade stays on the full outline, which is built and signed off
+unchanged beside it.
+
+Both layouts come from one flow. Each layout's settings give its outline,
+strap pitches and placement density, and each builds in its own folder
+(``build/flow`` and ``build/compact``), so a change to one does not rebuild
+the other. The scripts find the macros, pins and rows by query and derive
+every position from the die, the core and the macros.
+
+Outline
+-------
+
+The netlist gives 7,073.9 um\ :sup:`2` of standard cells after scan swap and
+7,724.6 um\ :sup:`2` of macros, 14,798.5 um\ :sup:`2` in all. At the full
+outline's core width of 192.726 um (3,569 sites), 60% needs a core 127.98 um
+high, exactly 474 rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Full outline
+     - Compact derivative
+   * - Core
+     - 3,569 sites x 549 rows, 192.726 x 148.23 um, from (1.08, 2.97) um
+     - 3,569 sites x 474 rows, 192.726 x 127.98 um, from (1.08, 1.62) um
+   * - Die
+     - 194.886 x 152.28 um, 29,677 um\ :sup:`2`
+     - 194.886 x 130.68 um, 25,468 um\ :sup:`2`
+   * - Margins
+     - 1.08 um west, east and north, 2.97 um (11 rows) south
+     - 1.08 um west, east and north, 1.62 um (6 rows) south
+   * - Starting utilization
+     - 51.8%
+     - 60.0%
+   * - Core aspect
+     - 1.300
+     - 1.506
+
+The south margin is chosen, as in the full outline, so that the macros' pins
+lie on the M4 track grid (0.048 um pitch from 0.012 um). The macros stand
+flush with the core's north edge, so their lower edge is at the core top less
+84 um. The full outline's core top of 151.2 um is a whole number of M4
+pitches, and with 474 rows only a south margin of 6 rows (core top 129.6 um)
+keeps it so within the die area of 25,800 um\ :sup:`2`. The project's
+utilization check holds each layout to its own starting figure, 52% for the
+full outline and 60% for the derivative, within four points, and fails on any
+outline other than the layout's settings.
+
+Macro row and channels
+----------------------
+
+The row stays on the north edge with the pairs, order, orientation and x
+positions of the full outline. The north pins must keep their x positions and
+stand in the channels, never over a macro, and their positions are where the
+row's channels are. A row on the south edge would put 84 um macros between
+the 328 stream pins and their logic. Changing the pairs would move the
+channels away from the pins. The derivative therefore keeps the three
+channels of the full outline, 30.78, 30.78 and 30.85 um between the pin edges
+of each pair, with the 2 um halo, and only the band below the row shrinks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Region
+     - Full outline
+     - Compact derivative
+   * - Band below the row and halo (rows)
+     - 62.2 um
+     - 42.0 um
+   * - Channel rows, each of three
+     - 26.8 x 84 um
+     - 26.8 x 84 um
+   * - Free core area for cells (no halos)
+     - about 20,300 um\ :sup:`2`
+     - about 16,400 um\ :sup:`2`
+   * - Cells after routing in that area
+     - 40%
+     - 49%
+
+The routing demand of the loop was estimated from the full outline's global
+route (run flow-31), by counting the route guides that cross vertical cuts
+through the band on the horizontal layers M2, M4 and M6. The register file,
+the rotators and the flip popcounts sit in the centre of the band under the
+flag pair, and the busiest cut is at x = 105 um, the mouth of the middle
+channel between ``u_flag0`` and ``u_flag1``.
+
+.. list-table:: Horizontal tracks across the busiest cuts
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Cut
+     - Demand, full outline
+     - Tracks, full outline
+     - Tracks, derivative
+   * - Band, x = 105 um (M2, M4, M6)
+     - 2,577
+     - 3,997
+     - 2,697
+   * - Above the band, x = 105 um (channel, M2, M4, M6)
+     - 2,719
+     - 5,525
+     - 5,525
+   * - Band, x = 75 um, under ``u_flag0``
+     - 2,343
+     - 3,997
+     - 2,697
+   * - Over the macro, x = 75 um (M6 only)
+     - 136
+     - 1,312
+     - 1,312
+
+Track counts are whole pitches. The power rails and straps and the global
+router's reserve take 26 to 32% of them, by layer, on the full outline. The eight 128-bit
+rotators alone need about 254 tracks each across any cut through their
+middle (the crossing wires of seven levels, twice the shift of each level,
+with the wrap), about 2,000 for all eight, and the register file's read and
+write words add about 1,024 more where the banks are spread along the band. With
+the same demand, the derivative's band would be full at 96% of its whole
+pitches. The demand must therefore leave the band for the layers and regions
+above it: the middle channel, whose M2 and M4 carry the flip pipeline's
+upper part as in the full outline, and M6 over the macros, which the full
+outline uses for 10 to 30% only. The flow's global route shows whether the
+placement does this. The derivative's layout is judged at global route, and
+detailed routing starts only with no overflow left. If the band overflows,
+the remedies in order are a lower placement density in the band, which lets
+the placer take the channels' rows, and placement blockages at the channels'
+mouths, as seen where soft blockages cured the same overflow on another
+block.
+
+The vertical layers M3, M5 and M7 carry 40 to 60% of their pitches across the
+band at mid-height in the full outline, and the channels 20 to 50% at the
+macros' lower edge. Their demand shortens with the band.
+
+The loop stays in the centre of the band and the middle channel, between the
+page buffers in the west pair, which the syndrome pass reads, and the output
+buffer and table in the east pair. The flag pair above it is read and written
+by the flip pipeline every column. The loader stays in the south-west below
+the read-stream pins (x from 3 to 79 um), the streamer in the south-east below
+the corrected-data and status pins (x from 79 to 192 um). These pins keep
+their places, so their logic sits in the lower part of the band, 42 um below
+the macros instead of 62 um, and the output buffer's data reach the pins over
+a shorter distance.
+
+Power grid
+----------
+
+The grid is that of the full outline, re-derived for the height. The M9
+straps stay ten vertical pairs at a 20 um pitch, since the width is the same.
+The M8 straps are horizontal pairs at a 20 um pitch from 2.4 um above the
+core's lower edge, so the derivative's 127.98 um core takes seven pairs
+instead of eight. The grid script places them from the core found in the
+database and reports the pairs that it finds on each layer. The macros join
+from their M4 supply bars through the core's M5 straps, as before. The static
+drop is checked with the same macro power (19.5 mW) against the block's share
+of 1% of the 3% limit. With the same current, one M8 pair fewer and M9 straps
+14% shorter, the drop is expected about as on the full outline (0.61% VDD,
+0.76% VSS at 1.0 GHz, estimates).
+
+Clock, gates and spares
+-----------------------
+
+The macros are clocked early as in the full outline, each through its clock
+gate placed beside the macro's clock pin, with the early tap moved up by the
+gate's delay. These steps find the macros' clock pins by query, so they serve
+both layouts unchanged. The clock tree uses the same settings, and the stage
+table of the routed derivative must keep the loop's stage spread within
+150 ps, with each stage's worst slack reported.
+
+The spare array is inserted by the same lattice rule on the derivative's own
+placement, so its count follows the placement. The count is given in the
+derivative's release notes.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Figure
+     - Full outline (flow-30)
+     - Derivative target
+     - Judged by
+   * - Die area
+     - 29,677 um\ :sup:`2`
+     - at most 25,800 um\ :sup:`2`
+     - sign-off goal
+   * - Starting utilization
+     - 51.8%
+     - 60%
+     - project utilization check
+   * - Setup at SS with OCV, 1.0 GHz, func and shift
+     - +249.0 / +661.5 ps
+     - at least 0
+     - sign-off
+   * - Hold at FF
+     - +12.1 ps
+     - at least 0
+     - sign-off
+   * - Workload power, 1.0 GHz (estimate)
+     - 56.30 mW
+     - at most 58.5 mW
+     - sign-off goal
+   * - Idle power, 1.0 GHz (estimate)
+     - 23.03 mW
+     - at most 25 mW
+     - ``scripts/power_idle.sh``
+   * - Cell area, spares included
+     - 8,072.8 um\ :sup:`2`
+     - at most 8,180 um\ :sup:`2`
+     - sign-off goal
+   * - Loop stage spread, routed
+     - 109.0 ps
+     - at most 150 ps
+     - stage table
+   * - IR drop, worst rail (estimate)
+     - 0.61%
+     - within 1%
+     - sign-off and the project's drop estimate
+   * - Pins
+     - release 1.3's LEF and pin order
+     - south pins equal in x, layer and width, north pins equal in x and
+       layer, pin order file equal
+     - pin comparison
+
+Every other target of this specification holds on the derivative: the port
+budgets, scan shift and full scan, the gated share, SLVT at most 25%, fanout
+at most 24, 1,034 cycles, signals on M1 to M7 with M8 and M9 for power, no
+router violations, and DRC and LVS as on the full outline.
+
+A project check compares the derivative's LEF abstract with the full
+outline's pin by pin: each south pin must have the same x position, layer and
+width, each north pin the same x position and layer, and both edges the same
+pins in the same order. It must fail on a single moved pin.
+
+
 Implementation status
 =====================
 
