@@ -1,7 +1,22 @@
 DESIGN := ldpc_dec
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# layouts: the full outline, and the compact derivative from the same netlist
+LAYOUT ?= full
+ifeq ($(LAYOUT),full)
 BUILD := build/flow
+FLOW_CONFIG := flow/config.mk
+LAYOUT_SUFFIX :=
+else ifeq ($(LAYOUT),compact)
+BUILD := build/compact
+FLOW_CONFIG := flow/compact.mk
+LAYOUT_SUFFIX := _compact
+else
+$(error LAYOUT is full or compact, not $(LAYOUT))
+endif
+SYNTH_RESULTS := build/flow/results
+SYNTH_REPORTS := build/flow/reports/synth
 RESULTS := $(BUILD)/results
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
@@ -9,14 +24,15 @@ KEYS := $(BUILD)/keys
 
 # The layout closes at the core period of the 1.25 GHz grade, and both grades' sign-off configurations
 # judge it. The constraints read the period from CORE_PERIOD_PS, and the checks run once at each.
-CORE_PERIOD_PS ?= 800
+CORE_PERIOD_PS ?= $(if $(filter compact,$(LAYOUT)),1000,800)
 export CORE_PERIOD_PS
-GRADES := ldpc_dec ldpc_dec_1g25
+GRADES := $(if $(filter compact,$(LAYOUT)),ldpc_dec_compact,ldpc_dec ldpc_dec_1g25)
 grade_period = $(if $(filter ldpc_dec_1g25,$(1)),800,1000)
 
-# eight threads, pinned
-THREADS := 8
-CPUS ?= 0-7
+# Pinned threads: runs repeat exactly at a fixed count. The full outline takes eight, the derivative
+# seven, so both flows fit side by side on fifteen cores.
+THREADS := $(if $(filter compact,$(LAYOUT)),7,8)
+CPUS ?= $(if $(filter compact,$(LAYOUT)),8-14,0-7)
 PIN := taskset -c $(CPUS)
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -35,6 +51,8 @@ EQUIV_LIBS := $(LVT_SS_LIBS) $(subst LVT,SLVT,$(LVT_SS_LIBS)) $(MACRO_LIBS)
 include tools/flow.mk
 
 # measurement checks, on the flow's own cores
+CHECK_ROOT := build/checks$(LAYOUT_SUFFIX)
+SIM_DIR := build/sim$(LAYOUT_SUFFIX)
 CHECK_CPUS := $(CPUS)
 CHECK_THREADS := $(THREADS)
 include scripts/checks.mk
@@ -43,7 +61,7 @@ include tests/mutants.mk
 include tests/equiv.mk
 
 ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(CURDIR)/$(BUILD) \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(CURDIR)/$(BUILD) \
   RESULTS_DIR=$(CURDIR)/$(RESULTS) REPORTS_DIR=$(CURDIR)/$(REPORTS) LOG_DIR=$(CURDIR)/$(LOGS) \
   OBJECTS_DIR=$(CURDIR)/$(BUILD)/objects NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 
@@ -53,15 +71,20 @@ all: place report ir picture
 # stage keys
 # A key holds the hash of its stage's inputs and of the key before it, and is rewritten only when
 # that changes, so a stage is redone when the content of its inputs changes, not their dates.
+# Both layouts' makes may test the netlist's key at once, so each writes its own scratch file.
 define key
 $(KEYS)/$(1).key: $(2) FORCE
 	@mkdir -p $(KEYS)
-	@cat $(2) | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stage $(1): inputs changed"; fi
+	@scratch=$$@.$$$$$$$$; cat $(2) | sha256sum > $$$$scratch; \
+	  if cmp -s $$$$scratch $$@; then rm $$$$scratch; else mv $$$$scratch $$@; echo "stage $(1): inputs changed"; fi
 endef
 
+ifeq ($(LAYOUT),full)
 $(eval $(call key,synth,$(RTL_FILES) design.json $(wildcard constraints/*.sdc) tools/synth.tcl tools/flow.mk))
-$(eval $(call key,2_1,$(KEYS)/synth.key flow/config.mk flow/rc.tcl flow/outline.tcl flow/pins.tcl flow/macro_row.tcl flow/scan_swap.tcl))
+else
+$(eval $(call key,synth,$(SYNTH_RESULTS)/1_synth.v))
+endif
+$(eval $(call key,2_1,$(KEYS)/synth.key flow/config.mk $(FLOW_CONFIG) flow/rc.tcl flow/outline.tcl flow/pins.tcl flow/macro_row.tcl flow/scan_swap.tcl))
 $(eval $(call key,2_2,$(KEYS)/2_1.key flow/macros.tcl flow/macro_row.tcl))
 $(eval $(call key,2_3,$(KEYS)/2_2.key flow/taps.tcl))
 $(eval $(call key,2_4,$(KEYS)/2_3.key flow/pdn.tcl))
@@ -79,11 +102,21 @@ $(eval $(call key,eco,$(KEYS)/6_1.key flow/eco.tcl))
 # synthesis
 synth: $(RESULTS)/1_synth.odb
 
+ifeq ($(LAYOUT),full)
 $(RESULTS)/1_synth.v: $(KEYS)/synth.key
 	@mkdir -p $(RESULTS) $(REPORTS)/synth
 	rm -rf $(REPORTS)/synth/stages
 	$(call run_synthesis,$(REPORTS)/synth)
 	cp $(REPORTS)/synth/1_synth.v $@
+else
+# the derivative takes the full outline's netlist, which the full outline's make brings up to date first
+$(SYNTH_RESULTS)/1_synth.v: FORCE
+	@$(MAKE) --no-print-directory LAYOUT=full $@
+
+$(RESULTS)/1_synth.v: $(KEYS)/synth.key
+	@mkdir -p $(RESULTS) $(REPORTS)
+	cp $(SYNTH_RESULTS)/1_synth.v $@
+endif
 
 $(RESULTS)/1_synth.odb: $(RESULTS)/1_synth.v
 	cp $(RESULTS)/1_synth.v $(RESULTS)/1_2_yosys.v
@@ -176,21 +209,27 @@ layout-picture: $(PICTURE_DEF) scripts/layout_picture.py
 	  $(PIN) klayout -zz -r scripts/layout_picture.py > $(LOGS)/layout_picture.log 2>&1 || (cat $(LOGS)/layout_picture.log; false)
 	@ls -l doc/images/$(DESIGN)_layout.png
 
-# Full sign-off from a clean build: the flow through its ECO stage's stream, the hand-off views,
-# Full sign-off from a clean build: the flow through its ECO stage's stream, the hand-off views,
-# sign-off with both grades' configurations, the project's checks at both periods, the scan and
-# four-state simulations and the idle power of both grades. Every step runs and the target fails if
-# any failed. The steps after the flow run side by side on their own cores, each with its log in
-# build/signoff_logs: the idle power from the start, sign-off once the views exist, since it compares
-# them with the committed ones. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv,
-# and --release adds the release's bars.
+# Full sign-off from a clean build, both layouts from the one netlist. The two flows run side by side
+# through their ECO stage's stream, the full outline on eight cores and the derivative on seven.
+# Then, one layout after the other, the hand-off views, sign-off with each of the layout's
+# configurations, the project's checks at each of its periods, the scan simulation and the idle
+# power, with the four-state simulation of the netlist once. Every step runs and the target fails if
+# any failed. Each step has its log in build/signoff_logs. SIGNOFF_FLAGS=--record writes the runs'
+# figures to runs/signoff.csv, and --release adds the release's bars.
 SIGNOFF_LOGS := build/signoff_logs
 signoff_lane = ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1 && echo "signoff: $(1) passed" || (echo "signoff: $(1) failed, see $(SIGNOFF_LOGS)/$(1).log"; exit 1)
+COMPACT_RESULTS := build/compact/results
 
 signoff:
-	rm -rf $(BUILD) build/handoff build/signoff_full build/checks $(SIGNOFF_LOGS)
-	$(MAKE) eco
+	rm -rf build/flow build/compact build/handoff build/handoff_compact build/signoff_full build/checks \
+	  build/checks_compact $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
+	$(call signoff_lane,synth,$(MAKE) synth)
+	status=0; \
+	$(call signoff_lane,flow,$(MAKE) eco) & flow_full=$$!; \
+	$(call signoff_lane,flow_compact,$(MAKE) eco LAYOUT=compact) & flow_compact=$$!; \
+	wait $$flow_full || status=1; wait $$flow_compact || status=1; \
+	exit $$status
 	status=0; \
 	$(call signoff_lane,power_idle_$(DESIGN),$(MAKE) power-idle-grade GRADE=$(DESIGN) CPUS=8-10 THREADS=3) & idle_1=$$!; \
 	$(call signoff_lane,power_idle_$(DESIGN)_1g25,$(MAKE) power-idle-grade GRADE=$(DESIGN)_1g25 CPUS=11-13 THREADS=3) & idle_2=$$!; \
@@ -201,6 +240,12 @@ signoff:
 	$(call signoff_lane,scan_sim,$(MAKE) scan-sim SCAN_NETLIST=$(RESULTS)/final.v) || status=1; \
 	$(call signoff_lane,xprop_sim,$(MAKE) xprop-sim) || status=1; \
 	for job in $$idle_1 $$idle_2 $$grade_1 $$grade_2; do wait $$job || status=1; done; \
+	$(call signoff_lane,power_idle_$(DESIGN)_compact,$(MAKE) power-idle-grade LAYOUT=compact GRADE=$(DESIGN)_compact CPUS=8-10 THREADS=3) & idle_3=$$!; \
+	$(call signoff_lane,handoff_compact,$(MAKE) handoff LAYOUT=compact CPUS=4-7 THREADS=4) || status=1; \
+	$(call signoff_lane,$(DESIGN)_compact,taskset -c 0-3 signoff run signoff/$(DESIGN)_compact.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff_full/$(DESIGN)_compact) & grade_3=$$!; \
+	$(call signoff_lane,checks_compact,$(MAKE) -k checks LAYOUT=compact CPUS=11-14 THREADS=4 CORE_PERIOD_PS=1000 CHECK_DB=$(COMPACT_RESULTS)/final.odb TREE_DB=$(COMPACT_RESULTS)/final.odb) || status=1; \
+	$(call signoff_lane,scan_sim_compact,$(MAKE) scan-sim LAYOUT=compact SCAN_NETLIST=$(COMPACT_RESULTS)/final.v SIM_PIN="taskset -c 11-14") || status=1; \
+	for job in $$idle_3 $$grade_3; do wait $$job || status=1; done; \
 	exit $$status
 
 # idle power of one grade or both on the flow's results, each against its limit (25 mW at 1.0 GHz
@@ -221,14 +266,14 @@ power-idle-grade:
 # The flow extracts one RC corner, so one SPEF goes with every timing corner. The timing models are
 # written from the functional constraints, and the constraints are resolved to plain SDC for each
 # mode and corner, since their port budgets count from the block's own clock arrival.
-HANDOFF ?= build/handoff
+HANDOFF ?= build/handoff$(LAYOUT_SUFFIX)
 HANDOFF_RESULTS ?= $(RESULTS)
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_TEST = $(HANDOFF)/test
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_JOBS := 3
-HANDOFF_GRADES := $(DESIGN) $(DESIGN)_1g25
+HANDOFF_GRADES := $(if $(filter compact,$(LAYOUT)),$(DESIGN),$(DESIGN) $(DESIGN)_1g25)
 HANDOFF_SDCS = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(grade)_$(mode)_$(corner).sdc)))
 handoff_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 handoff_libs = $(subst _SS_,_$(call handoff_upper,$(1))_,$(FLOW_LIBS))
@@ -248,7 +293,8 @@ handoff: $(HANDOFF_RESULTS)/final.gds
 	cp $(HANDOFF_RESULTS)/final.gds $(HANDOFF)/$(DESIGN).gds
 	cp $(HANDOFF_RESULTS)/final.v $(HANDOFF)/$(DESIGN).v
 	cp $(HANDOFF_RESULTS)/final.spef $(HANDOFF)/$(DESIGN).spef
-	RESULTS_DIR=$(HANDOFF_RESULTS) HANDOFF_DIR=$(HANDOFF_WORK) $(call run_pnr,flow/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
+	ABSTRACT_DB=$(HANDOFF_RESULTS)/final.odb ABSTRACT_LEF=$(HANDOFF_WORK)/$(DESIGN).lef \
+	  $(call run_pnr,flow/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
 	python3 scripts/handoff_views.py lef $(HANDOFF_WORK)/$(DESIGN).lef $(HANDOFF_RESULTS)/final.def $(HANDOFF)/$(DESIGN).lef
 	$(foreach corner,$(HANDOFF_CORNERS), \
 	  RESULTS_DIR=$(HANDOFF_RESULTS) HANDOFF_DIR=$(HANDOFF_WORK) VIEW_SDC=constraints/$(DESIGN)_func.sdc VIEW_CORNER=$(corner) \
@@ -261,10 +307,12 @@ handoff: $(HANDOFF_RESULTS)/final.gds
 	python3 scripts/handoff_views.py wrapper $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF_WORK)/$(DESIGN)_wrap.v
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(HANDOFF_SDCS)
 	$(MAKE) --no-print-directory handoff-check
+	$(if $(filter compact,$(LAYOUT)),$(MAKE) --no-print-directory pin-compare PIN_COMPARE_LEF=$(HANDOFF)/$(DESIGN).lef \
+	  PIN_COMPARE_ORDER=$(HANDOFF)/$(DESIGN)_pins.csv)
 	ls -l $(HANDOFF)
 
 # the release's copies of the abstract, the timing models and the pin order
-VIEWS ?= views
+VIEWS ?= views$(if $(filter compact,$(LAYOUT)),/compact)
 views: $(HANDOFF)/$(DESIGN).lef
 	mkdir -p $(VIEWS)
 	cp $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) \
@@ -292,6 +340,38 @@ handoff-check:
 	python3 scripts/check_handoff.py liberty $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
 	python3 scripts/check_handoff.py lef $(HANDOFF)/$(DESIGN).lef $(HANDOFF_RESULTS)/final.def
 	python3 scripts/check_handoff.py pins $(HANDOFF)/$(DESIGN)_pins.csv
+
+# The derivative's pins against release 1.3's views: its LEF abstract, of the floorplan while
+# working and of the routed block in the hand-off, and its pin order file, which must be equal.
+PIN_COMPARE_FULL := views/ldpc_dec.lef
+PIN_COMPARE_LEF ?= $(BUILD)/abstract/2_floorplan.lef
+PIN_COMPARE_ORDER ?=
+PIN_COMPARE_TEST := $(BUILD)/abstract/test
+.PHONY: pin-compare pin-compare-test
+
+$(BUILD)/abstract/2_floorplan.lef: $(RESULTS)/2_floorplan.odb flow/abstract.tcl
+	@mkdir -p $(@D)
+	ABSTRACT_DB=$< ABSTRACT_LEF=$@ $(call run_pnr,flow/abstract.tcl,$(@D)/2_floorplan.log)
+
+pin-compare: $(PIN_COMPARE_LEF)
+	python3 scripts/compare_pins.py $(PIN_COMPARE_FULL) $(PIN_COMPARE_LEF)
+	$(if $(PIN_COMPARE_ORDER),cmp views/ldpc_dec_pins.csv $(PIN_COMPARE_ORDER) && echo "pin-compare: $(PIN_COMPARE_ORDER) equals views/ldpc_dec_pins.csv")
+
+# the comparison must fail on one south pin moved by a track and one north pin moved to another layer
+pin-compare-test: $(PIN_COMPARE_LEF)
+	@mkdir -p $(PIN_COMPARE_TEST)
+	awk '/PIN s_axis_tdata\[5\]$$/ { moved = 1 } moved && $$1 == "RECT" { $$2 += 0.048; $$4 += 0.048; moved = 0 } { print }' \
+	  $(PIN_COMPARE_LEF) > $(PIN_COMPARE_TEST)/moved.lef
+	-python3 scripts/compare_pins.py $(PIN_COMPARE_FULL) $(PIN_COMPARE_TEST)/moved.lef > $(PIN_COMPARE_TEST)/moved.log 2>&1
+	@grep "^fault\|^compare_pins" $(PIN_COMPARE_TEST)/moved.log
+	@grep -q "^fault: south pin s_axis_tdata.5. is at x = " $(PIN_COMPARE_TEST)/moved.log
+	@grep -q "^compare_pins: failed, 1 faults" $(PIN_COMPARE_TEST)/moved.log
+	awk '/PIN apb_clk$$/ { moved = 1 } moved && $$1 == "LAYER" { $$2 = "M7"; moved = 0 } { print }' \
+	  $(PIN_COMPARE_LEF) > $(PIN_COMPARE_TEST)/layer.lef
+	-python3 scripts/compare_pins.py $(PIN_COMPARE_FULL) $(PIN_COMPARE_TEST)/layer.lef > $(PIN_COMPARE_TEST)/layer.log 2>&1
+	@grep -q "^fault: north pin apb_clk is on M7, not M5" $(PIN_COMPARE_TEST)/layer.log
+	@grep -q "^compare_pins: failed, 1 faults" $(PIN_COMPARE_TEST)/layer.log
+	@echo "pin-compare-test: the moved south pin and the north pin on another layer were both found"
 
 # each check of the views must reject a planted fault: a fast model that is the slow one, a model
 # without its APB arcs, the abstract with its top layer blocked or a supply pin emptied, two stream
@@ -375,12 +455,12 @@ check-flow: $(RESULTS)/3_place.odb
 	@echo "check-flow: passed"
 
 check-floorplan: $(RESULTS)/3_place.def
-	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(RESULTS)/3_place.def FLOW_CONFIG=flow/config.mk \
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(RESULTS)/3_place.def FLOW_CONFIG=$(FLOW_CONFIG) \
 	  $(PIN) openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # the check must reject a placed design with known faults
 check-floorplan-test: $(RESULTS)/3_place.def
-	-PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(RESULTS)/3_place.def FLOW_CONFIG=flow/config.mk \
+	-PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(RESULTS)/3_place.def FLOW_CONFIG=$(FLOW_CONFIG) \
 	  EDIT=tests/cases/floorplan_faults.tcl $(PIN) openroad -exit -no_splash scripts/check_floorplan.tcl \
 	  > $(LOGS)/check_floorplan_test.log 2>&1
 	@grep "^fault:" $(LOGS)/check_floorplan_test.log || true
@@ -393,15 +473,24 @@ check-floorplan-test: $(RESULTS)/3_place.def
 	@echo "check-floorplan-test: each planted fault was found"
 
 equiv: $(RESULTS)/3_place.def
-	$(call run_equiv,$(CURDIR)/$(BUILD)/equiv,$(RESULTS)/3_place.v,$(REPORTS)/synth/stages)
+	$(call run_equiv,$(CURDIR)/$(BUILD)/equiv,$(RESULTS)/3_place.v,$(SYNTH_REPORTS)/stages)
 
 ci-flow: place check-flow equiv check-floorplan
+
+# the derivative through placement: its floorplan and utilization checks, the pin comparison with
+# release 1.3's views and its planted faults, and sign-off's early checks
+COMPACT_MAKE = $(MAKE) --no-print-directory LAYOUT=compact
+.PHONY: ci-compact
+ci-compact:
+	$(COMPACT_MAKE) place
+	$(COMPACT_MAKE) -k pin-compare pin-compare-test check-floorplan utilization CHECK_DB=$(COMPACT_RESULTS)/3_place.odb
+	$(COMPACT_MAKE) ci-early
 
 # continuous integration: the model's checks, sign-off's function checks, the flow through placement
 # with its own checks, sign-off's early checks on the placed design, the simulations of the placed
 # netlist and the planted-fault tests of the project's own checks; every step runs, with its log in
 # build/ci, and the last line counts them
-CI_STEPS := model-check grade-design ci-function ci-flow ci-early check-floorplan-test \
+CI_STEPS := model-check grade-design ci-function ci-flow ci-early check-floorplan-test ci-compact \
   utilization utilization-test gated-share gated-share-test gate-enables gate-enables-test scan-sim scan-sim-test \
   xprop-sim xprop-sim-test gating-sim gating-sim-test mutant-proof mutant-proof-test rtl-equiv rtl-equiv-test
 
@@ -433,7 +522,7 @@ ci-early: $(RESULTS)/3_place.def
 # step that reads its results, and the rest. A step that reads the flow's results must be listed in
 # CI_FLOW_STEPS, or it would start a second flow in the same folder.
 CI_PROOF_STEPS := rtl-equiv-test rtl-equiv mutant-proof mutant-proof-test
-CI_FLOW_STEPS := ci-flow ci-early check-floorplan-test utilization utilization-test gated-share gated-share-test \
+CI_FLOW_STEPS := ci-flow ci-early check-floorplan-test ci-compact utilization utilization-test gated-share gated-share-test \
   gate-enables gate-enables-test scan-sim scan-sim-test xprop-sim
 
 ci:

@@ -1,3 +1,3 @@
-# abstract of the routed block
-read_db $::env(RESULTS_DIR)/final.odb
-write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_DIR)/ldpc_dec.lef
+# abstract of the block
+read_db $::env(ABSTRACT_DB)
+write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)

@@ -43,6 +43,8 @@ export PLACE_SITE = asap7sc7p5t
 export DIE_AREA = 0 0 194.886 152.28
 export CORE_AREA = 1.08 2.97 193.806 151.2
 export CORE_ASPECT = 1.3
+export START_UTILIZATION = 52
+export PLACED_UTILIZATION_MAX = 60
 export MACRO_CHANNEL_MIN = 20
 export MACRO_HALO = 2
 export ROW_MIN_WIDTH = 14
@@ -53,6 +55,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export PDN_M8_PITCH = 20.0
 
 # routing layers
 export MIN_ROUTING_LAYER = M2

@@ -14,10 +14,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 1.2
-# Straps over 1 um wide need 1 um of spacing on M8 and M9. Ten pairs at 20 um reach over the table
-# macro at the core's east edge; at 21.6 um it lay beyond the last pair and dropped 1.16% on VSS
-# at the 1.25 GHz grade's power, against the block's 1%.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 2.4
+# Straps over 1 um wide need 1 um of spacing on M8 and M9. Ten M9 pairs at 20 um reach over the
+# table macro at the core's east edge; at 21.6 um it lay beyond the last pair and dropped 1.16% on VSS
+# at the 1.25 GHz grade's power, against the block's 1%. The M8 pitch is the layout's.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $::env(PDN_M8_PITCH) -offset 2.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 2.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -22,14 +22,20 @@ proc um {value} {
 }
 
 # the flow's settings
-set settings {}
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] \n] {
-  if {[regexp {^export\s+(\w+)\s*=\s*(.*)$} $line -> name value]} {
-    dict set settings $name [string trim $value]
+proc read_settings {path} {
+  set settings {}
+  set config [open $path]
+  foreach line [split [read $config] \n] {
+    if {[regexp {^include\s+\S*?([\w.]+\.mk)$} $line -> included]} {
+      set settings [dict merge $settings [read_settings [file join [file dirname $path] $included]]]
+    } elseif {[regexp {^export\s+(\w+)\s*=\s*(.*)$} $line -> name value]} {
+      dict set settings $name [string trim $value]
+    }
   }
+  close $config
+  return $settings
 }
-close $config
+set settings [read_settings $::env(FLOW_CONFIG)]
 set halo [dict get $settings MACRO_HALO]
 set row_min [dict get $settings ROW_MIN_WIDTH]
 set channel_min [dict get $settings MACRO_CHANNEL_MIN]
@@ -57,7 +63,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100 * $area / ($core_width * $core_height)}]
 puts [format "core %.2f x %.2f um, utilization %.1f%% of the fixed outline" $core_width $core_height $utilization]
-if {$utilization > 60} {
+if {$utilization > [dict get $settings PLACED_UTILIZATION_MAX]} {
   fault [format "utilization %.1f%% of the fixed outline" $utilization]
 }
 

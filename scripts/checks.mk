@@ -1,8 +1,9 @@
 # measurement and closure checks
-# Tables go to build/checks/PERIOD/STEM/NAME.txt, where PERIOD is the core period in ps that the
+# Tables go to build/checks/PERIOD/STEM/NAME.txt (build/checks_compact for the derivative), where PERIOD is the core period in ps that the
 # constraints were read with and STEM names the database. A -test target passes
 # only when its check fails on the planted fault with the expected message.
-CHECKS := build/checks/$(CORE_PERIOD_PS)ps
+CHECK_ROOT ?= build/checks
+CHECKS := $(CHECK_ROOT)/$(CORE_PERIOD_PS)ps
 CHECK_CPUS ?= 8-10
 CHECK_THREADS ?= 3
 CHECK_PIN := taskset -c $(CHECK_CPUS)
@@ -29,7 +30,7 @@ define run_check
 	@test -f $(2) || (echo "$(1): no database $(2)"; false)
 	@mkdir -p $(dir $(3)) $(dir $(4))
 	@echo "$(1) on $(2)$(if $(5), with $(5))"
-	@CHECK_DB=$(2) REPORT=$(3) CHECK_SDC=$(CHECK_SDC) SPEF=$(CHECK_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	@CHECK_DB=$(2) REPORT=$(3) CHECK_SDC=$(CHECK_SDC) SPEF=$(CHECK_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=$(FLOW_CONFIG) \
 	  FLOW_LIBS="$(FLOW_LIBS)" $(5) $(CHECK_PIN) $(PNR_BIN) -threads $(CHECK_THREADS) -exit $(1) > $(4) 2>&1
 endef
 
@@ -38,7 +39,7 @@ define run_fault
 	@test -f $(2) || (echo "$(1): no database $(2)"; false)
 	@mkdir -p $(dir $(3)) $(dir $(4))
 	@echo "$(1) on $(2)$(if $(5), with $(5)), which must fail"
-	@! CHECK_DB=$(2) REPORT=$(3) CHECK_SDC=$(CHECK_SDC) SPEF= PLATFORM_DIR=$(PLATFORM_DIR) \
+	@! CHECK_DB=$(2) REPORT=$(3) CHECK_SDC=$(CHECK_SDC) SPEF= PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=$(FLOW_CONFIG) \
 	  FLOW_LIBS="$(FLOW_LIBS)" $(5) $(CHECK_PIN) $(PNR_BIN) -threads $(CHECK_THREADS) -exit $(1) > $(4) 2>&1
 endef
 

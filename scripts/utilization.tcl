@@ -4,24 +4,36 @@ if {[info exists ::env(EDIT)]} {
 }
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set start_target 52.0
 set start_tolerance 4.0
-set aspect_target 1.3
 set aspect_tolerance 0.01
 
-# the fixed outline, as the flow's settings give it
+# the layout's settings, a later assignment over an included file's
+proc read_settings {path} {
+  set settings {}
+  set config [open $path]
+  foreach line [split [read $config] \n] {
+    if {[regexp {^include\s+\S*?([\w.]+\.mk)$} $line -> included]} {
+      set settings [dict merge $settings [read_settings [file join [file dirname $path] $included]]]
+    } elseif {[regexp {^export\s+(\w+)\s*=\s*(.*)$} $line -> name value]} {
+      dict set settings $name [string trim $value]
+    }
+  }
+  close $config
+  return $settings
+}
+set settings [read_settings $::env(FLOW_CONFIG)]
 set fixed {}
-set config [open flow/config.mk]
-foreach line [split [read $config] \n] {
-  if {[regexp {^export\s+(DIE_AREA|CORE_AREA)\s*=\s*(.*)$} $line -> name value]} {
-    dict set fixed $name [lmap number $value { format %.3f $number }]
+foreach name {DIE_AREA CORE_AREA START_UTILIZATION CORE_ASPECT} {
+  if {![dict exists $settings $name]} {
+    puts "utilization: $::env(FLOW_CONFIG) gives no $name"
+    exit 1
   }
 }
-close $config
-if {[dict size $fixed] != 2} {
-  puts "utilization: flow/config.mk gives no fixed DIE_AREA and CORE_AREA"
-  exit 1
+foreach name {DIE_AREA CORE_AREA} {
+  dict set fixed $name [lmap number [dict get $settings $name] { format %.3f $number }]
 }
+set start_target [dict get $settings START_UTILIZATION]
+set aspect_target [dict get $settings CORE_ASPECT]
 
 # areas in um2; fill and decap are not cells of the design
 set cells 0.0
@@ -84,7 +96,7 @@ foreach {name box} [list DIE_AREA $die CORE_AREA $core] {
   }
 }
 if {abs($aspect - $aspect_target) > $aspect_tolerance} {
-  lappend lines [format "core aspect %.3f, not %.1f" $aspect $aspect_target]
+  lappend lines [format "core aspect %.3f, not %s" $aspect $aspect_target]
   set failed 1
 }
 if {$starting} {

@@ -3,7 +3,7 @@ include tools/sim.mk
 # the default goal stays that of the including make file
 SIM_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
-SIM_DIR := build/sim
+SIM_DIR ?= build/sim
 SIM_PIN := taskset -c 11-12
 SIM_CELLS := $(SIM_DIR)/cells/asap7.v
 SIM_MACROS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
