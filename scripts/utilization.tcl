@@ -12,7 +12,7 @@ proc read_settings {path} {
   set settings {}
   set config [open $path]
   foreach line [split [read $config] \n] {
-    if {[regexp {^include\s+\S*?([\w.]+\.mk)$} $line -> included]} {
+    if {[regexp {^include\s+.*?([\w.]+\.mk)$} $line -> included]} {
       set settings [dict merge $settings [read_settings [file join [file dirname $path] $included]]]
     } elseif {[regexp {^export\s+(\w+)\s*=\s*(.*)$} $line -> name value]} {
       dict set settings $name [string trim $value]
