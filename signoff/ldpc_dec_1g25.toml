@@ -63,16 +63,16 @@ workload = "test=workload"
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
 
-# The rtl check pairs no RTL register with the streamer's slot_valid, slot_wait and entry_head,
-# although the netlist keeps their names, and without this entry reports 23 registers of other
-# units without partner too and fails every register of the design. With the whole streamer
-# listed, the random runs of run flow-30 differed on sts_data in cycle 0, before any reset, where
-# the register copies of slot_head feed it; with these three alone they pass. The proof of the placed netlist
-# against the RTL (make equiv), sign-off's equiv check of the routed netlist and the proof of the
-# streamer against its previous version from reset (make rtl-equiv) cover these registers.
+# Synthesis keeps u_stream.entry_head under its name and polarity, and the rtl check pairs every
+# register of the synthesized netlist. The layout's fanout step copies entry_head, which selects
+# m_axis_tdata among the three queue entries, and its next state then reads those copies. On the
+# layout the check finds no partner for it, and without this entry leaves the other copies
+# unpaired too (27 RTL registers and 1,059 copies on release 1.3's layout). With the copies folded
+# into their originals it passes with no entry. The check's help says that copies are handled, and
+# this one is not.
 [[retimed]]
-registers = ["u_stream.slot_valid*", "u_stream.slot_wait*", "u_stream.entry_head*"]
-reason = "the rtl check finds no partner for these streamer registers, whose slots and queue are read by registered pointers; the equivalence proofs of the placed and the routed netlist and the streamer's proof against its previous version cover them"
+registers = ["u_stream.entry_head*"]
+reason = "the layout's copies of entry_head feed its own next state, and the rtl check pairs neither; sign-off's equiv check of the routed netlist and make equiv prove the copies, and the register's next state rests on the check's random runs"
 
 # hand-off views, committed at each release and rebuilt by make handoff
 [[rebuilt]]
