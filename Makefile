@@ -15,7 +15,7 @@ LAYOUT_SUFFIX := _compact
 else
 $(error LAYOUT is full or compact, not $(LAYOUT))
 endif
-SYNTH_RESULTS := build/flow/results
+SYNTH_RESULTS ?= build/flow/results
 SYNTH_REPORTS := build/flow/reports/synth
 RESULTS := $(BUILD)/results
 REPORTS := $(BUILD)/reports
@@ -69,6 +69,8 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 all: place report ir picture
 
 # stage keys
+# Synthesis reads the functional constraints, the layout the flow's.
+FLOW_SDC := constraints/ldpc_dec_flow.sdc
 # A key holds the hash of its stage's inputs and of the key before it, and is rewritten only when
 # that changes, so a stage is redone when the content of its inputs changes, not their dates.
 # Both layouts' makes may test the netlist's key at once, so each writes its own scratch file.
@@ -80,11 +82,11 @@ $(KEYS)/$(1).key: $(2) FORCE
 endef
 
 ifeq ($(LAYOUT),full)
-$(eval $(call key,synth,$(RTL_FILES) design.json $(wildcard constraints/*.sdc) tools/synth.tcl tools/flow.mk))
+$(eval $(call key,synth,$(RTL_FILES) design.json $(filter-out $(FLOW_SDC),$(wildcard constraints/*.sdc)) tools/synth.tcl tools/flow.mk))
 else
 $(eval $(call key,synth,$(SYNTH_RESULTS)/1_synth.v))
 endif
-$(eval $(call key,2_1,$(KEYS)/synth.key flow/config.mk $(FLOW_CONFIG) flow/rc.tcl flow/outline.tcl flow/pins.tcl flow/macro_row.tcl flow/scan_swap.tcl))
+$(eval $(call key,2_1,$(KEYS)/synth.key $(FLOW_SDC) flow/config.mk $(FLOW_CONFIG) flow/rc.tcl flow/outline.tcl flow/pins.tcl flow/macro_row.tcl flow/scan_swap.tcl))
 $(eval $(call key,2_2,$(KEYS)/2_1.key flow/macros.tcl flow/macro_row.tcl))
 $(eval $(call key,2_3,$(KEYS)/2_2.key flow/taps.tcl))
 $(eval $(call key,2_4,$(KEYS)/2_3.key flow/pdn.tcl))
@@ -205,9 +207,9 @@ $(RESULTS)/final.gds: $(RESULTS)/final.def $(RESULTS)/6_final.gds
 PICTURE_DEF ?= $(RESULTS)/final.def
 layout-picture: $(PICTURE_DEF) scripts/layout_picture.py
 	mkdir -p doc/images $(LOGS)
-	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PICTURE_DEF) IMAGE=doc/images/$(DESIGN)_layout.png \
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PICTURE_DEF) IMAGE=doc/images/$(DESIGN)$(LAYOUT_SUFFIX)_layout.png \
 	  $(PIN) klayout -zz -r scripts/layout_picture.py > $(LOGS)/layout_picture.log 2>&1 || (cat $(LOGS)/layout_picture.log; false)
-	@ls -l doc/images/$(DESIGN)_layout.png
+	@ls -l doc/images/$(DESIGN)$(LAYOUT_SUFFIX)_layout.png
 
 # Full sign-off from a clean build, both layouts from the one netlist. The two flows run side by side
 # through their ECO stage's stream, the full outline on eight cores and the derivative on seven.

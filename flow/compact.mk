@@ -18,3 +18,8 @@ export PDN_M8_PITCH = 16.0
 # placement
 # The band's centre overflowed horizontally by one or two tracks of 14 to 19 at 62% (run flow-32).
 export PLACE_DENSITY = 0.56
+
+# The reverse rotation (L3) came out 220 ps behind the syndrome read (L1) at 1.0 GHz (run flow-33),
+# against the loop's 150 ps. Its captures are repaired as though they had 310 ps less time, which
+# asks for 340 ps of slack, within 150 ps of L1's 472 ps.
+export LOOP_L3_SETUP_PS = 310
