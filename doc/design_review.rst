@@ -22,6 +22,13 @@ each reset, an APB table write and read while the block is disabled, scan
 shift and capture with gated macros, the enable's timing at SS at 0.8 ns,
 ping-pong swaps at pass boundaries, output stalls while the output buffer is
 read, a core reset with a read in flight, and the register-file clear. Rows
+C1 to C9 come from a reading of the compact derivative, made with only the
+requirements and the derivative's section of the specification at hand,
+which worked the rotators' track demand across the shorter band, pin access
+along the south edge with the macros nearer it, the channels between the
+macros, IR drop with the new strap count, the macro clock gates and their
+early taps, the hold buffers at the port inputs, the spare array's reach and
+the outline's arithmetic. Rows
 D1 onward
 were found while the specification was written, and rows I1 onward in the
 implementation runs,
@@ -558,6 +565,95 @@ and the ldpc_dec interface specification.
        count, 453 release 1.0's.
      - make scan-sim, spec text
 
+   * - C1
+     - The band's track demand was compared with whole pitches (96%).
+       Against usable tracks the full outline's busiest cut already stood at
+       87 to 95%, and the same demand in the 42 um band would be 129 to
+       141%. The macros block M1 to M4, so crossing nets must climb to M6
+       over the macros, and neither remedy of the plan adds horizontal
+       tracks.
+     - high
+     - The comparison is made against usable tracks, and the plan is judged
+       at global route with a written rule: no gcell edge short of physical
+       tracks, and no violation after detailed routing. The edges that run
+       into the router's reserve are counted in every run.
+     - runs flow-32 to flow-35, congestion by layer and edges into the
+       reserve
+   * - C2
+     - The claim that vertical demand shortens with the band does not hold.
+       Vertical crossings follow the nets between the band and the macros,
+       and every net diverted to M6 over a macro crosses the macros' lower
+       edge twice more.
+     - medium
+     - Claim removed. The runs give vertical usage by layer.
+     - runs flow-32 to flow-35
+   * - C3
+     - At the full outline's placement density the band and the middle
+       channel hold at most 6,444 um\ :sup:`2` of cells, so about
+       1,630 um\ :sup:`2` must go to the outer channels and the strip below
+       the table, and the loop cannot stay in the band's centre. The middle
+       channel's M2 and M4 were counted both as spare tracks and as room for
+       cells.
+     - high
+     - The derivative's density is stated (0.56) and the units' places are
+       given from the layout picture: register-file banks in the band's ends
+       and the outer channels, the flip pipeline in the middle channel and
+       the band's west half. The channels are no longer counted as spare
+       tracks.
+     - runs flow-33 and flow-35, layout picture, routed stage table
+   * - C4
+     - With one M8 pair fewer, the same cell current flows in a fifth less
+       free area, and only two M8 pairs lie over the band. The targets table
+       gave the full outline's worst rail as 0.61% (VDD), while VSS is at
+       0.76%.
+     - medium
+     - The derivative's M8 pitch is 16 um, eight pairs with three over the
+       band, at no signal cost. The table gives 0.76%.
+     - sign-off ir on the derivative, the project's drop estimate
+   * - C5
+     - The macros' early clock on the derivative was not given, and a
+       shorter tree could bring the macros' offset below the 45 ps at FF
+       that their hold needs.
+     - medium
+     - The derivative's macros are clocked 123 to 127 ps ahead of the
+       registers at SS and 77 to 81 ps at FF (run flow-33). The clock
+       report already fails a macro less than 60 ps ahead at FF.
+     - make clock-report with its planted late macro clock, sign-off hold
+   * - C6
+     - The spare lattice's rows fall 6, 18 and 30 um above the core's edge,
+       and the next row lies in the macros' halo, so control logic in the
+       band's top 12 um is farther from a group than the rule intends, and
+       the group count could fall to about 30 to 35.
+     - low
+     - The rule is kept, since the derivative's logic also fills the
+       channels, where the lattice continues. The derivative has 44 groups
+       of 924 cells against 46 on the full outline (run flow-33).
+     - spare report of the flow's global placement
+   * - C7
+     - The requirements give the outline as 1.3:1 at 52%, and the
+       derivative's own outline target and its source were not stated.
+     - medium
+     - The derivative's outline comes from its own locked limits (die at
+       most 25,800 um\ :sup:`2`) and its section of the specification (60%,
+       474 rows). The utilization check reads each layout's own settings.
+     - make utilization and make check-floorplan with LAYOUT=compact
+   * - C8
+     - The outline cannot grow within the limit: the next die height that
+       keeps the macro pins on the M4 grid gives 25,889 um\ :sup:`2`.
+     - medium
+     - Recorded in the specification with the exit: an overflow that
+       placement cannot cure needs another macro arrangement agreed with
+       the top level. The runs met the routing rule in the outline as
+       planned.
+     - runs flow-32 to flow-35
+   * - C9
+     - Figures: 0.576 um is twelve M5 tracks, not three. The free areas are
+       19,695 and 15,792 um\ :sup:`2`, so routed cells fill 41% and 51%. The
+       derivative gives back 14% of the area. The third channel is 26.85 um.
+     - low
+     - Corrected.
+     - spec text
+
 The reading also confirmed the following without finding a fault. The
 four-cycle loop gives the column-serial result, and the interlock covers
 tables that break the spacing, including the wrap (tight). The weight change
@@ -567,3 +663,12 @@ estimated outline gives 52% utilization, and 328 south and 120 north pins fit
 on M5. Registered ports keep over 200 ps against their budgets, and each loop
 stage has about 815 ps against at most about 375 ps of logic, so the 25% SLVT
 limit need not bind.
+
+The reading of the derivative confirmed the following without finding a
+fault. The 328 south pins keep a 0.576 um pitch from 3.27 to 191.62 um, with
+the read stream, corrected data and status in the spans the specification
+gives, and the port flip-flops take about 443 um of row. The input hold
+padding is unchanged by the shorter wires. The outline is 474 rows at 60.0%
+with a 6-row south margin, the only margin under 25,800 um\ :sup:`2` that
+keeps the macro pins on the M4 grid. Each rotator needs about 254 crossing
+tracks, and the pin comparison checks what the top level relies on.

@@ -1286,7 +1286,7 @@ Pins
 
 The 328 stream and status pins are on the south edge in the order given in
 the integration notes. They spread over the whole 192.7 um edge on whole M5
-tracks, which puts them 0.576 um (three tracks) apart. The 120 clock, reset, APB and scan pins are on the north
+tracks, which puts them 0.576 um (twelve tracks) apart. The 120 clock, reset, APB and scan pins are on the north
 edge, in the channels of the macro pairs and the margins at the row's ends,
 never over a macro. The three 20 um channels alone offer 60 um.
 
@@ -1920,8 +1920,8 @@ Compact derivative
 RTL, the synthesized netlist and the function of the full outline, the same
 width and south edge, and every pin at the x position it has there, so the
 abutment with the channel data path is unchanged. The core is only as high as
-60% starting utilization needs, which gives about 13% of each decoder's area
-back to the controller's top level. The derivative is signed off at 1.0 GHz.
+60% starting utilization needs, which gives 14% of each decoder's area back
+to the controller's top level. The derivative is signed off at 1.0 GHz.
 The 1.25 GHz grade stays on the full outline, which is built and signed off
 unchanged beside it.
 
@@ -1991,18 +1991,18 @@ of each pair, with the 2 um halo, and only the band below the row shrinks.
    * - Region
      - Full outline
      - Compact derivative
-   * - Band below the row and halo (rows)
+   * - Band of rows below the row and halo
      - 62.2 um
      - 42.0 um
    * - Channel rows, each of three
-     - 26.8 x 84 um
-     - 26.8 x 84 um
+     - 26.8 (26.85) x 84 um
+     - 26.8 (26.85) x 84 um
    * - Free core area for cells (no halos)
-     - about 20,300 um\ :sup:`2`
-     - about 16,400 um\ :sup:`2`
+     - 19,695 um\ :sup:`2`
+     - 15,792 um\ :sup:`2`
    * - Cells after routing in that area
-     - 40%
-     - 49%
+     - 41%
+     - 51%
 
 The routing demand of the loop was estimated from the full outline's global
 route (run flow-31), by counting the route guides that cross vertical cuts
@@ -2041,47 +2041,104 @@ router's reserve take 26 to 32% of them, by layer, on the full outline. The eigh
 rotators alone need about 254 tracks each across any cut through their
 middle (the crossing wires of seven levels, twice the shift of each level,
 with the wrap), about 2,000 for all eight, and the register file's read and
-write words add about 1,024 more where the banks are spread along the band. With
-the same demand, the derivative's band would be full at 96% of its whole
-pitches. The demand must therefore leave the band for the layers and regions
-above it: the middle channel, whose M2 and M4 carry the flip pipeline's
-upper part as in the full outline, and M6 over the macros, which the full
-outline uses for 10 to 30% only. The flow's global route shows whether the
-placement does this. The derivative's layout is judged at global route, and
-detailed routing starts only with no overflow left. If the band overflows,
-the remedies in order are a lower placement density in the band, which lets
-the placer take the channels' rows, and placement blockages at the channels'
-mouths, as seen where soft blockages cured the same overflow on another
-block.
+write words add about 1,024 more where the banks are spread along the band. Against usable tracks, the full outline's busiest cut
+already stood at 87 to 95%, and the same demand in the derivative's band
+would be 129 to 141% of its usable tracks. The macros block M1 to M4, so the
+middle channel's M2 and M4 cannot carry a net past the flag macros, and the
+only horizontal layer over a macro is M6, which the full outline uses for 10
+to 30% of its pitches. Demand that crosses the band must therefore leave it
+for M6 over the macros, and cells must spread into the channels, which then
+cannot also count as spare routing. The plan is judged at global route, and
+its acceptance rule is that no gcell edge is short of physical tracks and
+that detailed routing ends with no violation. The edges that run into the
+router's 25% reserve, while keeping free tracks, are counted in each run (6
+on the full outline). The
+outline cannot grow: the next die height that keeps the macro pins on the M4
+grid is 132.84 um (25,889 um\ :sup:`2`), over the derivative's limit, so an
+overflow that placement cannot cure would need another macro arrangement
+agreed with the top level.
+
+The runs gave, at global route of the routed flow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Run
+     - Placement
+     - Edges into the reserve
+     - Short of tracks
+   * - flow-32
+     - density 0.62, as the full outline
+     - 36
+     - 0
+   * - flow-33
+     - density 0.56
+     - 18
+     - 0
+   * - flow-34
+     - density 0.56, loop balance, copies kept off their own next state
+     - see the run
+     - 0
+
+The placement density of the derivative is 0.56 against the full outline's
+0.62. At 0.62 the placer packed the loop into the band's centre, where the
+horizontal edges ran one or two tracks over the reserve (capacity 14 to 19).
+At 0.56 the register file's banks and the flip pipeline's upper part spread
+into all three channels and the strip below the table macro, as the layout
+picture shows, and the overflow halved for 9% more wire.
 
 The vertical layers M3, M5 and M7 carry 40 to 60% of their pitches across the
 band at mid-height in the full outline, and the channels 20 to 50% at the
-macros' lower edge. Their demand shortens with the band.
+macros' lower edge. A shorter band does not lower that demand, which follows
+the nets between the band and the macros, and every net that climbs to M6
+over a macro crosses the macros' lower edge twice more.
 
-The loop stays in the centre of the band and the middle channel, between the
-page buffers in the west pair, which the syndrome pass reads, and the output
-buffer and table in the east pair. The flag pair above it is read and written
-by the flip pipeline every column. The loader stays in the south-west below
-the read-stream pins (x from 3 to 79 um), the streamer in the south-east below
-the corrected-data and status pins (x from 79 to 192 um). These pins keep
-their places, so their logic sits in the lower part of the band, 42 um below
-the macros instead of 62 um, and the output buffer's data reach the pins over
-a shorter distance.
+The loop fills the band and reaches up into the channels. At a density of
+0.56 the register file's banks stand in the west and east ends of the band
+and in the west and east channels, the flip pipeline in the middle channel
+below the flag pair and in the west half of the band, and the counters in
+the band below the page pair, between the page buffers, which the syndrome
+pass reads, and the flag macros, which the flip pipeline reads and writes
+every column. The loader stays in the south-west below the read-stream pins
+(x from 3 to 79 um), the streamer in the south-east below the corrected-data
+and status pins (x from 79 to 192 um), with the output buffer and the table
+above it in the east pair. These pins keep their places, so their logic sits
+in the lower part of the band, 42 um below the macros instead of 62 um.
+
+Loop balance
+------------
+
+The shorter band stretches the reverse rotation, whose high levels run
+across the band's width. With the full outline's flow, the derivative's L3
+stage came out 220 ps behind L1 at 1.0 GHz (run flow-33), against the loop's
+limit of 150 ps. The derivative's flow therefore times the L3 captures
+(``u_flip.l3_*``) with 310 ps more setup uncertainty, so that repair gives
+the stage at least 340 ps of slack at 1.0 GHz, within 150 ps of L1's worst
+(about 475 ps). The constraint is the flow's alone. Sign-off and the hand-off
+constraints time L3 with the functional constraints.
+
 
 Power grid
 ----------
 
 The grid is that of the full outline, re-derived for the height. The M9
 straps stay ten vertical pairs at a 20 um pitch, since the width is the same.
-The M8 straps are horizontal pairs at a 20 um pitch from 2.4 um above the
-core's lower edge, so the derivative's 127.98 um core takes seven pairs
-instead of eight. The grid script places them from the core found in the
-database and reports the pairs that it finds on each layer. The macros join
+The M8 straps are horizontal pairs from 2.4 um above the core's lower edge.
+At the full outline's 20 um pitch the derivative's 127.98 um core would take
+seven pairs, two of them over the band, while the same cell current flows in
+a fifth less free area. The derivative's M8 pitch is therefore 16 um, which
+gives eight pairs, three of them over the band (2.4, 18.4 and 34.4 um above
+the core's edge). M8 carries only power, so this costs no signal track. The
+grid script takes the pitch from the layout's settings and pdngen places the
+straps from the core found in the database. The macros join
 from their M4 supply bars through the core's M5 straps, as before. The static
 drop is checked with the same macro power (19.5 mW) against the block's share
-of 1% of the 3% limit. With the same current, one M8 pair fewer and M9 straps
-14% shorter, the drop is expected about as on the full outline (0.61% VDD,
-0.76% VSS at 1.0 GHz, estimates).
+of 1% of the 3% limit. The full outline's worst rail is VSS at 0.76% at
+1.0 GHz (estimate). The project's estimate at placement, with every net at
+0.2 activity, puts the derivative's worst points at the register file's row
+clock gates in the channels, 0.86% VDD and 0.67% VSS (run flow-33), where the
+M1 and M2 rails, not the straps, carry the drop.
 
 Clock, gates and spares
 -----------------------
@@ -2141,7 +2198,7 @@ Targets
      - at most 150 ps
      - stage table
    * - IR drop, worst rail (estimate)
-     - 0.61%
+     - 0.76% (VSS)
      - within 1%
      - sign-off and the project's drop estimate
    * - Pins
