@@ -213,11 +213,12 @@ layout-picture: $(PICTURE_DEF) scripts/layout_picture.py
 
 # Full sign-off from a clean build, both layouts from the one netlist. The two flows run side by side
 # through their ECO stage's stream, the full outline on eight cores and the derivative on seven.
-# Then, one layout after the other, the hand-off views, sign-off with each of the layout's
-# configurations, the project's checks at each of its periods, the scan simulation and the idle
-# power, with the four-state simulation of the netlist once. Every step runs and the target fails if
-# any failed. Each step has its log in build/signoff_logs. SIGNOFF_FLAGS=--record writes the runs'
-# figures to runs/signoff.csv, and --release adds the release's bars.
+# Then the hand-off views of both layouts, and sign-off with the three configurations side by side
+# on four cores each, while two lanes on the last three cores run the idle power of each
+# configuration, the project's checks at each layout's periods, the scan simulations and the
+# four-state simulation of the netlist. Every step runs and the target fails if any failed. Each
+# step has its log in build/signoff_logs. SIGNOFF_FLAGS=--record writes the runs' figures to
+# runs/signoff.csv, and --release adds the release's bars.
 SIGNOFF_LOGS := build/signoff_logs
 signoff_lane = ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1 && echo "signoff: $(1) passed" || (echo "signoff: $(1) failed, see $(SIGNOFF_LOGS)/$(1).log"; exit 1)
 COMPACT_RESULTS := build/compact/results
@@ -233,21 +234,28 @@ signoff:
 	wait $$flow_full || status=1; wait $$flow_compact || status=1; \
 	exit $$status
 	status=0; \
-	$(call signoff_lane,power_idle_$(DESIGN),$(MAKE) power-idle-grade GRADE=$(DESIGN) CPUS=8-10 THREADS=3) & idle_1=$$!; \
-	$(call signoff_lane,power_idle_$(DESIGN)_1g25,$(MAKE) power-idle-grade GRADE=$(DESIGN)_1g25 CPUS=11-13 THREADS=3) & idle_2=$$!; \
-	$(call signoff_lane,handoff,$(MAKE) handoff) || status=1; \
-	$(call signoff_lane,$(DESIGN),taskset -c 0-3 signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff_full/$(DESIGN)) & grade_1=$$!; \
-	$(call signoff_lane,$(DESIGN)_1g25,taskset -c 4-7 signoff run signoff/$(DESIGN)_1g25.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff_full/$(DESIGN)_1g25) & grade_2=$$!; \
+	$(call signoff_lane,handoff,$(MAKE) handoff) & handoff_full=$$!; \
+	$(call signoff_lane,handoff_compact,$(MAKE) handoff LAYOUT=compact) & handoff_compact=$$!; \
+	wait $$handoff_full || status=1; wait $$handoff_compact || status=1; \
+	jobs=""; \
+	$(call signoff_lane,$(DESIGN),taskset -c 0-3 signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_FLAGS) \
+	  --out build/signoff_full/$(DESIGN)) & jobs="$$jobs $$!"; \
+	$(call signoff_lane,$(DESIGN)_1g25,taskset -c 4-7 signoff run signoff/$(DESIGN)_1g25.toml -j 4 $(SIGNOFF_FLAGS) \
+	  --out build/signoff_full/$(DESIGN)_1g25) & jobs="$$jobs $$!"; \
+	$(call signoff_lane,$(DESIGN)_compact,taskset -c 8-11 signoff run signoff/$(DESIGN)_compact.toml -j 4 $(SIGNOFF_FLAGS) \
+	  --out build/signoff_full/$(DESIGN)_compact) & jobs="$$jobs $$!"; \
+	( lane=0; \
+	  $(call signoff_lane,power_idle_$(DESIGN),$(MAKE) power-idle-grade GRADE=$(DESIGN) CPUS=12-13 THREADS=2) || lane=1; \
+	  $(call signoff_lane,power_idle_$(DESIGN)_1g25,$(MAKE) power-idle-grade GRADE=$(DESIGN)_1g25 CPUS=12-13 THREADS=2) || lane=1; \
+	  $(call signoff_lane,power_idle_$(DESIGN)_compact,$(MAKE) power-idle-grade LAYOUT=compact GRADE=$(DESIGN)_compact CPUS=12-13 THREADS=2) || lane=1; \
+	  exit $$lane ) > $(SIGNOFF_LOGS)/lane_power.log 2>&1 & jobs="$$jobs $$!"; \
 	$(call signoff_lane,checks,$(foreach period,1000 800,$(MAKE) -k checks CPUS=14 THREADS=1 CORE_PERIOD_PS=$(period) CHECK_DB=$(RESULTS)/final.odb TREE_DB=$(RESULTS)/final.odb &&) true) || status=1; \
-	$(call signoff_lane,scan_sim,$(MAKE) scan-sim SCAN_NETLIST=$(RESULTS)/final.v) || status=1; \
-	$(call signoff_lane,xprop_sim,$(MAKE) xprop-sim) || status=1; \
-	for job in $$idle_1 $$idle_2 $$grade_1 $$grade_2; do wait $$job || status=1; done; \
-	$(call signoff_lane,power_idle_$(DESIGN)_compact,$(MAKE) power-idle-grade LAYOUT=compact GRADE=$(DESIGN)_compact CPUS=8-10 THREADS=3) & idle_3=$$!; \
-	$(call signoff_lane,handoff_compact,$(MAKE) handoff LAYOUT=compact CPUS=4-7 THREADS=4) || status=1; \
-	$(call signoff_lane,$(DESIGN)_compact,taskset -c 0-3 signoff run signoff/$(DESIGN)_compact.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff_full/$(DESIGN)_compact) & grade_3=$$!; \
-	$(call signoff_lane,checks_compact,$(MAKE) -k checks LAYOUT=compact CPUS=11-14 THREADS=4 CORE_PERIOD_PS=1000 CHECK_DB=$(COMPACT_RESULTS)/final.odb TREE_DB=$(COMPACT_RESULTS)/final.odb) || status=1; \
-	$(call signoff_lane,scan_sim_compact,$(MAKE) scan-sim LAYOUT=compact SCAN_NETLIST=$(COMPACT_RESULTS)/final.v SIM_PIN="taskset -c 11-14") || status=1; \
-	for job in $$idle_3 $$grade_3; do wait $$job || status=1; done; \
+	$(call signoff_lane,checks_compact,$(MAKE) -k checks LAYOUT=compact CPUS=14 THREADS=1 CORE_PERIOD_PS=1000 CHECK_DB=$(COMPACT_RESULTS)/final.odb TREE_DB=$(COMPACT_RESULTS)/final.odb) || status=1; \
+	$(call signoff_lane,scan_sim,$(MAKE) scan-sim SCAN_NETLIST=$(RESULTS)/final.v SIM_PIN="taskset -c 14") || status=1; \
+	$(call signoff_lane,scan_sim_compact,$(MAKE) scan-sim LAYOUT=compact SCAN_NETLIST=$(COMPACT_RESULTS)/final.v SIM_PIN="taskset -c 14") || status=1; \
+	$(call signoff_lane,xprop_sim,$(MAKE) xprop-sim SIM_PIN="taskset -c 14") || status=1; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	cat $(SIGNOFF_LOGS)/lane_power.log; \
 	exit $$status
 
 # idle power of one grade or both on the flow's results, each against its limit (25 mW at 1.0 GHz
