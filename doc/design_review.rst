@@ -577,7 +577,7 @@ and the ldpc_dec interface specification.
        at global route with a written rule: no gcell edge short of physical
        tracks, and no violation after detailed routing. The edges that run
        into the router's reserve are counted in every run.
-     - runs flow-32 to flow-35, congestion by layer and edges into the
+     - runs flow-32 to flow-34, congestion by layer and edges into the
        reserve
    * - C2
      - The claim that vertical demand shortens with the band does not hold.
@@ -586,7 +586,7 @@ and the ldpc_dec interface specification.
        edge twice more.
      - medium
      - Claim removed. The runs give vertical usage by layer.
-     - runs flow-32 to flow-35
+     - runs flow-32 to flow-34
    * - C3
      - At the full outline's placement density the band and the middle
        channel hold at most 6,444 um\ :sup:`2` of cells, so about
@@ -600,15 +600,16 @@ and the ldpc_dec interface specification.
        and the outer channels, the flip pipeline in the middle channel and
        the band's west half. The channels are no longer counted as spare
        tracks.
-     - runs flow-33 and flow-35, layout picture, routed stage table
+     - runs flow-33 and flow-34, layout picture, routed stage table
    * - C4
      - With one M8 pair fewer, the same cell current flows in a fifth less
-       free area, and only two M8 pairs lie over the band. The targets table
-       gave the full outline's worst rail as 0.61% (VDD), while VSS is at
-       0.76%.
+       free area, and only two M8 pairs lie over the band. The section gave
+       the full outline's drop as 0.61% VDD and 0.76% VSS at 1.0 GHz, where
+       0.76% is the 1.25 GHz grade's worst rail.
      - medium
      - The derivative's M8 pitch is 16 um, eight pairs with three over the
-       band, at no signal cost. The table gives 0.76%.
+       band, at no signal cost. The section gives 0.61% at 1.0 GHz and
+       0.76% at 1.25 GHz.
      - sign-off ir on the derivative, the project's drop estimate
    * - C5
      - The macros' early clock on the derivative was not given, and a
@@ -626,8 +627,9 @@ and the ldpc_dec interface specification.
        the group count could fall to about 30 to 35.
      - low
      - The rule is kept, since the derivative's logic also fills the
-       channels, where the lattice continues. The derivative has 44 groups
-       of 924 cells against 46 on the full outline (run flow-33).
+       channels, where the lattice continues. The derivative has 45 groups
+       of 945 cells against 46 on the full outline (runs flow-33 and
+       flow-34).
      - spare report of the flow's global placement
    * - C7
      - The requirements give the outline as 1.3:1 at 52%, and the
@@ -645,7 +647,7 @@ and the ldpc_dec interface specification.
        placement cannot cure needs another macro arrangement agreed with
        the top level. The runs met the routing rule in the outline as
        planned.
-     - runs flow-32 to flow-35
+     - runs flow-32 to flow-34
    * - C9
      - Figures: 0.576 um is twelve M5 tracks, not three. The free areas are
        19,695 and 15,792 um\ :sup:`2`, so routed cells fill 41% and 51%. The

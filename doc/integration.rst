@@ -56,6 +56,50 @@ open every macro's clock gate while they shift, and the macros' enables come
 from shifting flip-flops.
 
 
+Compact derivative
+==================
+
+Release 1.4 adds ``ldpc_dec_compact``, the same netlist in a shorter
+outline, beside release 1.3's layout, which is unchanged. A top level can
+place either in each of its four decoder sites. The derivative is signed off
+at 1.0 GHz only. For the top level it differs from the full outline in this:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Derivative
+   * - ports, function, registers, scan chains
+     - the same as the full outline's
+   * - outline
+     - die 194.886 x 130.68 um (25,468 um\ :sup:`2`, 14% less), core
+       192.726 x 127.98 um from (1.08, 1.62) um. The south edge and the
+       width are the full outline's, and the north edge is 21.6 um lower.
+   * - south pins
+     - the same names, order, x positions, layer (M5) and width as the full
+       outline's, so the abutment with the channel data path is unchanged
+   * - north pins
+     - the same x positions and layer, on the derivative's north edge
+       (y = 130.68 um)
+   * - pin order file
+     - equal byte for byte to the full outline's
+   * - supply pins
+     - the same ten ``VDD`` and ten ``VSS`` M9 straps at the same x
+       positions, from y = 1.611 to 129.609 um
+   * - views
+     - ``views/compact/`` and ``build/handoff_compact``, with the cell name
+       ``ldpc_dec``. A top level that places both layouts must rename one of
+       them in its views and GDS.
+   * - timing models
+     - the derivative's own, for 1.0 GHz. The port budgets and constraints
+       are the full outline's at 1.0 GHz.
+
+The macros stand 21.6 um lower in the derivative, and its own M8 straps are
+at a 16 um pitch. Neither is visible in the abstract beyond the
+obstructions.
+
+
 Speed grades
 ============
 

@@ -2077,8 +2077,8 @@ The runs gave, at global route of the routed flow:
      - 18
      - 0
    * - flow-34
-     - density 0.56, loop balance, copies kept off their own next state
-     - see the run
+     - density 0.56 and the loop balance
+     - 16, and 5 after repair
      - 0
 
 The placement density of the derivative is 0.56 against the full outline's
@@ -2134,8 +2134,8 @@ grid script takes the pitch from the layout's settings and pdngen places the
 straps from the core found in the database. The macros join
 from their M4 supply bars through the core's M5 straps, as before. The static
 drop is checked with the same macro power (19.5 mW) against the block's share
-of 1% of the 3% limit. The full outline's worst rail is VSS at 0.76% at
-1.0 GHz (estimate). The project's estimate at placement, with every net at
+of 1% of the 3% limit. The full outline's worst rail drops 0.61% at 1.0 GHz
+(0.76% at 1.25 GHz, estimates). The project's estimate at placement, with every net at
 0.2 activity, puts the derivative's worst points at the register file's row
 clock gates in the channels, 0.86% VDD and 0.67% VSS (run flow-33), where the
 M1 and M2 rails, not the straps, carry the drop.
@@ -2198,7 +2198,7 @@ Targets
      - at most 150 ps
      - stage table
    * - IR drop, worst rail (estimate)
-     - 0.76% (VSS)
+     - 0.61%
      - within 1%
      - sign-off and the project's drop estimate
    * - Pins

@@ -53,6 +53,24 @@ ldpc_dec_1g25_eco,setup_slack_ns,0.002494
 ldpc_dec_1g25_eco,synth_cells,41118
 ldpc_dec_1g25_eco,timed_endpoints,50718
 ldpc_dec_1g25_eco,wire_length_um,408638
+ldpc_dec_compact,bench_codeword_cycles,1034
+ldpc_dec_compact,bench_idle_end_ns,26309
+ldpc_dec_compact,bench_idle_start_ns,17003
+ldpc_dec_compact,bench_sustained_end_ns,29883
+ldpc_dec_compact,bench_sustained_start_ns,20577
+ldpc_dec_compact,cell_area_um2,8096.81
+ldpc_dec_compact,core_area_um2,24665.1
+ldpc_dec_compact,die_area_um2,25467.7
+ldpc_dec_compact,excepted_endpoints,332
+ldpc_dec_compact,exceptions,14
+ldpc_dec_compact,hold_slack_ns,0.010304
+ldpc_dec_compact,max_delays_ns,1
+ldpc_dec_compact,period_ns,1
+ldpc_dec_compact,power_mw,56.6739
+ldpc_dec_compact,setup_slack_ns,0.098434
+ldpc_dec_compact,synth_cells,40664
+ldpc_dec_compact,timed_endpoints,50138
+ldpc_dec_compact,wire_length_um,437008
 ldpc_dec_eco,bench_codeword_cycles,1034
 ldpc_dec_eco,bench_idle_end_ns,26309
 ldpc_dec_eco,bench_idle_start_ns,17003
