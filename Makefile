@@ -24,7 +24,13 @@ KEYS := $(BUILD)/keys
 
 # The layout closes at the core period of the 1.25 GHz grade, and both grades' sign-off configurations
 # judge it. The constraints read the period from CORE_PERIOD_PS, and the checks run once at each.
-CORE_PERIOD_PS ?= $(if $(filter compact,$(LAYOUT)),1000,800)
+# The derivative is a 1.0 GHz layout, so its period is set here, over any value that a make of the
+# full outline exports to it.
+ifeq ($(LAYOUT),compact)
+CORE_PERIOD_PS := 1000
+else
+CORE_PERIOD_PS ?= 800
+endif
 export CORE_PERIOD_PS
 GRADES := $(if $(filter compact,$(LAYOUT)),ldpc_dec_compact,ldpc_dec ldpc_dec_1g25)
 grade_period = $(if $(filter ldpc_dec_1g25,$(1)),800,1000)
