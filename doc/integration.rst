@@ -97,7 +97,29 @@ at 1.0 GHz only. For the top level it differs from the full outline in this:
 
 The macros stand 21.6 um lower in the derivative, and its own M8 straps are
 at a 16 um pitch. Neither is visible in the abstract beyond the
-obstructions.
+obstructions. The derivative's figures come from run flow-34, reproduced by
+the release run flow-35:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Derivative, 1.0 GHz
+   * - setup slack, SS, func / shift
+     - +98.4 / +645.3 ps
+   * - hold slack, FF
+     - +10.3 ps
+   * - power on the workload / idle (estimates)
+     - 56.67 / 22.91 mW
+   * - IR drop, VDD / VSS, fed at the M9 pins (estimate)
+     - 0.54% / 0.58%
+   * - ``clk`` mean insertion and skew at SS
+     - 243.4 ps, 25.6 ps
+   * - SRAM macros' clock at SS
+     - 123.2 to 127.1 ps ahead of the flip-flops' mean arrival
+   * - scan shift cycles a pattern
+     - 734, as on the full outline
 
 
 Speed grades

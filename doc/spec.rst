@@ -2382,3 +2382,15 @@ a port, cycle for cycle, and the bench runs unchanged with every one.
        clock, rows held inverted, and a clear register for each bank in
        place of ``squash`` at the rows (see Register-file clear). e40d5a1
        holds every flag set during reset.
+
+Release 1.4 changes no RTL. The compact derivative is a second layout of the
+same synthesized netlist (see Compact derivative), and the full outline is
+rebuilt unchanged. On the derivative's routed database (run flow-34,
+reproduced by the release run flow-35) the measured targets are: die
+25,468 um\ :sup:`2`, starting utilization 60.0%, setup +98.4 ps (func) and
++645.3 ps (shift) at SS with OCV, hold +10.3 ps at FF, workload power
+56.67 mW and idle 22.91 mW (estimates), cell area 8,096.8 um\ :sup:`2`, loop
+stage spread 120.7 ps, IR drop 0.54% VDD and 0.58% VSS (estimates), 1,034
+cycles a codeword, SLVT 0.77%, fanout 24, gated share 98.2%, no router
+violation, and the pins equal to the full outline's as the derivative's
+section requires.

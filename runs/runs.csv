@@ -32,3 +32,7 @@ flow-28,b5465bd,release,0.002,0.000,0.010,0,0,8179.4,47477,make signoff with the
 flow-29,e0c13b8,sign-off,0.015,0.000,0.012,0,0,8082.6,47048,"release 1.3 trial: make signoff from an empty build; every project check passed and sign-off passed all but rebuilt (the views still those of release 1.2) and record (figures moved) at both grades and the setup goal at 0.8 ns (+14.9 ps against +20 ps, four hold buffers on sts_ready); idle 23.01 / 28.67 mW"
 flow-30,802a090,sign-off,0.049,0.000,0.012,0,0,8072.8,47142,"make signoff with the setup margin from an empty build; sign-off refused --release with --record in one run, and then ran with --record alone on that build: every check passed at both grades but the rtl check's random runs (sts_data in cycle 0 with the whole streamer under [[retimed]]); figures recorded; power 56.30 / 70.28 mW, idle 23.03 / 28.69 mW"
 flow-31,937c665,release,0.049,0.000,0.012,0,0,8072.8,47142,make signoff with the release bars from an empty build at release 1.3: SIGNOFF PASS with both grades (30 passed each) and every project check; flow-30 reproduced exactly
+flow-32,601e75f,route,0.163,0.000,0.012,"36 edges in the router's reserve, none short of tracks",0,-,-,"the compact derivative's first layout, with the full outline's placement density (0.62) and M8 pitch (20 um) in place of that commit's; figures from the flow's ECO stage at 1.0 GHz; no sign-off"
+flow-33,601e75f,sign-off,0.208,0.000,0.012,"18 edges in the reserve, none short of tracks",0,8090.8,47104,"the derivative at density 0.56 with M8 at 16 um; sign-off passed 28 checks, failing only rebuilt and record (no views or row yet); loop stage spread 219.8 ps against 150 ps; power 56.73 mW"
+flow-34,1cb5e77,sign-off,0.098,0.000,0.010,"16 edges in the reserve, 5 after repair, none short of tracks",0,8096.8,47484,"the derivative with the loop balance (spread 120.7 ps) and both layouts recorded with --record: SIGNOFF PASS with ldpc_dec, ldpc_dec_1g25 and ldpc_dec_compact; the full outline equal to release 1.3; derivative power 56.67 mW, idle 22.91 mW"
+flow-35,e3787c1,release,0.098,0.000,0.010,"16 edges in the reserve, 5 after repair, none short of tracks",0,8096.8,47484,"make signoff with the release bars from an empty build at release 1.4: SIGNOFF PASS with ldpc_dec, ldpc_dec_1g25 and ldpc_dec_compact (30 passed each) and every project check on both layouts; flow-34 reproduced exactly; 78 min; a first attempt at 3d8fbf8 built the derivative at the exported 800 ps and was stopped"

@@ -6,35 +6,43 @@ controller's read path. It takes a hard read on a 128-bit AXI4-Stream, decodes i
 place and returns the corrected codeword on a second 128-bit stream with a 64-bit status
 record. When a decode ends uncorrected, the record carries a read-reference shift for the
 next read retry. The block is one hardened level on ASAP7 with six SRAM macros, and the
-controller holds four of them. One layout serves two speed grades: 1.0 GHz, the
-specification's targets, and 1.25 GHz, the grade with `clk` at 0.8 ns. Release 1.3 is a
-new layout with release 1.2's function that recovers power: the SRAM macros are clocked
-only when they are accessed, the syndrome register file is cleared by row, and the
-handshake inputs no longer drive data selects. The outline, the pins and the pin order are
-release 1.2's.
+controller holds four of them. The full outline serves two speed grades: 1.0 GHz, the
+specification's targets, and 1.25 GHz, the grade with `clk` at 0.8 ns. Release 1.4 adds
+`ldpc_dec_compact`, the same netlist in a shorter outline with the full outline's width,
+south edge and pin positions, signed off at 1.0 GHz, and rebuilds release 1.3's layout
+unchanged beside it.
 
 ![Routed layout](doc/images/ldpc_dec_layout.png)
 
-Routed layout of release 1.3 (run flow-30, rebuilt in flow-31, 194.9 x 152.3 um). Standard
-cells are coloured by unit and the 46 spare groups in magenta, fill, decap and tap cells are light grey, and
-other cells (mostly buffers and the clock tree) dark grey. The six SRAM macros are dark and
-labelled. The M8 and M9 straps of `VDD` (red) and `VSS` (blue) are outlined, and signal
-routing is not drawn. `make layout-picture` draws it.
+Routed layout of the full outline, release 1.3's (run flow-30, rebuilt unchanged in flow-35,
+194.9 x 152.3 um). Standard cells are coloured by unit and the 46 spare groups in magenta, fill,
+decap and tap cells are light grey, and other cells (mostly buffers and the clock tree) dark grey.
+The six SRAM macros are dark and labelled. The M8 and M9 straps of `VDD` (red) and `VSS` (blue)
+are outlined, and signal routing is not drawn. `make layout-picture` draws it.
+
+![Routed layout of the compact derivative](doc/images/ldpc_dec_compact_layout.png)
+
+Routed layout of the compact derivative (run flow-34, rebuilt in flow-35, 194.9 x 130.7 um),
+drawn the same way with its 45 spare groups. `make layout-picture LAYOUT=compact` draws it.
 
 The specification is [doc/spec.rst](doc/spec.rst), with the Power section, the 1.25 GHz
-grade, the spare cells and release 1.2's metal-only change in sections of their own, the
+grade, the spare cells, release 1.2's metal-only change and the compact derivative in sections
+of their own, the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the integration notes in
 [doc/integration.rst](doc/integration.rst), the reviews in
 [doc/design_review.rst](doc/design_review.rst), the release notes in
-[doc/release-1.3.rst](doc/release-1.3.rst), [doc/release-1.2.rst](doc/release-1.2.rst),
+[doc/release-1.4.rst](doc/release-1.4.rst), [doc/release-1.3.rst](doc/release-1.3.rst),
+[doc/release-1.2.rst](doc/release-1.2.rst),
 [doc/release-1.1.rst](doc/release-1.1.rst) and [doc/release-1.0.rst](doc/release-1.0.rst),
-the hand-off views in [views/](views/), and the runs that decided something in
+the hand-off views in [views/](views/) (the derivative's in [views/compact/](views/compact/)),
+and the runs that decided something in
 [runs/](runs/).
 
 ## Releases
 
 | Release | Commit | Layout | Signed off in |
 |---|---|---|---|
+| 1.4 | e3787c1 | release 1.3's layout rebuilt unchanged, and the compact derivative beside it | flow-35 (release bars), flow-34 (record) |
 | 1.3 | 937c665 | new layout with release 1.2's function, same outline, pins and pin order | flow-31 (release bars), flow-30 (record) |
 | 1.2 | b5465bd | metal-only ECO of the base, new function | flow-28 (release bars), flow-27 (record) |
 | 1.2 base | 9f13aec | release 1.1's function with 44 spare groups | flow-26 (record), again in flow-27 and flow-28 |
@@ -51,14 +59,19 @@ configurations, patches and scripts stand only at its own commit.
 
 ## Status
 
-Release 1.3 is commit 937c665. There `make signoff SIGNOFF_FLAGS=--release` rebuilt the
-layout from an empty build folder and gave **SIGNOFF PASS** under the release bars with both
-configurations, `signoff/ldpc_dec.toml` at 1.0 ns and `signoff/ldpc_dec_1g25.toml` at 0.8 ns,
-with every project script passing at both periods, the scan and four-state simulations and the
-idle power of both grades (run flow-31 in [runs/runs.csv](runs/runs.csv)). Its figures agree
-with those that run flow-30 recorded in [runs/signoff.csv](runs/signoff.csv) on the same
-layout, and the figures below are flow-30's, which flow-31 reproduced. Later commits change
+Release 1.4 is commit e3787c1. There `make signoff SIGNOFF_FLAGS=--release` built both
+layouts from an empty build folder and gave **SIGNOFF PASS** under the release bars with all
+three configurations: `signoff/ldpc_dec.toml` (full outline, 1.0 ns),
+`signoff/ldpc_dec_1g25.toml` (full outline, 0.8 ns) and `signoff/ldpc_dec_compact.toml`
+(derivative, 1.0 ns), with every project script passing on both layouts at their periods, the
+scan simulations of both layouts, the four-state simulation and the idle power of all three
+(run flow-35 in [runs/runs.csv](runs/runs.csv)). Its figures agree with those that run flow-34
+recorded in [runs/signoff.csv](runs/signoff.csv) on the same layouts, and the figures below are
+flow-34's, which flow-35 reproduced. The full outline's figures are release 1.3's (runs flow-30
+and flow-31): its layout, its views and its sign-off figures are unchanged. Later commits change
 only documents and run records.
+
+### Full outline
 
 | Target | Limit, 1.0 GHz | Measured, 1.0 GHz | Limit, 1.25 GHz | Measured, 1.25 GHz |
 |---|---|---|---|---|
@@ -105,12 +118,38 @@ workload is the bench's sustained window, idle the bench's enabled block with no
 | Leakage, 0.77 mW of it the macros' | 0.85 to 0.86 | 0.85 to 0.86 | 0.86 to 0.88 | 0.86 to 0.88 |
 | Total | 61.46 to 56.30 | 76.74 to 70.28 | 39.75 to 23.03 | 49.60 to 28.69 |
 
-Closed: the specification with its Power section and its reviews, the reference model and
-vectors, the full RTL with the SRAM clock gates and the register-file clear by row, the
-testbench and the clock-gating check, constraints for both modes and both grades, synthesis
-with clock gating, scan, the fixed floorplan, the power grid, placement, the spare-cell
-array, clock tree, hold repair, routing, the flow's ECO stage, the GDS, the hand-off views
-with their checks, the integration notes and the release sign-off at both grades.
+### Compact derivative
+
+| Target | Limit, 1.0 GHz | Measured (run flow-34) |
+|---|---|---|
+| Die | at most 25,800 um2 | 194.886 x 130.68 um, 25,468 um2 (29,677 for the full outline) |
+| Starting utilization, project check | 60% | 60.0% (core 192.73 x 127.98 um, 474 rows); 64.5% routed as sign-off counts it |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | setup slack +98.4 ps (func, `m_axis_tready` to `u_stream.read_addr[7]`), +645.3 ps (shift) |
+| Hold at FF | 0 ps | +10.3 ps (`s_axis_tdata[73]` to `u_loader.capture_data[73]`) |
+| Port budgets | from the mean clock arrival | met; port register skew 9.2 ps |
+| Power on the workload, TT (estimate) | 58.5 mW | 56.67 mW |
+| Power while idle, TT (estimate), `scripts/power_idle.sh` | 25 mW | 22.91 mW |
+| Cell area, spares included | 8,180 um2 | 8,096.8 um2, 47,484 placed cells with 945 spare and tie cells |
+| Syndrome loop stage balance, routed database | at most 150 ps spread | 120.7 ps (L1 479.0, L2 358.3, L3 430.2, L4 398.1 ps slack) |
+| Static IR drop per rail (estimate) | the block's 1% of 3% | 0.54% VDD, 0.58% VSS |
+| Pins | south pins equal in x, layer and width, north pins in x and layer, pin order file equal | `scripts/compare_pins.py` passes on the LEF abstract; pin order file equal byte for byte |
+| Throughput, fanout, SLVT, gated share | 1,040 cycles, 24 loads, 25%, every group of 8 bits or more | 1,034 cycles, 24, 0.77%, 98.2% with 458 gates |
+| Routing, DRC and LVS | no violation | 0 router violations, 0 DRC markers judged (48,685 in the stock rules), LVS as on the full outline; no gcell edge short of tracks at global route, 5 in the router's reserve |
+| Register copies, hold buffers | | 1,030, 771 |
+
+Power by group on the workload at 1.0 GHz (mW, TT, estimates): SRAM Liberty 11.92 for the full
+outline and 11.94 for the derivative, SRAM allowance 19.50 and 19.50, clock buffers 6.63 and
+6.72, clock gates 0.85 and 0.86, registers 11.85 and 12.01, other logic 4.70 and 4.79, leakage
+0.86 and 0.85, in all 56.30 and 56.67. The derivative's 9% more wire accounts for the
+difference. [doc/release-1.4.rst](doc/release-1.4.rst) compares the two layouts in full.
+
+Closed: the specification with its Power section, the compact derivative's section and its
+reviews, the reference model and vectors, the full RTL with the SRAM clock gates and the
+register-file clear by row, the testbench and the clock-gating check, constraints for both
+modes and both grades, synthesis with clock gating, scan, both fixed floorplans, their power
+grids, placement, the spare-cell arrays, clock trees, hold repair, routing, the flow's ECO
+stage, the GDS, the hand-off views of both layouts with their checks and the pin comparison,
+the integration notes and the release sign-off of all three configurations.
 
 Open and known weaknesses:
 
@@ -126,13 +165,26 @@ Open and known weaknesses:
 - Register cloning adds 1,030 flip-flops (1,214 in release 1.2): none of `u_ctrl.squash` or
   `u_ctrl.synd_clear`, 224 of the rows' pending flags, and 724 of the loop's shift amounts (598 in release
   1.2). The equivalence proof in CI folds the copies into their originals first.
-- Sign-off's rtl check finds no partner for the streamer's `slot_valid`, `slot_wait` and
-  `entry_head`, although the netlist keeps their names, so both sign-off configurations list
-  them under `[[retimed]]`, and 56 compare points rest on the check's random runs. With the whole
-  streamer listed, those runs differed on `sts_data` in cycle 0, before any reset (run flow-30).
-  The equivalence proof of the placed netlist (`make equiv`, in CI), sign-off's equiv check of
-  the routed netlist and the streamer's proof against its previous version cover those
-  registers.
+- Sign-off's rtl check does not pair `u_stream.entry_head`, whose next state reads its own
+  register copies from the layout's fanout step, and without an entry then leaves the layout's
+  other copies unpaired too (27 RTL registers on the full outline). Synthesis keeps the register,
+  the check pairs every register of the synthesized netlist, and it passes on the layout with the
+  copies folded into their originals. Each configuration lists `entry_head` alone under
+  `[[retimed]]`, so its next state rests on the check's random runs (53 to 56 compare points),
+  and sign-off's equiv check and `make equiv` prove the copies (run flow-34). The check's help says
+  that copies are handled; this case is not, and no pending row stands since nothing fails with
+  the entry. Keeping a register's own next-state logic on the original when copying it was tried
+  and left 65 registers unpaired.
+- The derivative's global route puts 16 gcell edges into the router's 25% reserve (5 after the
+  repair step), against 6 on the full outline; none is short of tracks, and detailed routing ends
+  clean. Its band of rows below the macros is 42 um high, and no taller die keeps the macro pins on
+  the M4 grid within the 25,800 um2 limit.
+- The derivative's loop balance rests on a flow-only constraint: the flow times the L3 captures
+  with 310 ps more setup uncertainty. Without it L3 closed 220 ps behind L1 (run flow-33).
+- The derivative closes at 1.0 GHz, so its worst setup paths are the ports' at +98.4 ps, and it is
+  not a 1.25 GHz layout. Its hold buffers are 771, 270 of them on data inputs across clock leaves.
+- The derivative's views keep the cell name `ldpc_dec`; a top level that places both layouts must
+  rename one.
 - The table's clock gate also opens in the cycle after the last fetch of a copy pass or of
   the last allowed iteration, where no access follows; every other gate opens exactly in its
   macro's access cycles.
@@ -175,11 +227,19 @@ through placement at 800 ps with the spare array and its own checks, the equival
 of the placed netlist, the floorplan and scan check, the utilization in the fixed outline,
 the gated share, the check that no stream or status input reaches a clock gate's enable,
 sign-off's early checks on the placed design with both configurations, the scan shift and
-four-state simulations of the placed netlist, the proof that the mutant which sign-off's
+four-state simulations of the placed netlist, the derivative through placement (`make
+ci-compact`: its floorplan, the pin comparison with release 1.3's views and its planted faults,
+the floorplan and utilization checks and sign-off's early checks with its configuration), the
+proof that the mutant which sign-off's
 mutant check leaves alive is equivalent ([tests/mutants](tests/mutants/README.rst)), the
 proofs of the streamer and loader changes and the estimator's bounded proof and side-by-side
 test ([tests/equiv](tests/equiv/README.rst)), and the planted-fault test of each of these
 checks. Its last line counts the steps that passed and failed, and a failed step fails CI.
+
+| Layout | What CI runs on it |
+|---|---|
+| Full outline | synthesis of the one netlist, the flow through placement at 800 ps with the spare array and the flow's checks, the equivalence proof of the placed netlist, the floorplan and scan check, the utilization, gated-share and gate-enable checks with their planted faults, sign-off's early checks with both grades' configurations, and the scan shift and four-state simulations of the placed netlist |
+| Compact derivative | the flow through placement at 1.0 GHz from the same netlist, the pin comparison of its floorplan's abstract with release 1.3's views and its two planted faults, the floorplan and utilization checks, and sign-off's early checks with its configuration |
 
 The steps run in three lanes side by side, each pinned to its own cores: the proofs on the RTL
 (`make rtl-equiv` and `make mutant-proof` with their tests) on three cores with three threads,
@@ -199,19 +259,23 @@ after another. Each step writes its log to `build/ci/STEP.log`.
 
 The lane of the flow is the longest, mostly in sign-off's early checks on two cores.
 
-`make signoff` rebuilds the layout from the sources to GDS, its own ECO stage included,
-closing it at the grade's 800 ps, writes the views into `build/handoff`, and runs the whole
-sign-off with both grades' configurations, the project's own scripts at 1000 and at 800 ps,
-the scan and four-state simulations and the idle power of both grades, side by side on their
-own cores with a log each in `build/signoff_logs` (71 minutes on 15 cores in run flow-31, most of it in sign-off's mutant check).
+`make signoff` synthesizes the one netlist and builds both layouts from it side by side, each
+to GDS with its own ECO stage, the full outline closed at the grade's 800 ps on eight threads
+and the derivative at 1.0 GHz on seven (`LAYOUT=compact`, in `build/compact`). It writes the
+views into `build/handoff` and `build/handoff_compact`, with the derivative's pin comparison,
+and runs the whole sign-off with the three configurations side by side, the project's own
+scripts on both layouts at their periods, the scan simulations of both, the four-state
+simulation and the idle power of all three, on their own cores with a log each in
+`build/signoff_logs` (see run flow-35 for its time; most of it is sign-off's mutant check).
 `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `--release` adds the
 release bars. The constraints read the core period from `CORE_PERIOD_PS`, which each sign-off
 configuration sets for its modes and the Makefile for the flow (800) and the checks.
 `make views` copies the committed views from `build/handoff`.
 
-`make power-idle` runs `scripts/power_idle.sh` on the flow's results with each grade's
-configuration and fails when the idle power is above release 1.3's limit, 25 mW at 1.0 GHz and
-31 mW at 1.25 GHz (estimates, since the SRAM models are typical only).
+Every flow, check and view target takes `LAYOUT=compact` for the derivative; without it, it
+works on the full outline. `make power-idle` runs `scripts/power_idle.sh` on the layout's
+results with each of its configurations and fails when the idle power is above the limit, 25 mW
+at 1.0 GHz and 31 mW at 1.25 GHz (estimates, since the SRAM models are typical only).
 `scripts/power_groups.py` splits sign-off's power report into the groups of the power table.
 
 The project needs the `signoff` command, which is the project's sign-off, and the
