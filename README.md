@@ -185,6 +185,9 @@ Open and known weaknesses:
   not a 1.25 GHz layout. Its hold buffers are 771, 270 of them on data inputs across clock leaves.
 - The derivative's views keep the cell name `ldpc_dec`; a top level that places both layouts must
   rename one.
+- CI fails on `rtl-equiv-test`: the planted netlist proof of the streamer ended undecided at its
+  900 s budget, in CI and alone (see Building and testing). CI's time, 23.1 minutes, is over its
+  20-minute aim, mostly in that step.
 - The table's clock gate also opens in the cycle after the last fetch of a copy pass or of
   the last allowed iteration, where no access follows; every other gate opens exactly in its
   macro's access cycles.
@@ -251,13 +254,21 @@ after another. Each step writes its log to `build/ci/STEP.log`.
 
 | Run of `.ci/run` on a clean clone with an empty home folder | Time |
 |---|---|
+| Three lanes at 7521c84 (release 1.4's documents), 23 steps with `ci-compact`, on all 15 cores with nothing else running: 22 passed, `rtl-equiv-test` failed (see below) | 23.1 min (1,383 s) |
 | Steps one after another, before the lanes (release 1.2, 24 steps of which four left with the ECO) | 32.2 min |
 | Three lanes at da23fd7 (release 1.3's documents), 22 steps with the clock-gating check, on all 15 cores with nothing else running | 17.3 min (1,036 s) |
 | Three lanes at 937c665 (release 1.3), 22 steps with the clock-gating check, on cores 8 to 14 while sign-off ran on cores 0 to 7 | 16.6 min (997 s) |
 | Three lanes at 802a090, the same steps and cores | 18.2 min (1,090 s) |
 | Three lanes at 7d98c8b, other runs keeping cores 0 to 7 about a quarter busy | 12.6 min (753 s) |
 
-The lane of the flow is the longest, mostly in sign-off's early checks on two cores.
+In release 1.4's run the flow lane took 13.1 minutes, `ci-compact` 235 s of it, and the proof
+lane 23 minutes. Its last step, `rtl-equiv-test`, failed: the planted change in the streamer's
+netlist proof (release 1.1's change, through a netlist) ended undecided at its 900 s budget
+(exit 2, no counterexample found), where release 1.3's CI runs had found the counterexample in
+about four minutes. Run alone on the same three cores with the machine otherwise idle, it ended
+undecided again after 759 s. The other five planted changes of the step failed their proofs as
+they must. An undecided proof is not a failure of the planted change, so the step fails and CI
+with it; this is open.
 
 `make signoff` synthesizes the one netlist and builds both layouts from it side by side, each
 to GDS with its own ECO stage, the full outline closed at the grade's 800 ps on eight threads
@@ -266,7 +277,7 @@ views into `build/handoff` and `build/handoff_compact`, with the derivative's pi
 and runs the whole sign-off with the three configurations side by side, the project's own
 scripts on both layouts at their periods, the scan simulations of both, the four-state
 simulation and the idle power of all three, on their own cores with a log each in
-`build/signoff_logs` (see run flow-35 for its time; most of it is sign-off's mutant check).
+`build/signoff_logs` (78 minutes on 15 cores in run flow-35, 63 of them in the three sign-offs).
 `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `--release` adds the
 release bars. The constraints read the core period from `CORE_PERIOD_PS`, which each sign-off
 configuration sets for its modes and the Makefile for the flow (800) and the checks.
