@@ -268,7 +268,11 @@ netlist proof (release 1.1's change, through a netlist) ended undecided at its 9
 about four minutes. Run alone on the same three cores with the machine otherwise idle, it ended
 undecided again after 759 s. The other five planted changes of the step failed their proofs as
 they must. An undecided proof is not a failure of the planted change, so the step fails and CI
-with it; this is open.
+with it; this is open. The checker's verdict named the cause: from an arbitrary power-up it found
+no relation for 5,969 registers of the golden. With the reset named in the job (`rst_n` and
+`apb_rst_n` held for 4 cycles), a trial by hand refuted the same planted netlist in 88 s and
+proved the unplanted one equivalent from reset. The step was not changed, since that proves a
+weaker claim than the proof it tests.
 
 `make signoff` synthesizes the one netlist and builds both layouts from it side by side, each
 to GDS with its own ECO stage, the full outline closed at the grade's 800 ps on eight threads
