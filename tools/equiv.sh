@@ -3,6 +3,9 @@
 # is held at 0 and the scan outputs, which the RTL ties low, are taken off both designs. Register
 # copies that the repair step made are folded into their originals first; eqcheck finds no partner
 # for them.
+# With EQUIV_RESET, the active-low reset inputs, the claim starts from reset (held for
+# EQUIV_RESET_CYCLES ticks, 4 by default); without it, from every power-up of the netlist.
+# EQUIV_CLAIM names the claim in the result line.
 # arguments: work folder, netlist, synthesis stages folder, RTL sources
 set -e
 work=$1
@@ -60,6 +63,17 @@ python3 scripts/merge_clones.py "$work/in/net.v" "$work/in/net.v"
   echo "hints: ['in/stages']"
   echo "threads: $THREADS"
   echo "budget_wall_s: ${EQUIV_BUDGET:-1500}"
+  if [ -n "${EQUIV_RESET:-}" ]; then
+    printf "reset: {"
+    first=1
+    for name in $EQUIV_RESET; do
+      [ $first = 1 ] || printf ", "
+      printf "%s: 0" "$name"
+      first=0
+    done
+    echo "}"
+    echo "reset_cycles: ${EQUIV_RESET_CYCLES:-4}"
+  fi
   echo "report_json: report.json"
   echo "log_file: eqcheck.log"
 } > "$work/job.yaml"
@@ -68,7 +82,7 @@ cd "$work"
 $PIN $EQUIV_BIN --config job.yaml > run.log 2>&1 && status=0 || status=$?
 tail -5 run.log
 if [ $status -ne 0 ]; then
-  echo "equivalence: not proved (exit $status)"
+  echo "equivalence${EQUIV_CLAIM:+ $EQUIV_CLAIM}: not proved (exit $status)"
   exit 1
 fi
-echo "equivalence: proved"
+echo "equivalence${EQUIV_CLAIM:+ $EQUIV_CLAIM}: proved"

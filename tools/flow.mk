@@ -27,10 +27,11 @@ define run_equiv
 	DESIGN_NAME=$(DESIGN) PIN="$(PIN)" tools/equiv.sh $(1) $(2) $(3) $(RTL_FILES)
 endef
 
-# the RTL of commit $(3) against that of the earlier commit $(2), through a netlist of $(3):
-# tools/rtl_equiv.sh; $(4) may plant a change as FILE "OLD" "NEW", without commas
+# the RTL of commit $(3) against that of the earlier commit $(2), through a netlist of $(3), from
+# the reset RTL_EQUIV_RESET and from any power-up: tools/rtl_equiv.sh; $(4) may plant a change as
+# FILE "OLD" "NEW", without commas
 define run_rtl_equiv
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=$(SYNTH_SDC) \
 	EQUIV_LIBS="$(EQUIV_LIBS)" SYNTH_BIN=$(SYNTH_BIN) EQUIV_BIN=$(EQUIV_BIN) EQUIV_BUDGET=900 THREADS=$(THREADS) \
-	DESIGN_NAME=$(DESIGN) PIN="$(PIN)" tools/rtl_equiv.sh $(1) $(2) $(3) $(4)
+	RTL_EQUIV_RESET="$(RTL_EQUIV_RESET)" DESIGN_NAME=$(DESIGN) PIN="$(PIN)" tools/rtl_equiv.sh $(1) $(2) $(3) $(4)
 endef

@@ -1,9 +1,12 @@
 #!/bin/sh
 # Proves the RTL of one commit equal to the RTL of an earlier one with eqcheck. The later RTL is
-# synthesized as make synth does, and tools/equiv.sh proves its netlist against the earlier RTL.
+# synthesized as make synth does, and tools/equiv.sh proves its netlist against the earlier RTL
+# twice: from reset, with the reset inputs of RTL_EQUIV_RESET named, and from every power-up of the
+# netlist. It prints one result line for each and fails if either is not proved.
 # arguments: work folder, earlier commit, later commit, and optionally FILE OLD NEW, which replaces
 # OLD by NEW once in FILE of the later RTL
 set -e
+: "${RTL_EQUIV_RESET:?rtl_equiv: RTL_EQUIV_RESET names no reset input}"
 work=$1
 gold=$2
 gate=$3
@@ -33,4 +36,9 @@ files() {
 SYNTH_THREADS=$THREADS $PIN $SYNTH_BIN tools/synth.tcl "$work/synth" $(files "$work/gate") \
   > "$work/synth/synth.log" 2>&1 || { tail -20 "$work/synth/synth.log"; exit 1; }
 
-tools/equiv.sh "$work/equiv" "$work/synth/1_synth.v" "$work/synth/stages" $(files "$work/gold")
+status=0
+EQUIV_RESET="$RTL_EQUIV_RESET" EQUIV_CLAIM="from reset" \
+  tools/equiv.sh "$work/equiv_reset" "$work/synth/1_synth.v" "$work/synth/stages" $(files "$work/gold") || status=1
+EQUIV_RESET= EQUIV_CLAIM="from any power-up" \
+  tools/equiv.sh "$work/equiv" "$work/synth/1_synth.v" "$work/synth/stages" $(files "$work/gold") || status=1
+exit $status
