@@ -508,7 +508,8 @@ ci-compact:
 # build/ci, and the last line counts them
 CI_STEPS := model-check grade-design ci-function ci-flow ci-early check-floorplan-test ci-compact \
   utilization utilization-test gated-share gated-share-test gate-enables gate-enables-test scan-sim scan-sim-test \
-  xprop-sim xprop-sim-test gating-sim gating-sim-test mutant-proof mutant-proof-test rtl-equiv rtl-equiv-test
+  xprop-sim xprop-sim-test gating-sim gating-sim-test mutant-proof mutant-proof-test rtl-equiv rtl-equiv-test \
+  rtl-equiv-netlist-test
 
 .PHONY: model-check grade-design ci-function ci-early
 model-check:
@@ -534,16 +535,18 @@ ci-early: $(RESULTS)/3_place.def
 	  $(PIN) signoff run signoff/$$grade.toml -j $(THREADS) --early $(RESULTS)/3_place.def --out build/signoff_ci_early/$$grade; \
 	done
 
-# Three lanes run side by side, each on its own cores: the proofs on the RTL, the flow with every
-# step that reads its results, and the rest. A step that reads the flow's results must be listed in
-# CI_FLOW_STEPS, or it would start a second flow in the same folder.
+# Lanes run side by side, each on its own cores: the planted netlist proof, the other proofs on
+# the RTL, the flow with every step that reads its results, and the rest (scripts/ci_lanes.sh). A
+# step that reads the flow's results must be listed in CI_FLOW_STEPS, or it would start a second
+# flow in the same folder.
+CI_PLANT_STEPS := rtl-equiv-netlist-test
 CI_PROOF_STEPS := rtl-equiv-test rtl-equiv mutant-proof mutant-proof-test
 CI_FLOW_STEPS := ci-flow ci-early check-floorplan-test ci-compact utilization utilization-test gated-share gated-share-test \
   gate-enables gate-enables-test scan-sim scan-sim-test xprop-sim
 
 ci:
-	@MAKE="$(MAKE)" scripts/ci_lanes.sh "$(filter $(CI_PROOF_STEPS),$(CI_STEPS))" "$(filter $(CI_FLOW_STEPS),$(CI_STEPS))" \
-	  "$(filter-out $(CI_PROOF_STEPS) $(CI_FLOW_STEPS),$(CI_STEPS))"
+	@MAKE="$(MAKE)" scripts/ci_lanes.sh "$(filter $(CI_PLANT_STEPS),$(CI_STEPS))" "$(filter $(CI_PROOF_STEPS),$(CI_STEPS))" \
+	  "$(filter $(CI_FLOW_STEPS),$(CI_STEPS))" "$(filter-out $(CI_PLANT_STEPS) $(CI_PROOF_STEPS) $(CI_FLOW_STEPS),$(CI_STEPS))"
 
 # picture of the placement
 picture: $(REPORTS)/place.png

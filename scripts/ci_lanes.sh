@@ -2,8 +2,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-if [ $# -ne 3 ]; then
-  echo "usage: scripts/ci_lanes.sh 'PROOF STEPS' 'FLOW STEPS' 'OTHER STEPS'" >&2
+if [ $# -ne 4 ]; then
+  echo "usage: scripts/ci_lanes.sh 'PLANT STEPS' 'PROOF STEPS' 'FLOW STEPS' 'OTHER STEPS'" >&2
   exit 2
 fi
 make=${MAKE:-make}
@@ -17,25 +17,37 @@ cpus=($(python3 -c 'import os; print(*sorted(os.sched_getaffinity(0)))' 2>/dev/n
 count=${#cpus[@]}
 join() { local IFS=,; echo "$*"; }
 
-# The proof lane keeps three threads on any machine, because the planted netlist proof's time
-# budget was set with three. The other two lanes share the remaining cores, each step with as many
-# threads as its lane has cores. Below seven cores the lanes run one after another on all of them.
-if [ "$count" -ge 7 ]; then
+# The proof lanes keep three threads on any machine, because the planted netlist proof's time
+# budget was set with three. From thirteen cores up that proof (the plant steps) has a lane of
+# its own beside the other proofs; from seven it follows them in one lane. The flow lane and the
+# lane of the other steps share the remaining cores, each step with as many threads as its lane
+# has cores. Below seven cores the lanes run one after another on all of them.
+if [ "$count" -ge 13 ]; then
+  rest=$((count - 6))
+  plant_cpus=$(join "${cpus[@]:count-3:3}")
+  proof_cpus=$(join "${cpus[@]:count-6:3}")
+  lanes=4
+elif [ "$count" -ge 7 ]; then
   rest=$((count - 3))
-  half=$(((rest + 1) / 2))
   proof_cpus=$(join "${cpus[@]:rest:3}")
+  plant_cpus=$proof_cpus
+  lanes=3
+else
+  lanes=1
+fi
+if [ $lanes -gt 1 ]; then
+  half=$(((rest + 1) / 2))
   flow_cpus=$(join "${cpus[@]:0:half}")
   other_cpus=$(join "${cpus[@]:half:rest-half}")
   other_threads=$((rest - half))
   flow_threads=$half
-  parallel=1
 else
   proof_cpus=$(join "${cpus[@]}")
+  plant_cpus=$proof_cpus
   flow_cpus=$proof_cpus
   other_cpus=$proof_cpus
   flow_threads=$count
   other_threads=$count
-  parallel=0
 fi
 
 # one step, its output in its own log and its result in a status file
@@ -59,24 +71,30 @@ lane() {
   done
 }
 
-echo "ci: $count cores; proofs on $proof_cpus (3 threads), flow on $flow_cpus ($flow_threads)," \
-  "the rest on $other_cpus ($other_threads)"
+echo "ci: $count cores; planted netlist proof on $plant_cpus (3 threads), other proofs on $proof_cpus" \
+  "(3 threads), flow on $flow_cpus ($flow_threads), the rest on $other_cpus ($other_threads)"
 start=$SECONDS
-if [ $parallel = 1 ]; then
-  lane "$proof_cpus" 3 "$1" &
-  lane "$flow_cpus" "$flow_threads" "$2" &
-  lane "$other_cpus" "$other_threads" "$3" &
+if [ $lanes = 4 ]; then
+  lane "$plant_cpus" 3 "$1" &
+  lane "$proof_cpus" 3 "$2" &
+  lane "$flow_cpus" "$flow_threads" "$3" &
+  lane "$other_cpus" "$other_threads" "$4" &
+  wait
+elif [ $lanes = 3 ]; then
+  lane "$proof_cpus" 3 "$2 $1" &
+  lane "$flow_cpus" "$flow_threads" "$3" &
+  lane "$other_cpus" "$other_threads" "$4" &
   wait
 else
-  lane "$other_cpus" "$other_threads" "$3"
-  lane "$flow_cpus" "$flow_threads" "$2"
-  lane "$proof_cpus" 3 "$1"
+  lane "$other_cpus" "$other_threads" "$4"
+  lane "$flow_cpus" "$flow_threads" "$3"
+  lane "$proof_cpus" 3 "$2 $1"
 fi
 
 # a step without a status counts as failed
 passed=0
 failed=0
-for name in $1 $2 $3; do
+for name in $1 $2 $3 $4; do
   if [ "$(cat "$logs/$name.status" 2>/dev/null)" = passed ]; then
     passed=$((passed + 1))
   else
