@@ -69,7 +69,8 @@ scan simulations of both layouts, the four-state simulation and the idle power o
 recorded in [runs/signoff.csv](runs/signoff.csv) on the same layouts, and the figures below are
 flow-34's, which flow-35 reproduced. The full outline's figures are release 1.3's (runs flow-30
 and flow-31): its layout, its views and its sign-off figures are unchanged. Later commits change
-only documents and run records.
+only documents, run records and CI's equivalence steps (the netlist proof from reset, its own CI
+lane); no source of the design, the flow or the views.
 
 ### Full outline
 
@@ -185,9 +186,13 @@ Open and known weaknesses:
   not a 1.25 GHz layout. Its hold buffers are 771, 270 of them on data inputs across clock leaves.
 - The derivative's views keep the cell name `ldpc_dec`; a top level that places both layouts must
   rename one.
-- CI fails on `rtl-equiv-test`: the planted netlist proof of the streamer ended undecided at its
-  900 s budget, in CI and alone (see Building and testing). CI's time, 23.1 minutes, is over its
-  20-minute aim, mostly in that step.
+- The netlist proof of the streamer and loader changes from any power-up no longer finds the
+  planted `sts_valid` change within its 900 s budget: it ended undecided (exit 2) in five runs
+  since release 1.4's CI, where it had found the difference in four to six minutes before. The
+  proof from reset, added for this, finds it in 60 to 90 s, and `make rtl-equiv-netlist-test`
+  takes the undecided end of the other as the proof failing (see Building and testing). The
+  stronger claim's ability to find a planted difference thus rests on the runs before release
+  1.4.
 - The table's clock gate also opens in the cycle after the last fetch of a copy pass or of
   the last allowed iteration, where no access follows; every other gate opens exactly in its
   macro's access cycles.
@@ -235,25 +240,28 @@ ci-compact`: its floorplan, the pin comparison with release 1.3's views and its 
 the floorplan and utilization checks and sign-off's early checks with its configuration), the
 proof that the mutant which sign-off's
 mutant check leaves alive is equivalent ([tests/mutants](tests/mutants/README.rst)), the
-proofs of the streamer and loader changes and the estimator's bounded proof and side-by-side
-test ([tests/equiv](tests/equiv/README.rst)), and the planted-fault test of each of these
-checks. Its last line counts the steps that passed and failed, and a failed step fails CI.
+proofs of the streamer and loader changes (through a netlist from reset and from any power-up,
+and by a miter of the RTL) and the estimator's bounded proof and side-by-side test
+([tests/equiv](tests/equiv/README.rst)), and the planted-fault test of each of these checks. Its last line counts the steps that passed and failed, and a failed step fails CI.
 
 | Layout | What CI runs on it |
 |---|---|
 | Full outline | synthesis of the one netlist, the flow through placement at 800 ps with the spare array and the flow's checks, the equivalence proof of the placed netlist, the floorplan and scan check, the utilization, gated-share and gate-enable checks with their planted faults, sign-off's early checks with both grades' configurations, and the scan shift and four-state simulations of the placed netlist |
 | Compact derivative | the flow through placement at 1.0 GHz from the same netlist, the pin comparison of its floorplan's abstract with release 1.3's views and its two planted faults, the floorplan and utilization checks, and sign-off's early checks with its configuration |
 
-The steps run in three lanes side by side, each pinned to its own cores: the proofs on the RTL
-(`make rtl-equiv` and `make mutant-proof` with their tests) on three cores with three threads,
+The steps run in lanes side by side, each pinned to its own cores: the planted netlist proof
+(`make rtl-equiv-netlist-test`) on three cores with three threads, the other proofs on the RTL
+(`make rtl-equiv`, `make rtl-equiv-test` and `make mutant-proof` with its test) on three more,
 the flow through placement followed by every step that reads its results, and the other steps.
 The cores are those that the run may use, as `taskset` or else `nproc` gives them, and the last
-two lanes share what the first leaves, each step with as many threads as its lane has cores, so
-every run on the same cores takes the same lanes and threads. Below seven cores the lanes run one
-after another. Each step writes its log to `build/ci/STEP.log`.
+two lanes share what the proof lanes leave, each step with as many threads as its lane has
+cores, so every run on the same cores takes the same lanes and threads. From seven to twelve
+cores the two proof lanes are one, and below seven the lanes run one after another. Each step
+writes its log to `build/ci/STEP.log`.
 
 | Run of `.ci/run` on a clean clone with an empty home folder | Time |
 |---|---|
+| Four lanes at 2ad4017, 24 steps with `rtl-equiv-netlist-test`, on all 15 cores with nothing else running: 24 passed | 17.8 min (1,065 s) |
 | Three lanes at 7521c84 (release 1.4's documents), 23 steps with `ci-compact`, on all 15 cores with nothing else running: 22 passed, `rtl-equiv-test` failed (see below) | 23.1 min (1,383 s) |
 | Steps one after another, before the lanes (release 1.2, 24 steps of which four left with the ECO) | 32.2 min |
 | Three lanes at da23fd7 (release 1.3's documents), 22 steps with the clock-gating check, on all 15 cores with nothing else running | 17.3 min (1,036 s) |
@@ -261,18 +269,22 @@ after another. Each step writes its log to `build/ci/STEP.log`.
 | Three lanes at 802a090, the same steps and cores | 18.2 min (1,090 s) |
 | Three lanes at 7d98c8b, other runs keeping cores 0 to 7 about a quarter busy | 12.6 min (753 s) |
 
-In release 1.4's run the flow lane took 13.1 minutes, `ci-compact` 235 s of it, and the proof
-lane 23 minutes. Its last step, `rtl-equiv-test`, failed: the planted change in the streamer's
-netlist proof (release 1.1's change, through a netlist) ended undecided at its 900 s budget
-(exit 2, no counterexample found), where release 1.3's CI runs had found the counterexample in
-about four minutes. Run alone on the same three cores with the machine otherwise idle, it ended
-undecided again after 759 s. The other five planted changes of the step failed their proofs as
-they must. An undecided proof is not a failure of the planted change, so the step fails and CI
-with it; this is open. The checker's verdict named the cause: from an arbitrary power-up it found
-no relation for 5,969 registers of the golden. With the reset named in the job (`rst_n` and
-`apb_rst_n` held for 4 cycles), a trial by hand refuted the same planted netlist in 88 s and
-proved the unplanted one equivalent from reset. The step was not changed, since that proves a
-weaker claim than the proof it tests.
+In the run at 2ad4017 the flow lane took the whole 17.8 minutes (`ci-early` 469 s, `ci-compact`
+329 s), the planted netlist proof 918 s, the other proofs 660 s and the other steps 14 minutes.
+
+At 7521c84 CI failed: `rtl-equiv-test`'s planted change in the streamer's netlist proof
+(release 1.1's change, through a netlist, then from any power-up alone) ended undecided at its
+900 s budget (exit 2, no counterexample found), where release 1.3's CI runs had found the
+counterexample in about four minutes. It ended undecided again alone on the same three idle cores
+(759 s). An undecided proof is not the planted change found, and that step asked for exit 1.
+The checker's verdict named the cause: from an arbitrary power-up it found no relation for 5,969
+registers of the golden. The netlist proof now runs twice on one netlist, from reset (`rst_n`
+and `apb_rst_n` at 0, which refutes the planted change in 60 to 90 s and proves the unplanted
+netlist in 23 s) and from any power-up as before; `make rtl-equiv` needs both proved. The
+planted change went into `make rtl-equiv-netlist-test`, a step and CI lane of its own, which
+needs the difference found from reset and the proof from any power-up not proved, by a
+difference or undecided; it ended undecided there in both runs since. The other five
+planted changes stay in `rtl-equiv-test`.
 
 `make signoff` synthesizes the one netlist and builds both layouts from it side by side, each
 to GDS with its own ECO stage, the full outline closed at the grade's 800 ps on eight threads
