@@ -1921,14 +1921,16 @@ RTL, the synthesized netlist and the function of the full outline, the same
 width and south edge, and every pin at the x position it has there, so the
 abutment with the channel data path is unchanged. The core is only as high as
 60% starting utilization needs, which gives 14% of each decoder's area back
-to the controller's top level. The derivative is signed off at 1.0 GHz.
-The 1.25 GHz grade stays on the full outline, which is built and signed off
-unchanged beside it.
+to the controller's top level. Like the full outline, the derivative is one
+layout closed at the 1.25 GHz grade's period of 0.8 ns and signed off at both
+grades (``ldpc_dec_compact`` and ``ldpc_dec_compact_1g25``), and its hand-off
+views name the cell ``ldpc_dec_compact``. The full outline is built and signed
+off unchanged beside it.
 
 Both layouts come from one flow. Each layout's settings give its outline,
-strap pitches and placement density, and each builds in its own folder
-(``build/flow`` and ``build/compact``), so a change to one does not rebuild
-the other. The scripts find the macros, pins and rows by query and derive
+strap pitches, placement density, core period and the derivative's own clock
+tree steps, and each builds in its own folder (``build/flow`` and
+``build/compact``), so a change to one does not rebuild the other. The scripts find the macros, pins and rows by query and derive
 every position from the die, the core and the macros.
 
 Outline
@@ -2113,11 +2115,10 @@ The shorter band stretches the reverse rotation, whose high levels run
 across the band's width. With the full outline's flow, the derivative's L3
 stage came out 220 ps behind L1 at 1.0 GHz (run flow-33), against the loop's
 limit of 150 ps. The derivative's flow therefore times the L3 captures
-(``u_flip.l3_*``) with 310 ps more setup uncertainty, so that repair gives
-the stage at least 340 ps of slack at 1.0 GHz, within 150 ps of L1's worst
-(about 475 ps). The constraint is the flow's alone. Sign-off and the hand-off
-constraints time L3 with the functional constraints.
-
+(``u_flip.l3_*``) with more setup uncertainty than the other captures, so that
+repair keeps the stage within 150 ps of L1. The constraint is the flow's
+alone. Sign-off and the hand-off constraints time L3 with the functional
+constraints. Its value at 0.8 ns is derived under The 1.25 GHz grade below.
 
 Power grid
 ----------
@@ -2144,15 +2145,186 @@ Clock, gates and spares
 -----------------------
 
 The macros are clocked early as in the full outline, each through its clock
-gate placed beside the macro's clock pin, with the early tap moved up by the
-gate's delay. These steps find the macros' clock pins by query, so they serve
-both layouts unchanged. The clock tree uses the same settings, and the stage
-table of the routed derivative must keep the loop's stage spread within
-150 ps, with each stage's worst slack reported.
+gate placed beside the macro's clock pin. The derivative feeds them from a
+chain of buffers at the ``clk`` port instead of the tree's free branches, as
+described under The 1.25 GHz grade below. The clock tree uses the same
+settings, and the stage table of the routed derivative must keep the loop's
+stage spread within 150 ps, with each stage's worst slack reported.
 
 The spare array is inserted by the same lattice rule on the derivative's own
 placement, so its count follows the placement. The count is given in the
 derivative's release notes.
+
+The 1.25 GHz grade
+------------------
+
+Release 1.4 closed the derivative at 1,000 ps. Repair then stopped at the
+flow's 30 ps margin at that period, so its worst setup path, from
+``m_axis_tready`` to ``u_stream.read_addr[7]``, kept +98.4 ps at 1.0 GHz and
+would miss by about 100 ps at 0.8 ns. The derivative is now closed at 800 ps
+and judged at both periods, as the full outline is.
+
+Flow at 0.8 ns
+~~~~~~~~~~~~~~
+
+Every stage of the derivative's flow reads the period from its own settings
+(``CORE_PERIOD_PS`` of 800): placement and its repair, the clock tree and its
+repair, global routing with hold repair, and the ECO on the routed database.
+Repair brings setup to 30 ps above the period, as on the full outline, and
+hold to 10 ps at FF, and hold repair keeps that setup margin on the paths that
+it pads. The 1.0 GHz grade then has 200 ps more on every core path of the
+same layout. The period is part of the derivative's settings, so a change of
+it rebuilds the layout from the floorplan.
+
+The derivative's settings include the full outline's and override the
+outline, the M8 pitch, the placement density, the period, the L3 constraint,
+the macros' clock offset and the clock tree hook. The derivative's own steps
+stand in scripts that only its settings name, and only its stage keys hash
+them. The full outline's settings, scripts and stage keys are those of
+release 1.4, so its database is rebuilt unchanged.
+
+Loop at 0.8 ns
+~~~~~~~~~~~~~~
+
+All four stages have the same period, so the spread is a difference of stage
+delays and is the same at 1.0 GHz and at 0.8 ns on one layout. The stage
+delays of release 1.4's derivative give these slacks at 0.8 ns:
+
+.. list-table:: Loop stages of release 1.4's derivative (run flow-34)
+   :header-rows: 1
+   :widths: 20 27 27 26
+
+   * - Stage
+     - Slack at 1.0 GHz
+     - Same delay at 0.8 ns
+     - Above the worst
+   * - L1
+     - 479.0 ps
+     - 279.0 ps
+     - 120.7 ps
+   * - L2
+     - 358.3 ps
+     - 158.3 ps
+     - 0
+   * - L3
+     - 430.2 ps
+     - 230.2 ps
+     - 71.9 ps
+   * - L4
+     - 398.1 ps
+     - 198.1 ps
+     - 39.8 ps
+
+Every stage keeps more than the 30 ps margin at 0.8 ns, so repair at 800 ps
+does not itself balance the loop, and the L3 constraint stays. Repair brings
+each capture to 30 ps under the flow's constraints, so with X ps of extra
+setup uncertainty L3 keeps at least X + 30 ps. At 1.0 GHz X = 310 ps asked
+for 340 ps, a bound of 660 ps on the stage's delay. The same bound at 0.8 ns
+gives X = 800 - 660 - 30 = 110 ps, so L3 keeps at least 140 ps at 0.8 ns and
+340 ps at 1.0 GHz. Left at 310 ps (run flow-36), the constraint asked L3 for
+340 ps at 0.8 ns, and repair overshot it to a spread of 139.4 ps with L3
+ahead. At 110 ps the spread is expected at about the 121 ps of release 1.4 or
+less, at both periods.
+
+Ports
+~~~~~
+
+The port budgets are fixed in nanoseconds, so at 0.8 ns an input keeps the
+period less its external delay and 30 ps of uncertainty: 370 ps after
+``s_axis_*``, 320 ps after ``m_axis_tready`` and 270 ps after ``sts_ready``,
+as on the full outline (see Port handshakes). The pins keep their places on
+the south edge: ``s_axis_*`` from x = 3.3 to 78.2 um over the loader,
+``m_axis_*`` from x = 78.7 um and ``sts_*`` up to x = 191.6 um over the
+streamer, with ``m_axis_tready`` at x = 79.9 um and ``sts_ready`` at
+x = 154.8 um. The streamer's slots, queue entries and valid bits stand in the
+band's lowest 30 um below their pins. The registers that the inputs reach
+further in stand beside the macros that they address. ``u_stream.read_addr``
+drives the output buffer's address and stands in the east channel beside it,
+about 92 um up and 70 um east of ``m_axis_tready``. The loader's capture
+registers feed the page buffers and stand in the west channel between them,
+81 to 122 um up. Both are about 20 um nearer their pins than on the full
+outline, since the band is shorter. In release 1.4 the ``m_axis_tready`` path had +98.4 ps at 1.0 GHz,
+about -101.6 ps at 0.8 ns, because repair had no reason to work on it. The
+same logic on the full outline, repaired at 800 ps, closes its worst port
+path (``sts_ready`` into ``u_stream.streamer_idle``) at +49.0 ps, so repair at
+800 ps is expected to take the 120 to 130 ps needed out of these paths by
+sizing and SLVT, as there.
+
+Macro clock offset
+~~~~~~~~~~~~~~~~~~
+
+The first attempt at release 1.4 built the derivative at 800 ps and left the
+macros only 32 to 38 ps ahead of the flip-flops at FF. Run flow-36 repeated
+it. The shared tree hook feeds each macro's clock gate from the free branch of
+the tree whose arrival lands nearest the aim (the registers' mean arrival less
+100 ps, less 45 ps for the feed buffer and the gate), counting 0.3 ps for
+each micron between branch and macro. The tree built on that placement had
+its root in the middle of the band, at (97, 67) um and 66 ps at SS, and its
+next level at 112 to 116 ps. No branch near the macro row came within the aim
+of 89 ps, so each macro was fed from a late branch nearby, and the correction
+rounds moved the feeds between late branches. The macros ended 35 to 45 ps
+ahead at SS. The tree of release 1.4's derivative at 1,000 ps had its root
+beside the ``clk`` port on the north edge, at 37 ps, and a branch at 81 ps,
+which served the macros. The offset thus rested on where the tree builder put
+its root.
+
+The derivative's flow now feeds the macros from a chain of buffers at the
+``clk`` port, built before the shared hook runs: a BUFx12f on the port's net
+and BUFx6f rungs after it, placed in the middle channel beside the row, which
+arrive from about 28 ps at SS in steps of about 15 ps. Each macro's gate is
+driven by a BUFx12f of its own at the chain, through up to 80 um of wire. A
+feed that lands late steps down the chain one rung a round, one that lands
+more than 20 ps early steps up, and a feed left early gets up to three BUFx2
+delay cells. The shared hook lands the full outline's macros 119 to 124 ps ahead at SS,
+early of its 100 ps aim, which gives 74 to 79 ps at FF. The chain lands each
+feed within 8 ps of its aim, and at 100 ps the macros ended 92 to 98 ps ahead
+at SS and 64 to 70 ps at FF (run flow-38), too near the clock report's
+60 ps. The derivative therefore aims its macros 115 ps ahead at SS. The tree
+stage checks its own result and stops if any macro is less than 65 ps ahead
+at FF. The shared hook then runs as before, with no macro left to feed.
+Unused rungs are removed after its repair.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Release 1.4's derivative has 771 hold buffers, 270 of them on flip-flop data
+inputs fed directly from a flip-flop on another leaf of the tree, against 162
+on the full outline. Most of that class sits on hops between consecutive
+stages of the same pipeline, whose registers each stage's clock gate drives:
+``u_flip.l1_y`` to ``u_flip.l2_y`` (61), ``u_flip.l1_f`` to ``u_flip.l2_f``
+(40), ``u_flip.out_hold1`` to ``u_flip.out_hold2`` (24), and the control
+delay lines of ``u_ctrl`` (``l1_col`` to ``l2_col``, ``l*_row``, ``l*_shift``,
+about 80). Each hop sees the skew and the OCV of the two branches up to the
+net that they share, two to four levels up, and hold repair pads it. The
+shared leaf regroup moves a clock gate onto its partner's leaf only where a
+sink of that leaf stands within 20 um. In the 42 um band a stage's flip-flops
+spread further along the band, and the gates of two consecutive stages, each
+at the centre of its own flip-flops, stand 20 to 40 um apart more often. On
+the layout of run flow-37, 272 moves would have joined more hops, and 242 of
+them failed on that distance alone. 90 lay within 40 um.
+
+The derivative's tree hook therefore first joins stage pairs: each pair of
+sinks (clock gates, or flip-flops on a leaf) that exchange direct hops across
+leaves whose parents differ, taken by their hop count, is put on one of the
+two leaves where the moved sink stands within 40 um of a sink of that leaf
+and the two leaves arrive within 8 ps of each other. As in the shared
+regroup, a move that shifts the moved sink's registers by more than 8 ps is
+taken back, and each sink moves once. The longer leaf wire is what the
+arrival rule measures. The shared regroup then runs unchanged.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Power grows with the clock as on the full outline, whose workload rose from
+56.30 to 70.28 mW and idle from 23.03 to 28.69 mW between the grades (run
+flow-30). The derivative's 56.67 mW and 22.91 mW at 1.0 GHz scale to about
+70.7 and 28.6 mW at 1.25 GHz, against 73.0 and 31 mW, before the cells that
+repair at 800 ps adds (about 1 mW on the full outline). The static drop scales
+with the current. The full outline's worst rail went from 0.61% to 0.76%, and
+the derivative's 0.54% VDD and 0.58% VSS at 1.0 GHz give about 0.68% and
+0.73% at 1.25 GHz with the macro power of 4.4 and 2.5 mW, within the block's
+1% of the 3% limit. The eight M8 pairs at 16 um stay. All of these figures are
+estimates on the typical SRAM views.
 
 Targets
 -------
@@ -2177,45 +2349,64 @@ Targets
      - +249.0 / +661.5 ps
      - at least 0
      - sign-off
-   * - Hold at FF
+   * - Setup at SS with OCV, 0.8 ns, func and shift
+     - +49.0 / +461.5 ps
+     - at least +20 ps
+     - sign-off goal
+   * - Hold at FF, both periods
      - +12.1 ps
      - at least 0
      - sign-off
-   * - Workload power, 1.0 GHz (estimate)
-     - 56.30 mW
-     - at most 58.5 mW
+   * - Macros' clock ahead of the flip-flops at FF
+     - 74 to 79 ps
+     - at least 60 ps
+     - clock report
+   * - Workload power, 1.0 / 1.25 GHz (estimate)
+     - 56.30 / 70.28 mW
+     - at most 58.5 / 73.0 mW
      - sign-off goal
-   * - Idle power, 1.0 GHz (estimate)
-     - 23.03 mW
-     - at most 25 mW
+   * - Idle power, 1.0 / 1.25 GHz (estimate)
+     - 23.03 / 28.69 mW
+     - at most 25 / 31 mW
      - ``scripts/power_idle.sh``
    * - Cell area, spares included
      - 8,072.8 um\ :sup:`2`
      - at most 8,180 um\ :sup:`2`
      - sign-off goal
-   * - Loop stage spread, routed
+   * - Loop stage spread, routed, both periods
      - 109.0 ps
      - at most 150 ps
      - stage table
-   * - IR drop, worst rail (estimate)
-     - 0.61%
+   * - Hold buffers
+     - 721
+     - at most 771, the class across leaves below release 1.4's 270
+     - hold buffer count
+   * - IR drop, worst rail, both grades (estimate)
+     - 0.61% / 0.76%
      - within 1%
      - sign-off and the project's drop estimate
+   * - Global route
+     - 6 edges in the reserve
+     - none short of tracks, edges in the reserve counted
+     - router report
    * - Pins
      - release 1.3's LEF and pin order
      - south pins equal in x, layer and width, north pins equal in x and
        layer, pin order file equal
      - pin comparison
 
-Every other target of this specification holds on the derivative: the port
-budgets, scan shift and full scan, the gated share, SLVT at most 25%, fanout
-at most 24, 1,034 cycles, signals on M1 to M7 with M8 and M9 for power, no
-router violations, and DRC and LVS as on the full outline.
+Every other target of this specification holds on the derivative at both
+grades: the port budgets, scan shift and full scan, the gated share, SLVT at
+most 25%, fanout at most 24, 1,034 cycles, signals on M1 to M7 with M8 and M9
+for power, no router violations, and DRC and LVS as on the full outline.
 
 A project check compares the derivative's LEF abstract with the full
 outline's pin by pin: each south pin must have the same x position, layer and
 width, each north pin the same x position and layer, and both edges the same
-pins in the same order. It must fail on a single moved pin.
+pins in the same order. It must fail on a single moved pin. The derivative's
+abstract names its cell ``ldpc_dec_compact``, and so do its GDS top cell,
+Liberty cells, netlist, parasitics and constraints, renamed as the views are
+written from the routed database. The timing models serve both grades.
 
 
 Implementation status
