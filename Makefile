@@ -22,18 +22,18 @@ REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 KEYS := $(BUILD)/keys
 
-# The layout closes at the core period of the 1.25 GHz grade, and both grades' sign-off configurations
-# judge it. The constraints read the period from CORE_PERIOD_PS, and the checks run once at each.
-# The derivative is a 1.0 GHz layout, so its period is set here, over any value that a make of the
-# full outline exports to it.
+# Each layout closes at the core period of the 1.25 GHz grade, and both grades' sign-off
+# configurations judge it. The constraints read the period from CORE_PERIOD_PS, and the checks run
+# once at each. The derivative's period stands in its settings, so that a change of it rebuilds
+# the layout, and is set here over any value that a make of the full outline exports to it.
 ifeq ($(LAYOUT),compact)
-CORE_PERIOD_PS := 1000
+CORE_PERIOD_PS := $(shell sed -n 's/^export CORE_PERIOD_PS = //p' $(FLOW_CONFIG))
 else
 CORE_PERIOD_PS ?= 800
 endif
 export CORE_PERIOD_PS
-GRADES := $(if $(filter compact,$(LAYOUT)),ldpc_dec_compact,ldpc_dec ldpc_dec_1g25)
-grade_period = $(if $(filter ldpc_dec_1g25,$(1)),800,1000)
+GRADES := $(DESIGN)$(LAYOUT_SUFFIX) $(DESIGN)$(LAYOUT_SUFFIX)_1g25
+grade_period = $(if $(filter %_1g25,$(1)),800,1000)
 
 # Pinned threads: runs repeat exactly at a fixed count. The full outline takes eight, the derivative
 # seven, so both flows fit side by side on fifteen cores.
@@ -101,7 +101,7 @@ $(eval $(call key,3_3,$(KEYS)/3_1.key flow/sram_gates.tcl flow/global_place_hook
 $(eval $(call key,3_4,$(KEYS)/3_3.key flow/clone_fanout.tcl flow/port_buffers.tcl))
 $(eval $(call key,3_5,$(KEYS)/3_4.key))
 $(eval $(call key,export,$(KEYS)/3_5.key flow/export.tcl))
-$(eval $(call key,4_1,$(KEYS)/3_5.key flow/sram_clock_detach.tcl flow/cts_repair.tcl flow/leaf_regroup.tcl flow/hold_repair.tcl flow/clone_fanout.tcl))
+$(eval $(call key,4_1,$(KEYS)/3_5.key flow/sram_clock_detach.tcl flow/cts_repair.tcl flow/leaf_regroup.tcl flow/hold_repair.tcl flow/clone_fanout.tcl $(if $(filter compact,$(LAYOUT)),flow/compact_cts.tcl flow/compact_leaves.tcl)))
 $(eval $(call key,5_1,$(KEYS)/4_1.key))
 $(eval $(call key,5_2,$(KEYS)/5_1.key))
 $(eval $(call key,6_1,$(KEYS)/5_2.key))
@@ -219,9 +219,9 @@ layout-picture: $(PICTURE_DEF) scripts/layout_picture.py
 
 # Full sign-off from a clean build, both layouts from the one netlist. The two flows run side by side
 # through their ECO stage's stream, the full outline on eight cores and the derivative on seven.
-# Then the hand-off views of both layouts, and sign-off with the three configurations side by side
-# on four cores each, while two lanes on the last three cores run the idle power of each
-# configuration, the project's checks at each layout's periods, the scan simulations and the
+# Then the hand-off views of both layouts, and sign-off with the four configurations side by side
+# on three cores each, while two lanes on the last three cores run the idle power of each
+# configuration, the project's checks on each layout at both periods, the scan simulations and the
 # four-state simulation of the netlist. Every step runs and the target fails if any failed. Each
 # step has its log in build/signoff_logs. SIGNOFF_FLAGS=--record writes the runs' figures to
 # runs/signoff.csv, and --release adds the release's bars.
@@ -244,19 +244,22 @@ signoff:
 	$(call signoff_lane,handoff_compact,$(MAKE) handoff LAYOUT=compact) & handoff_compact=$$!; \
 	wait $$handoff_full || status=1; wait $$handoff_compact || status=1; \
 	jobs=""; \
-	$(call signoff_lane,$(DESIGN),taskset -c 0-3 signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_FLAGS) \
+	$(call signoff_lane,$(DESIGN),taskset -c 0-2 signoff run signoff/$(DESIGN).toml -j 3 $(SIGNOFF_FLAGS) \
 	  --out build/signoff_full/$(DESIGN)) & jobs="$$jobs $$!"; \
-	$(call signoff_lane,$(DESIGN)_1g25,taskset -c 4-7 signoff run signoff/$(DESIGN)_1g25.toml -j 4 $(SIGNOFF_FLAGS) \
+	$(call signoff_lane,$(DESIGN)_1g25,taskset -c 3-5 signoff run signoff/$(DESIGN)_1g25.toml -j 3 $(SIGNOFF_FLAGS) \
 	  --out build/signoff_full/$(DESIGN)_1g25) & jobs="$$jobs $$!"; \
-	$(call signoff_lane,$(DESIGN)_compact,taskset -c 8-11 signoff run signoff/$(DESIGN)_compact.toml -j 4 $(SIGNOFF_FLAGS) \
+	$(call signoff_lane,$(DESIGN)_compact,taskset -c 6-8 signoff run signoff/$(DESIGN)_compact.toml -j 3 $(SIGNOFF_FLAGS) \
 	  --out build/signoff_full/$(DESIGN)_compact) & jobs="$$jobs $$!"; \
+	$(call signoff_lane,$(DESIGN)_compact_1g25,taskset -c 9-11 signoff run signoff/$(DESIGN)_compact_1g25.toml -j 3 $(SIGNOFF_FLAGS) \
+	  --out build/signoff_full/$(DESIGN)_compact_1g25) & jobs="$$jobs $$!"; \
 	( lane=0; \
 	  $(call signoff_lane,power_idle_$(DESIGN),$(MAKE) power-idle-grade GRADE=$(DESIGN) CPUS=12-13 THREADS=2) || lane=1; \
 	  $(call signoff_lane,power_idle_$(DESIGN)_1g25,$(MAKE) power-idle-grade GRADE=$(DESIGN)_1g25 CPUS=12-13 THREADS=2) || lane=1; \
 	  $(call signoff_lane,power_idle_$(DESIGN)_compact,$(MAKE) power-idle-grade LAYOUT=compact GRADE=$(DESIGN)_compact CPUS=12-13 THREADS=2) || lane=1; \
+	  $(call signoff_lane,power_idle_$(DESIGN)_compact_1g25,$(MAKE) power-idle-grade LAYOUT=compact GRADE=$(DESIGN)_compact_1g25 CPUS=12-13 THREADS=2) || lane=1; \
 	  exit $$lane ) > $(SIGNOFF_LOGS)/lane_power.log 2>&1 & jobs="$$jobs $$!"; \
 	$(call signoff_lane,checks,$(foreach period,1000 800,$(MAKE) -k checks CPUS=14 THREADS=1 CORE_PERIOD_PS=$(period) CHECK_DB=$(RESULTS)/final.odb TREE_DB=$(RESULTS)/final.odb &&) true) || status=1; \
-	$(call signoff_lane,checks_compact,$(MAKE) -k checks LAYOUT=compact CPUS=14 THREADS=1 CORE_PERIOD_PS=1000 CHECK_DB=$(COMPACT_RESULTS)/final.odb TREE_DB=$(COMPACT_RESULTS)/final.odb) || status=1; \
+	$(call signoff_lane,checks_compact,$(foreach period,1000 800,$(MAKE) -k checks LAYOUT=compact CPUS=14 THREADS=1 CORE_PERIOD_PS=$(period) CHECK_DB=$(COMPACT_RESULTS)/final.odb TREE_DB=$(COMPACT_RESULTS)/final.odb &&) true) || status=1; \
 	$(call signoff_lane,scan_sim,$(MAKE) scan-sim SCAN_NETLIST=$(RESULTS)/final.v SIM_PIN="taskset -c 14") || status=1; \
 	$(call signoff_lane,scan_sim_compact,$(MAKE) scan-sim LAYOUT=compact SCAN_NETLIST=$(COMPACT_RESULTS)/final.v SIM_PIN="taskset -c 14") || status=1; \
 	$(call signoff_lane,xprop_sim,$(MAKE) xprop-sim SIM_PIN="taskset -c 14") || status=1; \

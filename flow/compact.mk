@@ -1,5 +1,10 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
+# clock
+# The derivative closes at the 1.25 GHz grade's period, and both grades' sign-off configurations
+# judge the one layout.
+export CORE_PERIOD_PS = 800
+
 # floorplan
 # The derivative keeps the full outline's width, south edge and pins, and its core is 474 rows high
 # for 60% starting utilization. A south margin of 6 rows puts the core top, and with it the macros'
@@ -20,6 +25,13 @@ export PDN_M8_PITCH = 16.0
 export PLACE_DENSITY = 0.56
 
 # The reverse rotation (L3) came out 220 ps behind the syndrome read (L1) at 1.0 GHz (run flow-33),
-# against the loop's 150 ps. Its captures are repaired as though they had 310 ps less time, which
-# asks for 340 ps of slack, within 150 ps of L1's 472 ps.
-export LOOP_L3_SETUP_PS = 310
+# against the loop's 150 ps. Its captures are repaired as though they had 110 ps less time, which
+# asks for 140 ps of slack at 0.8 ns, the same bound on the stage's delay that 310 ps gave at 1.0 ns.
+export LOOP_L3_SETUP_PS = 110
+
+# clock tree
+# The macros are fed from a ladder of early branches at the clk port, ahead of the shared tree
+# hook. Their feeds carry up to 80 um of wire, which keeps its delay at FF, so they are aimed
+# 115 ps ahead of the registers at SS to stay 60 ps ahead at FF.
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/compact_cts.tcl
+export SRAM_CLOCK_OFFSET = 115
