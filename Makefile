@@ -282,6 +282,12 @@ power-idle-grade:
 # The flow extracts one RC corner, so one SPEF goes with every timing corner. The timing models are
 # written from the functional constraints, and the constraints are resolved to plain SDC for each
 # mode and corner, since their port budgets count from the block's own clock arrival.
+# The derivative's views name its cell ldpc_dec_compact, so that one top level can place both
+# layouts. Its routed database, DEF and stream keep ldpc_dec, which sign-off reads, and the views
+# are renamed as they are written. The view scripts read the name from VIEW_NAME.
+VIEW_NAME := $(DESIGN)$(LAYOUT_SUFFIX)
+export VIEW_NAME
+VIEW_RENAMED := $(filter-out $(DESIGN),$(VIEW_NAME))
 HANDOFF ?= build/handoff$(LAYOUT_SUFFIX)
 HANDOFF_RESULTS ?= $(RESULTS)
 HANDOFF_WORK = $(HANDOFF)/work
@@ -289,7 +295,7 @@ HANDOFF_TEST = $(HANDOFF)/test
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_JOBS := 3
-HANDOFF_GRADES := $(if $(filter compact,$(LAYOUT)),$(DESIGN),$(DESIGN) $(DESIGN)_1g25)
+HANDOFF_GRADES := $(if $(filter compact,$(LAYOUT)),$(VIEW_NAME),$(VIEW_NAME) $(VIEW_NAME)_1g25)
 HANDOFF_SDCS = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(grade)_$(mode)_$(corner).sdc)))
 handoff_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 handoff_libs = $(subst _SS_,_$(call handoff_upper,$(1))_,$(FLOW_LIBS))
@@ -303,40 +309,48 @@ HANDOFF_MODEL_SKIP := apb_paddr[0] apb_paddr[1] rst_n apb_rst_n
 HANDOFF_STA = $(PIN) sta -no_init -exit
 .PHONY: handoff-check handoff-test views
 
+# a view copied from the routed database, with its top cell renamed where the views carry a name
+# of their own
+copy_view = $(if $(VIEW_RENAMED),$(rename_$(1)),cp $(2) $(3))
+rename_gds = $(PIN) klayout -zz -rd in_file=$(2) -rd out_file=$(3) -rd cell_name=$(VIEW_NAME) -r scripts/rename_gds.py \
+  > $(HANDOFF_WORK)/rename_gds.log 2>&1 || (cat $(HANDOFF_WORK)/rename_gds.log; false)
+rename_netlist = python3 scripts/handoff_views.py netlist $(2) $(3)
+rename_spef = python3 scripts/handoff_views.py spef $(2) $(3)
+
 handoff: $(HANDOFF_RESULTS)/final.gds
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_WORK)
-	cp $(HANDOFF_RESULTS)/final.gds $(HANDOFF)/$(DESIGN).gds
-	cp $(HANDOFF_RESULTS)/final.v $(HANDOFF)/$(DESIGN).v
-	cp $(HANDOFF_RESULTS)/final.spef $(HANDOFF)/$(DESIGN).spef
+	$(call copy_view,gds,$(HANDOFF_RESULTS)/final.gds,$(HANDOFF)/$(VIEW_NAME).gds)
+	$(call copy_view,netlist,$(HANDOFF_RESULTS)/final.v,$(HANDOFF)/$(VIEW_NAME).v)
+	$(call copy_view,spef,$(HANDOFF_RESULTS)/final.spef,$(HANDOFF)/$(VIEW_NAME).spef)
 	ABSTRACT_DB=$(HANDOFF_RESULTS)/final.odb ABSTRACT_LEF=$(HANDOFF_WORK)/$(DESIGN).lef \
 	  $(call run_pnr,flow/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
-	python3 scripts/handoff_views.py lef $(HANDOFF_WORK)/$(DESIGN).lef $(HANDOFF_RESULTS)/final.def $(HANDOFF)/$(DESIGN).lef
+	python3 scripts/handoff_views.py lef $(HANDOFF_WORK)/$(DESIGN).lef $(HANDOFF_RESULTS)/final.def $(HANDOFF)/$(VIEW_NAME).lef
 	$(foreach corner,$(HANDOFF_CORNERS), \
 	  RESULTS_DIR=$(HANDOFF_RESULTS) HANDOFF_DIR=$(HANDOFF_WORK) VIEW_SDC=constraints/$(DESIGN)_func.sdc VIEW_CORNER=$(corner) \
 	    VIEW_SPEF=$(HANDOFF_RESULTS)/final.spef VIEW_LIBS="$(call handoff_libs,$(corner))" \
 	    $(call run_pnr,flow/timing_view.tcl,$(HANDOFF_WORK)/timing_$(corner).log) && \
-	  python3 scripts/handoff_views.py liberty $(HANDOFF_WORK)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).lib \
+	  python3 scripts/handoff_views.py liberty $(HANDOFF_WORK)/$(VIEW_NAME)_$(corner).lib $(HANDOFF)/$(VIEW_NAME)_$(corner).lib \
 	    --corner $(corner) &&) true
-	python3 scripts/handoff_views.py pins $(HANDOFF_RESULTS)/final.def $(HANDOFF)/$(DESIGN)_pins.csv
-	python3 scripts/handoff_views.py scan $(HANDOFF_RESULTS)/final.v $(HANDOFF)/$(DESIGN)_scan.csv
-	python3 scripts/handoff_views.py wrapper $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF_WORK)/$(DESIGN)_wrap.v
+	python3 scripts/handoff_views.py pins $(HANDOFF_RESULTS)/final.def $(HANDOFF)/$(VIEW_NAME)_pins.csv
+	python3 scripts/handoff_views.py scan $(HANDOFF_RESULTS)/final.v $(HANDOFF)/$(VIEW_NAME)_scan.csv
+	python3 scripts/handoff_views.py wrapper $(HANDOFF)/$(VIEW_NAME)_ss.lib $(HANDOFF_WORK)/$(VIEW_NAME)_wrap.v
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(HANDOFF_SDCS)
 	$(MAKE) --no-print-directory handoff-check
-	$(if $(filter compact,$(LAYOUT)),$(MAKE) --no-print-directory pin-compare PIN_COMPARE_LEF=$(HANDOFF)/$(DESIGN).lef \
-	  PIN_COMPARE_ORDER=$(HANDOFF)/$(DESIGN)_pins.csv)
+	$(if $(filter compact,$(LAYOUT)),$(MAKE) --no-print-directory pin-compare PIN_COMPARE_LEF=$(HANDOFF)/$(VIEW_NAME).lef \
+	  PIN_COMPARE_ORDER=$(HANDOFF)/$(VIEW_NAME)_pins.csv)
 	ls -l $(HANDOFF)
 
 # the release's copies of the abstract, the timing models and the pin order
 VIEWS ?= views$(if $(filter compact,$(LAYOUT)),/compact)
-views: $(HANDOFF)/$(DESIGN).lef
+views: $(HANDOFF)/$(VIEW_NAME).lef
 	mkdir -p $(VIEWS)
-	cp $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) \
-	  $(HANDOFF)/$(DESIGN)_pins.csv $(VIEWS)/
+	cp $(HANDOFF)/$(VIEW_NAME).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(VIEW_NAME)_$(corner).lib) \
+	  $(HANDOFF)/$(VIEW_NAME)_pins.csv $(VIEWS)/
 
 # plain constraints of one grade, mode and corner, read back in a bare timer on the netlist, where
 # every port must keep the slack of the project's constraints, and on the timing model
-$(HANDOFF)/$(DESIGN)_%.sdc:
+$(HANDOFF)/$(VIEW_NAME)_%.sdc:
 	CORE_PERIOD_PS=$(handoff_period) VIEW_LIBS="$(call handoff_libs,$(handoff_corner))" NETLIST=$(HANDOFF_RESULTS)/final.v SPEF=$(HANDOFF_RESULTS)/final.spef \
 	  MODE=$(handoff_mode) CORNER=$(handoff_corner) MODE_SDC=constraints/$(DESIGN)_$(handoff_mode).sdc PLAIN_SDC=$@ \
 	  SLACKS=$(HANDOFF_WORK)/$*_project.tsv WORK_DIR=$(HANDOFF_WORK) \
@@ -346,16 +360,16 @@ $(HANDOFF)/$(DESIGN)_%.sdc:
 	  $(HANDOFF_STA) scripts/handoff_sdc_check.tcl > $(HANDOFF_WORK)/$*_netlist.log 2>&1 || (tail -20 $(HANDOFF_WORK)/$*_netlist.log; false)
 	python3 scripts/check_handoff.py slacks $(HANDOFF_WORK)/$*_project.tsv $(HANDOFF_WORK)/$*_netlist.tsv
 	CORE_PERIOD_PS=$(handoff_period) VIEW_LIBS="$(filter %INVBUF_RVT_$(call handoff_upper,$(handoff_corner))_nldm_220122.lib.gz,$(call handoff_libs,$(handoff_corner))) \
-	  $(HANDOFF)/$(DESIGN)_$(handoff_corner).lib" NETLIST=$(HANDOFF_WORK)/$(DESIGN)_wrap.v TOP=$(DESIGN)_wrap \
+	  $(HANDOFF)/$(VIEW_NAME)_$(handoff_corner).lib" NETLIST=$(HANDOFF_WORK)/$(VIEW_NAME)_wrap.v TOP=$(VIEW_NAME)_wrap \
 	  PLAIN_SDC=$@ SLACKS=$(HANDOFF_WORK)/$*_model.tsv \
 	  $(HANDOFF_STA) scripts/handoff_sdc_check.tcl > $(HANDOFF_WORK)/$*_model.log 2>&1 || (tail -20 $(HANDOFF_WORK)/$*_model.log; false)
 	$(if $(filter func,$(handoff_mode)),python3 scripts/check_handoff.py slacks $(HANDOFF_WORK)/$*_project.tsv \
 	  $(HANDOFF_WORK)/$*_model.tsv --tolerance $(HANDOFF_MODEL_TOLERANCE) --skip $(HANDOFF_MODEL_SKIP))
 
 handoff-check:
-	python3 scripts/check_handoff.py liberty $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
-	python3 scripts/check_handoff.py lef $(HANDOFF)/$(DESIGN).lef $(HANDOFF_RESULTS)/final.def
-	python3 scripts/check_handoff.py pins $(HANDOFF)/$(DESIGN)_pins.csv
+	python3 scripts/check_handoff.py liberty $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(VIEW_NAME)_$(corner).lib)
+	python3 scripts/check_handoff.py lef $(HANDOFF)/$(VIEW_NAME).lef $(HANDOFF_RESULTS)/final.def
+	python3 scripts/check_handoff.py pins $(HANDOFF)/$(VIEW_NAME)_pins.csv
 
 # The derivative's pins against release 1.3's views: its LEF abstract, of the floorplan while
 # working and of the routed block in the hand-off, and its pin order file, which must be equal.
@@ -396,21 +410,21 @@ pin-compare-test: $(PIN_COMPARE_LEF)
 handoff-test:
 	rm -rf $(HANDOFF_TEST)
 	mkdir -p $(HANDOFF_TEST)
-	-python3 scripts/check_handoff.py liberty $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_tt.lib \
-	  $(HANDOFF)/$(DESIGN)_ss.lib > $(HANDOFF_TEST)/slow_as_fast.log 2>&1
+	-python3 scripts/check_handoff.py liberty $(HANDOFF)/$(VIEW_NAME)_ss.lib $(HANDOFF)/$(VIEW_NAME)_tt.lib \
+	  $(HANDOFF)/$(VIEW_NAME)_ss.lib > $(HANDOFF_TEST)/slow_as_fast.log 2>&1
 	@grep -q "clock to output does not fall" $(HANDOFF_TEST)/slow_as_fast.log
-	sed 's/related_pin : "apb_clk"/related_pin : "clk"/' $(HANDOFF)/$(DESIGN)_ff.lib > $(HANDOFF_TEST)/no_apb.lib
-	-python3 scripts/check_handoff.py liberty $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_tt.lib \
+	sed 's/related_pin : "apb_clk"/related_pin : "clk"/' $(HANDOFF)/$(VIEW_NAME)_ff.lib > $(HANDOFF_TEST)/no_apb.lib
+	-python3 scripts/check_handoff.py liberty $(HANDOFF)/$(VIEW_NAME)_ss.lib $(HANDOFF)/$(VIEW_NAME)_tt.lib \
 	  $(HANDOFF_TEST)/no_apb.lib > $(HANDOFF_TEST)/no_apb.log 2>&1
 	@grep -q "apb in: apb_paddr.2. has no setup_rising arc against apb_clk" $(HANDOFF_TEST)/no_apb.log
 	-python3 scripts/check_handoff.py lef $(HANDOFF_WORK)/$(DESIGN).lef $(HANDOFF_RESULTS)/final.def > $(HANDOFF_TEST)/raw_lef.log 2>&1
 	@grep -q "an obstruction covers M9" $(HANDOFF_TEST)/raw_lef.log
-	sed '/PIN VSS/,/END VSS/{/RECT/d}' $(HANDOFF)/$(DESIGN).lef > $(HANDOFF_TEST)/no_vss.lef
+	sed '/PIN VSS/,/END VSS/{/RECT/d}' $(HANDOFF)/$(VIEW_NAME).lef > $(HANDOFF_TEST)/no_vss.lef
 	-python3 scripts/check_handoff.py lef $(HANDOFF_TEST)/no_vss.lef $(HANDOFF_RESULTS)/final.def > $(HANDOFF_TEST)/no_vss.log 2>&1
 	@grep -q "VSS pins are not the 10 M9 straps" $(HANDOFF_TEST)/no_vss.log
 	awk -F, -v OFS=, 'NR == FNR { position[$$1] = $$4; next } \
 	  $$1 == "s_axis_tdata[0]" { $$4 = position["s_axis_tdata[1]"] } $$1 == "s_axis_tdata[1]" { $$4 = position["s_axis_tdata[0]"] } \
-	  { print }' $(HANDOFF)/$(DESIGN)_pins.csv $(HANDOFF)/$(DESIGN)_pins.csv > $(HANDOFF_TEST)/swapped.csv
+	  { print }' $(HANDOFF)/$(VIEW_NAME)_pins.csv $(HANDOFF)/$(VIEW_NAME)_pins.csv > $(HANDOFF_TEST)/swapped.csv
 	-python3 scripts/check_handoff.py pins $(HANDOFF_TEST)/swapped.csv > $(HANDOFF_TEST)/swapped.log 2>&1
 	@grep -q "south pin 4 from the west is s_axis_tdata.1., the interface has s_axis_tdata.0." $(HANDOFF_TEST)/swapped.log
 	sed -e 's/\.Y(scan_out\[3\])/.Y(scan_out_swap)/' -e 's/\.Y(scan_out\[4\])/.Y(scan_out[3])/' \
@@ -418,17 +432,17 @@ handoff-test:
 	-python3 scripts/handoff_views.py scan $(HANDOFF_TEST)/swapped_chains.v $(HANDOFF_TEST)/swapped_chains.csv \
 	  > $(HANDOFF_TEST)/swapped_chains.log 2>&1
 	@grep -q "scan: chain 3 ends at scan_out.4." $(HANDOFF_TEST)/swapped_chains.log
-	(cat $(HANDOFF)/$(DESIGN)_func_ss.sdc; echo "set_port_budget 400 [get_ports sts_ready]") > $(HANDOFF_TEST)/unknown.sdc
-	-VIEW_LIBS="$(filter %INVBUF_RVT_SS_nldm_220122.lib.gz,$(FLOW_LIBS)) $(HANDOFF)/$(DESIGN)_ss.lib" \
-	  NETLIST=$(HANDOFF_WORK)/$(DESIGN)_wrap.v TOP=$(DESIGN)_wrap PLAIN_SDC=$(HANDOFF_TEST)/unknown.sdc \
+	(cat $(HANDOFF)/$(VIEW_NAME)_func_ss.sdc; echo "set_port_budget 400 [get_ports sts_ready]") > $(HANDOFF_TEST)/unknown.sdc
+	-VIEW_LIBS="$(filter %INVBUF_RVT_SS_nldm_220122.lib.gz,$(FLOW_LIBS)) $(HANDOFF)/$(VIEW_NAME)_ss.lib" \
+	  NETLIST=$(HANDOFF_WORK)/$(VIEW_NAME)_wrap.v TOP=$(VIEW_NAME)_wrap PLAIN_SDC=$(HANDOFF_TEST)/unknown.sdc \
 	  SLACKS=$(HANDOFF_TEST)/unknown.tsv $(HANDOFF_STA) scripts/handoff_sdc_check.tcl > $(HANDOFF_TEST)/unknown.log 2>&1
 	@grep -q "unknown.sdc does not read: .*set_port_budget" $(HANDOFF_TEST)/unknown.log
-	(cat $(HANDOFF)/$(DESIGN)_func_ss.sdc; echo "set_load 5 [get_ports sts_data_valid]") > $(HANDOFF_TEST)/unmatched.sdc
-	-VIEW_LIBS="$(filter %INVBUF_RVT_SS_nldm_220122.lib.gz,$(FLOW_LIBS)) $(HANDOFF)/$(DESIGN)_ss.lib" \
-	  NETLIST=$(HANDOFF_WORK)/$(DESIGN)_wrap.v TOP=$(DESIGN)_wrap PLAIN_SDC=$(HANDOFF_TEST)/unmatched.sdc \
+	(cat $(HANDOFF)/$(VIEW_NAME)_func_ss.sdc; echo "set_load 5 [get_ports sts_data_valid]") > $(HANDOFF_TEST)/unmatched.sdc
+	-VIEW_LIBS="$(filter %INVBUF_RVT_SS_nldm_220122.lib.gz,$(FLOW_LIBS)) $(HANDOFF)/$(VIEW_NAME)_ss.lib" \
+	  NETLIST=$(HANDOFF_WORK)/$(VIEW_NAME)_wrap.v TOP=$(VIEW_NAME)_wrap PLAIN_SDC=$(HANDOFF_TEST)/unmatched.sdc \
 	  SLACKS=$(HANDOFF_TEST)/unmatched.tsv $(HANDOFF_STA) scripts/handoff_sdc_check.tcl > $(HANDOFF_TEST)/unmatched.log 2>&1
 	@grep -q "unmatched.sdc reads with messages" $(HANDOFF_TEST)/unmatched.log
-	awk '$$1 == "set_input_delay" && / -max / && /sts_ready/ { $$2 = $$2 + 1 } { print }' $(HANDOFF)/$(DESIGN)_func_ss.sdc \
+	awk '$$1 == "set_input_delay" && / -max / && /sts_ready/ { $$2 = $$2 + 1 } { print }' $(HANDOFF)/$(VIEW_NAME)_func_ss.sdc \
 	  > $(HANDOFF_TEST)/budget_off.sdc
 	VIEW_LIBS="$(call handoff_libs,ss)" NETLIST=$(HANDOFF_RESULTS)/final.v TOP=$(DESIGN) SPEF=$(HANDOFF_RESULTS)/final.spef \
 	  PLAIN_SDC=$(HANDOFF_TEST)/budget_off.sdc SLACKS=$(HANDOFF_TEST)/budget_off.tsv \

@@ -24,5 +24,5 @@ source $::env(HANDOFF_DIR)/ldpc_dec_views_$::env(VIEW_CORNER).sdc
 set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name ldpc_dec_$::env(VIEW_CORNER) -cell_name ldpc_dec \
-  $::env(HANDOFF_DIR)/ldpc_dec_$::env(VIEW_CORNER).lib
+write_timing_model -library_name $::env(VIEW_NAME)_$::env(VIEW_CORNER) -cell_name $::env(VIEW_NAME) \
+  $::env(HANDOFF_DIR)/$::env(VIEW_NAME)_$::env(VIEW_CORNER).lib

@@ -101,7 +101,7 @@ proc port_list {ports widths} {
 }
 
 set out [open $::env(PLAIN_SDC) w]
-puts $out "# ldpc_dec, mode $::env(MODE), corner [string toupper $::env(CORNER)], written by make handoff"
+puts $out "# $::env(VIEW_NAME), mode $::env(MODE), corner [string toupper $::env(CORNER)], written by make handoff"
 puts $out "# Port delays count from the ideal clock edge at the block's clock pins and hold the block's"
 puts $out "# clock insertion at this corner, so they pair with the timing model of the same corner."
 if {$dropped} {

@@ -3,10 +3,13 @@
 
 import argparse
 import csv
+import os
 import re
 import sys
 
-DESIGN = "ldpc_dec"
+# The views' cell, which the Makefile exports for each layout. The routed database keeps ldpc_dec,
+# and the derivative's views are renamed ldpc_dec_compact as they are written.
+CELL = os.environ.get("VIEW_NAME", "ldpc_dec")
 
 
 def stamp_line(line):
@@ -65,9 +68,9 @@ def read_liberty(path):
 
 def liberty_pins(library):
     """{pin: (direction, [timing groups])} of the block's cell, bus bits included."""
-    cells = [cell for lib in library.find("library") for cell in lib.find("cell") if cell.args == [DESIGN]]
+    cells = [cell for lib in library.find("library") for cell in lib.find("cell") if cell.args == [CELL]]
     if len(cells) != 1:
-        raise ValueError(f"no single cell {DESIGN} in the library")
+        raise ValueError(f"no single cell {CELL} in the library")
     pins = {}
     for group in cells[0].children:
         if group.kind == "pin":
@@ -120,6 +123,10 @@ def supply_pin(net, use, layer, boxes):
 def write_lef(args):
     with open(args.raw) as handle:
         lines = [line.rstrip("\n") for line in handle if not stamp_line(line)]
+    macros = [line.split()[1] for line in lines if line.startswith("MACRO ")]
+    if len(macros) != 1:
+        sys.exit(f"abstract: {args.raw} holds {len(macros)} macros, not one")
+    source = macros[0]
     straps = def_supply_straps(args.def_file, args.supply_layer)
     for net in ("VDD", "VSS"):
         if not straps.get(net):
@@ -158,14 +165,21 @@ def write_lef(args):
             if layer != args.supply_layer:
                 result.append(line)
         else:
-            if line == f"END {DESIGN}":
+            if line == f"END {source}":
                 result += pins
                 pins = []
+                line = f"END {CELL}"
+            elif line == f"MACRO {source}":
+                line = f"MACRO {CELL}"
+            elif line.startswith(f"  FOREIGN {source} "):
+                line = line.replace(f"FOREIGN {source} ", f"FOREIGN {CELL} ")
             result.append(line)
     for net in ("VDD", "VSS"):
         print(f"abstract: {net} had {shapes.get(net, 0)} pin shapes, now {len(straps[net])} {args.supply_layer} straps")
+    if source != CELL:
+        print(f"abstract: macro {source} written as {CELL}")
     with open(args.out, "w") as handle:
-        handle.write(f"# {DESIGN} abstract, written by make handoff from the routed database\n")
+        handle.write(f"# {CELL} abstract, written by make handoff from the routed database\n")
         handle.write("\n".join(result) + "\n")
 
 
@@ -176,7 +190,7 @@ def write_liberty(args):
     volts = float(re.search(r"nom_voltage : (\S+);", text).group(1))
     degrees = float(re.search(r"nom_temperature : (\S+);", text).group(1))
     with open(args.out, "w") as handle:
-        handle.write(f"/* {DESIGN} timing model at {args.corner.upper()}, {volts:.2f} V, {degrees:g} C, "
+        handle.write(f"/* {CELL} timing model at {args.corner.upper()}, {volts:.2f} V, {degrees:g} C, "
                      "written by make handoff */\n")
         handle.write(text)
 
@@ -320,6 +334,27 @@ def write_scan(args):
           f"{sum(row[4] for row in rows)} in all, {longest} shift cycles a load")
 
 
+# netlist and parasitics under the views' cell name
+
+RENAMED_LINES = {"netlist": r"module (\S+) \(", "spef": r'\*DESIGN "(\S+)"$'}
+
+
+def write_renamed(args):
+    pattern = re.compile(RENAMED_LINES[args.command])
+    found = []
+    with open(args.source) as source, open(args.out, "w") as out:
+        for line in source:
+            match = pattern.match(line)
+            if match:
+                found.append(match.group(1))
+                line = line[:match.start(1)] + CELL + line[match.end(1):]
+            out.write(line)
+    # a flat netlist holds one module, and parasitics name one design
+    if len(found) != 1:
+        sys.exit(f"{args.command}: {args.source} names {len(found)} tops {found[:4]}, not one")
+    print(f"{args.command}: {found[0]} written as {CELL} to {args.out}")
+
+
 # wrapper for timing the model in a bare timer
 
 def write_wrapper(args):
@@ -333,10 +368,10 @@ def write_wrapper(args):
         else:
             singles.append((name, direction))
     ports = sorted([name for name, _ in singles] + [name for name, _ in buses])
-    lines = [f"module {DESIGN}_wrap ({', '.join(ports)});"]
+    lines = [f"module {CELL}_wrap ({', '.join(ports)});"]
     lines += [f"  {direction} {name};" for name, direction in sorted(singles)]
     lines += [f"  {direction} [{max(bits)}:{min(bits)}] {name};" for (name, direction), bits in sorted(buses.items())]
-    lines.append(f"  {DESIGN} u_block ({', '.join(f'.{port}({port})' for port in ports)});")
+    lines.append(f"  {CELL} u_block ({', '.join(f'.{port}({port})' for port in ports)});")
     lines.append("endmodule")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -365,6 +400,11 @@ def main():
     scan.add_argument("out")
     scan.add_argument("--chains", type=int, default=17)
     scan.set_defaults(run=write_scan)
+    for kind in RENAMED_LINES:
+        renamed = commands.add_parser(kind)
+        renamed.add_argument("source")
+        renamed.add_argument("out")
+        renamed.set_defaults(run=write_renamed)
     wrapper = commands.add_parser("wrapper")
     wrapper.add_argument("lib")
     wrapper.add_argument("out")
