@@ -297,6 +297,8 @@ HANDOFF_MODES := func shift
 HANDOFF_JOBS := 3
 HANDOFF_GRADES := $(VIEW_NAME) $(VIEW_NAME)_1g25
 HANDOFF_SDCS = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(grade)_$(mode)_$(corner).sdc)))
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(VIEW_NAME),.gds .v .spef .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
+  _pins.csv _scan.csv) $(HANDOFF_SDCS)
 handoff_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 handoff_libs = $(subst _SS_,_$(call handoff_upper,$(1))_,$(FLOW_LIBS))
 handoff_stem = $(patsubst 1g25_%,%,$*)
@@ -370,6 +372,7 @@ handoff-check:
 	python3 scripts/check_handoff.py liberty $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(VIEW_NAME)_$(corner).lib)
 	python3 scripts/check_handoff.py lef $(HANDOFF)/$(VIEW_NAME).lef $(HANDOFF_RESULTS)/final.def
 	python3 scripts/check_handoff.py pins $(HANDOFF)/$(VIEW_NAME)_pins.csv
+	$(if $(VIEW_RENAMED),python3 scripts/check_handoff.py names $(HANDOFF_VIEWS) --cell $(VIEW_NAME) --old $(DESIGN))
 
 # The derivative's pins against release 1.3's views: its LEF abstract, of the floorplan while
 # working and of the routed block in the hand-off, and its pin order file, which must be equal.
@@ -405,8 +408,9 @@ pin-compare-test: $(PIN_COMPARE_LEF)
 
 # each check of the views must reject a planted fault: a fast model that is the slow one, a model
 # without its APB arcs, the abstract with its top layer blocked or a supply pin emptied, two stream
-# pins swapped, two scan outputs swapped, and constraints with an unknown command, a port that is
-# not there or a budget 1 ps off
+# pins swapped, two scan outputs swapped, constraints with an unknown command, a port that is not
+# there or a budget 1 ps off, and on a renamed layout the routed stream and an abstract that keeps
+# the old name in its FOREIGN statement
 handoff-test:
 	rm -rf $(HANDOFF_TEST)
 	mkdir -p $(HANDOFF_TEST)
@@ -450,6 +454,13 @@ handoff-test:
 	-python3 scripts/check_handoff.py slacks $(HANDOFF_WORK)/func_ss_project.tsv $(HANDOFF_TEST)/budget_off.tsv \
 	  > $(HANDOFF_TEST)/budget_off_slacks.log 2>&1
 	@grep -q "sts_ready setup: .* with the project's constraints" $(HANDOFF_TEST)/budget_off_slacks.log
+	$(if $(VIEW_RENAMED),sed 's/^  FOREIGN $(VIEW_NAME) /  FOREIGN $(DESIGN) /' $(HANDOFF)/$(VIEW_NAME).lef > $(HANDOFF_TEST)/old_foreign.lef; \
+	  python3 scripts/check_handoff.py names $(HANDOFF_RESULTS)/final.gds $(HANDOFF_TEST)/old_foreign.lef --cell $(VIEW_NAME) \
+	    --old $(DESIGN) > $(HANDOFF_TEST)/old_name.log 2>&1; \
+	  grep -q "final.gds: top cell $(DESIGN). not $(VIEW_NAME)" $(HANDOFF_TEST)/old_name.log && \
+	  grep -q "old_foreign.lef: foreign cell $(DESIGN). not $(VIEW_NAME)" $(HANDOFF_TEST)/old_name.log && \
+	  grep -q "old_foreign.lef: line [0-9]* names $(DESIGN): FOREIGN" $(HANDOFF_TEST)/old_name.log && \
+	  grep -q "^check_handoff names: 3 faults" $(HANDOFF_TEST)/old_name.log)
 	@echo "handoff-test: each planted fault was found"
 
 # clock report: insertion, spread, SRAM offsets and pins

@@ -5,6 +5,7 @@ import argparse
 import csv
 import math
 import re
+import struct
 import sys
 
 from handoff_views import INTERFACE_ORDER, def_pins, def_supply_straps, liberty_pins, read_liberty
@@ -190,6 +191,80 @@ def check_slacks(args):
     return faults
 
 
+# cell names
+
+def gds_top_cells(path):
+    """Structures of a GDS stream that no other structure places."""
+    with open(path, "rb") as handle:
+        data = handle.read()
+    header = struct.Struct(">HH").unpack_from
+    defined = []
+    placed = set()
+    position = 0
+    while position < len(data):
+        length, kind = header(data, position)
+        if length < 4:
+            raise ValueError(f"{path}: no GDS record at byte {position}")
+        # STRNAME, SNAME and ENDLIB
+        if kind == 0x0606 or kind == 0x1206:
+            name = data[position + 4:position + length].rstrip(b"\0").decode()
+            if kind == 0x0606:
+                defined.append(name)
+            else:
+                placed.add(name)
+        elif kind == 0x0400:
+            break
+        position += length
+    return [name for name in defined if name not in placed]
+
+
+def declared_names(path, text):
+    """(what, name) of each cell, design, module or top that a view declares."""
+    if path.endswith(".gds"):
+        return [("top cell", name) for name in gds_top_cells(path)]
+    if path.endswith(".lef"):
+        names = []
+        for macro in re.finditer(r"^MACRO (\S+)$", text, re.M):
+            end = re.compile(r"^END (\S+)$", re.M).search(text, macro.end())
+            names += [("macro", macro.group(1)), ("macro end", end.group(1) if end else "missing")]
+        return names + [("foreign cell", name) for name in re.findall(r"^\s*FOREIGN (\S+)", text, re.M)]
+    if path.endswith(".lib"):
+        return ([("library", name) for name in re.findall(r"^library \((\S+)\)", text, re.M)]
+                + [("cell", name) for name in re.findall(r'^\s*cell \("?([^")]+)"?\)', text, re.M)])
+    if path.endswith(".v"):
+        modules = re.findall(r"^\s*module (\w+)", text, re.M)
+        return [("top module", name) for name in modules
+                if not re.search(rf"^\s*{name}\s+\S+\s*\(", text, re.M)]
+    if path.endswith(".spef"):
+        return [("design", name) for name in re.findall(r'^\*DESIGN "(\S+)"', text, re.M)]
+    if path.endswith(".sdc"):
+        return ([("design", name) for name in re.findall(r"^current_design (\S+)", text, re.M)]
+                + [("title", name) for name in re.findall(r"^# (\S+), mode ", text, re.M)])
+    return []
+
+
+def check_names(args):
+    faults = []
+    for path in args.views:
+        binary = path.endswith(".gds")
+        text = "" if binary else open(path).read()
+        names = declared_names(path, text)
+        if not names and not path.endswith(".csv"):
+            faults.append(f"{path}: names no cell")
+        for what, name in names:
+            # the libraries are named by corner, ldpc_dec_compact_ss and so on
+            expected = name == args.cell or (what == "library" and re.fullmatch(rf"{args.cell}_[a-z]+", name))
+            if not expected:
+                faults.append(f"{path}: {what} {name}, not {args.cell}")
+        stale = re.search(rf"\b{args.old}\b", text)
+        if stale:
+            start = text.rfind("\n", 0, stale.start()) + 1
+            line = text[start:].split("\n", 1)[0].strip()
+            faults.append(f"{path}: line {text.count(chr(10), 0, start) + 1} names {args.old}: {line[:60]}")
+        print(f"names: {path}: " + (", ".join(f"{what} {name}" for what, name in names) or "no cell named"))
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -212,6 +287,11 @@ def main():
     slacks.add_argument("--tolerance", type=float, default=0.01)
     slacks.add_argument("--skip", nargs="*", default=[], help="ports left out of the comparison")
     slacks.set_defaults(run=check_slacks)
+    names = commands.add_parser("names", help="every view names the cell, and none the routed database's name")
+    names.add_argument("views", nargs="+")
+    names.add_argument("--cell", required=True)
+    names.add_argument("--old", required=True, help="the routed database's name, which no view may keep")
+    names.set_defaults(run=check_names)
     args = parser.parse_args()
     faults = args.run(args)
     for fault in faults[:20]:
