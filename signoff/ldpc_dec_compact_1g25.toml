@@ -75,16 +75,16 @@ to_ns = "sustained_end_ns"
 registers = ["u_stream.entry_head*"]
 reason = "the layout's copies of entry_head feed its own next state, and the rtl check pairs neither; sign-off's equiv check of the routed netlist and make equiv prove the copies, and the register's next state rests on the check's random runs"
 
-# hand-off views of the derivative, committed at each release beside the full outline's and rebuilt
-# by make handoff LAYOUT=compact
+# hand-off views of the derivative under its own cell name, committed at each release beside the
+# full outline's and rebuilt by make handoff LAYOUT=compact
 [[rebuilt]]
-committed = "views/compact/ldpc_dec.lef"
-built = "build/handoff_compact/ldpc_dec.lef"
+committed = "views/compact/ldpc_dec_compact.lef"
+built = "build/handoff_compact/ldpc_dec_compact.lef"
 
 [[rebuilt]]
-committed = "views/compact/ldpc_dec_*.lib"
-built = "build/handoff_compact/ldpc_dec_*.lib"
+committed = "views/compact/ldpc_dec_compact_*.lib"
+built = "build/handoff_compact/ldpc_dec_compact_*.lib"
 
 [[rebuilt]]
-committed = "views/compact/ldpc_dec_pins.csv"
-built = "build/handoff_compact/ldpc_dec_pins.csv"
+committed = "views/compact/ldpc_dec_compact_pins.csv"
+built = "build/handoff_compact/ldpc_dec_compact_pins.csv"
