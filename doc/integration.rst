@@ -89,8 +89,8 @@ at 1.0 GHz only. For the top level it differs from the full outline in this:
        positions, from y = 1.611 to 129.609 um
    * - views
      - ``views/compact/`` and ``build/handoff_compact``, with the cell name
-       ``ldpc_dec``. A top level that places both layouts must rename one of
-       them in its views and GDS.
+       ``ldpc_dec_compact`` in every view and file name, so a top level can
+       place both layouts as they are
    * - timing models
      - the derivative's own, for 1.0 GHz. The port budgets and constraints
        are the full outline's at 1.0 GHz.
@@ -204,6 +204,14 @@ in the GDS are empty.
      - pin order: name, edge, layer and position from the edge's west end
    * - ``ldpc_dec_scan.csv``
      - scan chains: ports, clock, length and inversion
+
+``make handoff LAYOUT=compact`` writes the derivative's views into
+``build/handoff_compact`` under the name ``ldpc_dec_compact``, which stands
+in place of ``ldpc_dec`` in every file name above (``ldpc_dec_compact.gds``,
+``ldpc_dec_compact_func_ss.sdc``, ``ldpc_dec_compact_1g25_func_ss.sdc`` and
+so on). It is also the GDS top cell, the LEF macro, the Liberty cell, the
+netlist's module and the SPEF design. The derivative's routed database,
+DEF and GDS in ``build/compact/results`` keep the name ``ldpc_dec``.
 
 The layout flow extracts a single RC corner with the platform's rules, so
 the one SPEF serves the SS, TT and FF corners alike. Sign-off extracts its
