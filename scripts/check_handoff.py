@@ -246,21 +246,24 @@ def declared_names(path, text):
 def check_names(args):
     faults = []
     for path in args.views:
-        binary = path.endswith(".gds")
-        text = "" if binary else open(path).read()
+        text = ""
+        if not path.endswith(".gds"):
+            with open(path) as handle:
+                text = handle.read()
         names = declared_names(path, text)
         if not names and not path.endswith(".csv"):
             faults.append(f"{path}: names no cell")
         for what, name in names:
             # the libraries are named by corner, ldpc_dec_compact_ss and so on
-            expected = name == args.cell or (what == "library" and re.fullmatch(rf"{args.cell}_[a-z]+", name))
-            if not expected:
+            library = what == "library" and re.fullmatch(rf"{re.escape(args.cell)}_[a-z]+", name)
+            if name != args.cell and not library:
                 faults.append(f"{path}: {what} {name}, not {args.cell}")
-        stale = re.search(rf"\b{args.old}\b", text)
+        stale = re.search(rf"\b{re.escape(args.old)}\b", text)
         if stale:
             start = text.rfind("\n", 0, stale.start()) + 1
+            number = text.count("\n", 0, start) + 1
             line = text[start:].split("\n", 1)[0].strip()
-            faults.append(f"{path}: line {text.count(chr(10), 0, start) + 1} names {args.old}: {line[:60]}")
+            faults.append(f"{path}: line {number} names {args.old}: {line[:60]}")
         print(f"names: {path}: " + (", ".join(f"{what} {name}" for what, name in names) or "no cell named"))
     return faults
 
