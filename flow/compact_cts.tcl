@@ -35,7 +35,7 @@ set arrival 0.0
 while {$arrival < $ladder_target - 40.0 && [llength $::sram_ladder] < 16} {
   set rung [llength $::sram_ladder]
   set master [expr {$rung == 0 ? "BUFx12f_ASAP7_75t_L" : "BUFx6f_ASAP7_75t_L"}]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] sram_clock_ladder_$rung]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] sram_clock_rung_$rung]
   set output [odb::dbNet_create $block sram_clock_ladder_$rung]
   $output setSigType CLOCK
   [$inst findITerm A] connect $ladder_net
@@ -136,7 +136,7 @@ foreach inst [lreverse $::sram_ladder] {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
 }
-puts "sram clock ladder: [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] sram_clock_ladder_*]] rungs kept"
+puts "sram clock ladder: [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] sram_clock_rung_*]] rungs kept"
 
 # SRAM gate enables against the early clock
 foreach entry $::sram_clock_pins {
