@@ -74,6 +74,9 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: all synth floorplan place cts report-cts grt route finish eco metal-eco handoff signoff layout-picture ci-flow ci picture ir check-flow check-floorplan check-floorplan-test equiv report clean-flow FORCE
 all: place report ir picture
 
+# a stage whose recipe fails leaves no output that a later make would take as up to date
+.DELETE_ON_ERROR:
+
 # stage keys
 # Synthesis reads the functional constraints, the layout the flow's.
 FLOW_SDC := constraints/ldpc_dec_flow.sdc
@@ -101,7 +104,7 @@ $(eval $(call key,3_3,$(KEYS)/3_1.key flow/sram_gates.tcl flow/global_place_hook
 $(eval $(call key,3_4,$(KEYS)/3_3.key flow/clone_fanout.tcl flow/port_buffers.tcl))
 $(eval $(call key,3_5,$(KEYS)/3_4.key))
 $(eval $(call key,export,$(KEYS)/3_5.key flow/export.tcl))
-$(eval $(call key,4_1,$(KEYS)/3_5.key flow/sram_clock_detach.tcl flow/cts_repair.tcl flow/leaf_regroup.tcl flow/hold_repair.tcl flow/clone_fanout.tcl $(if $(filter compact,$(LAYOUT)),flow/compact_cts.tcl flow/compact_leaves.tcl)))
+$(eval $(call key,4_1,$(KEYS)/3_5.key flow/sram_clock_detach.tcl flow/cts_repair.tcl flow/leaf_regroup.tcl flow/hold_repair.tcl flow/clone_fanout.tcl $(if $(filter compact,$(LAYOUT)),flow/compact_cts.tcl)))
 $(eval $(call key,5_1,$(KEYS)/4_1.key))
 $(eval $(call key,5_2,$(KEYS)/5_1.key))
 $(eval $(call key,6_1,$(KEYS)/5_2.key))

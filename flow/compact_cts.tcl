@@ -118,8 +118,6 @@ foreach feed $feeds {
     [expr {$ladder_target + $::env(SRAM_CLOCK_OFFSET) - [ladder_arrival [get_pins [$inst getName]/clk]]}]]
 }
 
-source [file join [file dirname [info script]] compact_leaves.tcl]
-
 # the shared tree hook, with the macros already fed
 set sram_clock_pins $::sram_clock_pins
 set ::sram_clock_pins {}
