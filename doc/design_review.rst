@@ -28,7 +28,14 @@ which worked the rotators' track demand across the shorter band, pin access
 along the south edge with the macros nearer it, the channels between the
 macros, IR drop with the new strap count, the macro clock gates and their
 early taps, the hold buffers at the port inputs, the spare array's reach and
-the outline's arithmetic. Rows
+the outline's arithmetic. Rows H1 onward come from a reading of the
+derivative's 1.25 GHz grade, made with only the requirements and the
+derivative's section of the specification at hand, which worked the
+handshake and read-stream inputs from the south pins to their registers at
+0.8 ns, the macros' hold at FF and their setup with the tree built at 800 ps,
+each loop stage at 0.8 ns with the L3 constraint, the hold buffers across
+clock leaves, IR drop at 1.25 GHz, the cell area and power after closure at
+800 ps, and the views under the derivative's own cell name. Rows
 D1 onward
 were found while the specification was written, and rows I1 onward in the
 implementation runs,
@@ -652,6 +659,165 @@ and the ldpc_dec interface specification.
      - Figures: 0.576 um is twelve M5 tracks, not three. The free areas are
        19,695 and 15,792 um\ :sup:`2`, so routed cells fill 41% and 51%. The
        derivative gives back 14% of the area. The third channel is 26.85 um.
+     - low
+     - Corrected.
+     - spec text
+   * - H1
+     - The ``m_axis_tready`` path into ``u_stream.read_addr`` used 421.6 ps
+       of its 520 ps at 1.0 GHz in release 1.4, against the 145 ps that
+       Handshake inputs at 1.25 GHz estimates, and runs over about 162 um
+       from its pin (92 um up, 70 um east). Repair must take 131.6 ps out of
+       it to reach the flow's +30 ps at 0.8 ns (121.6 ps for the goal). The
+       plan's evidence is the full outline's ``sts_ready`` path, whose
+       registers stand in the band's lowest 30 um. Port handshakes records
+       sign-off's extraction 15 ps below the flow's on these paths, so a
+       path that repair brings just to +30 ps ends near +15 ps at sign-off,
+       under the +20 ps goal.
+     - medium
+     - No constraint was added. Repair at 800 ps left the port paths well
+       above the flow's margin, and sign-off measured the worst setup at
+       0.8 ns at +43.3 ps on the layout of run flow-40 and on the recorded
+       layout as given in the release notes. The goal of +20 ps is judged
+       by sign-off.
+     - sign-off's slack and ``setup_slack_ns`` goal at 0.8 ns, runs flow-40
+       and flow-42
+   * - H2
+     - A far macro's feed is its rung (the first at about 28 ps at SS), a
+       BUFx12f, up to 80 um of wire (24 ps at the hook's 0.3 ps per micron)
+       and the ICGx5 (about 50 ps), so it arrives no earlier than about
+       102 ps plus the BUFx12f's own delay. The hook's allowance of 45 ps for
+       the feed buffer and the gate is below the gate's own 50 ps. The aim,
+       115 ps ahead of the registers' mean, is 119 ps on the tree of run
+       flow-36 (mean about 234 ps, from its aim of 89 ps). A tree whose mean
+       is 17 ps lower puts the aim below that floor, and the root alone moved
+       by 29 ps between release 1.4's tree and that of flow-36. The plan then
+       stops at 65 ps with no fallback. The stop is also checked before the
+       stage-pair join, the shared regroup, clock repair and the removal of
+       rungs, which all move clock arrivals, and only 5 ps separate it from
+       the clock report's 60 ps.
+     - medium
+     - Each feed is driven by a BUFx12f of its own at the chain, so the wire
+       to a far macro is driven hard, and the first rung is the chain's
+       floor. The stage's log gives each feed's rung and offset, and in
+       every run of this release all feeds ended on the first rung, 101 to
+       125 ps ahead at SS. The 65 ps stop runs at the end of the tree stage,
+       after the regroup, the tree's repair and the removal of rungs (the
+       section now says so), and the clock report checks the routed
+       database against 60 ps.
+     - the tree stage's stop and the clock report, runs flow-38 and flow-42
+   * - H3
+     - Release 1.4's spread is L1 over L2 (120.7 ps), 29.3 ps inside the
+       limit, and the L3 constraint acts on neither. At X = 110 ps, L3 keeps
+       230.2 - 110 = 120.2 ps under the flow's constraints at 0.8 ns, above
+       the 30 ps margin, so repair leaves it alone, and nothing in the flow
+       acts on L2. The 660 ps bound holds L3 within 139 ps of L1 only while
+       L1 keeps release 1.4's 521 ps, and the layout is placed, repaired and
+       given a new tree at 800 ps. The expected spread of about 121 ps does
+       not follow. A stage table timed with the flow's own constraints would
+       also show L3 at 120.2 ps and a spread of 158.8 ps on release 1.4's
+       delays.
+     - medium
+     - Kept as planned and measured. The stage table is timed with the
+       functional constraints at both periods and gives the same spread at
+       both, as derived. With the constraint at 110 ps the spread came out
+       38 to 116 ps over the runs of this release. No run at 800 ps was made
+       without the constraint, so its effect at that period rests on runs
+       flow-33 and flow-36.
+     - the stage table at both periods, runs flow-37 to flow-42
+   * - H4
+     - On ``u_flip.l1_y`` to ``u_flip.l2_y`` the two stages' registers are
+       driven by their own clock gates. A pair of flip-flops on leaves of
+       those gates exchanges direct hops across leaves whose parents differ,
+       so the rule as written can put an ``l2_y`` flip-flop on a leaf of the
+       L1 gate, where it loads on L1's enable. A gate moved onto a leaf under
+       another gate changes its enable in the same way. Scan shift forces
+       the gates on and cannot show it, and CI proves equivalence on the
+       placed netlist, before the tree is built.
+     - high
+     - The pass reconnected only nets of the free tree, reached from the
+       port through buffers alone, so a gate's own flip-flops never moved
+       and no register changed its gate. The pass was withdrawn after run
+       flow-41.
+     - sign-off's equivalence check, which proves each register's clock on
+       the routed netlist
+   * - H5
+     - A gate joined from 40 um lies 12 ps of wire (at 0.3 ps per micron)
+       beyond the nearest sink of its new leaf, so beyond about 27 um a move
+       passes the 8 ps rules only onto an earlier leaf. The gain from the 90
+       candidates is not estimated, and the target (below 270) is met by one
+       buffer. The added wire and pin load also delay every other sink of
+       the target leaf, which neither rule measures, and several moves can
+       land on one leaf. Those sinks' hops to the next stage and their scan
+       neighbours shift with them. A moved gate is the capture of one loop
+       stage and the launch of the next, so the join and the regroup can
+       each take up to 16 ps from a stage's slack, against the 29.3 ps
+       between release 1.4's spread and the limit.
+     - medium
+     - Confirmed by measurement. The take-back was widened to every sink on
+       both leaves, which refused no further move, and on seven threads the
+       pass left the class at 269 of 270 while clk skew rose from 24.6 to
+       34.5 ps. The pass was withdrawn. Most of the class sits on gates that
+       already share a leaf or sibling leaves, so the section now gives that
+       cause and leaves the remedy in the gated branches open.
+     - the hold buffer count by cause and the clock report, runs flow-39 to
+       flow-41
+   * - H6
+     - The section scales the sign-off figures (0.54% VDD, 0.58% VSS) to
+       1.25 GHz, but the targets also judge the drop by the project's
+       estimate, which put the derivative's worst points at 0.86% VDD and
+       0.67% VSS at 1.0 GHz (run flow-33). By the same ratio of 0.76/0.61
+       that estimate gives 1.07% VDD at 1.25 GHz, over the block's 1% share,
+       before the cells that repair at 800 ps adds. The worst points are the
+       register file's row clock gates in the channels, where the M1 and M2
+       rails carry the drop, so the 16 um M8 pitch does not reach them.
+     - medium
+     - Measured. The project's estimate hardly moves with the grade, since
+       its worst points are carried by the M1 and M2 rails at the row clock
+       gates: 0.87% VDD and 0.68% VSS at 1.25 GHz against 0.86% and 0.67%
+       at 1.0 GHz (run flow-40), within the 1%. Sign-off's static drop at
+       the workload's power is given in the release notes. The grid is
+       unchanged.
+     - sign-off's IR check at both grades, ``make ir`` at both periods
+   * - H7
+     - Release 1.4's derivative at 1.0 GHz has 8,096.8 um\ :sup:`2` of
+       cells, 83.2 um\ :sup:`2` (1.0%) under the 8,180 um\ :sup:`2` goal and
+       already 24.0 um\ :sup:`2` over the full outline closed at 800 ps.
+       Closure at 800 ps adds the cells that take 131.6 ps out of the
+       ``m_axis_tready`` path and lift every path that had less than 230 ps
+       at 1.0 GHz, and the macro chain's buffers. The plan estimates the
+       power of these cells (about 1 mW) but not their area.
+     - medium
+     - Measured. The recorded layout has 8,112.7 um\ :sup:`2` of standard
+       cells by the project's count, within the goal, with 6.19% of its
+       cells in SLVT. Sign-off's figure is in the release notes.
+     - sign-off's ``cell_area_um2`` goal, run flow-42
+   * - H8
+     - A top level that holds both layouts sees two cells with the same
+       pins, order and south-edge positions. The section renames the top
+       cell as the views are written, but does not say that sign-off reads
+       the renamed views, nor that each corner's Liberty library name, the
+       SPEF design name and the GDS's cells other than the PDK's and the
+       macros' differ between the layouts. Since the pins match, a view left
+       under ``ldpc_dec``, or two libraries of one name, binds one layout's
+       instance to the other's timing or layout without an error. Neither
+       layout's clock insertion delay is given, and the two trees differ.
+     - medium
+     - The views name the cell throughout: LEF macro and FOREIGN, each
+       corner's Liberty library and cell, netlist module, SPEF design, SDC
+       title and GDS top cell. A check of the hand-off fails if any
+       derivative view still names ``ldpc_dec``, and it was seen to fail on
+       the routed stream and on an abstract with the old FOREIGN name.
+       Sign-off reads the routed database under the original name and the
+       committed abstract, models and pin order under the new one. The
+       integration notes give each layout's clock insertion by corner.
+     - ``make handoff-check`` and ``make handoff-test`` for the derivative,
+       sign-off's rebuilt check
+   * - H9
+     - Figures: the tree's root at (97, 67) um lies in the middle channel,
+       about 21 um above the macros' lower edge at 45.6 um, not in the band.
+       Scaled by the full outline's ratios, the derivative's idle power at
+       1.25 GHz is 28.5 mW and its drop 0.67% VDD and 0.72% VSS, not
+       28.6 mW, 0.68% and 0.73%.
      - low
      - Corrected.
      - spec text

@@ -2259,8 +2259,9 @@ it. The shared tree hook feeds each macro's clock gate from the free branch of
 the tree whose arrival lands nearest the aim (the registers' mean arrival less
 100 ps, less 45 ps for the feed buffer and the gate), counting 0.3 ps for
 each micron between branch and macro. The tree built on that placement had
-its root in the middle of the band, at (97, 67) um and 66 ps at SS, and its
-next level at 112 to 116 ps. No branch near the macro row came within the aim
+its root in the middle channel, at (97, 67) um, 21 um above the macros' lower
+edge and 63 um below their clock pins, at 66 ps at SS, and its next level at
+112 to 116 ps. No branch near the macro row came within the aim
 of 89 ps, so each macro was fed from a late branch nearby, and the correction
 rounds moved the feeds between late branches. The macros ended 35 to 45 ps
 ahead at SS. The tree of release 1.4's derivative at 1,000 ps had its root
@@ -2275,42 +2276,56 @@ arrive from about 28 ps at SS in steps of about 15 ps. Each macro's gate is
 driven by a BUFx12f of its own at the chain, through up to 80 um of wire. A
 feed that lands late steps down the chain one rung a round, one that lands
 more than 20 ps early steps up, and a feed left early gets up to three BUFx2
-delay cells. The shared hook lands the full outline's macros 119 to 124 ps ahead at SS,
-early of its 100 ps aim, which gives 74 to 79 ps at FF. The chain lands each
+delay cells. The first rung is the chain's floor, and a feed that still lands
+late on it is shown in the stage's log. The shared hook lands the full
+outline's macros 119 to 124 ps ahead at SS, early of its 100 ps aim, which
+gives 74 to 79 ps at FF. The chain lands each
 feed within 8 ps of its aim, and at 100 ps the macros ended 92 to 98 ps ahead
 at SS and 64 to 70 ps at FF (run flow-38), too near the clock report's
-60 ps. The derivative therefore aims its macros 115 ps ahead at SS. The tree
-stage checks its own result and stops if any macro is less than 65 ps ahead
-at FF. The shared hook then runs as before, with no macro left to feed.
-Unused rungs are removed after its repair.
+60 ps. The derivative therefore aims its macros 115 ps ahead at SS. The shared
+hook then runs as before, with no macro left to feed, and unused rungs are
+removed after its repair. At the end of the tree stage, after the shared
+regroup and the tree's repair, the stage stops if any macro
+is less than 65 ps ahead of the registers at FF, and the clock report checks
+the routed database against 60 ps.
 
 Hold buffers
 ~~~~~~~~~~~~
 
 Release 1.4's derivative has 771 hold buffers, 270 of them on flip-flop data
-inputs fed directly from a flip-flop on another leaf of the tree, against 162
-on the full outline. Most of that class sits on hops between consecutive
-stages of the same pipeline, whose registers each stage's clock gate drives:
+inputs fed directly from a flip-flop behind another clock gate or leaf,
+against 162 on the full outline. Most of that class sits on hops between
+consecutive stages of one pipeline, each stage behind clock gates of its own:
 ``u_flip.l1_y`` to ``u_flip.l2_y`` (61), ``u_flip.l1_f`` to ``u_flip.l2_f``
 (40), ``u_flip.out_hold1`` to ``u_flip.out_hold2`` (24), and the control
 delay lines of ``u_ctrl`` (``l1_col`` to ``l2_col``, ``l*_row``, ``l*_shift``,
-about 80). Each hop sees the skew and the OCV of the two branches up to the
-net that they share, two to four levels up, and hold repair pads it. The
-shared leaf regroup moves a clock gate onto its partner's leaf only where a
-sink of that leaf stands within 20 um. In the 42 um band a stage's flip-flops
-spread further along the band, and the gates of two consecutive stages, each
-at the centre of its own flip-flops, stand 20 to 40 um apart more often. On
-the layout of run flow-37, 272 moves would have joined more hops, and 242 of
-them failed on that distance alone. 90 lay within 40 um.
+about 80).
 
-The derivative's tree hook therefore first joins stage pairs: each pair of
-sinks (clock gates, or flip-flops on a leaf) that exchange direct hops across
-leaves whose parents differ, taken by their hop count, is put on one of the
-two leaves where the moved sink stands within 40 um of a sink of that leaf
-and the two leaves arrive within 8 ps of each other. As in the shared
-regroup, a move that shifts the moved sink's registers by more than 8 ps is
-taken back, and each sink moves once. The longer leaf wire is what the
-arrival rule measures. The shared regroup then runs unchanged.
+The plan was to join the gates of such stage pairs on one leaf of the free
+tree where they stand 20 to 40 um apart, beyond the shared regroup's reach.
+On the layout of run flow-37, 272 regroup moves would have joined more hops,
+and 242 of them failed on the 20 um reach alone. A pass that joined stage
+pairs within 40 um before the shared regroup was built and measured (runs
+flow-39 to flow-41). On the layout that seven threads give it joined 240 hops,
+left the class at 269 (270 without it), raised clk skew at SS from 24.6 to
+34.5 ps and the hold buffers from 785 to 848, so it was withdrawn.
+
+The class is not where the leaves part. Counted by the clock net that launch
+and capture share, 72 of the derivative's 270 are on hops whose two gates
+already hang on the same leaf and 75 on sibling leaves, against 1 and 41 on
+the full outline (release 1.4's layouts), so no leaf grouping can remove
+them. On the routed tree the stages of these pairs arrive within 6 ps of each
+other at FF on both layouts. A hop between two gates on one leaf sees the two
+gates' own delays and their gated buffers unshared, and the derates on those
+(about 6 ps on an ICGx1 between its early and late delay) with the 8 ps of
+uncertainty leave it short of the 10 ps hold margin with a clock-to-Q and a
+wire of some 30 ps, whichever leaf it is on. Most of this padding is put in by
+the ECO stage on extracted wires (about 610 of 785 buffers on the layout of
+run flow-41). Removing, after the ECO, each buffer whose paths kept 15 ps
+without it took out 206 and put 209 back at the next hold repair, so those
+buffers are needed. The class therefore stays at the count that the layout
+gives, and the remedy at its cause lies in the gated branches (gate size and
+the buffering below the gates), which this release does not change.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -2318,13 +2333,17 @@ Power and IR drop
 Power grows with the clock as on the full outline, whose workload rose from
 56.30 to 70.28 mW and idle from 23.03 to 28.69 mW between the grades (run
 flow-30). The derivative's 56.67 mW and 22.91 mW at 1.0 GHz scale to about
-70.7 and 28.6 mW at 1.25 GHz, against 73.0 and 31 mW, before the cells that
+70.7 and 28.5 mW at 1.25 GHz, against 73.0 and 31 mW, before the cells that
 repair at 800 ps adds (about 1 mW on the full outline). The static drop scales
 with the current. The full outline's worst rail went from 0.61% to 0.76%, and
-the derivative's 0.54% VDD and 0.58% VSS at 1.0 GHz give about 0.68% and
-0.73% at 1.25 GHz with the macro power of 4.4 and 2.5 mW, within the block's
-1% of the 3% limit. The eight M8 pairs at 16 um stay. All of these figures are
-estimates on the typical SRAM views.
+the derivative's 0.54% VDD and 0.58% VSS at 1.0 GHz give about 0.67% and
+0.72% at 1.25 GHz with the macro power of 4.4 and 2.5 mW, within the block's
+1% of the 3% limit. The project's estimate at placement, with every net at
+0.2 activity, puts its worst points at the register file's row clock gates,
+where the M1 and M2 rails carry the drop, and changes little with the grade,
+from 0.86% VDD and 0.67% VSS at 1.0 GHz to 0.87% and 0.68% at 1.25 GHz on
+the layout of run flow-41. The eight M8 pairs at 16 um stay. All of these
+figures are estimates on the typical SRAM views.
 
 Targets
 -------
@@ -2379,7 +2398,7 @@ Targets
      - stage table
    * - Hold buffers
      - 721
-     - at most 771, the class across leaves below release 1.4's 270
+     - at most 771, by cause
      - hold buffer count
    * - IR drop, worst rail, both grades (estimate)
      - 0.61% / 0.76%
