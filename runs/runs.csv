@@ -36,3 +36,10 @@ flow-32,601e75f,route,0.163,0.000,0.012,"36 edges in the router's reserve, none 
 flow-33,601e75f,sign-off,0.208,0.000,0.012,"18 edges in the reserve, none short of tracks",0,8090.8,47104,"the derivative at density 0.56 with M8 at 16 um; sign-off passed 28 checks, failing only rebuilt and record (no views or row yet); loop stage spread 219.8 ps against 150 ps; power 56.73 mW"
 flow-34,1cb5e77,sign-off,0.098,0.000,0.010,"16 edges in the reserve, 5 after repair, none short of tracks",0,8096.8,47484,"the derivative with the loop balance (spread 120.7 ps) and both layouts recorded with --record: SIGNOFF PASS with ldpc_dec, ldpc_dec_1g25 and ldpc_dec_compact; the full outline equal to release 1.3; derivative power 56.67 mW, idle 22.91 mW"
 flow-35,e3787c1,release,0.098,0.000,0.010,"16 edges in the reserve, 5 after repair, none short of tracks",0,8096.8,47484,"make signoff with the release bars from an empty build at release 1.4: SIGNOFF PASS with ldpc_dec, ldpc_dec_1g25 and ldpc_dec_compact (30 passed each) and every project check on both layouts; flow-34 reproduced exactly; 78 min; a first attempt at 3d8fbf8 built the derivative at the exported 800 ps and was stopped"
+flow-36,6892a96,route,0.0065,0.000,0.012,"16 edges in the reserve, 3 after repair, none short of tracks",0,-,-,"the derivative at 800 ps with release 1.4's flow and L3 constraint (310 ps), repeating release 1.4's first release attempt; macros 32.0 to 37.9 ps ahead at FF (clock report failed): the tree's root in the middle channel at 66 ps and no early branch near the row; 1,242 hold buffers; figures from the flow's ECO report; no sign-off"
+flow-37,6892a96,route,0.0559,0.000,0.012,"19 edges in the reserve, 11 after repair, none short of tracks",0,-,-,"L3 constraint at 110 ps for 800 ps, on six threads: loop spread 58.6 ps; macros 65.3 to 78.4 ps ahead at FF only because the tree's root stood by the clk port; 827 hold buffers; no sign-off"
+flow-38,a44bc5b,route,0.0524,0.000,0.0125,"26 edges in the reserve, 13 after repair, none short of tracks",0,-,-,"the flow of a44bc5b without its stage pairs; the macros fed from a chain of buffers at the clk port, six tries on seven threads: four stopped by the tree stage below 65 ps at FF, the last (BUFx12f feeds at the chain, aim 115 ps) 65.6 to 76.4 ps at FF; 751 hold buffers, spread 38.2 ps; no sign-off"
+flow-39,a44bc5b,route,0.0461,0.000,0.0113,"37 edges in the reserve, 13 after repair, none short of tracks",0,-,-,"stage pairs joined on shared leaves within 40 um, on six threads: 711 hold buffers; sign-off's slack passed at both periods with --only, its power and IR could not read the netlist (the chain's first buffer and its net had one name) and parasitics failed on that net"
+flow-40,4695759,route,0.0428,0.000,0.012,"22 edges in the reserve, 9 after repair, none short of tracks",0,-,-,"stage pairs on seven threads over release 1.4's build folder (another layout than from empty): 848 hold buffers, clk skew 34.5 ps at SS; sign-off --only timing, power and IR at 0.8 ns passed: setup +43.3 ps, hold +11.9 ps, power 70.95 mW"
+flow-41,4695759,route,0.0627,0.000,0.012,"placement of flow-40",0,-,-,"the stage pairs against none on one placement (785 against 848 hold buffers, data across leaves 270 and 269, so withdrawn in 9946ef6); the hold buffers traced to gates that share a leaf (72 of 270 in release 1.4) and to the ECO stage (about 610 of 785); a removal of 206 after the ECO put 209 back, not kept"
+flow-42,04f489e,sign-off,0.0587,0.000,0.0124,"26 edges in the reserve, 13 after repair, none short of tracks",0,8117.9,-,"the derivative closed at 800 ps from an empty build, recorded with --record: SIGNOFF PASS with ldpc_dec_compact (+258.7 ps) and ldpc_dec_compact_1g25 (+58.7 ps); power 56.96 and 71.11 mW, idle 23.00 and 28.65 mW, IR 0.58% and 0.72%; 751 hold buffers, spread 38.2 ps; views committed in 04f489e"
