@@ -59,10 +59,12 @@ from shifting flip-flops.
 Compact derivative
 ==================
 
-Release 1.4 adds ``ldpc_dec_compact``, the same netlist in a shorter
-outline, beside release 1.3's layout, which is unchanged. A top level can
-place either in each of its four decoder sites. The derivative is signed off
-at 1.0 GHz only. For the top level it differs from the full outline in this:
+``ldpc_dec_compact`` is the same netlist in a shorter outline, beside the
+full outline, which is unchanged. A top level can place either in each of its
+four decoder sites. Since release 1.5 the derivative is one layout closed at
+0.8 ns and signed off at both grades, like the full outline, and its views
+name the cell ``ldpc_dec_compact``. For the top level it differs from the
+full outline in this:
 
 .. list-table::
    :header-rows: 1
@@ -83,43 +85,77 @@ at 1.0 GHz only. For the top level it differs from the full outline in this:
      - the same x positions and layer, on the derivative's north edge
        (y = 130.68 um)
    * - pin order file
-     - equal byte for byte to the full outline's
+     - equal byte for byte to the full outline's. It names no cell.
    * - supply pins
      - the same ten ``VDD`` and ten ``VSS`` M9 straps at the same x
        positions, from y = 1.611 to 129.609 um
+   * - cell name
+     - ``ldpc_dec_compact`` in the GDS top cell, the LEF macro and its
+       FOREIGN statement, each corner's Liberty library
+       (``ldpc_dec_compact_ss`` and so on) and cell, the netlist's module,
+       the SPEF design and the constraints' title. The standard cells and the
+       SRAM macros keep the kit's names, which both layouts share.
    * - views
-     - ``views/compact/`` and ``build/handoff_compact``, with the cell name
-       ``ldpc_dec_compact`` in every view and file name, so a top level can
-       place both layouts as they are
+     - ``views/compact/`` and ``build/handoff_compact``
    * - timing models
-     - the derivative's own, for 1.0 GHz. The port budgets and constraints
-       are the full outline's at 1.0 GHz.
+     - the derivative's own, serving both grades. The constraints are
+       written for each grade (``ldpc_dec_compact_MODE_CORNER.sdc`` at
+       1.0 GHz, ``ldpc_dec_compact_1g25_MODE_CORNER.sdc`` at 1.25 GHz).
+
+A top level that holds both layouts reads both libraries and both abstracts
+side by side and binds each site's instance by its cell name. The two cells
+have the same pins in the same order, so an instance bound to the wrong name
+would still connect. The cell name is the only thing that tells them apart.
 
 The macros stand 21.6 um lower in the derivative, and its own M8 straps are
 at a 16 um pitch. Neither is visible in the abstract beyond the
-obstructions. The derivative's figures come from run flow-34, reproduced by
-the release run flow-35:
+obstructions. The derivative feeds its macros' clocks from a chain of buffers
+at the ``clk`` port, inside the block. The figures come from run flow-42,
+reproduced by the release run flow-43:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 40 30 30
 
    * - Figure
-     - Derivative, 1.0 GHz
+     - 1.0 GHz
+     - 1.25 GHz
    * - setup slack, SS, func / shift
-     - +98.4 / +645.3 ps
+     - +258.7 / +653.3 ps
+     - +58.7 / +453.3 ps
    * - hold slack, FF
-     - +10.3 ps
+     - +12.4 ps
+     - +12.4 ps
    * - power on the workload / idle (estimates)
-     - 56.67 / 22.91 mW
-   * - IR drop, VDD / VSS, fed at the M9 pins (estimate)
-     - 0.54% / 0.58%
-   * - ``clk`` mean insertion and skew at SS
-     - 243.4 ps, 25.6 ps
-   * - SRAM macros' clock at SS
-     - 123.2 to 127.1 ps ahead of the flip-flops' mean arrival
+     - 56.96 / 23.00 mW
+     - 71.11 / 28.65 mW
+   * - IR drop on the worst rail, fed at the M9 pins (estimate)
+     - 0.58%
+     - 0.72%
+   * - SRAM macros' clock ahead of the flip-flops' mean arrival
+     - 103.9 to 125.4 ps at SS, 65.6 to 76.4 ps at FF
+     - the same
    * - scan shift cycles a pattern
      - 734, as on the full outline
+     - the same
+
+.. list-table:: Clock insertion of ``clk``, mean over the registers (project's clock report)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Corner
+     - Full outline
+     - Derivative
+   * - SS, mean and skew
+     - 239.8 ps, 25.6 ps
+     - 236.1 ps, 19.7 ps
+   * - FF, mean and skew
+     - 140.5 ps, 17.8 ps
+     - 139.7 ps, 17.3 ps
+
+The two layouts' insertion delays differ by 3.7 ps at SS and 0.8 ps at FF,
+which a top level that holds both must allow for when it balances its clock
+to their ``clk`` pins.
 
 
 Speed grades

@@ -2604,3 +2604,14 @@ stage spread 120.7 ps, IR drop 0.54% VDD and 0.58% VSS (estimates), 1,034
 cycles a codeword, SLVT 0.77%, fanout 24, gated share 98.2%, no router
 violation, and the pins equal to the full outline's as the derivative's
 section requires.
+
+Release 1.5 changes no RTL either. The derivative is closed at 0.8 ns and
+signed off at both grades, and the full outline is rebuilt unchanged. On the
+derivative's routed database (run flow-42, reproduced by the release run
+flow-43) the measured targets are: setup +258.7 ps (func) and +653.3 ps
+(shift) at 1.0 GHz and +58.7 ps and +453.3 ps at 0.8 ns, at SS with OCV, hold
++12.4 ps at FF, workload power 56.96 and 71.11 mW and idle 23.00 and
+28.65 mW (estimates), cell area 8,117.9 um\ :sup:`2`, loop stage spread
+38.2 ps at both periods, IR drop 0.58% and 0.72% (estimates), the macros 65.6
+to 76.4 ps ahead of the flip-flops at FF, 751 hold buffers, SLVT 6.19%, and
+the pins and pin order unchanged.

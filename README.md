@@ -7,14 +7,15 @@ place and returns the corrected codeword on a second 128-bit stream with a 64-bi
 record. When a decode ends uncorrected, the record carries a read-reference shift for the
 next read retry. The block is one hardened level on ASAP7 with six SRAM macros, and the
 controller holds four of them. The full outline serves two speed grades: 1.0 GHz, the
-specification's targets, and 1.25 GHz, the grade with `clk` at 0.8 ns. Release 1.4 adds
+specification's targets, and 1.25 GHz, the grade with `clk` at 0.8 ns. Release 1.4 added
 `ldpc_dec_compact`, the same netlist in a shorter outline with the full outline's width,
-south edge and pin positions, signed off at 1.0 GHz, and rebuilds release 1.3's layout
+south edge and pin positions. Release 1.5 closes it at 0.8 ns and signs the one layout off at
+both grades, with views under its own cell name, and rebuilds release 1.3's full outline
 unchanged beside it.
 
 ![Routed layout](doc/images/ldpc_dec_layout.png)
 
-Routed layout of the full outline, release 1.3's (run flow-30, rebuilt unchanged in flow-35,
+Routed layout of the full outline, release 1.3's (run flow-30, rebuilt unchanged in flow-35 and flow-43,
 194.9 x 152.3 um). Standard cells are coloured by unit and the 46 spare groups in magenta, fill,
 decap and tap cells are light grey, and other cells (mostly buffers and the clock tree) dark grey.
 The six SRAM macros are dark and labelled. The M8 and M9 straps of `VDD` (red) and `VSS` (blue)
@@ -22,8 +23,9 @@ are outlined, and signal routing is not drawn. `make layout-picture` draws it.
 
 ![Routed layout of the compact derivative](doc/images/ldpc_dec_compact_layout.png)
 
-Routed layout of the compact derivative (run flow-34, rebuilt in flow-35, 194.9 x 130.7 um),
-drawn the same way with its 45 spare groups. `make layout-picture LAYOUT=compact` draws it.
+Routed layout of the compact derivative, release 1.5's (run flow-42, rebuilt in flow-43,
+194.9 x 130.7 um), drawn the same way with its 52 spare groups. `make layout-picture
+LAYOUT=compact` draws it.
 
 The specification is [doc/spec.rst](doc/spec.rst), with the Power section, the 1.25 GHz
 grade, the spare cells, release 1.2's metal-only change and the compact derivative in sections
@@ -31,7 +33,8 @@ of their own, the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the integration notes in
 [doc/integration.rst](doc/integration.rst), the reviews in
 [doc/design_review.rst](doc/design_review.rst), the release notes in
-[doc/release-1.4.rst](doc/release-1.4.rst), [doc/release-1.3.rst](doc/release-1.3.rst),
+[doc/release-1.5.rst](doc/release-1.5.rst), [doc/release-1.4.rst](doc/release-1.4.rst),
+[doc/release-1.3.rst](doc/release-1.3.rst),
 [doc/release-1.2.rst](doc/release-1.2.rst),
 [doc/release-1.1.rst](doc/release-1.1.rst) and [doc/release-1.0.rst](doc/release-1.0.rst),
 the hand-off views in [views/](views/) (the derivative's in [views/compact/](views/compact/)),
@@ -42,6 +45,7 @@ and the runs that decided something in
 
 | Release | Commit | Layout | Signed off in |
 |---|---|---|---|
+| 1.5 | 99dd984 | release 1.3's layout rebuilt unchanged, and the compact derivative closed at 0.8 ns for both grades | flow-43 (release bars), flow-42 (record) |
 | 1.4 | e3787c1 | release 1.3's layout rebuilt unchanged, and the compact derivative beside it | flow-35 (release bars), flow-34 (record) |
 | 1.3 | 937c665 | new layout with release 1.2's function, same outline, pins and pin order | flow-31 (release bars), flow-30 (record) |
 | 1.2 | b5465bd | metal-only ECO of the base, new function | flow-28 (release bars), flow-27 (record) |
@@ -59,18 +63,19 @@ configurations, patches and scripts stand only at its own commit.
 
 ## Status
 
-Release 1.4 is commit e3787c1. There `make signoff SIGNOFF_FLAGS=--release` built both
+Release 1.5 is commit 99dd984. There `make signoff SIGNOFF_FLAGS=--release` built both
 layouts from an empty build folder and gave **SIGNOFF PASS** under the release bars with all
-three configurations: `signoff/ldpc_dec.toml` (full outline, 1.0 ns),
-`signoff/ldpc_dec_1g25.toml` (full outline, 0.8 ns) and `signoff/ldpc_dec_compact.toml`
-(derivative, 1.0 ns), with every project script passing on both layouts at their periods, the
-scan simulations of both layouts, the four-state simulation and the idle power of all three
-(run flow-35 in [runs/runs.csv](runs/runs.csv)). Its figures agree with those that run flow-34
-recorded in [runs/signoff.csv](runs/signoff.csv) on the same layouts, and the figures below are
-flow-34's, which flow-35 reproduced. The full outline's figures are release 1.3's (runs flow-30
-and flow-31): its layout, its views and its sign-off figures are unchanged. Later commits change
-only documents, run records and CI's equivalence steps (the netlist proof from reset, its own CI
-lane); no source of the design, the flow or the views.
+four configurations: `signoff/ldpc_dec.toml` (full outline, 1.0 ns),
+`signoff/ldpc_dec_1g25.toml` (full outline, 0.8 ns), `signoff/ldpc_dec_compact.toml`
+(derivative, 1.0 ns) and `signoff/ldpc_dec_compact_1g25.toml` (derivative, 0.8 ns), with every
+project script passing on both layouts at both periods, the scan simulations of both layouts,
+the four-state simulation and the idle power of all four (run flow-43 in
+[runs/runs.csv](runs/runs.csv)). Its figures agree with those that run flow-42 recorded in
+[runs/signoff.csv](runs/signoff.csv) for the derivative, and with run flow-34's for the full
+outline, and the derivative's figures below are flow-42's. The full outline's figures are
+release 1.3's (runs flow-30 and flow-31): its layout, its views and its sign-off figures are
+unchanged. The target took 100 minutes on 15 cores. Later commits change only documents and run
+records.
 
 ### Full outline
 
@@ -121,28 +126,33 @@ workload is the bench's sustained window, idle the bench's enabled block with no
 
 ### Compact derivative
 
-| Target | Limit, 1.0 GHz | Measured (run flow-34) |
-|---|---|---|
-| Die | at most 25,800 um2 | 194.886 x 130.68 um, 25,468 um2 (29,677 for the full outline) |
-| Starting utilization, project check | 60% | 60.0% (core 192.73 x 127.98 um, 474 rows); 64.5% routed as sign-off counts it |
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | setup slack +98.4 ps (func, `m_axis_tready` to `u_stream.read_addr[7]`), +645.3 ps (shift) |
-| Hold at FF | 0 ps | +10.3 ps (`s_axis_tdata[73]` to `u_loader.capture_data[73]`) |
-| Port budgets | from the mean clock arrival | met; port register skew 9.2 ps |
-| Power on the workload, TT (estimate) | 58.5 mW | 56.67 mW |
-| Power while idle, TT (estimate), `scripts/power_idle.sh` | 25 mW | 22.91 mW |
-| Cell area, spares included | 8,180 um2 | 8,096.8 um2, 47,484 placed cells with 945 spare and tie cells |
-| Syndrome loop stage balance, routed database | at most 150 ps spread | 120.7 ps (L1 479.0, L2 358.3, L3 430.2, L4 398.1 ps slack) |
-| Static IR drop per rail (estimate) | the block's 1% of 3% | 0.54% VDD, 0.58% VSS |
-| Pins | south pins equal in x, layer and width, north pins in x and layer, pin order file equal | `scripts/compare_pins.py` passes on the LEF abstract; pin order file equal byte for byte |
-| Throughput, fanout, SLVT, gated share | 1,040 cycles, 24 loads, 25%, every group of 8 bits or more | 1,034 cycles, 24, 0.77%, 98.2% with 458 gates |
-| Routing, DRC and LVS | no violation | 0 router violations, 0 DRC markers judged (48,685 in the stock rules), LVS as on the full outline; no gcell edge short of tracks at global route, 5 in the router's reserve |
-| Register copies, hold buffers | | 1,030, 771 |
+One routed database of the derivative, closed at 0.8 ns, is signed off at both grades.
 
-Power by group on the workload at 1.0 GHz (mW, TT, estimates): SRAM Liberty 11.92 for the full
-outline and 11.94 for the derivative, SRAM allowance 19.50 and 19.50, clock buffers 6.63 and
-6.72, clock gates 0.85 and 0.86, registers 11.85 and 12.01, other logic 4.70 and 4.79, leakage
-0.86 and 0.85, in all 56.30 and 56.67. The derivative's 9% more wire accounts for the
-difference. [doc/release-1.4.rst](doc/release-1.4.rst) compares the two layouts in full.
+| Target | Limit, 1.0 GHz | Measured, 1.0 GHz (run flow-42) | Limit, 1.25 GHz | Measured, 1.25 GHz (run flow-42) |
+|---|---|---|---|---|
+| Die | at most 25,800 um2 | 194.886 x 130.68 um, 25,468 um2 (29,677 for the full outline) | the same | the same layout |
+| Starting utilization, project check | 60% | 60.0% (core 192.73 x 127.98 um, 474 rows) | the same | the same layout |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | setup slack +258.7 ps (func), +653.3 ps (shift) | 0.8 ns, goal +20 ps | +58.7 ps (func, `sts_ready` to `u_stream.rec_ready`), +453.3 ps (shift) |
+| Hold at FF | 0 ps | +12.4 ps (`u_apb.req_wdata[31]` to `u_apb.req_wdata[29]`) | 0 ps | +12.4 ps |
+| Macros' clock ahead of the flip-flops, clock report | at least 60 ps at FF | 65.6 to 76.4 ps at FF, 103.9 to 125.4 ps at SS | the same | the same layout |
+| Port budgets | from the mean clock arrival | met; port register skew 9.5 ps | the same in ns | met; worst +58.7 ps on `sts_ready` |
+| Power on the workload, TT (estimate) | 58.5 mW | 56.96 mW | 73.0 mW | 71.11 mW |
+| Power while idle, TT (estimate), `scripts/power_idle.sh` | 25 mW | 23.00 mW | 31 mW | 28.65 mW |
+| Cell area, spares included | 8,180 um2 | 8,117.9 um2 with 1,092 spare and tie cells in 52 groups | the same | the same layout |
+| Syndrome loop stage balance, routed database | at most 150 ps spread | 38.2 ps (L1 405.0, L2 378.9, L3 411.7, L4 417.0 ps slack) | at most 150 ps | 38.2 ps (205.0, 178.9, 211.7, 217.0 ps) |
+| Static IR drop per rail (estimate) | the block's 1% of 3% | 0.58% on each rail | the block's 1% of 3% | 0.72% on each rail |
+| Hold buffers | release 1.5: at most 771, by cause | 751: 240 on scan inputs across leaves and 11 within a leaf, 200 on data inputs across leaves, 50 through logic, 243 at the ports, 7 inside logic | | the same layout |
+| Pins | south pins equal in x, layer and width, north pins in x and layer, pin order file equal | `scripts/compare_pins.py` passes on the LEF abstract; pin order file equal byte for byte | | the same layout |
+| Cell name of the views | its own | `ldpc_dec_compact` in every view, checked by `make handoff-check` | | the same views |
+| Throughput, fanout, SLVT, gated share | 1,040 cycles, 24 loads, 25%, every group of 8 bits or more | 1,034 cycles, 24, 6.19%, 98.2% with 458 gates | | the same layout |
+| Routing, DRC and LVS | no violation | 0 router violations, 0 DRC markers judged (48,774 in the stock rules), LVS as on the full outline; no gcell edge short of tracks at global route, 26 in the router's reserve and 13 after repair | | the same layout |
+| Register copies | | 1,030 | | the same layout |
+
+Power by group on the derivative's workload at 1.0 and 1.25 GHz (mW, TT, estimates): SRAM
+Liberty 11.97 and 14.96, SRAM allowance 19.50 and 24.50, clock buffers 6.85 and 8.56, clock gates
+0.87 and 1.09, registers 11.94 and 14.92, other logic 4.97 and 6.21, leakage 0.87 and 0.87, in all
+56.96 and 71.11. [doc/release-1.5.rst](doc/release-1.5.rst) compares release 1.4's derivative
+with release 1.5's in full.
 
 Closed: the specification with its Power section, the compact derivative's section and its
 reviews, the reference model and vectors, the full RTL with the SRAM clock gates and the
@@ -150,7 +160,9 @@ register-file clear by row, the testbench and the clock-gating check, constraint
 modes and both grades, synthesis with clock gating, scan, both fixed floorplans, their power
 grids, placement, the spare-cell arrays, clock trees, hold repair, routing, the flow's ECO
 stage, the GDS, the hand-off views of both layouts with their checks and the pin comparison,
-the integration notes and the release sign-off of all three configurations.
+the integration notes, the derivative's two grades on one layout closed at 0.8 ns with its
+views under the cell name `ldpc_dec_compact`, and the release sign-off of all four
+configurations.
 
 Open and known weaknesses:
 
@@ -176,16 +188,30 @@ Open and known weaknesses:
   that copies are handled; this case is not, and no pending row stands since nothing fails with
   the entry. Keeping a register's own next-state logic on the original when copying it was tried
   and left 65 registers unpaired.
-- The derivative's global route puts 16 gcell edges into the router's 25% reserve (5 after the
-  repair step), against 6 on the full outline; none is short of tracks, and detailed routing ends
-  clean. Its band of rows below the macros is 42 um high, and no taller die keeps the macro pins on
+- The derivative's global route puts 26 gcell edges into the router's 25% reserve (13 after the
+  repair step), against 6 on the full outline and 16 in release 1.4; none is short of tracks, and
+  detailed routing ends clean. Its band of rows below the macros is 42 um high, and no taller die keeps the macro pins on
   the M4 grid within the 25,800 um2 limit.
 - The derivative's loop balance rests on a flow-only constraint: the flow times the L3 captures
-  with 310 ps more setup uncertainty. Without it L3 closed 220 ps behind L1 (run flow-33).
-- The derivative closes at 1.0 GHz, so its worst setup paths are the ports' at +98.4 ps, and it is
-  not a 1.25 GHz layout. Its hold buffers are 771, 270 of them on data inputs across clock leaves.
-- The derivative's views keep the cell name `ldpc_dec`; a top level that places both layouts must
-  rename one.
+  with 110 ps more setup uncertainty at 800 ps (310 ps at 1.0 GHz in release 1.4), the same bound
+  on the stage's delay. Without it L3 closed 220 ps behind L1 at 1.0 GHz (run flow-33); no run at
+  800 ps was made without it.
+- The derivative's macros are fed from a chain of buffers at the `clk` port, and every feed ended
+  on the chain's first rung, its floor: the macros stand 65.6 to 76.4 ps ahead at FF against the
+  clock report's 60 ps. A tree whose registers arrive earlier would leave the aim of 115 ps out of
+  the chain's reach, and the tree stage then stops below 65 ps rather than building on.
+- The derivative's hold buffers on data inputs across leaves were not reduced at their cause. They
+  came to 200 on the released layout (270 in release 1.4) but to 269 and 270 on another placement
+  of the same flow (run flow-41), and the count follows the placement. Most sit on hops whose two
+  clock gates already share a leaf or sibling leaves, so a leaf grouping cannot remove them; a
+  stage-pair grouping was built, measured and withdrawn (runs flow-39 to flow-41). The remedy lies
+  in the gated branches (gate size and the buffering below the gates), which this release leaves
+  as they are.
+- The derivative's layout depends on more than its stage keys hash: built over release 1.4's
+  build folder (run flow-40) the same flow gave another placement than from an empty folder. Every
+  figure of release 1.5 comes from builds that began empty, as `make signoff`'s do. It also depends
+  on the thread count, and a run pinned to fewer cores than its seven threads takes fewer (runs
+  flow-37 and flow-39 ran on six).
 - The netlist proof of the streamer and loader changes from any power-up no longer finds the
   planted `sts_valid` change within its 900 s budget: it ended undecided (exit 2) in five runs
   since release 1.4's CI, where it had found the difference in four to six minutes before. The
@@ -237,7 +263,8 @@ the gated share, the check that no stream or status input reaches a clock gate's
 sign-off's early checks on the placed design with both configurations, the scan shift and
 four-state simulations of the placed netlist, the derivative through placement (`make
 ci-compact`: its floorplan, the pin comparison with release 1.3's views and its planted faults,
-the floorplan and utilization checks and sign-off's early checks with its configuration), the
+the floorplan and utilization checks and sign-off's early checks with both of its
+configurations), the
 proof that the mutant which sign-off's
 mutant check leaves alive is equivalent ([tests/mutants](tests/mutants/README.rst)), the
 proofs of the streamer and loader changes (through a netlist from reset and from any power-up,
@@ -247,7 +274,7 @@ and by a miter of the RTL) and the estimator's bounded proof and side-by-side te
 | Layout | What CI runs on it |
 |---|---|
 | Full outline | synthesis of the one netlist, the flow through placement at 800 ps with the spare array and the flow's checks, the equivalence proof of the placed netlist, the floorplan and scan check, the utilization, gated-share and gate-enable checks with their planted faults, sign-off's early checks with both grades' configurations, and the scan shift and four-state simulations of the placed netlist |
-| Compact derivative | the flow through placement at 1.0 GHz from the same netlist, the pin comparison of its floorplan's abstract with release 1.3's views and its two planted faults, the floorplan and utilization checks, and sign-off's early checks with its configuration |
+| Compact derivative | the flow through placement at 800 ps from the same netlist, the pin comparison of its floorplan's abstract with release 1.3's views and its two planted faults, the floorplan and utilization checks, and sign-off's early checks with both of its configurations |
 
 The steps run in lanes side by side, each pinned to its own cores: the planted netlist proof
 (`make rtl-equiv-netlist-test`) on three cores with three threads, the other proofs on the RTL
@@ -261,6 +288,7 @@ writes its log to `build/ci/STEP.log`.
 
 | Run of `.ci/run` on a clean clone with an empty home folder | Time |
 |---|---|
+| Lanes at 04f489e (release 1.5's flow and views), 24 steps, on cores 8 to 14 while sign-off ran on cores 0 to 7 (one proof lane, the flow lane on two cores): 24 passed | 31.0 min (1,859 s) |
 | Four lanes at 2ad4017, 24 steps with `rtl-equiv-netlist-test`, on all 15 cores with nothing else running: 24 passed | 17.8 min (1,065 s) |
 | Three lanes at 7521c84 (release 1.4's documents), 23 steps with `ci-compact`, on all 15 cores with nothing else running: 22 passed, `rtl-equiv-test` failed (see below) | 23.1 min (1,383 s) |
 | Steps one after another, before the lanes (release 1.2, 24 steps of which four left with the ECO) | 32.2 min |
@@ -287,13 +315,15 @@ difference or undecided; it ended undecided there in both runs since. The other 
 planted changes stay in `rtl-equiv-test`.
 
 `make signoff` synthesizes the one netlist and builds both layouts from it side by side, each
-to GDS with its own ECO stage, the full outline closed at the grade's 800 ps on eight threads
-and the derivative at 1.0 GHz on seven (`LAYOUT=compact`, in `build/compact`). It writes the
-views into `build/handoff` and `build/handoff_compact`, with the derivative's pin comparison,
-and runs the whole sign-off with the three configurations side by side, the project's own
-scripts on both layouts at their periods, the scan simulations of both, the four-state
-simulation and the idle power of all three, on their own cores with a log each in
-`build/signoff_logs` (78 minutes on 15 cores in run flow-35, 63 of them in the three sign-offs).
+to GDS with its own ECO stage and each closed at the grade's 800 ps, the full outline on eight
+threads and the derivative on seven (`LAYOUT=compact`, in `build/compact`, its period in its
+settings). It writes the views into `build/handoff` and `build/handoff_compact` (the derivative's
+under the cell name `ldpc_dec_compact`), with the derivative's pin comparison, and runs the whole
+sign-off with the four configurations side by side on three cores each, the project's own
+scripts on both layouts at both periods, the scan simulations of both, the four-state
+simulation and the idle power of all four, on their own cores with a log each in
+`build/signoff_logs` (100 minutes on 15 cores in run flow-43, 83 of them in the four sign-offs;
+78 minutes with three configurations in run flow-35).
 `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `--release` adds the
 release bars. The constraints read the core period from `CORE_PERIOD_PS`, which each sign-off
 configuration sets for its modes and the Makefile for the flow (800) and the checks.
