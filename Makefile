@@ -561,10 +561,17 @@ ci-function:
 	$(PIN) signoff run signoff/$(DESIGN)_1g25.toml -j $(THREADS) --only lock,design,bench \
 	  --out build/signoff_ci_1g25
 
+# the layout's two grades side by side, each with its own log
 ci-early: $(RESULTS)/3_place.def
-	set -e; for grade in $(GRADES); do \
-	  $(PIN) signoff run signoff/$$grade.toml -j $(THREADS) --early $(RESULTS)/3_place.def --out build/signoff_ci_early/$$grade; \
-	done
+	@mkdir -p build/signoff_ci_early
+	status=0; jobs=""; \
+	for grade in $(GRADES); do \
+	  $(PIN) signoff run signoff/$$grade.toml -j $(THREADS) --early $(RESULTS)/3_place.def --out build/signoff_ci_early/$$grade \
+	    > build/signoff_ci_early/$$grade.log 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	tail -n 2 $(foreach grade,$(GRADES),build/signoff_ci_early/$(grade).log); \
+	exit $$status
 
 # Lanes run side by side, each on its own cores: the planted netlist proof, the other proofs on
 # the RTL, the flow with every step that reads its results, and the rest (scripts/ci_lanes.sh). A
