@@ -74,8 +74,9 @@ the four-state simulation and the idle power of all four (run flow-43 in
 [runs/signoff.csv](runs/signoff.csv) for the derivative, and with run flow-34's for the full
 outline, and the derivative's figures below are flow-42's. The full outline's figures are
 release 1.3's (runs flow-30 and flow-31): its layout, its views and its sign-off figures are
-unchanged. The target took 100 minutes on 15 cores. Later commits change only documents and run
-records.
+unchanged. The target took 100 minutes on 15 cores. Later commits change only documents, run records
+and CI's early sign-off step, which now runs a layout's two configurations side by side
+(6ec1562); no source of the design, the flow or the views.
 
 ### Full outline
 
@@ -288,6 +289,8 @@ writes its log to `build/ci/STEP.log`.
 
 | Run of `.ci/run` on a clean clone with an empty home folder | Time |
 |---|---|
+| Four lanes at 6ec1562 (release 1.5 with the early sign-offs side by side), 24 steps, on all 15 cores with nothing else running: 24 passed | 15.5 min (927 s) |
+| Four lanes at 99dd984 (release 1.5), 24 steps, on all 15 cores with nothing else running: 24 passed | 20.2 min (1,210 s) |
 | Lanes at 04f489e (release 1.5's flow and views), 24 steps, on cores 8 to 14 while sign-off ran on cores 0 to 7 (one proof lane, the flow lane on two cores): 24 passed | 31.0 min (1,859 s) |
 | Four lanes at 2ad4017, 24 steps with `rtl-equiv-netlist-test`, on all 15 cores with nothing else running: 24 passed | 17.8 min (1,065 s) |
 | Three lanes at 7521c84 (release 1.4's documents), 23 steps with `ci-compact`, on all 15 cores with nothing else running: 22 passed, `rtl-equiv-test` failed (see below) | 23.1 min (1,383 s) |
@@ -297,8 +300,10 @@ writes its log to `build/ci/STEP.log`.
 | Three lanes at 802a090, the same steps and cores | 18.2 min (1,090 s) |
 | Three lanes at 7d98c8b, other runs keeping cores 0 to 7 about a quarter busy | 12.6 min (753 s) |
 
-In the run at 2ad4017 the flow lane took the whole 17.8 minutes (`ci-early` 469 s, `ci-compact`
-329 s), the planted netlist proof 918 s, the other proofs 660 s and the other steps 14 minutes.
+In the run at 99dd984 the flow lane took the whole 20.2 minutes (`ci-early` 440 s, `ci-compact`
+511 s, against 329 s with the derivative's one configuration at 2ad4017), 13 s over CI's aim of
+20 minutes, and the planted netlist proof 485 s. With the early sign-offs side by side (6ec1562) `ci-early` took 268 s and `ci-compact` 294 s,
+and the planted netlist proof's lane was the longest, 927 s, the whole run.
 
 At 7521c84 CI failed: `rtl-equiv-test`'s planted change in the streamer's netlist proof
 (release 1.1's change, through a netlist, then from any power-up alone) ended undecided at its
