@@ -550,3 +550,109 @@ Requests that meet
    * - request synchronizer
      - core leaving reset and a request already high
      - acknowledged with PSLVERR and not executed.
+
+
+Parity derivative
+=================
+
+``ldpc_dec_parity`` has the ports, budgets, streams, records and registers
+given above, and differs only as follows. With no buffer error, every record
+and register reads as in ``ldpc_dec``.
+
+Record
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Value
+   * - [13]
+     - buffer error
+     - 1 when a read of the codeword's page, flag banks or table during its
+       decode, or of the output buffer during its drain, found a parity error.
+       0 in a framing-error record
+   * - [15:14]
+     - 
+     - 0
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 10 14 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x100
+     - ERR_STATUS
+     - RW1C
+     - 0x0000_0000
+     - [0] held, [6:4] memory, [10:8] lane, [23:16] address of the first
+       error. The fields read 0 while held is 0. Writing 1 to bit 0 clears
+       them
+   * - 0x104
+     - ERR_COUNT
+     - RW
+     - 0x0000_0000
+     - [15:0] errors found, saturating at 65,535. Any write clears it
+   * - 0x108
+     - ERR_INJECT
+     - RW
+     - 0x0000_0000
+     - [2:0] memory, [6:4] lane, [8] pending. A write sets all three, and
+       pending clears when the injected write has been made
+
+Memory codes are 0 and 1 for page buffers 0 and 1, 2 and 3 for flag banks 0
+and 1, 4 for the output buffer and 5 for the table. Lane l is data bits
+[16l+15:16l] of the memory's word, 0 to 7, and 0 to 3 in the table, whose
+word is 64 bits. The address is the word's address, which is the column for
+every memory. The registers can be read and written at any time, and
+addresses 0x018 to 0x0FC and 0x10C to 0x7FF still end with PSLVERR.
+
+An error is a read whose data is used, of a word written since the last core
+reset, in which a lane differs from its parity bit. The reads that are checked
+and the decode's course after an error are given in the ldpc_dec
+specification, section Parity derivative.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - ERR_STATUS
+     - write of 1 to bit 0 and an error in the same cycle
+     - the error is held as the new first error
+   * - ERR_STATUS
+     - errors in several memories in one cycle, none held
+     - the lowest memory code is held, with its address and lowest lane
+   * - ERR_COUNT
+     - write and errors in the same cycle
+     - the count becomes the number of errors found in that cycle
+   * - ERR_INJECT
+     - write and a write to the chosen memory in the same cycle
+     - that memory write uses the setting before the register write. A pending
+       injection of that memory is taken by it, and the register write then
+       arms the new one
+   * - ERR_INJECT
+     - pending injection and a core reset
+     - the injection is cancelled
+
+Resets
+------
+
+A core reset alone clears the three registers and the table's written bits
+and cancels a pending injection. An APB reset alone leaves them as they were.
+An access to them in the first cycle after either reset behaves as it does
+for every other register.

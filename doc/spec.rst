@@ -2428,6 +2428,228 @@ Liberty cells, netlist, parasitics and constraints, renamed as the views are
 written from the routed database. The timing models serve both grades.
 
 
+Parity derivative
+=================
+
+``ldpc_dec_parity`` is the decoder with every buffer held in the PDK's 34-bit
+macros and even parity on every word. It has the full outline's die, core,
+rows and pins, so it takes the place that the controller's top level reserves
+for ``ldpc_dec``. Its decoding, streams, records and registers are those of
+``ldpc_dec``. It adds a check of every buffer read whose data is used, an
+error field in the status record, and three registers that report errors and
+inject one. With no error, every record and register reads as in
+``ldpc_dec``. Like the other layouts it is one layout closed at 0.8 ns and
+signed off at both grades (``ldpc_dec_parity`` and ``ldpc_dec_parity_1g25``),
+and its hand-off views name the cell ``ldpc_dec_parity``.
+
+One RTL serves all three layouts. The derivative's design descriptions define
+``LDPC_PARITY``, which selects the parity wrappers, the checkers and the error
+registers. Without the define the RTL elaborates exactly as before, so the
+full outline and the compact derivative keep their netlist. The derivative is
+synthesized from its own descriptions into its own netlist and laid out in
+``build/parity``.
+
+Memories
+--------
+
+Each 256 x 128 memory is four ``fakeram7_256x34`` macros side by side in the
+word, and the table is two. Macro k of a memory holds data bits
+[32k+31:32k] in its bits [31:0], and in bits 32 and 33 the even parity of the
+two 16-bit lanes of that slice. Lane l of a word is data bits [16l+15:16l], so
+macro k holds lanes 2k and 2k+1. A lane and its parity bit always hold an even
+number of ones when written without injection.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 12 12 12 36
+
+   * - Memory
+     - Code
+     - Macros
+     - Word
+     - Lanes
+     - Writer, reader
+   * - ``u_page0``
+     - 0
+     - 4
+     - 128 bits
+     - 0 to 7
+     - loader, decoder
+   * - ``u_page1``
+     - 1
+     - 4
+     - 128 bits
+     - 0 to 7
+     - loader, decoder
+   * - ``u_flag0``
+     - 2
+     - 4
+     - 128 bits
+     - 0 to 7
+     - flip pipeline, iteration control
+   * - ``u_flag1``
+     - 3
+     - 4
+     - 128 bits
+     - 0 to 7
+     - flip pipeline, iteration control
+   * - ``u_outbuf``
+     - 4
+     - 4
+     - 128 bits
+     - 0 to 7
+     - decoder, streamer
+   * - ``u_table``
+     - 5
+     - 2
+     - 64 bits
+     - 0 to 3
+     - APB, decoder and APB
+
+The macros of a memory are ``u_macro0`` to ``u_macro3`` (``u_macro0`` and
+``u_macro1`` in the table) inside its wrapper, and one clock gate in the
+wrapper clocks all of them. The wrapper forms the parity bits from the write
+data, and its checker compares each lane of the read data with its parity bit
+in the cycle after the read, when the data is at the macros' outputs. The
+checker's result is registered, so an error is seen in the second cycle after
+the read. The read data goes to its users unchanged.
+
+Checked reads
+-------------
+
+A read is checked when its data is used, and only a word written since the
+last core reset is ever checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 44
+
+   * - Memory
+     - Checked reads
+     - Why the word has been written
+   * - page buffers
+     - every decoder read, in every pass
+     - the decoder reads only a page that holds a good frame, whose 256 beats
+       wrote every word after the last core reset
+   * - flag banks
+     - every read of iterations 2 and later
+     - iteration k reads columns 0 to 251, which iteration k-1 of the same
+       codeword wrote. Iteration 1 reads no bank
+   * - output buffer
+     - every streamer read
+     - the streamer drains only a codeword whose last pass wrote all 256 words
+   * - table
+     - every decoder fetch and every APB read of a word whose written bit is
+       set
+     - a written bit for each of the 256 words is set by every table write and
+       cleared by a core reset
+
+The first three memories are never read at an unwritten word, by the order of
+their accesses. The table is written by APB in any order and the decoder
+fetches all of it in every pass, so its checker is qualified by the written
+bits. A word written before a core reset is therefore not checked after it
+until it is written again. The speculative columns issued before a stop
+decision read the page and flag bank of the same codeword, so they are checked
+like the others.
+
+Error report
+------------
+
+An error is a checked read in which at least one lane differs from its parity
+bit. It is described by its memory code, its address and the lowest lane in
+error. Every error is reported in three ways:
+
+* ERR_COUNT adds one for each error, so errors of two memories in one cycle
+  add two. It saturates at 65,535.
+* ERR_STATUS holds the first error after it was last cleared, and keeps it
+  until it is cleared again. Of several errors in one cycle it holds the one
+  with the lowest memory code.
+* Bit 13 of the status record, the buffer-error bit, is set in the record of a
+  decoded codeword when an error came from a read of its page, its flag banks
+  or the table between the start of its syndrome pass and its stop decision,
+  or from a streamer read of its drain.
+
+The last column of a pass is issued about ten cycles before the decision, so
+every read of a decoded codeword reports before its record is copied. Errors
+of speculative columns reported after the decision belong to no record. The
+streamer offers a record only after the checker has reported the last read
+of its drain. A framing-error record has bit 13 clear, because nothing of its
+frame is read.
+
+The decode does not change course on an error. It uses the data as read, and
+the record and registers tell the controller what to do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Memory
+     - Effect on the decode
+     - Controller's action
+   * - page buffer
+     - the corrupted bits are decoded as further channel errors, which the
+       decode may still correct
+     - the codeword's data is not trusted, and the page is read again from
+       flash
+   * - flag bank
+     - flips taken from the corrupted word change the corrected data and the
+       counts
+     - as for the page buffer
+   * - output buffer
+     - the corrupted word leaves on ``m_axis_tdata``
+     - as for the page buffer
+   * - table
+     - the decode uses the corrupted circulant, and so does every later decode
+       until the word is rewritten
+     - as for the page buffer, and the table is written again while the block
+       is disabled and idle
+
+Error injection
+---------------
+
+A write of ERR_INJECT chooses a memory and a lane and sets its pending bit.
+While it is pending, the next write to that memory stores the lane's parity
+bit inverted, and the pending bit clears with that write. A write to the
+memory in the cycle that executes the register write uses the setting before
+it. A new write of ERR_INJECT replaces a pending injection, and a write with
+bit 8 clear cancels it. Codes 6 and 7 select no memory, so such an injection
+stays pending. For the table only lanes 0 to 3 exist, and bit 6 of the lane
+is ignored.
+
+The word written with inverted parity reports an error at every checked read
+until it is written again. A page word reports once in every pass of its
+decode. A flag word reports when the next iteration reads it, and not at all
+when the codeword stops first. Flags of columns 252 to 255 go to the tail
+buffer and write no bank, so they leave an injection pending. An output-buffer
+word rewritten by a later pass before the drain reports nothing, and a table
+word reports in every pass of every decode until it is rewritten.
+
+Clock domains and resets
+------------------------
+
+The checkers, the written bits and the three registers are in the core domain.
+APB reaches the registers through the request and acknowledge handshake that
+serves every other register, so the error report crosses to ``apb_clk`` with
+the read data and the injection request crosses to ``clk`` with the write
+data, both qualified by the synchronized request and acknowledge. No other
+signal crosses.
+
+A core reset alone clears ERR_STATUS, ERR_COUNT and ERR_INJECT, cancels a
+pending injection and clears every written bit. The records of codewords lost
+with the reset are lost with their error bits. An APB reset alone leaves the
+three registers, a pending injection and the written bits as they were. An
+access cut by either reset behaves as any other register access: one cut by a
+core reset has no effect, and one cut by an APB reset is executed once or not
+at all.
+
+Registers
+---------
+
+The three registers are at 0x100, 0x104 and 0x108, which end with PSLVERR in
+``ldpc_dec``. Their fields and the requests that meet on them are given in the
+interface specification.
+
+
 Implementation status
 =====================
 
