@@ -95,7 +95,13 @@ $(eval $(call key,synth,$(RTL_FILES) design.json $(filter-out $(FLOW_SDC),$(wild
 else
 $(eval $(call key,synth,$(SYNTH_RESULTS)/1_synth.v))
 endif
-$(eval $(call key,2_1,$(KEYS)/synth.key $(FLOW_SDC) flow/config.mk $(FLOW_CONFIG) flow/rc.tcl flow/outline.tcl flow/pins.tcl flow/macro_row.tcl flow/scan_swap.tcl))
+# The netlist's database holds the flow's constraints as the timer resolved them, with the period
+# and the L3 uncertainty of the layout's settings, and floorplan and placement read them from there.
+# Its key takes those files, so that a change of them redoes it rather than keep a build folder's
+# constraints. A period given on make's command line, as the checks and the drop estimate take it,
+# is left out of it.
+$(eval $(call key,1_synth,$(KEYS)/synth.key $(FLOW_SDC) $(SYNTH_SDC) flow/config.mk $(FLOW_CONFIG)))
+$(eval $(call key,2_1,$(KEYS)/1_synth.key $(FLOW_SDC) flow/config.mk $(FLOW_CONFIG) flow/rc.tcl flow/outline.tcl flow/pins.tcl flow/macro_row.tcl flow/scan_swap.tcl))
 $(eval $(call key,2_2,$(KEYS)/2_1.key flow/macros.tcl flow/macro_row.tcl))
 $(eval $(call key,2_3,$(KEYS)/2_2.key flow/taps.tcl))
 $(eval $(call key,2_4,$(KEYS)/2_3.key flow/pdn.tcl))
@@ -129,7 +135,7 @@ $(RESULTS)/1_synth.v: $(KEYS)/synth.key
 	cp $(SYNTH_RESULTS)/1_synth.v $@
 endif
 
-$(RESULTS)/1_synth.odb: $(RESULTS)/1_synth.v
+$(RESULTS)/1_synth.odb: $(KEYS)/1_synth.key $(RESULTS)/1_synth.v
 	cp $(RESULTS)/1_synth.v $(RESULTS)/1_2_yosys.v
 	cp constraints/ldpc_dec_flow.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
