@@ -2174,7 +2174,8 @@ Repair brings setup to 30 ps above the period, as on the full outline, and
 hold to 10 ps at FF, and hold repair keeps that setup margin on the paths that
 it pads. The 1.0 GHz grade then has 200 ps more on every core path of the
 same layout. The period is part of the derivative's settings, so a change of
-it rebuilds the layout from the floorplan.
+it rebuilds the layout from the netlist's database, whose constraints the
+floorplan reads.
 
 The derivative's settings include the full outline's and override the
 outline, the M8 pitch, the placement density, the period, the L3 constraint,
@@ -2225,6 +2226,16 @@ gives X = 800 - 660 - 30 = 110 ps, so L3 keeps at least 140 ps at 0.8 ns and
 340 ps at 0.8 ns, and repair overshot it to a spread of 139.4 ps with L3
 ahead. At 110 ps the spread is expected at about the 121 ps of release 1.4 or
 less, at both periods.
+
+The constraint acts at the floorplan's first repair and from the tree stage
+on. The floorplan's scan swap creates every flip-flop anew, which drops the
+uncertainty on its clock pin, so global placement and its repair time L3 as
+any other stage until the tree stage reads the constraints again. Without the
+constraint (run flow-44) the placed loop had a spread of 110.7 ps against
+110.0 ps with it, L3 the worst stage in both, which leaves 39 ps of the limit
+for the tree and routing. A trial route of that placement ended at 94.6 ps with
+L3 last, against 38.2 ps with the constraint (run flow-42). The constraint
+therefore stays at 110 ps.
 
 Ports
 ~~~~~

@@ -44,3 +44,4 @@ flow-40,4695759,route,0.0428,0.000,0.012,"22 edges in the reserve, 9 after repai
 flow-41,4695759,route,0.0627,0.000,0.012,"placement of flow-40",0,-,-,"the stage pairs against none on one placement (785 against 848 hold buffers, data across leaves 270 and 269, so withdrawn in 9946ef6); the hold buffers traced to gates that share a leaf (72 of 270 in release 1.4) and to the ECO stage (about 610 of 785); a removal of 206 after the ECO put 209 back, not kept"
 flow-42,04f489e,sign-off,0.0587,0.000,0.0124,"26 edges in the reserve, 13 after repair, none short of tracks",0,8117.9,-,"the derivative closed at 800 ps from an empty build, recorded with --record: SIGNOFF PASS with ldpc_dec_compact (+258.7 ps) and ldpc_dec_compact_1g25 (+58.7 ps); power 56.96 and 71.11 mW, idle 23.00 and 28.65 mW, IR 0.58% and 0.72%; 751 hold buffers, spread 38.2 ps; views committed in 04f489e"
 flow-43,99dd984,release,0.0587,0.000,0.0124,"26 edges in the reserve, 13 after repair, none short of tracks",0,8117.9,-,"make signoff with the release bars from an empty build at release 1.5: SIGNOFF PASS with ldpc_dec, ldpc_dec_1g25, ldpc_dec_compact and ldpc_dec_compact_1g25 (30 passed each) and every project check on both layouts at both periods; flow-42 and the full outline's figures reproduced; 100 min"
+flow-44,6c2af35,placement,-0.0364,-0.0714,0.0118,-,-,7932.9,49414,"the derivative at 800 ps without the L3 constraint, on seven threads: loop spread at placement 110.7 ps against 110.0 ps with it, L3 the worst stage in both, since the floorplan's scan swap drops the constraint until the tree stage; the tree stage stopped with u_page0 60.6 ps ahead at FF, and a trial route past that stop gave 94.6 ps against 38.2 ps, so the constraint stays; cell area without the macros; no sign-off"
