@@ -45,3 +45,4 @@ flow-41,4695759,route,0.0627,0.000,0.012,"placement of flow-40",0,-,-,"the stage
 flow-42,04f489e,sign-off,0.0587,0.000,0.0124,"26 edges in the reserve, 13 after repair, none short of tracks",0,8117.9,-,"the derivative closed at 800 ps from an empty build, recorded with --record: SIGNOFF PASS with ldpc_dec_compact (+258.7 ps) and ldpc_dec_compact_1g25 (+58.7 ps); power 56.96 and 71.11 mW, idle 23.00 and 28.65 mW, IR 0.58% and 0.72%; 751 hold buffers, spread 38.2 ps; views committed in 04f489e"
 flow-43,99dd984,release,0.0587,0.000,0.0124,"26 edges in the reserve, 13 after repair, none short of tracks",0,8117.9,-,"make signoff with the release bars from an empty build at release 1.5: SIGNOFF PASS with ldpc_dec, ldpc_dec_1g25, ldpc_dec_compact and ldpc_dec_compact_1g25 (30 passed each) and every project check on both layouts at both periods; flow-42 and the full outline's figures reproduced; 100 min"
 flow-44,6c2af35,placement,-0.0364,-0.0714,0.0118,-,-,7932.9,49414,"the derivative at 800 ps without the L3 constraint, on seven threads: loop spread at placement 110.7 ps against 110.0 ps with it, L3 the worst stage in both, since the floorplan's scan swap drops the constraint until the tree stage; the tree stage stopped with u_page0 60.6 ps ahead at FF, and a trial route past that stop gave 94.6 ps against 38.2 ps, so the constraint stays; cell area without the macros; no sign-off"
+flow-45,6c2af35,placement,0.0156,0.000,0.0106,-,-,7936.2,49492,"the derivative through placement over release 1.4's build folder (built at e3787c1): without a key the netlist's database kept 1000 ps and 340 ps of L3 uncertainty and gave release 1.4's placement again (44,828 of 48,104 common instances elsewhere, loop spread 193.4 ps at 800 ps); keyed in 6c2af35, every result through placement equals the empty folder's byte for byte, and so over flow-44's folder with the constraint restored"
