@@ -76,7 +76,8 @@ outline, and the derivative's figures below are flow-42's. The full outline's fi
 release 1.3's (runs flow-30 and flow-31): its layout, its views and its sign-off figures are
 unchanged. The target took 100 minutes on 15 cores. Later commits change only documents, run records
 and CI's early sign-off step, which now runs a layout's two configurations side by side
-(6ec1562); no source of the design, the flow or the views.
+(6ec1562), and the stage keys, which now cover the netlist's database (6c2af35) and change no
+result; no source of the design, the flow's scripts or the views.
 
 ### Full outline
 
@@ -195,8 +196,10 @@ Open and known weaknesses:
   the M4 grid within the 25,800 um2 limit.
 - The derivative's loop balance rests on a flow-only constraint: the flow times the L3 captures
   with 110 ps more setup uncertainty at 800 ps (310 ps at 1.0 GHz in release 1.4), the same bound
-  on the stage's delay. Without it L3 closed 220 ps behind L1 at 1.0 GHz (run flow-33); no run at
-  800 ps was made without it.
+  on the stage's delay. Without it L3 closed 220 ps behind L1 at 1.0 GHz (run flow-33). At 800 ps
+  without it the placed spread was 110.7 ps, as with it, because the scan swap drops the
+  constraint until the tree stage, and a trial route gave 94.6 ps against 38.2 ps (run flow-44),
+  so it stays. Placement itself never sees it.
 - The derivative's macros are fed from a chain of buffers at the `clk` port, and every feed ended
   on the chain's first rung, its floor: the macros stand 65.6 to 76.4 ps ahead at FF against the
   clock report's 60 ps. A tree whose registers arrive earlier would leave the aim of 115 ps out of
@@ -208,10 +211,13 @@ Open and known weaknesses:
   stage-pair grouping was built, measured and withdrawn (runs flow-39 to flow-41). The remedy lies
   in the gated branches (gate size and the buffering below the gates), which this release leaves
   as they are.
-- The derivative's layout depends on more than its stage keys hash: built over release 1.4's
-  build folder (run flow-40) the same flow gave another placement than from an empty folder. Every
-  figure of release 1.5 comes from builds that began empty, as `make signoff`'s do. It also depends
-  on the thread count, and a run pinned to fewer cores than its seven threads takes fewer (runs
+- Built over release 1.4's build folder (run flow-40), the derivative's flow of release 1.5 gave
+  another placement than from an empty folder: the netlist's database, which holds the resolved
+  constraints, had no key and kept release 1.4's period and L3 value. It has a key since 6c2af35,
+  and over that folder the flow now gives the empty folder's results byte for byte (run flow-45).
+  Every figure of release 1.5 comes from builds that began empty, as `make signoff`'s do. The keys
+  still leave out the tools' versions, the sign-off command's constraint helpers and a period given
+  on make's command line. The layout also depends on the thread count, and a run pinned to fewer cores than its seven threads takes fewer (runs
   flow-37 and flow-39 ran on six).
 - The netlist proof of the streamer and loader changes from any power-up no longer finds the
   planted `sts_valid` change within its 900 s budget: it ended undecided (exit 2) in five runs
