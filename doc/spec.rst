@@ -2181,8 +2181,10 @@ The derivative's settings include the full outline's and override the
 outline, the M8 pitch, the placement density, the period, the L3 constraint,
 the macros' clock offset and the clock tree hook. The derivative's own steps
 stand in scripts that only its settings name, and only its stage keys hash
-them. The full outline's settings, scripts and stage keys are those of
-release 1.4, so its database is rebuilt unchanged.
+them. The full outline's settings and scripts are those of release 1.4, so
+its database is rebuilt unchanged. Both layouts' keys also cover the netlist's
+database, whose constraints the floorplan reads, which decides only when a
+stage is redone.
 
 Loop at 0.8 ns
 ~~~~~~~~~~~~~~
