@@ -20,8 +20,8 @@ stays out of the key, so that a measurement at the other grade does not rebuild 
 Release 1.4's derivative was built through placement at commit e3787c1 in a worktree of its own,
 on seven threads, and its build folder was copied twice. The copies held the same netlist as the
 empty folders, byte for byte, because both commits synthesize the same RTL with the same script.
-Release 1.4's synthesis key also hashes a file whose comments changed since, so each copy
-synthesized again with an equal result. Over one copy, commit ee99459 (main, without the key)
+Release 1.4's synthesis key also hashes the tools' make include, which changed since in parts
+that synthesis does not use, so each copy synthesized again with an equal result. Over one copy, commit ee99459 (main, without the key)
 redid the stages from the floorplan on and kept the old constraints::
 
    stage 2_1: inputs changed
