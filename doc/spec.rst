@@ -2850,3 +2850,116 @@ flow-43) the measured targets are: setup +258.7 ps (func) and +653.3 ps
 38.2 ps at both periods, IR drop 0.58% and 0.72% (estimates), the macros 65.6
 to 76.4 ps ahead of the flip-flops at FF, 751 hold buffers, SLVT 6.19%, and
 the pins and pin order unchanged.
+
+Known weaknesses
+----------------
+
+These are the known weaknesses of the full outline and the compact derivative at release 1.5.
+Each states what was measured or tried, and none fails a target.
+
+* The setup margin at 0.8 ns rests on the flow's setup margin of 30 ps:
+  without it (run flow-29) hold repair padded the paths of ``sts_ready`` down
+  to +14.9 ps, short of the goal of +20 ps. The worst path at 0.8 ns still
+  starts at ``sts_ready`` (budget 500 ps) into ``u_stream.streamer_idle``
+  (+49.0 ps).
+* 721 hold buffers remain (997 in release 1.2): 210 on scan inputs across
+  clock leaves, 7 within a leaf, 162 on data inputs across leaves, 17 through
+  logic, 5 inside logic and 320 at the ports. The port class rose from 79 in
+  release 1.2, because each handshake input now reaches its flip-flops through
+  one or two gates and the port budgets allow a minimum input delay of 0. The
+  thinnest hold margin is +12.1 ps at FF.
+* Register cloning adds 1,030 flip-flops (1,214 in release 1.2): none of
+  ``u_ctrl.squash`` or ``u_ctrl.synd_clear``, 224 of the rows' pending flags,
+  and 724 of the loop's shift amounts (598 in release 1.2). The equivalence
+  proof in CI folds the copies into their originals first.
+* Sign-off's rtl check does not pair ``u_stream.entry_head``, whose next state
+  reads its own register copies from the layout's fanout step, and without an
+  entry then leaves the layout's other copies unpaired too (27 RTL registers
+  on the full outline). Synthesis keeps the register, the check pairs every
+  register of the synthesized netlist, and it passes on the layout with the
+  copies folded into their originals. Each configuration lists ``entry_head``
+  alone under ``[[retimed]]``, so its next state rests on the check's random
+  runs (53 to 56 compare points), and sign-off's equiv check and ``make
+  equiv`` prove the copies (run flow-34). The check's help says that copies
+  are handled; this case is not, and no pending row stands since nothing fails
+  with the entry. Keeping a register's own next-state logic on the original
+  when copying it was tried and left 65 registers unpaired.
+* The derivative's global route puts 26 gcell edges into the router's 25%
+  reserve (13 after the repair step), against 6 on the full outline and 16 in
+  release 1.4; none is short of tracks, and detailed routing ends clean. Its
+  band of rows below the macros is 42 um high, and no taller die keeps the
+  macro pins on the M4 grid within the 25,800 um2 limit.
+* The derivative's loop balance rests on a flow-only constraint: the flow
+  times the L3 captures with 110 ps more setup uncertainty at 800 ps (310 ps
+  at 1.0 GHz in release 1.4), the same bound on the stage's delay. Without it
+  L3 closed 220 ps behind L1 at 1.0 GHz (run flow-33). At 800 ps without it
+  the placed spread was 110.7 ps, as with it, because the scan swap drops the
+  constraint until the tree stage, and a trial route gave 94.6 ps against
+  38.2 ps (run flow-44), so it stays. Placement itself never sees it.
+* The derivative's macros are fed from a chain of buffers at the ``clk`` port,
+  and every feed ended on the chain's first rung, its floor: the macros stand
+  65.6 to 76.4 ps ahead at FF against the clock report's 60 ps. A tree whose
+  registers arrive earlier would leave the aim of 115 ps out of the chain's
+  reach, and the tree stage then stops below 65 ps rather than building on.
+* The derivative's hold buffers on data inputs across leaves were not reduced
+  at their cause. They came to 200 on the released layout (270 in release 1.4)
+  but to 269 and 270 on another placement of the same flow (run flow-41), and
+  the count follows the placement. Most sit on hops whose two clock gates
+  already share a leaf or sibling leaves, so a leaf grouping cannot remove
+  them; a stage-pair grouping was built, measured and withdrawn (runs flow-39
+  to flow-41). The remedy lies in the gated branches (gate size and the
+  buffering below the gates), which this release leaves as they are.
+* Built over release 1.4's build folder (run flow-40), the derivative's flow
+  of release 1.5 gave another placement than from an empty folder: the
+  netlist's database, which holds the resolved constraints, had no key and
+  kept release 1.4's period and L3 value. It has a key since 6c2af35, and over
+  that folder the flow now gives the empty folder's results byte for byte
+  (run flow-45). Every figure of release 1.5 comes from builds that began
+  empty, as ``make signoff``'s do. The keys still leave out the tools'
+  versions, the sign-off command's constraint helpers and a period given on
+  make's command line. The layout also depends on the thread count, and a run
+  pinned to fewer cores than its seven threads takes fewer (runs flow-37 and
+  flow-39 ran on six).
+* The netlist proof of the streamer and loader changes from any power-up no
+  longer finds the planted ``sts_valid`` change within its 900 s budget: it
+  ended undecided (exit 2) in five runs since release 1.4's CI, where it had
+  found the difference in four to six minutes before. The proof from reset,
+  added for this, finds it in 60 to 90 s, and ``make rtl-equiv-netlist-test``
+  takes the undecided end of the other as the proof failing (see CI run times
+  in the run records). The stronger claim's ability to find a planted difference thus
+  rests on the runs before release 1.4.
+* The table's clock gate also opens in the cycle after the last fetch of a
+  copy pass or of the last allowed iteration, where no access follows; every
+  other gate opens exactly in its macro's access cycles.
+* The clock-gating check (``make gating-sim``) runs on the RTL. On the netlist
+  the bench alone cannot see a late use of a gated macro's read data, since a
+  gated macro sees no edge at which its model could turn its output to X.
+* The idle limits are met with 2.0 and 2.3 mW to spare (estimates); the
+  macros' fixed allowance is 85% of the idle figure, and the clock buffers
+  (1.9 mW) most of the rest. Idle power is judged by
+  ``scripts/power_idle.sh``, not by sign-off's own power check, which runs the
+  workload.
+* Control mutant 104 (the reset term of ``u_ctrl.pre_valid`` stuck at 0)
+  survives the bench, since no port can see it. Sign-off's mutant check and
+  ``make mutant-proof`` prove it equivalent, and the control score stays 19 of
+  20.
+* The order of the page buffers after a core reset cannot be seen at the
+  ports: a copy of the RTL whose page pointers both start at page 1 passes the
+  bench.
+* The estimator's bounded proof against the release 1.1 unit starts each
+  estimate from reset. Estimates cut short by a new start or a reset rest on a
+  side-by-side simulation.
+* A codeword that ends by abort or at the iteration limit waits 35 cycles for
+  its estimate before its record and drain, so back-to-back such codewords
+  take up to about 30 cycles more than 1,034. This is an estimate from the
+  specification's timeline, not measured.
+* The clock skew of ``clk`` at SS is 26.0 ps (19.9 ps in release 1.2), within
+  the tree builder's bound of 30 ps.
+* The placement estimate of ``make ir`` (every net at one activity) reads
+  1.16% and 1.32% at 1.25 GHz, against sign-off's 0.64% and 0.76% on the
+  routed layout with the workload's activity; it is a development aid, not a
+  check.
+* Power, IR drop and macro timing rest on the fakeram models, which have a
+  typical view only, so they are estimates. The DRC deck runs on a fifth of
+  the die, and LVS traces metal and vias without extracting devices (see the
+  README's targets tables). Test pattern generation was not run.
