@@ -27,6 +27,10 @@ module cfg_regs (
   input  logic        dec_tbl_rd_en,
   input  logic        dec_tbl_rd_en_next,
   input  logic [7:0]  dec_tbl_addr,
+`ifdef LDPC_PARITY
+  output logic        table_read_used,
+  output logic        table_write_last,
+`endif
   output logic [63:0] dec_tbl_data
 );
 
@@ -134,6 +138,11 @@ module cfg_regs (
   assign table_addr = dec_tbl_rd_en ? dec_tbl_addr : cfg_addr[10:3];
   assign table_wdata = {cfg_wdata, staging};
   assign dec_tbl_data = table_rdata;
+`ifdef LDPC_PARITY
+  // table accesses of the last cycle, from registers alone
+  assign table_read_used = table_read_wait;
+  assign table_write_last = cfg_done && cfg_write && table_space && table_high && !cfg_err;
+`endif
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -92,6 +92,13 @@ module iter_ctrl #(
   input  logic                            est_busy,
   input  logic [5:0]                      est_shift,
 
+`ifdef LDPC_PARITY
+  // parity checks
+  output logic                            dec_tbl_fetched,
+  output logic [7:0]                      dec_tbl_fetch_col,
+  output logic                            dec_tbl_used,
+`endif
+
   output logic                            decoder_idle
 );
 
@@ -226,6 +233,13 @@ module iter_ctrl #(
 
   assign dec_tbl_rd_en = refetch || issue;
   assign dec_tbl_addr  = refetch ? fetch_col : next_col;
+
+`ifdef LDPC_PARITY
+  // a fetch is used when its word loads into L0, so a refetched one is checked once
+  assign dec_tbl_fetched   = fetch_valid;
+  assign dec_tbl_fetch_col = fetch_col;
+  assign dec_tbl_used      = fetch_valid && pre_load && !squash;
+`endif
 
   // the pass after a syndrome pass or a non-final iteration is issued speculatively
   logic       next_last;

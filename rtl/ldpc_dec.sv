@@ -99,6 +99,31 @@ module ldpc_dec (
   logic [7:0]  dec_tbl_addr;
   logic [63:0] dec_tbl_data;
 
+`ifdef LDPC_PARITY
+  // parity errors and injection, by memory code
+  localparam int MEM_PAGE0  = 0;
+  localparam int MEM_PAGE1  = 1;
+  localparam int MEM_FLAG0  = 2;
+  localparam int MEM_FLAG1  = 3;
+  localparam int MEM_OUTBUF = 4;
+  localparam int MEM_TABLE  = 5;
+
+  logic [5:0]      mem_error;
+  logic [5:0][2:0] mem_error_lane;
+  logic [5:0][7:0] mem_error_addr;
+  logic [5:0]      mem_inject;
+  logic [2:0]      inject_lane;
+
+  logic        table_read_used;
+  logic        table_write_last;
+  logic [7:0]  table_access_addr;
+  logic        dec_tbl_fetched;
+  logic [7:0]  dec_tbl_fetch_col;
+  logic        dec_tbl_used;
+  logic        column_read;
+  logic        drain_check;
+`endif
+
   apb_if u_apb (
     .apb_clk        (apb_clk),
     .apb_rst_n      (apb_rst_sync_n),
@@ -148,6 +173,10 @@ module ldpc_dec (
     .dec_tbl_rd_en      (dec_tbl_rd_en),
     .dec_tbl_rd_en_next (dec_tbl_rd_en_next),
     .dec_tbl_addr       (dec_tbl_addr),
+`ifdef LDPC_PARITY
+    .table_read_used    (table_read_used),
+    .table_write_last   (table_write_last),
+`endif
     .dec_tbl_data       (dec_tbl_data)
   );
 
@@ -159,6 +188,17 @@ module ldpc_dec (
     .we      (table_we),
     .addr    (table_addr),
     .wdata   (table_wdata),
+`ifdef LDPC_PARITY
+    .rst_n       (core_reset_n),
+    .inject      (mem_inject[MEM_TABLE]),
+    .inject_lane (inject_lane),
+    .check       (dec_tbl_used || table_read_used),
+    .write_last  (table_write_last),
+    .access_addr (table_access_addr),
+    .error       (mem_error[MEM_TABLE]),
+    .error_lane  (mem_error_lane[MEM_TABLE]),
+    .error_addr  (mem_error_addr[MEM_TABLE]),
+`endif
     .rdata   (table_rdata)
   );
 
@@ -232,6 +272,15 @@ module ldpc_dec (
     .we      (page0_we),
     .addr    (page0_addr),
     .wdata   (page0_wdata),
+`ifdef LDPC_PARITY
+    .rst_n       (core_reset_n),
+    .inject      (mem_inject[MEM_PAGE0]),
+    .inject_lane (inject_lane),
+    .check       (column_read),
+    .error       (mem_error[MEM_PAGE0]),
+    .error_lane  (mem_error_lane[MEM_PAGE0]),
+    .error_addr  (mem_error_addr[MEM_PAGE0]),
+`endif
     .rdata   (page0_rdata)
   );
 
@@ -243,6 +292,15 @@ module ldpc_dec (
     .we      (page1_we),
     .addr    (page1_addr),
     .wdata   (page1_wdata),
+`ifdef LDPC_PARITY
+    .rst_n       (core_reset_n),
+    .inject      (mem_inject[MEM_PAGE1]),
+    .inject_lane (inject_lane),
+    .check       (column_read),
+    .error       (mem_error[MEM_PAGE1]),
+    .error_lane  (mem_error_lane[MEM_PAGE1]),
+    .error_addr  (mem_error_addr[MEM_PAGE1]),
+`endif
     .rdata   (page1_rdata)
   );
 
@@ -267,6 +325,15 @@ module ldpc_dec (
     .we      (flag0_we),
     .addr    (flag0_addr),
     .wdata   (new_flags),
+`ifdef LDPC_PARITY
+    .rst_n       (core_reset_n),
+    .inject      (mem_inject[MEM_FLAG0]),
+    .inject_lane (inject_lane),
+    .check       (column_read),
+    .error       (mem_error[MEM_FLAG0]),
+    .error_lane  (mem_error_lane[MEM_FLAG0]),
+    .error_addr  (mem_error_addr[MEM_FLAG0]),
+`endif
     .rdata   (flag0_rdata)
   );
 
@@ -278,6 +345,15 @@ module ldpc_dec (
     .we      (flag1_we),
     .addr    (flag1_addr),
     .wdata   (new_flags),
+`ifdef LDPC_PARITY
+    .rst_n       (core_reset_n),
+    .inject      (mem_inject[MEM_FLAG1]),
+    .inject_lane (inject_lane),
+    .check       (column_read),
+    .error       (mem_error[MEM_FLAG1]),
+    .error_lane  (mem_error_lane[MEM_FLAG1]),
+    .error_addr  (mem_error_addr[MEM_FLAG1]),
+`endif
     .rdata   (flag1_rdata)
   );
 
@@ -304,6 +380,11 @@ module ldpc_dec (
   logic                            return_valid;
   logic                            write_valid;
   logic                            hold_valid;
+
+`ifdef LDPC_PARITY
+  // page and flag reads are used when their column enters L1
+  assign column_read = read_valid;
+`endif
 
   synd_regfile u_synd (
     .clk       (clk),
@@ -465,6 +546,11 @@ module ldpc_dec (
     .est_gain        (est_gain),
     .est_busy        (est_busy),
     .est_shift       (est_shift),
+`ifdef LDPC_PARITY
+    .dec_tbl_fetched (dec_tbl_fetched),
+    .dec_tbl_fetch_col (dec_tbl_fetch_col),
+    .dec_tbl_used    (dec_tbl_used),
+`endif
     .decoder_idle    (decoder_idle)
   );
 
@@ -502,6 +588,9 @@ module ldpc_dec (
     .rec_has_data  (rec_has_data),
     .rec_ready     (rec_ready),
     .ob_busy       (ob_busy),
+`ifdef LDPC_PARITY
+    .drain_check   (drain_check),
+`endif
     .streamer_idle (streamer_idle)
   );
 
@@ -513,9 +602,28 @@ module ldpc_dec (
     .we      (outbuf_we),
     .addr    (outbuf_addr),
     .wdata   (outbuf_wdata),
+`ifdef LDPC_PARITY
+    .rst_n       (core_reset_n),
+    .inject      (mem_inject[MEM_OUTBUF]),
+    .inject_lane (inject_lane),
+    .check       (drain_check),
+    .error       (mem_error[MEM_OUTBUF]),
+    .error_lane  (mem_error_lane[MEM_OUTBUF]),
+    .error_addr  (mem_error_addr[MEM_OUTBUF]),
+`endif
     .rdata   (outbuf_rdata)
   );
 
   assign block_idle = loader_idle && decoder_idle && streamer_idle;
+
+`ifdef LDPC_PARITY
+  // error report and injection
+  // The table's address and write enable settle late behind the decoder's refetch, so its last
+  // access is taken from the fetch registers and the register interface instead.
+  assign table_access_addr = dec_tbl_fetched ? dec_tbl_fetch_col : cfg_addr[10:3];
+
+  assign mem_inject = '0;
+  assign inject_lane = '0;
+`endif
 
 endmodule

@@ -23,6 +23,9 @@ module out_streamer (
   input  logic         rec_has_data,
   output logic         rec_ready,
   output logic         ob_busy,
+`ifdef LDPC_PARITY
+  output logic         drain_check,
+`endif
   output logic         streamer_idle
 );
 
@@ -285,6 +288,10 @@ module out_streamer (
     else if (data_valid)
       entry_last <= (entry_last & ~entry_tail) | (data_last ? entry_tail : 3'b000);
   end
+
+`ifdef LDPC_PARITY
+  assign drain_check = data_valid;
+`endif
 
   // queue words
   always_ff @(posedge clk) begin

@@ -6,6 +6,17 @@ module sram_256x64 (
   input  logic         we,
   input  logic [7:0]   addr,
   input  logic [63:0]  wdata,
+`ifdef LDPC_PARITY
+  input  logic         rst_n,
+  input  logic         inject,
+  input  logic [2:0]   inject_lane,
+  input  logic         check,
+  input  logic         write_last,
+  input  logic [7:0]   access_addr,
+  output logic         error,
+  output logic [2:0]   error_lane,
+  output logic [7:0]   error_addr,
+`endif
   output logic [63:0]  rdata
 );
 
@@ -24,6 +35,46 @@ module sram_256x64 (
     .gclk    (macro_clk)
   );
 
+`ifdef LDPC_PARITY
+  logic [3:0] write_parity;
+  logic [3:0] read_parity;
+
+  // macro k holds data bits [32k+31:32k] and the parity of lanes 2k and 2k+1
+  fakeram7_256x34 u_macro0 (
+    .clk     (macro_clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   ({write_parity[1:0], wdata[31:0]}),
+    .rd_out  ({read_parity[1:0], rdata[31:0]})
+  );
+
+  fakeram7_256x34 u_macro1 (
+    .clk     (macro_clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   ({write_parity[3:2], wdata[63:32]}),
+    .rd_out  ({read_parity[3:2], rdata[63:32]})
+  );
+
+  lane_parity #(.LANES(4), .WRITTEN(1'b1)) u_parity (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .wdata        (wdata),
+    .inject       (inject),
+    .inject_lane  (inject_lane),
+    .write_parity (write_parity),
+    .rdata        (rdata),
+    .read_parity  (read_parity),
+    .check        (check),
+    .write_last   (write_last),
+    .access_addr  (access_addr),
+    .error        (error),
+    .error_lane   (error_lane),
+    .error_addr   (error_addr)
+  );
+`else
   fakeram_256x64 u_macro (
     .clk     (macro_clk),
     .ce_in   (ce),
@@ -32,5 +83,6 @@ module sram_256x64 (
     .wd_in   (wdata),
     .rd_out  (rdata)
   );
+`endif
 
 endmodule
