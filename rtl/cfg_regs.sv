@@ -30,6 +30,12 @@ module cfg_regs (
 `ifdef LDPC_PARITY
   output logic        table_read_used,
   output logic        table_write_last,
+  output logic        err_status_write,
+  output logic        err_count_write,
+  output logic        err_inject_write,
+  input  logic [31:0] err_status,
+  input  logic [31:0] err_count,
+  input  logic [31:0] err_inject,
 `endif
   output logic [63:0] dec_tbl_data
 );
@@ -40,6 +46,11 @@ module cfg_regs (
   localparam logic [8:0] WORD_WEIGHT  = 9'd3;
   localparam logic [8:0] WORD_THRESH0 = 9'd4;
   localparam logic [8:0] WORD_THRESH1 = 9'd5;
+`ifdef LDPC_PARITY
+  localparam logic [8:0] WORD_ERR_STATUS = 9'h040;
+  localparam logic [8:0] WORD_ERR_COUNT  = 9'h041;
+  localparam logic [8:0] WORD_ERR_INJECT = 9'h042;
+`endif
 
   logic [31:0] thresh0;
   logic [31:0] thresh1;
@@ -69,7 +80,11 @@ module cfg_regs (
     if (table_space)
       access_error = ~table_allowed;
     else if (word > WORD_THRESH1)
+`ifdef LDPC_PARITY
+      access_error = word < WORD_ERR_STATUS || word > WORD_ERR_INJECT;
+`else
       access_error = 1'b1;
+`endif
     else
       access_error = cfg_write & (word == WORD_STATUS);
   end
@@ -89,6 +104,11 @@ module cfg_regs (
         WORD_WEIGHT:  read_value = {16'd0, gain, 6'd0, weight};
         WORD_THRESH0: read_value = thresh0;
         WORD_THRESH1: read_value = thresh1;
+`ifdef LDPC_PARITY
+        WORD_ERR_STATUS: read_value = err_status;
+        WORD_ERR_COUNT:  read_value = err_count;
+        WORD_ERR_INJECT: read_value = err_inject;
+`endif
         default:      read_value = 32'd0;
       endcase
     end
@@ -126,6 +146,13 @@ module cfg_regs (
   end
 
   assign thresholds = {thresh1, thresh0};
+
+`ifdef LDPC_PARITY
+  // error registers, held in the core domain beside these
+  assign err_status_write = register_write && word == WORD_ERR_STATUS;
+  assign err_count_write = register_write && word == WORD_ERR_COUNT;
+  assign err_inject_write = register_write && word == WORD_ERR_INJECT;
+`endif
 
   // Table port, shared with the decoder's reads. A decoder read wins the
   // cycle and the pending apb access is issued in the next free one, so

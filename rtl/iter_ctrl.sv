@@ -97,6 +97,7 @@ module iter_ctrl #(
   output logic                            dec_tbl_fetched,
   output logic [7:0]                      dec_tbl_fetch_col,
   output logic                            dec_tbl_used,
+  input  logic                            decode_error,
 `endif
 
   output logic                            decoder_idle
@@ -741,7 +742,31 @@ module iter_ctrl #(
 
   assign rec_shift = (rec_outcome == OUTCOME_ABORT || rec_outcome == OUTCOME_LIMIT) ? est_shift : 6'd0;
   assign rec_valid = rec_pending && !est_start && !est_busy;
+`ifdef LDPC_PARITY
+  // Buffer errors count from the syndrome pass's start up to the decision. Errors of the last
+  // codeword's speculative reads may still arrive in the cycle of the next start, so the start
+  // clears the flag over them.
+  logic cw_error;
+  logic rec_error;
+
+  always_ff @(posedge clk) begin
+    if (frame_start)
+      cw_error <= 1'b0;
+    else if (decode_error)
+      cw_error <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (go_stop)
+      rec_error <= cw_error || decode_error;
+    else if (frame_skip)
+      rec_error <= 1'b0;
+  end
+
+  assign rec_data  = {rec_n01, rec_n10, 3'b0, rec_weight, 2'b0, rec_error, rec_iterations, rec_shift, rec_outcome};
+`else
   assign rec_data  = {rec_n01, rec_n10, 3'b0, rec_weight, 3'b0, rec_iterations, rec_shift, rec_outcome};
+`endif
 
   assign est_n10  = rec_n10;
   assign est_n01  = rec_n01;

@@ -111,6 +111,8 @@ module ldpc_dec (
   logic [5:0]      mem_error;
   logic [5:0][2:0] mem_error_lane;
   logic [5:0][7:0] mem_error_addr;
+  logic [5:0]      mem_write_last;
+  logic [4:0]      buffer_write_last;
   logic [5:0]      mem_inject;
   logic [2:0]      inject_lane;
 
@@ -120,6 +122,12 @@ module ldpc_dec (
   logic        dec_tbl_fetched;
   logic [7:0]  dec_tbl_fetch_col;
   logic        dec_tbl_used;
+  logic        err_status_write;
+  logic        err_count_write;
+  logic        err_inject_write;
+  logic [31:0] err_status;
+  logic [31:0] err_count;
+  logic [31:0] err_inject;
   logic        column_read;
   logic        drain_check;
 `endif
@@ -176,6 +184,12 @@ module ldpc_dec (
 `ifdef LDPC_PARITY
     .table_read_used    (table_read_used),
     .table_write_last   (table_write_last),
+    .err_status_write   (err_status_write),
+    .err_count_write    (err_count_write),
+    .err_inject_write   (err_inject_write),
+    .err_status         (err_status),
+    .err_count          (err_count),
+    .err_inject         (err_inject),
 `endif
     .dec_tbl_data       (dec_tbl_data)
   );
@@ -550,6 +564,7 @@ module ldpc_dec (
     .dec_tbl_fetched (dec_tbl_fetched),
     .dec_tbl_fetch_col (dec_tbl_fetch_col),
     .dec_tbl_used    (dec_tbl_used),
+    .decode_error    (|{mem_error[MEM_TABLE], mem_error[MEM_FLAG1:MEM_PAGE0]}),
 `endif
     .decoder_idle    (decoder_idle)
   );
@@ -590,6 +605,7 @@ module ldpc_dec (
     .ob_busy       (ob_busy),
 `ifdef LDPC_PARITY
     .drain_check   (drain_check),
+    .drain_error   (mem_error[MEM_OUTBUF]),
 `endif
     .streamer_idle (streamer_idle)
   );
@@ -622,8 +638,29 @@ module ldpc_dec (
   // access is taken from the fetch registers and the register interface instead.
   assign table_access_addr = dec_tbl_fetched ? dec_tbl_fetch_col : cfg_addr[10:3];
 
-  assign mem_inject = '0;
-  assign inject_lane = '0;
+  // writes of the last cycle, where every write enable implies its memory's ce
+  always_ff @(posedge clk)
+    buffer_write_last <= {outbuf_we, flag1_we, flag0_we, page1_we, page0_we};
+
+  assign mem_write_last = {table_write_last, buffer_write_last};
+
+  error_regs u_errors (
+    .clk          (clk),
+    .rst_n        (core_reset_n),
+    .status_write (err_status_write),
+    .count_write  (err_count_write),
+    .inject_write (err_inject_write),
+    .wdata        (cfg_wdata),
+    .status_value (err_status),
+    .count_value  (err_count),
+    .inject_value (err_inject),
+    .error        (mem_error),
+    .error_lane   (mem_error_lane),
+    .error_addr   (mem_error_addr),
+    .write_last   (mem_write_last),
+    .inject       (mem_inject),
+    .inject_lane  (inject_lane)
+  );
 `endif
 
 endmodule

@@ -25,6 +25,7 @@ module out_streamer (
   output logic         ob_busy,
 `ifdef LDPC_PARITY
   output logic         drain_check,
+  input  logic         drain_error,
 `endif
   output logic         streamer_idle
 );
@@ -192,12 +193,34 @@ module out_streamer (
   end
 
   // records
+`ifdef LDPC_PARITY
+  // A drain's read errors set bit 13 of its record, which waits in its slot until the last beat
+  // has left. The last read's error arrives no later than that beat can be taken.
+  logic drain_slot;
+
+  always_ff @(posedge clk) begin
+    if (record_take && rec_has_data)
+      drain_slot <= slot_tail;
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_take && !slot_tail)
+      slot0_data <= rec_data;
+    else if (drain_error && !drain_slot)
+      slot0_data[13] <= 1'b1;
+    if (record_take && slot_tail)
+      slot1_data <= rec_data;
+    else if (drain_error && drain_slot)
+      slot1_data[13] <= 1'b1;
+  end
+`else
   always_ff @(posedge clk) begin
     if (record_take && !slot_tail)
       slot0_data <= rec_data;
     if (record_take && slot_tail)
       slot1_data <= rec_data;
   end
+`endif
 
   assign sts_data = slot_head ? slot1_data : slot0_data;
 
