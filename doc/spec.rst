@@ -2850,3 +2850,46 @@ flow-43) the measured targets are: setup +258.7 ps (func) and +653.3 ps
 38.2 ps at both periods, IR drop 0.58% and 0.72% (estimates), the macros 65.6
 to 76.4 ps ahead of the flip-flops at FF, 751 hold buffers, SLVT 6.19%, and
 the pins and pin order unchanged.
+
+The parity derivative's RTL stands under ``LDPC_PARITY`` and in two files that
+only its design descriptions list (``lane_parity.sv`` and ``error_regs.sv``).
+Without the define the RTL elaborates as before, and the full outline's
+synthesized netlist is byte-equal to release 1.5's. Synthesized at 0.8 ns the
+derivative has 43,400 cells, of which 11,207 are flip-flops, against 40,670
+and 10,778 for the full outline in the same synthesis. The bench's runs pass
+with the define at 1,034 cycles a codeword.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Commit
+     - Unit
+     - Change and reason
+   * - f0f8011
+     - ``sram_256x128``, ``sram_256x64``, ``lane_parity``
+     - Four ``fakeram7_256x34`` macros in each memory and two in the table,
+       clocked by the wrapper's one gate. The parity bits are formed from the
+       write data, and every lane of a used read is checked in the cycle
+       after it into a register, so the read data keeps its timing.
+   * - f0f8011
+     - ``iter_ctrl``, ``cfg_regs``, ``out_streamer``, ``ldpc_dec``
+     - A read is checked when its data is used. Page and flag reads count
+       when their column enters L1, a table fetch when its word loads into
+       L0, and an APB table read and every streamer read always. A fetch
+       that is refetched after a stall is therefore checked once. The table
+       checker takes its address, writes and written bits from the fetch
+       column and the register interface, because the table port's address
+       settles late behind the refetch.
+   * - aaf17f2
+     - ``error_regs``, ``cfg_regs``
+     - ERR_STATUS, ERR_COUNT and ERR_INJECT in the core domain, decoded
+       behind the existing request and acknowledge. The count adds a cycle's
+       errors one cycle later, and an injection's pending bit clears in the
+       cycle after the write that took it, to keep the adder and the table's
+       late write enable off the registers' paths.
+   * - aaf17f2
+     - ``iter_ctrl``, ``out_streamer``
+     - Record bit 13 from page, flag and table errors between the start of
+       the syndrome pass and the stop decision, and from the drain's reads,
+       which set the bit in the waiting record before its last beat leaves.
