@@ -28,7 +28,12 @@ module cfg_regs (
   input  logic        dec_tbl_rd_en_next,
   input  logic [7:0]  dec_tbl_addr,
 `ifdef LDPC_PARITY
-  output logic        table_read_used,
+  input  logic        dec_tbl_fetched,
+  input  logic [7:0]  dec_tbl_fetch_col,
+  input  logic        dec_tbl_used,
+  output logic        table_check,
+  output logic        table_taken,
+  output logic [7:0]  table_access_addr,
   output logic        table_write_last,
   output logic        err_status_write,
   output logic        err_count_write,
@@ -148,7 +153,7 @@ module cfg_regs (
   assign thresholds = {thresh1, thresh0};
 
 `ifdef LDPC_PARITY
-  // error registers, held in the core domain beside these
+  // error register writes
   assign err_status_write = register_write && word == WORD_ERR_STATUS;
   assign err_count_write = register_write && word == WORD_ERR_COUNT;
   assign err_inject_write = register_write && word == WORD_ERR_INJECT;
@@ -166,9 +171,28 @@ module cfg_regs (
   assign table_wdata = {cfg_wdata, staging};
   assign dec_tbl_data = table_rdata;
 `ifdef LDPC_PARITY
-  // table accesses of the last cycle, from registers alone
-  assign table_read_used = table_read_wait;
+  // The table's address and write enable settle late behind the decoder's refetch, so the
+  // checker takes the access of the last cycle from the fetch registers and from this interface.
   assign table_write_last = cfg_done && cfg_write && table_space && table_high && !cfg_err;
+  assign table_access_addr = dec_tbl_fetched ? dec_tbl_fetch_col : cfg_addr[10:3];
+
+  // Words written since the last core reset. An apb read's word cannot be written during its
+  // access, so its bit is looked up a cycle early, off the checker's path.
+  logic [255:0] table_written;
+  logic         read_word_written;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      table_written <= '0;
+    else if (table_write_last)
+      table_written[cfg_addr[10:3]] <= 1'b1;
+  end
+
+  always_ff @(posedge clk)
+    read_word_written <= table_written[cfg_addr[10:3]];
+
+  assign table_check = (dec_tbl_fetched && table_written[dec_tbl_fetch_col]) || (table_read_wait && read_word_written);
+  assign table_taken = !dec_tbl_fetched || dec_tbl_used;
 `endif
 
   always_ff @(posedge clk) begin

@@ -62,6 +62,7 @@ module error_regs (
   logic [2:0]  found;
   logic [2:0]  found_last;
   logic [16:0] sum;
+  logic [15:0] count_now;
 
   always_comb begin
     found = '0;
@@ -69,8 +70,9 @@ module error_regs (
       found = found + 3'(error[m]);
   end
 
-  // A cycle's errors are added in the next cycle, to keep the adder off the checkers' paths. A
-  // write takes that cycle's errors as the new count, so they are not added again.
+  // A cycle's errors are added in the next cycle, to keep the adder off the checkers' paths, and
+  // the register reads the sum, so the delay is not seen. A write takes that cycle's errors as the
+  // new count, so they are not added again.
   always_ff @(posedge clk) begin
     if (!rst_n || count_write)
       found_last <= '0;
@@ -79,6 +81,7 @@ module error_regs (
   end
 
   assign sum = {1'b0, count} + 17'(found_last);
+  assign count_now = sum[16] ? 16'hffff : sum[15:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -86,10 +89,10 @@ module error_regs (
     else if (count_write)
       count <= 16'(found);
     else if (|found_last)
-      count <= sum[16] ? 16'hffff : sum[15:0];
+      count <= count_now;
   end
 
-  assign count_value = {16'd0, count};
+  assign count_value = {16'd0, count_now};
 
   // injection into the next write of one memory
   logic       pending;

@@ -1,6 +1,5 @@
 module lane_parity #(
-  parameter int LANES = 8,
-  parameter bit WRITTEN = 1'b0
+  parameter int LANES = 8
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -14,10 +13,6 @@ module lane_parity #(
   input  logic [16*LANES-1:0] rdata,
   input  logic [LANES-1:0]    read_parity,
   input  logic                check,
-  // only the table marks its written words
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                write_last,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [7:0]          access_addr,
   output logic                error,
   output logic [2:0]          error_lane,
@@ -30,24 +25,6 @@ module lane_parity #(
   always_comb
     for (int l = 0; l < LANES; l++)
       write_parity[l] = (^wdata[16*l +: 16]) ^ (inject && inject_lane[LANE_BITS-1:0] == LANE_BITS'(l));
-
-  // words written since the last core reset
-  logic checked;
-
-  if (WRITTEN) begin : g_written
-    logic [255:0] written;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n)
-        written <= '0;
-      else if (write_last)
-        written[access_addr] <= 1'b1;
-    end
-
-    assign checked = check && written[access_addr];
-  end else begin : g_all
-    assign checked = check;
-  end
 
   // lane check
   logic [LANES-1:0] lane_error;
@@ -66,7 +43,7 @@ module lane_parity #(
     if (!rst_n)
       error <= 1'b0;
     else
-      error <= checked && (|lane_error);
+      error <= check && (|lane_error);
   end
 
   always_ff @(posedge clk) begin

@@ -116,7 +116,8 @@ module ldpc_dec (
   logic [5:0]      mem_inject;
   logic [2:0]      inject_lane;
 
-  logic        table_read_used;
+  logic        table_check;
+  logic        table_taken;
   logic        table_write_last;
   logic [7:0]  table_access_addr;
   logic        dec_tbl_fetched;
@@ -182,7 +183,12 @@ module ldpc_dec (
     .dec_tbl_rd_en_next (dec_tbl_rd_en_next),
     .dec_tbl_addr       (dec_tbl_addr),
 `ifdef LDPC_PARITY
-    .table_read_used    (table_read_used),
+    .dec_tbl_fetched    (dec_tbl_fetched),
+    .dec_tbl_fetch_col  (dec_tbl_fetch_col),
+    .dec_tbl_used       (dec_tbl_used),
+    .table_check        (table_check),
+    .table_taken        (table_taken),
+    .table_access_addr  (table_access_addr),
     .table_write_last   (table_write_last),
     .err_status_write   (err_status_write),
     .err_count_write    (err_count_write),
@@ -206,8 +212,8 @@ module ldpc_dec (
     .rst_n       (core_reset_n),
     .inject      (mem_inject[MEM_TABLE]),
     .inject_lane (inject_lane),
-    .check       (dec_tbl_used || table_read_used),
-    .write_last  (table_write_last),
+    .check       (table_check),
+    .data_taken  (table_taken),
     .access_addr (table_access_addr),
     .error       (mem_error[MEM_TABLE]),
     .error_lane  (mem_error_lane[MEM_TABLE]),
@@ -634,10 +640,6 @@ module ldpc_dec (
 
 `ifdef LDPC_PARITY
   // error report and injection
-  // The table's address and write enable settle late behind the decoder's refetch, so its last
-  // access is taken from the fetch registers and the register interface instead.
-  assign table_access_addr = dec_tbl_fetched ? dec_tbl_fetch_col : cfg_addr[10:3];
-
   // writes of the last cycle, where every write enable implies its memory's ce
   always_ff @(posedge clk)
     buffer_write_last <= {outbuf_we, flag1_we, flag0_we, page1_we, page0_we};

@@ -92,7 +92,6 @@ module sram_256x128 (
     .rdata        (rdata),
     .read_parity  (read_parity),
     .check        (check && read_last),
-    .write_last   (1'b0),
     .access_addr  (access_addr),
     .error        (error),
     .error_lane   (error_lane),

@@ -11,7 +11,7 @@ module sram_256x64 (
   input  logic         inject,
   input  logic [2:0]   inject_lane,
   input  logic         check,
-  input  logic         write_last,
+  input  logic         data_taken,
   input  logic [7:0]   access_addr,
   output logic         error,
   output logic [2:0]   error_lane,
@@ -38,6 +38,8 @@ module sram_256x64 (
 `ifdef LDPC_PARITY
   logic [3:0] write_parity;
   logic [3:0] read_parity;
+  logic       parity_error;
+  logic       taken_last;
 
   // macro k holds data bits [32k+31:32k] and the parity of lanes 2k and 2k+1
   fakeram7_256x34 u_macro0 (
@@ -58,7 +60,7 @@ module sram_256x64 (
     .rd_out  ({read_parity[3:2], rdata[63:32]})
   );
 
-  lane_parity #(.LANES(4), .WRITTEN(1'b1)) u_parity (
+  lane_parity #(.LANES(4)) u_parity (
     .clk          (clk),
     .rst_n        (rst_n),
     .wdata        (wdata),
@@ -68,12 +70,18 @@ module sram_256x64 (
     .rdata        (rdata),
     .read_parity  (read_parity),
     .check        (check),
-    .write_last   (write_last),
     .access_addr  (access_addr),
-    .error        (error),
+    .error        (parity_error),
     .error_lane   (error_lane),
     .error_addr   (error_addr)
   );
+
+  // Whether the decoder took a fetched word settles late behind its stall, so it is registered
+  // beside the checker's result and qualifies it there.
+  always_ff @(posedge clk)
+    taken_last <= data_taken;
+
+  assign error = parity_error && taken_last;
 `else
   fakeram_256x64 u_macro (
     .clk     (macro_clk),
