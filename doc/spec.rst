@@ -2855,7 +2855,7 @@ The parity derivative's RTL stands under ``LDPC_PARITY`` and in two files that
 only its design descriptions list (``lane_parity.sv`` and ``error_regs.sv``).
 Without the define the RTL elaborates as before, and the full outline's
 synthesized netlist is byte-equal to release 1.5's. Synthesized at 0.8 ns the
-derivative has 43,400 cells, of which 11,207 are flip-flops, against 40,670
+derivative has 43,532 cells, of which 11,209 are flip-flops, against 40,670
 and 10,778 for the full outline in the same synthesis. The bench's runs pass
 with the define at 1,034 cycles a codeword.
 
@@ -2893,3 +2893,11 @@ with the define at 1,034 cycles a codeword.
      - Record bit 13 from page, flag and table errors between the start of
        the syndrome pass and the stop decision, and from the drain's reads,
        which set the bit in the waiting record before its last beat leaves.
+   * - 9313c3c
+     - ``cfg_regs``, ``sram_256x64``, ``error_regs``
+     - The table's written bits move to ``cfg_regs``, which looks them up by
+       the fetch column and, for an APB read, a cycle early by the request's
+       address. Whether the decoder took a fetched word is registered beside
+       the checker's result, so the late stall reaches only a flip-flop.
+       ERR_COUNT reads the register plus the last cycle's errors, so the
+       count's one-cycle add is not seen.
