@@ -99,6 +99,40 @@ module ldpc_dec (
   logic [7:0]  dec_tbl_addr;
   logic [63:0] dec_tbl_data;
 
+`ifdef LDPC_PARITY
+  // parity errors and injection, by memory code
+  localparam int MEM_PAGE0  = 0;
+  localparam int MEM_PAGE1  = 1;
+  localparam int MEM_FLAG0  = 2;
+  localparam int MEM_FLAG1  = 3;
+  localparam int MEM_OUTBUF = 4;
+  localparam int MEM_TABLE  = 5;
+
+  logic [5:0]      mem_error;
+  logic [5:0][2:0] mem_error_lane;
+  logic [5:0][7:0] mem_error_addr;
+  logic [5:0]      mem_write_last;
+  logic [4:0]      buffer_write_last;
+  logic [5:0]      mem_inject;
+  logic [2:0]      inject_lane;
+
+  logic        table_check;
+  logic        table_taken;
+  logic        table_write_last;
+  logic [7:0]  table_access_addr;
+  logic        dec_tbl_fetched;
+  logic [7:0]  dec_tbl_fetch_col;
+  logic        dec_tbl_used;
+  logic        err_status_write;
+  logic        err_count_write;
+  logic        err_inject_write;
+  logic [31:0] err_status;
+  logic [31:0] err_count;
+  logic [31:0] err_inject;
+  logic        column_read;
+  logic        drain_check;
+`endif
+
   apb_if u_apb (
     .apb_clk        (apb_clk),
     .apb_rst_n      (apb_rst_sync_n),
@@ -148,6 +182,21 @@ module ldpc_dec (
     .dec_tbl_rd_en      (dec_tbl_rd_en),
     .dec_tbl_rd_en_next (dec_tbl_rd_en_next),
     .dec_tbl_addr       (dec_tbl_addr),
+`ifdef LDPC_PARITY
+    .dec_tbl_fetched    (dec_tbl_fetched),
+    .dec_tbl_fetch_col  (dec_tbl_fetch_col),
+    .dec_tbl_used       (dec_tbl_used),
+    .table_check        (table_check),
+    .table_taken        (table_taken),
+    .table_access_addr  (table_access_addr),
+    .table_write_last   (table_write_last),
+    .err_status_write   (err_status_write),
+    .err_count_write    (err_count_write),
+    .err_inject_write   (err_inject_write),
+    .err_status         (err_status),
+    .err_count          (err_count),
+    .err_inject         (err_inject),
+`endif
     .dec_tbl_data       (dec_tbl_data)
   );
 
@@ -159,6 +208,17 @@ module ldpc_dec (
     .we      (table_we),
     .addr    (table_addr),
     .wdata   (table_wdata),
+`ifdef LDPC_PARITY
+    .rst_n       (core_reset_n),
+    .inject      (mem_inject[MEM_TABLE]),
+    .inject_lane (inject_lane),
+    .check       (table_check),
+    .data_taken  (table_taken),
+    .access_addr (table_access_addr),
+    .error       (mem_error[MEM_TABLE]),
+    .error_lane  (mem_error_lane[MEM_TABLE]),
+    .error_addr  (mem_error_addr[MEM_TABLE]),
+`endif
     .rdata   (table_rdata)
   );
 
@@ -232,6 +292,15 @@ module ldpc_dec (
     .we      (page0_we),
     .addr    (page0_addr),
     .wdata   (page0_wdata),
+`ifdef LDPC_PARITY
+    .rst_n       (core_reset_n),
+    .inject      (mem_inject[MEM_PAGE0]),
+    .inject_lane (inject_lane),
+    .check       (column_read),
+    .error       (mem_error[MEM_PAGE0]),
+    .error_lane  (mem_error_lane[MEM_PAGE0]),
+    .error_addr  (mem_error_addr[MEM_PAGE0]),
+`endif
     .rdata   (page0_rdata)
   );
 
@@ -243,6 +312,15 @@ module ldpc_dec (
     .we      (page1_we),
     .addr    (page1_addr),
     .wdata   (page1_wdata),
+`ifdef LDPC_PARITY
+    .rst_n       (core_reset_n),
+    .inject      (mem_inject[MEM_PAGE1]),
+    .inject_lane (inject_lane),
+    .check       (column_read),
+    .error       (mem_error[MEM_PAGE1]),
+    .error_lane  (mem_error_lane[MEM_PAGE1]),
+    .error_addr  (mem_error_addr[MEM_PAGE1]),
+`endif
     .rdata   (page1_rdata)
   );
 
@@ -267,6 +345,15 @@ module ldpc_dec (
     .we      (flag0_we),
     .addr    (flag0_addr),
     .wdata   (new_flags),
+`ifdef LDPC_PARITY
+    .rst_n       (core_reset_n),
+    .inject      (mem_inject[MEM_FLAG0]),
+    .inject_lane (inject_lane),
+    .check       (column_read),
+    .error       (mem_error[MEM_FLAG0]),
+    .error_lane  (mem_error_lane[MEM_FLAG0]),
+    .error_addr  (mem_error_addr[MEM_FLAG0]),
+`endif
     .rdata   (flag0_rdata)
   );
 
@@ -278,6 +365,15 @@ module ldpc_dec (
     .we      (flag1_we),
     .addr    (flag1_addr),
     .wdata   (new_flags),
+`ifdef LDPC_PARITY
+    .rst_n       (core_reset_n),
+    .inject      (mem_inject[MEM_FLAG1]),
+    .inject_lane (inject_lane),
+    .check       (column_read),
+    .error       (mem_error[MEM_FLAG1]),
+    .error_lane  (mem_error_lane[MEM_FLAG1]),
+    .error_addr  (mem_error_addr[MEM_FLAG1]),
+`endif
     .rdata   (flag1_rdata)
   );
 
@@ -304,6 +400,11 @@ module ldpc_dec (
   logic                            return_valid;
   logic                            write_valid;
   logic                            hold_valid;
+
+`ifdef LDPC_PARITY
+  // page and flag reads are used when their column enters L1
+  assign column_read = read_valid;
+`endif
 
   synd_regfile u_synd (
     .clk       (clk),
@@ -465,6 +566,12 @@ module ldpc_dec (
     .est_gain        (est_gain),
     .est_busy        (est_busy),
     .est_shift       (est_shift),
+`ifdef LDPC_PARITY
+    .dec_tbl_fetched (dec_tbl_fetched),
+    .dec_tbl_fetch_col (dec_tbl_fetch_col),
+    .dec_tbl_used    (dec_tbl_used),
+    .decode_error    (|{mem_error[MEM_TABLE], mem_error[MEM_FLAG1:MEM_PAGE0]}),
+`endif
     .decoder_idle    (decoder_idle)
   );
 
@@ -502,6 +609,10 @@ module ldpc_dec (
     .rec_has_data  (rec_has_data),
     .rec_ready     (rec_ready),
     .ob_busy       (ob_busy),
+`ifdef LDPC_PARITY
+    .drain_check   (drain_check),
+    .drain_error   (mem_error[MEM_OUTBUF]),
+`endif
     .streamer_idle (streamer_idle)
   );
 
@@ -513,9 +624,45 @@ module ldpc_dec (
     .we      (outbuf_we),
     .addr    (outbuf_addr),
     .wdata   (outbuf_wdata),
+`ifdef LDPC_PARITY
+    .rst_n       (core_reset_n),
+    .inject      (mem_inject[MEM_OUTBUF]),
+    .inject_lane (inject_lane),
+    .check       (drain_check),
+    .error       (mem_error[MEM_OUTBUF]),
+    .error_lane  (mem_error_lane[MEM_OUTBUF]),
+    .error_addr  (mem_error_addr[MEM_OUTBUF]),
+`endif
     .rdata   (outbuf_rdata)
   );
 
   assign block_idle = loader_idle && decoder_idle && streamer_idle;
+
+`ifdef LDPC_PARITY
+  // error report and injection
+  // writes of the last cycle, where every write enable implies its memory's ce
+  always_ff @(posedge clk)
+    buffer_write_last <= {outbuf_we, flag1_we, flag0_we, page1_we, page0_we};
+
+  assign mem_write_last = {table_write_last, buffer_write_last};
+
+  error_regs u_errors (
+    .clk          (clk),
+    .rst_n        (core_reset_n),
+    .status_write (err_status_write),
+    .count_write  (err_count_write),
+    .inject_write (err_inject_write),
+    .wdata        (cfg_wdata),
+    .status_value (err_status),
+    .count_value  (err_count),
+    .inject_value (err_inject),
+    .error        (mem_error),
+    .error_lane   (mem_error_lane),
+    .error_addr   (mem_error_addr),
+    .write_last   (mem_write_last),
+    .inject       (mem_inject),
+    .inject_lane  (inject_lane)
+  );
+`endif
 
 endmodule
