@@ -2578,9 +2578,16 @@ error. Every error is reported in three ways:
   until it is cleared again. Of several errors in one cycle it holds the one
   with the lowest memory code.
 * Bit 13 of the status record, the buffer-error bit, is set in the record of a
-  decoded codeword when an error came from a read of its page, its flag banks
-  or the table between the start of its syndrome pass and its stop decision,
-  or from a streamer read of its drain.
+  decoded codeword when an error of its page, its flag banks or the table is
+  reported between the start of its syndrome pass and its stop decision, or
+  an error of a streamer read of its drain is reported.
+
+An error is reported, and counted, in the second cycle after its read, when
+the checker's registered result is valid, and the registers show it from the
+cycle after that. A read counts as used when its data is taken: a page or flag
+read when its column enters the loop's first stage (L1), a table fetch when
+its word loads into L0, and every streamer read and APB table read. A table
+fetch repeated after a stall is therefore checked once.
 
 The last column of a pass is issued about ten cycles before the decision, so
 every read of a decoded codeword reports before its record is copied. Errors
@@ -2627,11 +2634,14 @@ memory in the cycle that executes the register write uses the setting before
 it. A new write of ERR_INJECT replaces a pending injection, and a write with
 bit 8 clear cancels it. Codes 6 and 7 select no memory, so such an injection
 stays pending. For the table only lanes 0 to 3 exist, and bit 6 of the lane
-is ignored.
+is ignored. ERR_INJECT reads back the memory and lane as written, and its
+pending bit.
 
 The word written with inverted parity reports an error at every checked read
 until it is written again. A page word reports once in every pass of its
-decode. A flag word reports when the next iteration reads it, and not at all
+decode, and once more when a speculative column of the pass after the stop
+decision reads it (a word of column 0 reports five times in a decode of three
+iterations). A flag word reports when the next iteration reads it, and not at all
 when the codeword stops first. Flags of columns 252 to 255 go to the tail
 buffer and write no bank, so they leave an injection pending. An output-buffer
 word rewritten by a later pass before the drain reports nothing, and a table
