@@ -614,7 +614,12 @@ and 1, 4 for the output buffer and 5 for the table. Lane l is data bits
 [16l+15:16l] of the memory's word, 0 to 7, and 0 to 3 in the table, whose
 word is 64 bits. The address is the word's address, which is the column for
 every memory. The registers can be read and written at any time, and
-addresses 0x018 to 0x0FC and 0x10C to 0x7FF still end with PSLVERR.
+addresses 0x018 to 0x0FC and 0x10C to 0x7FF still end with PSLVERR. After
+the injected write ERR_INJECT keeps its memory and lane and reads pending 0.
+Errors found between a read of ERR_COUNT and the write that clears it are not
+counted. An APB table read with a parity error ends without PSLVERR and
+returns the word as read, and a TABLE_LO or TABLE_HI read checks the whole
+word.
 
 An error is a read whose data is used, of a word written since the last core
 reset, in which a lane differs from its parity bit. The reads that are checked
@@ -648,11 +653,19 @@ Requests that meet
    * - ERR_INJECT
      - pending injection and a core reset
      - the injection is cancelled
+   * - ERR_STATUS, ERR_COUNT
+     - read and an error found in the same cycle
+     - the read returns the value before the error
+   * - ERR_INJECT
+     - read and the memory write that takes the injection in the same cycle
+     - the read returns pending 1
 
 Resets
 ------
 
 A core reset alone clears the three registers and the table's written bits
-and cancels a pending injection. An APB reset alone leaves them as they were.
+and cancels a pending injection. It keeps the table's contents, so no word of
+the table is checked until it is written again, and the table is loaded again
+after a core reset when its reads must be checked. An APB reset alone leaves them as they were.
 An access to them in the first cycle after either reset behaves as it does
 for every other register.

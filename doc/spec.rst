@@ -2560,10 +2560,23 @@ last core reset is ever checked.
 The first three memories are never read at an unwritten word, by the order of
 their accesses. The table is written by APB in any order and the decoder
 fetches all of it in every pass, so its checker is qualified by the written
-bits. A word written before a core reset is therefore not checked after it
-until it is written again. The speculative columns issued before a stop
-decision read the page and flag bank of the same codeword, so they are checked
-like the others.
+bits. A core reset keeps the table's contents and clears its written bits, so
+no word of the table is checked after it until it is written again. The table
+is loaded again after a core reset when its reads must be checked.
+
+The speculative columns issued before a stop decision read the page and flag
+bank of the same codeword, so they are checked like the others, and their
+errors are reported whether the decode goes on with them or not. A flag word
+of the first columns (0 to 5 in the workload's timing) written by the last
+iteration is read only by such columns, so an injection into it reports once
+and sets bit 13 of the codeword's record when it is reported before the
+decision, though the codeword's data did not use the word. Such a report is
+still a parity error in the codeword's buffers.
+
+A read repeated while its column is held in the prefetch stage is not
+checked. A TABLE_LO or TABLE_HI read checks the whole 64-bit word, and an APB
+table read with a parity error ends without PSLVERR and returns the word as
+read.
 
 Error report
 ------------
@@ -2589,11 +2602,12 @@ read when its column enters the loop's first stage (L1), a table fetch when
 its word loads into L0, and every streamer read and APB table read. A table
 fetch repeated after a stall is therefore checked once.
 
-The last column of a pass is issued about ten cycles before the decision, so
+The last column of a pass is fetched eight cycles before the decision, so
 every read of a decoded codeword reports before its record is copied. Errors
 of speculative columns reported after the decision belong to no record. The
-streamer offers a record only after the checker has reported the last read
-of its drain. A framing-error record has bit 13 clear, because nothing of its
+output buffer's check of a drain read sets bit 13 of the waiting record at
+the edge at which the read's word can at the earliest become the last beat,
+so the streamer adds no wait. A framing-error record has bit 13 clear, because nothing of its
 frame is read.
 
 The decode does not change course on an error. It uses the data as read, and
@@ -2641,8 +2655,10 @@ The word written with inverted parity reports an error at every checked read
 until it is written again. A page word reports once in every pass of its
 decode, and once more when a speculative column of the pass after the stop
 decision reads it (a word of column 0 reports five times in a decode of three
-iterations). A flag word reports when the next iteration reads it, and not at all
-when the codeword stops first. Flags of columns 252 to 255 go to the tail
+iterations). A flag word reports when the next iteration reads it, and when
+the codeword stops first only if a speculative column reads it (see Checked
+reads). An injection taken by a write that is never read reports nothing: a
+beat of a framing-error frame, or the flags of a squashed column. Flags of columns 252 to 255 go to the tail
 buffer and write no bank, so they leave an injection pending. An output-buffer
 word rewritten by a later pass before the drain reports nothing, and a table
 word reports in every pass of every decode until it is rewritten.
