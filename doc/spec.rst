@@ -2688,6 +2688,88 @@ The three registers are at 0x100, 0x104 and 0x108, which end with PSLVERR in
 ``ldpc_dec``. Their fields and the requests that meet on them are given in the
 interface specification.
 
+Targets
+-------
+
+The derivative is judged at both grades on its one layout. Its SRAM power
+grows with the macro count, because each 34-bit macro's view charges about
+the clock energy of a 128-bit macro, so its power targets bound the logic
+alone: the clock buffers, clock gates, registers, other logic and leakage
+without the macros', as ``scripts/power_groups.py`` groups sign-off's power
+report. The SRAM groups (the Liberty power, the limits' allowance of 1.0 mW a
+macro at 1.0 GHz and 1.25 mW at 1.25 GHz, and the macros' leakage) are
+recorded and attributed to the models' figures per macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Figure
+     - Full outline (flow-30)
+     - Derivative target
+     - Judged by
+   * - Die and pins
+     - 29,677 um\ :sup:`2`, release 1.2's pins
+     - the same die, pins and pin order
+     - sign-off goal, pin comparison
+   * - Setup at SS with OCV, 1.0 GHz, func and shift
+     - +249.0 / +661.5 ps
+     - at least 0
+     - sign-off
+   * - Setup at SS with OCV, 0.8 ns, func and shift
+     - +49.0 / +461.5 ps
+     - at least +20 ps
+     - sign-off goal
+   * - Hold at FF, both periods
+     - +12.1 ps
+     - at least 0
+     - sign-off
+   * - Loop stage spread, routed, both periods
+     - 109.0 ps
+     - at most 150 ps, with each stage's worst slack
+     - stage table
+   * - Cycles per codeword
+     - 1,034
+     - at most 1,040
+     - sign-off goal
+   * - Cell area, spares included
+     - 8,072.8 um\ :sup:`2`
+     - at most 8,600 um\ :sup:`2`, with the parity logic's share
+     - sign-off goal
+   * - Logic power, workload, 1.0 / 1.25 GHz (estimate)
+     - 24.1 / 30.1 mW
+     - at most 25.5 / 32.0 mW
+     - ``scripts/power_groups.py``
+   * - Logic power, idle, 1.0 / 1.25 GHz (estimate)
+     - 2.8 / 3.4 mW
+     - at most 3.2 / 4.0 mW
+     - ``scripts/power_idle.sh``
+   * - Total power, workload and idle (estimate)
+     - 56.30 / 70.28 mW, 23.03 / 28.69 mW
+     - recorded by group
+     - sign-off's power report
+   * - IR drop, worst rail, both grades (estimate)
+     - 0.61% / 0.76%
+     - within the block's 1%
+     - sign-off
+   * - Macros' clock ahead of the flip-flops at FF
+     - at least 60 ps
+     - at least 60 ps, margin stated
+     - clock report
+   * - Hold buffers
+     - 721
+     - at most 771, by cause
+     - hold buffer count
+   * - Global route and routing
+     - 6 edges in the reserve, 0 violations
+     - none short of tracks, 0 violations, edges in the reserve counted
+     - router report
+
+Every other target of this specification holds on the derivative at both
+grades: the port budgets, scan shift and full scan, clock gating throughout,
+SLVT at most 25%, fanout at most 24, signals on M1 to M7 with M8 and M9 for
+power, and DRC and LVS as on the full outline.
+
 
 Implementation status
 =====================
