@@ -181,11 +181,17 @@ module cfg_regs (
   logic [255:0] table_written;
   logic         read_word_written;
 
+  // The written bits load in groups of eight on one enable, each bit taking its own value or its
+  // decode of the word, so that synthesis gates their clocks outside table writes and reset. Each
+  // bit is assigned by itself, because a group assigned as one OR lost its shared enable.
   always_ff @(posedge clk) begin
     if (!rst_n)
       table_written <= '0;
-    else if (table_write_last)
-      table_written[cfg_addr[10:3]] <= 1'b1;
+    else
+      for (int g = 0; g < 32; g++)
+        if (table_write_last && cfg_addr[10:6] == 5'(g))
+          for (int b = 0; b < 8; b++)
+            table_written[8*g+b] <= table_written[8*g+b] | (cfg_addr[5:3] == 3'(b));
   end
 
   always_ff @(posedge clk)

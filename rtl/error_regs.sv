@@ -73,13 +73,6 @@ module error_regs (
   // A cycle's errors are added in the next cycle, to keep the adder off the checkers' paths, and
   // the register reads the sum, so the delay is not seen. A write takes that cycle's errors as the
   // new count, so they are not added again.
-  always_ff @(posedge clk) begin
-    if (!rst_n || count_write)
-      found_last <= '0;
-    else
-      found_last <= found;
-  end
-
   assign sum = {1'b0, count} + 17'(found_last);
   assign count_now = sum[16] ? 16'hffff : sum[15:0];
 
@@ -100,15 +93,22 @@ module error_regs (
   logic [5:0] inject_last;
   logic       arm_last;
   logic       taken;
+  logic       history_load;
+
+  // The last cycle's errors and injection load only while one of them or its next value can be
+  // set, so that synthesis can gate their clock. Otherwise they all hold zero.
+  assign history_load = (|error) || (|found_last) || pending || (|inject_last) || inject_write || arm_last;
 
   // The table's write strobe settles late behind the decoder's refetch, so the writes come in a
   // cycle late and the one that took the injection clears pending then. It masks the injection
   // in that cycle, and a register write in the write's own cycle arms a new one that it keeps.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      found_last <= '0;
       inject_last <= '0;
       arm_last <= 1'b0;
-    end else begin
+    end else if (history_load) begin
+      found_last <= count_write ? '0 : found;
       inject_last <= inject;
       arm_last <= inject_write;
     end

@@ -46,9 +46,12 @@ module lane_parity #(
       error <= check && (|lane_error);
   end
 
+  // lane and address of a checked read
   always_ff @(posedge clk) begin
-    error_lane <= lowest_lane;
-    error_addr <= access_addr;
+    if (check) begin
+      error_lane <= lowest_lane;
+      error_addr <= access_addr;
+    end
   end
 
 endmodule

@@ -39,11 +39,13 @@ module sram_256x128 (
   logic       read_last;
   logic [7:0] access_addr;
 
-  // access of the last cycle, whose data is now at the macros' outputs
-  always_ff @(posedge clk) begin
+  // read of the last cycle, whose data is now at the macros' outputs
+  always_ff @(posedge clk)
     read_last <= ce && !we;
-    access_addr <= addr;
-  end
+
+  always_ff @(posedge clk)
+    if (ce && !we)
+      access_addr <= addr;
 
   // macro k holds data bits [32k+31:32k] and the parity of lanes 2k and 2k+1
   fakeram7_256x34 u_macro0 (
