@@ -2855,9 +2855,10 @@ The parity derivative's RTL stands under ``LDPC_PARITY`` and in two files that
 only its design descriptions list (``lane_parity.sv`` and ``error_regs.sv``).
 Without the define the RTL elaborates as before, and the full outline's
 synthesized netlist is byte-equal to release 1.5's. Synthesized at 0.8 ns the
-derivative has 43,532 cells, of which 11,209 are flip-flops, against 40,670
-and 10,778 for the full outline in the same synthesis. The bench's runs pass
-with the define at 1,034 cycles a codeword.
+derivative has 43,233 cells, of which 11,209 are flip-flops, against 40,670
+and 10,778 for the full outline in the same synthesis. Of its flip-flops 163
+are clocked by the free-running clock, against 134 in the full outline. The
+bench's runs pass with the define at 1,034 cycles a codeword.
 
 .. list-table::
    :header-rows: 1
@@ -2901,3 +2902,11 @@ with the define at 1,034 cycles a codeword.
        the checker's result, so the late stall reaches only a flip-flop.
        ERR_COUNT reads the register plus the last cycle's errors, so the
        count's one-cycle add is not seen.
+   * - 39f4ee8
+     - ``cfg_regs``, ``lane_parity``, ``sram_256x128``, ``error_regs``
+     - The table's written bits load in 32 groups of eight, each group on a
+       table write to one of its words. A checker's lane and address load
+       only with a checked read, a 128-bit wrapper's address of the last read
+       only with a read, and the last cycle's error count and injections only
+       while they can change. Synthesis gates all of them, so the flip-flops
+       on the free-running clock fall from 535 to 163 (review row Q10).
