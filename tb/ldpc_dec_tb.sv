@@ -200,6 +200,17 @@ module ldpc_dec_tb;
   int lost = 0;
   longint data_beats = 0;
 
+`ifdef LDPC_PARITY
+  // parity derivative
+  localparam logic [11:0] ERR_STATUS = 12'h100;
+  localparam logic [11:0] ERR_COUNT = 12'h104;
+  localparam logic [11:0] ERR_INJECT = 12'h108;
+  localparam logic [63:0] BUFFER_ERROR = 64'h0000_0000_0000_2000;
+
+  bit buffer_error [MAX_EXPECTED];
+  string parity_test = "";
+`endif
+
   function automatic void expect_frame(input int case_frame);
     if (sent >= MAX_EXPECTED) begin
       fail("too many frames for the scoreboard");
@@ -207,6 +218,9 @@ module ldpc_dec_tb;
     end
     expected_case[sent] = case_frame;
     data_done[sent] = 1'b0;
+`ifdef LDPC_PARITY
+    buffer_error[sent] = 1'b0;
+`endif
     sent++;
   endfunction
 
@@ -230,6 +244,10 @@ module ldpc_dec_tb;
       return LONG_RECORD;
     if (expected_case[index] < 0)
       return SHORT_RECORD;
+`ifdef LDPC_PARITY
+    if (buffer_error[index])
+      return frame_record(expected_case[index]) | BUFFER_ERROR;
+`endif
     return frame_record(expected_case[index]);
   endfunction
 
@@ -1405,6 +1423,612 @@ module ldpc_dec_tb;
     finish_test();
   endtask
 
+`ifdef LDPC_PARITY
+  // parity derivative: memory codes of ERR_STATUS and ERR_INJECT (pages are 0 and 1)
+  localparam int FLAG0 = 2;
+  localparam int FLAG1 = 3;
+  localparam int OUTBUF = 4;
+  localparam int TABLE = 5;
+
+  int reset_frames = 0;
+  int page_turn = 0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      reset_frames = frames_accepted;
+
+  function automatic logic [31:0] held_error(input int memory, input int lane, input int address);
+    return {8'd0, 8'(address), 5'd0, 3'(lane), 1'b0, 3'(memory), 3'd0, 1'b1};
+  endfunction
+
+  function automatic logic [31:0] injection(input int memory, input int lane, input bit pending);
+    return {23'd0, pending, 1'b0, 3'(lane), 1'b0, 3'(memory)};
+  endfunction
+
+  // the syndrome pass and every iteration, or the copy pass of a clean codeword
+  function automatic int frame_passes(input int frame);
+    logic [63:0] record;
+    record = frame_record(frame);
+    return record[12:8] == 0 ? 2 : int'(record[12:8]) + 1;
+  endfunction
+
+  task automatic check_errors(input logic [31:0] status, input int count, input string where);
+    logic [31:0] value;
+    apb_read(ERR_STATUS, value);
+    check(value === status, $sformatf("%s: ERR_STATUS expected %h got %h", where, status, value));
+    apb_read(ERR_COUNT, value);
+    check(value === 32'(count), $sformatf("%s: ERR_COUNT expected %0d got %0d", where, count, value));
+  endtask
+
+  task automatic check_injection(input logic [31:0] expected, input string where);
+    logic [31:0] value;
+    apb_read(ERR_INJECT, value);
+    check(value === expected, $sformatf("%s: ERR_INJECT expected %h got %h", where, expected, value));
+  endtask
+
+  task automatic clear_errors();
+    apb_write(ERR_STATUS, 32'h1);
+    apb_write(ERR_COUNT, 32'h0);
+    check_errors(32'h0, 0, "errors cleared");
+  endtask
+
+  // pages alternate from page 0 after a core reset, framing errors included
+  task automatic find_page_turn();
+    page_turn = (frames_accepted - reset_frames) % 2;
+  endtask
+
+  function automatic void send_frame(input int frame, input bit marked);
+    queue_frame(frame);
+    buffer_error[sent - 1] = marked;
+    page_turn ^= 1;
+  endfunction
+
+  task automatic write_table_word(input int column, input int lane, input bit inject);
+    if (inject)
+      apb_write(ERR_INJECT, injection(TABLE, lane, 1'b1));
+    apb_write(table_lo(column), table_words[column][31:0]);
+    apb_write(table_hi(column), table_words[column][63:32]);
+  endtask
+
+  // the half that holds the lane, so that the read uses the lane in error
+  task automatic read_table_lane(input int column, input int lane);
+    if (lane % 4 < 2)
+      apb_read_check(table_lo(column), table_words[column][31:0]);
+    else
+      apb_read_check(table_hi(column), table_words[column][63:32]);
+  endtask
+
+  task automatic stop_block();
+    wait_idle();
+    apb_write(CTRL, 32'h0);
+    enabled = 1'b0;
+  endtask
+
+  // The beats ahead of the column are taken first, so the injection is armed while the page is not
+  // written.
+  task automatic inject_page(input int frame, input int column, input int lane);
+    int page;
+    page = page_turn;
+    page_turn ^= 1;
+    expect_frame(frame);
+    buffer_error[sent - 1] = 1'b1;
+    queue_beats(frame, 0, column, 1'b0, 1'b0);
+    wait_beats(queued_beats);
+    wait_cycles(4);
+    apb_write(ERR_INJECT, injection(page, lane, 1'b1));
+    check_injection(injection(page, lane, 1'b1), $sformatf("page %0d word %0d armed", page, column));
+    queue_beats(frame, column, 256 - column, 1'b1, 1'b1);
+    wait_beats(queued_beats);
+    wait_cycles(4);
+    check_injection(injection(page, lane, 1'b0), $sformatf("page %0d word %0d written", page, column));
+  endtask
+
+  // With the drain of the codeword ahead held, the next codeword stops at its first output-buffer
+  // write after its syndrome pass, and no flag bank or output-buffer write is in flight.
+  task automatic hold_at_first_write(input int ahead);
+    while (!finished && !(m_axis_tvalid && data_index == ahead))
+      @(posedge clk);
+    wait_beats(queued_beats);
+    wait_cycles(400);
+  endtask
+
+  // power-up values, and reads of never-written table words
+  task automatic parity_power_up();
+    logic [31:0] value;
+    wait_core_seen();
+    apb_read_check(ERR_STATUS, 32'h0);
+    apb_read_check(ERR_COUNT, 32'h0);
+    apb_read_check(ERR_INJECT, 32'h0);
+    for (int c = 0; c < 256; c += 85) begin
+      apb_read(table_lo(c), value);
+      apb_read(table_hi(c), value);
+    end
+    check_errors(32'h0, 0, "reads of never-written table words");
+  endtask
+
+  task automatic parity_registers();
+    load_case("workload");
+    if (frame_count < 2)
+      return;
+    find_page_turn();
+    program_config(frame_config(0));
+
+    // field widths, and codes that select no memory
+    apb_write(ERR_INJECT, 32'hFFFF_FFFF);
+    check_injection(32'h0000_0177, "ERR_INJECT written with all ones");
+    apb_write(ERR_INJECT, 32'h0000_0106);
+    check_injection(32'h0000_0106, "ERR_INJECT written with code 6");
+    apb_write(ERR_INJECT, 32'h0);
+    check_injection(32'h0, "ERR_INJECT written with 0");
+    apb_write(ERR_STATUS, 32'hFFFF_FFFF);
+    apb_write(ERR_COUNT, 32'hFFFF_FFFF);
+    check_errors(32'h0, 0, "ERR_STATUS and ERR_COUNT written with all ones");
+
+    // neighbours of the three registers
+    apb_read_error(12'h0FC);
+    apb_write_error(12'h0FC, 32'h1);
+    apb_read_error(12'h10C);
+    apb_write_error(12'h10C, 32'h1);
+
+    // errors from APB reads of injected table words
+    write_table_word(30, 3, 1'b1);
+    write_table_word(31, 0, 1'b1);
+    check_injection(injection(TABLE, 0, 1'b0), "table word 31 written");
+    check_errors(32'h0, 0, "table words written with inverted parity");
+    read_table_lane(30, 3);
+    check_errors(held_error(TABLE, 3, 30), 1, "table word 30 read");
+    read_table_lane(31, 0);
+    check_errors(held_error(TABLE, 3, 30), 2, "table word 31 read after word 30");
+
+    // only a one in bit 0 clears the status
+    apb_write(ERR_STATUS, 32'hFFFF_FFFE);
+    apb_write(ERR_STATUS, 32'h0);
+    check_errors(held_error(TABLE, 3, 30), 2, "ERR_STATUS written with bit 0 clear");
+    apb_write(ERR_STATUS, 32'h1);
+    check_errors(32'h0, 2, "ERR_STATUS cleared");
+    read_table_lane(31, 0);
+    check_errors(held_error(TABLE, 0, 31), 3, "first error after the clear");
+
+    // any write clears the count
+    apb_write(ERR_COUNT, 32'h0000_1234);
+    check_errors(held_error(TABLE, 0, 31), 0, "ERR_COUNT written");
+
+    // rewritten words read clean, and the registers answer while the block decodes
+    write_table_word(30, 0, 1'b0);
+    write_table_word(31, 0, 1'b0);
+    read_table_lane(30, 3);
+    read_table_lane(31, 0);
+    clear_errors();
+    enable_block();
+    send_frame(0, 1'b0);
+    send_frame(1, 1'b0);
+    wait_beats(accepted_beats + 300);
+    apb_write(ERR_INJECT, injection(7, 3, 1'b1));
+    check_injection(injection(7, 3, 1'b1), "ERR_INJECT written while decoding");
+    apb_write(ERR_INJECT, 32'h0);
+    clear_errors();
+    finish_test();
+    check_errors(32'h0, 0, "error-free decodes");
+  endtask
+
+  task automatic parity_inject();
+    int index;
+    int page;
+    load_case("traffic");
+    if (frame_count < 12)
+      return;
+    find_page_turn();
+    program_config(frame_config(0));
+    enable_block();
+
+    // codes 6 and 7 stay pending through a decode, and a write with bit 8 clear cancels
+    for (int code = 6; code < 8; code++) begin
+      apb_write(ERR_INJECT, injection(code, 2, 1'b1));
+      send_frame(3, 1'b0);
+      wait_records();
+      check_injection(injection(code, 2, 1'b1), $sformatf("code %0d after a decode", code));
+    end
+    page = page_turn;
+    apb_write(ERR_INJECT, injection(page, 1, 1'b1));
+    apb_write(ERR_INJECT, injection(page, 1, 1'b0));
+    send_frame(3, 1'b0);
+    wait_records();
+    check_injection(injection(page, 1, 1'b0), "cancelled page injection");
+    check_errors(32'h0, 0, "no memory injected");
+
+    // page buffers, each loaded while the codeword ahead decodes
+    send_frame(1, 1'b0);
+    page = page_turn;
+    inject_page(0, 40, 2);
+    index = sent - 1;
+    send_frame(5, 1'b0);
+    send_frame(3, 1'b0);
+    wait_record_of(index);
+    check_errors(held_error(page, 2, 40), frame_passes(0), $sformatf("page %0d word 40", page));
+    clear_errors();
+    page = page_turn;
+    inject_page(7, 200, 7);
+    index = sent - 1;
+    send_frame(1, 1'b0);
+    wait_record_of(index);
+    check_errors(held_error(page, 7, 200), frame_passes(7), $sformatf("page %0d word 200", page));
+    clear_errors();
+
+    // flag bank 1, first written by iteration 1 at column 0 and read by iteration 2
+    wait_records();
+    m_hold = 1'b1;
+    send_frame(11, 1'b0);
+    index = sent - 1;
+    send_frame(1, 1'b1);
+    hold_at_first_write(index);
+    apb_write(ERR_INJECT, injection(FLAG1, 5, 1'b1));
+    check_injection(injection(FLAG1, 5, 1'b1), "flag bank 1 armed");
+    m_hold = 1'b0;
+    wait_records();
+    check_injection(injection(FLAG1, 5, 1'b0), "flag bank 1 written");
+    check_errors(held_error(FLAG1, 5, 0), 1, "flag bank 1 word 0");
+    clear_errors();
+
+    // two errors in one codeword: a page word, and flag bank 0 written first by iteration 2
+    m_hold = 1'b1;
+    send_frame(11, 1'b0);
+    index = sent - 1;
+    page = page_turn;
+    inject_page(5, 100, 1);
+    hold_at_first_write(index);
+    apb_write(ERR_INJECT, injection(FLAG0, 4, 1'b1));
+    check_injection(injection(FLAG0, 4, 1'b1), "flag bank 0 armed");
+    m_hold = 1'b0;
+    wait_records();
+    check_injection(injection(FLAG0, 4, 1'b0), "flag bank 0 written");
+    check_errors(held_error(page, 1, 100), frame_passes(5) + 1, "page word 100 and flag bank 0 word 0");
+    clear_errors();
+
+    // output buffer: written by iteration 1, rewritten by iteration 2 before the drain
+    m_hold = 1'b1;
+    send_frame(11, 1'b0);
+    index = sent - 1;
+    send_frame(0, 1'b0);
+    hold_at_first_write(index);
+    apb_write(ERR_INJECT, injection(OUTBUF, 3, 1'b1));
+    check_injection(injection(OUTBUF, 3, 1'b1), "output buffer armed ahead of iteration 1");
+    m_hold = 1'b0;
+    wait_records();
+    check_injection(injection(OUTBUF, 3, 1'b0), "output buffer written by iteration 1");
+    check_errors(32'h0, 0, "output word rewritten before the drain");
+
+    // output buffer: written once by the copy pass of a clean codeword, and read by its drain
+    m_hold = 1'b1;
+    send_frame(11, 1'b0);
+    index = sent - 1;
+    send_frame(2, 1'b1);
+    hold_at_first_write(index);
+    apb_write(ERR_INJECT, injection(OUTBUF, 6, 1'b1));
+    check_injection(injection(OUTBUF, 6, 1'b1), "output buffer armed ahead of the copy pass");
+    m_hold = 1'b0;
+    wait_records();
+    check_injection(injection(OUTBUF, 6, 1'b0), "output buffer written by the copy pass");
+    check_errors(held_error(OUTBUF, 6, 0), 1, "output word 0 drained");
+    clear_errors();
+
+    // The table is written only while the block is disabled and idle, so its word is injected
+    // between two bursts. Lane 5 selects lane 1, since bit 6 of the lane is ignored.
+    stop_block();
+    apb_write(ERR_INJECT, injection(TABLE, 5, 1'b1));
+    apb_write(table_lo(100), table_words[100][31:0]);
+    check_injection(injection(TABLE, 5, 1'b1), "table injection after the low half");
+    apb_write(table_hi(100), table_words[100][63:32]);
+    check_injection(injection(TABLE, 5, 1'b0), "table word 100 written");
+    read_table_lane(100, 1);
+    check_errors(held_error(TABLE, 1, 100), 1, "table word 100 read");
+    enable_block();
+    send_frame(1, 1'b1);
+    send_frame(0, 1'b1);
+    wait_records();
+    check_errors(held_error(TABLE, 1, 100), 1 + frame_passes(1) + frame_passes(0), "table word 100 in two decodes");
+
+    // the rewritten word reports no more
+    stop_block();
+    write_table_word(100, 0, 1'b0);
+    read_table_lane(100, 1);
+    clear_errors();
+    enable_block();
+    send_frame(3, 1'b0);
+    finish_test();
+    check_errors(32'h0, 0, "table word 100 rewritten");
+  endtask
+
+  // The W1C write, the count write and the ERR_INJECT write each meet an error or a memory write in
+  // one cycle. The bench cannot see that cycle, so the windows are wide enough to hold it and each
+  // outcome is checked against the rule on both sides of it.
+  localparam int WINDOW_FIRST = 64;
+  localparam int WINDOW_WIDTH = 48;
+  localparam int WINDOW_DELAY = WINDOW_FIRST + 18;
+  localparam int SWEEP_STEPS = 15;
+
+  task automatic parity_meet();
+    int page;
+    int address;
+    int column;
+    int earlier;
+    int later;
+    longint start;
+    logic [31:0] status;
+    logic [31:0] count;
+    logic [31:0] after;
+    load_case("traffic");
+    if (frame_count < 3)
+      return;
+    find_page_turn();
+    program_config(frame_config(0));
+
+    // Page word c and table word c + 2 are read in the same cycle of each pass, so page words in the
+    // window and table words two columns on give two errors in each of its cycles.
+    for (int c = WINDOW_FIRST + 2; c < WINDOW_FIRST + WINDOW_WIDTH + 2; c++)
+      write_table_word(c, c % 4, 1'b1);
+    clear_errors();
+    enable_block();
+    page = page_turn;
+    page_turn ^= 1;
+    expect_frame(0);
+    buffer_error[sent - 1] = 1'b1;
+    queue_beats(0, 0, WINDOW_FIRST, 1'b0, 1'b0);
+    wait_beats(queued_beats);
+    for (int c = WINDOW_FIRST; c < WINDOW_FIRST + WINDOW_WIDTH; c++) begin
+      apb_write(ERR_INJECT, injection(page, c % 8, 1'b1));
+      queue_beats(0, c, 1, 1'b0, 1'b0);
+      wait_beats(queued_beats);
+    end
+    queue_beats(0, WINDOW_FIRST + WINDOW_WIDTH, 255 - WINDOW_FIRST - WINDOW_WIDTH, 1'b0, 1'b0);
+    wait_beats(queued_beats);
+    check_injection(injection(page, (WINDOW_FIRST + WINDOW_WIDTH - 1) % 8, 1'b0), "window's last page word written");
+    check_errors(32'h0, 0, "window written");
+
+    // the decode starts at the last beat, and the status is cleared inside pass 0's window
+    queue_beats(0, 255, 1, 1'b1, 1'b1);
+    wait_beats(queued_beats);
+    start = cycle;
+    wait_cycles(WINDOW_DELAY);
+    apb_write(ERR_STATUS, 32'h1);
+    apb_read(ERR_STATUS, status);
+    address = int'(status[23:16]);
+    $display("ERR_STATUS cleared at page word %0d of the window %0d to %0d", address, WINDOW_FIRST,
+             WINDOW_FIRST + WINDOW_WIDTH - 1);
+    check(status === held_error(page, address % 8, address) && address > WINDOW_FIRST
+          && address < WINDOW_FIRST + WINDOW_WIDTH,
+          $sformatf("ERR_STATUS cleared inside the window holds %h", status));
+
+    // the count is written inside pass 1's window
+    while (!finished && cycle < start + 256 + WINDOW_DELAY)
+      @(posedge clk);
+    apb_write(ERR_COUNT, 32'h0);
+    wait_cycles(WINDOW_WIDTH);
+    apb_read(ERR_COUNT, count);
+    column = WINDOW_FIRST + WINDOW_WIDTH - int'(count) / 2;
+    $display("ERR_COUNT written at page word %0d of the window, %0d errors after", column, count);
+    check(count[0] == 1'b0 && column > WINDOW_FIRST && column < WINDOW_FIRST + WINDOW_WIDTH
+          && column - address < 8 && address - column < 8,
+          $sformatf("ERR_COUNT written inside the window reads %0d, status cleared at word %0d", count, address));
+    wait_records();
+    check_errors(status, int'(count) + 2 * WINDOW_WIDTH * (frame_passes(0) - 2), "window codeword");
+
+    stop_block();
+    for (int c = WINDOW_FIRST + 2; c < WINDOW_FIRST + WINDOW_WIDTH + 2; c++)
+      write_table_word(c, 0, 1'b0);
+    enable_block();
+
+    // The second ERR_INJECT write meets the page write that takes the first one. Written before it,
+    // it replaces the pending lane. Written in its cycle or after, the page write takes the old
+    // lane and the next write the new one.
+    earlier = 0;
+    later = 0;
+    for (int delay = 0; delay < SWEEP_STEPS && !finished; delay++) begin
+      clear_errors();
+      page = page_turn;
+      page_turn ^= 1;
+      expect_frame(2);
+      buffer_error[sent - 1] = 1'b1;
+      queue_beats(2, 0, 20, 1'b0, 1'b0);
+      wait_beats(queued_beats);
+      apb_write(ERR_INJECT, injection(page, 3, 1'b1));
+      fork
+        apb_write(ERR_INJECT, injection(page, 6, 1'b1));
+        begin
+          @(posedge apb_psel);
+          repeat (delay) @(posedge clk);
+          queue_beats(2, 20, 1, 1'b0, 1'b0);
+        end
+      join
+      wait_beats(queued_beats);
+      wait_cycles(8);
+      apb_read(ERR_INJECT, after);
+      queue_beats(2, 21, 1, 1'b0, 1'b0);
+      wait_beats(queued_beats);
+      wait_cycles(8);
+      check_injection(injection(page, 6, 1'b0), $sformatf("delay %0d: word 21 written", delay));
+      queue_beats(2, 22, 234, 1'b1, 1'b1);
+      wait_records();
+      if (after === injection(page, 6, 1'b1)) begin
+        later++;
+        check_errors(held_error(page, 3, 20), 2 * frame_passes(2), $sformatf("delay %0d: old lane at word 20", delay));
+      end else begin
+        earlier++;
+        check(after === injection(page, 6, 1'b0), $sformatf("delay %0d: ERR_INJECT reads %h after word 20", delay, after));
+        check_errors(held_error(page, 6, 20), frame_passes(2), $sformatf("delay %0d: new lane at word 20", delay));
+      end
+    end
+    $display("ERR_INJECT against a page write: %0d steps before, %0d at or after", earlier, later);
+    check(earlier > 0 && later > 0, "the ERR_INJECT writes did not cross the page write");
+    clear_errors();
+    finish_test();
+  endtask
+
+  // core reset alone, with an error held and a page 0 injection pending
+  task automatic parity_core_reset();
+    logic [31:0] read_data;
+    logic [31:0] value;
+    bit error;
+    bit cut;
+    load_case("workload");
+    if (frame_count < 5)
+      return;
+    program_config(frame_config(0));
+    write_table_word(60, 2, 1'b1);
+    read_table_lane(60, 2);
+    apb_write(ERR_INJECT, injection(0, 4, 1'b1));
+    check_errors(held_error(TABLE, 2, 60), 1, "before the core reset");
+    check_injection(injection(0, 4, 1'b1), "before the core reset");
+
+    // a read in the first cycle after the reset either ends with PSLVERR or executes
+    core_reset_pulse();
+    apb_access(1'b0, ERR_INJECT, 32'h0, read_data, error, cut);
+    check(error || read_data === 32'h0,
+          $sformatf("ERR_INJECT read right after a core reset returned %h", read_data));
+    check_injection(32'h0, "after the core reset");
+    check_errors(32'h0, 0, "after the core reset");
+
+    // word 60 keeps its inverted parity but is not marked written, and page 0's injection is gone
+    apb_read_check(table_hi(60), table_words[60][63:32]);
+    check_errors(32'h0, 0, "old table word 60 read after the core reset");
+    page_turn = 0;
+    restart_block(frame_config(0));
+    send_frame(0, 1'b0);
+    send_frame(1, 1'b0);
+    wait_records();
+    check_errors(32'h0, 0, "decodes after the core reset");
+
+    // words written after the reset are checked again
+    stop_block();
+    write_table_word(60, 0, 1'b0);
+    write_table_word(61, 1, 1'b1);
+    read_table_lane(60, 2);
+    read_table_lane(61, 1);
+    check_errors(held_error(TABLE, 1, 61), 1, "table words written after the core reset");
+
+    // a core reset while word 61 reports loses the records in flight, and unmarks the word
+    enable_block();
+    send_frame(2, 1'b1);
+    send_frame(3, 1'b1);
+    send_frame(4, 1'b1);
+    wait_record_of(sent - 3);
+    wait_cycles(100);
+    core_reset_pulse();
+    apb_access(1'b1, ERR_INJECT, injection(7, 1, 1'b1), read_data, error, cut);
+    apb_read(ERR_INJECT, value);
+    check(value === (error ? 32'h0 : injection(7, 1, 1'b1)),
+          $sformatf("ERR_INJECT write right after a core reset ended with PSLVERR %b and reads %h", error, value));
+    apb_write(ERR_INJECT, 32'h0);
+    page_turn = 0;
+    restart_block(frame_config(0));
+    check_errors(32'h0, 0, "core reset in mid-traffic");
+    send_frame(0, 1'b0);
+    send_frame(1, 1'b0);
+    wait_records();
+    check_errors(32'h0, 0, "decodes with word 61 unmarked");
+    stop_block();
+    write_table_word(61, 0, 1'b0);
+    enable_block();
+    finish_test();
+  endtask
+
+  // APB reset alone, with an error held and a flag bank 0 injection pending
+  task automatic parity_apb_reset();
+    logic [31:0] read_data;
+    logic [31:0] value;
+    bit error;
+    bit cut;
+    load_case("workload");
+    if (frame_count < 2)
+      return;
+    find_page_turn();
+    program_config(frame_config(0));
+    write_table_word(90, 1, 1'b1);
+    read_table_lane(90, 1);
+    apb_write(ERR_INJECT, injection(FLAG0, 6, 1'b1));
+
+    // a read in the first cycle after the reset completes normally
+    apb_reset_pulse();
+    apb_read_check(ERR_STATUS, held_error(TABLE, 1, 90));
+    check(result_waits >= APB_RESET_WAITS,
+          $sformatf("ERR_STATUS read right after an APB reset ended after %0d wait states", result_waits));
+    apb_read_check(ERR_COUNT, 32'd1);
+    check_injection(injection(FLAG0, 6, 1'b1), "after the APB reset");
+
+    // word 90 is still marked written, and the injection stays armed for iteration 2
+    read_table_lane(90, 1);
+    check_errors(held_error(TABLE, 1, 90), 2, "table word 90 after the APB reset");
+    write_table_word(90, 0, 1'b0);
+    enable_block();
+    send_frame(0, 1'b1);
+    wait_records();
+    check_injection(injection(FLAG0, 6, 1'b0), "flag bank 0 written after the APB reset");
+    check_errors(held_error(TABLE, 1, 90), 3, "flag bank 0 word 0 after the APB reset");
+
+    // a write cut by an APB reset is made once or not at all
+    fork
+      apb_access(1'b1, ERR_INJECT, injection(7, 2, 1'b1), read_data, error, cut);
+      apb_reset_pulse_at(2, 2.3);
+    join
+    apb_read(ERR_INJECT, value);
+    check(value === injection(FLAG0, 6, 1'b0) || value === injection(7, 2, 1'b1),
+          $sformatf("ERR_INJECT reads %h after a write cut by an APB reset", value));
+    apb_write(ERR_INJECT, 32'h0);
+    clear_errors();
+    send_frame(1, 1'b0);
+    finish_test();
+    check_errors(32'h0, 0, "decode after the APB resets");
+  endtask
+
+  // every table word injected, so each pass of a sixteen-iteration decode finds 256 errors
+  task automatic parity_saturation();
+    int count;
+    logic [31:0] value;
+    load_case("limits");
+    if (frame_count < 5)
+      return;
+    find_page_turn();
+    program_config(frame_config(4));
+    for (int c = 0; c < 256; c++)
+      write_table_word(c, c % 4, 1'b1);
+    clear_errors();
+    enable_block();
+    count = 0;
+    for (int n = 0; n < 17 && !finished; n++) begin
+      send_frame(4, 1'b1);
+      wait_records();
+      count += 256 * frame_passes(4);
+      if (count > 65535)
+        count = 65535;
+      apb_read(ERR_COUNT, value);
+      check(value === 32'(count), $sformatf("ERR_COUNT after %0d decodes: expected %0d got %0d", n + 1, count, value));
+    end
+    check(count == 65535, "ERR_COUNT never reached saturation");
+    apb_read_check(ERR_STATUS, held_error(TABLE, 0, 0));
+    apb_write(ERR_COUNT, 32'h0);
+    apb_read_check(ERR_COUNT, 32'h0);
+
+    stop_block();
+    load_table("tests/cases/table_main.hex");
+    clear_errors();
+    enable_block();
+    send_frame(4, 1'b0);
+    finish_test();
+    check_errors(32'h0, 0, "table rewritten");
+  endtask
+
+  task automatic run_parity_test(input string name);
+    case (name)
+      "registers": parity_registers();
+      "inject": parity_inject();
+      "meet": parity_meet();
+      "core_reset": parity_core_reset();
+      "apb_reset": parity_apb_reset();
+      "saturation": parity_saturation();
+      default: fail($sformatf("unknown parity test '%s'", name));
+    endcase
+  endtask
+`endif
+
   // tests
   task automatic run_test(input string name);
     case (name)
@@ -1462,6 +2086,9 @@ module ldpc_dec_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("next=%s", next_case));
     void'($value$plusargs("then=%s", then_test));
+`ifdef LDPC_PARITY
+    void'($value$plusargs("parity=%s", parity_test));
+`endif
     gap_state = 32'h9E37_79B9 ^ seed;
     m_state = 32'h85EB_CA6B ^ (seed << 3);
     sts_state = 32'hC2B2_AE35 ^ (seed << 7);
@@ -1483,11 +2110,26 @@ module ldpc_dec_tb;
     monitors_on = 1'b1;
     last_progress = cycle;
 
+`ifdef LDPC_PARITY
+    if ($test$plusargs("unwritten"))
+      parity_power_up();
+`endif
     run_test(test_name);
     if (then_test != "" && !finished) begin
       start_next_test();
       run_test(then_test);
     end
+`ifdef LDPC_PARITY
+    // error-free traffic reports nothing
+    if (!finished) begin
+      check_injection(32'h0, "error-free traffic");
+      check_errors(32'h0, 0, "error-free traffic");
+    end
+    if (parity_test != "" && !finished) begin
+      start_next_test();
+      run_parity_test(parity_test);
+    end
+`endif
     end_run();
   end
 
