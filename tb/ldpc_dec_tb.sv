@@ -2016,6 +2016,43 @@ module ldpc_dec_tb;
     check_errors(32'h0, 0, "table rewritten");
   endtask
 
+  // Under the tight table some columns wait in the prefetch stage, where they read their page word
+  // again in every stalled cycle while the table word behind them is fetched again. Each used read
+  // counts once.
+  task automatic parity_tight();
+    int page;
+    load_case("tight");
+    if (frame_count < 5)
+      return;
+    find_page_turn();
+    program_config(frame_config(0));
+    for (int c = 16; c < 256; c++)
+      write_table_word(c, c % 4, 1'b1);
+    clear_errors();
+    enable_block();
+    page = page_turn;
+    page_turn ^= 1;
+    expect_frame(0);
+    buffer_error[sent - 1] = 1'b1;
+    queue_beats(0, 0, 16, 1'b0, 1'b0);
+    wait_beats(queued_beats);
+    for (int c = 16; c < 256; c++) begin
+      apb_write(ERR_INJECT, injection(page, c % 8, 1'b1));
+      queue_beats(0, c, 1, c == 255, c == 255);
+      wait_beats(queued_beats);
+    end
+    wait_records();
+    check_errors(held_error(TABLE, 0, 16), 2 * 240 * frame_passes(0), "every word from 16 on, tight table");
+
+    stop_block();
+    load_table("tests/cases/table_tight.hex");
+    clear_errors();
+    enable_block();
+    send_frame(4, 1'b0);
+    finish_test();
+    check_errors(32'h0, 0, "tight table rewritten");
+  endtask
+
   task automatic run_parity_test(input string name);
     case (name)
       "registers": parity_registers();
@@ -2024,6 +2061,7 @@ module ldpc_dec_tb;
       "core_reset": parity_core_reset();
       "apb_reset": parity_apb_reset();
       "saturation": parity_saturation();
+      "tight": parity_tight();
       default: fail($sformatf("unknown parity test '%s'", name));
     endcase
   endtask
