@@ -1424,7 +1424,7 @@ module ldpc_dec_tb;
   endtask
 
 `ifdef LDPC_PARITY
-  // parity derivative: memory codes of ERR_STATUS and ERR_INJECT (pages are 0 and 1)
+  // memory codes, pages being 0 and 1
   localparam int FLAG0 = 2;
   localparam int FLAG1 = 3;
   localparam int OUTBUF = 4;
@@ -1445,7 +1445,7 @@ module ldpc_dec_tb;
     return {23'd0, pending, 1'b0, 3'(lane), 1'b0, 3'(memory)};
   endfunction
 
-  // the syndrome pass and every iteration, or the copy pass of a clean codeword
+  // passes of a decode
   function automatic int frame_passes(input int frame);
     logic [63:0] record;
     record = frame_record(frame);
@@ -1472,7 +1472,7 @@ module ldpc_dec_tb;
     check_errors(32'h0, 0, "errors cleared");
   endtask
 
-  // pages alternate from page 0 after a core reset, framing errors included
+  // page of the next frame
   task automatic find_page_turn();
     page_turn = (frames_accepted - reset_frames) % 2;
   endtask
@@ -1490,7 +1490,7 @@ module ldpc_dec_tb;
     apb_write(table_hi(column), table_words[column][63:32]);
   endtask
 
-  // the half that holds the lane, so that the read uses the lane in error
+  // read of the half holding the lane
   task automatic read_table_lane(input int column, input int lane);
     if (lane % 4 < 2)
       apb_read_check(table_lo(column), table_words[column][31:0]);
@@ -1504,8 +1504,7 @@ module ldpc_dec_tb;
     enabled = 1'b0;
   endtask
 
-  // The beats ahead of the column are taken first, so the injection is armed while the page is not
-  // written.
+  // The beats ahead of the column are taken first, so the injection is armed while the page is idle.
   task automatic inject_page(input int frame, input int column, input int lane);
     int page;
     page = page_turn;
@@ -1532,7 +1531,7 @@ module ldpc_dec_tb;
     wait_cycles(400);
   endtask
 
-  // power-up values, and reads of never-written table words
+  // reset values and never-written table words
   task automatic parity_power_up();
     logic [31:0] value;
     wait_core_seen();
@@ -1553,7 +1552,7 @@ module ldpc_dec_tb;
     find_page_turn();
     program_config(frame_config(0));
 
-    // field widths, and codes that select no memory
+    // field widths
     apb_write(ERR_INJECT, 32'hFFFF_FFFF);
     check_injection(32'h0000_0177, "ERR_INJECT written with all ones");
     apb_write(ERR_INJECT, 32'h0000_0106);
@@ -1570,7 +1569,7 @@ module ldpc_dec_tb;
     apb_read_error(12'h10C);
     apb_write_error(12'h10C, 32'h1);
 
-    // errors from APB reads of injected table words
+    // errors from table reads
     write_table_word(30, 3, 1'b1);
     write_table_word(31, 0, 1'b1);
     check_injection(injection(TABLE, 0, 1'b0), "table word 31 written");
@@ -1580,7 +1579,7 @@ module ldpc_dec_tb;
     read_table_lane(31, 0);
     check_errors(held_error(TABLE, 3, 30), 2, "table word 31 read after word 30");
 
-    // only a one in bit 0 clears the status
+    // write-1-clear
     apb_write(ERR_STATUS, 32'hFFFF_FFFE);
     apb_write(ERR_STATUS, 32'h0);
     check_errors(held_error(TABLE, 3, 30), 2, "ERR_STATUS written with bit 0 clear");
@@ -1593,7 +1592,7 @@ module ldpc_dec_tb;
     apb_write(ERR_COUNT, 32'h0000_1234);
     check_errors(held_error(TABLE, 0, 31), 0, "ERR_COUNT written");
 
-    // rewritten words read clean, and the registers answer while the block decodes
+    // access while decoding
     write_table_word(30, 0, 1'b0);
     write_table_word(31, 0, 1'b0);
     read_table_lane(30, 3);
@@ -1621,7 +1620,7 @@ module ldpc_dec_tb;
     program_config(frame_config(0));
     enable_block();
 
-    // codes 6 and 7 stay pending through a decode, and a write with bit 8 clear cancels
+    // codes 6 and 7, and a cancelled injection
     for (int code = 6; code < 8; code++) begin
       apb_write(ERR_INJECT, injection(code, 2, 1'b1));
       send_frame(3, 1'b0);
@@ -1636,7 +1635,7 @@ module ldpc_dec_tb;
     check_injection(injection(page, 1, 1'b0), "cancelled page injection");
     check_errors(32'h0, 0, "no memory injected");
 
-    // page buffers, each loaded while the codeword ahead decodes
+    // page buffers
     send_frame(1, 1'b0);
     page = page_turn;
     inject_page(0, 40, 2);
@@ -1654,7 +1653,7 @@ module ldpc_dec_tb;
     check_errors(held_error(page, 7, 200), frame_passes(7), $sformatf("page %0d word 200", page));
     clear_errors();
 
-    // flag bank 1, first written by iteration 1 at column 0 and read by iteration 2
+    // flag bank 1
     wait_records();
     m_hold = 1'b1;
     send_frame(11, 1'b0);
@@ -1669,7 +1668,7 @@ module ldpc_dec_tb;
     check_errors(held_error(FLAG1, 5, 0), 1, "flag bank 1 word 0");
     clear_errors();
 
-    // two errors in one codeword: a page word, and flag bank 0 written first by iteration 2
+    // page word and flag bank 0 in one codeword
     m_hold = 1'b1;
     send_frame(11, 1'b0);
     index = sent - 1;
@@ -1684,7 +1683,7 @@ module ldpc_dec_tb;
     check_errors(held_error(page, 1, 100), frame_passes(5) + 1, "page word 100 and flag bank 0 word 0");
     clear_errors();
 
-    // output buffer: written by iteration 1, rewritten by iteration 2 before the drain
+    // output word rewritten before the drain
     m_hold = 1'b1;
     send_frame(11, 1'b0);
     index = sent - 1;
@@ -1697,7 +1696,7 @@ module ldpc_dec_tb;
     check_injection(injection(OUTBUF, 3, 1'b0), "output buffer written by iteration 1");
     check_errors(32'h0, 0, "output word rewritten before the drain");
 
-    // output buffer: written once by the copy pass of a clean codeword, and read by its drain
+    // output word of a copy pass
     m_hold = 1'b1;
     send_frame(11, 1'b0);
     index = sent - 1;
@@ -1727,7 +1726,7 @@ module ldpc_dec_tb;
     wait_records();
     check_errors(held_error(TABLE, 1, 100), 1 + frame_passes(1) + frame_passes(0), "table word 100 in two decodes");
 
-    // the rewritten word reports no more
+    // table word rewritten
     stop_block();
     write_table_word(100, 0, 1'b0);
     read_table_lane(100, 1);
@@ -1784,7 +1783,7 @@ module ldpc_dec_tb;
     check_injection(injection(page, (WINDOW_FIRST + WINDOW_WIDTH - 1) % 8, 1'b0), "window's last page word written");
     check_errors(32'h0, 0, "window written");
 
-    // the decode starts at the last beat, and the status is cleared inside pass 0's window
+    // status cleared in pass 0
     queue_beats(0, 255, 1, 1'b1, 1'b1);
     wait_beats(queued_beats);
     start = cycle;
@@ -1798,7 +1797,7 @@ module ldpc_dec_tb;
           && address < WINDOW_FIRST + WINDOW_WIDTH,
           $sformatf("ERR_STATUS cleared inside the window holds %h", status));
 
-    // the count is written inside pass 1's window
+    // count written in pass 1
     while (!finished && cycle < start + 256 + WINDOW_DELAY)
       @(posedge clk);
     apb_write(ERR_COUNT, 32'h0);
@@ -1863,7 +1862,7 @@ module ldpc_dec_tb;
     finish_test();
   endtask
 
-  // core reset alone, with an error held and a page 0 injection pending
+  // core reset alone
   task automatic parity_core_reset();
     logic [31:0] read_data;
     logic [31:0] value;
@@ -1879,7 +1878,7 @@ module ldpc_dec_tb;
     check_errors(held_error(TABLE, 2, 60), 1, "before the core reset");
     check_injection(injection(0, 4, 1'b1), "before the core reset");
 
-    // a read in the first cycle after the reset either ends with PSLVERR or executes
+    // first access after the reset
     core_reset_pulse();
     apb_access(1'b0, ERR_INJECT, 32'h0, read_data, error, cut);
     check(error || read_data === 32'h0,
@@ -1887,7 +1886,7 @@ module ldpc_dec_tb;
     check_injection(32'h0, "after the core reset");
     check_errors(32'h0, 0, "after the core reset");
 
-    // word 60 keeps its inverted parity but is not marked written, and page 0's injection is gone
+    // old table contents and cancelled injection
     apb_read_check(table_hi(60), table_words[60][63:32]);
     check_errors(32'h0, 0, "old table word 60 read after the core reset");
     page_turn = 0;
@@ -1897,7 +1896,7 @@ module ldpc_dec_tb;
     wait_records();
     check_errors(32'h0, 0, "decodes after the core reset");
 
-    // words written after the reset are checked again
+    // words written after the reset
     stop_block();
     write_table_word(60, 0, 1'b0);
     write_table_word(61, 1, 1'b1);
@@ -1905,7 +1904,7 @@ module ldpc_dec_tb;
     read_table_lane(61, 1);
     check_errors(held_error(TABLE, 1, 61), 1, "table words written after the core reset");
 
-    // a core reset while word 61 reports loses the records in flight, and unmarks the word
+    // core reset in mid-traffic
     enable_block();
     send_frame(2, 1'b1);
     send_frame(3, 1'b1);
@@ -1931,7 +1930,7 @@ module ldpc_dec_tb;
     finish_test();
   endtask
 
-  // APB reset alone, with an error held and a flag bank 0 injection pending
+  // APB reset alone
   task automatic parity_apb_reset();
     logic [31:0] read_data;
     logic [31:0] value;
@@ -1946,7 +1945,7 @@ module ldpc_dec_tb;
     read_table_lane(90, 1);
     apb_write(ERR_INJECT, injection(FLAG0, 6, 1'b1));
 
-    // a read in the first cycle after the reset completes normally
+    // first access after the reset
     apb_reset_pulse();
     apb_read_check(ERR_STATUS, held_error(TABLE, 1, 90));
     check(result_waits >= APB_RESET_WAITS,
@@ -1954,7 +1953,7 @@ module ldpc_dec_tb;
     apb_read_check(ERR_COUNT, 32'd1);
     check_injection(injection(FLAG0, 6, 1'b1), "after the APB reset");
 
-    // word 90 is still marked written, and the injection stays armed for iteration 2
+    // written bits and injection kept
     read_table_lane(90, 1);
     check_errors(held_error(TABLE, 1, 90), 2, "table word 90 after the APB reset");
     write_table_word(90, 0, 1'b0);
@@ -1964,7 +1963,7 @@ module ldpc_dec_tb;
     check_injection(injection(FLAG0, 6, 1'b0), "flag bank 0 written after the APB reset");
     check_errors(held_error(TABLE, 1, 90), 3, "flag bank 0 word 0 after the APB reset");
 
-    // a write cut by an APB reset is made once or not at all
+    // write cut by an APB reset
     fork
       apb_access(1'b1, ERR_INJECT, injection(7, 2, 1'b1), read_data, error, cut);
       apb_reset_pulse_at(2, 2.3);
@@ -1979,7 +1978,7 @@ module ldpc_dec_tb;
     check_errors(32'h0, 0, "decode after the APB resets");
   endtask
 
-  // every table word injected, so each pass of a sixteen-iteration decode finds 256 errors
+  // ERR_COUNT saturation
   task automatic parity_saturation();
     int count;
     logic [31:0] value;
@@ -2158,7 +2157,7 @@ module ldpc_dec_tb;
       run_test(then_test);
     end
 `ifdef LDPC_PARITY
-    // error-free traffic reports nothing
+    // error-free traffic
     if (!finished) begin
       check_injection(32'h0, "error-free traffic");
       check_errors(32'h0, 0, "error-free traffic");
