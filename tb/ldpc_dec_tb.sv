@@ -1710,6 +1710,22 @@ module ldpc_dec_tb;
     check_errors(held_error(OUTBUF, 6, 0), 1, "output word 0 drained");
     clear_errors();
 
+    // output word of a final iteration, its record in the other slot
+    send_frame(3, 1'b0);
+    wait_records();
+    m_hold = 1'b1;
+    send_frame(11, 1'b0);
+    index = sent - 1;
+    send_frame(3, 1'b1);
+    hold_at_first_write(index);
+    apb_write(ERR_INJECT, injection(OUTBUF, 0, 1'b1));
+    check_injection(injection(OUTBUF, 0, 1'b1), "output buffer armed ahead of a last iteration");
+    m_hold = 1'b0;
+    wait_records();
+    check_injection(injection(OUTBUF, 0, 1'b0), "output buffer written by a last iteration");
+    check_errors(held_error(OUTBUF, 0, 0), 1, "output word 0 of a one-iteration decode");
+    clear_errors();
+
     // The table is written only while the block is disabled and idle, so its word is injected
     // between two bursts. Lane 5 selects lane 1, since bit 6 of the lane is ignored.
     stop_block();
