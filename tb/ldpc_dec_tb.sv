@@ -1606,6 +1606,22 @@ module ldpc_dec_tb;
     check_injection(injection(7, 3, 1'b1), "ERR_INJECT written while decoding");
     apb_write(ERR_INJECT, 32'h0);
     clear_errors();
+
+    // A record held at the status port while the next codeword drains. The extra frame moves the
+    // held record to the other slot for the second round.
+    for (int round = 0; round < 2 && !finished; round++) begin
+      wait_records();
+      sts_hold = 1'b1;
+      send_frame(0, 1'b0);
+      send_frame(1, 1'b0);
+      while (!finished && !data_done[sent - 1])
+        @(posedge clk);
+      wait_cycles(50);
+      check(record_index == sent - 2 && sts_valid,
+            $sformatf("round %0d: %0d of %0d records taken with the status port held", round, record_index, sent));
+      sts_hold = 1'b0;
+      send_frame(2, 1'b0);
+    end
     finish_test();
     check_errors(32'h0, 0, "error-free decodes");
   endtask
