@@ -1928,13 +1928,16 @@ module ldpc_dec_tb;
     wait_records();
     check_errors(32'h0, 0, "decodes after the core reset");
 
-    // words written after the reset
+    // words written after the reset, beside an old one of the same group of eight
     stop_block();
-    write_table_word(60, 0, 1'b0);
     write_table_word(61, 1, 1'b1);
     read_table_lane(60, 2);
+    check_errors(32'h0, 0, "old table word 60 beside word 61 written after the core reset");
     read_table_lane(61, 1);
-    check_errors(held_error(TABLE, 1, 61), 1, "table words written after the core reset");
+    check_errors(held_error(TABLE, 1, 61), 1, "table word 61 written after the core reset");
+    write_table_word(60, 0, 1'b0);
+    read_table_lane(60, 2);
+    check_errors(held_error(TABLE, 1, 61), 1, "table word 60 rewritten after the core reset");
 
     // core reset in mid-traffic
     enable_block();
