@@ -2041,10 +2041,23 @@ module ldpc_dec_tb;
     apb_write(ERR_COUNT, 32'h0);
     apb_read_check(ERR_COUNT, 32'h0);
 
+    // After a core reset every word keeps its inverted parity unmarked, and the first word written in
+    // each group of eight must mark itself and no other.
     stop_block();
+    core_reset_pulse();
+    wait_core_seen();
+    check_errors(32'h0, 0, "core reset over the injected table");
+    for (int g = 0; g < 32 && !finished; g++) begin
+      write_table_word(8 * g, 0, 1'b1);
+      for (int b = 0; b < 8; b++)
+        read_table_lane(8 * g + b, (8 * g + b) % 4);
+    end
+    check_errors(held_error(TABLE, 0, 0), 32, "first word of each group written after the core reset");
+
     load_table("tests/cases/table_main.hex");
     clear_errors();
-    enable_block();
+    page_turn = 0;
+    restart_block(frame_config(4));
     send_frame(4, 1'b0);
     finish_test();
     check_errors(32'h0, 0, "table rewritten");
