@@ -1437,6 +1437,15 @@ module ldpc_dec_tb;
     if (!rst_n)
       reset_frames = frames_accepted;
 
+  // apb_pslverr stays low while the APB side is in reset
+  logic [2:0] slave_reset_history = '0;
+
+  always @(posedge apb_clk) begin
+    if (slave_reset_history[2] && apb_pslverr === 1'b1)
+      fail("apb_pslverr high while the APB side is in reset");
+    slave_reset_history = {slave_reset_history[1:0], !apb_rst_n};
+  end
+
   function automatic logic [31:0] held_error(input int memory, input int lane, input int address);
     return {8'd0, 8'(address), 5'd0, 3'(lane), 1'b0, 3'(memory), 3'd0, 1'b1};
   endfunction
@@ -2008,6 +2017,29 @@ module ldpc_dec_tb;
           $sformatf("ERR_INJECT reads %h after a write cut by an APB reset", value));
     apb_write(ERR_INJECT, 32'h0);
     clear_errors();
+    send_frame(1, 1'b0);
+    wait_idle();
+
+    // both resets, and a read set up as the APB side leaves reset while the core is still in it
+    fork
+      begin
+        rst_n = 1'b0;
+        apb_rst_n = 1'b0;
+        #(6.0 * APB_HALF_NS);
+        apb_rst_n = 1'b1;
+        #(8.0 * APB_HALF_NS);
+        rst_n = 1'b1;
+        core_rise_ns = $realtime;
+      end
+      begin
+        wait (!apb_rst_n);
+        wait (apb_rst_n);
+        apb_read_error(ERR_STATUS);
+      end
+    join
+    page_turn = 0;
+    restart_block(frame_config(0));
+    check_errors(32'h0, 0, "after both resets");
     send_frame(1, 1'b0);
     finish_test();
     check_errors(32'h0, 0, "decode after the APB resets");
