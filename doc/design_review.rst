@@ -43,6 +43,18 @@ whose records in runs/ give their figures. Other figures are hand estimates from
 and LEF views, not from a run. Every fix is part of the ldpc_dec specification
 and the ldpc_dec interface specification.
 
+Rows Q1 onward come from a reading of the parity derivative, made with the
+requirements, the derivative's sections of the specification and the
+interface specification, and its wrappers and checkers in the RTL at hand.
+It worked reads of unwritten words after each reset in every memory, an
+injection that meets a write to its memory in the cycle its request reaches
+the core, an error in the table during a decode, the checkers' place in the
+read paths at 0.8 ns, the 22 macros in the full outline's row, their clock
+gates and early clock, power and IR drop with the 34-bit macros' views, the
+record bit's window, the error registers' same-cycle rules and the cycles per
+codeword. Its fixes are proposed and not yet part of either specification,
+and a row whose case no test or run covers yet is marked open.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 40 8 27 20
@@ -821,6 +833,200 @@ and the ldpc_dec interface specification.
      - low
      - Corrected.
      - spec text
+   * - Q1
+     - The derivative keeps the full outline's core, 192.73 um wide, and its
+       north pins at x = 32.3 to 34.1, 96.1 to 98.8 and 152.4 to 170.9 um,
+       and its section gives no macro arrangement. The 22 macros of
+       8.93 x 42.0 um take 196.5 um side by side. Stacked two high in the
+       84 um row they form 11 columns, each with its pins on one long edge
+       (158 pins, 0.528 um apart on M4). With a channel of at least 20 um at
+       every pin edge and no macro under a north pin, the row holds 8 columns
+       (16 macros). All 22 fit only with channels of at most about 11 um,
+       which keep no rows between their halos, so the cells that the full
+       outline places in its channels move to the 62.2 um band: about
+       8,470 um\ :sup:`2` in 11,990 um\ :sup:`2` (71%), against 51% of the
+       free area in the compact derivative. A third tier holds 24 macros with
+       20 um channels and leaves a band of 20.2 um.
+     - high
+     - The section gives the arrangement, derived from the data flow as for
+       the compact derivative: where each memory's four macros stand, the
+       channel widths, the rows left for cells and the band's tracks at the
+       busiest cut. It keeps every north pin off the macros and is judged at
+       global route by the compact derivative's rule. The macro row script,
+       which stops at a wrapper with four macros, follows it. If no
+       arrangement passes, the outline is taken up with the controller's top
+       level, since the derivative may not change it.
+     - open
+   * - Q2
+     - Each memory's one ICGx5 drives four macro clock pins and their wire,
+       about 110 fF. The Liberty tables (extrapolated past 92 fF) give about
+       140 ps at SS and 69 ps at FF, with a slew of 263 ps at SS, against 53
+       and 29 ps into one pin. The full outline's registers have a mean
+       insertion of 240 ps at SS and 144 ps at FF. Even fed from the first
+       buffer on the ``clk`` port and a feed buffer of its own, a gate puts
+       its macros about 57 ps ahead at SS and 49 ps at FF, under the 60 ps
+       that the clock report checks and close to the 45 ps that the macro
+       inputs' hold needs. The flow's detach step also takes one gate per
+       macro: it takes the gate's clock input off the tree at the first of
+       its four macros and fails at the second, whose gate input has no net.
+     - high
+     - One ICGx5 for each macro, beside its clock pin, with all four gates of
+       a memory enabled by its one ``gate_enable`` flip-flop. Each macro then
+       keeps the full outline's gate delay and the offset's derivation
+       stands. The Power section counts 22 macro gates, and the flow's gate,
+       detach and feed steps keep one gate a macro.
+     - open (the tree stage's 65 ps stop and the clock report on the
+       derivative)
+   * - Q3
+     - The 34-bit macro's view charges 1.345 pJ a clock edge and 128.9 uW of
+       leakage, as the 128-bit view does. At the workload window's duties
+       the 22 macros take 41.6 mW of Liberty clock power at 1.0 GHz against
+       11.7 mW for the six, leakage grows by 2.1 mW and the allowance by
+       2.5 mW (3.0 mW at 1.25 GHz). Added to the full outline's 56.30 and
+       70.28 mW this gives about 91 and 113 mW of workload power, against 58.5
+       and 73.0 mW, and 27.6 and 33.8 mW idle, against 25 and 31 mW, before
+       the parity logic. The section states no power target, the derivative's
+       limits hold no power goal, and the idle check would judge it against
+       25 and 31 mW.
+     - high
+     - The section gives the derivative's power estimate by group and a
+       targets table, as the compact derivative's does, saying for each power
+       target whether it holds and why not where it does not. The idle check
+       takes the derivative's limit from its configuration. The figures rest
+       on the fakeram views and are estimates.
+     - open (sign-off's power figure and ``scripts/power_idle.sh`` on the
+       derivative)
+   * - Q4
+     - The drop is checked with 1.0 mW for each 34-bit macro (1.25 mW at
+       1.25 GHz), 22 and 27.5 mW against 19.5 and 24.5 mW, but sign-off adds
+       that allowance to each macro's Liberty power, which grows by about
+       32 mW (Q3), all of it in the macro row where the full outline's worst
+       point already lies. Scaled with the block's power, the full outline's
+       worst rail (0.61% at 1.0 GHz, 0.76% at 1.25 GHz) gives about 0.98% and
+       1.22%, against the block's share of 1%. The section derives no drop.
+     - medium
+     - The section derives the drop at both grades from the derivative's
+       macro power. Where it passes 1%, the straps over the row are derived
+       again, as the M9 pair over the table was in release 1.3.
+     - open (sign-off's IR check at both grades)
+   * - Q5
+     - In the workload's timing iteration 3 fetches its last column at
+       cycle 1,023 of its codeword and the stop decision falls at 1,031. The
+       RTL checks the squashed columns that follow: the page and flag reads
+       of columns 0 to 5 of a fourth pass (1,026 to 1,031, all entering L1
+       before the squash) and the table fetches of columns 0 to 6. A page
+       injection armed between frames is taken by beat 0, so its word is
+       column 0, and a three-iteration decode adds 5 to ERR_COUNT where the
+       model, which leaves speculative columns out, adds 4. A flag word of
+       columns 0 to 5 written by iteration 3 is read only by squashed columns
+       and still reports, against "not at all when the codeword stops
+       first", and it sets bit 13 only when its report (1,028 to 1,033)
+       comes before the decision. The squashed iteration-1 columns after a
+       clean syndrome pass are fewer while column 0 waits for the output
+       buffer, so their count follows the consumer's stalls. The last
+       reports of a codeword also arrive at 1,033, in the cycle in which the
+       next one starts.
+     - medium
+     - A check is reported only for a column that is not squashed. Reports
+       of columns issued after the last column of the pass being decided,
+       known by the column's kind and iteration, are held until the
+       decision. They are added to ERR_COUNT, ERR_STATUS and the codeword's
+       bit when the decode goes on, and dropped at a stop or a copy decision,
+       with those still to come. Each word then counts once in every pass
+       that uses it, as the Error injection subsection and the model have
+       it. Proposed text: "Speculative columns are checked, and their errors
+       are reported only when the decode goes on with them."
+     - open
+   * - Q6
+     - A core reset keeps the table's contents, as the interface's Resets
+       table states, and clears every written bit. A table loaded before the
+       reset is then decoded unchecked until each word is written again, so
+       a word corrupted before or after the reset reaches every later decode
+       with bit 13 clear and nothing counted, and a controller that recovers
+       from an error by a core reset loses the table's check. An injected
+       table word written before the reset never reports.
+     - medium
+     - The interface's Resets section of the derivative says: "A core reset
+       keeps the table's contents and clears its written bits, so no word of
+       the table is checked until it is written again. The table is loaded
+       again after a core reset when its reads must be checked."
+     - open
+   * - Q7
+     - While a column is held in the prefetch stage its page and flag reads
+       repeat in every cycle, and the column behind it is fetched from the
+       table in every cycle. The Checked reads table names every decoder read
+       and every decoder fetch, which would count an error in every stalled
+       cycle (about a thousand while column 0 of iteration 1 waits for a
+       stalled data consumer). The RTL checks only the read whose data is
+       used, as the Error injection subsection assumes.
+     - low
+     - Proposed text for the table: page buffers "the read of each column
+       that enters L1, once a pass", flag banks "the same, in iterations 2
+       and later", table "every fetch whose word loads into the prefetch
+       stage, and every APB read". Followed by "A read repeated while its
+       column is held is not checked."
+     - open
+   * - Q8
+     - A drain's last read in cycle t reports in t+2, and its word can be the
+       last beat, accepted at the end of t+2, so the record can be offered in
+       t+3. Bit 13 is in the offered record only if the output buffer's
+       registered result sets it in the waiting slot at the edge that ends
+       t+2. A second register stage for the report misses the record by a
+       cycle, and a wait added instead moves ``sts_valid`` against
+       ``ldpc_dec``.
+     - low
+     - Proposed text: "The output buffer's check of a drain read is
+       registered at the earliest edge at which its word can be the last beat
+       and sets bit 13 of the waiting record at that edge, so the streamer
+       adds no wait."
+     - open
+   * - Q9
+     - A page injection taken by a beat of a framing-error frame, or a flag
+       injection taken by a squashed column's write (two reach ``u_flag0``
+       after iteration 3 in the workload), is never read. The frame is
+       skipped, and the next codeword's iteration 2 rewrites the bank before
+       iteration 3 reads it. Both report nothing and leave nothing pending,
+       which the Error injection subsection does not say.
+     - low
+     - Proposed text: "An injection taken by a write that is never read
+       reports nothing: a beat of a framing-error frame, or the flags of a
+       squashed column."
+     - open
+   * - Q10
+     - The table's 256 written bits each load on their own decode of the
+       address, so synthesis gates none of them, and each checker's lane and
+       address registers and the 128-bit wrappers' last access load at every
+       edge, about 370 flip-flops on the free clock in all. At 2.08 uW a
+       flip-flop with its share of the leaf buffers, as for a copy of
+       ``squash``, they take about 0.76 mW at 1.0 GHz and 0.95 mW at
+       1.25 GHz, busy or idle, and the gated share falls by about three
+       points.
+     - low
+     - The written bits are kept in groups of eight that share one enable
+       (the table write and address bits [7:3]), each bit loading its own
+       value or its decode of bits [2:0], so the 32 groups are clocked only
+       at table writes and in reset. The lane and address registers load only
+       with a checked read.
+     - open (``make gated-share`` and the idle check on the derivative)
+   * - Q11
+     - The register text leaves three outcomes open: what ERR_INJECT reads
+       after its injected write, whether an APB table read that finds an
+       error ends with PSLVERR, and that a read of either half of a table
+       word checks all four lanes.
+     - low
+     - Proposed text: "After the injected write, ERR_INJECT keeps its memory
+       and lane and reads pending 0." "An APB table read with a parity error
+       ends without PSLVERR and returns the word as read." "A TABLE_LO or
+       TABLE_HI read checks the whole word."
+     - open
+   * - Q12
+     - Figures: the last column of a pass is fetched 8 cycles before the
+       decision (1,023 to 1,031), not about ten, and the Power section still
+       counts six macro gates.
+     - low
+     - Proposed text: "The last column of a pass is fetched eight cycles
+       before the decision." The gate count follows Q2.
+     - open
 
 The reading also confirmed the following without finding a fault. The
 four-cycle loop gives the column-serial result, and the interlock covers
@@ -840,3 +1046,32 @@ padding is unchanged by the shorter wires. The outline is 474 rows at 60.0%
 with a 6-row south margin, the only margin under 25,800 um\ :sup:`2` that
 keeps the macro pins on the M4 grid. Each rotator needs about 254 crossing
 tracks, and the pin comparison checks what the top level relies on.
+
+The reading of the parity derivative confirmed the following without finding
+a fault. The page buffers, flag banks and output buffer are checked only at
+words written since the last core reset, whether it came alone or with the
+APB reset, because their checks are qualified by ``l0_valid`` and
+``data_valid``, which the reset clears, and by the order of their accesses.
+An APB reset alone changes no written bit, error register or pending
+injection. The core loads an access's held write data when it first sees the
+synchronized request and executes the register write in the next cycle, so a
+memory write in that cycle uses the old setting and the register write wins
+over the clear that the write makes, as the requests table states. A table
+word corrupted during a decode gives bit 13 to the record of every decode
+that fetches it afterwards, and ERR_STATUS memory 5 with the column and
+lowest lane, until the word is written again. On the read paths at 0.8 ns the macros' data reach ``l1_y``,
+the flag select ahead of ``l1_f``, the prefetch registers and the queue
+entries as before. The lane checks (a 17-input XOR each) and the table's
+written-bit select work beside them in the cycle after the read and are
+registered, and the written bit is indexed by the fetch column or the
+register interface's address, not by the table's address pins, which carry
+the refetch decision. The parity bits are formed from write data that comes
+from registers, and a 16-input XOR of about 150 ps fits in the 536 ps that
+the specification estimates for setup into a macro at 0.8 ns. The fakeram
+views give the same 218 ps read at any load, so the checkers' load on the
+read data is not seen in timing. At most four errors can arise in a cycle
+(page, flag bank, table, output buffer), so an ERR_COUNT write meets at most
+four. In the workload a drain's last read falls at cycle 1,289 of the
+codeword before, ``ob_busy`` falls then, and the next codeword's first write
+asks for a free output buffer at 1,292, so the derivative may end a drain up
+to three cycles later before it costs cycles per codeword.
