@@ -923,9 +923,7 @@ and a row whose case no test or run covers yet is marked open.
        first", and it sets bit 13 only when its report (1,028 to 1,033)
        comes before the decision. The squashed iteration-1 columns after a
        clean syndrome pass are fewer while column 0 waits for the output
-       buffer, so their count follows the consumer's stalls. The last
-       reports of a codeword also arrive at 1,033, in the cycle in which the
-       next one starts.
+       buffer, so their count follows the consumer's stalls.
      - medium
      - A check is reported only for a column that is not squashed. Reports
        of columns issued after the last column of the pass being decided,
@@ -967,19 +965,20 @@ and a row whose case no test or run covers yet is marked open.
        column is held is not checked."
      - open
    * - Q8
-     - A drain's last read in cycle t reports in t+2, and its word can be the
-       last beat, accepted at the end of t+2, so the record can be offered in
-       t+3. Bit 13 is in the offered record only if the output buffer's
-       registered result sets it in the waiting slot at the edge that ends
-       t+2. A second register stage for the report misses the record by a
-       cycle, and a wait added instead moves ``sts_valid`` against
-       ``ldpc_dec``.
+     - "The streamer offers a record only after the checker has reported the
+       last read of its drain" reads as a wait, and holds with no cycle to
+       spare. A drain's last read in cycle t reports in t+2, its word can be
+       the last beat, accepted at the end of t+2, and the record can be
+       offered in t+3. The RTL sets bit 13 of the waiting slot from the
+       output buffer's registered result at the edge that ends t+2, so a
+       second register stage for the report would miss the record by a
+       cycle, and a wait would move ``sts_valid`` against ``ldpc_dec``.
      - low
-     - Proposed text: "The output buffer's check of a drain read is
-       registered at the earliest edge at which its word can be the last beat
-       and sets bit 13 of the waiting record at that edge, so the streamer
-       adds no wait."
-     - open
+     - Proposed text: "The output buffer's check of a drain read sets bit 13
+       of the waiting record at the edge at which the read's word can at the
+       earliest become the last beat, so the streamer adds no wait."
+     - open (no bench case puts an error on the last word of a drain at
+       full rate)
    * - Q9
      - A page injection taken by a beat of a framing-error frame, or a flag
        injection taken by a squashed column's write (two reach ``u_flag0``
@@ -1027,6 +1026,23 @@ and a row whose case no test or run covers yet is marked open.
      - Proposed text: "The last column of a pass is fetched eight cycles
        before the decision." The gate count follows Q2.
      - open
+   * - Q13
+     - An error is found in the second cycle after its read (cycle e). The
+       RTL holds it in ERR_STATUS from e+1 and counts it in ERR_COUNT from
+       e+2, because the count adds a cycle's errors a cycle later, so a read
+       of both in e+1 gives the error without its count. The table of
+       requests that meet has no row for a read of a parity register in the
+       cycle in which it changes, and the text does not say that errors found
+       between a read of ERR_COUNT and the write that clears it are lost.
+     - low
+     - Proposed rows: "ERR_STATUS, read and an error found in the same cycle:
+       the read returns the value before the error." "ERR_COUNT, read and an
+       error found in the same or the cycle before: the read returns the
+       count without it." "ERR_INJECT, read and the write that takes the
+       injection in the same cycle: the read returns pending 1." Under
+       Registers: "Errors found between a read of ERR_COUNT and the write
+       that clears it are not counted."
+     - open
 
 The reading also confirmed the following without finding a fault. The
 four-cycle loop gives the column-serial result, and the interlock covers
@@ -1047,31 +1063,38 @@ with a 6-row south margin, the only margin under 25,800 um\ :sup:`2` that
 keeps the macro pins on the M4 grid. Each rotator needs about 254 crossing
 tracks, and the pin comparison checks what the top level relies on.
 
-The reading of the parity derivative confirmed the following without finding
-a fault. The page buffers, flag banks and output buffer are checked only at
-words written since the last core reset, whether it came alone or with the
-APB reset, because their checks are qualified by ``l0_valid`` and
-``data_valid``, which the reset clears, and by the order of their accesses.
-An APB reset alone changes no written bit, error register or pending
-injection. The core loads an access's held write data when it first sees the
-synchronized request and executes the register write in the next cycle, so a
-memory write in that cycle uses the old setting and the register write wins
-over the clear that the write makes, as the requests table states. A table
-word corrupted during a decode gives bit 13 to the record of every decode
-that fetches it afterwards, and ERR_STATUS memory 5 with the column and
-lowest lane, until the word is written again. On the read paths at 0.8 ns the macros' data reach ``l1_y``,
-the flag select ahead of ``l1_f``, the prefetch registers and the queue
-entries as before. The lane checks (a 17-input XOR each) and the table's
-written-bit select work beside them in the cycle after the read and are
-registered, and the written bit is indexed by the fetch column or the
-register interface's address, not by the table's address pins, which carry
-the refetch decision. The parity bits are formed from write data that comes
-from registers, and a 16-input XOR of about 150 ps fits in the 536 ps that
-the specification estimates for setup into a macro at 0.8 ns. The fakeram
-views give the same 218 ps read at any load, so the checkers' load on the
-read data is not seen in timing. At most four errors can arise in a cycle
-(page, flag bank, table, output buffer), so an ERR_COUNT write meets at most
-four. In the workload a drain's last read falls at cycle 1,289 of the
-codeword before, ``ob_busy`` falls then, and the next codeword's first write
-asks for a free output buffer at 1,292, so the derivative may end a drain up
-to three cycles later before it costs cycles per codeword.
+The reading of the parity derivative confirmed the following without finding a
+fault. The page buffers, flag banks and output buffer are checked only at
+words written since the last core reset, whether it came alone or with the APB
+reset, because their checks are qualified by ``l0_valid`` and ``data_valid``,
+which the reset clears, and by the order of their accesses. An APB reset alone
+changes no written bit, error register or pending injection. The core loads an
+access's held write data when it first sees the synchronized request and
+executes the register write in the next cycle. A memory write in that cycle
+uses the old setting and takes a pending injection, and the register write's
+new setting wins over the clear that this write makes, as the requests table
+states. A table word corrupted during a decode gives bit 13 to the record of
+every decode that fetches it afterwards, and ERR_STATUS memory 5 with the
+column and lowest lane, until the word is written again. On the read paths at
+0.8 ns the macros' data reach ``l1_y``, the flag select ahead of ``l1_f``, the
+prefetch registers and the queue entries as before. The lane checks (a
+17-input XOR each) and the table's written-bit select work beside them in the
+cycle after the read and are registered, and the written bit is indexed by the
+fetch column or the register interface's address, not by the table's address
+pins, which carry the refetch decision. The parity bits are formed from write
+data that comes from registers, and a 16-input XOR of about 150 ps fits in the
+536 ps that the specification estimates for setup into a macro at 0.8 ns. The
+fakeram views give the same 218 ps read at any load, so the checkers' load on
+the read data is not seen in timing. At most four errors can arise in a cycle
+(page, flag bank, table, output buffer). The count saturates at 65,535, and a
+write loads the number of errors found in its own cycle, as the requests table
+states. The codeword's error flag is cleared when the next frame starts, with
+precedence over a report in that cycle. The last report of a squashed read (a
+page or flag read in the decision's cycle) comes two cycles after the
+decision, which is the earliest start of the next frame, so no report reaches
+the next record. A framing-error record takes bit 13 clear, and a drain's
+errors set the bit only in the slot that its record was taken into. In the
+workload a drain's last read falls at cycle 1,289 of the codeword before,
+``ob_busy`` falls then, and the next codeword's first write asks for a free
+output buffer at 1,292, so the derivative may end a drain up to three cycles
+later before it costs cycles per codeword.
