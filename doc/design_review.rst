@@ -45,8 +45,8 @@ and the ldpc_dec interface specification.
 
 Rows Q1 onward come from a reading of the parity derivative, made with the
 requirements, the derivative's sections of the specification and the
-interface specification, and its wrappers and checkers in the RTL at hand.
-It worked reads of unwritten words after each reset in every memory, an
+interface specification, and its RTL at hand, with a few directed runs of
+that RTL on the bench's workload frames. It worked reads of unwritten words after each reset in every memory, an
 injection that meets a write to its memory in the cycle its request reaches
 the core, an error in the table during a decode, the checkers' place in the
 read paths at 0.8 ns, the 22 macros in the full outline's row, their clock
@@ -916,12 +916,15 @@ and a row whose case no test or run covers yet is marked open.
        of columns 0 to 5 of a fourth pass (1,026 to 1,031, all entering L1
        before the squash) and the table fetches of columns 0 to 6. A page
        injection armed between frames is taken by beat 0, so its word is
-       column 0, and a three-iteration decode adds 5 to ERR_COUNT where the
-       model, which leaves speculative columns out, adds 4. A flag word of
-       columns 0 to 5 written by iteration 3 is read only by squashed columns
-       and still reports, against "not at all when the codeword stops
-       first", and it sets bit 13 only when its report (1,028 to 1,033)
-       comes before the decision. The squashed iteration-1 columns after a
+       column 0. In a directed run of the RTL on the workload's first frame
+       it reported at cycles 4, 260, 516, 772 and 1,028 and ERR_COUNT read 5,
+       where the model, which leaves speculative columns out, gives 4. A flag
+       word of columns 0 to 5 written by iteration 3 is read only by squashed
+       columns and still reports, against "not at all when the codeword
+       stops first". Armed during iteration 2 of that frame, a ``u_flag1``
+       injection was taken by iteration 3's write of column 0, reported at
+       1,028 and set bit 13 of a record whose data never used it. Columns 4
+       and 5 report after the decision and count without the bit. The squashed iteration-1 columns after a
        clean syndrome pass are fewer while column 0 waits for the output
        buffer, so their count follows the consumer's stalls.
      - medium
@@ -970,9 +973,12 @@ and a row whose case no test or run covers yet is marked open.
        spare. A drain's last read in cycle t reports in t+2, its word can be
        the last beat, accepted at the end of t+2, and the record can be
        offered in t+3. The RTL sets bit 13 of the waiting slot from the
-       output buffer's registered result at the edge that ends t+2, so a
-       second register stage for the report would miss the record by a
-       cycle, and a wait would move ``sts_valid`` against ``ldpc_dec``.
+       output buffer's registered result at the edge that ends t+2. In a
+       directed run with word 255's parity flipped before the drain, the
+       read came in cycle t, the report and the last beat in t+2 and the
+       record with bit 13 in t+3. A second register stage for the
+       report would miss the record by a cycle, and a wait would move
+       ``sts_valid`` against ``ldpc_dec``.
      - low
      - Proposed text: "The output buffer's check of a drain read sets bit 13
        of the waiting record at the edge at which the read's word can at the
