@@ -944,8 +944,11 @@ and a row whose case no test or run covers yet is marked open.
        reset is then decoded unchecked until each word is written again, so
        a word corrupted before or after the reset reaches every later decode
        with bit 13 clear and nothing counted, and a controller that recovers
-       from an error by a core reset loses the table's check. An injected
-       table word written before the reset never reports.
+       from an error by a core reset loses the table's check. In a directed
+       run of the RTL, table word 5 with a flipped parity bit reported five
+       times in a decode before a core reset (ERR_STATUS 0x0005_0051) and
+       not at all in the two decodes after it, with bit 13 clear. An
+       injected table word written before the reset never reports either.
      - medium
      - The interface's Resets section of the derivative says: "A core reset
        keeps the table's contents and clears its written bits, so no word of
