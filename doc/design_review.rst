@@ -962,7 +962,10 @@ and a row whose case no test or run covers yet is marked open.
        and every decoder fetch, which would count an error in every stalled
        cycle (about a thousand while column 0 of iteration 1 waits for a
        stalled data consumer). The RTL checks only the read whose data is
-       used, as the Error injection subsection assumes.
+       used, as the Error injection subsection assumes. In a directed run
+       with ``m_axis_tready`` held low for 3,000 cycles, table word 1 with a
+       flipped parity bit was fetched again 2,995 times and counted once a
+       pass, five times in each of two decodes.
      - low
      - Proposed text for the table: page buffers "the read of each column
        that enters L1, once a pass", flag banks "the same, in iterations 2
