@@ -900,10 +900,10 @@ and a row whose case no test or run covers yet is marked open.
      - The drop is checked with 1.0 mW for each 34-bit macro (1.25 mW at
        1.25 GHz), 22 and 27.5 mW against 19.5 and 24.5 mW, but sign-off adds
        that allowance to each macro's Liberty power, which grows by about
-       32 mW (Q3), all of it in the macro row where the full outline's worst
-       point already lies. Scaled with the block's power, the full outline's
-       worst rail (0.61% at 1.0 GHz, 0.76% at 1.25 GHz) gives about 0.98% and
-       1.22%, against the block's share of 1%. The section derives no drop.
+       32 mW (Q3), all of it in the macro row. Scaled with the block's
+       power, the full outline's worst rail (0.61% at 1.0 GHz, 0.76% at
+       1.25 GHz) gives about 0.98% and 1.22%, against the block's share of
+       1%. The section derives no drop.
      - medium
      - The section derives the drop at both grades from the derivative's
        macro power. Where it passes 1%, the straps over the row are derived
