@@ -1055,6 +1055,23 @@ and a row whose case no test or run covers yet is marked open.
        Registers: "Errors found between a read of ERR_COUNT and the write
        that clears it are not counted."
      - open
+   * - Q14
+     - The project's own checks name the six macros or their two views. The
+       clock-gating check's monitor reads ``u_macro`` in each wrapper, so on
+       the derivative it does not elaborate, and the case that it exists for
+       (a gated macro's held read data used late) now also covers the
+       checkers, which read the same outputs. The four-state and scan
+       simulations load only the two old macro models, and the planted
+       faults of the clock report, gate and pin checks name
+       ``u_page0.u_macro``, ``u_flag1.u_macro`` and ``u_table.u_macro``. A
+       check that cannot run fails, so these stop the derivative's sign-off
+       scripts.
+     - medium
+     - Each check takes the layout's macros by query or from a list under
+       the define (``u_macro0`` to ``u_macro3``, and the 34-bit model), and
+       its planted faults name a macro of the derivative.
+     - open (``make gating-sim``, ``xprop-sim``, ``scan-sim`` and the checks'
+       tests with the derivative)
 
 The reading also confirmed the following without finding a fault. The
 four-cycle loop gives the column-serial result, and the interlock covers
@@ -1105,8 +1122,9 @@ precedence over a report in that cycle. The last report of a squashed read (a
 page or flag read in the decision's cycle) comes two cycles after the
 decision, which is the earliest start of the next frame, so no report reaches
 the next record. A framing-error record takes bit 13 clear, and a drain's
-errors set the bit only in the slot that its record was taken into. In the
-workload a drain's last read falls at cycle 1,289 of the codeword before,
-``ob_busy`` falls then, and the next codeword's first write asks for a free
-output buffer at 1,292, so the derivative may end a drain up to three cycles
-later before it costs cycles per codeword.
+errors set the bit only in the slot that its record was taken into. A workload
+run of the parity RTL measured 1,034 cycles a codeword. In the workload a
+drain's last read falls at cycle 1,289 of the codeword before, ``ob_busy``
+falls then, and the next codeword's first write asks for a free output buffer
+at 1,292, so the derivative may end a drain up to three cycles later before it
+costs cycles per codeword.
