@@ -864,7 +864,7 @@ and a row whose case no test or run covers yet is marked open.
        and 29 ps into one pin. The full outline's registers have a mean
        insertion of 240 ps at SS and 144 ps at FF. Even fed from the first
        buffer on the ``clk`` port and a feed buffer of its own, a gate puts
-       its macros about 57 ps ahead at SS and 49 ps at FF, under the 60 ps
+       its macros at best about 57 ps ahead at SS and 49 ps at FF, under the 60 ps
        that the clock report checks and close to the 45 ps that the macro
        inputs' hold needs. The flow's detach step also takes one gate per
        macro: it takes the gate's clock input off the tree at the first of
@@ -1028,7 +1028,7 @@ and a row whose case no test or run covers yet is marked open.
      - Proposed text: "After the injected write, ERR_INJECT keeps its memory
        and lane and reads pending 0." "An APB table read with a parity error
        ends without PSLVERR and returns the word as read." "A TABLE_LO or
-       TABLE_HI read checks the whole word."
+       TABLE_HI read checks the whole word." The RTL already behaves so.
      - open
    * - Q12
      - Figures: the last column of a pass is fetched 8 cycles before the
