@@ -44,16 +44,17 @@ and LEF views, not from a run. Every fix is part of the ldpc_dec specification
 and the ldpc_dec interface specification.
 
 Rows Q1 onward come from a reading of the parity derivative, made with the
-requirements, the derivative's sections of the specification and the
-interface specification, and its RTL at hand, with a few directed runs of
-that RTL on the bench's workload frames. It worked reads of unwritten words after each reset in every memory, an
-injection that meets a write to its memory in the cycle its request reaches
-the core, an error in the table during a decode, the checkers' place in the
-read paths at 0.8 ns, the 22 macros in the full outline's row, their clock
-gates and early clock, power and IR drop with the 34-bit macros' views, the
-record bit's window, the error registers' same-cycle rules and the cycles per
-codeword. Its fixes are proposed and not yet part of either specification,
-and a row whose case no test or run covers yet is marked open.
+requirements, the derivative's sections of the specification and the interface
+specification, and its RTL at hand, with a few directed runs of that RTL on
+the bench's workload frames. It worked reads of unwritten words after each
+reset in every memory, an injection that meets a write to its memory in the
+cycle its request reaches the core, an error in the table during a decode, the
+checkers' place in the read paths at 0.8 ns, the 22 macros in the full
+outline's row, their clock gates and early clock, power and IR drop with the
+34-bit macros' views, the record bit's window, the error registers' same-cycle
+rules and the cycles per codeword. Its fixes are proposed and not yet part of
+either specification, and a row whose case no test or run covers yet is marked
+open.
 
 .. list-table::
    :header-rows: 1
@@ -835,18 +836,18 @@ and a row whose case no test or run covers yet is marked open.
      - spec text
    * - Q1
      - The derivative keeps the full outline's core, 192.73 um wide, and its
-       north pins at x = 32.3 to 34.1, 96.1 to 98.8 and 152.4 to 170.9 um,
-       and its section gives no macro arrangement. The 22 macros of
-       8.93 x 42.0 um take 196.5 um side by side. Stacked two high in the
-       84 um row they form 11 columns, each with its pins on one long edge
-       (158 pins, 0.528 um apart on M4). With a channel of at least 20 um at
-       every pin edge and no macro under a north pin, the row holds 8 columns
-       (16 macros). All 22 fit only with channels of at most about 11 um,
-       which keep no rows between their halos, so the cells that the full
-       outline places in its channels move to the 62.2 um band: about
-       8,470 um\ :sup:`2` in 11,990 um\ :sup:`2` (71%), against 51% of the
-       free area in the compact derivative. A third tier holds 24 macros with
-       20 um channels and leaves a band of 20.2 um.
+       north pins at x = 32.3 to 34.1, 96.1 to 98.8 and 152.4 to 170.9 um, and
+       its section gives no macro arrangement. The 22 macros of 8.93 x 42.0 um
+       take 196.5 um side by side. Stacked two high in the 84 um row they form
+       11 columns, each with its pins on one long edge (158 pins, 0.528 um
+       apart on M4). With a channel of at least 20 um at every pin edge and no
+       macro under a north pin, the row holds 8 columns (16 macros). All 22
+       fit only with channels of at most about 11 um, which keep no rows
+       between their halos, so the cells that the full outline places in its
+       channels move to the 62.2 um band: about 8,470 um\ :sup:`2` in 11,990
+       um\ :sup:`2` (71%), against 51% of the free area in the compact
+       derivative. A third tier holds 24 macros with 20 um channels and leaves
+       a band of 20.2 um.
      - high
      - The section gives the arrangement, derived from the data flow as for
        the compact derivative: where each memory's four macros stand, the
@@ -864,30 +865,29 @@ and a row whose case no test or run covers yet is marked open.
        and 29 ps into one pin. The full outline's registers have a mean
        insertion of 240 ps at SS and 144 ps at FF. Even fed from the first
        buffer on the ``clk`` port and a feed buffer of its own, a gate puts
-       its macros at best about 57 ps ahead at SS and 49 ps at FF, under the 60 ps
-       that the clock report checks and close to the 45 ps that the macro
-       inputs' hold needs. The flow's detach step also takes one gate per
-       macro: it takes the gate's clock input off the tree at the first of
+       its macros at best about 57 ps ahead at SS and 49 ps at FF, under the
+       60 ps that the clock report checks and close to the 45 ps that the
+       macro inputs' hold needs. The flow's detach step also takes one gate
+       per macro: it takes the gate's clock input off the tree at the first of
        its four macros and fails at the second, whose gate input has no net.
      - high
      - One ICGx5 for each macro, beside its clock pin, with all four gates of
        a memory enabled by its one ``gate_enable`` flip-flop. Each macro then
-       keeps the full outline's gate delay and the offset's derivation
-       stands. The Power section counts 22 macro gates, and the flow's gate,
-       detach and feed steps keep one gate a macro.
+       keeps the full outline's gate delay and the offset's derivation stands.
+       The Power section counts 22 macro gates, and the flow's gate, detach
+       and feed steps keep one gate a macro.
      - open (the tree stage's 65 ps stop and the clock report on the
        derivative)
    * - Q3
      - The 34-bit macro's view charges 1.345 pJ a clock edge and 128.9 uW of
-       leakage, as the 128-bit view does. At the workload window's duties
-       the 22 macros take 41.6 mW of Liberty clock power at 1.0 GHz against
-       11.7 mW for the six, leakage grows by 2.1 mW and the allowance by
-       2.5 mW (3.0 mW at 1.25 GHz). Added to the full outline's 56.30 and
-       70.28 mW this gives about 91 and 113 mW of workload power, against 58.5
-       and 73.0 mW, and 27.6 and 33.8 mW idle, against 25 and 31 mW, before
-       the parity logic. The section states no power target, the derivative's
-       limits hold no power goal, and the idle check would judge it against
-       25 and 31 mW.
+       leakage, as the 128-bit view does. At the workload window's duties the
+       22 macros take 41.6 mW of Liberty clock power at 1.0 GHz against 11.7
+       mW for the six, leakage grows by 2.1 mW and the allowance by 2.5 mW
+       (3.0 mW at 1.25 GHz). Added to the full outline's 56.30 and 70.28 mW
+       this gives about 91 and 113 mW of workload power, against 58.5 and 73.0
+       mW, and 27.6 and 33.8 mW idle, against 25 and 31 mW, before the parity
+       logic. The section states no power target, the derivative's limits hold
+       no power goal, and the idle check would judge it against 25 and 31 mW.
      - high
      - The section gives the derivative's power estimate by group and a
        targets table, as the compact derivative's does, saying for each power
@@ -897,58 +897,58 @@ and a row whose case no test or run covers yet is marked open.
      - open (sign-off's power figure and ``scripts/power_idle.sh`` on the
        derivative)
    * - Q4
-     - The drop is checked with 1.0 mW for each 34-bit macro (1.25 mW at
-       1.25 GHz), 22 and 27.5 mW against 19.5 and 24.5 mW, but sign-off adds
-       that allowance to each macro's Liberty power, which grows by about
-       32 mW (Q3), all of it in the macro row. Scaled with the block's
-       power, the full outline's worst rail (0.61% at 1.0 GHz, 0.76% at
-       1.25 GHz) gives about 0.98% and 1.22%, against the block's share of
-       1%. The section derives no drop.
+     - The drop is checked with 1.0 mW for each 34-bit macro (1.25 mW at 1.25
+       GHz), 22 and 27.5 mW against 19.5 and 24.5 mW, but sign-off adds that
+       allowance to each macro's Liberty power, which grows by about 32 mW
+       (Q3), all of it in the macro row. Scaled with the block's power, the
+       full outline's worst rail (0.61% at 1.0 GHz, 0.76% at 1.25 GHz) gives
+       about 0.98% and 1.22%, against the block's share of 1%. The section
+       derives no drop.
      - medium
-     - The section derives the drop at both grades from the derivative's
-       macro power. Where it passes 1%, the straps over the row are derived
-       again, as the M9 pair over the table was in release 1.3.
+     - The section derives the drop at both grades from the derivative's macro
+       power. Where it passes 1%, the straps over the row are derived again,
+       as the M9 pair over the table was in release 1.3.
      - open (sign-off's IR check at both grades)
    * - Q5
-     - In the workload's timing iteration 3 fetches its last column at
-       cycle 1,023 of its codeword and the stop decision falls at 1,031. The
-       RTL checks the squashed columns that follow: the page and flag reads
-       of columns 0 to 5 of a fourth pass (1,026 to 1,031, all entering L1
-       before the squash) and the table fetches of columns 0 to 6. A page
-       injection armed between frames is taken by beat 0, so its word is
-       column 0. In a directed run of the RTL on the workload's first frame
-       it reported at cycles 4, 260, 516, 772 and 1,028 and ERR_COUNT read 5,
-       where the model, which leaves speculative columns out, gives 4. A flag
-       word of columns 0 to 5 written by iteration 3 is read only by squashed
-       columns and still reports, against "not at all when the codeword
-       stops first". Armed during iteration 2 of that frame, a ``u_flag1``
-       injection was taken by iteration 3's write of column 0, reported at
-       1,028 and set bit 13 of a record whose data never used it. Columns 4
-       and 5 report after the decision and count without the bit. The squashed iteration-1 columns after a
-       clean syndrome pass are fewer while column 0 waits for the output
-       buffer, so their count follows the consumer's stalls.
+     - In the workload's timing iteration 3 fetches its last column at cycle
+       1,023 of its codeword and the stop decision falls at 1,031. The RTL
+       checks the squashed columns that follow: the page and flag reads of
+       columns 0 to 5 of a fourth pass (1,026 to 1,031, all entering L1 before
+       the squash) and the table fetches of columns 0 to 6. A page injection
+       armed between frames is taken by beat 0, so its word is column 0. In a
+       directed run of the RTL on the workload's first frame it reported at
+       cycles 4, 260, 516, 772 and 1,028 and ERR_COUNT read 5, where the
+       model, which leaves speculative columns out, gives 4. A flag word of
+       columns 0 to 5 written by iteration 3 is read only by squashed columns
+       and still reports, against "not at all when the codeword stops first".
+       Armed during iteration 2 of that frame, a ``u_flag1`` injection was
+       taken by iteration 3's write of column 0, reported at 1,028 and set bit
+       13 of a record whose data never used it. Columns 4 and 5 report after
+       the decision and count without the bit. The squashed iteration-1
+       columns after a clean syndrome pass are fewer while column 0 waits for
+       the output buffer, so their count follows the consumer's stalls.
      - medium
-     - A check is reported only for a column that is not squashed. Reports
-       of columns issued after the last column of the pass being decided,
-       known by the column's kind and iteration, are held until the
-       decision. They are added to ERR_COUNT, ERR_STATUS and the codeword's
-       bit when the decode goes on, and dropped at a stop or a copy decision,
-       with those still to come. Each word then counts once in every pass
-       that uses it, as the Error injection subsection and the model have
-       it. Proposed text: "Speculative columns are checked, and their errors
-       are reported only when the decode goes on with them."
+     - A check is reported only for a column that is not squashed. Reports of
+       columns issued after the last column of the pass being decided, known
+       by the column's kind and iteration, are held until the decision. They
+       are added to ERR_COUNT, ERR_STATUS and the codeword's bit when the
+       decode goes on, and dropped at a stop or a copy decision, with those
+       still to come. Each word then counts once in every pass that uses it,
+       as the Error injection subsection and the model have it. Proposed text:
+       "Speculative columns are checked, and their errors are reported only
+       when the decode goes on with them."
      - open
    * - Q6
      - A core reset keeps the table's contents, as the interface's Resets
        table states, and clears every written bit. A table loaded before the
-       reset is then decoded unchecked until each word is written again, so
-       a word corrupted before or after the reset reaches every later decode
+       reset is then decoded unchecked until each word is written again, so a
+       word corrupted before or after the reset reaches every later decode
        with bit 13 clear and nothing counted, and a controller that recovers
        from an error by a core reset loses the table's check. In a directed
        run of the RTL, table word 5 with a flipped parity bit reported five
-       times in a decode before a core reset (ERR_STATUS 0x0005_0051) and
-       not at all in the two decodes after it, with bit 13 clear. An
-       injected table word written before the reset never reports either.
+       times in a decode before a core reset (ERR_STATUS 0x0005_0051) and not
+       at all in the two decodes after it, with bit 13 clear. An injected
+       table word written before the reset never reports either.
      - medium
      - The interface's Resets section of the derivative says: "A core reset
        keeps the table's contents and clears its written bits, so no word of
@@ -962,35 +962,34 @@ and a row whose case no test or run covers yet is marked open.
        and every decoder fetch, which would count an error in every stalled
        cycle (about a thousand while column 0 of iteration 1 waits for a
        stalled data consumer). The RTL checks only the read whose data is
-       used, as the Error injection subsection assumes. In a directed run
-       with ``m_axis_tready`` held low for 3,000 cycles, table word 1 with a
+       used, as the Error injection subsection assumes. In a directed run with
+       ``m_axis_tready`` held low for 3,000 cycles, table word 1 with a
        flipped parity bit was fetched again 2,995 times and counted once a
        pass, five times in each of two decodes.
      - low
-     - Proposed text for the table: page buffers "the read of each column
-       that enters L1, once a pass", flag banks "the same, in iterations 2
-       and later", table "every fetch whose word loads into the prefetch
-       stage, and every APB read". Followed by "A read repeated while its
-       column is held is not checked."
+     - Proposed text for the table: page buffers "the read of each column that
+       enters L1, once a pass", flag banks "the same, in iterations 2 and
+       later", table "every fetch whose word loads into the prefetch stage,
+       and every APB read". Followed by "A read repeated while its column is
+       held is not checked."
      - open
    * - Q8
      - "The streamer offers a record only after the checker has reported the
        last read of its drain" reads as a wait, and holds with no cycle to
        spare. A drain's last read in cycle t reports in t+2, its word can be
        the last beat, accepted at the end of t+2, and the record can be
-       offered in t+3. The RTL sets bit 13 of the waiting slot from the
-       output buffer's registered result at the edge that ends t+2. In a
-       directed run with word 255's parity flipped before the drain, the
-       read came in cycle t, the report and the last beat in t+2 and the
-       record with bit 13 in t+3. A second register stage for the
-       report would miss the record by a cycle, and a wait would move
-       ``sts_valid`` against ``ldpc_dec``.
+       offered in t+3. The RTL sets bit 13 of the waiting slot from the output
+       buffer's registered result at the edge that ends t+2. In a directed run
+       with word 255's parity flipped before the drain, the read came in cycle
+       t, the report and the last beat in t+2 and the record with bit 13 in
+       t+3. A second register stage for the report would miss the record by a
+       cycle, and a wait would move ``sts_valid`` against ``ldpc_dec``.
      - low
      - Proposed text: "The output buffer's check of a drain read sets bit 13
        of the waiting record at the edge at which the read's word can at the
        earliest become the last beat, so the streamer adds no wait."
-     - open (no bench case puts an error on the last word of a drain at
-       full rate)
+     - open (no bench case puts an error on the last word of a drain at full
+       rate)
    * - Q9
      - A page injection taken by a beat of a framing-error frame, or a flag
        injection taken by a squashed column's write (two reach ``u_flag0``
@@ -1009,21 +1008,20 @@ and a row whose case no test or run covers yet is marked open.
        address registers and the 128-bit wrappers' last access load at every
        edge, about 370 flip-flops on the free clock in all. At 2.08 uW a
        flip-flop with its share of the leaf buffers, as for a copy of
-       ``squash``, they take about 0.76 mW at 1.0 GHz and 0.95 mW at
-       1.25 GHz, busy or idle, and the gated share falls by about three
-       points.
+       ``squash``, they take about 0.76 mW at 1.0 GHz and 0.95 mW at 1.25 GHz,
+       busy or idle, and the gated share falls by about three points.
      - low
-     - The written bits are kept in groups of eight that share one enable
-       (the table write and address bits [7:3]), each bit loading its own
-       value or its decode of bits [2:0], so the 32 groups are clocked only
-       at table writes and in reset. The lane and address registers load only
-       with a checked read.
+     - The written bits are kept in groups of eight that share one enable (the
+       table write and address bits [7:3]), each bit loading its own value or
+       its decode of bits [2:0], so the 32 groups are clocked only at table
+       writes and in reset. The lane and address registers load only with a
+       checked read.
      - open (``make gated-share`` and the idle check on the derivative)
    * - Q11
      - The register text leaves three outcomes open: what ERR_INJECT reads
-       after its injected write, whether an APB table read that finds an
-       error ends with PSLVERR, and that a read of either half of a table
-       word checks all four lanes.
+       after its injected write, whether an APB table read that finds an error
+       ends with PSLVERR, and that a read of either half of a table word
+       checks all four lanes.
      - low
      - Proposed text: "After the injected write, ERR_INJECT keeps its memory
        and lane and reads pending 0." "An APB table read with a parity error
@@ -1039,21 +1037,21 @@ and a row whose case no test or run covers yet is marked open.
        before the decision." The gate count follows Q2.
      - open
    * - Q13
-     - An error is found in the second cycle after its read (cycle e). The
-       RTL holds it in ERR_STATUS from e+1 and counts it in ERR_COUNT from
-       e+2, because the count adds a cycle's errors a cycle later, so a read
-       of both in e+1 gives the error without its count. The table of
-       requests that meet has no row for a read of a parity register in the
-       cycle in which it changes, and the text does not say that errors found
-       between a read of ERR_COUNT and the write that clears it are lost.
+     - An error is found in the second cycle after its read (cycle e). The RTL
+       holds it in ERR_STATUS from e+1 and counts it in ERR_COUNT from e+2,
+       because the count adds a cycle's errors a cycle later, so a read of
+       both in e+1 gives the error without its count. The table of requests
+       that meet has no row for a read of a parity register in the cycle in
+       which it changes, and the text does not say that errors found between a
+       read of ERR_COUNT and the write that clears it are lost.
      - low
      - Proposed rows: "ERR_STATUS, read and an error found in the same cycle:
        the read returns the value before the error." "ERR_COUNT, read and an
-       error found in the same or the cycle before: the read returns the
-       count without it." "ERR_INJECT, read and the write that takes the
-       injection in the same cycle: the read returns pending 1." Under
-       Registers: "Errors found between a read of ERR_COUNT and the write
-       that clears it are not counted."
+       error found in the same or the cycle before: the read returns the count
+       without it." "ERR_INJECT, read and the write that takes the injection
+       in the same cycle: the read returns pending 1." Under Registers:
+       "Errors found between a read of ERR_COUNT and the write that clears it
+       are not counted."
      - open
    * - Q14
      - The project's own checks name the six macros or their two views. The
@@ -1061,15 +1059,14 @@ and a row whose case no test or run covers yet is marked open.
        the derivative it does not elaborate, and the case that it exists for
        (a gated macro's held read data used late) now also covers the
        checkers, which read the same outputs. The four-state and scan
-       simulations load only the two old macro models, and the planted
-       faults of the clock report, gate and pin checks name
-       ``u_page0.u_macro``, ``u_flag1.u_macro`` and ``u_table.u_macro``. A
-       check that cannot run fails, so these stop the derivative's sign-off
-       scripts.
+       simulations load only the two old macro models, and the planted faults
+       of the clock report, gate and pin checks name ``u_page0.u_macro``,
+       ``u_flag1.u_macro`` and ``u_table.u_macro``. A check that cannot run
+       fails, so these stop the derivative's sign-off scripts.
      - medium
-     - Each check takes the layout's macros by query or from a list under
-       the define (``u_macro0`` to ``u_macro3``, and the 34-bit model), and
-       its planted faults name a macro of the derivative.
+     - Each check takes the layout's macros by query or from a list under the
+       define (``u_macro0`` to ``u_macro3``, and the 34-bit model), and its
+       planted faults name a macro of the derivative.
      - open (``make gating-sim``, ``xprop-sim``, ``scan-sim`` and the checks'
        tests with the derivative)
 
