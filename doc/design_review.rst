@@ -1094,34 +1094,37 @@ fault. The page buffers, flag banks and output buffer are checked only at
 words written since the last core reset, whether it came alone or with the APB
 reset, because their checks are qualified by ``l0_valid`` and ``data_valid``,
 which the reset clears, and by the order of their accesses. An APB reset alone
-changes no written bit, error register or pending injection. The core loads an
-access's held write data when it first sees the synchronized request and
-executes the register write in the next cycle. A memory write in that cycle
-uses the old setting and takes a pending injection, and the register write's
-new setting wins over the clear that this write makes, as the requests table
-states. A table word corrupted during a decode gives bit 13 to the record of
-every decode that fetches it afterwards, and ERR_STATUS memory 5 with the
-column and lowest lane, until the word is written again. On the read paths at
-0.8 ns the macros' data reach ``l1_y``, the flag select ahead of ``l1_f``, the
-prefetch registers and the queue entries as before. The lane checks (a
-17-input XOR each) and the table's written-bit select work beside them in the
-cycle after the read and are registered, and the written bit is indexed by the
-fetch column or the register interface's address, not by the table's address
-pins, which carry the refetch decision. The parity bits are formed from write
-data that comes from registers, and a 16-input XOR of about 150 ps fits in the
-536 ps that the specification estimates for setup into a macro at 0.8 ns. The
-fakeram views give the same 218 ps read at any load, so the checkers' load on
-the read data is not seen in timing. At most four errors can arise in a cycle
-(page, flag bank, table, output buffer). The count saturates at 65,535, and a
-write loads the number of errors found in its own cycle, as the requests table
-states. The codeword's error flag is cleared when the next frame starts, with
-precedence over a report in that cycle. The last report of a squashed read (a
-page or flag read in the decision's cycle) comes two cycles after the
-decision, which is the earliest start of the next frame, so no report reaches
-the next record. A framing-error record takes bit 13 clear, and a drain's
-errors set the bit only in the slot that its record was taken into. A workload
-run of the parity RTL measured 1,034 cycles a codeword. In the workload a
-drain's last read falls at cycle 1,289 of the codeword before, ``ob_busy``
-falls then, and the next codeword's first write asks for a free output buffer
-at 1,292, so the derivative may end a drain up to three cycles later before it
-costs cycles per codeword.
+changes no written bit, error register or pending injection. The 34-bit macro
+model powers every word up with a parity error, and the bench's core reset,
+APB reset, traffic, stop, tight-table and stall runs on the parity RTL
+reported no error, so no word unwritten since a reset was checked in them. The
+core loads an access's held write data when it first sees the synchronized
+request and executes the register write in the next cycle. A memory write in
+that cycle uses the old setting and takes a pending injection, and the
+register write's new setting wins over the clear that this write makes, as the
+requests table states. A table word corrupted during a decode gives bit 13 to
+the record of every decode that fetches it afterwards, and ERR_STATUS memory 5
+with the column and lowest lane, until the word is written again. On the read
+paths at 0.8 ns the macros' data reach ``l1_y``, the flag select ahead of
+``l1_f``, the prefetch registers and the queue entries as before. The lane
+checks (a 17-input XOR each) and the table's written-bit select work beside
+them in the cycle after the read and are registered, and the written bit is
+indexed by the fetch column or the register interface's address, not by the
+table's address pins, which carry the refetch decision. The parity bits are
+formed from write data that comes from registers, and a 16-input XOR of about
+150 ps fits in the 536 ps that the specification estimates for setup into a
+macro at 0.8 ns. The fakeram views give the same 218 ps read at any load, so
+the checkers' load on the read data is not seen in timing. At most four errors
+can arise in a cycle (page, flag bank, table, output buffer). The count
+saturates at 65,535, and a write loads the number of errors found in its own
+cycle, as the requests table states. The codeword's error flag is cleared when
+the next frame starts, with precedence over a report in that cycle. The last
+report of a squashed read (a page or flag read in the decision's cycle) comes
+two cycles after the decision, which is the earliest start of the next frame,
+so no report reaches the next record. A framing-error record takes bit 13
+clear, and a drain's errors set the bit only in the slot that its record was
+taken into. A workload run of the parity RTL measured 1,034 cycles a codeword.
+In the workload a drain's last read falls at cycle 1,289 of the codeword
+before, ``ob_busy`` falls then, and the next codeword's first write asks for a
+free output buffer at 1,292, so the derivative may end a drain up to three
+cycles later before it costs cycles per codeword.
