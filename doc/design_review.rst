@@ -837,27 +837,29 @@ open.
    * - Q1
      - The derivative keeps the full outline's core, 192.73 um wide, and its
        north pins at x = 32.3 to 34.1, 96.1 to 98.8 and 152.4 to 170.9 um, and
-       its section gives no macro arrangement. The 22 macros of 8.93 x 42.0 um
-       take 196.5 um side by side. Stacked two high in the 84 um row they form
-       11 columns, each with its pins on one long edge (158 pins, 0.528 um
-       apart on M4). With a channel of at least 20 um at every pin edge and no
-       macro under a north pin, the row holds 8 columns (16 macros). All 22
-       fit only with channels of at most about 11 um, which keep no rows
-       between their halos, so the cells that the full outline places in its
-       channels move to the 62.2 um band: about 8,470 um\ :sup:`2` in 11,990
-       um\ :sup:`2` (71%), against 51% of the free area in the compact
-       derivative. A third tier holds 24 macros with 20 um channels and leaves
-       a band of 20.2 um.
-     - high
-     - The section gives the arrangement, derived from the data flow as for
-       the compact derivative: where each memory's four macros stand, the
-       channel widths, the rows left for cells and the band's tracks at the
-       busiest cut. It keeps every north pin off the macros and is judged at
-       global route by the compact derivative's rule. The macro row script,
-       which stops at a wrapper with four macros, follows it. If no
-       arrangement passes, the outline is taken up with the controller's top
-       level, since the derivative may not change it.
-     - open
+       its section gives no macro arrangement, while the Floorplan section's
+       rule (pairs facing across channels of at least 20 um, which hold the
+       launch and capture registers) cannot hold. The 22 macros of 8.93 x 42.0
+       um take 196.5 um side by side. Stacked two high in the 84 um row they
+       form 11 or 12 columns, each with its pins on one long edge (158 pins,
+       0.528 um apart on M4). With a channel of at least 20 um at every pin
+       edge and no macro under a north pin, the row holds 8 columns (16
+       macros), and all 22 fit only with gaps of at most about 11 um, which
+       keep no rows between their halos. A third tier leaves a band of 20.2
+       um. The derivative's flow stands six blocks of two back-to-back columns
+       between three 21.2 um channels and openings of 7.0 um (shared) and 4.0
+       um (core edges), so 11 macros face an opening without rows. Each 7.0 um
+       opening takes the 316 pins of two columns against about 450 vertical
+       tracks on M3, M5 and M7 across its width, before straps and the
+       router's reserve.
+     - medium
+     - The section gives this arrangement and derives it as the compact
+       derivative's section does: why the 20 um rule holds only at the
+       channels, the openings' track demand at their lower mouth, where the
+       registers of the macros that face an opening stand, the starting
+       utilization (about 54.5%) and the band's tracks at the busiest cut. It
+       is judged at global route by the compact derivative's rule.
+     - open (the derivative's global route and router report)
    * - Q2
      - Each memory's one ICGx5 drives four macro clock pins and their wire,
        about 110 fF. The Liberty tables (extrapolated past 92 fF) give about
@@ -867,17 +869,23 @@ open.
        buffer on the ``clk`` port and a feed buffer of its own, a gate puts
        its macros at best about 57 ps ahead at SS and 49 ps at FF, under the
        60 ps that the clock report checks and close to the 45 ps that the
-       macro inputs' hold needs. The flow's detach step also takes one gate
-       per macro: it takes the gate's clock input off the tree at the first of
-       its four macros and fails at the second, whose gate input has no net.
-     - high
-     - One ICGx5 for each macro, beside its clock pin, with all four gates of
-       a memory enabled by its one ``gate_enable`` flip-flop. Each macro then
-       keeps the full outline's gate delay and the offset's derivation stands.
-       The Power section counts 22 macro gates, and the flow's gate, detach
-       and feed steps keep one gate a macro.
-     - open (the tree stage's 65 ps stop and the clock report on the
-       derivative)
+       macro inputs' hold needs. The shared detach step takes a gate's clock
+       input off the tree at the first of its macros and fails at the second.
+       The derivative's flow met the same limit: with a BUFx12f for each macro
+       behind the gate, the macros came out 46 to 71 ps ahead at FF on the
+       ladder's first rung. It now feeds the register tree through three
+       BUFx12f at the port, which gives 66.9 to 80.7 ps at the tree stage, but
+       makes the derivative's clock insertion larger than that of
+       ``ldpc_dec``, whose place at the top level it takes.
+     - medium
+     - The section describes the derivative's memory clocks (a gate a memory
+       and a buffer a macro, the ladder, the delay ahead of the register tree)
+       and derives the offset from them. The integration notes give the
+       derivative's clock insertion by corner beside that of ``ldpc_dec``. One
+       ICGx5 for each macro, all four of a memory enabled by its one
+       ``gate_enable``, would keep the full outline's derivation and insertion
+       instead.
+     - open (the clock report on the routed derivative)
    * - Q3
      - The 34-bit macro's view charges 1.345 pJ a clock edge and 128.9 uW of
        leakage, as the 128-bit view does. At the workload window's duties the
@@ -1037,21 +1045,19 @@ open.
        before the decision." The gate count follows Q2.
      - open
    * - Q13
-     - An error is found in the second cycle after its read (cycle e). The RTL
-       holds it in ERR_STATUS from e+1 and counts it in ERR_COUNT from e+2,
-       because the count adds a cycle's errors a cycle later, so a read of
-       both in e+1 gives the error without its count. The table of requests
-       that meet has no row for a read of a parity register in the cycle in
-       which it changes, and the text does not say that errors found between a
-       read of ERR_COUNT and the write that clears it are lost.
+     - The derivative's table of requests that meet has no row for a read of a
+       parity register in the cycle in which it changes: a read of ERR_STATUS
+       or ERR_COUNT and an error found in the same cycle, or a read of
+       ERR_INJECT and the write that takes its injection. The RTL returns the
+       value before the error, and pending 1 in the cycle of that write. The
+       text also does not say that errors found between a read of ERR_COUNT
+       and the write that clears it are lost.
      - low
-     - Proposed rows: "ERR_STATUS, read and an error found in the same cycle:
-       the read returns the value before the error." "ERR_COUNT, read and an
-       error found in the same or the cycle before: the read returns the count
-       without it." "ERR_INJECT, read and the write that takes the injection
-       in the same cycle: the read returns pending 1." Under Registers:
-       "Errors found between a read of ERR_COUNT and the write that clears it
-       are not counted."
+     - Proposed rows: "ERR_STATUS, ERR_COUNT, read and an error found in the
+       same cycle: the read returns the value before the error." "ERR_INJECT,
+       read and the write that takes the injection in the same cycle: the read
+       returns pending 1." Under Registers: "Errors found between a read of
+       ERR_COUNT and the write that clears it are not counted."
      - open
    * - Q14
      - The project's own checks name the six macros or their two views. The
@@ -1107,10 +1113,12 @@ the record of every decode that fetches it afterwards, and ERR_STATUS memory 5
 with the column and lowest lane, until the word is written again. On the read
 paths at 0.8 ns the macros' data reach ``l1_y``, the flag select ahead of
 ``l1_f``, the prefetch registers and the queue entries as before. The lane
-checks (a 17-input XOR each) and the table's written-bit select work beside
-them in the cycle after the read and are registered, and the written bit is
-indexed by the fetch column or the register interface's address, not by the
-table's address pins, which carry the refetch decision. The parity bits are
+checks (a 17-input XOR each) work beside them in the cycle after the read and
+are registered. The table's written bits are looked up by the fetch column, or
+a cycle early by the request's address for an APB read, not by the table's
+address pins, which carry the refetch decision, and whether the decoder took a
+fetched word, which settles late behind the stall, is registered beside the
+checker's result and qualifies it after the register. The parity bits are
 formed from write data that comes from registers, and a 16-input XOR of about
 150 ps fits in the 536 ps that the specification estimates for setup into a
 macro at 0.8 ns. The fakeram views give the same 218 ps read at any load, so
