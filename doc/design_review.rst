@@ -962,7 +962,9 @@ open.
        keeps the table's contents and clears its written bits, so no word of
        the table is checked until it is written again. The table is loaded
        again after a core reset when its reads must be checked."
-     - open
+     - open. The bench's core reset run (parity phase) expects this behaviour:
+       a table word written with inverted parity before the reset
+       reports nothing in the decodes after it
    * - Q7
      - While a column is held in the prefetch stage its page and flag reads
        repeat in every cycle, and the column behind it is fetched from the
@@ -980,7 +982,9 @@ open.
        later", table "every fetch whose word loads into the prefetch stage,
        and every APB read". Followed by "A read repeated while its column is
        held is not checked."
-     - open
+     - the bench's tight run (parity phase), in which every page and table
+       word from 16 on must count once a pass under the tight table's
+       stalls
    * - Q8
      - "The streamer offers a record only after the checker has reported the
        last read of its drain" reads as a wait, and holds with no cycle to
@@ -1035,7 +1039,8 @@ open.
        and lane and reads pending 0." "An APB table read with a parity error
        ends without PSLVERR and returns the word as read." "A TABLE_LO or
        TABLE_HI read checks the whole word." The RTL already behaves so.
-     - open
+     - the bench's inject and registers phases for ERR_INJECT and PSLVERR.
+       Open for the half that a table read does not return
    * - Q12
      - Figures: the last column of a pass is fetched 8 cycles before the
        decision (1,023 to 1,031), not about ten, and the Power section still
@@ -1123,16 +1128,18 @@ formed from write data that comes from registers, and a 16-input XOR of about
 150 ps fits in the 536 ps that the specification estimates for setup into a
 macro at 0.8 ns. The fakeram views give the same 218 ps read at any load, so
 the checkers' load on the read data is not seen in timing. At most four errors
-can arise in a cycle (page, flag bank, table, output buffer). The count
-saturates at 65,535, and a write loads the number of errors found in its own
-cycle, as the requests table states. The codeword's error flag is cleared when
-the next frame starts, with precedence over a report in that cycle. The last
-report of a squashed read (a page or flag read in the decision's cycle) comes
-two cycles after the decision, which is the earliest start of the next frame,
-so no report reaches the next record. A framing-error record takes bit 13
-clear, and a drain's errors set the bit only in the slot that its record was
-taken into. A workload run of the parity RTL measured 1,034 cycles a codeword.
-In the workload a drain's last read falls at cycle 1,289 of the codeword
-before, ``ob_busy`` falls then, and the next codeword's first write asks for a
-free output buffer at 1,292, so the derivative may end a drain up to three
-cycles later before it costs cycles per codeword.
+can arise in a cycle (page, flag bank, table, output buffer). The bench's
+weights run (parity phase) sweeps a second ERR_INJECT write across the page
+write that takes the first one, and its limits run (parity phase) counts to
+65,535. The count saturates at 65,535, and a write loads the number of errors
+found in its own cycle, as the requests table states. The codeword's error
+flag is cleared when the next frame starts, with precedence over a report in
+that cycle. The last report of a squashed read (a page or flag read in the
+decision's cycle) comes two cycles after the decision, which is the earliest
+start of the next frame, so no report reaches the next record. A framing-error
+record takes bit 13 clear, and a drain's errors set the bit only in the slot
+that its record was taken into. A workload run of the parity RTL measured
+1,034 cycles a codeword. In the workload a drain's last read falls at cycle
+1,289 of the codeword before, ``ob_busy`` falls then, and the next codeword's
+first write asks for a free output buffer at 1,292, so the derivative may end
+a drain up to three cycles later before it costs cycles per codeword.
