@@ -1043,11 +1043,11 @@ open.
        Open for the half that a table read does not return
    * - Q12
      - Figures: the last column of a pass is fetched 8 cycles before the
-       decision (1,023 to 1,031), not about ten, and the Power section still
-       counts six macro gates.
+       decision (1,023 to 1,031), not about ten, as the RTL and the directed
+       runs show.
      - low
      - Proposed text: "The last column of a pass is fetched eight cycles
-       before the decision." The gate count follows Q2.
+       before the decision."
      - open
    * - Q13
      - The derivative's table of requests that meet has no row for a read of a
@@ -1139,7 +1139,8 @@ decision's cycle) comes two cycles after the decision, which is the earliest
 start of the next frame, so no report reaches the next record. A framing-error
 record takes bit 13 clear, and a drain's errors set the bit only in the slot
 that its record was taken into. A workload run of the parity RTL measured
-1,034 cycles a codeword. In the workload a drain's last read falls at cycle
-1,289 of the codeword before, ``ob_busy`` falls then, and the next codeword's
-first write asks for a free output buffer at 1,292, so the derivative may end
-a drain up to three cycles later before it costs cycles per codeword.
+1,034 cycles a codeword. The bench's seven runs with parity phases pass on the
+RTL as it now stands. In the workload a drain's last read falls at cycle 1,289
+of the codeword before, ``ob_busy`` falls then, and the next codeword's first
+write asks for a free output buffer at 1,292, so the derivative may end a
+drain up to three cycles later before it costs cycles per codeword.
