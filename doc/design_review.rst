@@ -1008,7 +1008,9 @@ open.
        after iteration 3 in the workload), is never read. The frame is
        skipped, and the next codeword's iteration 2 rewrites the bank before
        iteration 3 reads it. Both report nothing and leave nothing pending,
-       which the Error injection subsection does not say.
+       which the Error injection subsection does not say. In a directed run a
+       ``u_flag0`` injection armed during iteration 3 was taken in this way,
+       and ERR_COUNT stayed 0 over three decodes.
      - low
      - Proposed text: "An injection taken by a write that is never read
        reports nothing: a beat of a framing-error frame, or the flags of a
