@@ -908,14 +908,18 @@ open.
      - The drop is checked with 1.0 mW for each 34-bit macro (1.25 mW at 1.25
        GHz), 22 and 27.5 mW against 19.5 and 24.5 mW, but sign-off adds that
        allowance to each macro's Liberty power, which grows by about 32 mW
-       (Q3), all of it in the macro row. Scaled with the block's power, the
-       full outline's worst rail (0.61% at 1.0 GHz, 0.76% at 1.25 GHz) gives
-       about 0.98% and 1.22%, against the block's share of 1%. The section
-       derives no drop.
+       (Q3), all of it in the macro row. A 34-bit macro then draws about 3.0
+       mW at 1.0 GHz over 375 um\ :sup:`2` (8.0 uW per um\ :sup:`2`), against
+       5.4 mW over 1,404 um\ :sup:`2` (3.9 uW per um\ :sup:`2`) for a 128-bit
+       macro, so the current that each macro's supply bars and via stacks
+       carry per area doubles. Scaled with the block's power, the full
+       outline's worst rail (0.61% at 1.0 GHz, 0.76% at 1.25 GHz) gives about
+       0.98% and 1.22%, against the block's share of 1%. The section derives
+       no drop.
      - medium
      - The section derives the drop at both grades from the derivative's macro
-       power. Where it passes 1%, the straps over the row are derived again,
-       as the M9 pair over the table was in release 1.3.
+       power and its arrangement. Where it passes 1%, the straps over the row
+       are derived again, as the M9 pair over the table was in release 1.3.
      - open (sign-off's IR check at both grades)
    * - Q5
      - In the workload's timing iteration 3 fetches its last column at cycle
