@@ -52,9 +52,9 @@ cycle its request reaches the core, an error in the table during a decode, the
 checkers' place in the read paths at 0.8 ns, the 22 macros in the full
 outline's row, their clock gates and early clock, power and IR drop with the
 34-bit macros' views, the record bit's window, the error registers' same-cycle
-rules and the cycles per codeword. Its fixes are proposed and not yet part of
-either specification, and a row whose case no test or run covers yet is marked
-open.
+rules and the cycles per codeword. Its fixes were proposed in the rows, and
+where the specification, the RTL or the flow has taken one since, the row says
+so. A row whose case no test or run covers yet is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -853,13 +853,18 @@ open.
        tracks on M3, M5 and M7 across its width, before straps and the
        router's reserve.
      - medium
-     - The section gives this arrangement and derives it as the compact
-       derivative's section does: why the 20 um rule holds only at the
-       channels, the openings' track demand at their lower mouth, where the
-       registers of the macros that face an opening stand, the starting
-       utilization (about 54.5%) and the band's tracks at the busiest cut. It
-       is judged at global route by the compact derivative's rule.
-     - open (the derivative's global route and router report)
+     - The flow stands the memories as six blocks of two back-to-back columns
+       with 21.2 um channels and 7.0 and 4.0 um openings, and checks that no
+       north pin stands over a macro. Its route left 6 gcell edges in the
+       router's reserve (4 after repair), none short of tracks, and no
+       violation once the tiers stood 0.072 um apart. The section still gives
+       no arrangement and must derive this one as the compact derivative's
+       section does: why the 20 um rule holds only at the channels, the
+       openings' track demand at their lower mouth, where the registers of the
+       macros that face an opening stand, and the starting utilization (53.8%
+       on the wrappers' netlist).
+     - runs flow-46 and flow-47 (global and detailed route). Open for the
+       section's text
    * - Q2
      - Each memory's one ICGx5 drives four macro clock pins and their wire,
        about 110 fF. The Liberty tables (extrapolated past 92 fF) give about
@@ -871,21 +876,22 @@ open.
        60 ps that the clock report checks and close to the 45 ps that the
        macro inputs' hold needs. The shared detach step takes a gate's clock
        input off the tree at the first of its macros and fails at the second.
-       The derivative's flow met the same limit: with a BUFx12f for each macro
-       behind the gate, the macros came out 46 to 71 ps ahead at FF on the
-       ladder's first rung. It now feeds the register tree through three
-       BUFx12f at the port, which gives 66.9 to 80.7 ps at the tree stage, but
-       makes the derivative's clock insertion larger than that of
-       ``ldpc_dec``, whose place at the top level it takes.
+       The flow met the same limit with a BUFx12f for each macro behind an
+       ICGx5 (46 to 71 ps at FF on the ladder's first rung), and three buffers
+       ahead of the register tree, which met the offset, raised the hold
+       buffers from 843 to 1,176.
      - medium
-     - The section describes the derivative's memory clocks (a gate a memory
-       and a buffer a macro, the ladder, the delay ahead of the register tree)
-       and derives the offset from them. The integration notes give the
-       derivative's clock insertion by corner beside that of ``ldpc_dec``. One
-       ICGx5 for each macro, all four of a memory enabled by its one
-       ``gate_enable``, would keep the full outline's derivation and insertion
-       instead.
-     - open (the clock report on the routed derivative)
+     - The flow's own gate and detach steps give each memory an ICGx8DC that
+       drives a BUFx12f for each macro, fed from the ladder at the blocks'
+       tier boundary with no delay ahead of the register tree. The routed
+       layout keeps the macros 65.9 to 77.8 ps ahead at FF, 5.9 ps over the
+       clock report's 60 ps, and the tree stage stops below 56 ps, since its
+       estimate reads the far columns 6 to 9 ps late. That layout keeps 913
+       hold buffers against the target of 771. The section still derives the
+       offset for a gate that drives one pin and must derive it for this
+       clocking.
+     - runs flow-46 and flow-47 (clock report on the routed layout). Open for
+       the section's text and the hold buffers
    * - Q3
      - The 34-bit macro's view charges 1.345 pJ a clock edge and 128.9 uW of
        leakage, as the 128-bit view does. At the workload window's duties the
@@ -897,13 +903,12 @@ open.
        logic. The section states no power target, the derivative's limits hold
        no power goal, and the idle check would judge it against 25 and 31 mW.
      - high
-     - The section gives the derivative's power estimate by group and a
-       targets table, as the compact derivative's does, saying for each power
-       target whether it holds and why not where it does not. The idle check
-       takes the derivative's limit from its configuration. The figures rest
-       on the fakeram views and are estimates.
-     - open (sign-off's power figure and ``scripts/power_idle.sh`` on the
-       derivative)
+     - The section's targets now bound the logic alone (25.5 and 32.0 mW of
+       workload power, 3.2 and 4.0 mW idle) and record the SRAM groups by the
+       models' charge per macro, so the full outline's total limits are not
+       held for the derivative, as the section states. The figures rest on the
+       fakeram views and are estimates.
+     - open (power has not been run on the derivative)
    * - Q4
      - The drop is checked with 1.0 mW for each 34-bit macro (1.25 mW at 1.25
        GHz), 22 and 27.5 mW against 19.5 and 24.5 mW, but sign-off adds that
@@ -920,7 +925,9 @@ open.
      - The section derives the drop at both grades from the derivative's macro
        power and its arrangement. Where it passes 1%, the straps over the row
        are derived again, as the M9 pair over the table was in release 1.3.
-     - open (sign-off's IR check at both grades)
+       The section's targets hold the drop within 1% by sign-off, with no
+       derivation yet.
+     - open (IR drop has not been run on the derivative)
    * - Q5
      - In the workload's timing iteration 3 fetches its last column at cycle
        1,023 of its codeword and the stop decision falls at 1,031. The RTL
@@ -940,16 +947,16 @@ open.
        columns after a clean syndrome pass are fewer while column 0 waits for
        the output buffer, so their count follows the consumer's stalls.
      - medium
-     - A check is reported only for a column that is not squashed. Reports of
-       columns issued after the last column of the pass being decided, known
-       by the column's kind and iteration, are held until the decision. They
-       are added to ERR_COUNT, ERR_STATUS and the codeword's bit when the
-       decode goes on, and dropped at a stop or a copy decision, with those
-       still to come. Each word then counts once in every pass that uses it,
-       as the Error injection subsection and the model have it. Proposed text:
-       "Speculative columns are checked, and their errors are reported only
-       when the decode goes on with them."
-     - open
+     - Proposed: the report of a squashed column is held until the decision
+       and dropped at a stop, so that every count follows from the data alone.
+       The specification took the other way and now states that squashed
+       columns report whether the decode goes on or not, with the workload's
+       figures (a page word of column 0 five times in a three-iteration
+       decode, a flag word of columns 0 to 5 once, with bit 13 when reported
+       before the decision).
+     - spec text. Open for the model and the bench, which inject no page or
+       table word of columns 0 to 6 into a decode that stops before its limit,
+       so these counts rest on the directed runs above
    * - Q6
      - A core reset keeps the table's contents, as the interface's Resets
        table states, and clears every written bit. A table loaded before the
@@ -962,13 +969,14 @@ open.
        at all in the two decodes after it, with bit 13 clear. An injected
        table word written before the reset never reports either.
      - medium
-     - The interface's Resets section of the derivative says: "A core reset
-       keeps the table's contents and clears its written bits, so no word of
-       the table is checked until it is written again. The table is loaded
-       again after a core reset when its reads must be checked."
-     - open. The bench's core reset run (parity phase) expects this behaviour:
-       a table word written with inverted parity before the reset
-       reports nothing in the decodes after it
+     - Proposed text for the derivative's Resets: "A core reset keeps the
+       table's contents and clears its written bits, so no word of the table
+       is checked until it is written again. The table is loaded again after a
+       core reset when its reads must be checked." Taken into both
+       specifications.
+     - spec text, the bench's core reset run (parity phase), which expects a
+       table word written with inverted parity before the reset to report
+       nothing after it
    * - Q7
      - While a column is held in the prefetch stage its page and flag reads
        repeat in every cycle, and the column behind it is fetched from the
@@ -984,11 +992,10 @@ open.
      - Proposed text for the table: page buffers "the read of each column that
        enters L1, once a pass", flag banks "the same, in iterations 2 and
        later", table "every fetch whose word loads into the prefetch stage,
-       and every APB read". Followed by "A read repeated while its column is
-       held is not checked."
-     - the bench's tight run (parity phase), in which every page and table
-       word from 16 on must count once a pass under the tight table's
-       stalls
+       and every APB read", followed by "A read repeated while its column is
+       held is not checked." Taken into the specification, which also says
+       when a read counts as used.
+     - spec text, the bench's tight run (parity phase)
    * - Q8
      - "The streamer offers a record only after the checker has reported the
        last read of its drain" reads as a wait, and holds with no cycle to
@@ -1003,9 +1010,10 @@ open.
      - low
      - Proposed text: "The output buffer's check of a drain read sets bit 13
        of the waiting record at the edge at which the read's word can at the
-       earliest become the last beat, so the streamer adds no wait."
-     - open (no bench case puts an error on the last word of a drain at full
-       rate)
+       earliest become the last beat, so the streamer adds no wait." Taken
+       into the specification.
+     - spec text. Open for a bench case with an error on the last word of a
+       drain at full rate
    * - Q9
      - A page injection taken by a beat of a framing-error frame, or a flag
        injection taken by a squashed column's write (two reach ``u_flag0``
@@ -1018,8 +1026,8 @@ open.
      - low
      - Proposed text: "An injection taken by a write that is never read
        reports nothing: a beat of a framing-error frame, or the flags of a
-       squashed column."
-     - open
+       squashed column." Taken into the specification.
+     - spec text
    * - Q10
      - The table's 256 written bits each load on their own decode of the
        address, so synthesis gates none of them, and each checker's lane and
@@ -1029,12 +1037,12 @@ open.
        ``squash``, they take about 0.76 mW at 1.0 GHz and 0.95 mW at 1.25 GHz,
        busy or idle, and the gated share falls by about three points.
      - low
-     - The written bits are kept in groups of eight that share one enable (the
-       table write and address bits [7:3]), each bit loading its own value or
-       its decode of bits [2:0], so the 32 groups are clocked only at table
-       writes and in reset. The lane and address registers load only with a
-       checked read.
-     - open (``make gated-share`` and the idle check on the derivative)
+     - Done in the RTL: the written bits load in 32 groups of eight on a table
+       write to one of their words, and each checker's lane and address load
+       only with a checked read. In synthesis at 0.8 ns the flip-flops on the
+       free-running clock fell from 535 to 163 (134 on the full outline).
+     - synthesis at 0.8 ns (implementation status). Open for ``make
+       gated-share`` on the derivative's layout
    * - Q11
      - The register text leaves three outcomes open: what ERR_INJECT reads
        after its injected write, whether an APB table read that finds an error
@@ -1044,17 +1052,18 @@ open.
      - Proposed text: "After the injected write, ERR_INJECT keeps its memory
        and lane and reads pending 0." "An APB table read with a parity error
        ends without PSLVERR and returns the word as read." "A TABLE_LO or
-       TABLE_HI read checks the whole word." The RTL already behaves so.
-     - the bench's inject and registers phases for ERR_INJECT and PSLVERR.
-       Open for the half that a table read does not return
+       TABLE_HI read checks the whole word." The RTL already behaved so, and
+       both specifications now say so.
+     - spec text, the bench's inject and registers phases for ERR_INJECT and
+       PSLVERR
    * - Q12
      - Figures: the last column of a pass is fetched 8 cycles before the
        decision (1,023 to 1,031), not about ten, as the RTL and the directed
        runs show.
      - low
      - Proposed text: "The last column of a pass is fetched eight cycles
-       before the decision."
-     - open
+       before the decision." Taken into the specification.
+     - spec text
    * - Q13
      - The derivative's table of requests that meet has no row for a read of a
        parity register in the cycle in which it changes: a read of ERR_STATUS
@@ -1068,8 +1077,9 @@ open.
        same cycle: the read returns the value before the error." "ERR_INJECT,
        read and the write that takes the injection in the same cycle: the read
        returns pending 1." Under Registers: "Errors found between a read of
-       ERR_COUNT and the write that clears it are not counted."
-     - open
+       ERR_COUNT and the write that clears it are not counted." Taken into the
+       interface specification.
+     - spec text
    * - Q14
      - The project's own checks name the six macros or their two views. The
        clock-gating check's monitor reads ``u_macro`` in each wrapper, so on
@@ -1083,7 +1093,9 @@ open.
      - medium
      - Each check takes the layout's macros by query or from a list under the
        define (``u_macro0`` to ``u_macro3``, and the 34-bit model), and its
-       planted faults name a macro of the derivative.
+       planted faults name a macro of the derivative. The floorplan and gate
+       enable checks have since been adapted, the gating, four-state and scan
+       simulations and the planted faults not yet.
      - open (``make gating-sim``, ``xprop-sim``, ``scan-sim`` and the checks'
        tests with the derivative)
 
