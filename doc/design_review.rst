@@ -949,13 +949,13 @@ so. A row whose case no test or run covers yet is marked open.
        columns after a clean syndrome pass are fewer while column 0 waits for
        the output buffer, so their count follows the consumer's stalls.
      - medium
-     - Proposed: the report of a squashed column is held until the decision
-       and dropped at a stop, so that every count follows from the data alone.
-       The specification took the other way and now states that squashed
-       columns report whether the decode goes on or not, with the workload's
-       figures (a page word of column 0 five times in a three-iteration
-       decode, a flag word of columns 0 to 5 once, with bit 13 when reported
-       before the decision).
+     - The fix proposed here holds the report of a squashed column until the
+       decision and drops it at a stop, so that every count follows from the
+       data alone. The specification took the other way and now states that
+       squashed columns report whether the decode goes on or not, with the
+       workload's figures (a page word of column 0 five times in a
+       three-iteration decode, a flag word of columns 0 to 5 once, with bit 13
+       when reported before the decision).
      - spec text. Open for the model and the bench, which inject no page or
        table word of columns 0 to 6 into a decode that stops before its limit,
        so these counts rest on the directed runs above
@@ -1039,7 +1039,7 @@ so. A row whose case no test or run covers yet is marked open.
        ``squash``, they take about 0.76 mW at 1.0 GHz and 0.95 mW at 1.25 GHz,
        busy or idle, and the gated share falls by about three points.
      - low
-     - Done in the RTL: the written bits load in 32 groups of eight on a table
+     - Done in the RTL. The written bits load in 32 groups of eight on a table
        write to one of their words, and each checker's lane and address load
        only with a checked read. In synthesis at 0.8 ns the flip-flops on the
        free-running clock fell from 535 to 163 (134 on the full outline).
@@ -1100,6 +1100,23 @@ so. A row whose case no test or run covers yet is marked open.
        simulations and the planted faults not yet.
      - open (``make gating-sim``, ``xprop-sim``, ``scan-sim`` and the checks'
        tests with the derivative)
+   * - Q15
+     - The first table checker (commit f0f8011) took the decoder's use of a
+       fetched word (``fetch_valid``, ``pre_load`` and not ``squash``) into
+       the logic ahead of its error flip-flop. ``pre_load`` settles behind the
+       hazard compare and the stall, which already set the table's refetch
+       address, so the check added a flip-flop at the end of that cone, and
+       the derivative's synthesis at 0.8 ns put the endpoint 137 ps short. The
+       page, flag and streamer checks take registered qualifiers and were not
+       affected.
+     - medium
+     - Done in the RTL by commit 9313c3c. Whether the decoder took the word is
+       registered beside the checker's result and qualifies it after the
+       register, and the written bits are looked up by the fetch column, or a
+       cycle early for an APB read. The endpoint then met its time with 59 ps
+       to spare.
+     - synthesis at 0.8 ns (implementation status), the directed runs and the
+       bench's tight run, whose counts did not change
 
 The reading also confirmed the following without finding a fault. The
 four-cycle loop gives the column-serial result, and the interlock covers
