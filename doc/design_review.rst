@@ -844,23 +844,21 @@ so. A row whose case no test or run covers yet is marked open.
        form 11 or 12 columns, each with its pins on one long edge (158 pins,
        0.528 um apart on M4). With a channel of at least 20 um at every pin
        edge and no macro under a north pin, the row holds 8 columns (16
-       macros), and all 22 fit only with gaps of at most about 11 um, which
-       keep no rows between their halos. A third tier leaves a band of 20.2
-       um. The derivative's flow stands six blocks of two back-to-back columns
-       between three 21.2 um channels and openings of 7.0 um (shared) and 4.0
-       um (core edges), so 11 macros face an opening without rows. Each 7.0 um
-       opening takes the 316 pins of two columns against about 450 vertical
-       tracks on M3, M5 and M7 across its width, before straps and the
-       router's reserve.
+       macros), and all 22 fit only with gaps of at most about 11 um at some
+       pin edges, which keep no rows between their halos. A third tier leaves
+       a band of 20.2 um.
      - medium
      - The flow stands the memories as six blocks of two back-to-back columns
-       with 21.2 um channels and 7.0 and 4.0 um openings, and checks that no
+       with 21.2 um channels and openings of 7.0 um (shared) and 4.0 um (core
+       edges), so 11 macros face an opening without rows, and checks that no
        north pin stands over a macro. Its route left 6 gcell edges in the
        router's reserve (4 after repair), none short of tracks, and no
        violation once the tiers stood 0.072 um apart. The section still gives
        no arrangement and must derive this one as the compact derivative's
        section does: why the 20 um rule holds only at the channels, the
-       openings' track demand at their lower mouth, where the registers of the
+       openings' track demand at their lower mouth (316 pins of two columns
+       against about 450 vertical tracks on M3, M5 and M7 across 7.0 um,
+       before straps and the router's reserve), where the registers of the
        macros that face an opening stand, and the starting utilization (53.8%
        on the wrappers' netlist).
      - runs flow-46 and flow-47 (global and detailed route). Open for the
