@@ -1094,8 +1094,8 @@ so. A row whose case no test or run covers yet is marked open.
      - Each check takes the layout's macros by query or from a list under the
        define (``u_macro0`` to ``u_macro3``, and the 34-bit model), and its
        planted faults name a macro of the derivative. The floorplan and gate
-       enable checks have since been adapted, the gating, four-state and scan
-       simulations and the planted faults not yet.
+       enable checks have since been adapted, and the gating, four-state and
+       scan simulations and the planted faults have not.
      - open (``make gating-sim``, ``xprop-sim``, ``scan-sim`` and the checks'
        tests with the derivative)
    * - Q15
