@@ -836,8 +836,8 @@ so. A row whose case no test or run covers yet is marked open.
      - spec text
    * - Q1
      - The derivative keeps the full outline's core, 192.73 um wide, and its
-       north pins at x = 32.3 to 34.1, 96.1 to 98.8 and 152.4 to 170.9 um, and
-       its section gives no macro arrangement, while the Floorplan section's
+       north pins at x = 32.3 to 34.0, 96.1 to 98.7 and 152.7 to 170.7 um, and
+       its section gave no macro arrangement, while the Floorplan section's
        rule (pairs facing across channels of at least 20 um, which hold the
        launch and capture registers) cannot hold. The 22 macros of 8.93 x 42.0
        um take 196.5 um side by side. Stacked two high in the 84 um row they
@@ -848,21 +848,17 @@ so. A row whose case no test or run covers yet is marked open.
        pin edges, which keep no rows between their halos. A third tier leaves
        a band of 20.2 um.
      - medium
-     - The flow stands the memories as six blocks of two back-to-back columns
-       with 21.2 um channels and openings of 7.0 um (shared) and 4.0 um (core
-       edges), so 11 macros face an opening without rows, and checks that no
-       north pin stands over a macro. Its route left 6 gcell edges in the
-       router's reserve (4 after repair), none short of tracks, and no
-       violation once the tiers stood 0.072 um apart. The section still gives
-       no arrangement and must derive this one as the compact derivative's
-       section does: why the 20 um rule holds only at the channels, the
-       openings' track demand at their lower mouth (316 pins of two columns
-       against about 450 vertical tracks on M3, M5 and M7 across 7.0 um,
-       before straps and the router's reserve), where the registers of the
-       macros that face an opening stand, and the starting utilization (53.8%
-       on the wrappers' netlist).
-     - runs flow-46 and flow-47 (global and detailed route). Open for the
-       section's text
+     - The section now gives the layout: six blocks of two back-to-back
+       columns with 21.2 um channels and openings of 7.02 um (shared) and 4.00
+       um (core edges) that carry routing alone, the registers in the channels
+       and the band, the outer columns' data over the blocks on M5 to M7, and
+       a starting utilization of 55.2%. The flow's route left 6 gcell edges in
+       the router's reserve (4 after repair), none short of tracks, and no
+       violation once the tiers stood 0.072 um apart. The openings' track
+       demand (316 pins of two columns against about 450 vertical tracks
+       across 7.02 um on M3, M5 and M7) and the band's tracks at the busiest
+       cut are not yet derived in it.
+     - spec text, runs flow-46 and flow-47 (global and detailed route)
    * - Q2
      - Each memory's one ICGx5 drives four macro clock pins and their wire,
        about 110 fF. The Liberty tables (extrapolated past 92 fF) give about
@@ -879,17 +875,16 @@ so. A row whose case no test or run covers yet is marked open.
        ahead of the register tree, which met the offset, raised the hold
        buffers from 843 to 1,176.
      - medium
-     - The flow's own gate and detach steps give each memory an ICGx8DC that
-       drives a BUFx12f for each macro, fed from the ladder at the blocks'
-       tier boundary with no delay ahead of the register tree. The routed
-       layout keeps the macros 65.9 to 77.8 ps ahead at FF, 5.9 ps over the
-       clock report's 60 ps, and the tree stage stops below 56 ps, since its
-       estimate reads the far columns 6 to 9 ps late. That layout keeps 913
-       hold buffers against the target of 771. The section still derives the
-       offset for a gate that drives one pin and must derive it for this
-       clocking.
-     - runs flow-46 and flow-47 (clock report on the routed layout). Open for
-       the section's text and the hold buffers
+     - The section now describes the derivative's clocks: each memory's
+       ICGx8DC drives a BUFx12f for each macro at the blocks' tier boundary,
+       fed from the ladder at the ``clk`` port, and one BUFx12f ahead of the
+       register tree adds about 10 ps at FF to every register. The tree stage
+       stops below 56 ps, since its estimate reads the far columns 6 to 9 ps
+       late, and the clock report holds the routed layout to 60 ps. On the
+       error registers' netlist the macros stand 72.0 to 83.6 ps ahead at FF
+       (run flow-48), and the hold buffers fall to 490 with the ECO's hold
+       margin at 5 ps (run flow-49), against the target of 771.
+     - spec text, runs flow-46 to flow-49 (clock report on the routed layout)
    * - Q3
      - The 34-bit macro's view charges 1.345 pJ a clock edge and 128.9 uW of
        leakage, as the 128-bit view does. At the workload window's duties the
