@@ -918,10 +918,11 @@ so. A row whose case no test or run covers yet is marked open.
        no drop.
      - medium
      - The section derives the drop at both grades from the derivative's macro
-       power and its arrangement. Where it passes 1%, the straps over the row
-       are derived again, as the M9 pair over the table was in release 1.3.
-       The section's targets hold the drop within 1% by sign-off, with no
-       derivation yet.
+       power and its arrangement, and where it passes 1% the straps over the
+       row are derived again, as the M9 pair over the table was in release
+       1.3. The section now gives the grid over the macros (the M5 straps
+       cross each macro three times, 165 to 220 vias a rail) and the
+       allowance, but no drop figure.
      - open (IR drop has not been run on the derivative)
    * - Q5
      - In the workload's timing iteration 3 fetches its last column at cycle
