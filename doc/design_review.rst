@@ -1111,6 +1111,26 @@ so. A row whose case no test or run covers yet is marked open.
        to spare.
      - synthesis at 0.8 ns (implementation status), the directed runs and the
        bench's tight run, whose counts did not change
+   * - Q16
+     - The integration notes do not cover the parity derivative, which takes
+       the place of ``ldpc_dec`` at the top level. What the top level sees
+       differently is given nowhere for it: the clock insertion, about 10 ps
+       later at FF by the buffer ahead of the register tree, the record's bit
+       13 and the controller's actions, the three registers, and the table's
+       reload after a core reset as well as after power-up. The block's power
+       grows from about 56 to about 91 mW at 1.0 GHz and from about 70 to
+       about 113 mW at 1.25 GHz (Q3), so each rail draws about 130 and 161 mA
+       at 0.7 V against about 80 and 100 mA. The controller's grid, which
+       keeps its 2% of the drop down to the block's pins, must carry that
+       current.
+     - medium
+     - The integration notes get a section for the derivative, as they have
+       for the compact one: the cell name and views, the clock insertion by
+       corner beside that of ``ldpc_dec``, each rail's current at both grades
+       for the controller's share of the drop, the record bit and registers
+       with the controller's actions, and the table's reload after every core
+       reset.
+     - open
 
 The reading also confirmed the following without finding a fault. The
 four-cycle loop gives the column-serial result, and the interlock covers
