@@ -1131,6 +1131,25 @@ so. A row whose case no test or run covers yet is marked open.
        with the controller's actions, and the table's reload after every core
        reset.
      - open
+   * - Q17
+     - The table's 256 written bits must clear at every core reset, so each
+       takes ``core_reset_n``. With them and the error registers
+       ``core_reset_n`` has 810 loads, 593 of them in ``u_cfg`` against 256 on
+       the full outline. The flow copies it by location, and its 25 copies all
+       take the synchronizer's output, which then drives 28 loads, and the
+       fanout check fails (run flow-48). The flow may not copy a
+       synchronizer's stage, and a second register in the reset's path would
+       move the reset by a cycle, which the specification gives to the edge.
+     - medium
+     - Clear the written bits through one register for each group of eight,
+       loaded from ``core_reset_n`` with the group's clock gate open during
+       reset, so that they put 32 loads on ``core_reset_n`` in place of 256.
+       By the ratio of run flow-48 that takes the copies from 25 to about 18
+       and the synchronizer's output under 24 loads. The written bits then
+       leave reset one edge after the core, which no table write can meet,
+       since an APB access takes several cycles to reach the core, and the
+       section states it.
+     - open (the fanout check on the derivative)
 
 The reading also confirmed the following without finding a fault. The
 four-cycle loop gives the column-serial result, and the interlock covers
