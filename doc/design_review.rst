@@ -877,14 +877,19 @@ so. A row whose case no test or run covers yet is marked open.
      - medium
      - The section now describes the derivative's clocks: each memory's
        ICGx8DC drives a BUFx12f for each macro at the blocks' tier boundary,
-       fed from the ladder at the ``clk`` port, and one BUFx12f ahead of the
-       register tree adds about 10 ps at FF to every register. The tree stage
-       stops below 56 ps, since its estimate reads the far columns 6 to 9 ps
-       late, and the clock report holds the routed layout to 60 ps. On the
-       error registers' netlist the macros stand 72.0 to 83.6 ps ahead at FF
-       (run flow-48), and the hold buffers fall to 490 with the ECO's hold
-       margin at 5 ps (run flow-49), against the target of 771.
-     - spec text, runs flow-46 to flow-49 (clock report on the routed layout)
+       fed from the ladder at the ``clk`` port, and buffers ahead of the
+       register tree delay every register. The tree stage stops below 56 ps,
+       since its estimate reads the far columns 6 to 9 ps late, and the clock
+       report holds the routed layout to 60 ps. The count of those buffers has
+       followed each netlist (three in run flow-46, none in flow-47, one in
+       flow-48, two in flow-49, where the macros stand 67.4 to 77.8 ps ahead
+       at FF with 511 hold buffers), because on the ladder's first rung the
+       far macros of ``u_page0`` stand within a few ps of the stop, and each
+       buffer costs 55 to 110 hold buffers. The section gives one. It must
+       give the rule for the count and the margin that it keeps, or feed the
+       gates early enough that no count is needed.
+     - spec text, runs flow-46 to flow-49 (clock report on the routed layout).
+       Open for the count's rule
    * - Q3
      - The 34-bit macro's view charges 1.345 pJ a clock edge and 128.9 uW of
        leakage, as the 128-bit view does. At the workload window's duties the
