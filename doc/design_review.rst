@@ -1213,9 +1213,14 @@ that cycle. The last report of a squashed read (a page or flag read in the
 decision's cycle) comes two cycles after the decision, which is the earliest
 start of the next frame, so no report reaches the next record. A framing-error
 record takes bit 13 clear, and a drain's errors set the bit only in the slot
-that its record was taken into. A workload run of the parity RTL measured
-1,034 cycles a codeword. The bench's seven runs with parity phases pass on the
-RTL as it now stands. In the workload a drain's last read falls at cycle 1,289
-of the codeword before, ``ob_busy`` falls then, and the next codeword's first
-write asks for a free output buffer at 1,292, so the derivative may end a
-drain up to three cycles later before it costs cycles per codeword.
+that its record was taken into. By hand estimate from the TT views the 22
+macro clock buffers, the six memory gates and the parity trees (about 1,360
+XOR2 cells at the workload's access rates, counted twice for glitches) add
+about 1.1 mW of logic power at 1.0 GHz and 1.4 mW at 1.25 GHz, within the 1.4
+and 1.9 mW that the logic targets leave over the full outline. A workload run
+of the parity RTL measured 1,034 cycles a codeword. The bench's seven runs
+with parity phases pass on the RTL as it now stands. In the workload a drain's
+last read falls at cycle 1,289 of the codeword before, ``ob_busy`` falls then,
+and the next codeword's first write asks for a free output buffer at 1,292, so
+the derivative may end a drain up to three cycles later before it costs cycles
+per codeword.
