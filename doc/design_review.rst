@@ -1119,15 +1119,15 @@ so. A row whose case no test or run covers yet is marked open.
    * - Q16
      - The integration notes do not cover the parity derivative, which takes
        the place of ``ldpc_dec`` at the top level. What the top level sees
-       differently is given nowhere for it: the clock insertion, about 10 ps
-       later at FF by the buffer ahead of the register tree, the record's bit
-       13 and the controller's actions, the three registers, and the table's
-       reload after a core reset as well as after power-up. The block's power
-       grows from about 56 to about 91 mW at 1.0 GHz and from about 70 to
-       about 113 mW at 1.25 GHz (Q3), so each rail draws about 130 and 161 mA
-       at 0.7 V against about 80 and 100 mA. The controller's grid, which
-       keeps its 2% of the drop down to the block's pins, must carry that
-       current.
+       differently is given nowhere for it: the clock insertion, later by the
+       buffers ahead of the register tree (two since run flow-49), the
+       record's bit 13 and the controller's actions, the three registers, and
+       the table's reload after a core reset as well as after power-up. The
+       block's power grows from about 56 to about 91 mW at 1.0 GHz and from
+       about 70 to about 113 mW at 1.25 GHz (Q3), so each rail draws about 130
+       and 161 mA at 0.7 V against about 80 and 100 mA. The controller's grid,
+       which keeps its 2% of the drop down to the block's pins, must carry
+       that current.
      - medium
      - The integration notes get a section for the derivative, as they have
        for the compact one: the cell name and views, the clock insertion by
