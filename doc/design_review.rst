@@ -881,14 +881,15 @@ so. A row whose case no test or run covers yet is marked open.
        register tree delay every register. The tree stage stops below 56 ps,
        since its estimate reads the far columns 6 to 9 ps late, and the clock
        report holds the routed layout to 60 ps. The count of those buffers has
-       followed each netlist (three in run flow-46, none in flow-47, one in
-       flow-48, two in flow-49, where the macros stand 67.4 to 77.8 ps ahead
-       at FF with 511 hold buffers), because on the ladder's first rung the
-       far macros of ``u_page0`` stand within a few ps of the stop, and each
-       buffer costs 55 to 110 hold buffers. The section gives one. It must
-       give the rule for the count and the margin that it keeps, or feed the
-       gates early enough that no count is needed.
-     - spec text, runs flow-46 to flow-49 (clock report on the routed layout).
+       followed each netlist and grid (three, none, one, two and one in runs
+       flow-46 to flow-52), because on the ladder's first rung the far macros
+       of ``u_page0`` stand within a few ps of the stop, and each buffer costs
+       55 to 110 hold buffers. Two of them left 8,649 um\ :sup:`2` of cells
+       against the target of 8,600 (run flow-51), and one gives 8,577 um\
+       :sup:`2` with the macros 73.1 ps ahead at FF (run flow-52). The section
+       gives one. It must give the rule for the count and the margin that it
+       keeps, or feed the gates early enough that no count is needed.
+     - spec text, runs flow-46 to flow-52 (clock report on the routed layout).
        Open for the count's rule
    * - Q3
      - The 34-bit macro's view charges 1.345 pJ a clock edge and 128.9 uW of
@@ -922,13 +923,16 @@ so. A row whose case no test or run covers yet is marked open.
        0.98% and 1.22%, against the block's share of 1%. The section derives
        no drop.
      - medium
-     - The section derives the drop at both grades from the derivative's macro
-       power and its arrangement, and where it passes 1% the straps over the
-       row are derived again, as the M9 pair over the table was in release
-       1.3. The section now gives the grid over the macros (the M5 straps
-       cross each macro three times, 165 to 220 vias a rail) and the
-       allowance, but no drop figure.
-     - open (IR drop has not been run on the derivative)
+     - Measured by the flow: with the full outline's grid the worst rail
+       dropped 1.20% at 1.25 GHz (run flow-49), the 22 macros drawing 42 mW of
+       Liberty power at 1.0 GHz besides the 22 mW allowance. The derivative's
+       settings now set the M7 pairs at 5.4 um and the M8 pairs at 6.7 um,
+       which bring the drop to 0.85% (run flow-51). M7 carries signals, and at
+       5.4 um its straps take about a quarter of its tracks against about an
+       eighth at 10.8 um. The section, which still gives the full outline's
+       grid, must derive the new pitches and their cost in M7 tracks.
+     - runs flow-49 to flow-51. Open for the section's text and sign-off's IR
+       check on the final layout
    * - Q5
      - In the workload's timing iteration 3 fetches its last column at cycle
        1,023 of its codeword and the stop decision falls at 1,031. The RTL
