@@ -885,10 +885,10 @@ so. A row whose case no test or run covers yet is marked open.
        flow-46 to flow-52), because on the ladder's first rung the far macros
        of ``u_page0`` stand within a few ps of the stop, and each buffer costs
        55 to 110 hold buffers. Two of them left 8,649 um\ :sup:`2` of cells
-       against the target of 8,600 (run flow-51), and one gives 8,577 um\
-       :sup:`2` with the macros 73.1 ps ahead at FF (run flow-52). The section
-       gives one. It must give the rule for the count and the margin that it
-       keeps, or feed the gates early enough that no count is needed.
+       against the target of 8,600 (run flow-51), and one gives 8,577
+       um\ :sup:`2` with the macros 73.1 ps ahead at FF (run flow-52). The
+       section gives one. It must give the rule for the count and the margin
+       that it keeps, or feed the gates early enough that no count is needed.
      - spec text, runs flow-46 to flow-52 (clock report on the routed layout).
        Open for the count's rule
    * - Q3
