@@ -907,9 +907,10 @@ so. A row whose case no test or run covers yet is marked open.
        models' charge per macro, so the full outline's total limits are not
        held for the derivative, as the section states. The figures rest on the
        fakeram views and are estimates.
-     - open (power has not been run on the derivative, and
-       ``scripts/power_idle.sh`` still judges the total idle power against 25
-       and 31 mW)
+     - run flow-49, which measured the macros' Liberty power at 42 mW on the
+       workload at 1.0 GHz, as estimated here. Open for the logic power on the
+       final layout, and ``scripts/power_idle.sh`` still judges the total idle
+       power against 25 and 31 mW
    * - Q4
      - The drop is checked with 1.0 mW for each 34-bit macro (1.25 mW at 1.25
        GHz), 22 and 27.5 mW against 19.5 and 24.5 mW, but sign-off adds that
