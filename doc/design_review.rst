@@ -43,6 +43,19 @@ whose records in runs/ give their figures. Other figures are hand estimates from
 and LEF views, not from a run. Every fix is part of the ldpc_dec specification
 and the ldpc_dec interface specification.
 
+Rows Q1 onward come from a reading of the parity derivative, made with the
+requirements, the derivative's sections of the specification and the interface
+specification, and its RTL at hand, with a few directed runs of that RTL on
+the bench's workload frames. It worked reads of unwritten words after each
+reset in every memory, an injection that meets a write to its memory in the
+cycle its request reaches the core, an error in the table during a decode, the
+checkers' place in the read paths at 0.8 ns, the 22 macros in the full
+outline's row, their clock gates and early clock, power and IR drop with the
+34-bit macros' views, the record bit's window, the error registers' same-cycle
+rules and the cycles per codeword. Its fixes were proposed in the rows, and
+where the specification, the RTL or the flow has taken one since, the row says
+so. A row whose case no test or run covers yet is marked open.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 40 8 27 20
@@ -821,6 +834,332 @@ and the ldpc_dec interface specification.
      - low
      - Corrected.
      - spec text
+   * - Q1
+     - The derivative keeps the full outline's core, 192.73 um wide, and its
+       north pins at x = 32.3 to 34.0, 96.1 to 98.7 and 152.7 to 170.7 um, and
+       its section gave no macro arrangement, while the Floorplan section's
+       rule (pairs facing across channels of at least 20 um, which hold the
+       launch and capture registers) cannot hold. The 22 macros of 8.93 x 42.0
+       um take 196.5 um side by side. Stacked two high in the 84 um row they
+       form 11 or 12 columns, each with its pins on one long edge (158 pins,
+       0.528 um apart on M4). With a channel of at least 20 um at every pin
+       edge and no macro under a north pin, the row holds 8 columns (16
+       macros), and all 22 fit only with gaps of at most about 11 um at some
+       pin edges, which keep no rows between their halos. A third tier leaves
+       a band of 20.2 um.
+     - medium
+     - The section now gives the layout: six blocks of two back-to-back
+       columns with 21.2 um channels and openings of 7.02 um (shared) and 4.00
+       um (core edges) that carry routing alone, the registers in the channels
+       and the band, the outer columns' data over the blocks on M5 to M7, and
+       a starting utilization of 55.2%. The flow's route left 6 gcell edges in
+       the router's reserve (4 after repair), none short of tracks, and no
+       violation once the tiers stood 0.072 um apart. The openings' track
+       demand (316 pins of two columns against about 450 vertical tracks
+       across 7.02 um on M3, M5 and M7) and the band's tracks at the busiest
+       cut are not yet derived in it.
+     - spec text, runs flow-46 and flow-47 (global and detailed route)
+   * - Q2
+     - Each memory's one ICGx5 drives four macro clock pins and their wire,
+       about 110 fF. The Liberty tables (extrapolated past 92 fF) give about
+       140 ps at SS and 69 ps at FF, with a slew of 263 ps at SS, against 53
+       and 29 ps into one pin. The full outline's registers have a mean
+       insertion of 240 ps at SS and 144 ps at FF. Even fed from the first
+       buffer on the ``clk`` port and a feed buffer of its own, a gate puts
+       its macros at best about 57 ps ahead at SS and 49 ps at FF, under the
+       60 ps that the clock report checks and close to the 45 ps that the
+       macro inputs' hold needs. The shared detach step takes a gate's clock
+       input off the tree at the first of its macros and fails at the second.
+       The flow met the same limit with a BUFx12f for each macro behind an
+       ICGx5 (46 to 71 ps at FF on the ladder's first rung), and three buffers
+       ahead of the register tree, which met the offset, raised the hold
+       buffers from 843 to 1,176.
+     - medium
+     - The section now describes the derivative's clocks: each memory's
+       ICGx8DC drives a BUFx12f for each macro at the blocks' tier boundary,
+       fed from the ladder at the ``clk`` port, and buffers ahead of the
+       register tree delay every register. The tree stage stops below 56 ps,
+       since its estimate reads the far columns 6 to 9 ps late, and the clock
+       report holds the routed layout to 60 ps. The count of those buffers has
+       followed each netlist and grid (three, none, one, two and one in runs
+       flow-46 to flow-52), because on the ladder's first rung the far macros
+       of ``u_page0`` stand within a few ps of the stop, and each buffer costs
+       55 to 110 hold buffers. Two of them left 8,649 um\ :sup:`2` of cells
+       against the target of 8,600 (run flow-51), and one gives 8,577
+       um\ :sup:`2` with the macros 73.1 ps ahead at FF (run flow-52). The
+       section gives one. It must give the rule for the count and the margin
+       that it keeps, or feed the gates early enough that no count is needed.
+     - spec text, runs flow-46 to flow-52 (clock report on the routed layout).
+       Open for the count's rule
+   * - Q3
+     - The 34-bit macro's view charges 1.345 pJ a clock edge and 128.9 uW of
+       leakage, as the 128-bit view does. At the workload window's duties the
+       22 macros take 41.6 mW of Liberty clock power at 1.0 GHz against 11.7
+       mW for the six, leakage grows by 2.1 mW and the allowance by 2.5 mW
+       (3.0 mW at 1.25 GHz). Added to the full outline's 56.30 and 70.28 mW
+       this gives about 91 and 113 mW of workload power, against 58.5 and 73.0
+       mW, and 27.6 and 33.8 mW idle, against 25 and 31 mW, before the parity
+       logic. The section states no power target, the derivative's limits hold
+       no power goal, and the idle check would judge it against 25 and 31 mW.
+     - high
+     - The section's targets now bound the logic alone (25.5 and 32.0 mW of
+       workload power, 3.2 and 4.0 mW idle) and record the SRAM groups by the
+       models' charge per macro, so the full outline's total limits are not
+       held for the derivative, as the section states. The figures rest on the
+       fakeram views and are estimates.
+     - run flow-49, which measured the macros' Liberty power at 42 mW on the
+       workload at 1.0 GHz, as estimated here. Open for the logic power on the
+       final layout, and ``scripts/power_idle.sh`` still judges the total idle
+       power against 25 and 31 mW
+   * - Q4
+     - The drop is checked with 1.0 mW for each 34-bit macro (1.25 mW at 1.25
+       GHz), 22 and 27.5 mW against 19.5 and 24.5 mW, but sign-off adds that
+       allowance to each macro's Liberty power, which grows by about 32 mW
+       (Q3), all of it in the macro row. A 34-bit macro then draws about 3.0
+       mW at 1.0 GHz over 375 um\ :sup:`2` (8.0 uW per um\ :sup:`2`), against
+       5.4 mW over 1,404 um\ :sup:`2` (3.9 uW per um\ :sup:`2`) for a 128-bit
+       macro, so the current that each macro's supply bars and via stacks
+       carry per area doubles. Scaled with the block's power, the full
+       outline's worst rail (0.61% at 1.0 GHz, 0.76% at 1.25 GHz) gives about
+       0.98% and 1.22%, against the block's share of 1%. The section derives
+       no drop.
+     - medium
+     - Measured by the flow: with the full outline's grid the worst rail
+       dropped 1.20% at 1.25 GHz (run flow-49), the 22 macros drawing 42 mW of
+       Liberty power at 1.0 GHz besides the 22 mW allowance. The derivative's
+       settings now set the M7 pairs at 5.4 um and the M8 pairs at 6.7 um,
+       which bring the drop to 0.85% (run flow-51). M7 carries signals, and at
+       5.4 um its straps take about a quarter of its tracks against about an
+       eighth at 10.8 um. The section, which still gives the full outline's
+       grid, must derive the new pitches and their cost in M7 tracks.
+     - runs flow-49 to flow-51. Open for the section's text and sign-off's IR
+       check on the final layout
+   * - Q5
+     - In the workload's timing iteration 3 fetches its last column at cycle
+       1,023 of its codeword and the stop decision falls at 1,031. The RTL
+       checks the squashed columns that follow: the page and flag reads of
+       columns 0 to 5 of a fourth pass (1,026 to 1,031, all entering L1 before
+       the squash) and the table fetches of columns 0 to 6. A page injection
+       armed between frames is taken by beat 0, so its word is column 0. In a
+       directed run of the RTL on the workload's first frame it reported at
+       cycles 4, 260, 516, 772 and 1,028 and ERR_COUNT read 5, where the
+       model, which leaves speculative columns out, gives 4. A flag word of
+       columns 0 to 5 written by iteration 3 is read only by squashed columns
+       and still reports, against "not at all when the codeword stops first".
+       Armed during iteration 2 of that frame, a ``u_flag1`` injection was
+       taken by iteration 3's write of column 0, reported at 1,028 and set bit
+       13 of a record whose data never used it. Columns 4 and 5 report after
+       the decision and count without the bit. The squashed iteration-1
+       columns after a clean syndrome pass are fewer while column 0 waits for
+       the output buffer, so their count follows the consumer's stalls.
+     - medium
+     - The fix proposed here holds the report of a squashed column until the
+       decision and drops it at a stop, so that every count follows from the
+       data alone. The specification took the other way and now states that
+       squashed columns report whether the decode goes on or not, with the
+       workload's figures (a page word of column 0 five times in a
+       three-iteration decode, a flag word of columns 0 to 5 once, with bit 13
+       when reported before the decision).
+     - spec text. Open for the model and the bench, which inject no page or
+       table word of columns 0 to 6 into a decode that stops before its limit,
+       so these counts rest on the directed runs above
+   * - Q6
+     - A core reset keeps the table's contents, as the interface's Resets
+       table states, and clears every written bit. A table loaded before the
+       reset is then decoded unchecked until each word is written again, so a
+       word corrupted before or after the reset reaches every later decode
+       with bit 13 clear and nothing counted, and a controller that recovers
+       from an error by a core reset loses the table's check. In a directed
+       run of the RTL, table word 5 with a flipped parity bit reported five
+       times in a decode before a core reset (ERR_STATUS 0x0005_0051) and not
+       at all in the two decodes after it, with bit 13 clear. An injected
+       table word written before the reset never reports either.
+     - medium
+     - Proposed text for the derivative's Resets: "A core reset keeps the
+       table's contents and clears its written bits, so no word of the table
+       is checked until it is written again. The table is loaded again after a
+       core reset when its reads must be checked." Taken into both
+       specifications.
+     - spec text, the bench's core reset run (parity phase), which expects a
+       table word written with inverted parity before the reset to report
+       nothing after it
+   * - Q7
+     - While a column is held in the prefetch stage its page and flag reads
+       repeat in every cycle, and the column behind it is fetched from the
+       table in every cycle. The Checked reads table names every decoder read
+       and every decoder fetch, which would count an error in every stalled
+       cycle (about a thousand while column 0 of iteration 1 waits for a
+       stalled data consumer). The RTL checks only the read whose data is
+       used, as the Error injection subsection assumes. In a directed run with
+       ``m_axis_tready`` held low for 3,000 cycles, table word 1 with a
+       flipped parity bit was fetched again 2,995 times and counted once a
+       pass, five times in each of two decodes.
+     - low
+     - Proposed text for the table: page buffers "the read of each column that
+       enters L1, once a pass", flag banks "the same, in iterations 2 and
+       later", table "every fetch whose word loads into the prefetch stage,
+       and every APB read", followed by "A read repeated while its column is
+       held is not checked." Taken into the specification, which also says
+       when a read counts as used.
+     - spec text, the bench's tight run (parity phase)
+   * - Q8
+     - "The streamer offers a record only after the checker has reported the
+       last read of its drain" reads as a wait, and holds with no cycle to
+       spare. A drain's last read in cycle t reports in t+2, its word can be
+       the last beat, accepted at the end of t+2, and the record can be
+       offered in t+3. The RTL sets bit 13 of the waiting slot from the output
+       buffer's registered result at the edge that ends t+2. In a directed run
+       with word 255's parity flipped before the drain, the read came in cycle
+       t, the report and the last beat in t+2 and the record with bit 13 in
+       t+3. A second register stage for the report would miss the record by a
+       cycle, and a wait would move ``sts_valid`` against ``ldpc_dec``.
+     - low
+     - Proposed text: "The output buffer's check of a drain read sets bit 13
+       of the waiting record at the edge at which the read's word can at the
+       earliest become the last beat, so the streamer adds no wait." Taken
+       into the specification.
+     - spec text. Open for a bench case with an error on the last word of a
+       drain at full rate
+   * - Q9
+     - A page injection taken by a beat of a framing-error frame, or a flag
+       injection taken by a squashed column's write (two reach ``u_flag0``
+       after iteration 3 in the workload), is never read. The frame is
+       skipped, and the next codeword's iteration 2 rewrites the bank before
+       iteration 3 reads it. Both report nothing and leave nothing pending,
+       which the Error injection subsection does not say. In a directed run a
+       ``u_flag0`` injection armed during iteration 3 was taken in this way,
+       and ERR_COUNT stayed 0 over three decodes.
+     - low
+     - Proposed text: "An injection taken by a write that is never read
+       reports nothing: a beat of a framing-error frame, or the flags of a
+       squashed column." Taken into the specification.
+     - spec text
+   * - Q10
+     - The table's 256 written bits each load on their own decode of the
+       address, so synthesis gates none of them, and each checker's lane and
+       address registers and the 128-bit wrappers' last access load at every
+       edge, about 370 flip-flops on the free clock in all. At 2.08 uW a
+       flip-flop with its share of the leaf buffers, as for a copy of
+       ``squash``, they take about 0.76 mW at 1.0 GHz and 0.95 mW at 1.25 GHz,
+       busy or idle, and the gated share falls by about three points.
+     - low
+     - Done in the RTL. The written bits load in 32 groups of eight on a table
+       write to one of their words, and each checker's lane and address load
+       only with a checked read. In synthesis at 0.8 ns the flip-flops on the
+       free-running clock fell from 535 to 163 (134 on the full outline).
+     - synthesis at 0.8 ns (implementation status). Open for ``make
+       gated-share`` on the derivative's layout
+   * - Q11
+     - The register text leaves three outcomes open: what ERR_INJECT reads
+       after its injected write, whether an APB table read that finds an error
+       ends with PSLVERR, and that a read of either half of a table word
+       checks all four lanes.
+     - low
+     - Proposed text: "After the injected write, ERR_INJECT keeps its memory
+       and lane and reads pending 0." "An APB table read with a parity error
+       ends without PSLVERR and returns the word as read." "A TABLE_LO or
+       TABLE_HI read checks the whole word." The RTL already behaved so, and
+       both specifications now say so.
+     - spec text, the bench's inject and registers phases for ERR_INJECT and
+       PSLVERR
+   * - Q12
+     - Figures: the last column of a pass is fetched 8 cycles before the
+       decision (1,023 to 1,031), not about ten, as the RTL and the directed
+       runs show.
+     - low
+     - Proposed text: "The last column of a pass is fetched eight cycles
+       before the decision." Taken into the specification.
+     - spec text
+   * - Q13
+     - The derivative's table of requests that meet has no row for a read of a
+       parity register in the cycle in which it changes: a read of ERR_STATUS
+       or ERR_COUNT and an error found in the same cycle, or a read of
+       ERR_INJECT and the write that takes its injection. The RTL returns the
+       value before the error, and pending 1 in the cycle of that write. The
+       text also does not say that errors found between a read of ERR_COUNT
+       and the write that clears it are lost.
+     - low
+     - Proposed rows: "ERR_STATUS, ERR_COUNT, read and an error found in the
+       same cycle: the read returns the value before the error." "ERR_INJECT,
+       read and the write that takes the injection in the same cycle: the read
+       returns pending 1." Under Registers: "Errors found between a read of
+       ERR_COUNT and the write that clears it are not counted." Taken into the
+       interface specification.
+     - spec text
+   * - Q14
+     - The project's own checks name the six macros or their two views. The
+       clock-gating check's monitor reads ``u_macro`` in each wrapper, so on
+       the derivative it does not elaborate, and the case that it exists for
+       (a gated macro's held read data used late) now also covers the
+       checkers, which read the same outputs. The four-state and scan
+       simulations load only the two old macro models, and the planted faults
+       of the clock report, gate and pin checks name ``u_page0.u_macro``,
+       ``u_flag1.u_macro`` and ``u_table.u_macro``. A check that cannot run
+       fails, so these stop the derivative's sign-off scripts.
+     - medium
+     - Each check takes the layout's macros by query or from a list under the
+       define (``u_macro0`` to ``u_macro3``, and the 34-bit model), and its
+       planted faults name a macro of the derivative. The floorplan and gate
+       enable checks have since been adapted, and the gating, four-state and
+       scan simulations and the planted faults have not.
+     - open (``make gating-sim``, ``xprop-sim``, ``scan-sim`` and the checks'
+       tests with the derivative)
+   * - Q15
+     - The first table checker (commit f0f8011) took the decoder's use of a
+       fetched word (``fetch_valid``, ``pre_load`` and not ``squash``) into
+       the logic ahead of its error flip-flop. ``pre_load`` settles behind the
+       hazard compare and the stall, which already set the table's refetch
+       address, so the check added a flip-flop at the end of that cone, and
+       the derivative's synthesis at 0.8 ns put the endpoint 137 ps short. The
+       page, flag and streamer checks take registered qualifiers and were not
+       affected.
+     - medium
+     - Done in the RTL by commit 9313c3c. Whether the decoder took the word is
+       registered beside the checker's result and qualifies it after the
+       register, and the written bits are looked up by the fetch column, or a
+       cycle early for an APB read. The endpoint then met its time with 59 ps
+       to spare.
+     - synthesis at 0.8 ns (implementation status), the directed runs and the
+       bench's tight run, whose counts did not change
+   * - Q16
+     - The integration notes do not cover the parity derivative, which takes
+       the place of ``ldpc_dec`` at the top level. What the top level sees
+       differently is given nowhere for it: the clock insertion, later by the
+       buffers ahead of the register tree (two since run flow-49), the
+       record's bit 13 and the controller's actions, the three registers, and
+       the table's reload after a core reset as well as after power-up. The
+       block's power grows from about 56 to about 91 mW at 1.0 GHz and from
+       about 70 to about 113 mW at 1.25 GHz (Q3), so each rail draws about 130
+       and 161 mA at 0.7 V against about 80 and 100 mA. The controller's grid,
+       which keeps its 2% of the drop down to the block's pins, must carry
+       that current.
+     - medium
+     - The integration notes get a section for the derivative, as they have
+       for the compact one: the cell name and views, the clock insertion by
+       corner beside that of ``ldpc_dec``, each rail's current at both grades
+       for the controller's share of the drop, the record bit and registers
+       with the controller's actions, and the table's reload after every core
+       reset.
+     - open
+   * - Q17
+     - The table's 256 written bits must clear at every core reset, so each
+       takes ``core_reset_n``. With them and the error registers
+       ``core_reset_n`` has 810 loads, 593 of them in ``u_cfg`` against 256 on
+       the full outline. The flow copies it by location, and its 25 copies all
+       take the synchronizer's output, which then drives 28 loads, and the
+       fanout check fails (run flow-48). The flow may not copy a
+       synchronizer's stage, and a second register in the reset's path would
+       move the reset by a cycle, which the specification gives to the edge.
+     - medium
+     - Clear the written bits through one register for each group of eight,
+       loaded from ``core_reset_n`` with the group's clock gate open during
+       reset, so that they put 32 loads on ``core_reset_n`` in place of 256.
+       By the ratio of run flow-48 that takes the copies from 25 to about 18
+       and the synchronizer's output under 24 loads. The written bits then
+       leave reset one edge after the core, which no table write can meet,
+       since an APB access takes several cycles to reach the core, and the
+       section states it.
+     - open (the fanout check on the derivative)
 
 The reading also confirmed the following without finding a fault. The
 four-cycle loop gives the column-serial result, and the interlock covers
@@ -840,3 +1179,53 @@ padding is unchanged by the shorter wires. The outline is 474 rows at 60.0%
 with a 6-row south margin, the only margin under 25,800 um\ :sup:`2` that
 keeps the macro pins on the M4 grid. Each rotator needs about 254 crossing
 tracks, and the pin comparison checks what the top level relies on.
+
+The reading of the parity derivative confirmed the following without finding a
+fault. The page buffers, flag banks and output buffer are checked only at
+words written since the last core reset, whether it came alone or with the APB
+reset, because their checks are qualified by ``l0_valid`` and ``data_valid``,
+which the reset clears, and by the order of their accesses. An APB reset alone
+changes no written bit, error register or pending injection. The 34-bit macro
+model powers every word up with a parity error, and the bench's core reset,
+APB reset, traffic, stop, tight-table and stall runs on the parity RTL
+reported no error, so no word unwritten since a reset was checked in them. The
+core loads an access's held write data when it first sees the synchronized
+request and executes the register write in the next cycle. A memory write in
+that cycle uses the old setting and takes a pending injection, and the
+register write's new setting wins over the clear that this write makes, as the
+requests table states. A table word corrupted during a decode gives bit 13 to
+the record of every decode that fetches it afterwards, and ERR_STATUS memory 5
+with the column and lowest lane, until the word is written again. On the read
+paths at 0.8 ns the macros' data reach ``l1_y``, the flag select ahead of
+``l1_f``, the prefetch registers and the queue entries as before. The lane
+checks (a 17-input XOR each) work beside them in the cycle after the read and
+are registered. The table's written bits are looked up by the fetch column, or
+a cycle early by the request's address for an APB read, not by the table's
+address pins, which carry the refetch decision, and whether the decoder took a
+fetched word, which settles late behind the stall, is registered beside the
+checker's result and qualifies it after the register. The parity bits are
+formed from write data that comes from registers, and a 16-input XOR of about
+150 ps fits in the 536 ps that the specification estimates for setup into a
+macro at 0.8 ns. The fakeram views give the same 218 ps read at any load, so
+the checkers' load on the read data is not seen in timing. At most four errors
+can arise in a cycle (page, flag bank, table, output buffer). The bench's
+weights run (parity phase) sweeps a second ERR_INJECT write across the page
+write that takes the first one, and its limits run (parity phase) counts to
+65,535. The count saturates at 65,535, and a write loads the number of errors
+found in its own cycle, as the requests table states. The codeword's error
+flag is cleared when the next frame starts, with precedence over a report in
+that cycle. The last report of a squashed read (a page or flag read in the
+decision's cycle) comes two cycles after the decision, which is the earliest
+start of the next frame, so no report reaches the next record. A framing-error
+record takes bit 13 clear, and a drain's errors set the bit only in the slot
+that its record was taken into. By hand estimate from the TT views the 22
+macro clock buffers, the six memory gates and the parity trees (about 1,360
+XOR2 cells at the workload's access rates, counted twice for glitches) add
+about 1.1 mW of logic power at 1.0 GHz and 1.4 mW at 1.25 GHz, within the 1.4
+and 1.9 mW that the logic targets leave over the full outline. A workload run
+of the parity RTL measured 1,034 cycles a codeword. The bench's seven runs
+with parity phases pass on the RTL as it now stands. In the workload a drain's
+last read falls at cycle 1,289 of the codeword before, ``ob_busy`` falls then,
+and the next codeword's first write asks for a free output buffer at 1,292, so
+the derivative may end a drain up to three cycles later before it costs cycles
+per codeword.
