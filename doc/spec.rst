@@ -3107,7 +3107,8 @@ Each states what was measured or tried, and none fails a target.
   (1.9 mW) most of the rest. Idle power is judged by
   ``scripts/power_idle.sh``, not by sign-off's own power check, which runs the
   workload.
-* Control mutant 104 (the reset term of ``u_ctrl.pre_valid`` stuck at 0)
+* Control mutant 104 (105 since the parity derivative's RTL moved its line, and
+  106 in the derivative's draw; the reset term of ``u_ctrl.pre_valid`` stuck at 0)
   survives the bench, since no port can see it. Sign-off's mutant check and
   ``make mutant-proof`` prove it equivalent, and the control score stays 19 of
   20.
