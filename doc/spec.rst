@@ -2655,6 +2655,13 @@ access cut by either reset behaves as any other register access: one cut by a
 core reset has no effect, and one cut by an APB reset is executed once or not
 at all.
 
+The written bits are not reset by ``core_reset_n``, to reduce its fanout.
+The core reset sets a clear register for each group of eight bits, which
+empties the group at every edge and falls one edge after the reset ends. A
+table write in that last cycle still sets its bit. No decoder fetch or APB
+table read is checked while a clear is set, so the checker sees the same bits
+as with a direct reset.
+
 Registers
 ---------
 
@@ -2910,3 +2917,10 @@ bench's runs pass with the define at 1,034 cycles a codeword.
        only with a read, and the last cycle's error count and injections only
        while they can change. Synthesis gates all of them, so the flip-flops
        on the free-running clock fall from 535 to 163 (review row Q10).
+   * - 0753059
+     - ``cfg_regs``
+     - The written bits leave the core reset. It sets one clear register per
+       group of eight, which empties the group inside its gated enable and
+       falls one edge after the reset, and a write in that cycle still sets
+       its bit. ``core_reset_n`` drives 221 loads in synthesis against 492
+       before, with 43,513 cells at 0.8 ns (review row Q17).
