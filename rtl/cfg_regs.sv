@@ -179,25 +179,27 @@ module cfg_regs (
   // Words written since the last core reset. An apb read's word cannot be written during its
   // access, so its bit is looked up a cycle early, off the checker's path.
   logic [255:0] table_written;
-  logic [31:0]  table_clear;
+  logic [3:0]   table_clear;
   logic         read_word_written;
 
-  // The core reset sets one clear register per group of eight, which empties its group at every
-  // edge until one edge after the reset ends. This keeps the 256 written bits off the core reset's
-  // fanout. No decoder fetch or apb table read is checked before the clears fall.
+  // The core reset sets four clear registers, each serving eight groups of eight, which empty
+  // their groups at every edge until one edge after the reset ends. This keeps the 256 written bits
+  // off the core reset's fanout and each clear under 24 loads. No decoder fetch or apb table read
+  // is checked before the clears fall.
   always_ff @(posedge clk)
-    table_clear <= {32{!rst_n}};
+    table_clear <= {4{!rst_n}};
 
   // The written bits load in groups of eight on one enable, each bit taking its own value or its
   // decode of the word, so that synthesis gates their clocks outside table writes and clears. Each
-  // bit is assigned by itself, because a group assigned as one OR lost its shared enable. A write
-  // wins over its group's clear.
+  // bit is assigned by itself, because a group assigned as one OR lost its shared enable. The data
+  // leaves out the clear because cfg_done is low while the clears are set, so no write can meet
+  // one, and each clear then drives only its groups' enables.
   always_ff @(posedge clk)
     for (int g = 0; g < 32; g++)
-      if (table_clear[g] || (table_write_last && cfg_addr[10:6] == 5'(g)))
+      if (table_clear[g/8] || (table_write_last && cfg_addr[10:6] == 5'(g)))
         for (int b = 0; b < 8; b++)
-          table_written[8*g+b] <= (table_written[8*g+b] && !table_clear[g])
-                                  || (table_write_last && cfg_addr[10:3] == 8'(8*g+b));
+          table_written[8*g+b] <= table_write_last
+                                  && (table_written[8*g+b] || cfg_addr[5:3] == 3'(b));
 
   // The clears are always equal, so one of them masks the lookup without a second mux.
   always_ff @(posedge clk)
