@@ -2656,11 +2656,12 @@ core reset has no effect, and one cut by an APB reset is executed once or not
 at all.
 
 The written bits are not reset by ``core_reset_n``, to reduce its fanout.
-The core reset sets a clear register for each group of eight bits, which
-empties the group at every edge and falls one edge after the reset ends. A
-table write in that last cycle still sets its bit. No decoder fetch or APB
-table read is checked while a clear is set, so the checker sees the same bits
-as with a direct reset.
+The core reset sets four clear registers, each serving eight groups of eight
+bits, which empty their groups at every edge and fall one edge after the reset
+ends. A clear only enables its groups, and the bits take the table write's
+value. No write can meet a clear, because ``cfg_done`` is held low by the same
+reset. No decoder fetch or APB table read is checked while a clear is set, so
+the checker sees the same bits as with a direct reset.
 
 Registers
 ---------
@@ -2924,3 +2925,10 @@ bench's runs pass with the define at 1,034 cycles a codeword.
        falls one edge after the reset, and a write in that cycle still sets
        its bit. ``core_reset_n`` drives 221 loads in synthesis against 492
        before, with 43,513 cells at 0.8 ns (review row Q17).
+   * - 89ab187
+     - ``cfg_regs``
+     - Four clear registers replace the 32, each enabling eight groups. The
+       written bits take the table write's value and leave out the clear,
+       because no write can occur while a clear is set. ``core_reset_n``
+       drives 192 loads in synthesis against 221, each clear 14 to 16, with
+       43,438 cells at 0.8 ns (review row Q17).
