@@ -23,7 +23,11 @@ libs=""
 for lib in $EQUIV_LIBS; do
   libs="$libs --lib $lib"
 done
-$PIN $SYNTH_BIN ref --top "$DESIGN_NAME" $libs --remove-port scan_out --findings "$work/in/ref.found" \
+defines=""
+for define in ${SYNTH_DEFINES:-}; do
+  defines="$defines -D $define"
+done
+$PIN $SYNTH_BIN ref --top "$DESIGN_NAME" $libs $defines --remove-port scan_out --findings "$work/in/ref.found" \
   -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 
 python3 - "$netlist" "$work/in/net.v" <<'PYTHON'

@@ -6,7 +6,7 @@ EQUIV_BIN := eqcheck
 # synthesis: gatesyn runs tools/synth.tcl; $(1) is the output folder
 define run_synthesis
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(THREADS) \
-	SYNTH_SDC=$(SYNTH_SDC) DESIGN_NAME=$(DESIGN) \
+	SYNTH_SDC=$(SYNTH_SDC) SYNTH_DEFINES="$(SYNTH_DEFINES)" DESIGN_NAME=$(DESIGN) \
 	$(PIN) $(SYNTH_BIN) tools/synth.tcl $(1) $(RTL_FILES) > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; false)
 endef
 
@@ -24,7 +24,7 @@ PNR_UNMATCHED := STA-[0-9]+\] .*(not found|does nothing)
 # equivalence of the placed netlist with the RTL: tools/equiv.sh
 define run_equiv
 	EQUIV_LIBS="$(EQUIV_LIBS)" SYNTH_BIN=$(SYNTH_BIN) EQUIV_BIN=$(EQUIV_BIN) THREADS=$(THREADS) \
-	DESIGN_NAME=$(DESIGN) PIN="$(PIN)" tools/equiv.sh $(1) $(2) $(3) $(RTL_FILES)
+	SYNTH_DEFINES="$(SYNTH_DEFINES)" DESIGN_NAME=$(DESIGN) PIN="$(PIN)" tools/equiv.sh $(1) $(2) $(3) $(RTL_FILES)
 endef
 
 # the RTL of commit $(3) against that of the earlier commit $(2), through a netlist of $(3), from

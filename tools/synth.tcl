@@ -10,8 +10,14 @@ set_dont_use $::env(SYNTH_DONT_USE)
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 set_thread_count $::env(SYNTH_THREADS)
 
-# design
-read_rtl -top $::env(DESIGN_NAME) {*}$sources
+# design, with the macros of the layout's design description
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top $::env(DESIGN_NAME) {*}$defines {*}$sources
 
 # The units stay apart as modules for the counts, but logic is optimised across them.
 set_keep_hierarchy -all -across
