@@ -2,21 +2,36 @@ DESIGN := ldpc_dec
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-# layouts: the full outline, and the compact derivative from the same netlist
+# layouts: the full outline, the compact derivative from the same netlist, and the parity
+# derivative in the full outline from a netlist of its own
 LAYOUT ?= full
 ifeq ($(LAYOUT),full)
 BUILD := build/flow
 FLOW_CONFIG := flow/config.mk
 LAYOUT_SUFFIX :=
+DESIGN_JSON := design.json
 else ifeq ($(LAYOUT),compact)
 BUILD := build/compact
 FLOW_CONFIG := flow/compact.mk
 LAYOUT_SUFFIX := _compact
+DESIGN_JSON := design.json
+else ifeq ($(LAYOUT),parity)
+BUILD := build/parity
+FLOW_CONFIG := flow/parity.mk
+LAYOUT_SUFFIX := _parity
+DESIGN_JSON := design_parity.json
 else
-$(error LAYOUT is full or compact, not $(LAYOUT))
+$(error LAYOUT is full, compact or parity, not $(LAYOUT))
 endif
+# layouts with a synthesis of their own
+SYNTHESIZED := $(filter full parity,$(LAYOUT))
+ifeq ($(SYNTHESIZED),)
 SYNTH_RESULTS ?= build/flow/results
 SYNTH_REPORTS := build/flow/reports/synth
+else
+SYNTH_RESULTS ?= $(BUILD)/results
+SYNTH_REPORTS := $(BUILD)/reports/synth
+endif
 RESULTS := $(BUILD)/results
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
@@ -24,9 +39,9 @@ KEYS := $(BUILD)/keys
 
 # Each layout closes at the core period of the 1.25 GHz grade, and both grades' sign-off
 # configurations judge it. The constraints read the period from CORE_PERIOD_PS, and the checks run
-# once at each. The derivative's period stands in its settings, so that a change of it rebuilds
+# once at each. A derivative's period stands in its settings, so that a change of it rebuilds
 # the layout, and is set here over any value that a make of the full outline exports to it.
-ifeq ($(LAYOUT),compact)
+ifneq ($(filter compact parity,$(LAYOUT)),)
 CORE_PERIOD_PS := $(shell sed -n 's/^export CORE_PERIOD_PS = //p' $(FLOW_CONFIG))
 else
 CORE_PERIOD_PS ?= 800
@@ -35,17 +50,19 @@ export CORE_PERIOD_PS
 GRADES := $(DESIGN)$(LAYOUT_SUFFIX) $(DESIGN)$(LAYOUT_SUFFIX)_1g25
 grade_period = $(if $(filter %_1g25,$(1)),800,1000)
 
-# Pinned threads: runs repeat exactly at a fixed count. The full outline takes eight, the derivative
-# seven, so both flows fit side by side on fifteen cores.
+# Pinned threads: runs repeat exactly at a fixed count. The full outline takes eight, the compact
+# derivative seven, so both flows fit side by side on fifteen cores. The parity derivative takes
+# eight on the full outline's cores.
 THREADS := $(if $(filter compact,$(LAYOUT)),7,8)
 CPUS ?= $(if $(filter compact,$(LAYOUT)),8-14,0-7)
 PIN := taskset -c $(CPUS)
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+SYNTH_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines", [])))')
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LVT_SS_LIBS := $(foreach group,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz \
   OA_LVT_SS_nldm_211120.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group))
-MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
+MACRO_LIBS := $(if $(filter parity,$(LAYOUT)),$(LIB_DIR)/fakeram7_256x34.lib,$(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib)
 
 # synthesis maps to LVT at the slow corner; timing repair may later take SLVT
 SYNTH_LIBS := $(LVT_SS_LIBS) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(MACRO_LIBS)
@@ -90,8 +107,8 @@ $(KEYS)/$(1).key: $(2) FORCE
 	  if cmp -s $$$$scratch $$@; then rm $$$$scratch; else mv $$$$scratch $$@; echo "stage $(1): inputs changed"; fi
 endef
 
-ifeq ($(LAYOUT),full)
-$(eval $(call key,synth,$(RTL_FILES) design.json $(filter-out $(FLOW_SDC),$(wildcard constraints/*.sdc)) tools/synth.tcl tools/flow.mk))
+ifneq ($(SYNTHESIZED),)
+$(eval $(call key,synth,$(RTL_FILES) $(DESIGN_JSON) $(filter-out $(FLOW_SDC),$(wildcard constraints/*.sdc)) tools/synth.tcl tools/flow.mk))
 else
 $(eval $(call key,synth,$(SYNTH_RESULTS)/1_synth.v))
 endif
@@ -119,12 +136,12 @@ $(eval $(call key,eco,$(KEYS)/6_1.key flow/eco.tcl))
 # synthesis
 synth: $(RESULTS)/1_synth.odb
 
-ifeq ($(LAYOUT),full)
+ifneq ($(SYNTHESIZED),)
 $(RESULTS)/1_synth.v: $(KEYS)/synth.key
-	@mkdir -p $(RESULTS) $(REPORTS)/synth
-	rm -rf $(REPORTS)/synth/stages
-	$(call run_synthesis,$(REPORTS)/synth)
-	cp $(REPORTS)/synth/1_synth.v $@
+	@mkdir -p $(RESULTS) $(SYNTH_REPORTS)
+	rm -rf $(SYNTH_REPORTS)/stages
+	$(call run_synthesis,$(SYNTH_REPORTS))
+	cp $(SYNTH_REPORTS)/1_synth.v $@
 else
 # the derivative takes the full outline's netlist, which the full outline's make brings up to date first
 $(SYNTH_RESULTS)/1_synth.v: FORCE
@@ -294,9 +311,9 @@ power-idle-grade:
 # The flow extracts one RC corner, so one SPEF goes with every timing corner. The timing models are
 # written from the functional constraints, and the constraints are resolved to plain SDC for each
 # mode and corner, since their port budgets count from the block's own clock arrival.
-# The derivative's views name its cell ldpc_dec_compact, so that one top level can place both
-# layouts. Its routed database, DEF and stream keep ldpc_dec, which sign-off reads, and the views
-# are renamed as they are written. The view scripts read the name from VIEW_NAME.
+# A derivative's views name its cell ldpc_dec_compact or ldpc_dec_parity, so that one top level can
+# place every layout. Its routed database, DEF and stream keep ldpc_dec, which sign-off reads, and
+# the views are renamed as they are written. The view scripts read the name from VIEW_NAME.
 VIEW_NAME := $(DESIGN)$(LAYOUT_SUFFIX)
 export VIEW_NAME
 VIEW_RENAMED := $(filter-out $(DESIGN),$(VIEW_NAME))
@@ -351,12 +368,12 @@ handoff: $(HANDOFF_RESULTS)/final.gds
 	python3 scripts/handoff_views.py wrapper $(HANDOFF)/$(VIEW_NAME)_ss.lib $(HANDOFF_WORK)/$(VIEW_NAME)_wrap.v
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(HANDOFF_SDCS)
 	$(MAKE) --no-print-directory handoff-check
-	$(if $(filter compact,$(LAYOUT)),$(MAKE) --no-print-directory pin-compare PIN_COMPARE_LEF=$(HANDOFF)/$(VIEW_NAME).lef \
+	$(if $(filter compact parity,$(LAYOUT)),$(MAKE) --no-print-directory pin-compare PIN_COMPARE_LEF=$(HANDOFF)/$(VIEW_NAME).lef \
 	  PIN_COMPARE_ORDER=$(HANDOFF)/$(VIEW_NAME)_pins.csv)
 	ls -l $(HANDOFF)
 
 # the release's copies of the abstract, the timing models and the pin order
-VIEWS ?= views$(if $(filter compact,$(LAYOUT)),/compact)
+VIEWS ?= views$(if $(filter compact parity,$(LAYOUT)),/$(LAYOUT))
 views: $(HANDOFF)/$(VIEW_NAME).lef
 	mkdir -p $(VIEWS)
 	cp $(HANDOFF)/$(VIEW_NAME).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(VIEW_NAME)_$(corner).lib) \
@@ -386,7 +403,7 @@ handoff-check:
 	python3 scripts/check_handoff.py pins $(HANDOFF)/$(VIEW_NAME)_pins.csv
 	$(if $(VIEW_RENAMED),python3 scripts/check_handoff.py names $(HANDOFF_VIEWS) --cell $(VIEW_NAME) --old $(DESIGN))
 
-# The derivative's pins against release 1.3's views: its LEF abstract, of the floorplan while
+# A derivative's pins against release 1.3's views: its LEF abstract, of the floorplan while
 # working and of the routed block in the hand-off, and its pin order file, which must be equal.
 PIN_COMPARE_FULL := views/ldpc_dec.lef
 PIN_COMPARE_LEF ?= $(BUILD)/abstract/2_floorplan.lef
@@ -492,8 +509,8 @@ $(REPORTS)/place_timing.txt: $(RESULTS)/3_place.odb flow/report_place.tcl
 	  $(call run_pnr,flow/report_place.tcl,$(LOGS)/3_report.log)
 
 # static drop of the grid, estimated at placement, with the macro power that each grade's limits assume
-IR_MACRO_MW_1000 := fakeram_256x128 3.5 fakeram_256x64 2.0
-IR_MACRO_MW_800 := fakeram_256x128 4.4 fakeram_256x64 2.5
+IR_MACRO_MW_1000 := fakeram_256x128 3.5 fakeram_256x64 2.0 fakeram7_256x34 1.0
+IR_MACRO_MW_800 := fakeram_256x128 4.4 fakeram_256x64 2.5 fakeram7_256x34 1.25
 ir: $(RESULTS)/3_place.odb flow/ir_estimate.tcl
 	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) IR_LIBS="$(subst _SS_,_TT_,$(FLOW_LIBS))" \
 	  IR_MACRO_MW="$(IR_MACRO_MW_$(CORE_PERIOD_PS))" \

@@ -29,5 +29,5 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid
 # The macros' supply pins are M4 bars across their whole width, reached from the core's M5 straps.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_.*} -halo $::env(MACRO_HALO)
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7?_.*} -halo $::env(MACRO_HALO)
 add_pdn_connect -grid sram -layers {M4 M5}

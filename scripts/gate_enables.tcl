@@ -98,13 +98,17 @@ foreach inst [$block getInsts] {
     lappend faults "[$inst getName] has [join $ports {, }] in the fan-in of its enable"
   }
   set clocked [[$inst findITerm GCLK] getNet]
+  set macros {}
   foreach pin [expr {$clocked eq "NULL" ? {} : [$clocked getITerms]}] {
     if {[[$pin getInst] isBlock]} {
-      incr sram_gates
-      set fault [sram_enable_fault $inst]
-      if {$fault ne ""} {
-        lappend faults "[$inst getName], the gate of [[$pin getInst] getName], $fault"
-      }
+      lappend macros [[$pin getInst] getName]
+    }
+  }
+  if {[llength $macros]} {
+    incr sram_gates
+    set fault [sram_enable_fault $inst]
+    if {$fault ne ""} {
+      lappend faults "[$inst getName], the gate of [join [lsort $macros] {, }], $fault"
     }
   }
 }

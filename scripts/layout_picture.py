@@ -15,7 +15,7 @@ physical = re.compile(r"(FILLER|DECAP|TAPCELL)")
 sizes = {}
 blocks = set()
 for lef in ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
-            "fakeram_256x128.lef", "fakeram_256x64.lef"]:
+            "fakeram_256x128.lef", "fakeram_256x64.lef", "fakeram7_256x34.lef"]:
     macro = None
     with open(os.path.join(os.environ["PLATFORM_DIR"], "lef", lef)) as stream:
         for line in stream:
@@ -117,7 +117,7 @@ for prefix, cell, box in macros:
 # hidden under their swatches.
 character = 10 * pitch
 for prefix, cell, box in macros:
-    for column, text in enumerate([prefix, cell.replace("fakeram_", "")]):
+    for column, text in enumerate([prefix, re.sub(r"^fakeram7?_", "", cell)]):
         origin = pya.Vector(box.center().x + (18 * column - 4) * pitch, box.center().y - len(text) * character // 2)
         top.shapes(layers["label"]).insert(pya.Text(text, pya.Trans(pya.Trans.R90, origin), 3 * micron, 2))
 

@@ -18,6 +18,7 @@ by cell and name:
   registers         flip-flops
   other logic       every other cell's internal and switching power
   leakage           every instance's leakage, the macros' included
+  logic             the total less the macros' Liberty power, leakage and allowance
 
 The groups must add up to the reported total within 0.005 mW, and every line of
 the instance report must parse; otherwise the script fails.
@@ -26,8 +27,10 @@ import json
 import re
 import sys
 
+# the macros of each layout: six 128- and 64-bit macros, or the parity derivative's 34-bit ones
+LAYOUT_MACROS = [{"fakeram_256x128": 5, "fakeram_256x64": 1}, {"fakeram7_256x34": 22}]
 GROUPS = ["SRAM Liberty", "SRAM allowance", "clock buffers", "clock gates",
-          "registers", "other logic", "leakage", "total"]
+          "registers", "other logic", "leakage", "total", "logic"]
 CLOCK_BUFFER = re.compile(r"^(clkbuf_|sram_clock_)")
 
 
@@ -50,7 +53,8 @@ def groups(folder):
         fail("%s/report.json holds no power check with power_mw and macro_power_mw" % folder)
     sums = dict.fromkeys(GROUPS, 0.0)
     macro_liberty = 0.0
-    macros = 0
+    macro_leakage = 0.0
+    macros = {}
     path = folder + "/power/instances.tsv"
     try:
         lines = open(path).read().splitlines()
@@ -75,7 +79,8 @@ def groups(folder):
         if cell.startswith("fakeram"):
             sums["SRAM Liberty"] += dynamic
             macro_liberty += whole
-            macros += 1
+            macro_leakage += leakage
+            macros[cell] = macros.get(cell, 0) + 1
         elif CLOCK_BUFFER.match(name):
             sums["clock buffers"] += dynamic
         elif cell.startswith("ICG"):
@@ -84,13 +89,14 @@ def groups(folder):
             sums["registers"] += dynamic
         else:
             sums["other logic"] += dynamic
-    if macros != 6:
-        fail("%s holds %d macros, not 6" % (path, macros))
+    if macros not in LAYOUT_MACROS:
+        fail("%s holds the macros %s, not those of a layout" % (path, macros))
     sums["SRAM allowance"] = macro - macro_liberty
-    parts = sum(sums[g] for g in GROUPS if g != "total")
+    parts = sum(sums[g] for g in GROUPS if g not in ("total", "logic"))
     if abs(parts - total) > 0.005:
         fail("%s: the groups add up to %.3f mW against the reported %.3f mW" % (folder, parts, total))
     sums["total"] = total
+    sums["logic"] = total - sums["SRAM Liberty"] - sums["SRAM allowance"] - macro_leakage
     return sums
 
 
