@@ -118,8 +118,13 @@ endif
 # constraints. A period given on make's command line, as the checks and the drop estimate take it,
 # is left out of it.
 $(eval $(call key,1_synth,$(KEYS)/synth.key $(FLOW_SDC) $(SYNTH_SDC) flow/config.mk $(FLOW_CONFIG)))
+ifeq ($(LAYOUT),parity)
+$(eval $(call key,2_1,$(KEYS)/1_synth.key $(FLOW_SDC) flow/config.mk $(FLOW_CONFIG) flow/rc.tcl flow/outline.tcl flow/parity_pins.tcl views/ldpc_dec_pins.csv flow/scan_swap.tcl))
+$(eval $(call key,2_2,$(KEYS)/2_1.key flow/parity_macros.tcl))
+else
 $(eval $(call key,2_1,$(KEYS)/1_synth.key $(FLOW_SDC) flow/config.mk $(FLOW_CONFIG) flow/rc.tcl flow/outline.tcl flow/pins.tcl flow/macro_row.tcl flow/scan_swap.tcl))
 $(eval $(call key,2_2,$(KEYS)/2_1.key flow/macros.tcl flow/macro_row.tcl))
+endif
 $(eval $(call key,2_3,$(KEYS)/2_2.key flow/taps.tcl))
 $(eval $(call key,2_4,$(KEYS)/2_3.key flow/pdn.tcl))
 $(eval $(call key,3_1,$(KEYS)/2_4.key flow/scan_stitch.tcl))

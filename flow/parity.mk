@@ -11,3 +11,14 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
 MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+
+# floorplan
+# The die, core, rows and pins are those of the full outline. The 22 macros and the parity logic
+# raise the starting utilization from the full outline's 51.8% to about 54.5%.
+export START_UTILIZATION = 55
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/parity_pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/parity_macros.tcl
+export MACRO_ORDER = u_page0 u_page1 u_flag0 u_flag1 u_outbuf u_table
+export MACRO_EDGE_OPENING = 4.0
+export MACRO_PIN_OPENING = 7.0
+
