@@ -22,3 +22,16 @@ export MACRO_ORDER = u_page0 u_page1 u_flag0 u_flag1 u_outbuf u_table
 export MACRO_EDGE_OPENING = 4.0
 export MACRO_PIN_OPENING = 7.0
 
+# placement
+# each memory's gate and its macros' clock buffers beside the macro block, then the shared hooks
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/parity_gates.tcl
+
+# clock tree
+# The memory gates are taken off the tree and fed from the compact derivative's ladder at the clk
+# port, aimed 115 ps ahead of the registers at SS, and the register tree stands three buffers
+# behind the port, since on the ladder's first rung alone the macros came out 46 to 71 ps ahead
+# at FF.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/parity_clock_detach.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/parity_cts.tcl
+export SRAM_CLOCK_OFFSET = 115
+export PARITY_ROOT_DELAY = 3
