@@ -7,7 +7,8 @@
 # The top tier is flipped upside down, which brings the clock, address and enable pins of both
 # tiers together at the tier boundary, where the memory's gate and clock buffers stand. A flipped
 # macro's pins lie half an M4 pitch off the track grid, so the top tier stands half a pitch below
-# the core's north edge and the lower tier another half pitch below it.
+# the core's north edge. The lower tier stands three half pitches (0.072 um) below it, the M4
+# spacing of wide metal between the two tiers' obstructions, which keeps its pins on the grid too.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -63,7 +64,7 @@ foreach memory $::env(MACRO_ORDER) index [lsearch -all $::env(MACRO_ORDER) *] {
     set column [expr {$position / $tiers}]
     set tier [expr {$position % $tiers}]
     set left [expr {$x + $column * $column_width}]
-    set bottom [expr {$core_top - ($tier + 1) * ($macro_height + $half_pitch)}]
+    set bottom [expr {$core_top - ($tier + 1) * $macro_height - (1 + 3 * $tier) * $half_pitch}]
     set orient [lindex {{R0 MY} {MX R180}} [expr {$tier == 0}] $column]
     place_macro -macro_name [$inst getName] -location [list $left $bottom] -orientation $orient -exact
     puts [format "macro %-9s %-22s %s at (%.3f, %.3f)" $memory [$inst getName] $orient $left $bottom]
