@@ -76,36 +76,93 @@ foreach {name box} [list DIE_AREA $die CORE_AREA $core] {
   }
 }
 
-# macro row: pairs west to east, pin edges facing, flush with the north edge
-set order {u_page0 u_page1 u_flag0 u_flag1 u_outbuf u_table}
-set row [lsort -integer -index 1 [lmap inst $macros { list $inst [[$inst getBBox] xMin] }]]
-if {[llength $row] != 6} {
-  fault "[llength $row] macros, not 6"
-}
-set previous ""
-foreach entry $row unit $order index {0 1 2 3 4 5} {
-  set inst [lindex $entry 0]
-  set box [$inst getBBox]
-  if {![string match "$unit.*" [$inst getName]]} {
-    fault "macro [$inst getName] stands where $unit belongs"
-  }
-  set orient [expr {$index % 2 ? "R0" : "MY"}]
-  if {[$inst getOrient] ne $orient} {
-    fault "macro [$inst getName] is [$inst getOrient], not $orient"
-  }
-  if {[$box yMax] != [$core yMax]} {
-    fault [format "macro %s ends %.3f um below the core's north edge" [$inst getName] [um [expr {[$core yMax] - [$box yMax]}]]]
-  }
-  if {$previous ne ""} {
-    set gap [um [expr {[$box xMin] - [[$previous getBBox] xMax]}]]
-    if {$index % 2 && $gap < $channel_min} {
-      fault [format "channel of %.2f um west of %s" $gap [$inst getName]]
+if {[dict exists $settings MACRO_ORDER]} {
+  # memory blocks west to east: each memory's macros in bit order down a west column with its pins
+  # west and then down an east column with its pins east, the top tier flipped and at the north edge,
+  # and every pin edge facing an opening
+  set memories {}
+  foreach inst $macros {
+    if {![regexp {^(.+)[./]u_macro([0-9]+)$} [$inst getName] -> memory bit]} {
+      fault "macro [$inst getName] belongs to no memory"
+      continue
     }
-    if {!($index % 2) && $gap != 0} {
-      fault [format "pairs stand %.2f um apart at %s, not back to back" $gap [$inst getName]]
+    dict lappend memories $memory [list $bit $inst]
+  }
+  set order [lmap entry [lsort -integer -index 1 [lmap memory [dict keys $memories] {
+    list $memory [tcl::mathfunc::min {*}[lmap entry [dict get $memories $memory] { [[lindex $entry 1] getBBox] xMin }]]
+  }]] { lindex $entry 0 }]
+  if {$order ne [dict get $settings MACRO_ORDER]} {
+    fault "memories stand $order from west to east, not [dict get $settings MACRO_ORDER]"
+  }
+  # the macro step snaps the openings to whole sites
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set opening_min [expr {round([dict get $settings MACRO_EDGE_OPENING] * $dbu) - $site_width / 2}]
+  dict for {memory entries} $memories {
+    set entries [lsort -integer -index 0 $entries]
+    set tiers [expr {([llength $entries] + 1) / 2}]
+    set west [tcl::mathfunc::min {*}[lmap entry $entries { [[lindex $entry 1] getBBox] xMin }]]
+    foreach entry $entries position [lsearch -all $entries *] {
+      set inst [lindex $entry 1]
+      set box [$inst getBBox]
+      set column [expr {$position / $tiers}]
+      set tier [expr {$position % $tiers}]
+      set orient [lindex {{R0 MY} {MX R180}} [expr {$tier == 0}] $column]
+      if {[$inst getOrient] ne $orient} {
+        fault "macro [$inst getName] is [$inst getOrient], not $orient"
+      }
+      if {[$box xMin] != $west + $column * ([$box xMax] - [$box xMin])} {
+        fault "macro [$inst getName] is not in column $column of $memory"
+      }
+      if {$tier == 0 && [$core yMax] - [$box yMax] > round($dbu * 0.024)} {
+        fault [format "macro %s ends %.3f um below the core's north edge" [$inst getName] [um [expr {[$core yMax] - [$box yMax]}]]]
+      }
+      set clearance [expr {$column ? [$core xMax] - [$box xMax] : [$box xMin] - [$core xMin]}]
+      foreach other $macros {
+        set outline [$other getBBox]
+        if {$other ne $inst && [$outline yMax] > [$box yMin] && [$outline yMin] < [$box yMax]} {
+          set gap [expr {$column ? [$outline xMin] - [$box xMax] : [$box xMin] - [$outline xMax]}]
+          if {$gap >= 0} {
+            set clearance [expr {min($clearance, $gap)}]
+          }
+        }
+      }
+      if {$clearance < $opening_min} {
+        fault [format "the pins of macro %s face an opening of %.2f um" [$inst getName] [um $clearance]]
+      }
     }
   }
-  set previous $inst
+} else {
+  # macro row: pairs west to east, pin edges facing, flush with the north edge
+  set order {u_page0 u_page1 u_flag0 u_flag1 u_outbuf u_table}
+  set row [lsort -integer -index 1 [lmap inst $macros { list $inst [[$inst getBBox] xMin] }]]
+  if {[llength $row] != 6} {
+    fault "[llength $row] macros, not 6"
+  }
+  set previous ""
+  foreach entry $row unit $order index {0 1 2 3 4 5} {
+    set inst [lindex $entry 0]
+    set box [$inst getBBox]
+    if {![string match "$unit.*" [$inst getName]]} {
+      fault "macro [$inst getName] stands where $unit belongs"
+    }
+    set orient [expr {$index % 2 ? "R0" : "MY"}]
+    if {[$inst getOrient] ne $orient} {
+      fault "macro [$inst getName] is [$inst getOrient], not $orient"
+    }
+    if {[$box yMax] != [$core yMax]} {
+      fault [format "macro %s ends %.3f um below the core's north edge" [$inst getName] [um [expr {[$core yMax] - [$box yMax]}]]]
+    }
+    if {$previous ne ""} {
+      set gap [um [expr {[$box xMin] - [[$previous getBBox] xMax]}]]
+      if {$index % 2 && $gap < $channel_min} {
+        fault [format "channel of %.2f um west of %s" $gap [$inst getName]]
+      }
+      if {!($index % 2) && $gap != 0} {
+        fault [format "pairs stand %.2f um apart at %s, not back to back" $gap [$inst getName]]
+      }
+    }
+    set previous $inst
+  }
 }
 
 # keep-outs: rows long enough for a tap, no cell in a macro's halo
@@ -176,6 +233,29 @@ if {$west_to_east ne $south} {
     if {[lindex $south $index] ne [lindex $west_to_east $index]} {
       fault "south pin $index is [lindex $west_to_east $index], not [lindex $south $index]"
       break
+    }
+  }
+}
+
+# the grid reaches every macro's supply rails from M5
+foreach macro $macros {
+  set outline [$macro getBBox]
+  foreach net {VDD VSS} {
+    set vias 0
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        if {[[$via getBottomLayer] getName] eq "M4" && [$box xMin] >= [$outline xMin] && [$box xMax] <= [$outline xMax] &&
+            [$box yMin] >= [$outline yMin] && [$box yMax] <= [$outline yMax]} {
+          incr vias
+        }
+      }
+    }
+    if {!$vias} {
+      fault "no via joins the $net rails of [$macro getName] to the grid"
     }
   }
 }

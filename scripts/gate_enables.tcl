@@ -97,11 +97,18 @@ foreach inst [$block getInsts] {
   if {[llength $ports]} {
     lappend faults "[$inst getName] has [join $ports {, }] in the fan-in of its enable"
   }
-  set clocked [[$inst findITerm GCLK] getNet]
+  # macros on the gated net, through clock buffers
   set macros {}
-  foreach pin [expr {$clocked eq "NULL" ? {} : [$clocked getITerms]}] {
-    if {[[$pin getInst] isBlock]} {
-      lappend macros [[$pin getInst] getName]
+  set pending [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending clocked]
+    foreach pin [expr {$clocked eq "NULL" ? {} : [$clocked getITerms]}] {
+      set load [$pin getInst]
+      if {[$load isBlock]} {
+        lappend macros [$load getName]
+      } elseif {[$pin isInputSignal] && [string match BUF* [[$load getMaster] getName]]} {
+        lappend pending [[$load findITerm Y] getNet]
+      }
     }
   }
   if {[llength $macros]} {
