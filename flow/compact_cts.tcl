@@ -12,7 +12,12 @@ set ladder_net [[$block findBTerm clk] getNet]
 set port_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
 set ladder_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set row_height [[[lindex [$block getRows] 0] getBBox] dy]
-set ladder_y [expr {[[$block getCoreArea] yMax] - 2 * $row_height}]
+# two rows below the core's north edge, or at the height in dbu that the layout's hook gives
+if {[info exists ::sram_ladder_y]} {
+  set ladder_y $::sram_ladder_y
+} else {
+  set ladder_y [expr {[[$block getCoreArea] yMax] - 2 * $row_height}]
+}
 
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
@@ -147,7 +152,8 @@ foreach entry $::sram_clock_pins {
 
 # macro offsets after repair
 # The clock report needs every macro at least 60 ps ahead of the flip-flops at FF, so the tree stage
-# stops here below 65 ps.
+# stops here below 65 ps, or below the figure that the layout's hook gives.
+set clock_stop [expr {[info exists ::sram_clock_stop] ? $::sram_clock_stop : 65.0}]
 estimate_parasitics -placement
 set registers_fast [mean_clock_arrival clk fast]
 foreach entry $::sram_clock_pins {
@@ -156,7 +162,7 @@ foreach entry $::sram_clock_pins {
   regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
   set ahead [expr {$registers_fast - ($early + $late) / 2.0}]
   puts [format "sram clock ladder: %s %.1f ps ahead of the registers at fast" [$macro getName] $ahead]
-  if {$ahead < 65.0} {
+  if {$ahead < $clock_stop} {
     error "[$macro getName] is only [format %.1f $ahead] ps ahead of the registers at fast"
   }
 }

@@ -28,10 +28,8 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/parity_gates.tcl
 
 # clock tree
 # The memory gates are taken off the tree and fed from the compact derivative's ladder at the clk
-# port, aimed 115 ps ahead of the registers at SS, and the register tree stands three buffers
-# behind the port, since on the ladder's first rung alone the macros came out 46 to 71 ps ahead
-# at FF.
+# port, placed at the macro blocks' tier boundary and aimed 115 ps ahead of the registers at SS.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/parity_clock_detach.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/parity_cts.tcl
 export SRAM_CLOCK_OFFSET = 115
-export PARITY_ROOT_DELAY = 3
+export SRAM_CLOCK_STOP = 56

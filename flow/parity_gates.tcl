@@ -2,7 +2,8 @@
 # Each memory's gate clocks all of its macros, whose clock pins meet at the block's tier boundary on
 # both outer edges of the block. Four clock pins take 100 fF, on which a gate alone gives far more
 # than the 60 ps of clock slew allowed at the typical corner, and a net over one column of macros
-# gave 120 ps at SS. The gate is therefore sized to an ICGx5 and drives a BUFx12f for each macro.
+# gave 120 ps at SS. The gate therefore drives a BUFx12f for each macro, and it is sized to an
+# ICGx8DC, about 10 ps faster at SS than an ICGx5 on those four inputs.
 # Gate and buffers are placed before global placement and held FIRM on the block's channel side,
 # level with the clock pins, so that the placer draws the enable register to them.
 set block [ord::get_db_block]
@@ -86,7 +87,7 @@ proc hold_at {inst x y} {
 }
 
 dict for {gate_name macros} $gates {
-  replace_cell [get_cells $gate_name] ICGx5_ASAP7_75t_L
+  replace_cell [get_cells $gate_name] ICGx8DC_ASAP7_75t_L
   set gate [$block findInst $gate_name]
 
   # the block's channel side, the one with rows beside it
