@@ -46,3 +46,5 @@ flow-42,04f489e,sign-off,0.0587,0.000,0.0124,"26 edges in the reserve, 13 after 
 flow-43,99dd984,release,0.0587,0.000,0.0124,"26 edges in the reserve, 13 after repair, none short of tracks",0,8117.9,-,"make signoff with the release bars from an empty build at release 1.5: SIGNOFF PASS with ldpc_dec, ldpc_dec_1g25, ldpc_dec_compact and ldpc_dec_compact_1g25 (30 passed each) and every project check on both layouts at both periods; flow-42 and the full outline's figures reproduced; 100 min"
 flow-44,6c2af35,placement,-0.0364,-0.0714,0.0118,-,-,7932.9,49414,"the derivative at 800 ps without the L3 constraint, on seven threads: loop spread at placement 110.7 ps against 110.0 ps with it, L3 the worst stage in both, since the floorplan's scan swap drops the constraint until the tree stage; the tree stage stopped with u_page0 60.6 ps ahead at FF, and a trial route past that stop gave 94.6 ps against 38.2 ps, so the constraint stays; cell area without the macros; no sign-off"
 flow-45,6c2af35,placement,0.0156,0.000,0.0106,-,-,7936.2,49492,"the derivative through placement over release 1.4's build folder (built at e3787c1): without a key the netlist's database kept 1000 ps and 340 ps of L3 uncertainty and gave release 1.4's placement again (44,828 of 48,104 common instances elsewhere, loop spread 193.4 ps at 800 ps); keyed in 6c2af35, every result through placement equals the empty folder's byte for byte, and so over flow-44's folder with the constraint restored"
+flow-46,a3588fd,route,0.0451,0.000,0.0118,"not recorded; detailed routing 30 violations with a 0.024 um tier gap, 0 with 0.072 um",0,8158.9,48074,"the parity derivative's first layout, on the memory wrappers' netlist (f0f8011): six memory blocks along the north edge, the full outline's pins; macros 70.6 to 79.8 ps ahead at FF with three buffers ahead of the register tree; 1,176 hold buffers; sign-off --only slack,electrical at both grades (+245.2 ps at 1.0 GHz)"
+flow-47,314a57b,route,0.0444,0.000,0.0117,"6 edges in the reserve, 4 after repair, none short of tracks",0,8195.2,47951,"the memory clocks without a delayed register tree, four layouts on the wrappers' netlist: ICGx8DC memory gates and the ladder at the tier boundary give 65.9 to 77.8 ps at FF and 913 hold buffers (1,176 with three root buffers, 843 with none and late macros); sign-off --only slack,electrical at both grades (+244.4 ps at 1.0 GHz)"
