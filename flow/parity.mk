@@ -33,3 +33,4 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/parity_clock_detach.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/parity_cts.tcl
 export SRAM_CLOCK_OFFSET = 115
 export SRAM_CLOCK_STOP = 56
+export PARITY_ROOT_DELAY = 1

@@ -11,6 +11,24 @@ set top_tier [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
 set row_height [[[lindex [$block getRows] 0] getBBox] dy]
 set ::sram_ladder_y [expr {$top_tier - 2 * $row_height}]
 
+# register tree behind the clk port
+# With the error registers the registers' tree came out 4 ps earlier against the far macros, which
+# stood on the ladder's first rung 55.2 ps ahead at FF (run flow-48). The register tree is therefore
+# fed through PARITY_ROOT_DELAY buffers at the port, which only the ladder stands before. Each
+# adds about 6 ps at FF and some 55 to 110 hold buffers (run flow-47). Port budgets count from the
+# registers' mean arrival, so they keep their time. The chain stays free of dont_touch, so that the
+# regroup walks through it to the leaves.
+set port_net [[$block findBTerm clk] getNet]
+set roots [lmap pin [$port_net getITerms] { get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName] }]
+set root_box [[[lindex [$port_net getITerms] 0] getInst] getBBox]
+set root_location [list [expr {[$root_box xMin] / double([$block getDbUnitsPerMicron])}] \
+  [expr {[$root_box yMin] / double([$block getDbUnitsPerMicron])}]]
+for {set stage 0} {$stage < $::env(PARITY_ROOT_DELAY)} {incr stage} {
+  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $roots -location $root_location \
+    -buffer_name clk_root_delay -net_name clk_root_delay]
+  set roots [get_pins [get_full_name $buffer]/A]
+}
+
 # The estimate prices the 20 um of clock wire across a block to its far column at M5 and read those
 # macros 6 to 9 ps later at FF than the routed layout's clock report (run flow-47), so the stage
 # stops below SRAM_CLOCK_STOP, and the clock report holds the routed layout to 60 ps.
