@@ -222,14 +222,16 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 
 # ECO on the routed database: hold, setup, slew and load repaired on extracted wires, rerouted
 # incrementally, and streamed again. ECO_SPEF_DIR names sign-off's parasitics when they are at hand.
+# Hold is repaired to 10 ps unless the layout's settings give their own ECO_HOLD_MARGIN.
 FAST_LIBS := $(subst _SS_,_FF_,$(FLOW_LIBS))
 GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 ECO_SPEF_DIR ?=
+ECO_HOLD_MARGIN := $(or $(shell sed -n 's/^export ECO_HOLD_MARGIN = //p' $(FLOW_CONFIG)),10)
 eco: $(RESULTS)/final.gds
 
 $(RESULTS)/final.def: $(KEYS)/eco.key $(RESULTS)/6_final.odb
 	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS="$(FLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
-	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=30 \
+	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=30 \
 	  $(if $(ECO_SPEF_DIR),ECO_SPEF_SLOW=$(ECO_SPEF_DIR)/SS.spef ECO_SPEF_FAST=$(ECO_SPEF_DIR)/FF.spef) \
 	  $(call run_pnr,flow/eco.tcl,$(LOGS)/7_eco.log)
 	@cat $(REPORTS)/eco.txt

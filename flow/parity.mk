@@ -34,3 +34,9 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/parity_cts.tcl
 export SRAM_CLOCK_OFFSET = 115
 export SRAM_CLOCK_STOP = 56
 export PARITY_ROOT_DELAY = 1
+
+# ECO
+# The ECO stage's hold on extracted wires came within 0.3 ps of sign-off's (run flow-47: 12.0
+# against 11.7 ps), so it repairs hold to 5 ps, which still leaves sign-off a margin and pads fewer
+# paths that the tree's repair left between 5 and 10 ps.
+export ECO_HOLD_MARGIN = 5
