@@ -2662,6 +2662,107 @@ The three registers are at 0x100, 0x104 and 0x108, which end with PSLVERR in
 ``ldpc_dec``. Their fields and the requests that meet on them are given in the
 interface specification.
 
+Layout
+------
+
+Outline
+~~~~~~~
+
+The derivative keeps the full outline's die, core and rows, and every pin
+stands at the edge, layer and x position of release 1.3's pin order file. The
+22 macros take more area than the six of the full outline, and the parity
+generators, checkers and error registers add to the cells, so the same core
+starts at a higher utilization, counted as for the full outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Full outline
+     - Parity derivative
+   * - Standard cells after scan swap
+     - 7,073.9 um\ :sup:`2`
+     - 7,523.4 um\ :sup:`2`
+   * - Macros
+     - 7,724.6 um\ :sup:`2` (five 16.72 x 84.0 um, one 16.72 x 42.0 um)
+     - 8,251.3 um\ :sup:`2` (22 of 8.93 x 42.0 um)
+   * - Total
+     - 14,798.5 um\ :sup:`2`
+     - 15,774.7 um\ :sup:`2`
+   * - Starting utilization, core of 28,567.8 um\ :sup:`2`
+     - 51.8%
+     - 55.2%
+
+Memory blocks
+~~~~~~~~~~~~~
+
+A fakeram7_256x34 has every signal pin on one 42 um edge on M4, so each macro
+must face an opening, and a macro beside another's back cannot be reached.
+Each memory is therefore a block of two columns back to back, 17.86 um wide
+and two macros (84.0 um) high: ``u_macro0`` and ``u_macro1`` from the top in
+the west column with their pins west, and ``u_macro2`` and ``u_macro3`` in the
+east column, mirrored, with their pins east. The table's two macros stand side
+by side in the top tier, and the rows below them hold logic. The top tier is
+flipped upside down, so that the clock, address and enable pins of both tiers
+meet at the tier boundary, where the memory's gate and clock buffers stand. A
+flipped macro's pins lie half an M4 pitch off the track grid, so the top tier
+stands 0.024 um below the core's north edge and the lower tier 0.072 um below
+the top tier. That gap is the M4 spacing of wide metal, which the macros'
+obstructions need between them, and it keeps the lower tier's pins on the grid
+as well.
+
+The blocks stand along the north edge in the full outline's order, ``u_page0``
+and ``u_page1`` above the loader, ``u_flag0`` and ``u_flag1`` in the middle and
+``u_outbuf`` and ``u_table`` above the streamer. Between the blocks of each pair
+lies a channel of 21.17 um (21.20 um in the east) for logic and the north
+pins, with the pins of both blocks' inner columns facing it. The outer columns
+face openings of 7.02 um that only pins face, one between ``u_page1`` and
+``u_flag0`` and one between ``u_flag1`` and ``u_outbuf``, and openings of
+4.00 um at the core's west and east edges. Rows under 14 um are removed, so
+the openings carry routing alone. The three channels hold the full outline's
+three groups of north pins (x from 32.3 to 34.1 um, 96.1 to 98.8 um and 152.7
+to 170.7 um), and no north pin stands over a macro. The blocks take
+12 x 8.93 = 107.2 um of the 192.7 um core width. The openings take 22.0 um and
+the channels the remaining 63.5 um.
+
+Each memory's launch and capture registers stand in its channel and in the
+band below the blocks, which is 62.1 um high as in the full outline. The
+addresses, enables and clocks of a block's four macros are joined at its tier
+boundary. The read and write data of the outer column reach the channel over
+the block on M5 to M7, which are free over the macros.
+
+Clocks
+~~~~~~
+
+Each memory's gate clocks all of its macros. A gate alone on four clock pins
+(100 fF) gives far more than the 60 ps of clock slew allowed at the typical
+corner, and one net over a column gave 120 ps at SS, so the gate drives a
+BUFx12f for each macro. The gate is an ICGx8DC. Gate and buffers stand on the
+block's channel side at the tier boundary, beside the inner column's clock
+pins, and the outer column's clocks cross the block.
+
+The gates are fed from the compact derivative's chain of buffers at the
+``clk`` port, which stands in the middle channel at the tier boundary, aimed
+115 ps ahead of the registers at SS. The gate and each macro's buffer take
+about 55 ps at SS beyond the feed, so on the chain's first rung alone the
+farthest macros stood only 55 ps ahead at FF. The register tree is therefore
+fed through one BUFx12f at the port, which adds about 10 ps at FF to every
+register and nothing to the macros. Port budgets count from the registers'
+mean arrival, so they keep their time. The tree stage estimates the outer
+columns' clocks 6 to 9 ps later at FF than the routed layout shows, because
+it prices their wire at M5, so it stops below 56 ps, and the clock report
+holds the routed layout to 60 ps.
+
+Power grid
+~~~~~~~~~~
+
+The grid is that of the full outline. The macros' supply pins are M4 bars
+across each macro's width, and the core's M5 straps at 2.7 um cross each macro
+three times, so every rail of every macro is joined by 165 to 220 vias. Static
+drop is estimated with the limits' 1.0 mW a macro at 1.0 GHz and 1.25 mW at
+1.25 GHz, 22.0 and 27.5 mW in all.
+
 
 Implementation status
 =====================
