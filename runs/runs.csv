@@ -48,3 +48,4 @@ flow-44,6c2af35,placement,-0.0364,-0.0714,0.0118,-,-,7932.9,49414,"the derivativ
 flow-45,6c2af35,placement,0.0156,0.000,0.0106,-,-,7936.2,49492,"the derivative through placement over release 1.4's build folder (built at e3787c1): without a key the netlist's database kept 1000 ps and 340 ps of L3 uncertainty and gave release 1.4's placement again (44,828 of 48,104 common instances elsewhere, loop spread 193.4 ps at 800 ps); keyed in 6c2af35, every result through placement equals the empty folder's byte for byte, and so over flow-44's folder with the constraint restored"
 flow-46,a3588fd,route,0.0451,0.000,0.0118,"not recorded; detailed routing 30 violations with a 0.024 um tier gap, 0 with 0.072 um",0,8158.9,48074,"the parity derivative's first layout, on the memory wrappers' netlist (f0f8011): six memory blocks along the north edge, the full outline's pins; macros 70.6 to 79.8 ps ahead at FF with three buffers ahead of the register tree; 1,176 hold buffers; sign-off --only slack,electrical at both grades (+245.2 ps at 1.0 GHz)"
 flow-47,314a57b,route,0.0444,0.000,0.0117,"6 edges in the reserve, 4 after repair, none short of tracks",0,8195.2,47951,"the memory clocks without a delayed register tree, four layouts on the wrappers' netlist: ICGx8DC memory gates and the ladder at the tier boundary give 65.9 to 77.8 ps at FF and 913 hold buffers (1,176 with three root buffers, 843 with none and late macros); sign-off --only slack,electrical at both grades (+244.4 ps at 1.0 GHz)"
+flow-48,5cea229,route,0.0603,0.000,0.0119,"1 edge in the reserve, none short of tracks",0,8548.8,50347,"the error registers' netlist (9313c3c): the tree stage stopped with u_page0's far macros 55.2 ps ahead at FF on the ladder's first rung, and one buffer ahead of the register tree gives 72.0 to 83.6 ps routed; 794 hold buffers; the fanout check fails on u_rst_sync.q (28 loads, core_reset_n's 25 copies); sign-off --only slack,electrical at both grades (+260.3 ps at 1.0 GHz)"
