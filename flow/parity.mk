@@ -28,12 +28,14 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/parity_gates.tcl
 
 # clock tree
 # The memory gates are taken off the tree and fed from the compact derivative's ladder at the clk
-# port, placed at the macro blocks' tier boundary and aimed 115 ps ahead of the registers at SS.
+# port, placed at the macro blocks' tier boundary and aimed 115 ps ahead of the registers at SS, and
+# the register tree stands behind a chain of buffers at the port.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/parity_clock_detach.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/parity_cts.tcl
 export SRAM_CLOCK_OFFSET = 115
 export SRAM_CLOCK_STOP = 56
-export PARITY_ROOT_DELAY = 1
+# one root buffer left the far macros 54.4 ps ahead at FF at the tree stage on 39f4ee8's netlist
+export PARITY_ROOT_DELAY = 2
 
 # ECO
 # The ECO stage's hold on extracted wires came within 0.3 ps of sign-off's (run flow-47: 12.0

@@ -12,12 +12,11 @@ set row_height [[[lindex [$block getRows] 0] getBBox] dy]
 set ::sram_ladder_y [expr {$top_tier - 2 * $row_height}]
 
 # register tree behind the clk port
-# With the error registers the registers' tree came out 4 ps earlier against the far macros, which
-# stood on the ladder's first rung 55.2 ps ahead at FF (run flow-48). The register tree is therefore
-# fed through PARITY_ROOT_DELAY buffers at the port, which only the ladder stands before. Each
-# adds about 6 ps at FF and some 55 to 110 hold buffers (run flow-47). Port budgets count from the
-# registers' mean arrival, so they keep their time. The chain stays free of dont_touch, so that the
-# regroup walks through it to the leaves.
+# On the ladder's first rung the far macros of u_page0 stood only 55.2 ps ahead of the registers at
+# FF (run flow-48), so the register tree is fed through PARITY_ROOT_DELAY buffers at the port, which
+# only the ladder stands before. Each adds 6 to 10 ps at FF, and some hold buffers (run flow-47).
+# Port budgets count from the registers' mean arrival, so they keep their time. The chain stays
+# free of dont_touch, so that the regroup walks through it to the leaves.
 set port_net [[$block findBTerm clk] getNet]
 set roots [lmap pin [$port_net getITerms] { get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName] }]
 set root_box [[[lindex [$port_net getITerms] 0] getInst] getBBox]
