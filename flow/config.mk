@@ -55,6 +55,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export PDN_M7_PITCH = 10.8
 export PDN_M8_PITCH = 20.0
 
 # routing layers

@@ -22,6 +22,17 @@ export MACRO_ORDER = u_page0 u_page1 u_flag0 u_flag1 u_outbuf u_table
 export MACRO_EDGE_OPENING = 4.0
 export MACRO_PIN_OPENING = 7.0
 
+# power grid
+# The 22 macros draw 42 mW of Liberty power on the workload at 1.0 GHz besides the limits' 22 mW,
+# against 12 mW for the full outline's six, and with the full outline's grid the worst rail
+# dropped 1.20% at 1.25 GHz (run flow-49). The M7 pairs stand at half the full outline's pitch and
+# the M8 pairs, which carry only power, at a third: on the same layout the drop fell to 0.93%, and
+# on the layout built with them to 0.85% (runs flow-50 and flow-51). M5 straps at 1.8 um did more
+# (0.75%), but the tree builder then took 1,076 buffers for 893 and clocked the registers 50 ps
+# later, with 857 hold buffers (run flow-50).
+export PDN_M7_PITCH = 5.4
+export PDN_M8_PITCH = 6.7
+
 # placement
 # each memory's gate and its macros' clock buffers beside the macro block, then the shared hooks
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/parity_gates.tcl
@@ -34,8 +45,9 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/parity_clock_detach.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/parity_cts.tcl
 export SRAM_CLOCK_OFFSET = 115
 export SRAM_CLOCK_STOP = 56
-# one root buffer left the far macros 54.4 ps ahead at FF at the tree stage on 39f4ee8's netlist
-export PARITY_ROOT_DELAY = 2
+# Two root buffers left the cell area at 8,649 um2 with the macros 74.3 ps or more ahead at FF
+# (run flow-51), and one leaves 8,577 um2 and 73.1 ps (run flow-52).
+export PARITY_ROOT_DELAY = 1
 
 # ECO
 # The ECO stage's hold on extracted wires came within 0.3 ps of sign-off's (run flow-47: 12.0
