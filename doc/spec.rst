@@ -2747,7 +2747,7 @@ The gates are fed from the compact derivative's chain of buffers at the
 115 ps ahead of the registers at SS. The gate and each macro's buffer take
 about 55 ps at SS beyond the feed, so on the chain's first rung alone the
 farthest macros stood only 55 ps ahead at FF. The register tree is therefore
-fed through one BUFx12f at the port, which adds about 10 ps at FF to every
+fed through a BUFx12f at the port, which adds 6 to 10 ps at FF to every
 register and nothing to the macros. Port budgets count from the registers'
 mean arrival, so they keep their time. The tree stage estimates the outer
 columns' clocks 6 to 9 ps later at FF than the routed layout shows, because
@@ -2757,11 +2757,18 @@ holds the routed layout to 60 ps.
 Power grid
 ~~~~~~~~~~
 
-The grid is that of the full outline. The macros' supply pins are M4 bars
-across each macro's width, and the core's M5 straps at 2.7 um cross each macro
-three times, so every rail of every macro is joined by 165 to 220 vias. Static
-drop is estimated with the limits' 1.0 mW a macro at 1.0 GHz and 1.25 mW at
-1.25 GHz, 22.0 and 27.5 mW in all.
+The grid is that of the full outline with denser M7 and M8 straps. The
+macros' supply pins are M4 bars across each macro's width, and the core's M5
+straps at 2.7 um cross each macro three times, so every rail of every macro is
+joined by 165 to 220 vias. Static drop is estimated with the limits' 1.0 mW a
+macro at 1.0 GHz and 1.25 mW at 1.25 GHz, 22.0 and 27.5 mW in all. On the
+workload the 22 macros also draw 42 mW of Liberty power at 1.0 GHz (12 mW for
+the full outline's six), so with the full outline's grid the worst rail
+dropped 1.20% at 1.25 GHz, over the block's 1%. The M7 pairs therefore stand at
+5.4 um, half the full outline's pitch, and the M8 pairs, which carry only power,
+at 6.7 um, about a third of it. Denser M5 straps lowered the drop further, but
+they took clock routing from the tree builder, which then added a fifth more
+buffers.
 
 
 Implementation status

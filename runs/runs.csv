@@ -49,3 +49,6 @@ flow-45,6c2af35,placement,0.0156,0.000,0.0106,-,-,7936.2,49492,"the derivative t
 flow-46,a3588fd,route,0.0451,0.000,0.0118,"not recorded; detailed routing 30 violations with a 0.024 um tier gap, 0 with 0.072 um",0,8158.9,48074,"the parity derivative's first layout, on the memory wrappers' netlist (f0f8011): six memory blocks along the north edge, the full outline's pins; macros 70.6 to 79.8 ps ahead at FF with three buffers ahead of the register tree; 1,176 hold buffers; sign-off --only slack,electrical at both grades (+245.2 ps at 1.0 GHz)"
 flow-47,314a57b,route,0.0444,0.000,0.0117,"6 edges in the reserve, 4 after repair, none short of tracks",0,8195.2,47951,"the memory clocks without a delayed register tree, four layouts on the wrappers' netlist: ICGx8DC memory gates and the ladder at the tier boundary give 65.9 to 77.8 ps at FF and 913 hold buffers (1,176 with three root buffers, 843 with none and late macros); sign-off --only slack,electrical at both grades (+244.4 ps at 1.0 GHz)"
 flow-48,5cea229,route,0.0603,0.000,0.0119,"1 edge in the reserve, none short of tracks",0,8548.8,50347,"the error registers' netlist (9313c3c): the tree stage stopped with u_page0's far macros 55.2 ps ahead at FF on the ladder's first rung, and one buffer ahead of the register tree gives 72.0 to 83.6 ps routed; 794 hold buffers; the fanout check fails on u_rst_sync.q (28 loads, core_reset_n's 25 copies); sign-off --only slack,electrical at both grades (+260.3 ps at 1.0 GHz)"
+flow-49,b6ec5d6,route,0.0547,0.000,0.0096,"1 edge in the reserve, none short of tracks",0,8581.2,50263,"the ECO's hold margin at 5 ps (794 hold buffers fall to 490 on flow-48's netlist) and the RTL of 39f4ee8 with two root buffers: 511 hold buffers, macros 67.4 to 77.8 ps ahead at FF, logic power 24.91 and 31.11 mW; sign-off's drop check ruled it out at 1.20% at 1.25 GHz (0.96% at 1.0 GHz)"
+flow-50,26c0290,route,0.0516,0.000,0.010,"2 edges in the reserve, none short of tracks",0,8656.1,-,"the power grid for the 34-bit macros: drop solved on flow-49's layout for each pitch (M7 5.4 um and M8 6.7 um 0.93%, M5 1.8 um and M8 10 um 0.75%); the M5 layout's tree took 1,076 buffers for 893 and left 857 hold buffers and 8,656 um2, so M5 stays; flow's figures, no sign-off"
+flow-51,26c0290,route,0.0526,0.000,0.0107,"no edge in the reserve",0,8649.0,51284,"the M7 and M8 grid built with two root buffers: drop 0.85% at 1.25 GHz, but 8,649 um2 of cells against 8,600; macros 74.3 to 91.4 ps ahead at FF; flow's timing, sign-off placement and ir only"
