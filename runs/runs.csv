@@ -52,3 +52,4 @@ flow-48,5cea229,route,0.0603,0.000,0.0119,"1 edge in the reserve, none short of 
 flow-49,b6ec5d6,route,0.0547,0.000,0.0096,"1 edge in the reserve, none short of tracks",0,8581.2,50263,"the ECO's hold margin at 5 ps (794 hold buffers fall to 490 on flow-48's netlist) and the RTL of 39f4ee8 with two root buffers: 511 hold buffers, macros 67.4 to 77.8 ps ahead at FF, logic power 24.91 and 31.11 mW; sign-off's drop check ruled it out at 1.20% at 1.25 GHz (0.96% at 1.0 GHz)"
 flow-50,26c0290,route,0.0516,0.000,0.010,"2 edges in the reserve, none short of tracks",0,8656.1,-,"the power grid for the 34-bit macros: drop solved on flow-49's layout for each pitch (M7 5.4 um and M8 6.7 um 0.93%, M5 1.8 um and M8 10 um 0.75%); the M5 layout's tree took 1,076 buffers for 893 and left 857 hold buffers and 8,656 um2, so M5 stays; flow's figures, no sign-off"
 flow-51,26c0290,route,0.0526,0.000,0.0107,"no edge in the reserve",0,8649.0,51284,"the M7 and M8 grid built with two root buffers: drop 0.85% at 1.25 GHz, but 8,649 um2 of cells against 8,600; macros 74.3 to 91.4 ps ahead at FF; flow's timing, sign-off placement and ir only"
+flow-52,26c0290,sign-off,0.0465,0.000,0.0097,"4 edges in the reserve, none short of tracks",0,8582.3,51284,"the parity derivative closed at 800 ps on the RTL of 39f4ee8, hand-off views in 0f2e51f: sign-off by group (slack, electrical, placement, ir, power, clocks, sdc, constrained, exceptions, macros, grid, routing, parasitics, corners, drc, lvs, bench, goals) passed; +246.5 ps at 1.0 GHz; logic power 25.18/31.44 mW, idle 3.15/3.90 mW; drop 0.69%/0.86%; 503 hold buffers; spread 113.0 ps; macros 73.1 to 86.2 ps ahead at FF; the fanout check fails on u_rst_sync.q (28 loads)"
