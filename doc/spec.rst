@@ -2683,13 +2683,13 @@ starts at a higher utilization, counted as for the full outline.
      - Parity derivative
    * - Standard cells after scan swap
      - 7,073.9 um\ :sup:`2`
-     - 7,523.4 um\ :sup:`2`
+     - 7,503.9 um\ :sup:`2`
    * - Macros
      - 7,724.6 um\ :sup:`2` (five 16.72 x 84.0 um, one 16.72 x 42.0 um)
      - 8,251.3 um\ :sup:`2` (22 of 8.93 x 42.0 um)
    * - Total
      - 14,798.5 um\ :sup:`2`
-     - 15,774.7 um\ :sup:`2`
+     - 15,755.2 um\ :sup:`2`
    * - Starting utilization, core of 28,567.8 um\ :sup:`2`
      - 51.8%
      - 55.2%
