@@ -14,7 +14,7 @@ MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
 
 # floorplan
 # The die, core, rows and pins are those of the full outline. The 22 macros and the parity logic
-# raise the starting utilization from the full outline's 51.8% to about 54.5%.
+# raise the starting utilization from the full outline's 51.8% to 55.2%.
 export START_UTILIZATION = 55
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/parity_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/parity_macros.tcl
