@@ -81,3 +81,7 @@ port and net, with 0 of 51,769 nets open and no short, the macros taken as their
 on this layout: sign-off's lock, design, coverage, mutants, gatesim, size, equiv, rtl, structure,
 crossings, frozen, levels, faults, record and rebuilt checks, whose inputs are the RTL's and the
 release's, and the scan simulations.
+
+Rebuilt from the committed settings, whose comments alone changed after this run, the flow gave the same
+``final.def`` and ``final.v`` byte for byte, and ``make handoff LAYOUT=parity`` the committed views
+byte for byte. The stream differs only as KLayout writes it again from the same DEF.
