@@ -45,9 +45,10 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/parity_clock_detach.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/parity_cts.tcl
 export SRAM_CLOCK_OFFSET = 115
 export SRAM_CLOCK_STOP = 56
-# Two root buffers left the cell area at 8,649 um2 with the macros 74.3 ps or more ahead at FF
-# (run flow-51), and one leaves 8,577 um2 and 73.1 ps (run flow-52).
-export PARITY_ROOT_DELAY = 1
+# With the written bits off the core reset the registers' tree came later again, and one root
+# buffer left 8,604 um2 of cells and 753 hold buffers with the macros 76.2 ps or more ahead at FF,
+# against 8,587 um2, 662 and 71.6 ps without it (run flow-53).
+export PARITY_ROOT_DELAY = 0
 
 # ECO
 # The ECO stage's hold on extracted wires came within 0.3 ps of sign-off's (run flow-47: 12.0
