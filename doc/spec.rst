@@ -2691,13 +2691,13 @@ starts at a higher utilization, counted as for the full outline.
      - Parity derivative
    * - Standard cells after scan swap
      - 7,073.9 um\ :sup:`2`
-     - 7,503.9 um\ :sup:`2`
+     - 7,518.5 um\ :sup:`2`
    * - Macros
      - 7,724.6 um\ :sup:`2` (five 16.72 x 84.0 um, one 16.72 x 42.0 um)
      - 8,251.3 um\ :sup:`2` (22 of 8.93 x 42.0 um)
    * - Total
      - 14,798.5 um\ :sup:`2`
-     - 15,755.2 um\ :sup:`2`
+     - 15,769.8 um\ :sup:`2`
    * - Starting utilization, core of 28,567.8 um\ :sup:`2`
      - 51.8%
      - 55.2%
@@ -2753,11 +2753,14 @@ pins, and the outer column's clocks cross the block.
 The gates are fed from the compact derivative's chain of buffers at the
 ``clk`` port, which stands in the middle channel at the tier boundary, aimed
 115 ps ahead of the registers at SS. The gate and each macro's buffer take
-about 55 ps at SS beyond the feed, so on the chain's first rung alone the
-farthest macros stood only 55 ps ahead at FF. The register tree is therefore
-fed through a BUFx12f at the port, which adds 6 to 10 ps at FF to every
-register and nothing to the macros. Port budgets count from the registers'
-mean arrival, so they keep their time. The tree stage estimates the outer
+about 55 ps at SS beyond the feed, and the registers' insertion follows the
+netlist. On two of the RTL's intermediate netlists the farthest macros stood
+only 55 ps ahead at FF on the chain's first rung, and the flow can feed the
+register tree through buffers at the port (``PARITY_ROOT_DELAY``), each of
+which adds 6 to 10 ps at FF to every register and nothing to the macros. Port
+budgets count from the registers' mean arrival, so they keep their time. On
+the final netlist no such buffer is needed, and the macros stand 71.6 to
+82.5 ps ahead at FF, 11.6 ps above the clock report's 60 ps. The tree stage estimates the outer
 columns' clocks 6 to 9 ps later at FF than the routed layout shows, because
 it prices their wire at M5, so it stops below 56 ps, and the clock report
 holds the routed layout to 60 ps.
@@ -2774,7 +2777,8 @@ workload the 22 macros also draw 42 mW of Liberty power at 1.0 GHz (12 mW for
 the full outline's six), so with the full outline's grid the worst rail
 dropped 1.20% at 1.25 GHz, over the block's 1%. The M7 pairs therefore stand at
 5.4 um, half the full outline's pitch, and the M8 pairs, which carry only power,
-at 6.7 um, about a third of it. Denser M5 straps lowered the drop further, but
+at 6.7 um, about a third of it, and the worst rail drops 0.74% at 1.0 GHz and
+0.93% at 1.25 GHz (estimates). Denser M5 straps lowered the drop further, but
 they took clock routing from the tree builder, which then added a fifth more
 buffers.
 

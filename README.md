@@ -261,7 +261,7 @@ lane, in the full outline's die, core, rows and pins, from a netlist of its own
 (`design_parity.json`, define `LDPC_PARITY`). Each memory's four macros (the table's two) form a
 block of two back-to-back columns along the north edge, with its clock gate and a clock buffer for
 each macro at the block's tier boundary. The layout is closed at 0.8 ns and judged at both grades
-(run flow-52, views in [views/parity/](views/parity/)). It is built by `make eco LAYOUT=parity`
+(run flow-53, views in [views/parity/](views/parity/)). It is built by `make eco LAYOUT=parity`
 into `build/parity` on eight threads, and `make signoff` does not build it yet, so its sign-off
 figures below come from `signoff run` with `--only` for each group.
 
@@ -270,32 +270,30 @@ figures below come from `signoff run` with `--only` for each group.
 | Target | Limit, 1.0 GHz | Measured, 1.0 GHz | Limit, 1.25 GHz | Measured, 1.25 GHz |
 |---|---|---|---|---|
 | Die, pins | the full outline's | 29,677 um2; `scripts/compare_pins.py` passes, pin order file equal | the same | the same layout |
-| Starting utilization | about 54 to 55% | 55.15% (7,503.9 um2 of cells after scan swap, 8,251.3 um2 of macros) | | |
-| Setup at SS with OCV, func | 0 ps | +246.5 ps | goal +20 ps | +46.5 ps |
-| Hold at FF | 0 ps | +9.7 ps | 0 ps | +9.7 ps |
-| Macros' clock ahead of the flip-flops at FF, clock report | 60 ps | 73.1 to 86.2 ps (13.1 ps of margin) | the same | the same layout |
-| Logic power, workload / idle (estimates, `scripts/power_groups.py`) | 25.5 / 3.2 mW | 25.18 / 3.15 mW | 32.0 / 4.0 mW | 31.44 / 3.90 mW |
-| Static IR drop, worst rail (estimate) | 1% | 0.69% | 1% | 0.86% |
-| Cell area, spares included | 8,600 um2 | 8,582.3 um2, of which 388 um2 of parity logic (191 in the memory wrappers, 166 in `u_cfg`'s written bits, 31 in `u_errors`) | | the same layout |
-| Loop stage spread, routed | 150 ps | 113.0 ps (L4 the worst stage) | 150 ps | 113.0 ps |
-| Hold buffers | 771, by cause | 503: 78 on scan inputs across leaves and 3 within a leaf, 90 on data inputs across leaves, 62 through logic, 269 at the ports | | the same layout |
-| Global route, routing | no edge short of tracks, no violation | 4 edges in the router's reserve, none short; 0 router violations | | the same layout |
-| Fanout | 24 loads | **missed**: `u_rst_sync.q` drives 28 | | the same layout |
-| SLVT, gated share | 25%, every group of 8 bits or more | 5.84%, 97.9% with all 22 macros behind their gates | | the same layout |
+| Starting utilization | about 54 to 55% | 55.2% (7,518.5 um2 of cells after scan swap, 8,251.3 um2 of macros) | | |
+| Setup at SS with OCV, func | 0 ps | +240.4 ps | goal +20 ps | +40.4 ps |
+| Hold at FF | 0 ps | +10.5 ps | 0 ps | +10.5 ps |
+| Macros' clock ahead of the flip-flops at FF, clock report | 60 ps | 71.6 to 82.5 ps (11.6 ps of margin) | the same | the same layout |
+| Logic power, workload / idle (estimates, `scripts/power_groups.py`) | 25.5 / 3.2 mW | 25.31 / 3.12 mW | 32.0 / 4.0 mW | 31.60 / 3.87 mW |
+| Static IR drop, worst rail (estimate) | 1% | 0.74% | 1% | 0.93% |
+| Cell area, spares included | 8,600 um2 | 8,591.8 um2, of which 390 um2 of parity logic: 193 in the memory wrappers' generators and checkers, 167 in `u_cfg`'s written bits, 30 in `u_errors` | | the same layout |
+| Loop stage spread, routed | 150 ps | 118.2 ps (L3 the worst stage) | 150 ps | 118.2 ps |
+| Hold buffers | 771, by cause | 662: 94 on scan inputs across leaves, 171 on data inputs across leaves, 123 through logic, 250 at the ports, 24 inside logic | | the same layout |
+| Global route, routing | no edge short of tracks, no violation | 3 edges in the router's reserve, none short; 0 router violations | | the same layout |
+| Throughput, fanout | 1,040 cycles, 24 loads | 1,034, 24 | | the same layout |
+| SLVT, gated share | 25%, every group of 8 bits or more | 4.93%, 98.0% with all 22 macros behind their gates | | the same layout |
+| DRC and LVS | no violation | 0 DRC markers judged (98,962 in the stock rules), LVS 0 of 51,894 nets open, no short | | the same layout |
 
 Open on the parity derivative:
 
-- The fanout check fails on the core reset synchronizer's second stage, which drives the 25
-  copies of `core_reset_n` and three more loads. `core_reset_n` has 810 loads (256 on the full
-  outline), most of them the table's written bits in `u_cfg`. The fanout step holds a
-  synchronizer stage back from copying, and the distribution register that would share out the
-  copies belongs in the RTL.
-- `scripts/power_idle.sh` holds the total idle power to the full outline's 25 and 31 mW and fails
-  (27.98 and 34.23 mW), since the limits charge the 22 macros 22.0 and 27.5 mW whether they are
-  clocked or not. The derivative's targets hold the logic alone.
+- `scripts/power_idle.sh` holds the total idle power to the full outline's 25 and 31 mW and fails,
+  since the limits charge the 22 macros 22.0 and 27.5 mW whether they are clocked or not. The
+  derivative's targets hold the logic alone.
 - The macros' Liberty power (42 mW on the workload at 1.0 GHz) made the full outline's grid drop
   1.20% at 1.25 GHz, so the derivative's M7 pairs stand at 5.4 um and its M8 pairs at 6.7 um (run
   flow-50).
+- The cell area, the logic power and the idle power keep less than 1.5% to their limits, and the
+  area moved by up to 70 um2 between layouts of one flow (runs flow-49 to flow-53).
 
 ## Building and testing
 
