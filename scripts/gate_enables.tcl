@@ -97,14 +97,25 @@ foreach inst [$block getInsts] {
   if {[llength $ports]} {
     lappend faults "[$inst getName] has [join $ports {, }] in the fan-in of its enable"
   }
-  set clocked [[$inst findITerm GCLK] getNet]
-  foreach pin [expr {$clocked eq "NULL" ? {} : [$clocked getITerms]}] {
-    if {[[$pin getInst] isBlock]} {
-      incr sram_gates
-      set fault [sram_enable_fault $inst]
-      if {$fault ne ""} {
-        lappend faults "[$inst getName], the gate of [[$pin getInst] getName], $fault"
+  # macros on the gated net, through clock buffers
+  set macros {}
+  set pending [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending clocked]
+    foreach pin [expr {$clocked eq "NULL" ? {} : [$clocked getITerms]}] {
+      set load [$pin getInst]
+      if {[$load isBlock]} {
+        lappend macros [$load getName]
+      } elseif {[$pin isInputSignal] && [string match BUF* [[$load getMaster] getName]]} {
+        lappend pending [[$load findITerm Y] getNet]
       }
+    }
+  }
+  if {[llength $macros]} {
+    incr sram_gates
+    set fault [sram_enable_fault $inst]
+    if {$fault ne ""} {
+      lappend faults "[$inst getName], the gate of [join [lsort $macros] {, }], $fault"
     }
   }
 }
