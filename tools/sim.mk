@@ -12,3 +12,6 @@ SIM_RTL_RUN = $(SIM_BIN) sim --threads 2 --build-threads 2 -f
 # two-state run, because the RTL's flag-port assertions fire on the unknown core reset before
 # it arrives.
 SIM_GATING_RUN = $(SIM_BIN) sim --threads 1 --build-threads 1 --x-initial 0 -f
+
+# A define of the sources is written into the argument file with this option before its name.
+SIM_DEFINE := +define+
