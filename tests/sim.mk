@@ -6,7 +6,7 @@ SIM_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 SIM_DIR ?= build/sim
 SIM_PIN := taskset -c 11-12
 SIM_CELLS := $(SIM_DIR)/cells/asap7.v
-SIM_MACROS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+SIM_MACROS := $(if $(filter parity,$(LAYOUT)),tb/models/fakeram7_256x34.v,tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v)
 
 .PHONY: scan-sim scan-sim-test xprop-sim xprop-sim-test
 
@@ -48,14 +48,17 @@ scan-sim-test: $(SIM_CELLS)
 	@grep -q "^scan-sim FAIL" $(SCAN_TEST)/gate_test_enable.log
 	@echo "scan-sim-test: PASS, all three planted faults failed the check"
 
-# four-state run from power-up, on the RTL and on the synthesized netlist
+# four-state run from power-up, on the RTL of the layout's design description and on the synthesized netlist
 XPROP_NETLIST ?= $(RESULTS)/1_synth.v
 XPROP_RTL_ROOT ?= .
+XPROP_DESIGN ?= $(DESIGN_JSON)
 XPROP_TEST := $(SIM_DIR)/xprop/test
-XPROP_SIM = $(SIM_PIN) python3 tests/xprop/xprop_sim.py --simulator "$(SIM_RUN)"
+XPROP_SIM = $(SIM_PIN) python3 tests/xprop/xprop_sim.py --simulator "$(SIM_RUN)" --design $(XPROP_DESIGN) \
+  --define-option "$(SIM_DEFINE)"
+XPROP_RTL = --models $(SIM_MACROS) tb/models/ICGx1_ASAP7_75t_L.v
 
 xprop-sim: $(SIM_CELLS)
-	$(XPROP_SIM) $(SIM_DIR)/xprop/rtl --rtl-root $(XPROP_RTL_ROOT) --models $(SIM_MACROS) tb/models/ICGx1_ASAP7_75t_L.v
+	$(XPROP_SIM) $(SIM_DIR)/xprop/rtl --rtl-root $(XPROP_RTL_ROOT) $(XPROP_RTL)
 	$(XPROP_SIM) $(SIM_DIR)/xprop/$(notdir $(basename $(XPROP_NETLIST))) --netlist $(XPROP_NETLIST) \
 	  --cells $(SIM_CELLS) --models $(SIM_MACROS)
 
@@ -65,8 +68,7 @@ xprop-sim-test:
 	mkdir -p $(XPROP_TEST)
 	cp -r rtl $(XPROP_TEST)/
 	patch -s -p1 -d $(XPROP_TEST) < tests/cases/xprop_no_reset.patch
-	-$(XPROP_SIM) $(XPROP_TEST) --rtl-root $(XPROP_TEST) --models $(SIM_MACROS) tb/models/ICGx1_ASAP7_75t_L.v \
-	  > $(XPROP_TEST)/run.log 2>&1
+	-$(XPROP_SIM) $(XPROP_TEST) --rtl-root $(XPROP_TEST) $(XPROP_RTL) > $(XPROP_TEST)/run.log 2>&1
 	@grep -m 3 "control output unknown" $(XPROP_TEST)/run.log || true
 	@grep "^xprop-sim" $(XPROP_TEST)/run.log || true
 	@grep -q "s_axis_tready x" $(XPROP_TEST)/run.log

@@ -11,6 +11,8 @@ from pathlib import Path
 def sources(args):
     here = Path(__file__).resolve().parent
     files = [str(here / "xprop_tb.sv")]
+    with open(args.design) as handle:
+        design = json.load(handle)
     if args.netlist:
         if not Path(args.netlist).is_file():
             raise FileNotFoundError(f"no netlist {args.netlist}")
@@ -18,15 +20,18 @@ def sources(args):
         files += [str(Path(model).resolve()) for model in args.models]
         files += ["-v", str(Path(args.cells).resolve())]
     else:
-        with open(args.design) as handle:
-            design = json.load(handle)
         root = Path(args.rtl_root)
         files += [str((root / file).resolve()) for file in design["files"]]
         files += [str(Path(model).resolve()) for model in args.models]
     for file in files:
         if file != "-v" and not Path(file).is_file():
             raise FileNotFoundError(f"no source {file}")
-    return files
+
+    # the design's defines, which the bench reads too
+    defines = design.get("defines", [])
+    if defines and not args.define_option:
+        raise ValueError(f"{args.design} has defines, and no --define-option gives them to the simulator")
+    return [args.define_option + define for define in defines] + files
 
 
 def main():
@@ -38,8 +43,9 @@ def main():
     parser.add_argument("--cells", help="cell models for a netlist")
     parser.add_argument("--models", nargs="*", default=[], help="macro and cell models")
     parser.add_argument("--simulator", required=True, help="command that takes an argument file")
+    parser.add_argument("--define-option", default="", help="written before each of the design's defines")
     args = parser.parse_args()
-    subject = args.netlist or f"RTL in {args.rtl_root}"
+    subject = f"{args.netlist or f'RTL in {args.rtl_root}'} ({args.design})"
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)

@@ -25,6 +25,11 @@ module xprop_tb;
   localparam logic [11:0] UNMAPPED = 12'h018;
   localparam logic [11:0] TABLE_LO = 12'h800;
   localparam logic [11:0] TABLE_HI = 12'h804;
+`ifdef LDPC_PARITY
+  localparam logic [11:0] ERR_STATUS = 12'h100;
+  localparam logic [11:0] ERR_COUNT = 12'h104;
+  localparam logic [11:0] ERR_INJECT = 12'h108;
+`endif
 
   // clocks
   logic clk = 1'b0;
@@ -189,6 +194,11 @@ module xprop_tb;
     apb_read(THRESH0);
     apb_read(THRESH1);
     apb_read(UNMAPPED);
+`ifdef LDPC_PARITY
+    apb_read(ERR_STATUS);
+    apb_read(ERR_COUNT);
+    apb_read(ERR_INJECT);
+`endif
     apb_write(STATUS, 32'h0);
 
     // registers and one table column written and read back
