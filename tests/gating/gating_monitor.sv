@@ -2,18 +2,94 @@
 
 module gating_monitor;
 
-  localparam int MACROS = 6;
   localparam int REPORT_LIMIT = 10;
 
   // scan_en is forced high for these free-clock edges, while the core is still in reset
   localparam int SCAN_FIRST_EDGE = 6;
   localparam int SCAN_EDGES = 10;
 
-  string names [MACROS] = '{"u_page0", "u_page1", "u_flag0", "u_flag1", "u_outbuf", "u_table"};
+`ifdef LDPC_PARITY
+  // every 34-bit macro of a wrapper, each on the wrapper's one gated clock
+  localparam int MACROS = 22;
 
-  wire clk = ldpc_dec_tb.dut.clk;
-  wire rst_n = ldpc_dec_tb.dut.rst_n;
-  wire scan_en = ldpc_dec_tb.dut.scan_en;
+  string names [MACROS] = '{
+    "u_page0.u_macro0",
+    "u_page0.u_macro1",
+    "u_page0.u_macro2",
+    "u_page0.u_macro3",
+    "u_page1.u_macro0",
+    "u_page1.u_macro1",
+    "u_page1.u_macro2",
+    "u_page1.u_macro3",
+    "u_flag0.u_macro0",
+    "u_flag0.u_macro1",
+    "u_flag0.u_macro2",
+    "u_flag0.u_macro3",
+    "u_flag1.u_macro0",
+    "u_flag1.u_macro1",
+    "u_flag1.u_macro2",
+    "u_flag1.u_macro3",
+    "u_outbuf.u_macro0",
+    "u_outbuf.u_macro1",
+    "u_outbuf.u_macro2",
+    "u_outbuf.u_macro3",
+    "u_table.u_macro0",
+    "u_table.u_macro1"
+  };
+
+  wire [MACROS-1:0] macro_clk = {
+    ldpc_dec_tb.dut.u_table.u_macro1.clk,
+    ldpc_dec_tb.dut.u_table.u_macro0.clk,
+    ldpc_dec_tb.dut.u_outbuf.u_macro3.clk,
+    ldpc_dec_tb.dut.u_outbuf.u_macro2.clk,
+    ldpc_dec_tb.dut.u_outbuf.u_macro1.clk,
+    ldpc_dec_tb.dut.u_outbuf.u_macro0.clk,
+    ldpc_dec_tb.dut.u_flag1.u_macro3.clk,
+    ldpc_dec_tb.dut.u_flag1.u_macro2.clk,
+    ldpc_dec_tb.dut.u_flag1.u_macro1.clk,
+    ldpc_dec_tb.dut.u_flag1.u_macro0.clk,
+    ldpc_dec_tb.dut.u_flag0.u_macro3.clk,
+    ldpc_dec_tb.dut.u_flag0.u_macro2.clk,
+    ldpc_dec_tb.dut.u_flag0.u_macro1.clk,
+    ldpc_dec_tb.dut.u_flag0.u_macro0.clk,
+    ldpc_dec_tb.dut.u_page1.u_macro3.clk,
+    ldpc_dec_tb.dut.u_page1.u_macro2.clk,
+    ldpc_dec_tb.dut.u_page1.u_macro1.clk,
+    ldpc_dec_tb.dut.u_page1.u_macro0.clk,
+    ldpc_dec_tb.dut.u_page0.u_macro3.clk,
+    ldpc_dec_tb.dut.u_page0.u_macro2.clk,
+    ldpc_dec_tb.dut.u_page0.u_macro1.clk,
+    ldpc_dec_tb.dut.u_page0.u_macro0.clk
+  };
+
+  wire [MACROS-1:0] ce = {
+    ldpc_dec_tb.dut.u_table.u_macro1.ce_in,
+    ldpc_dec_tb.dut.u_table.u_macro0.ce_in,
+    ldpc_dec_tb.dut.u_outbuf.u_macro3.ce_in,
+    ldpc_dec_tb.dut.u_outbuf.u_macro2.ce_in,
+    ldpc_dec_tb.dut.u_outbuf.u_macro1.ce_in,
+    ldpc_dec_tb.dut.u_outbuf.u_macro0.ce_in,
+    ldpc_dec_tb.dut.u_flag1.u_macro3.ce_in,
+    ldpc_dec_tb.dut.u_flag1.u_macro2.ce_in,
+    ldpc_dec_tb.dut.u_flag1.u_macro1.ce_in,
+    ldpc_dec_tb.dut.u_flag1.u_macro0.ce_in,
+    ldpc_dec_tb.dut.u_flag0.u_macro3.ce_in,
+    ldpc_dec_tb.dut.u_flag0.u_macro2.ce_in,
+    ldpc_dec_tb.dut.u_flag0.u_macro1.ce_in,
+    ldpc_dec_tb.dut.u_flag0.u_macro0.ce_in,
+    ldpc_dec_tb.dut.u_page1.u_macro3.ce_in,
+    ldpc_dec_tb.dut.u_page1.u_macro2.ce_in,
+    ldpc_dec_tb.dut.u_page1.u_macro1.ce_in,
+    ldpc_dec_tb.dut.u_page1.u_macro0.ce_in,
+    ldpc_dec_tb.dut.u_page0.u_macro3.ce_in,
+    ldpc_dec_tb.dut.u_page0.u_macro2.ce_in,
+    ldpc_dec_tb.dut.u_page0.u_macro1.ce_in,
+    ldpc_dec_tb.dut.u_page0.u_macro0.ce_in
+  };
+`else
+  localparam int MACROS = 6;
+
+  string names [MACROS] = '{"u_page0", "u_page1", "u_flag0", "u_flag1", "u_outbuf", "u_table"};
 
   wire [MACROS-1:0] macro_clk = {
     ldpc_dec_tb.dut.u_table.u_macro.clk,
@@ -32,6 +108,11 @@ module gating_monitor;
     ldpc_dec_tb.dut.u_page1.u_macro.ce_in,
     ldpc_dec_tb.dut.u_page0.u_macro.ce_in
   };
+`endif
+
+  wire clk = ldpc_dec_tb.dut.clk;
+  wire rst_n = ldpc_dec_tb.dut.rst_n;
+  wire scan_en = ldpc_dec_tb.dut.scan_en;
 
   // options
   bit deposit = 1'b1;
@@ -45,6 +126,12 @@ module gating_monitor;
       trace = $fopen(trace_file, "w");
       if (trace == 0)
         $display("GATING FAIL: cannot write %s", trace_file);
+      else begin
+        $fwrite(trace, "macros");
+        for (int m = 0; m < MACROS; m++)
+          $fwrite(trace, " %s", names[m]);
+        $fwrite(trace, "\n");
+      end
     end
   end
 
@@ -179,6 +266,52 @@ module gating_monitor;
 
     // the model's own X for a clocked cycle with ce low, given to cycles that had no edge
     if (deposit) begin
+`ifdef LDPC_PARITY
+      if (closed[0])
+        ldpc_dec_tb.dut.u_page0.u_macro0.rd_out <= 'x;
+      if (closed[1])
+        ldpc_dec_tb.dut.u_page0.u_macro1.rd_out <= 'x;
+      if (closed[2])
+        ldpc_dec_tb.dut.u_page0.u_macro2.rd_out <= 'x;
+      if (closed[3])
+        ldpc_dec_tb.dut.u_page0.u_macro3.rd_out <= 'x;
+      if (closed[4])
+        ldpc_dec_tb.dut.u_page1.u_macro0.rd_out <= 'x;
+      if (closed[5])
+        ldpc_dec_tb.dut.u_page1.u_macro1.rd_out <= 'x;
+      if (closed[6])
+        ldpc_dec_tb.dut.u_page1.u_macro2.rd_out <= 'x;
+      if (closed[7])
+        ldpc_dec_tb.dut.u_page1.u_macro3.rd_out <= 'x;
+      if (closed[8])
+        ldpc_dec_tb.dut.u_flag0.u_macro0.rd_out <= 'x;
+      if (closed[9])
+        ldpc_dec_tb.dut.u_flag0.u_macro1.rd_out <= 'x;
+      if (closed[10])
+        ldpc_dec_tb.dut.u_flag0.u_macro2.rd_out <= 'x;
+      if (closed[11])
+        ldpc_dec_tb.dut.u_flag0.u_macro3.rd_out <= 'x;
+      if (closed[12])
+        ldpc_dec_tb.dut.u_flag1.u_macro0.rd_out <= 'x;
+      if (closed[13])
+        ldpc_dec_tb.dut.u_flag1.u_macro1.rd_out <= 'x;
+      if (closed[14])
+        ldpc_dec_tb.dut.u_flag1.u_macro2.rd_out <= 'x;
+      if (closed[15])
+        ldpc_dec_tb.dut.u_flag1.u_macro3.rd_out <= 'x;
+      if (closed[16])
+        ldpc_dec_tb.dut.u_outbuf.u_macro0.rd_out <= 'x;
+      if (closed[17])
+        ldpc_dec_tb.dut.u_outbuf.u_macro1.rd_out <= 'x;
+      if (closed[18])
+        ldpc_dec_tb.dut.u_outbuf.u_macro2.rd_out <= 'x;
+      if (closed[19])
+        ldpc_dec_tb.dut.u_outbuf.u_macro3.rd_out <= 'x;
+      if (closed[20])
+        ldpc_dec_tb.dut.u_table.u_macro0.rd_out <= 'x;
+      if (closed[21])
+        ldpc_dec_tb.dut.u_table.u_macro1.rd_out <= 'x;
+`else
       if (closed[0])
         ldpc_dec_tb.dut.u_page0.u_macro.rd_out <= 'x;
       if (closed[1])
@@ -191,6 +324,7 @@ module gating_monitor;
         ldpc_dec_tb.dut.u_outbuf.u_macro.rd_out <= 'x;
       if (closed[5])
         ldpc_dec_tb.dut.u_table.u_macro.rd_out <= 'x;
+`endif
     end
   end
 

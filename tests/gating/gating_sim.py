@@ -8,9 +8,6 @@ import sys
 import time
 from pathlib import Path
 
-MACROS = ["u_page0", "u_page1", "u_flag0", "u_flag1", "u_outbuf", "u_table"]
-
-
 def run_name(plusargs):
     return ",".join(word.lstrip("+") for word in plusargs.split())
 
@@ -26,29 +23,36 @@ def sources(args, design):
     for file in files:
         if not Path(file).is_file():
             raise FileNotFoundError(f"no source {file}")
-    return files
+
+    # the design's and the bench's defines, which the monitor reads too
+    defines = list(dict.fromkeys(design.get("defines", []) + design["bench"].get("defines", [])))
+    if defines and not args.define_option:
+        raise ValueError(f"{args.design} has defines, and no --define-option gives them to the simulator")
+    return [args.define_option + define for define in defines] + files
 
 
 def window_counts(trace, start_ps, end_ps):
-    """Edges in [start, end) with each macro's gate open, ce high, and open with ce low."""
+    """The monitor's macros, and edges in [start, end) with each one's gate open, ce high, and open with ce low."""
+    header, *lines = trace.read_text().splitlines()
+    macros = header.split()[1:]
     edges = 0
-    opened = [0] * len(MACROS)
-    accessed = [0] * len(MACROS)
-    idle = [0] * len(MACROS)
-    for line in trace.read_text().splitlines():
+    opened = [0] * len(macros)
+    accessed = [0] * len(macros)
+    idle = [0] * len(macros)
+    for line in lines:
         stamp, open_mask, ce_mask = line.split()
         if not start_ps <= int(stamp) < end_ps:
             continue
         edges += 1
         gate = int(open_mask, 16)
         ce = int(ce_mask.replace("x", "0").replace("z", "0"), 16)
-        for index in range(len(MACROS)):
+        for index in range(len(macros)):
             gate_open = gate >> index & 1
             ce_high = ce >> index & 1
             opened[index] += gate_open
             accessed[index] += ce_high
             idle[index] += gate_open and not ce_high
-    return edges, opened, accessed, idle
+    return macros, edges, opened, accessed, idle
 
 
 def print_windows(run, figures, trace):
@@ -60,15 +64,16 @@ def print_windows(run, figures, trace):
         end_ns = figures.get(f"{name}_end_ns")
         if end_ns is None or not trace.is_file():
             continue
-        edges, opened, accessed, idle = window_counts(trace, start_ns * 1000, end_ns * 1000)
+        macros, edges, opened, accessed, idle = window_counts(trace, start_ns * 1000, end_ns * 1000)
         if edges == 0:
             print(f"{run}: no edge in the {name} window {start_ns} to {end_ns} ns")
             continue
         counted = True
         print(f"{name} window of {run}: {start_ns} to {end_ns} ns, {edges} free-clock edges")
-        print(f"{'macro':<9} {'gate open':>9} {'ce high':>8} {'open, no ce':>11} {'duty':>7}")
-        for index, macro in enumerate(MACROS):
-            print(f"{macro:<9} {opened[index]:>9} {accessed[index]:>8} {idle[index]:>11} "
+        width = max([9] + [len(macro) for macro in macros])
+        print(f"{'macro':<{width}} {'gate open':>9} {'ce high':>8} {'open, no ce':>11} {'duty':>7}")
+        for index, macro in enumerate(macros):
+            print(f"{macro:<{width}} {opened[index]:>9} {accessed[index]:>8} {idle[index]:>11} "
                   f"{100.0 * opened[index] / edges:>6.1f}%")
     return counted
 
@@ -115,6 +120,7 @@ def main():
                         help="tests to run, by the first +test of a run (default: every run)")
     parser.add_argument("--window-run", default="workload", help="test that must print a window to count")
     parser.add_argument("--plusarg", action="append", default=[], help="added to every run")
+    parser.add_argument("--define-option", default="", help="written before each define of the design and bench")
     args = parser.parse_args()
 
     out = Path(args.out)
