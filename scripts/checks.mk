@@ -17,6 +17,18 @@ PLACED_DB := $(RESULTS)/3_place.odb
 CHECK_OUT = $(CHECKS)/$(basename $(notdir $(CHECK_DB)))
 TEST_OUT := $(CHECKS)/tests
 
+# The planted faults name a macro of the layout: a wrapper's one macro, or the first of the parity
+# derivative's 34-bit macros. Its wrappers hold four of them, the table two.
+ifeq ($(LAYOUT),parity)
+fault_macro = $(1).u_macro0
+TABLE_MACROS := u_table.u_macro0, u_table.u_macro1
+GATED_WITHOUT_PAGE0 := 18 of 22
+else
+fault_macro = $(1).u_macro
+TABLE_MACROS := u_table.u_macro
+GATED_WITHOUT_PAGE0 := 5 of 6
+endif
+
 # the latest database with a clock tree, if the flow has made one
 TREE_DB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb))
 
@@ -137,12 +149,12 @@ clock-report-test:
 	@grep "no clock tree" $(TEST_OUT)/clock_no_tree.log
 	@grep -q "^clock_report: failed, .* has no clock tree" $(TEST_OUT)/clock_no_tree.log
 	@test -n "$(TREE_DB)" || (echo "clock-report-test: no database with a clock tree, so the late macro clock is untried"; false)
-	$(call run_fault,scripts/clock_report.tcl,$(TREE_DB),$(TEST_OUT)/clock_late_macro.txt,$(TEST_OUT)/clock_late_macro.log,SPEF= EDIT=tests/cases/late_macro_clock.tcl)
-	@grep "^u_page0.u_macro" $(TEST_OUT)/clock_late_macro.log
-	@grep -q "^u_page0.u_macro: early by [-0-9.]* ps at ff, less than 60 ps" $(TEST_OUT)/clock_late_macro.log
+	$(call run_fault,scripts/clock_report.tcl,$(TREE_DB),$(TEST_OUT)/clock_late_macro.txt,$(TEST_OUT)/clock_late_macro.log,SPEF= EDIT=tests/cases/late_macro_clock.tcl FAULT_MACRO=$(call fault_macro,u_page0))
+	@grep "^$(call fault_macro,u_page0)" $(TEST_OUT)/clock_late_macro.log
+	@grep -q "^$(call fault_macro,u_page0): early by [-0-9.]* ps at ff, less than 60 ps" $(TEST_OUT)/clock_late_macro.log
 	$(call run_fault,scripts/clock_report.tcl,$(TREE_DB),$(TEST_OUT)/clock_slow_enable.txt,$(TEST_OUT)/clock_slow_enable.log,SPEF= EDIT=tests/cases/slow_gate_enable.tcl)
 	@grep -E "^(fault|u_page0.u_macro)" $(TEST_OUT)/clock_slow_enable.log
-	@grep -q "^u_page0.u_macro: the enable of u_page0.u_gate.u_icg misses setup by [0-9.]* ps at ss" $(TEST_OUT)/clock_slow_enable.log
+	@grep -q "^$(call fault_macro,u_page0): the enable of u_page0.u_gate.u_icg misses setup by [0-9.]* ps at ss" $(TEST_OUT)/clock_slow_enable.log
 	@grep -q "^clock_report: failed" $(TEST_OUT)/clock_slow_enable.log
 	@echo "clock-report-test: the placed design, the late page buffer clock and the slow enable of its gate were all rejected"
 
@@ -170,9 +182,9 @@ macro-pins:
 	@cat $(CHECK_OUT)/macro_pins.txt
 
 macro-pins-test:
-	$(call run_fault,scripts/macro_pins.tcl,$(PLACED_DB),$(TEST_OUT)/macro_pin_faults.txt,$(TEST_OUT)/macro_pin_faults.log,REPORT_PINS=$(TEST_OUT)/macro_pin_faults_list.txt EDIT=tests/cases/macro_pin_faults.tcl)
+	$(call run_fault,scripts/macro_pins.tcl,$(PLACED_DB),$(TEST_OUT)/macro_pin_faults.txt,$(TEST_OUT)/macro_pin_faults.log,REPORT_PINS=$(TEST_OUT)/macro_pin_faults_list.txt EDIT=tests/cases/macro_pin_faults.tcl FAULT_MACRO=$(call fault_macro,u_flag1))
 	@grep "^macro_pins: " $(TEST_OUT)/macro_pin_faults.log
-	@grep -q "^macro_pins: no path through u_flag1.u_macro/we_in" $(TEST_OUT)/macro_pin_faults.log
+	@grep -q "^macro_pins: no path through $(call fault_macro,u_flag1)/we_in" $(TEST_OUT)/macro_pin_faults.log
 	@grep -q "^macro_pins: failed, 1 pins could not be measured" $(TEST_OUT)/macro_pin_faults.log
 	$(call run_fault,scripts/macro_pins.tcl,$(PLACED_DB),$(TEST_OUT)/sram_gate_enable_open.txt,$(TEST_OUT)/sram_gate_enable_open.log,REPORT_PINS=$(TEST_OUT)/sram_gate_enable_open_list.txt EDIT=tests/cases/sram_gate_enable_open.tcl)
 	@grep "^macro_pins: " $(TEST_OUT)/sram_gate_enable_open.log
@@ -204,7 +216,7 @@ gated-share-test:
 	$(call run_fault,scripts/gated_share.tcl,$(PLACED_DB),$(TEST_OUT)/sram_gate_idle.txt,$(TEST_OUT)/sram_gate_idle.log,EDIT=tests/cases/sram_gate_idle.tcl)
 	@grep -E "^(fault|gated_share):" $(TEST_OUT)/sram_gate_idle.log
 	@grep -q "^gated_share: u_page0.u_gate.u_icg clocks no flip-flop and no macro$$" $(TEST_OUT)/sram_gate_idle.log
-	@grep -q "^5 of 6 SRAM macros behind a clock gate$$" $(TEST_OUT)/sram_gate_idle.log
+	@grep -q "^$(GATED_WITHOUT_PAGE0) SRAM macros behind a clock gate$$" $(TEST_OUT)/sram_gate_idle.log
 	@grep -q "^gated_share: failed" $(TEST_OUT)/sram_gate_idle.log
 	@echo "gated-share-test: the tied test enable, the register file on the free clock, the gated synchronizer and the idle SRAM gate were all rejected"
 
@@ -221,6 +233,9 @@ gate-enables-test:
 	@grep -q "^gate_enables: failed, 1 of [0-9]* clock gates have a faulty enable$$" $(TEST_OUT)/gate_enable_port.log
 	$(call run_fault,scripts/gate_enables.tcl,$(PLACED_DB),$(TEST_OUT)/sram_gate_enable.txt,$(TEST_OUT)/sram_gate_enable.log,EDIT=tests/cases/sram_gate_enable.tcl)
 	@grep -E "^(fault|gate_enables):" $(TEST_OUT)/sram_gate_enable.log
-	@grep -q "^gate_enables: u_table.u_gate.u_icg, the gate of u_table.u_macro, takes its enable from .*, which is behind the clock gate " $(TEST_OUT)/sram_gate_enable.log
+	@grep -q "^gate_enables: u_table.u_gate.u_icg, the gate of $(TABLE_MACROS), takes its enable from .*, which is behind the clock gate " $(TEST_OUT)/sram_gate_enable.log
 	@grep -q "^gate_enables: failed, 1 of [0-9]* clock gates have a faulty enable$$" $(TEST_OUT)/sram_gate_enable.log
-	@echo "gate-enables-test: the gate enabled from sts_ready and the SRAM gate enabled from a gated register were rejected"
+	$(call run_fault,scripts/gate_enables.tcl,$(PLACED_DB),$(TEST_OUT)/sram_ungated.txt,$(TEST_OUT)/sram_ungated.log,EDIT=tests/cases/sram_ungated.tcl)
+	@grep -E "^(fault|gate_enables):" $(TEST_OUT)/sram_ungated.log
+	@grep -q "^gate_enables: failed, none of the [0-9]* macros is clocked through a clock gate$$" $(TEST_OUT)/sram_ungated.log
+	@echo "gate-enables-test: the gate enabled from sts_ready, the SRAM gate enabled from a gated register and the macros taken off their gates were rejected"

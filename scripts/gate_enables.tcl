@@ -97,11 +97,21 @@ foreach inst [$block getInsts] {
   if {[llength $ports]} {
     lappend faults "[$inst getName] has [join $ports {, }] in the fan-in of its enable"
   }
-  set clocked [[$inst findITerm GCLK] getNet]
+  # macros on the gated clock, directly or behind the buffers of their early taps
   set macros {}
-  foreach pin [expr {$clocked eq "NULL" ? {} : [$clocked getITerms]}] {
-    if {[[$pin getInst] isBlock]} {
-      lappend macros [[$pin getInst] getName]
+  set pending [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending clocked]
+    if {$clocked eq "NULL"} {
+      continue
+    }
+    foreach pin [$clocked getITerms] {
+      set load [$pin getInst]
+      if {[$load isBlock]} {
+        lappend macros [$load getName]
+      } elseif {[$pin isInputSignal] && [string match BUF* [[$load getMaster] getName]]} {
+        lappend pending [[$load findITerm Y] getNet]
+      }
     }
   }
   if {[llength $macros]} {
@@ -122,6 +132,11 @@ close $report
 
 if {$gates == 0} {
   puts "gate_enables: failed, $::env(CHECK_DB) has no clock gate"
+  exit 1
+}
+set macros [llength [lmap inst [$block getInsts] { expr {[$inst isBlock] ? $inst : [continue]} }]]
+if {$macros && !$sram_gates} {
+  puts "gate_enables: failed, none of the $macros macros is clocked through a clock gate"
   exit 1
 }
 foreach fault $faults {

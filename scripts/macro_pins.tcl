@@ -104,7 +104,11 @@ foreach name $macros {
     puts $details [format "%-16s %-12s %-14s %10s %10s" $name $pin_name $class \
       [expr {$setup eq "" ? "none" : [format %.1f $setup]}] [expr {$hold eq "" ? "none" : [format %.1f $hold]}]]
     if {$setup eq "" || $hold eq ""} {
-      lappend unmeasured [expr {$class eq "clock enable" ? [get_full_name $pin] : "$name/$pin_name"}]
+      # a gate that clocks several macros has its enable listed once
+      set entry [expr {$class eq "clock enable" ? [get_full_name $pin] : "$name/$pin_name"}]
+      if {[lsearch -exact $unmeasured $entry] < 0} {
+        lappend unmeasured $entry
+      }
       continue
     }
     set key [list $name $class]
