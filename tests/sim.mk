@@ -62,7 +62,22 @@ xprop-sim: $(SIM_CELLS)
 	$(XPROP_SIM) $(SIM_DIR)/xprop/$(notdir $(basename $(XPROP_NETLIST))) --netlist $(XPROP_NETLIST) \
 	  --cells $(SIM_CELLS) --models $(SIM_MACROS)
 
-# the check must see the X of a register whose reset was taken out of a copy of the RTL
+# The check must see the X of a register whose reset was taken out of a copy of the RTL, and on the
+# parity derivative also that of the error address in ERR_STATUS.
+ifeq ($(LAYOUT),parity)
+define xprop_error_test
+	rm -rf $(XPROP_TEST)_error
+	mkdir -p $(XPROP_TEST)_error
+	cp -r rtl $(XPROP_TEST)_error/
+	patch -s -p1 -d $(XPROP_TEST)_error < tests/cases/xprop_error_no_reset.patch
+	-$(XPROP_SIM) $(XPROP_TEST)_error --rtl-root $(XPROP_TEST)_error $(XPROP_RTL) > $(XPROP_TEST)_error/run.log 2>&1
+	@grep -m 3 "read of 0x100" $(XPROP_TEST)_error/run.log || true
+	@grep -q "read of 0x100: PRDATA [0-9a-f]*x" $(XPROP_TEST)_error/run.log
+	@grep -q "^xprop-sim FAIL" $(XPROP_TEST)_error/run.log
+	@echo "xprop-sim-test: PASS, the X of the unreset error address reached ERR_STATUS's read data"
+endef
+endif
+
 xprop-sim-test:
 	rm -rf $(XPROP_TEST)
 	mkdir -p $(XPROP_TEST)
@@ -74,6 +89,7 @@ xprop-sim-test:
 	@grep -q "s_axis_tready x" $(XPROP_TEST)/run.log
 	@grep -q "^xprop-sim FAIL" $(XPROP_TEST)/run.log
 	@echo "xprop-sim-test: PASS, the X of the unreset in_frame reached s_axis_tready"
+	$(xprop_error_test)
 
 include tests/gating/gating.mk
 
