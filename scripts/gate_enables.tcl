@@ -97,15 +97,12 @@ foreach inst [$block getInsts] {
   if {[llength $ports]} {
     lappend faults "[$inst getName] has [join $ports {, }] in the fan-in of its enable"
   }
-  # macros on the gated clock, directly or behind the buffers of their early taps
+  # macros on the gated net, through clock buffers
   set macros {}
   set pending [list [[$inst findITerm GCLK] getNet]]
   while {[llength $pending]} {
     set pending [lassign $pending clocked]
-    if {$clocked eq "NULL"} {
-      continue
-    }
-    foreach pin [$clocked getITerms] {
+    foreach pin [expr {$clocked eq "NULL" ? {} : [$clocked getITerms]}] {
       set load [$pin getInst]
       if {[$load isBlock]} {
         lappend macros [$load getName]
