@@ -542,7 +542,7 @@ check-floorplan-test: $(RESULTS)/3_place.def
 	  > $(LOGS)/check_floorplan_test.log 2>&1
 	@grep "^fault:" $(LOGS)/check_floorplan_test.log || true
 	@grep -q "south pin 3 is s_axis_tdata.1., not s_axis_tdata.0." $(LOGS)/check_floorplan_test.log
-	@grep -q "macro u_table.u_macro is MY, not R0" $(LOGS)/check_floorplan_test.log
+	@grep -q "macro $(TABLE_TURNED)" $(LOGS)/check_floorplan_test.log
 	@grep -q "lies within the halo of u_page0.u_macro" $(LOGS)/check_floorplan_test.log
 	@grep -q "die is 0.000 0.000 194.886 152.550, not the fixed 0.000 0.000 194.886 152.280" $(LOGS)/check_floorplan_test.log
 	@grep -q "the longest clk chain, chain 0 with [0-9]* flip-flops, stands [0-9.]*% above the mean" $(LOGS)/check_floorplan_test.log

@@ -23,10 +23,12 @@ ifeq ($(LAYOUT),parity)
 fault_macro = $(1).u_macro0
 TABLE_MACROS := u_table.u_macro0, u_table.u_macro1
 GATED_WITHOUT_PAGE0 := 18 of 22
+TABLE_TURNED := u_table.u_macro0 is MY, not MX
 else
 fault_macro = $(1).u_macro
 TABLE_MACROS := u_table.u_macro
 GATED_WITHOUT_PAGE0 := 5 of 6
+TABLE_TURNED := u_table.u_macro is MY, not R0
 endif
 
 # the latest database with a clock tree, if the flow has made one

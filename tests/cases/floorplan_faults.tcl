@@ -19,9 +19,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the first macro of u_page0 by name, u_macro or u_macro0
+set page_macros [lsort [lmap inst [$block getInsts] {
+  expr {[$inst isBlock] && [string match u_page0.* [$inst getName]] ? [$inst getName] : [continue]}
+}]]
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set page [[$block findInst u_page0.u_macro] getBBox]
+    set page [[$block findInst [lindex $page_macros 0]] getBBox]
     $inst setPlacementStatus PLACED
     $inst setLocation [expr {[$page xMax] + 100}] [expr {[$page yMin] + 1000}]
     break
