@@ -2,7 +2,7 @@
 MUTANT_DIR ?= build/mutant105
 # the RTL whose mutant is proved, and the line of the reset term
 MUTANT_ROOT ?=
-MUTANT_LINE ?= 376
+MUTANT_LINE ?= 391
 MUTANT_FILES = $(addprefix $(MUTANT_ROOT),$(RTL_FILES))
 MUTANT_RTL = $(MUTANT_ROOT)rtl/iter_ctrl.sv
 MUTANT_PIN := taskset -c 12-14
@@ -16,7 +16,7 @@ define mutant_miter
 	sed "$(2)s/$(3)/$(4)/" $(MUTANT_RTL) > $(1)/iter_ctrl.sv
 	@test "$$(diff $(MUTANT_RTL) $(1)/iter_ctrl.sv | grep -c '^>')" = 1 \
 	  || (echo "mutant: line $(2) of $(MUTANT_RTL) does not read '$(3)'"; false)
-	MITER_LIBS="$(MUTANT_LIBS)" MITER_GOLD="$(MUTANT_FILES)" \
+	MITER_LIBS="$(MUTANT_LIBS)" MITER_DEFINES="$(SYNTH_DEFINES)" MITER_GOLD="$(MUTANT_FILES)" \
 	  MITER_GATE="$(subst $(MUTANT_RTL),$(1)/iter_ctrl.sv,$(MUTANT_FILES))" MITER_OUT=$(1)/miter.il \
 	  $(MUTANT_PIN) yosys -q -l $(1)/miter.log -y tests/mutants/miter.py
 endef

@@ -5,7 +5,7 @@ from pyosys import libyosys as ys
 
 TOP = "ldpc_dec"
 ICG = "ICGx1_ASAP7_75t_L"
-MACROS = ("fakeram_256x128", "fakeram_256x64")
+MACROS = ("fakeram_256x128", "fakeram_256x64", "fakeram7_256x34")
 STATEFUL = {"$ff", "$adff", "$adffe", "$aldff", "$aldffe", "$sdff", "$sdffe", "$sdffce", "$dffsr", "$dffsre",
             "$dlatch", "$adlatch", "$dlatchsr", "$sr", "$anyinit", "$mem", "$mem_v2", "$memrd", "$memrd_v2",
             "$memwr", "$memwr_v2", "$meminit", "$meminit_v2"}
@@ -85,10 +85,11 @@ def new_port(module, text, sig, direction):
         module.connect(ys.SigSpec(wire), sig)
 
 
-def elaborate(design, files, libs):
+def elaborate(design, files, libs, defines):
     for lib in libs:
         ys.run_pass("read_liberty -lib " + lib, design)
-    ys.run_pass("read_slang --top %s --ignore-assertions %s" % (TOP, " ".join(files)), design)
+    options = "".join(" -D " + define for define in defines)
+    ys.run_pass("read_slang --top %s --ignore-assertions%s %s" % (TOP, options, " ".join(files)), design)
     ys.run_pass("hierarchy -top " + TOP, design)
     ys.run_pass("proc", design)
     ys.run_pass("opt_expr -mux_undef", design)
@@ -221,7 +222,7 @@ def main():
     counts = {}
     registers = {}
     for side, variable in (("gold", "MITER_GOLD"), ("gate", "MITER_GATE")):
-        counts[side] = elaborate(design, os.environ[variable].split(), libs)
+        counts[side] = elaborate(design, os.environ[variable].split(), libs, os.environ.get("MITER_DEFINES", "").split())
         registers[side] = open_registers(design.module(name(TOP)))
         ys.run_pass("rename %s %s" % (TOP, side), design)
         ys.run_pass("design -stash " + side, design)
