@@ -301,7 +301,8 @@ signoff:
 	exit $$status
 
 # idle power of one grade or both on the flow's results, each against its limit (25 mW at 1.0 GHz
-# and 31 mW at 1.25 GHz, estimates on the typical SRAM models)
+# and 31 mW at 1.25 GHz, estimates on the typical SRAM models), or on the parity derivative its
+# logic power against 3.2 and 4.0 mW, and with WORKLOAD=1 the workload's against 25.5 and 32.0 mW
 .PHONY: power-idle power-idle-grade
 power-idle:
 	status=0; \
