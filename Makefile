@@ -301,7 +301,8 @@ signoff:
 	exit $$status
 
 # idle power of one grade or both on the flow's results, each against its limit (25 mW at 1.0 GHz
-# and 31 mW at 1.25 GHz, estimates on the typical SRAM models)
+# and 31 mW at 1.25 GHz, estimates on the typical SRAM models), or on the parity derivative its
+# logic power against 3.2 and 4.0 mW, and with WORKLOAD=1 the workload's against 25.5 and 32.0 mW
 .PHONY: power-idle power-idle-grade
 power-idle:
 	status=0; \
@@ -542,7 +543,7 @@ check-floorplan-test: $(RESULTS)/3_place.def
 	  > $(LOGS)/check_floorplan_test.log 2>&1
 	@grep "^fault:" $(LOGS)/check_floorplan_test.log || true
 	@grep -q "south pin 3 is s_axis_tdata.1., not s_axis_tdata.0." $(LOGS)/check_floorplan_test.log
-	@grep -q "macro u_table.u_macro is MY, not R0" $(LOGS)/check_floorplan_test.log
+	@grep -q "macro $(TABLE_TURNED)" $(LOGS)/check_floorplan_test.log
 	@grep -q "lies within the halo of u_page0.u_macro" $(LOGS)/check_floorplan_test.log
 	@grep -q "die is 0.000 0.000 194.886 152.550, not the fixed 0.000 0.000 194.886 152.280" $(LOGS)/check_floorplan_test.log
 	@grep -q "the longest clk chain, chain 0 with [0-9]* flip-flops, stands [0-9.]*% above the mean" $(LOGS)/check_floorplan_test.log

@@ -131,6 +131,11 @@ if {$gates == 0} {
   puts "gate_enables: failed, $::env(CHECK_DB) has no clock gate"
   exit 1
 }
+set macros [llength [lmap inst [$block getInsts] { expr {[$inst isBlock] ? $inst : [continue]} }]]
+if {$macros && !$sram_gates} {
+  puts "gate_enables: failed, none of the $macros macros is clocked through a clock gate"
+  exit 1
+}
 foreach fault $faults {
   puts "gate_enables: $fault"
 }

@@ -6,7 +6,7 @@ SIM_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 SIM_DIR ?= build/sim
 SIM_PIN := taskset -c 11-12
 SIM_CELLS := $(SIM_DIR)/cells/asap7.v
-SIM_MACROS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+SIM_MACROS := $(if $(filter parity,$(LAYOUT)),tb/models/fakeram7_256x34.v,tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v)
 
 .PHONY: scan-sim scan-sim-test xprop-sim xprop-sim-test
 
@@ -48,30 +48,48 @@ scan-sim-test: $(SIM_CELLS)
 	@grep -q "^scan-sim FAIL" $(SCAN_TEST)/gate_test_enable.log
 	@echo "scan-sim-test: PASS, all three planted faults failed the check"
 
-# four-state run from power-up, on the RTL and on the synthesized netlist
+# four-state run from power-up, on the RTL of the layout's design description and on the synthesized netlist
 XPROP_NETLIST ?= $(RESULTS)/1_synth.v
 XPROP_RTL_ROOT ?= .
+XPROP_DESIGN ?= $(DESIGN_JSON)
 XPROP_TEST := $(SIM_DIR)/xprop/test
-XPROP_SIM = $(SIM_PIN) python3 tests/xprop/xprop_sim.py --simulator "$(SIM_RUN)"
+XPROP_SIM = $(SIM_PIN) python3 tests/xprop/xprop_sim.py --simulator "$(SIM_RUN)" --design $(XPROP_DESIGN) \
+  --define-option "$(SIM_DEFINE)"
+XPROP_RTL = --models $(SIM_MACROS) tb/models/ICGx1_ASAP7_75t_L.v
 
 xprop-sim: $(SIM_CELLS)
-	$(XPROP_SIM) $(SIM_DIR)/xprop/rtl --rtl-root $(XPROP_RTL_ROOT) --models $(SIM_MACROS) tb/models/ICGx1_ASAP7_75t_L.v
+	$(XPROP_SIM) $(SIM_DIR)/xprop/rtl --rtl-root $(XPROP_RTL_ROOT) $(XPROP_RTL)
 	$(XPROP_SIM) $(SIM_DIR)/xprop/$(notdir $(basename $(XPROP_NETLIST))) --netlist $(XPROP_NETLIST) \
 	  --cells $(SIM_CELLS) --models $(SIM_MACROS)
 
-# the check must see the X of a register whose reset was taken out of a copy of the RTL
+# The check must see the X of a register whose reset was taken out of a copy of the RTL, and on the
+# parity derivative also that of the error address in ERR_STATUS.
+ifeq ($(LAYOUT),parity)
+define xprop_error_test
+	rm -rf $(XPROP_TEST)_error
+	mkdir -p $(XPROP_TEST)_error
+	cp -r rtl $(XPROP_TEST)_error/
+	patch -s -p1 -d $(XPROP_TEST)_error < tests/cases/xprop_error_no_reset.patch
+	-$(XPROP_SIM) $(XPROP_TEST)_error --rtl-root $(XPROP_TEST)_error $(XPROP_RTL) > $(XPROP_TEST)_error/run.log 2>&1
+	@grep -m 3 "read of 0x100" $(XPROP_TEST)_error/run.log || true
+	@grep -q "read of 0x100: PRDATA [0-9a-f]*x" $(XPROP_TEST)_error/run.log
+	@grep -q "^xprop-sim FAIL" $(XPROP_TEST)_error/run.log
+	@echo "xprop-sim-test: PASS, the X of the unreset error address reached ERR_STATUS's read data"
+endef
+endif
+
 xprop-sim-test:
 	rm -rf $(XPROP_TEST)
 	mkdir -p $(XPROP_TEST)
 	cp -r rtl $(XPROP_TEST)/
 	patch -s -p1 -d $(XPROP_TEST) < tests/cases/xprop_no_reset.patch
-	-$(XPROP_SIM) $(XPROP_TEST) --rtl-root $(XPROP_TEST) --models $(SIM_MACROS) tb/models/ICGx1_ASAP7_75t_L.v \
-	  > $(XPROP_TEST)/run.log 2>&1
+	-$(XPROP_SIM) $(XPROP_TEST) --rtl-root $(XPROP_TEST) $(XPROP_RTL) > $(XPROP_TEST)/run.log 2>&1
 	@grep -m 3 "control output unknown" $(XPROP_TEST)/run.log || true
 	@grep "^xprop-sim" $(XPROP_TEST)/run.log || true
 	@grep -q "s_axis_tready x" $(XPROP_TEST)/run.log
 	@grep -q "^xprop-sim FAIL" $(XPROP_TEST)/run.log
 	@echo "xprop-sim-test: PASS, the X of the unreset in_frame reached s_axis_tready"
+	$(xprop_error_test)
 
 include tests/gating/gating.mk
 
