@@ -248,33 +248,41 @@ layout-picture: $(PICTURE_DEF) scripts/layout_picture.py
 	  $(PIN) klayout -zz -r scripts/layout_picture.py > $(LOGS)/layout_picture.log 2>&1 || (cat $(LOGS)/layout_picture.log; false)
 	@ls -l doc/images/$(DESIGN)$(LAYOUT_SUFFIX)_layout.png
 
-# Full sign-off from a clean build, both layouts from the one netlist. The two flows run side by side
-# through their ECO stage's stream, the full outline on eight cores and the derivative on seven.
-# Then the hand-off views of both layouts, and sign-off with the four configurations side by side
-# on three cores each, while two lanes on the last three cores run the idle power of each
-# configuration, the project's checks on each layout at both periods, the scan simulations and the
-# four-state simulation of the netlist. Every step runs and the target fails if any failed. Each
-# step has its log in build/signoff_logs. SIGNOFF_FLAGS=--record writes the runs' figures to
-# runs/signoff.csv, and --release adds the release's bars.
+# Full sign-off from a clean build, the three layouts. The full outline and the compact derivative
+# take the one netlist and run side by side through their ECO stage's stream, on eight and seven
+# cores, then the parity derivative from its own netlist on the full outline's eight while the
+# compact derivative's views are written, then the full outline's and the parity derivative's
+# views. Sign-off then runs in two waves: the four configurations of the first two layouts on three
+# cores each, with the idle power, the project's checks at both periods, the scan simulations and
+# the four-state simulation on the last three cores, and then the parity derivative's two on six
+# cores each with its own idle power, checks, scan and four-state simulations. Every step runs and
+# the target fails if any failed. Each step has its log in build/signoff_logs.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, and --release adds the
+# release's bars.
 SIGNOFF_LOGS := build/signoff_logs
 signoff_lane = ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1 && echo "signoff: $(1) passed" || (echo "signoff: $(1) failed, see $(SIGNOFF_LOGS)/$(1).log"; exit 1)
 COMPACT_RESULTS := build/compact/results
+PARITY_RESULTS := build/parity/results
 
 signoff:
-	rm -rf build/flow build/compact build/handoff build/handoff_compact build/signoff_full build/checks \
-	  build/checks_compact $(SIGNOFF_LOGS)
+	rm -rf build/flow build/compact build/parity build/handoff build/handoff_compact build/handoff_parity \
+	  build/signoff_full build/checks build/checks_compact build/checks_parity $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
 	$(call signoff_lane,synth,$(MAKE) synth)
+	$(call signoff_lane,synth_parity,$(MAKE) synth LAYOUT=parity)
 	status=0; \
 	$(call signoff_lane,flow,$(MAKE) eco) & flow_full=$$!; \
 	$(call signoff_lane,flow_compact,$(MAKE) eco LAYOUT=compact) & flow_compact=$$!; \
 	wait $$flow_full || status=1; wait $$flow_compact || status=1; \
 	exit $$status
 	status=0; \
-	$(call signoff_lane,handoff,$(MAKE) handoff) & handoff_full=$$!; \
+	$(call signoff_lane,flow_parity,$(MAKE) eco LAYOUT=parity) & flow_parity=$$!; \
 	$(call signoff_lane,handoff_compact,$(MAKE) handoff LAYOUT=compact) & handoff_compact=$$!; \
-	wait $$handoff_full || status=1; wait $$handoff_compact || status=1; \
-	jobs=""; \
+	wait $$flow_parity || status=1; wait $$handoff_compact || status=1; \
+	exit $$status
+	$(call signoff_lane,handoff,$(MAKE) handoff)
+	$(call signoff_lane,handoff_parity,$(MAKE) handoff LAYOUT=parity)
+	status=0; jobs=""; \
 	$(call signoff_lane,$(DESIGN),taskset -c 0-2 signoff run signoff/$(DESIGN).toml -j 3 $(SIGNOFF_FLAGS) \
 	  --out build/signoff_full/$(DESIGN)) & jobs="$$jobs $$!"; \
 	$(call signoff_lane,$(DESIGN)_1g25,taskset -c 3-5 signoff run signoff/$(DESIGN)_1g25.toml -j 3 $(SIGNOFF_FLAGS) \
@@ -296,6 +304,20 @@ signoff:
 	$(call signoff_lane,xprop_sim,$(MAKE) xprop-sim SIM_PIN="taskset -c 14") || status=1; \
 	for job in $$jobs; do wait $$job || status=1; done; \
 	cat $(SIGNOFF_LOGS)/lane_power.log; \
+	jobs=""; \
+	$(call signoff_lane,$(DESIGN)_parity,taskset -c 0-5 signoff run signoff/$(DESIGN)_parity.toml -j 6 $(SIGNOFF_FLAGS) \
+	  --out build/signoff_full/$(DESIGN)_parity) & jobs="$$jobs $$!"; \
+	$(call signoff_lane,$(DESIGN)_parity_1g25,taskset -c 6-11 signoff run signoff/$(DESIGN)_parity_1g25.toml -j 6 $(SIGNOFF_FLAGS) \
+	  --out build/signoff_full/$(DESIGN)_parity_1g25) & jobs="$$jobs $$!"; \
+	( lane=0; \
+	  $(call signoff_lane,power_idle_$(DESIGN)_parity,$(MAKE) power-idle-grade LAYOUT=parity GRADE=$(DESIGN)_parity CPUS=12-13 THREADS=2) || lane=1; \
+	  $(call signoff_lane,power_idle_$(DESIGN)_parity_1g25,$(MAKE) power-idle-grade LAYOUT=parity GRADE=$(DESIGN)_parity_1g25 CPUS=12-13 THREADS=2) || lane=1; \
+	  exit $$lane ) > $(SIGNOFF_LOGS)/lane_power_parity.log 2>&1 & jobs="$$jobs $$!"; \
+	$(call signoff_lane,checks_parity,$(foreach period,1000 800,$(MAKE) -k checks LAYOUT=parity CPUS=14 THREADS=1 CORE_PERIOD_PS=$(period) CHECK_DB=$(PARITY_RESULTS)/final.odb TREE_DB=$(PARITY_RESULTS)/final.odb &&) true) || status=1; \
+	$(call signoff_lane,scan_sim_parity,$(MAKE) scan-sim LAYOUT=parity SCAN_NETLIST=$(PARITY_RESULTS)/final.v SIM_PIN="taskset -c 14") || status=1; \
+	$(call signoff_lane,xprop_sim_parity,$(MAKE) xprop-sim LAYOUT=parity SIM_PIN="taskset -c 14") || status=1; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	cat $(SIGNOFF_LOGS)/lane_power_parity.log; \
 	exit $$status
 
 # idle power of one grade or both on the flow's results, each against its limit (25 mW at 1.0 GHz
@@ -561,11 +583,27 @@ ci-compact:
 	$(COMPACT_MAKE) -k pin-compare pin-compare-test check-floorplan utilization CHECK_DB=$(COMPACT_RESULTS)/3_place.odb
 	$(COMPACT_MAKE) ci-early
 
+# the parity derivative from its own netlist through placement: its synthesis, the equivalence
+# proof of its placed netlist, its floorplan, utilization and pin checks, and sign-off's early
+# checks
+PARITY_MAKE = $(MAKE) --no-print-directory LAYOUT=parity
+.PHONY: ci-parity ci-function-parity
+ci-parity:
+	$(PARITY_MAKE) place
+	$(PARITY_MAKE) -k equiv pin-compare check-floorplan utilization CHECK_DB=$(PARITY_RESULTS)/3_place.odb
+	$(PARITY_MAKE) ci-early
+
+ci-function-parity:
+	$(PIN) signoff run signoff/$(DESIGN)_parity.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff_ci_parity
+	$(PIN) signoff run signoff/$(DESIGN)_parity_1g25.toml -j $(THREADS) --only lock,design,bench \
+	  --out build/signoff_ci_parity_1g25
+
 # continuous integration: the model's checks, sign-off's function checks, the flow through placement
 # with its own checks, sign-off's early checks on the placed design, the simulations of the placed
 # netlist and the planted-fault tests of the project's own checks; every step runs, with its log in
 # build/ci, and the last line counts them
-CI_STEPS := model-check grade-design ci-function ci-flow ci-early check-floorplan-test ci-compact \
+CI_STEPS := model-check grade-design ci-function ci-function-parity ci-flow ci-early check-floorplan-test ci-compact ci-parity \
   utilization utilization-test gated-share gated-share-test gate-enables gate-enables-test scan-sim scan-sim-test \
   xprop-sim xprop-sim-test gating-sim gating-sim-test mutant-proof mutant-proof-test rtl-equiv rtl-equiv-test \
   rtl-equiv-netlist-test
