@@ -158,6 +158,128 @@ which a top level that holds both must allow for when it balances its clock
 to their ``clk`` pins.
 
 
+Parity derivative
+=================
+
+``ldpc_dec_parity`` is the decoder with every buffer held in the PDK's 34-bit
+macros and even parity on every 16-bit lane of every word. It has the full
+outline's die, core, rows, pins and pin order, so it drops into the site that
+the controller's top level reserves for ``ldpc_dec``. Its views name the cell
+``ldpc_dec_parity`` and stand in ``views/parity/``. It is one layout closed at
+0.8 ns and signed off at both grades. For the top level it differs from the
+full outline in this:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Parity derivative
+   * - ports, port budgets, scan ports
+     - the same as the full outline's. No port is added.
+   * - outline, pins, pin order file
+     - the full outline's. ``scripts/compare_pins.py`` passes on the LEF
+       abstract, and the pin order file is equal byte for byte.
+   * - status record
+     - bit 13 is the buffer-error bit, reserved (0) in ``ldpc_dec``
+   * - registers
+     - ERR_STATUS (0x100), ERR_COUNT (0x104) and ERR_INJECT (0x108), which
+       end with PSLVERR in ``ldpc_dec``
+   * - memories
+     - 22 ``fakeram7_256x34`` macros in place of the six macros
+   * - cell name
+     - ``ldpc_dec_parity`` in the GDS top cell, the LEF macro, each corner's
+       Liberty library and cell, the netlist's module, the SPEF design and
+       the constraints' title
+   * - timing models
+     - the derivative's own, serving both grades
+
+With no buffer error every record and register reads as in ``ldpc_dec``, so
+firmware written for ``ldpc_dec`` runs unchanged on it.
+
+Firmware
+--------
+
+A record with bit 13 set belongs to a codeword whose data must not be
+trusted, whatever its other fields say. The firmware reads the page again
+from flash and decodes it again, as for an uncorrectable codeword, and reads
+ERR_STATUS to learn which memory failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - ERR_STATUS memory
+     - Action
+   * - 0 to 4 (page, flag and output buffers)
+     - clear ERR_STATUS (write 1 to bit 0) and retry the read. A word with
+       bad parity is rewritten by the next codeword that uses it.
+   * - 5 (table)
+     - disable the block, wait until it is idle, write the whole table again,
+       clear ERR_STATUS and enable the block. Every decode uses the
+       corrupted circulant until its word is rewritten.
+
+ERR_COUNT counts every error found and saturates at 65,535, so the firmware
+can read it as a health figure of the instance and clear it by writing it.
+ERR_INJECT serves a self-test: a write chooses a memory and lane, the next
+write to that memory stores the lane's parity inverted, and the next checked
+read of the word reports it. A self-test of the table needs a table write and
+then a decode or an APB read of that word, after which the table word must be
+written again. A core reset clears the three registers and cancels a pending
+injection; an APB reset alone leaves them.
+
+Figures
+-------
+
+The figures come from run flow-53, the layout of the hand-off views. Power
+and drop are estimates on the typical SRAM views. The 22 macros draw about
+42 mW of clock and pin power on the workload at 1.0 GHz against 12 mW for the
+full outline's six, so the derivative's total power and rail current are
+well above ``ldpc_dec``'s, and the top level's grid must be sized for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.0 GHz
+     - 1.25 GHz
+   * - setup slack, SS, func
+     - +240.4 ps
+     - +40.4 ps
+   * - hold slack, FF
+     - +10.5 ps
+     - +10.5 ps
+   * - logic power on the workload / idle (estimates)
+     - 25.31 / 3.12 mW
+     - 31.60 / 3.87 mW
+   * - IR drop on the worst rail, fed at the M9 pins (estimate)
+     - 0.74%
+     - 0.93%
+   * - SRAM macros' clock ahead of the flip-flops at FF
+     - 71.6 to 82.5 ps
+     - the same
+
+.. list-table:: Clock insertion of ``clk``, mean over the registers (project's clock report)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Corner
+     - Full outline
+     - Parity derivative
+   * - SS, mean and skew
+     - 239.8 ps, 25.6 ps
+     - 271.9 ps, 30.4 ps
+   * - FF, mean and skew
+     - 140.5 ps, 17.8 ps
+     - 159.3 ps, 18.1 ps
+
+The derivative's insertion is 32.1 ps longer at SS and 18.8 ps at FF than the
+full outline's, which a top level that places it in ``ldpc_dec``'s site must
+allow for when it balances its clock to the ``clk`` pin. The port budgets
+count from the registers' mean arrival, so they keep their time.
+
+
 Speed grades
 ============
 
