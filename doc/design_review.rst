@@ -908,9 +908,10 @@ so. A row whose case no test or run covers yet is marked open.
        held for the derivative, as the section states. The figures rest on the
        fakeram views and are estimates.
      - run flow-49, which measured the macros' Liberty power at 42 mW on the
-       workload at 1.0 GHz, as estimated here. Open for the logic power on the
-       final layout, and ``scripts/power_idle.sh`` still judges the total idle
-       power against 25 and 31 mW
+       workload at 1.0 GHz, as estimated here, and run flow-53, whose logic
+       power is 25.31 and 31.60 mW on the workload and 3.12 and 3.87 mW idle.
+       ``scripts/power_idle.sh`` judges the derivative's idle logic power
+       against 3.2 and 4.0 mW since commit 93f8c44
    * - Q4
      - The drop is checked with 1.0 mW for each 34-bit macro (1.25 mW at 1.25
        GHz), 22 and 27.5 mW against 19.5 and 24.5 mW, but sign-off adds that
@@ -932,7 +933,8 @@ so. A row whose case no test or run covers yet is marked open.
        5.4 um its straps take about a quarter of its tracks against about an
        eighth at 10.8 um. The section, which still gives the full outline's
        grid, must derive the new pitches and their cost in M7 tracks.
-     - runs flow-49 to flow-51. Open for the section's text and sign-off's IR
+     - runs flow-49 to flow-51, and run flow-53 (0.74% and 0.93%). The
+       section's Power grid subsection gives the new pitches
        check on the final layout
    * - Q5
      - In the workload's timing iteration 3 fetches its last column at cycle
@@ -1099,11 +1101,12 @@ so. A row whose case no test or run covers yet is marked open.
      - medium
      - Each check takes the layout's macros by query or from a list under the
        define (``u_macro0`` to ``u_macro3``, and the 34-bit model), and its
-       planted faults name a macro of the derivative. The floorplan and gate
-       enable checks have since been adapted, and the gating, four-state and
-       scan simulations and the planted faults have not.
-     - open (``make gating-sim``, ``xprop-sim``, ``scan-sim`` and the checks'
-       tests with the derivative)
+       planted faults name a macro of the derivative. Done by commits
+       b6d1bc6, 34c5a64, 8730925, 266c254 and bd9fa38.
+     - ``make gating-sim``, ``gating-sim-test``, ``xprop-sim``,
+       ``xprop-sim-test``, ``scan-sim``, ``scan-sim-test``, ``checks-test``
+       and ``mutant-proof`` with the derivative, each passing and failing on
+       its planted faults
    * - Q15
      - The first table checker (commit f0f8011) took the decoder's use of a
        fetched word (``fetch_valid``, ``pre_load`` and not ``squash``) into
@@ -1139,8 +1142,10 @@ so. A row whose case no test or run covers yet is marked open.
        corner beside that of ``ldpc_dec``, each rail's current at both grades
        for the controller's share of the drop, the record bit and registers
        with the controller's actions, and the table's reload after every core
-       reset.
-     - open
+       reset. Done in the integration notes' section Parity derivative, with
+       the power and drop of run flow-53; the rail current is not given there,
+       only the macros' power beside the full outline's.
+     - the integration notes
    * - Q17
      - The table's 256 written bits must clear at every core reset, so each
        takes ``core_reset_n``. With them and the error registers
@@ -1159,7 +1164,9 @@ so. A row whose case no test or run covers yet is marked open.
        leave reset one edge after the core, which no table write can meet,
        since an APB access takes several cycles to reach the core, and the
        section states it.
-     - open (the fanout check on the derivative)
+     - commits 0753059 and 89ab187 (four clear registers, 192 loads on
+       ``core_reset_n`` in synthesis), and run flow-53, whose fanout check
+       passes with 24 loads at most
 
 The reading also confirmed the following without finding a fault. The
 four-cycle loop gives the column-serial result, and the interlock covers
