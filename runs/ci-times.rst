@@ -59,3 +59,11 @@ proved. The planted change went into ``make rtl-equiv-netlist-test``, a step and
 own, which needs the difference found from reset and the proof from any power-up not proved, by
 a difference or undecided. It ended undecided there in both runs since. The other five planted
 changes stay in ``rtl-equiv-test``.
+
+With the parity derivative (commit 91b6706) CI runs 26 steps, ``ci-parity`` (its synthesis, flow
+through placement at 800 ps, equivalence proof of the placed netlist, pin, floorplan and
+utilization checks and both configurations' early sign-off, 255 s) and ``ci-function-parity``
+(sign-off's lock, design, bench, coverage and mutant checks on it, 383 s) among them. On a clean
+clone with an empty home folder, pinned to ten cores (0 to 7, 11 and 12) while two sign-offs held
+the other five, 26 of 26 passed in 17.7 min (1,061 s). A run on all 15 cores with nothing else
+running was not made.

@@ -54,3 +54,5 @@ flow-50,26c0290,route,0.0516,0.000,0.010,"2 edges in the reserve, none short of 
 flow-51,26c0290,route,0.0526,0.000,0.0107,"no edge in the reserve",0,8649.0,51284,"the M7 and M8 grid built with two root buffers: drop 0.85% at 1.25 GHz, but 8,649 um2 of cells against 8,600; macros 74.3 to 91.4 ps ahead at FF; flow's timing, sign-off placement and ir only"
 flow-52,26c0290,sign-off,0.0465,0.000,0.0097,"4 edges in the reserve, none short of tracks",0,8582.3,51284,"the parity derivative closed at 800 ps on the RTL of 39f4ee8, hand-off views in 0f2e51f: sign-off by group (slack, electrical, placement, ir, power, clocks, sdc, constrained, exceptions, macros, grid, routing, parasitics, corners, drc, lvs, bench, goals) passed; +246.5 ps at 1.0 GHz; logic power 25.18/31.44 mW, idle 3.15/3.90 mW; drop 0.69%/0.86%; 503 hold buffers; spread 113.0 ps; macros 73.1 to 86.2 ps ahead at FF; the fanout check fails on u_rst_sync.q (28 loads)"
 flow-53,8a699d7,sign-off,0.0404,0.000,0.0105,"3 edges in the reserve, none short of tracks",0,8591.8,50548,"the parity derivative on the final RTL (89ab187, written bits off the core reset), views in 2023333: every project check passes at both periods (fanout 24); without the root buffer 8,591.8 um2 (8,603.9 in the project's count with it) and 662 hold buffers; sign-off by group passed: +240.4 ps at 1.0 GHz, logic power 25.31/31.60 mW, idle 3.12/3.87 mW, drop 0.74%/0.93%, macros 71.6 to 82.5 ps ahead at FF, 1,034 cycles, DRC and LVS"
+flow-54,26c0290,sign-off,0.2490,0.000,0.0121,-,0,8072.8,-,"the full outline and the compact derivative rebuilt from an empty folder with the parity sources: every committed view of both equal byte for byte, SIGNOFF PASS with ldpc_dec (+249.0 ps) and ldpc_dec_compact (+258.7 ps, 8,117.9 um2) at 1.0 GHz; 1.25 GHz configurations not run"
+flow-55,2023333,sign-off,0.0404,0.000,0.0105,"3 edges in the reserve, none short of tracks",0,8591.8,-,"sign-off of run flow-53's database with both configurations and --record: SIGNOFF PASS with ldpc_dec_parity (+240.4 ps) and ldpc_dec_parity_1g25 (+40.4 ps), 28 passed each; power 92.21 and 114.53 mW, logic 25.31 and 31.60 mW (estimates)"

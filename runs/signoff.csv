@@ -107,3 +107,39 @@ ldpc_dec_eco,setup_slack_ns,0.202494
 ldpc_dec_eco,synth_cells,41118
 ldpc_dec_eco,timed_endpoints,50718
 ldpc_dec_eco,wire_length_um,408638
+ldpc_dec_parity,bench_codeword_cycles,1034
+ldpc_dec_parity,bench_idle_end_ns,26309
+ldpc_dec_parity,bench_idle_start_ns,17003
+ldpc_dec_parity,bench_sustained_end_ns,29883
+ldpc_dec_parity,bench_sustained_start_ns,20577
+ldpc_dec_parity,cell_area_um2,8591.82
+ldpc_dec_parity,core_area_um2,28567.8
+ldpc_dec_parity,die_area_um2,29677.2
+ldpc_dec_parity,excepted_endpoints,340
+ldpc_dec_parity,exceptions,14
+ldpc_dec_parity,hold_slack_ns,0.010499
+ldpc_dec_parity,max_delays_ns,1
+ldpc_dec_parity,period_ns,1
+ldpc_dec_parity,power_mw,92.2144
+ldpc_dec_parity,setup_slack_ns,0.240428
+ldpc_dec_parity,synth_cells,43416
+ldpc_dec_parity,timed_endpoints,52440
+ldpc_dec_parity,wire_length_um,430939
+ldpc_dec_parity_1g25,bench_codeword_cycles,1034
+ldpc_dec_parity_1g25,bench_idle_end_ns,25038
+ldpc_dec_parity_1g25,bench_idle_start_ns,15732
+ldpc_dec_parity_1g25,bench_sustained_end_ns,26027
+ldpc_dec_parity_1g25,bench_sustained_start_ns,18582
+ldpc_dec_parity_1g25,cell_area_um2,8591.82
+ldpc_dec_parity_1g25,core_area_um2,28567.8
+ldpc_dec_parity_1g25,die_area_um2,29677.2
+ldpc_dec_parity_1g25,excepted_endpoints,340
+ldpc_dec_parity_1g25,exceptions,14
+ldpc_dec_parity_1g25,hold_slack_ns,0.010499
+ldpc_dec_parity_1g25,max_delays_ns,0.8
+ldpc_dec_parity_1g25,period_ns,0.8
+ldpc_dec_parity_1g25,power_mw,114.528
+ldpc_dec_parity_1g25,setup_slack_ns,0.040428
+ldpc_dec_parity_1g25,synth_cells,43416
+ldpc_dec_parity_1g25,timed_endpoints,52440
+ldpc_dec_parity_1g25,wire_length_um,430939
