@@ -49,13 +49,13 @@ Release 1.5 (commit 99dd984) is the last signed-off release: the full outline's 
 come from runs flow-30 and flow-31 (release 1.3's layout, rebuilt unchanged in flow-43 and
 flow-54), the compact derivative's from run flow-42, both reproduced under the release bars in
 run flow-43. The parity derivative's come from its layout of run flow-53, signed off with both
-configurations in run flow-55 (SIGNOFF_RESULT_PLACEHOLDER). Power and IR drop are estimates,
+configurations in run flow-55 (SIGNOFF PASS with both). Power and IR drop are estimates,
 because the SRAM models have a typical view only.
 
 | Target | Limit, 1.0 / 1.25 GHz | Full outline | Compact derivative | Parity derivative |
 |---|---|---|---|---|
 | Setup at SS, 5% OCV, func | 0 / goal +20 ps | +249.0 / +49.0 ps | +258.7 / +58.7 ps | +240.4 / +40.4 ps |
-| Setup at SS, shift | 0 | +661.5 / +461.5 ps | +653.3 / +453.3 ps | SHIFT_PLACEHOLDER |
+| Setup at SS, shift | 0 | +661.5 / +461.5 ps | +653.3 / +453.3 ps | +627.5 / +427.5 ps |
 | Hold at FF | 0 | +12.1 ps | +12.4 ps | +10.5 ps |
 | Cycles per codeword | at most 1,040 | 1,034 | 1,034 | 1,034 |
 | Loop stage spread, routed | at most 150 ps | 109.0 ps | 38.2 ps | 118.2 ps |
