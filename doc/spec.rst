@@ -3156,7 +3156,11 @@ Known weaknesses
 ----------------
 
 These are the known weaknesses of the full outline and the compact derivative at release 1.5.
-Each states what was measured or tried, and none fails a target.
+Each states what was measured or tried, and none fails a target. The parity derivative's are
+given in the release notes of release 1.6, section Known weaknesses of the derivative. Its
+layout of run flow-53 signed off with both configurations in run flow-55, and the full outline
+and the compact derivative rebuilt with its sources gave their views byte for byte (run
+flow-54).
 
 * The setup margin at 0.8 ns rests on the flow's setup margin of 30 ps:
   without it (run flow-29) hold repair padded the paths of ``sts_ready`` down

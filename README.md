@@ -48,7 +48,8 @@ rebuilds it from an empty build folder and signs it off, as its release notes sa
 Release 1.5 (commit 99dd984) is the last signed-off release: the full outline's figures below
 come from runs flow-30 and flow-31 (release 1.3's layout, rebuilt unchanged in flow-43 and
 flow-54), the compact derivative's from run flow-42, both reproduced under the release bars in
-run flow-43. The parity derivative's come from its layout of run flow-53, signed off with both
+run flow-43. The parity derivative's come from its layout of run flow-53 (the flow of commit 8a699d7 on the
+RTL of 89ab187, views in 2023333), signed off with both
 configurations in run flow-55 (SIGNOFF PASS with both). Power and IR drop are estimates,
 because the SRAM models have a typical view only.
 
@@ -71,12 +72,10 @@ because the SRAM models have a typical view only.
 | Pins and pin order | release 1.2's | equal byte for byte | `scripts/compare_pins.py` passes, order equal | the same as the compact derivative |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%; 30 of 30, 19 of 20 | the same bench | 100%; 30 of 30, 19 of 20 |
 
-![Routed layout of the parity derivative](doc/images/ldpc_dec_parity_layout.png)
-
-The parity derivative's routed layout (run flow-53): the 22 macros stand as six blocks of two
-back-to-back columns along the north edge, each memory's clock gate and buffers at its block's
-tier boundary. [doc/release-1.6.rst](doc/release-1.6.rst) gives its floorplan, power by group and
-runs.
+In the parity derivative the 22 macros stand as six blocks of two back-to-back columns along the
+north edge, each memory's clock gate and buffers at its block's tier boundary
+([picture](doc/images/ldpc_dec_parity_layout.png)). [doc/release-1.6.rst](doc/release-1.6.rst)
+gives its floorplan, power by group and runs.
 
 Closed: the specification and reviews, the reference model and vectors, the RTL of all three
 layouts, the testbench and clock-gating check, constraints, synthesis, scan, the three
