@@ -122,7 +122,7 @@ flow-54), the derivative's those of run flow-53, signed off in flow-55.
    * - logic power, idle, 1.0 / 1.25 GHz (estimate)
      - at most 3.2 / 4.0 mW
      - 2.8 / 3.4 mW
-     - 3.12 / 3.87 mW (run flow-53)
+     - 3.12 / 3.87 mW (run flow-55)
    * - total power, workload, 1.0 / 1.25 GHz (estimate)
      - recorded
      - 56.30 / 70.28 mW
@@ -246,5 +246,8 @@ Known weaknesses of the derivative
   approximately.
 * The derivative's clock insertion is 32.1 ps longer at SS than the full
   outline's, which the top level must balance.
+* ``make signoff`` judges the derivative's idle logic power with
+  ``scripts/power_idle.sh``, and its workload logic power only as recorded by
+  ``scripts/power_groups.py`` from sign-off's reports, with no pass or fail.
 * Surviving control mutant 106 is the full outline's known survivor (the reset
   term of ``u_ctrl.pre_valid``), proved equivalent by ``make mutant-proof``.

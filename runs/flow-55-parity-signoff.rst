@@ -86,6 +86,15 @@ Power by group from sign-off's reports (``scripts/power_groups.py``, mW, estimat
      - 31.60
 
 The logic is within its 25.5 and 32.0 mW, by 0.19 and 0.40 mW. The macros' leakage is most of the
-leakage group (22 macros of 128.9 uW). Not run here: the scan and four-state simulations and the
-idle power, which the project's scripts give (see the release notes), and the release bars of
-``make signoff``.
+leakage group (22 macros of 128.9 uW).
+
+The project's scripts then ran on the same database: ``make checks LAYOUT=parity`` at 1000 and
+800 ps passed (fanout 24 loads at most, spread 118.2 ps, SLVT 4.93%, gated share 98.0%, 662 hold
+buffers, every macro ahead in the clock report), ``make scan-sim`` passed on ``final.v`` (17
+chains, 12,258 flip-flops), and ``make power-idle-grade`` gave::
+
+   power_idle: PASS, idle logic power 3.12 mW is within the limit of 3.2 mW at 1000 ps
+   power_idle: PASS, idle logic power 3.87 mW is within the limit of 4 mW at 800 ps
+
+The idle runs did not judge the workload's logic power, which ``scripts/power_groups.py`` gives
+above from sign-off's reports. The release bars of ``make signoff`` were not run.
