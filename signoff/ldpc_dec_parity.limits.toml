@@ -7,8 +7,10 @@ kit = "asap7"
 # planned size 50,000 cells as placed; ceiling at twice that
 cells = 100000
 
+# static IR drop fed at the M9 pins: the block's share of the 3% per rail, the controller's grid
+# keeping the other 2% (in a hierarchy the drops of the levels add)
 [limits]
-ir_drop_pct = 3
+ir_drop_pct = 1
 
 [routing]
 top_layer = "M7"
