@@ -103,12 +103,14 @@ module apb_if (
   end
 
   // An access phase whose setup came before an apb reset is refused, so a
-  // transfer cut by the reset is never started twice. A setup seen during
-  // the reset still counts, so an access may begin as the reset ends.
+  // transfer cut by the reset is never started twice. The reset clears the
+  // setup only while apb_psel is low, because the synchronized reset is still
+  // low when the host sets up its first access at the port's release, and the
+  // host holds apb_psel low through the port's reset.
   always_ff @(posedge apb_clk) begin
     if (apb_psel & ~apb_penable)
       setup_seen <= 1'b1;
-    else if (~apb_rst_n | apb_pready)
+    else if ((~apb_rst_n & ~apb_psel) | apb_pready)
       setup_seen <= 1'b0;
   end
 
