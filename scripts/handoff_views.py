@@ -267,8 +267,17 @@ def read_netlist(path):
     return instances
 
 
+def read_assigns(path):
+    """{net: port} of the netlist's assign statements, which join a port to a net of another name."""
+    with open(path) as handle:
+        text = handle.read()
+    pattern = re.compile(r"^\s*assign\s+(\\\S+|[\w\[\]]+)\s*=\s*(\\\S+|[\w\[\]]+)\s*;", re.M)
+    return {net: port for port, net in pattern.findall(text)}
+
+
 def write_scan(args):
     instances = read_netlist(args.netlist)
+    assigns = read_assigns(args.netlist)
     loads = {}
     drivers = {}
     for name, (cell, pins) in instances.items():
@@ -296,6 +305,8 @@ def write_scan(args):
             current, inverters = nets.pop()
             if re.match(r"scan_out\[\d+\]$", current):
                 found.append(("port", current, inverters))
+            if current in assigns:
+                nets.append((assigns[current], inverters))
             for name, pin in loads.get(current, []):
                 cell, pins = instances[name]
                 if pin == "SI":
