@@ -205,8 +205,10 @@ Only a long frame drops beats. A short frame of 100 beats followed by a good
 frame gives a framing-error record for the first and a normal decode of the
 second.
 
-``s_axis_tready`` is low while ``rst_n`` is asserted, while no page buffer is
-free for the next frame, and at a frame boundary while CTRL.enable is 0. A
+``s_axis_tready`` is low only while the core domain is in reset (see
+Resets), while no page buffer is free for the next frame, and at a frame
+boundary in the ``clk`` cycle after one in which CTRL.enable is 0, and high
+otherwise. A
 frame that has transferred its first beat is always completed, including the
 dropped beats of a long frame, whatever the enable. While the beats of a long
 frame are dropped, ``s_axis_tready`` stays high and the block is not idle,
@@ -227,8 +229,10 @@ Status
 
 Every frame gives exactly one record on ``sts_data``, and records leave in
 frame order. The record of a decoded codeword is offered no earlier than the
-cycle after its last data beat has been accepted. A framing-error record is offered when
-all records before it have been accepted.
+cycle after its last data beat has been accepted. A framing-error record is
+offered within three ``clk`` cycles of the later of its frame's close and the
+acceptance of the record before it. A frame closes with its last beat, and a
+long frame with beat 256, before its tlast.
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +393,10 @@ read or written only while CTRL.enable is 0 and STATUS.idle is 1.
 
 ITER, WEIGHT, THRESH0 and THRESH1 can be written at any time. Each codeword
 copies all four when its syndrome pass starts and keeps that copy to the end
-of its decode. A change spread over several registers is seen whole only by
+of its decode. The pass starts at the second ``clk`` edge after the later of
+the transfer of the frame's last beat and the stop decision of the codeword
+before it (or the skip of a framing-error frame before it). A write that
+reaches the core at that edge is not seen by the codeword. A change spread over several registers is seen whole only by
 codewords started after its last write, so it is made while the block is idle
 when every codeword must see it whole.
 
@@ -400,7 +407,11 @@ APB
 The slave follows the AMBA APB protocol with PREADY and PSLVERR. Every access
 has at least one wait state, and ``apb_pready`` is high for exactly one cycle
 to end it. An access to a core out of reset ends within 10 ``apb_clk`` cycles
-of the start of its access phase. ``apb_pslverr`` is valid only with
+of the start of its access phase. An access set up at the k-th ``apb_clk``
+edge after ``apb_rst_n`` rises, for k up to 7, ends within 18 - k cycles of
+the start of its access phase (17 for one set up at the first edge), because
+its request waits for the seventh edge, or the eighth where the synchronizer
+releases at its third edge. ``apb_pslverr`` is valid only with
 ``apb_pready``. ``apb_prdata`` is valid on a read that ends without an error,
 and has no meaning otherwise.
 
@@ -433,7 +444,8 @@ third edge of ``apb_clk`` after the port changes. The core domain takes one
 more register after its synchronizer, which carries the reset to every unit,
 so it enters and leaves reset at the third or fourth edge of ``clk``. ``rst_n`` must be low for
 at least three ``apb_clk`` periods and ``apb_rst_n`` for at least two, and
-both clocks must run while either is low.
+both clocks must run while either is low. ``apb_clk`` may stop between
+accesses while both resets are high.
 
 .. list-table::
    :header-rows: 1

@@ -500,7 +500,9 @@ synchronizers. Address, direction and write data are held in the APB domain
 while the request is high, and read data and error in the core domain while
 the acknowledge is high. The APB side raises a request only while it sees the
 acknowledge low, also in its first cycle after a reset, so a stale
-acknowledge is never taken for a new access. ``apb_prdata``, ``apb_pready``
+acknowledge is never taken for a new access. A setup phase sampled at the
+first ``apb_clk`` edge after ``apb_rst_n`` rises, while the APB side's
+synchronized reset is still low, counts for the access that follows. ``apb_prdata``, ``apb_pready``
 and ``apb_pslverr`` come from flip-flops, as does every other output port.
 
 Scan uses 16 chains on ``clk`` (``scan_in[15:0]``) and one on ``apb_clk``
@@ -1423,9 +1425,9 @@ IR drop
 
 The specification's limit of 3% static IR drop per rail holds at the cells,
 where the controller's grid adds its own drop to the block's. The block is
-designed for at most 1% from its M9 pins to the cell rails and is checked fed
-at those pins. The controller's grid keeps the other 2% down to the block's
-pins.
+designed for at most 1% from its M9 pins to the cell rails, and sign-off
+checks every configuration against that 1%, fed at those pins. The
+controller's grid keeps the other 2% down to the block's pins.
 
 
 The 1.25 GHz grade
@@ -2549,7 +2551,8 @@ last core reset is ever checked.
      - iteration k reads columns 0 to 251, which iteration k-1 of the same
        codeword wrote. Iteration 1 reads no bank
    * - output buffer
-     - every streamer read
+     - every streamer read, one for each word of a drain however long
+       ``m_axis_tready`` is low
      - the streamer drains only a codeword whose last pass wrote all 256 words
    * - table
      - every decoder fetch and every APB read of a word whose written bit is
