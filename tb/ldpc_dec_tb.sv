@@ -507,11 +507,30 @@ module ldpc_dec_tb;
   int result_waits = 0;
   int apb_phase = 0;
   int apb_waited = 0;
+  int wait_limit = 10;
   bit core_steady = 1'b0;
+  bit release_request = 1'b0;
 
   always @(negedge apb_rst_n) begin
     apb_psel = 1'b0;
     apb_penable = 1'b0;
+  end
+
+  // A request made during an APB reset is set up as apb_rst_n rises, so that the slave samples the
+  // setup at the first apb_clk edge after it. Such an access is allowed 17 cycles, because the
+  // slave's first request waits for the seventh edge (the eighth where the synchronizer is late).
+  always @(posedge apb_rst_n) begin
+    if (release_request && apb_phase == 0) begin
+      release_request = 1'b0;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = request_write;
+      apb_paddr = request_address;
+      apb_pwdata = request_write ? request_data : 32'h0;
+      core_steady = rst_n && $realtime > core_rise_ns + 25.0;
+      wait_limit = 17;
+      apb_phase = 1;
+    end
   end
 
   // an access to a core out of reset ends within 10 apb_clk cycles of its access phase
@@ -525,6 +544,7 @@ module ldpc_dec_tb;
         apb_paddr <= request_address;
         apb_pwdata <= request_write ? request_data : 32'h0;
         core_steady = rst_n && $realtime > core_rise_ns + 25.0;
+        wait_limit = 10;
         apb_phase = 1;
       end
       1: begin
@@ -551,9 +571,9 @@ module ldpc_dec_tb;
             fail($sformatf("APB access to 0x%03h ended without a wait state", request_address));
         end else begin
           apb_waited++;
-          if (apb_waited == 10 && core_steady)
-            fail($sformatf("APB %s of 0x%03h took more than 10 cycles", request_write ? "write" : "read",
-                           request_address));
+          if (apb_waited == wait_limit && core_steady)
+            fail($sformatf("APB %s of 0x%03h took more than %0d cycles", request_write ? "write" : "read",
+                           request_address, wait_limit));
         end
       end
     endcase
@@ -925,10 +945,31 @@ module ldpc_dec_tb;
     apb_reset_pulse();
   endtask
 
+  // set up at the first apb_clk edge after an APB reset
+  task automatic apb_access_at_release(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                                       input real offset, output logic [31:0] read_data, output bit error);
+    request_write = write;
+    request_address = address;
+    request_data = write_data;
+    apb_complete = 1'b0;
+    release_request = 1'b1;
+    apb_reset_pulse_at(1, offset);
+    wait (apb_complete);
+    read_data = result_data;
+    error = result_error;
+    check(!result_cut, $sformatf("APB access to 0x%03h set up at the release of an APB reset was cut", address));
+    check(result_waits >= APB_RESET_WAITS,
+          $sformatf("APB %s of 0x%03h set up at the first edge after an APB reset ended after %0d wait states, fewer than %0d",
+                    write ? "write" : "read", address, result_waits, APB_RESET_WAITS));
+    $display("%0.3f ns: %s of 0x%03h set up at the first edge after an APB reset: %0d wait states",
+             $realtime, write ? "write" : "read", address, result_waits);
+  endtask
+
   task automatic test_apb_reset();
     logic [31:0] read_data;
     logic [31:0] value;
     logic [31:0] thresh1;
+    logic [31:0] iter;
     bit error;
     bit cut;
     load_case("workload");
@@ -978,6 +1019,20 @@ module ldpc_dec_tb;
     apb_read_check(WEIGHT, current_config[127:96] & WEIGHT_MASK);
     apb_read_check(THRESH0, current_config[31:0]);
     apb_read_check(CTRL, 32'h1);
+
+    // set up at the first edge after the release, a read with frames in flight
+    iter = current_config[95:64];
+    apb_access_at_release(1'b0, ITER, 32'h0, 1.1, read_data, error);
+    check(!error && read_data === (iter & ITER_MASK),
+          $sformatf("ITER read set up at the first edge after an APB reset returned %h error %b", read_data, error));
+
+    // The write waits for every record, so no codeword starts its syndrome pass with the other value.
+    wait_records();
+    apb_access_at_release(1'b1, ITER, iter ^ ITER_MASK, 2.3, read_data, error);
+    check(!error, "ITER write set up at the first edge after an APB reset ended with PSLVERR");
+    apb_read_check(ITER, (iter ^ ITER_MASK) & ITER_MASK);
+    apb_write(ITER, iter);
+    apb_read_check(ITER, iter & ITER_MASK);
 
     for (int f = 5; f < 8; f++)
       queue_frame(f);
