@@ -510,6 +510,7 @@ module ldpc_dec_tb;
   int wait_limit = 10;
   bit core_steady = 1'b0;
   bit release_request = 1'b0;
+  bit release_resume = 1'b0;
 
   always @(negedge apb_rst_n) begin
     apb_psel = 1'b0;
@@ -519,17 +520,19 @@ module ldpc_dec_tb;
   // A request made during an APB reset is set up as apb_rst_n rises, so that the slave samples the
   // setup at the first apb_clk edge after it. Such an access is allowed 17 cycles, because the
   // slave's first request waits for the seventh edge (the eighth where the synchronizer is late).
+  // With release_resume the access phase comes at once, as from a host that was not reset.
   always @(posedge apb_rst_n) begin
     if (release_request && apb_phase == 0) begin
       release_request = 1'b0;
       apb_psel = 1'b1;
-      apb_penable = 1'b0;
+      apb_penable = release_resume;
       apb_pwrite = request_write;
       apb_paddr = request_address;
       apb_pwdata = request_write ? request_data : 32'h0;
       core_steady = rst_n && $realtime > core_rise_ns + 25.0;
       wait_limit = 17;
-      apb_phase = 1;
+      apb_waited = 0;
+      apb_phase = release_resume ? 2 : 1;
     end
   end
 
@@ -1033,6 +1036,32 @@ module ldpc_dec_tb;
     apb_read_check(ITER, (iter ^ ITER_MASK) & ITER_MASK);
     apb_write(ITER, iter);
     apb_read_check(ITER, iter & ITER_MASK);
+
+    // The access phase of a read cut by an APB reset comes back at the release without a setup
+    // phase. The slave must refuse it, because the cut read may already have been executed. The
+    // reset lasts four cycles, so that the slave sees it while apb_psel is still low.
+    fork
+      begin
+        apb_access(1'b0, WEIGHT, 32'h0, read_data, error, cut);
+        check(cut, "WEIGHT read during a four-cycle APB reset was not cut");
+        apb_complete = 1'b0;
+        release_resume = 1'b1;
+        release_request = 1'b1;
+        wait (apb_complete);
+        release_resume = 1'b0;
+        check(result_error && !result_cut,
+              $sformatf("WEIGHT access phase after an APB reset without a setup phase ended with error %b cut %b",
+                        result_error, result_cut));
+      end
+      begin
+        repeat (2) @(posedge apb_clk);
+        #1.1;
+        apb_rst_n = 1'b0;
+        #(8.0 * APB_HALF_NS + 0.4);
+        apb_rst_n = 1'b1;
+      end
+    join
+    apb_read_check(WEIGHT, current_config[127:96] & WEIGHT_MASK);
 
     for (int f = 5; f < 8; f++)
       queue_frame(f);
