@@ -2970,8 +2970,8 @@ report, review finding or failing test that calls for it.
 The 1.25 GHz grade is a change of the design, not an ECO, so its RTL changes
 are listed here with the others and the one layout is rebuilt from the
 sources for both grades, and so are release 1.3's. The changes after the
-freeze are these. Each but 87b49d5 and 7821eba keeps every value that reaches
-a port, cycle for cycle, and the bench runs unchanged with every one.
+freeze are these. Each but 87b49d5, 7821eba and 03dba76 keeps every value that
+reaches a port, cycle for cycle, and the bench runs unchanged with every one.
 
 .. list-table::
    :header-rows: 1
@@ -3058,6 +3058,13 @@ a port, cycle for cycle, and the bench runs unchanged with every one.
        clock, rows held inverted, and a clear register for each bank in
        place of ``squash`` at the rows (see Register-file clear). e40d5a1
        holds every flag set during reset.
+   * - 03dba76
+     - ``apb_if``
+     - The synchronized APB reset clears the setup flag only while
+       ``apb_psel`` is low. Before, an access set up at the first ``apb_clk``
+       edge after ``apb_rst_n`` rose lost its setup to the reset, which is
+       still low there, and ended with PSLVERR after two wait states. Every
+       layout's netlist changes, so release 1.6 rebuilds all three.
 
 Release 1.4 changes no RTL. The compact derivative is a second layout of the
 same synthesized netlist (see Compact derivative), and the full outline is
@@ -3154,6 +3161,12 @@ bench's runs pass with the define at 1,034 cycles a codeword.
        because no write can occur while a clear is set. ``core_reset_n``
        drives 192 loads in synthesis against 221, each clear 14 to 16, with
        43,438 cells at 0.8 ns (review row Q17).
+
+Release 1.6 builds the three layouts again from the unchanged flow, with the
+APB mend of 03dba76 in their netlists. The full outline is no longer release
+1.3's layout and the compact derivative no longer release 1.5's, and their
+abstracts and pin orders stay equal byte for byte. The README gives the
+figures of all three, from the release run flow-56.
 
 Known weaknesses
 ----------------
