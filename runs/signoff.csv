@@ -4,37 +4,37 @@ ldpc_dec,bench_idle_end_ns,26309
 ldpc_dec,bench_idle_start_ns,17003
 ldpc_dec,bench_sustained_end_ns,29883
 ldpc_dec,bench_sustained_start_ns,20577
-ldpc_dec,cell_area_um2,8072.83
+ldpc_dec,cell_area_um2,8076.27
 ldpc_dec,core_area_um2,28567.8
 ldpc_dec,die_area_um2,29677.2
 ldpc_dec,excepted_endpoints,332
 ldpc_dec,exceptions,14
-ldpc_dec,hold_slack_ns,0.01208
+ldpc_dec,hold_slack_ns,0.01197
 ldpc_dec,max_delays_ns,1
 ldpc_dec,period_ns,1
-ldpc_dec,power_mw,56.3011
-ldpc_dec,setup_slack_ns,0.248988
-ldpc_dec,synth_cells,40664
-ldpc_dec,timed_endpoints,50146
-ldpc_dec,wire_length_um,400261
+ldpc_dec,power_mw,56.3427
+ldpc_dec,setup_slack_ns,0.254721
+ldpc_dec,synth_cells,40696
+ldpc_dec,timed_endpoints,50246
+ldpc_dec,wire_length_um,397235
 ldpc_dec_1g25,bench_codeword_cycles,1034
 ldpc_dec_1g25,bench_idle_end_ns,25038
 ldpc_dec_1g25,bench_idle_start_ns,15732
 ldpc_dec_1g25,bench_sustained_end_ns,26027
 ldpc_dec_1g25,bench_sustained_start_ns,18582
-ldpc_dec_1g25,cell_area_um2,8072.83
+ldpc_dec_1g25,cell_area_um2,8076.27
 ldpc_dec_1g25,core_area_um2,28567.8
 ldpc_dec_1g25,die_area_um2,29677.2
 ldpc_dec_1g25,excepted_endpoints,332
 ldpc_dec_1g25,exceptions,14
-ldpc_dec_1g25,hold_slack_ns,0.01208
+ldpc_dec_1g25,hold_slack_ns,0.01197
 ldpc_dec_1g25,max_delays_ns,0.8
 ldpc_dec_1g25,period_ns,0.8
-ldpc_dec_1g25,power_mw,70.2829
-ldpc_dec_1g25,setup_slack_ns,0.048988
-ldpc_dec_1g25,synth_cells,40664
-ldpc_dec_1g25,timed_endpoints,50146
-ldpc_dec_1g25,wire_length_um,400261
+ldpc_dec_1g25,power_mw,70.3348
+ldpc_dec_1g25,setup_slack_ns,0.054721
+ldpc_dec_1g25,synth_cells,40696
+ldpc_dec_1g25,timed_endpoints,50246
+ldpc_dec_1g25,wire_length_um,397235
 ldpc_dec_1g25_eco,bench_codeword_cycles,1034
 ldpc_dec_1g25_eco,bench_idle_end_ns,25038
 ldpc_dec_1g25_eco,bench_idle_start_ns,15732
@@ -58,37 +58,37 @@ ldpc_dec_compact,bench_idle_end_ns,26309
 ldpc_dec_compact,bench_idle_start_ns,17003
 ldpc_dec_compact,bench_sustained_end_ns,29883
 ldpc_dec_compact,bench_sustained_start_ns,20577
-ldpc_dec_compact,cell_area_um2,8117.93
+ldpc_dec_compact,cell_area_um2,8148.44
 ldpc_dec_compact,core_area_um2,24665.1
 ldpc_dec_compact,die_area_um2,25467.7
 ldpc_dec_compact,excepted_endpoints,332
 ldpc_dec_compact,exceptions,14
-ldpc_dec_compact,hold_slack_ns,0.012423
+ldpc_dec_compact,hold_slack_ns,0.01167
 ldpc_dec_compact,max_delays_ns,1
 ldpc_dec_compact,period_ns,1
-ldpc_dec_compact,power_mw,56.9638
-ldpc_dec_compact,setup_slack_ns,0.258655
-ldpc_dec_compact,synth_cells,40664
-ldpc_dec_compact,timed_endpoints,50138
-ldpc_dec_compact,wire_length_um,442262
+ldpc_dec_compact,power_mw,57.19
+ldpc_dec_compact,setup_slack_ns,0.255836
+ldpc_dec_compact,synth_cells,40696
+ldpc_dec_compact,timed_endpoints,50246
+ldpc_dec_compact,wire_length_um,439526
 ldpc_dec_compact_1g25,bench_codeword_cycles,1034
 ldpc_dec_compact_1g25,bench_idle_end_ns,25038
 ldpc_dec_compact_1g25,bench_idle_start_ns,15732
 ldpc_dec_compact_1g25,bench_sustained_end_ns,26027
 ldpc_dec_compact_1g25,bench_sustained_start_ns,18582
-ldpc_dec_compact_1g25,cell_area_um2,8117.93
+ldpc_dec_compact_1g25,cell_area_um2,8148.44
 ldpc_dec_compact_1g25,core_area_um2,24665.1
 ldpc_dec_compact_1g25,die_area_um2,25467.7
 ldpc_dec_compact_1g25,excepted_endpoints,332
 ldpc_dec_compact_1g25,exceptions,14
-ldpc_dec_compact_1g25,hold_slack_ns,0.012423
+ldpc_dec_compact_1g25,hold_slack_ns,0.01167
 ldpc_dec_compact_1g25,max_delays_ns,0.8
 ldpc_dec_compact_1g25,period_ns,0.8
-ldpc_dec_compact_1g25,power_mw,71.1073
-ldpc_dec_compact_1g25,setup_slack_ns,0.058655
-ldpc_dec_compact_1g25,synth_cells,40664
-ldpc_dec_compact_1g25,timed_endpoints,50138
-ldpc_dec_compact_1g25,wire_length_um,442262
+ldpc_dec_compact_1g25,power_mw,71.3879
+ldpc_dec_compact_1g25,setup_slack_ns,0.055836
+ldpc_dec_compact_1g25,synth_cells,40696
+ldpc_dec_compact_1g25,timed_endpoints,50246
+ldpc_dec_compact_1g25,wire_length_um,439526
 ldpc_dec_eco,bench_codeword_cycles,1034
 ldpc_dec_eco,bench_idle_end_ns,26309
 ldpc_dec_eco,bench_idle_start_ns,17003
@@ -112,34 +112,34 @@ ldpc_dec_parity,bench_idle_end_ns,26309
 ldpc_dec_parity,bench_idle_start_ns,17003
 ldpc_dec_parity,bench_sustained_end_ns,29883
 ldpc_dec_parity,bench_sustained_start_ns,20577
-ldpc_dec_parity,cell_area_um2,8591.82
+ldpc_dec_parity,cell_area_um2,8549.86
 ldpc_dec_parity,core_area_um2,28567.8
 ldpc_dec_parity,die_area_um2,29677.2
-ldpc_dec_parity,excepted_endpoints,340
+ldpc_dec_parity,excepted_endpoints,348
 ldpc_dec_parity,exceptions,14
-ldpc_dec_parity,hold_slack_ns,0.010499
+ldpc_dec_parity,hold_slack_ns,0.006863
 ldpc_dec_parity,max_delays_ns,1
 ldpc_dec_parity,period_ns,1
-ldpc_dec_parity,power_mw,92.2144
-ldpc_dec_parity,setup_slack_ns,0.240428
-ldpc_dec_parity,synth_cells,43416
-ldpc_dec_parity,timed_endpoints,52440
-ldpc_dec_parity,wire_length_um,430939
+ldpc_dec_parity,power_mw,91.6359
+ldpc_dec_parity,setup_slack_ns,0.253722
+ldpc_dec_parity,synth_cells,43392
+ldpc_dec_parity,timed_endpoints,52404
+ldpc_dec_parity,wire_length_um,431015
 ldpc_dec_parity_1g25,bench_codeword_cycles,1034
 ldpc_dec_parity_1g25,bench_idle_end_ns,25038
 ldpc_dec_parity_1g25,bench_idle_start_ns,15732
 ldpc_dec_parity_1g25,bench_sustained_end_ns,26027
 ldpc_dec_parity_1g25,bench_sustained_start_ns,18582
-ldpc_dec_parity_1g25,cell_area_um2,8591.82
+ldpc_dec_parity_1g25,cell_area_um2,8549.86
 ldpc_dec_parity_1g25,core_area_um2,28567.8
 ldpc_dec_parity_1g25,die_area_um2,29677.2
-ldpc_dec_parity_1g25,excepted_endpoints,340
+ldpc_dec_parity_1g25,excepted_endpoints,348
 ldpc_dec_parity_1g25,exceptions,14
-ldpc_dec_parity_1g25,hold_slack_ns,0.010499
+ldpc_dec_parity_1g25,hold_slack_ns,0.006863
 ldpc_dec_parity_1g25,max_delays_ns,0.8
 ldpc_dec_parity_1g25,period_ns,0.8
-ldpc_dec_parity_1g25,power_mw,114.528
-ldpc_dec_parity_1g25,setup_slack_ns,0.040428
-ldpc_dec_parity_1g25,synth_cells,43416
-ldpc_dec_parity_1g25,timed_endpoints,52440
-ldpc_dec_parity_1g25,wire_length_um,430939
+ldpc_dec_parity_1g25,power_mw,113.806
+ldpc_dec_parity_1g25,setup_slack_ns,0.053722
+ldpc_dec_parity_1g25,synth_cells,43392
+ldpc_dec_parity_1g25,timed_endpoints,52404
+ldpc_dec_parity_1g25,wire_length_um,431015
