@@ -35,3 +35,9 @@ export LOOP_L3_SETUP_PS = 110
 # 115 ps ahead of the registers at SS to stay 60 ps ahead at FF.
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/compact_cts.tcl
 export SRAM_CLOCK_OFFSET = 115
+
+# ECO
+# The ECO repairs hold to 5 ps, as on the parity derivative. At 10 ps the layout on the mended APB
+# slave took 622 hold buffers in this stage, 815 in all against the derivative's ceiling of 771,
+# and 367 of them only lifted paths from 5 to 10 ps.
+export ECO_HOLD_MARGIN = 5
