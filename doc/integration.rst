@@ -110,8 +110,8 @@ would still connect. The cell name is the only thing that tells them apart.
 The macros stand 21.6 um lower in the derivative, and its own M8 straps are
 at a 16 um pitch. Neither is visible in the abstract beyond the
 obstructions. The derivative feeds its macros' clocks from a chain of buffers
-at the ``clk`` port, inside the block. The figures come from run flow-42,
-reproduced by the release run flow-43:
+at the ``clk`` port, inside the block. The figures come from the release run
+flow-56:
 
 .. list-table::
    :header-rows: 1
@@ -121,25 +121,25 @@ reproduced by the release run flow-43:
      - 1.0 GHz
      - 1.25 GHz
    * - setup slack, SS, func / shift
-     - +258.7 / +653.3 ps
-     - +58.7 / +453.3 ps
+     - +255.8 / +607.3 ps
+     - +55.8 / +407.3 ps
    * - hold slack, FF
-     - +12.4 ps
-     - +12.4 ps
+     - +11.7 ps
+     - +11.7 ps
    * - power on the workload / idle (estimates)
-     - 56.96 / 23.00 mW
-     - 71.11 / 28.65 mW
+     - 57.19 / 23.05 mW
+     - 71.39 / 28.71 mW
    * - IR drop on the worst rail, fed at the M9 pins (estimate)
      - 0.58%
      - 0.72%
    * - SRAM macros' clock ahead of the flip-flops' mean arrival
-     - 103.9 to 125.4 ps at SS, 65.6 to 76.4 ps at FF
+     - 106.2 to 124.9 ps at SS, 67.5 to 76.7 ps at FF
      - the same
    * - scan shift cycles a pattern
-     - 734, as on the full outline
+     - 736, as on the full outline
      - the same
 
-.. list-table:: Clock insertion of ``clk``, mean over the registers (project's clock report)
+.. list-table:: Clock insertion of ``clk``, mean over the registers (project's clock report, run flow-56)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -147,13 +147,13 @@ reproduced by the release run flow-43:
      - Full outline
      - Derivative
    * - SS, mean and skew
-     - 239.8 ps, 25.6 ps
-     - 236.1 ps, 19.7 ps
+     - 244.7 ps, 24.0 ps
+     - 236.2 ps, 24.6 ps
    * - FF, mean and skew
-     - 140.5 ps, 17.8 ps
-     - 139.7 ps, 17.3 ps
+     - 143.6 ps, 17.4 ps
+     - 139.1 ps, 18.1 ps
 
-The two layouts' insertion delays differ by 3.7 ps at SS and 0.8 ps at FF,
+The two layouts' insertion delays differ by 8.5 ps at SS and 4.5 ps at FF,
 which a top level that holds both must allow for when it balances its clock
 to their ``clk`` pins.
 
@@ -231,11 +231,12 @@ injection; an APB reset alone leaves them.
 Figures
 -------
 
-The figures come from run flow-53, the layout of the hand-off views. Power
-and drop are estimates on the typical SRAM views. The 22 macros draw about
-42 mW of clock and pin power on the workload at 1.0 GHz against 12 mW for the
-full outline's six, so the derivative's total power and rail current are
-well above ``ldpc_dec``'s, and the top level's grid must be sized for it.
+The figures come from the release run flow-56, the layout of the hand-off
+views. Power and drop are estimates on the typical SRAM views. The 22 macros
+draw about 42 mW of clock and pin power on the workload at 1.0 GHz against 12
+mW for the full outline's six, so the derivative's total power and rail
+current are well above ``ldpc_dec``'s, and the top level's grid must be sized
+for it.
 
 .. list-table::
    :header-rows: 1
@@ -245,22 +246,22 @@ well above ``ldpc_dec``'s, and the top level's grid must be sized for it.
      - 1.0 GHz
      - 1.25 GHz
    * - setup slack, SS, func
-     - +240.4 ps
-     - +40.4 ps
+     - +253.7 ps
+     - +53.7 ps
    * - hold slack, FF
-     - +10.5 ps
-     - +10.5 ps
+     - +6.9 ps
+     - +6.9 ps
    * - logic power on the workload / idle (estimates)
-     - 25.31 / 3.12 mW
-     - 31.60 / 3.87 mW
+     - 24.78 / 2.90 mW
+     - 30.94 / 3.60 mW
    * - IR drop on the worst rail, fed at the M9 pins (estimate)
-     - 0.74%
-     - 0.93%
+     - 0.77%
+     - 0.96%
    * - SRAM macros' clock ahead of the flip-flops at FF
-     - 71.6 to 82.5 ps
+     - 67.5 to 80.5 ps
      - the same
 
-.. list-table:: Clock insertion of ``clk``, mean over the registers (project's clock report)
+.. list-table:: Clock insertion of ``clk``, mean over the registers (project's clock report, run flow-56)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -268,13 +269,13 @@ well above ``ldpc_dec``'s, and the top level's grid must be sized for it.
      - Full outline
      - Parity derivative
    * - SS, mean and skew
-     - 239.8 ps, 25.6 ps
-     - 271.9 ps, 30.4 ps
+     - 244.7 ps, 24.0 ps
+     - 257.2 ps, 33.3 ps
    * - FF, mean and skew
-     - 140.5 ps, 17.8 ps
-     - 159.3 ps, 18.1 ps
+     - 143.6 ps, 17.4 ps
+     - 150.3 ps, 19.5 ps
 
-The derivative's insertion is 32.1 ps longer at SS and 18.8 ps at FF than the
+The derivative's insertion is 12.5 ps longer at SS and 6.7 ps at FF than the
 full outline's, which a top level that places it in ``ldpc_dec``'s site must
 allow for when it balances its clock to the ``clk`` pin. The port budgets
 count from the registers' mean arrival, so they keep their time.
@@ -303,18 +304,18 @@ quarter of it) and in power.
    * - plain constraints
      - ``ldpc_dec_MODE_CORNER.sdc``
      - ``ldpc_dec_1g25_MODE_CORNER.sdc``
-   * - setup slack, SS, func (release 1.3, run flow-30)
-     - +249.0 ps
-     - +49.0 ps
+   * - setup slack, SS, func (run flow-56)
+     - +254.7 ps
+     - +54.7 ps
    * - hold slack, FF
-     - +12.1 ps
-     - +12.1 ps
+     - +12.0 ps
+     - +12.0 ps
    * - workload power, TT (estimate)
      - 56.3 mW
      - 70.3 mW
    * - idle power, TT (estimate)
-     - 23.0 mW
-     - 28.7 mW
+     - 23.1 mW
+     - 28.8 mW
    * - mean supply current a rail at 0.7 V (estimate)
      - about 80 mA
      - about 100 mA
@@ -392,7 +393,7 @@ clock insertion at their corner. Read on the netlist with the SPEF, every
 port keeps exactly the slack that the block's own constraints give. The
 models' arcs count from the block's clock pins and hold the same insertion.
 
-.. list-table:: Mean clock arrival at the registers (ps), run flow-30
+.. list-table:: Mean clock arrival at the registers (ps), run flow-56
    :header-rows: 1
    :widths: 40 30 30
 
@@ -400,10 +401,10 @@ models' arcs count from the block's clock pins and hold the same insertion.
      - SS
      - FF
    * - ``clk``
-     - 240
-     - 141
+     - 245
+     - 144
    * - ``apb_clk``
-     - 81
+     - 80
      - 46
 
 The arrivals are taken midway between the early and late edges, and TT lies
@@ -425,10 +426,10 @@ and SPEF the top must also derate the SRAM macros by 10% either way
 ``fakeram_256x64``), since the plain constraints name nothing inside the
 block.
 
-In run flow-30 the models gave port slacks within 7.7 ps (SS), 5.0 ps (TT)
-and 4.6 ps (FF) of the netlist, at both grades, the largest on the hold of
-``m_axis_tready``, which the models read pessimistic. The narrowest
-functional hold at the ports is on ``apb_pwdata[11]`` at FF (+12.4 ps on the
+In run flow-56 the models gave port slacks within 6.4 ps (SS), 6.4 ps (TT)
+and 5.4 ps (FF) of the netlist, at both grades, the largest on the setup of
+``s_axis_tdata[76]``, which the models read pessimistic. The narrowest
+functional hold at the ports is on ``apb_paddr[3]`` at FF (+12.1 ps on the
 netlist), and hold at the ports is best judged on the netlist with SPEF. The wire bound of one core period on
 ``rst_n`` and ``apb_rst_n`` reads looser in the models than on the netlist. ``make handoff`` holds every port of each
 build to the block's own constraints, on the netlist within 0.01 ps and on
@@ -556,8 +557,8 @@ cells and counting both grids. It is split as follows.
    * - total
      - at most 3%
 
-Fed at its M9 pins, the block dropped 0.51% on ``VDD`` and 0.61% on ``VSS``
-at 1.0 GHz and 0.64% and 0.76% at 1.25 GHz in run flow-30, within its 1% at
+Fed at its M9 pins, the block dropped 0.52% on ``VDD`` and 0.61% on ``VSS``
+at 1.0 GHz and 0.65% and 0.76% at 1.25 GHz in run flow-56, within its 1% at
 both grades, so the controller's grid keeps its 2% at the grade's current of
 about 100 mA a rail. The figures are estimates, with 3.5 mW assumed for each
 fakeram_256x128 and 2 mW for the fakeram_256x64 at 1.0 GHz, and 4.4 and
@@ -652,11 +653,10 @@ load or unload takes as many shift cycles as the longest chain.
 Figures
 =======
 
-The figures below come from run flow-30, at the layout of release 1.3
-signed off at both grades in run flow-31, the idle power from
-``scripts/power_idle.sh`` in ``make signoff`` on the same layout. Power is taken at TT with the activity of the
-routed netlist, on the testbench's sustained workload and on its idle run
-(enabled, no frame).
+The figures below come from run flow-56, the release run of release 1.6, the
+idle power from ``scripts/power_idle.sh`` in ``make signoff`` on the same
+layout. Power is taken at TT with the activity of the routed netlist, on
+the testbench's sustained workload and on its idle run (enabled, no frame).
 
 .. list-table::
    :header-rows: 1
@@ -672,37 +672,37 @@ routed netlist, on the testbench's sustained workload and on its idle run
      - 192.73 x 148.23 um
      - the same
    * - placed cells, cell area
-     - 47,142, 8,073 um\ :sup:`2`, with 966 spare and tie cells
+     - 47,206, 8,076 um\ :sup:`2`, with 966 spare and tie cells
      - the same
    * - SRAM macros
      - 6, 7,725 um\ :sup:`2`
      - the same
    * - clock gates
-     - 452 on flip-flops, with 98.2% of the flip-flops behind them, and
+     - 452 on flip-flops, with 98.1% of the flip-flops behind them, and
        one on each SRAM macro
      - the same
    * - SRAM macros' clock at SS
-     - 118.9 to 123.8 ps ahead of the flip-flops' mean arrival, through
+     - 108.2 to 125.3 ps ahead of the flip-flops' mean arrival, through
        their gates
      - the same
    * - power on the workload (estimate)
-     - 56.3 mW, of which 32.2 mW in the SRAM macros (19.5 mW of it the
+     - 56.3 mW, of which 32.3 mW in the SRAM macros (19.5 mW of it the
        fixed allowance) and 7.5 mW in the clock network
-     - 70.3 mW, of which 40.2 mW in the SRAM macros (24.5 mW of it the
+     - 70.3 mW, of which 40.3 mW in the SRAM macros (24.5 mW of it the
        allowance) and 9.4 mW in the clock network
    * - power while idle (estimate)
-     - 23.0 mW, of which 20.3 mW in the SRAM macros, their allowance and
+     - 23.1 mW, of which 20.3 mW in the SRAM macros, their allowance and
        leakage
-     - 28.7 mW, of which 25.3 mW in the SRAM macros
+     - 28.8 mW, of which 25.3 mW in the SRAM macros
    * - leakage at TT (estimate)
      - 0.86 mW
      - 0.86 mW
    * - setup slack, SS, func
-     - +249.0 ps
-     - +49.0 ps
+     - +254.7 ps
+     - +54.7 ps
    * - hold slack, FF
-     - +12.1 ps
-     - +12.1 ps
+     - +12.0 ps
+     - +12.0 ps
    * - scan shift cycles a pattern
-     - 734 (longest chain 733 flip-flops)
+     - 736 (longest chain 735 flip-flops)
      - the same

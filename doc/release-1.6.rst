@@ -229,10 +229,16 @@ stays open until that run.
 Known weaknesses of the derivative
 ==================================
 
-* The cell area (8.2 um\ :sup:`2` to spare), the workload logic power (0.19
-  and 0.40 mW) and the idle logic power keep less than 1.5% to their limits,
-  and the area moved by up to 70 um\ :sup:`2` between layouts of one flow
-  (runs flow-49 to flow-53).
+* The cell area keeps 50.1 um\ :sup:`2` (0.6%) to its limit and the workload
+  logic power 0.72 and 1.06 mW (8.2 um\ :sup:`2`, 0.19 and 0.40 mW in run
+  flow-53). The area moved by up to 70 um\ :sup:`2` between layouts of one
+  flow (runs flow-49 to flow-53) and fell by 42 um\ :sup:`2` on the rebuilt
+  layout.
+* Other margins of the rebuilt layout (run flow-56) are thinner than those of
+  run flow-53: hold +6.9 ps at FF (+10.5 ps), the drop at 1.25 GHz 0.96% of
+  the block's 1% (0.93%), the loop's stage spread 136.4 ps of 150 ps with L3
+  the worst stage (118.2 ps), and the macros 7.5 ps above the clock report's
+  60 ps at FF (11.6 ps).
 * Speculative columns report their errors whether the decode goes on or not,
   so a flag word read only by them sets bit 13 of a codeword whose data did
   not use it (review row Q5). The specification states it.
@@ -244,8 +250,10 @@ Known weaknesses of the derivative
 * An error reported in the stop decision's cycle could be left out of the
   record without the bench noticing, since the decision's cycle is given only
   approximately.
-* The derivative's clock insertion is 32.1 ps longer at SS than the full
-  outline's, which the top level must balance.
+* The derivative's clock insertion is 12.5 ps longer at SS and 6.7 ps at FF
+  than the full outline's (32.1 and 18.8 ps on the layouts of runs flow-53 and
+  flow-30), which the top level must balance. Its skew at SS is 33.3 ps
+  (30.4 ps in run flow-53), more than the tree builder's bound of 30 ps.
 * ``make signoff`` judges the derivative's idle logic power with
   ``scripts/power_idle.sh``, and its workload logic power only as recorded by
   ``scripts/power_groups.py`` from sign-off's reports, with no pass or fail.

@@ -1938,10 +1938,10 @@ every position from the die, the core and the macros.
 Outline
 -------
 
-The netlist gives 7,073.9 um\ :sup:`2` of standard cells after scan swap and
-7,724.6 um\ :sup:`2` of macros, 14,798.5 um\ :sup:`2` in all. At the full
-outline's core width of 192.726 um (3,569 sites), 60% needs a core 127.98 um
-high, exactly 474 rows.
+The netlist gives 7,075.7 um\ :sup:`2` of standard cells after scan swap and
+7,724.6 um\ :sup:`2` of macros, 14,800.3 um\ :sup:`2` in all (run flow-56). At
+the full outline's core width of 192.726 um (3,569 sites), 60% needs a core of
+474 rows, 127.98 um high.
 
 .. list-table::
    :header-rows: 1
@@ -2055,8 +2055,8 @@ for M6 over the macros, and cells must spread into the channels, which then
 cannot also count as spare routing. The plan is judged at global route, and
 its acceptance rule is that no gcell edge is short of physical tracks and
 that detailed routing ends with no violation. The edges that run into the
-router's 25% reserve, while keeping free tracks, are counted in each run (6
-on the full outline). The
+router's 25% reserve, while keeping free tracks, are counted in each run (7
+on the full outline in run flow-56). The
 outline cannot grow: the next die height that keeps the macro pins on the M4
 grid is 132.84 um (25,889 um\ :sup:`2`), over the derivative's limit, so an
 overflow that placement cannot cure would need another macro arrangement
@@ -2138,10 +2138,10 @@ straps from the core found in the database. The macros join
 from their M4 supply bars through the core's M5 straps, as before. The static
 drop is checked with the same macro power (19.5 mW) against the block's share
 of 1% of the 3% limit. The full outline's worst rail drops 0.61% at 1.0 GHz
-(0.76% at 1.25 GHz, estimates). The project's estimate at placement, with every net at
-0.2 activity, puts the derivative's worst points at the register file's row
-clock gates in the channels, 0.86% VDD and 0.67% VSS (run flow-33), where the
-M1 and M2 rails, not the straps, carry the drop.
+and 0.76% at 1.25 GHz (run flow-56, estimates). The project's estimate at
+placement, with every net at 0.2 activity, puts the derivative's worst points
+at the register file's row clock gates in the channels, 0.86% VDD and 0.67%
+VSS (run flow-33), where the M1 and M2 rails, not the straps, carry the drop.
 
 Clock, gates and spares
 -----------------------
@@ -2261,9 +2261,9 @@ registers feed the page buffers and stand in the west channel between them,
 outline, since the band is shorter. In release 1.4 the ``m_axis_tready`` path had +98.4 ps at 1.0 GHz,
 about -101.6 ps at 0.8 ns, because repair had no reason to work on it. The
 same logic on the full outline, repaired at 800 ps, closes its worst port
-path (``sts_ready`` into ``u_stream.streamer_idle``) at +49.0 ps, so repair at
-800 ps is expected to take the 120 to 130 ps needed out of these paths by
-sizing and SLVT, as there.
+path (``m_axis_tready`` into ``u_stream.read_addr[7]``) at +54.7 ps (run
+flow-56), so repair at 800 ps is expected to take the 120 to 130 ps needed
+out of these paths by sizing and SLVT, as there.
 
 Macro clock offset
 ~~~~~~~~~~~~~~~~~~
@@ -2293,8 +2293,8 @@ feed that lands late steps down the chain one rung a round, one that lands
 more than 20 ps early steps up, and a feed left early gets up to three BUFx2
 delay cells. The first rung is the chain's floor, and a feed that still lands
 late on it is shown in the stage's log. The shared hook lands the full
-outline's macros 119 to 124 ps ahead at SS, early of its 100 ps aim, which
-gives 74 to 79 ps at FF. The chain lands each
+outline's macros 108.2 to 125.3 ps ahead at SS, early of its 100 ps aim,
+which gives 70.6 to 78.7 ps at FF (run flow-56). The chain lands each
 feed within 8 ps of its aim, and at 100 ps the macros ended 92 to 98 ps ahead
 at SS and 64 to 70 ps at FF (run flow-38), too near the clock report's
 60 ps. The derivative therefore aims its macros 115 ps ahead at SS. The shared
@@ -2709,7 +2709,8 @@ The derivative keeps the full outline's die, core and rows, and every pin
 stands at the edge, layer and x position of release 1.3's pin order file. The
 22 macros take more area than the six of the full outline, and the parity
 generators, checkers and error registers add to the cells, so the same core
-starts at a higher utilization, counted as for the full outline.
+starts at a higher utilization, counted as for the full outline on the
+floorplans of run flow-56.
 
 .. list-table::
    :header-rows: 1
@@ -2719,14 +2720,14 @@ starts at a higher utilization, counted as for the full outline.
      - Full outline
      - Parity derivative
    * - Standard cells after scan swap
-     - 7,073.9 um\ :sup:`2`
-     - 7,518.5 um\ :sup:`2`
+     - 7,075.7 um\ :sup:`2`
+     - 7,519.1 um\ :sup:`2`
    * - Macros
      - 7,724.6 um\ :sup:`2` (five 16.72 x 84.0 um, one 16.72 x 42.0 um)
      - 8,251.3 um\ :sup:`2` (22 of 8.93 x 42.0 um)
    * - Total
-     - 14,798.5 um\ :sup:`2`
-     - 15,769.8 um\ :sup:`2`
+     - 14,800.3 um\ :sup:`2`
+     - 15,770.4 um\ :sup:`2`
    * - Starting utilization, core of 28,567.8 um\ :sup:`2`
      - 51.8%
      - 55.2%
@@ -2788,11 +2789,11 @@ only 55 ps ahead at FF on the chain's first rung, and the flow can feed the
 register tree through buffers at the port (``PARITY_ROOT_DELAY``), each of
 which adds 6 to 10 ps at FF to every register and nothing to the macros. Port
 budgets count from the registers' mean arrival, so they keep their time. On
-the final netlist no such buffer is needed, and the macros stand 71.6 to
-82.5 ps ahead at FF, 11.6 ps above the clock report's 60 ps. The tree stage estimates the outer
-columns' clocks 6 to 9 ps later at FF than the routed layout shows, because
-it prices their wire at M5, so it stops below 56 ps, and the clock report
-holds the routed layout to 60 ps.
+the final netlist no such buffer is needed, and the macros stand 67.5 to 80.5
+ps ahead at FF in run flow-56, 7.5 ps above the clock report's 60 ps. The tree
+stage estimates the outer columns' clocks 6 to 9 ps later at FF than the
+routed layout shows, because it prices their wire at M5, so it stops below 56
+ps, and the clock report holds the routed layout to 60 ps.
 
 Power grid
 ~~~~~~~~~~
@@ -2806,10 +2807,10 @@ workload the 22 macros also draw 42 mW of Liberty power at 1.0 GHz (12 mW for
 the full outline's six), so with the full outline's grid the worst rail
 dropped 1.20% at 1.25 GHz, over the block's 1%. The M7 pairs therefore stand at
 5.4 um, half the full outline's pitch, and the M8 pairs, which carry only power,
-at 6.7 um, about a third of it, and the worst rail drops 0.74% at 1.0 GHz and
-0.93% at 1.25 GHz (estimates). Denser M5 straps lowered the drop further, but
-they took clock routing from the tree builder, which then added a fifth more
-buffers.
+at 6.7 um, about a third of it, and the worst rail drops 0.77% at 1.0 GHz
+and 0.96% at 1.25 GHz in run flow-56 (estimates). Denser M5 straps lowered
+the drop further, but they took clock routing from the tree builder, which
+then added a fifth more buffers.
 
 Targets
 -------
@@ -3158,72 +3159,89 @@ bench's runs pass with the define at 1,034 cycles a codeword.
 Known weaknesses
 ----------------
 
-These are the known weaknesses of the full outline and the compact derivative at release 1.5.
-Each states what was measured or tried, and none fails a target. The parity derivative's are
-given in the release notes of release 1.6, section Known weaknesses of the derivative. Its
-layout of run flow-53 signed off with both configurations in run flow-55, and the full outline
-and the compact derivative rebuilt with its sources gave their views byte for byte (run
-flow-54).
+These are the known weaknesses of the full outline and the compact derivative
+at release 1.6, whose layouts were rebuilt on the mended APB slave (03dba76)
+and are those of run flow-56. Each states what was measured or tried. None
+fails a sign-off check, and only the derivative's count of hold buffers misses
+its target. The parity derivative's are given in the release notes of release
+1.6, section Known weaknesses of the derivative.
 
 * The setup margin at 0.8 ns rests on the flow's setup margin of 30 ps:
   without it (run flow-29) hold repair padded the paths of ``sts_ready`` down
-  to +14.9 ps, short of the goal of +20 ps. The worst path at 0.8 ns still
-  starts at ``sts_ready`` (budget 500 ps) into ``u_stream.streamer_idle``
-  (+49.0 ps).
-* 721 hold buffers remain (997 in release 1.2): 210 on scan inputs across
-  clock leaves, 7 within a leaf, 162 on data inputs across leaves, 17 through
-  logic, 5 inside logic and 320 at the ports. The port class rose from 79 in
-  release 1.2, because each handshake input now reaches its flip-flops through
-  one or two gates and the port budgets allow a minimum input delay of 0. The
-  thinnest hold margin is +12.1 ps at FF.
-* Register cloning adds 1,030 flip-flops (1,214 in release 1.2): none of
-  ``u_ctrl.squash`` or ``u_ctrl.synd_clear``, 224 of the rows' pending flags,
-  and 724 of the loop's shift amounts (598 in release 1.2). The equivalence
-  proof in CI folds the copies into their originals first.
+  to +14.9 ps, short of the goal of +20 ps. The worst path at 0.8 ns now
+  starts at ``m_axis_tready`` (budget 450 ps) into ``u_stream.read_addr[7]``
+  (+54.7 ps). In release 1.5 it started at ``sts_ready`` (+49.0 ps).
+* 665 hold buffers remain on the full outline (721 in release 1.5, 997 in
+  release 1.2): 208 on scan inputs across clock leaves, 13 within a leaf, 104
+  on data inputs across leaves, 29 through logic, 10 inside logic and 301 at
+  the ports. The port class rose from 79 in release 1.2, because each
+  handshake input now reaches its flip-flops through one or two gates and the
+  port budgets allow a minimum input delay of 0. The thinnest hold margin is
+  +12.0 ps at FF, on ``apb_pwdata[0]`` into ``u_apb.req_wdata[0]``.
+* Register cloning adds 1,057 flip-flops on each layout (1,030 in release 1.5,
+  1,214 in release 1.2): none of ``u_ctrl.squash`` or ``u_ctrl.synd_clear``,
+  224 of the rows' pending flags, and 744 of the loop's shift amounts (724 in
+  release 1.5, 598 in release 1.2). The equivalence proof in CI folds the
+  copies into their originals first.
 * Sign-off's rtl check does not pair ``u_stream.entry_head``, whose next state
   reads its own register copies from the layout's fanout step, and without an
   entry then leaves the layout's other copies unpaired too (27 RTL registers
-  on the full outline). Synthesis keeps the register, the check pairs every
-  register of the synthesized netlist, and it passes on the layout with the
-  copies folded into their originals. Each configuration lists ``entry_head``
-  alone under ``[[retimed]]``, so its next state rests on the check's random
-  runs (53 to 56 compare points), and sign-off's equiv check and ``make
-  equiv`` prove the copies (run flow-34). The check's help says that copies
-  are handled; this case is not, and no pending row stands since nothing fails
-  with the entry. Keeping a register's own next-state logic on the original
-  when copying it was tried and left 65 registers unpaired.
-* The derivative's global route puts 26 gcell edges into the router's 25%
-  reserve (13 after the repair step), against 6 on the full outline and 16 in
-  release 1.4; none is short of tracks, and detailed routing ends clean. Its
-  band of rows below the macros is 42 um high, and no taller die keeps the
-  macro pins on the M4 grid within the 25,800 um2 limit.
+  on the full outline in run flow-30). Synthesis keeps the register, the check
+  pairs every register of the synthesized netlist, and it passes on the layout
+  with the copies folded into their originals. Each configuration lists
+  ``entry_head`` alone under ``[[retimed]]``, so its next state rests on the
+  check's random runs (53 and 56 compare points in runs flow-34 and flow-30),
+  and sign-off's equiv check and ``make equiv`` prove the copies (run
+  flow-34). The check's help says that copies are handled; this case is not,
+  and no pending row stands since nothing fails with the entry. Keeping a
+  register's own next-state logic on the original when copying it was tried
+  and left 65 registers unpaired.
+* The derivative's global route puts 18 gcell edges into the router's 25%
+  reserve (7 after the repair step), against 7 on the full outline. Release
+  1.5's layouts had 26 (13) and 6, and release 1.4's derivative 16. None is
+  short of tracks, and detailed routing ends clean. Its band of rows below
+  the macros is 42 um high, and no taller die keeps the macro pins on the M4
+  grid within the 25,800 um2 limit.
 * The derivative's loop balance rests on a flow-only constraint: the flow
   times the L3 captures with 110 ps more setup uncertainty at 800 ps (310 ps
   at 1.0 GHz in release 1.4), the same bound on the stage's delay. Without it
   L3 closed 220 ps behind L1 at 1.0 GHz (run flow-33). At 800 ps without it
   the placed spread was 110.7 ps, as with it, because the scan swap drops the
   constraint until the tree stage, and a trial route gave 94.6 ps against
-  38.2 ps (run flow-44), so it stays. Placement itself never sees it.
+  release 1.5's 38.2 ps (run flow-44), so it stays. Placement itself never
+  sees it. The rebuilt derivative's spread is 79.1 ps, with L2 the worst stage
+  and L3 53.3 ps above it.
 * The derivative's macros are fed from a chain of buffers at the ``clk`` port,
   and every feed ended on the chain's first rung, its floor: the macros stand
-  65.6 to 76.4 ps ahead at FF against the clock report's 60 ps. A tree whose
-  registers arrive earlier would leave the aim of 115 ps out of the chain's
-  reach, and the tree stage then stops below 65 ps rather than building on.
+  67.5 to 76.7 ps ahead at FF (65.6 to 76.4 ps in release 1.5) against the
+  clock report's 60 ps. A tree whose registers arrive earlier would leave the
+  aim of 115 ps out of the chain's reach, and the tree stage then stops below
+  65 ps rather than building on.
+* The derivative has 815 hold buffers, over its target of at most 771 (751 in
+  release 1.5): 254 on scan inputs across leaves, 5 within a leaf, 235 on data
+  inputs across leaves, 101 through logic, 23 inside logic and 197 at the
+  ports. Against release 1.5 the classes through and inside logic grew from 50
+  and 7 and the port class fell from 243. No sign-off check counts them, and
+  hold keeps +11.7 ps at FF.
+* The derivative's cell area of 8,148.4 um2 keeps 31.6 um2 to its goal of
+  8,180 um2 (62.1 um2 in release 1.5), and its workload power of 57.19 and
+  71.39 mW keeps 1.3 and 1.6 mW to 58.5 and 73.0 mW (estimates).
 * The derivative's hold buffers on data inputs across leaves were not reduced
-  at their cause. They came to 200 on the released layout (270 in release 1.4)
-  but to 269 and 270 on another placement of the same flow (run flow-41), and
-  the count follows the placement. Most sit on hops whose two clock gates
-  already share a leaf or sibling leaves, so a leaf grouping cannot remove
-  them; a stage-pair grouping was built, measured and withdrawn (runs flow-39
-  to flow-41). The remedy lies in the gated branches (gate size and the
-  buffering below the gates), which this release leaves as they are.
+  at their cause. They came to 235 on the rebuilt layout (200 in release 1.5,
+  270 in release 1.4), and release 1.5's flow gave 269 and 270 on another
+  placement (run flow-41), so the count follows the placement. Most sit on
+  hops whose two clock gates already share a leaf or sibling leaves, so a leaf
+  grouping cannot remove them; a stage-pair grouping was built, measured and
+  withdrawn (runs flow-39 to flow-41). The remedy lies in the gated branches
+  (gate size and the buffering below the gates), which this release leaves as
+  they are.
 * Built over release 1.4's build folder (run flow-40), the derivative's flow
   of release 1.5 gave another placement than from an empty folder: the
   netlist's database, which holds the resolved constraints, had no key and
   kept release 1.4's period and L3 value. It has a key since 6c2af35, and over
   that folder the flow now gives the empty folder's results byte for byte
-  (run flow-45). Every figure of release 1.5 comes from builds that began
-  empty, as ``make signoff``'s do. The keys still leave out the tools'
+  (run flow-45). Every figure of releases 1.5 and 1.6 comes from builds that
+  began empty, as ``make signoff``'s do. The keys still leave out the tools'
   versions, the sign-off command's constraint helpers and a period given on
   make's command line. The layout also depends on the thread count, and a run
   pinned to fewer cores than its seven threads takes fewer (runs flow-37 and
@@ -3242,9 +3260,10 @@ flow-54).
 * The clock-gating check (``make gating-sim``) runs on the RTL. On the netlist
   the bench alone cannot see a late use of a gated macro's read data, since a
   gated macro sees no edge at which its model could turn its output to X.
-* The idle limits are met with 2.0 and 2.3 mW to spare (estimates); the
-  macros' fixed allowance is 85% of the idle figure, and the clock buffers
-  (1.9 mW) most of the rest. Idle power is judged by
+* The idle limits are met with 1.9 and 2.2 mW to spare on the full outline
+  and 2.0 and 2.3 mW on the derivative (estimates; 2.0 and 2.3 mW on both in
+  release 1.5). The macros' fixed allowance is 85% of the idle figure, and the
+  clock buffers (2.0 mW) most of the rest. Idle power is judged by
   ``scripts/power_idle.sh``, not by sign-off's own power check, which runs the
   workload.
 * Control mutant 104 (105 since the parity derivative's RTL moved its line, and
@@ -3262,12 +3281,13 @@ flow-54).
   its estimate before its record and drain, so back-to-back such codewords
   take up to about 30 cycles more than 1,034. This is an estimate from the
   specification's timeline, not measured.
-* The clock skew of ``clk`` at SS is 26.0 ps (19.9 ps in release 1.2), within
-  the tree builder's bound of 30 ps.
+* The clock skew of ``clk`` at SS is 24.0 ps on the full outline and 24.6 ps
+  on the derivative (26.0 ps and 19.0 ps in release 1.5, 19.9 ps on the full
+  outline in release 1.2), within the tree builder's bound of 30 ps.
 * The placement estimate of ``make ir`` (every net at one activity) reads
-  1.16% and 1.32% at 1.25 GHz, against sign-off's 0.64% and 0.76% on the
-  routed layout with the workload's activity; it is a development aid, not a
-  check.
+  1.17% and 1.11% at 1.25 GHz on the full outline, against sign-off's 0.65%
+  and 0.76% on the routed layout with the workload's activity; it is a
+  development aid, not a check.
 * Power, IR drop and macro timing rest on the fakeram models, which have a
   typical view only, so they are estimates. The DRC deck runs on a fifth of
   the die, and LVS traces metal and vias without extracting devices (see the
