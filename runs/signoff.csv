@@ -58,37 +58,37 @@ ldpc_dec_compact,bench_idle_end_ns,26309
 ldpc_dec_compact,bench_idle_start_ns,17003
 ldpc_dec_compact,bench_sustained_end_ns,29883
 ldpc_dec_compact,bench_sustained_start_ns,20577
-ldpc_dec_compact,cell_area_um2,8148.44
+ldpc_dec_compact,cell_area_um2,8127.2
 ldpc_dec_compact,core_area_um2,24665.1
 ldpc_dec_compact,die_area_um2,25467.7
 ldpc_dec_compact,excepted_endpoints,332
 ldpc_dec_compact,exceptions,14
-ldpc_dec_compact,hold_slack_ns,0.01167
+ldpc_dec_compact,hold_slack_ns,0.009938
 ldpc_dec_compact,max_delays_ns,1
 ldpc_dec_compact,period_ns,1
-ldpc_dec_compact,power_mw,57.19
-ldpc_dec_compact,setup_slack_ns,0.255836
+ldpc_dec_compact,power_mw,57.1706
+ldpc_dec_compact,setup_slack_ns,0.25582
 ldpc_dec_compact,synth_cells,40696
 ldpc_dec_compact,timed_endpoints,50246
-ldpc_dec_compact,wire_length_um,439526
+ldpc_dec_compact,wire_length_um,439320
 ldpc_dec_compact_1g25,bench_codeword_cycles,1034
 ldpc_dec_compact_1g25,bench_idle_end_ns,25038
 ldpc_dec_compact_1g25,bench_idle_start_ns,15732
 ldpc_dec_compact_1g25,bench_sustained_end_ns,26027
 ldpc_dec_compact_1g25,bench_sustained_start_ns,18582
-ldpc_dec_compact_1g25,cell_area_um2,8148.44
+ldpc_dec_compact_1g25,cell_area_um2,8127.2
 ldpc_dec_compact_1g25,core_area_um2,24665.1
 ldpc_dec_compact_1g25,die_area_um2,25467.7
 ldpc_dec_compact_1g25,excepted_endpoints,332
 ldpc_dec_compact_1g25,exceptions,14
-ldpc_dec_compact_1g25,hold_slack_ns,0.01167
+ldpc_dec_compact_1g25,hold_slack_ns,0.009938
 ldpc_dec_compact_1g25,max_delays_ns,0.8
 ldpc_dec_compact_1g25,period_ns,0.8
-ldpc_dec_compact_1g25,power_mw,71.3879
-ldpc_dec_compact_1g25,setup_slack_ns,0.055836
+ldpc_dec_compact_1g25,power_mw,71.3637
+ldpc_dec_compact_1g25,setup_slack_ns,0.05582
 ldpc_dec_compact_1g25,synth_cells,40696
 ldpc_dec_compact_1g25,timed_endpoints,50246
-ldpc_dec_compact_1g25,wire_length_um,439526
+ldpc_dec_compact_1g25,wire_length_um,439320
 ldpc_dec_eco,bench_codeword_cycles,1034
 ldpc_dec_eco,bench_idle_end_ns,26309
 ldpc_dec_eco,bench_idle_start_ns,17003
