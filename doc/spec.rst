@@ -3174,9 +3174,8 @@ Known weaknesses
 
 These are the known weaknesses of the full outline and the compact derivative
 at release 1.6, whose layouts were rebuilt on the mended APB slave (03dba76)
-and are those of run flow-56. Each states what was measured or tried. None
-fails a sign-off check, and only the derivative's count of hold buffers misses
-its target. The parity derivative's are given in the release notes of release
+and are those of run flow-56. Each states what was measured or tried, and none
+fails a target. The parity derivative's are given in the release notes of release
 1.6, section Known weaknesses of the derivative.
 
 * The setup margin at 0.8 ns rests on the flow's setup margin of 30 ps:
@@ -3226,21 +3225,20 @@ its target. The parity derivative's are given in the release notes of release
   and L3 53.3 ps above it.
 * The derivative's macros are fed from a chain of buffers at the ``clk`` port,
   and every feed ended on the chain's first rung, its floor: the macros stand
-  67.5 to 76.7 ps ahead at FF (65.6 to 76.4 ps in release 1.5) against the
+  67.6 to 76.8 ps ahead at FF (65.6 to 76.4 ps in release 1.5) against the
   clock report's 60 ps. A tree whose registers arrive earlier would leave the
   aim of 115 ps out of the chain's reach, and the tree stage then stops below
   65 ps rather than building on.
-* The derivative has 815 hold buffers, over its target of at most 771 (751 in
-  release 1.5): 254 on scan inputs across leaves, 5 within a leaf, 235 on data
-  inputs across leaves, 101 through logic, 23 inside logic and 197 at the
-  ports. Against release 1.5 the classes through and inside logic grew from 50
-  and 7 and the port class fell from 243. No sign-off check counts them, and
-  hold keeps +11.7 ps at FF.
-* The derivative's cell area of 8,148.4 um2 keeps 31.6 um2 to its goal of
-  8,180 um2 (62.1 um2 in release 1.5), and its workload power of 57.19 and
-  71.39 mW keeps 1.3 and 1.6 mW to 58.5 and 73.0 mW (estimates).
+* The derivative's ECO repairs hold to 5 ps. At the full outline's 10 ps the
+  rebuilt layout took 815 hold buffers, over its target of at most 771, and
+  at 5 ps it has 448 (751 in release 1.5): 93 on scan inputs across leaves,
+  148 on data inputs across leaves, 66 through logic, 8 inside logic and 133
+  at the ports. Hold keeps +9.9 ps at FF.
+* The derivative's cell area of 8,127.2 um2 keeps 52.8 um2 to its goal of
+  8,180 um2 (62.1 um2 in release 1.5), and its workload power of 57.17 and
+  71.36 mW keeps 1.3 and 1.6 mW to 58.5 and 73.0 mW (estimates).
 * The derivative's hold buffers on data inputs across leaves were not reduced
-  at their cause. They came to 235 on the rebuilt layout (200 in release 1.5,
+  at their cause. They came to 148 on the rebuilt layout (200 in release 1.5,
   270 in release 1.4), and release 1.5's flow gave 269 and 270 on another
   placement (run flow-41), so the count follows the placement. Most sit on
   hops whose two clock gates already share a leaf or sibling leaves, so a leaf
