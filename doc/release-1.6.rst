@@ -8,8 +8,11 @@ has the full outline's die, core, rows and pins, so it drops into the site
 that the controller's top level reserves for ``ldpc_dec``. One routed database
 is closed at 0.8 ns and judged at 1.0 GHz (``ldpc_dec_parity``) and at
 1.25 GHz (``ldpc_dec_parity_1g25``), and its hand-off views name the cell
-``ldpc_dec_parity``. The full outline and the compact derivative are release
-1.5's, rebuilt from the same sources with their views equal byte for byte.
+``ldpc_dec_parity``. The release also mends the APB slave, which changes
+every layout's netlist, so all three layouts are built again by their
+unchanged flows. The full outline is no longer release 1.3's layout nor the
+compact derivative release 1.5's, and every abstract and pin order stays equal
+byte for byte.
 
 The specification's section Parity derivative gives the function, the checked
 reads, the error report, the injection, the resets, the layout and the
@@ -38,6 +41,18 @@ flip-flops off the free clock), and the table's written bits left the core
 reset for four clear registers, so that the reset synchronizer's fanout stays
 within 24 loads (Q17). The specification took the RTL's reporting of
 speculative columns and several clarifications (Q5 to Q9, Q11 to Q13).
+
+An access whose setup phase the APB slave sampled at the first ``apb_clk``
+edge after ``apb_rst_n`` rose ended with PSLVERR after two wait states and no
+effect, because the synchronized reset, still low at the next edge, cleared
+the setup flag. The reset now clears it only while ``apb_psel`` is low
+(03dba76), and such an access ends normally, after nine wait states with
+``clk`` at either grade. The
+bench's APB reset run gained a read and a write of ITER set up at that edge,
+which failed before the mend, and an access phase resumed after a reset
+without a setup phase, which must end with PSLVERR. The interface
+specification gives the latency bound of accesses set up in the first
+``apb_clk`` cycles after an APB reset.
 
 
 Floorplan
@@ -71,8 +86,10 @@ M8 pairs at 6.7 um, which keep the drop within 1%.
 Full outline and parity derivative
 ==================================
 
-The full outline's figures are release 1.3's (run flow-30, reproduced in
-flow-54), the derivative's those of run flow-53, signed off in flow-55.
+This table compares the layouts before the APB mend: the full outline's
+figures are release 1.3's (run flow-30, reproduced in flow-54), the
+derivative's those of run flow-53, signed off in flow-55. The released
+layouts' figures, from run flow-56, are in the README's targets table.
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +182,7 @@ of 1.0 and 1.25 mW a macro (22.0 and 27.5 mW), and 2.84 mW of macro leakage.
 .. image:: images/ldpc_dec_parity_layout.png
    :width: 100%
 
-The routed layout of the parity derivative (run flow-53), drawn by ``make
+The routed layout of the parity derivative (run flow-56), drawn by ``make
 layout-picture LAYOUT=parity``.
 
 
@@ -209,6 +226,10 @@ Runs that decided the layout
    * - flow-55
      - sign-off of the derivative with both configurations
      - SIGNOFF PASS with both
+   * - flow-56
+     - the three layouts rebuilt on the mended APB slave, the compact
+       derivative's ECO hold repair at 5 ps
+     - figures recorded; compact derivative 448 hold buffers against 815
 
 
 Sign-off
