@@ -65,5 +65,11 @@ through placement at 800 ps, equivalence proof of the placed netlist, pin, floor
 utilization checks and both configurations' early sign-off, 255 s) and ``ci-function-parity``
 (sign-off's lock, design, bench, coverage and mutant checks on it, 383 s) among them. On a clean
 clone with an empty home folder, pinned to ten cores (0 to 7, 11 and 12) while two sign-offs held
-the other five, 26 of 26 passed in 17.7 min (1,061 s). A run on all 15 cores with nothing else
-running was not made.
+the other five, 26 of 26 passed in 17.7 min (1,061 s).
+
+At 97773bf (the APB mend, its tests and the rebuilt layouts' record), on a clean clone with an
+empty home folder and all 15 cores, 26 of 26 passed in 13.4 min (805 s). Two lighter jobs ran
+alongside for part of it: a power script on two cores and, for about a minute, one ECO stage on
+seven. The longest steps were ``rtl-equiv-netlist-test`` (332 s), ``ci-function-parity``
+(320 s) and ``ci-function`` (271 s). The later commits of release 1.6 change the compact
+derivative's ECO stage, which CI does not run, its views, the record and documents.
