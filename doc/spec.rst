@@ -3282,6 +3282,15 @@ fails a target. The parity derivative's are given in the release notes of releas
   survives the bench, since no port can see it. Sign-off's mutant check and
   ``make mutant-proof`` prove it equivalent, and the control score stays 19 of
   20.
+* The flag-port assertions of ``iter_ctrl`` fail at 0.5 and 1.5 ns in a
+  four-state simulation of the RTL from unknown registers, because their
+  disable term is the unit reset, unknown until the synchronizer fills. The
+  bench still passes, and the gating check starts its registers at zero.
+* An APB host that is not reset with ``apb_rst_n``, against the interface's
+  rule, and resumes a cut access phase at the release of a reset of two
+  cycles would have the cut access started again, since the slave sees that
+  reset only after the port has risen. The bench's resumed access uses a
+  reset of four cycles.
 * The order of the page buffers after a core reset cannot be seen at the
   ports: a copy of the RTL whose page pointers both start at page 1 passes the
   bench.
