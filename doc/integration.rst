@@ -110,8 +110,8 @@ would still connect. The cell name is the only thing that tells them apart.
 The macros stand 21.6 um lower in the derivative, and its own M8 straps are
 at a 16 um pitch. Neither is visible in the abstract beyond the
 obstructions. The derivative feeds its macros' clocks from a chain of buffers
-at the ``clk`` port, inside the block. The figures come from the release run
-flow-56:
+at the ``clk`` port, inside the block. The figures come from run flow-56,
+reproduced by the release run flow-57:
 
 .. list-table::
    :header-rows: 1
@@ -121,19 +121,19 @@ flow-56:
      - 1.0 GHz
      - 1.25 GHz
    * - setup slack, SS, func / shift
-     - +255.8 / +607.3 ps
-     - +55.8 / +407.3 ps
+     - +255.8 / +606.3 ps
+     - +55.8 / +406.3 ps
    * - hold slack, FF
-     - +11.7 ps
-     - +11.7 ps
+     - +9.9 ps
+     - +9.9 ps
    * - power on the workload / idle (estimates)
-     - 57.19 / 23.05 mW
-     - 71.39 / 28.71 mW
+     - 57.17 / 23.05 mW
+     - 71.36 / 28.71 mW
    * - IR drop on the worst rail, fed at the M9 pins (estimate)
      - 0.58%
      - 0.72%
    * - SRAM macros' clock ahead of the flip-flops' mean arrival
-     - 106.2 to 124.9 ps at SS, 67.5 to 76.7 ps at FF
+     - 106.3 to 125.0 ps at SS, 67.6 to 76.8 ps at FF
      - the same
    * - scan shift cycles a pattern
      - 736, as on the full outline
@@ -231,7 +231,7 @@ injection; an APB reset alone leaves them.
 Figures
 -------
 
-The figures come from the release run flow-56, the layout of the hand-off
+The figures come from run flow-56, the layout of the hand-off
 views. Power and drop are estimates on the typical SRAM views. The 22 macros
 draw about 42 mW of clock and pin power on the workload at 1.0 GHz against 12
 mW for the full outline's six, so the derivative's total power and rail
@@ -558,7 +558,7 @@ cells and counting both grids. It is split as follows.
      - at most 3%
 
 Fed at its M9 pins, the block dropped 0.52% on ``VDD`` and 0.61% on ``VSS``
-at 1.0 GHz and 0.65% and 0.76% at 1.25 GHz in run flow-56, within its 1% at
+at 1.0 GHz and 0.65% and 0.76% at 1.25 GHz in the release run flow-57, within its 1% at
 both grades, so the controller's grid keeps its 2% at the grade's current of
 about 100 mA a rail. The figures are estimates, with 3.5 mW assumed for each
 fakeram_256x128 and 2 mW for the fakeram_256x64 at 1.0 GHz, and 4.4 and
@@ -653,7 +653,7 @@ load or unload takes as many shift cycles as the longest chain.
 Figures
 =======
 
-The figures below come from run flow-56, the release run of release 1.6, the
+The figures below come from run flow-56, reproduced by the release run flow-57, the
 idle power from ``scripts/power_idle.sh`` in ``make signoff`` on the same
 layout. Power is taken at TT with the activity of the routed netlist, on
 the testbench's sustained workload and on its idle run (enabled, no frame).

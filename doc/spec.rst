@@ -2138,7 +2138,7 @@ straps from the core found in the database. The macros join
 from their M4 supply bars through the core's M5 straps, as before. The static
 drop is checked with the same macro power (19.5 mW) against the block's share
 of 1% of the 3% limit. The full outline's worst rail drops 0.61% at 1.0 GHz
-and 0.76% at 1.25 GHz (run flow-56, estimates). The project's estimate at
+and 0.76% at 1.25 GHz (release run flow-57, estimates). The project's estimate at
 placement, with every net at 0.2 activity, puts the derivative's worst points
 at the register file's row clock gates in the channels, 0.86% VDD and 0.67%
 VSS (run flow-33), where the M1 and M2 rails, not the straps, carry the drop.
