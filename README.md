@@ -16,7 +16,7 @@ two grades, 1.0 GHz and 1.25 GHz. One RTL gives three layouts:
 
 ![Routed layout](doc/images/ldpc_dec_layout.png)
 
-The full outline's routed layout (run flow-30, rebuilt unchanged in flow-43): cells coloured
+The full outline's routed layout (run flow-56): cells coloured
 by unit, spare groups in magenta, the six macros dark and labelled, the M8 and M9 power straps
 outlined. `make layout-picture LAYOUT=...` draws each layout; the compact derivative's picture
 is [doc/images/ldpc_dec_compact_layout.png](doc/images/ldpc_dec_compact_layout.png).
@@ -33,6 +33,7 @@ times in [runs/ci-times.rst](runs/ci-times.rst)).
 
 | Release | Commit | Content | Signed off in |
 |---|---|---|---|
+| 1.6 | 420c5aa | parity derivative added, APB slave mended, all three layouts rebuilt | flow-57 (release bars), flow-56 (record) |
 | 1.5 | 99dd984 | full outline of release 1.3 unchanged, compact derivative closed at 0.8 ns | flow-43 (release bars), flow-42 (record) |
 | 1.4 | e3787c1 | full outline unchanged, compact derivative added | flow-35, flow-34 |
 | 1.3 | 937c665 | new layout with release 1.2's function, same outline and pins | flow-31, flow-30 |
@@ -41,58 +42,56 @@ times in [runs/ci-times.rst](runs/ci-times.rst)).
 | 1.0 | 9fcbeb8 | 1.0 GHz | flow-20 |
 
 The repository holds no tags. At a release's commit, `make signoff SIGNOFF_FLAGS=--release`
-rebuilds it from an empty build folder and signs it off, as its release notes say.
+rebuilds it from an empty build folder and signs it off, as its release notes say. Release
+1.2's metal-only ECO runs at its own commit, b5465bd; every later layout is built by the flows
+alone.
 
 ## Status
 
-Release 1.5 (commit 99dd984) is the last signed-off release: the full outline's figures below
-come from runs flow-30 and flow-31 (release 1.3's layout, rebuilt unchanged in flow-43 and
-flow-54), the compact derivative's from run flow-42, both reproduced under the release bars in
-run flow-43. The parity derivative's come from its layout of run flow-53 (the flow of commit 8a699d7 on the
-RTL of 89ab187, views in 2023333), signed off with both
-configurations in run flow-55 (SIGNOFF PASS with both). Power and IR drop are estimates,
-because the SRAM models have a typical view only.
+Release 1.6 (commit 420c5aa) is signed off: `make signoff SIGNOFF_FLAGS=--release` built the
+three layouts from an empty build folder and gave SIGNOFF PASS with all six configurations under
+the release bars (run flow-57). The figures below come from run flow-56, which built and recorded
+the same layouts, and the release run reproduced them; the drops at 1.0 GHz come from the
+release run. Power and IR drop are estimates, because the SRAM models have a typical view only.
 
 | Target | Limit, 1.0 / 1.25 GHz | Full outline | Compact derivative | Parity derivative |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, func | 0 / goal +20 ps | +249.0 / +49.0 ps | +258.7 / +58.7 ps | +240.4 / +40.4 ps |
-| Setup at SS, shift | 0 | +661.5 / +461.5 ps | +653.3 / +453.3 ps | +627.5 / +427.5 ps |
-| Hold at FF | 0 | +12.1 ps | +12.4 ps | +10.5 ps |
+| Setup at SS, 5% OCV, func | 0 / goal +20 ps | +254.7 / +54.7 ps | +255.8 / +55.8 ps | +253.7 / +53.7 ps |
+| Setup at SS, shift | 0 | +576.2 / +376.2 ps | +606.3 / +406.3 ps | +619.2 / +419.2 ps |
+| Hold at FF | 0 | +12.0 ps | +9.9 ps | +6.9 ps |
 | Cycles per codeword | at most 1,040 | 1,034 | 1,034 | 1,034 |
-| Loop stage spread, routed | at most 150 ps | 109.0 ps | 38.2 ps | 118.2 ps |
+| Loop stage spread, routed | at most 150 ps | 108.9 ps | 79.1 ps | 136.4 ps |
 | Die | 29,700 / 25,800 / 29,700 um2 | 29,677 um2 | 25,468 um2 | 29,677 um2 |
-| Cell area, spares included | 8,180 / 8,180 / 8,600 um2 | 8,072.8 um2 | 8,117.9 um2 | 8,591.8 um2 |
-| Workload power, TT (estimate) | 58.5 / 73.0 mW; the parity derivative's logic 25.5 / 32.0 mW | 56.30 / 70.28 mW | 56.96 / 71.11 mW | logic 25.31 / 31.60 mW |
-| Idle power, TT (estimate) | 25 / 31 mW; the parity derivative's logic 3.2 / 4.0 mW | 23.03 / 28.69 mW | 23.00 / 28.65 mW | logic 3.12 / 3.87 mW |
-| IR drop, worst rail (estimate) | 1% | 0.61% / 0.76% | 0.58% / 0.72% | 0.74% / 0.93% |
-| Macros' clock ahead of the flip-flops at FF | at least 60 ps | clock report passes | 65.6 to 76.4 ps | 71.6 to 82.5 ps |
-| Hold buffers | at most 771 | 721 | 751 | 662 |
-| SLVT share, largest fanout | 25%, 24 loads | 4.85%, 24 | 6.19%, 24 | 4.93%, 24 |
+| Cell area, spares included | 8,180 / 8,180 / 8,600 um2 | 8,076.3 um2 | 8,127.2 um2 | 8,549.9 um2 |
+| Workload power, TT (estimate) | 58.5 / 73.0 mW; the parity derivative's logic 25.5 / 32.0 mW | 56.34 / 70.33 mW | 57.17 / 71.36 mW | logic 24.78 / 30.94 mW |
+| Idle power, TT (estimate) | 25 / 31 mW; the parity derivative's logic 3.2 / 4.0 mW | 23.08 / 28.76 mW | 23.05 / 28.71 mW | logic 2.90 / 3.60 mW |
+| IR drop, worst rail (estimate) | 1% | 0.61% / 0.76% | 0.58% / 0.72% | 0.77% / 0.96% |
+| Macros' clock ahead of the flip-flops at FF | at least 60 ps | 70.6 to 78.7 ps | 67.6 to 76.8 ps | 67.5 to 80.5 ps |
+| Hold buffers | at most 771 | 665 | 448 | 434 |
+| SLVT share, largest fanout | 25%, 24 loads | 4.59%, 24 | 7.28%, 24 | 5.29%, 24 |
 | Routing, DRC, LVS | no violation | 0, 0 judged, 0 opens and shorts | the same | the same |
 | Pins and pin order | release 1.2's | equal byte for byte | `scripts/compare_pins.py` passes, order equal | the same as the compact derivative |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%; 30 of 30, 19 of 20 | the same bench | 100%; 30 of 30, 19 of 20 |
 
-In the parity derivative the 22 macros stand as six blocks of two back-to-back columns along the
-north edge, each memory's clock gate and buffers at its block's tier boundary
-([picture](doc/images/ldpc_dec_parity_layout.png)). [doc/release-1.6.rst](doc/release-1.6.rst)
-gives its floorplan, power by group and runs.
+All three layouts carry the APB mend of release 1.6 and were built again by their flows, so the
+full outline is no longer release 1.3's layout nor the compact derivative release 1.5's; every
+abstract and pin order is unchanged. In the parity derivative the 22 macros stand as six blocks
+of two back-to-back columns along the north edge, each memory's clock gate and buffers at its
+block's tier boundary ([picture](doc/images/ldpc_dec_parity_layout.png)).
+[doc/release-1.6.rst](doc/release-1.6.rst) gives its floorplan, power by group and runs.
 
 Closed: the specification and reviews, the reference model and vectors, the RTL of all three
 layouts, the testbench and clock-gating check, constraints, synthesis, scan, the three
 floorplans, power grids, placement, clock trees, routing, ECO stages, GDS and hand-off views,
-and the release sign-off of the first two layouts' four configurations (run flow-43). The full
-outline and the compact derivative rebuild from this commit's sources with their views equal
-byte for byte and sign off (run flow-54).
+and the release sign-off of all six configurations (run flow-57). CI passed its 26 steps at
+97773bf ([runs/ci-times.rst](runs/ci-times.rst)).
 
 Open:
 
-- Release 1.6 is not yet signed off as a release: `make signoff SIGNOFF_FLAGS=--release` with
-  all six configurations from an empty build (about 170 minutes) has not been run. See
-  [doc/release-1.6.rst](doc/release-1.6.rst), section Sign-off.
-- The parity derivative's cell area, logic power and idle power keep less than 1.5% to their
-  limits (run flow-53).
+- The parity derivative's cell area keeps 0.6% to its limit, its hold 6.9 ps, its loop spread
+  13.6 ps and its drop at 1.25 GHz is 0.96% of its 1% (run flow-56).
 - Known weaknesses, none failing a target: see the specification's Implementation status,
-  section Known weaknesses.
+  section Known weaknesses, and the release notes of release 1.6 for the parity derivative.
 
 ## Building and testing
 
@@ -114,8 +113,7 @@ passed and failed, and a failed step fails CI. CI aims at 20 minutes on 15 cores
 `make signoff` synthesizes both netlists and builds the three layouts from an empty `build/`,
 writes the views into `build/handoff*`, and runs the whole sign-off with the six
 configurations, the project's scripts at both periods, the scan simulations and the idle power
-(100 minutes on 15 cores with four configurations in run flow-43; with six it has not been
-timed). `SIGNOFF_FLAGS=--record` writes the figures to
+(78 minutes on 15 cores with six configurations in run flow-57). `SIGNOFF_FLAGS=--record` writes the figures to
 `runs/signoff.csv`, and `--release` adds the release bars. Every flow, check and view target
 takes `LAYOUT=compact` (or `LAYOUT=parity`) for a derivative; without it, it works on the full
 outline. `make views` copies the built views into `views/`.
