@@ -56,3 +56,5 @@ flow-52,26c0290,sign-off,0.0465,0.000,0.0097,"4 edges in the reserve, none short
 flow-53,8a699d7,sign-off,0.0404,0.000,0.0105,"3 edges in the reserve, none short of tracks",0,8591.8,50548,"the parity derivative on the final RTL (89ab187, written bits off the core reset), views in 2023333: every project check passes at both periods (fanout 24); without the root buffer 8,591.8 um2 (8,603.9 in the project's count with it) and 662 hold buffers; sign-off by group passed: +240.4 ps at 1.0 GHz, logic power 25.31/31.60 mW, idle 3.12/3.87 mW, drop 0.74%/0.93%, macros 71.6 to 82.5 ps ahead at FF, 1,034 cycles, DRC and LVS"
 flow-54,26c0290,sign-off,0.2490,0.000,0.0121,-,0,8072.8,-,"the full outline and the compact derivative rebuilt from an empty folder with the parity sources: every committed view of both equal byte for byte, SIGNOFF PASS with ldpc_dec (+249.0 ps) and ldpc_dec_compact (+258.7 ps, 8,117.9 um2) at 1.0 GHz; 1.25 GHz configurations not run"
 flow-55,2023333,sign-off,0.0404,0.000,0.0105,"3 edges in the reserve, none short of tracks",0,8591.8,-,"sign-off of run flow-53's database with both configurations and --record: SIGNOFF PASS with ldpc_dec_parity (+240.4 ps) and ldpc_dec_parity_1g25 (+40.4 ps), 28 passed each; power 92.21 and 114.53 mW, logic 25.31 and 31.60 mW (estimates)"
+flow-56,99948d7,sign-off,0.2547,0.000,0.0120,"7 edges in the reserve",0,8076.3,-,"the three layouts rebuilt on the mended APB slave from an empty folder and recorded (--record on the figure checks); compact derivative 815 hold buffers at the ECO's 10 ps, 448 at 5 ps (454cfe2, +9.9 ps hold, 8,127.2 um2); parity +253.7 ps, +6.9 ps hold, 8,549.9 um2; hand-off scan table follows assigned ports"
+flow-57,420c5aa,sign-off,0.2547,0.000,0.0120,-,0,8076.3,-,"release 1.6: make signoff --release from an empty build, SIGNOFF PASS with all six configurations, drops 0.52% to 0.96% against 1%, DEFs equal to flow-56, 78 minutes on 15 cores"
