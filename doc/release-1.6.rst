@@ -230,21 +230,22 @@ Runs that decided the layout
      - the three layouts rebuilt on the mended APB slave, the compact
        derivative's ECO hold repair at 5 ps
      - figures recorded; compact derivative 448 hold buffers against 815
+   * - flow-57
+     - ``make signoff`` with the release bars at 420c5aa
+     - SIGNOFF PASS with all six configurations
 
 
 Sign-off
 ========
 
-The derivative's two configurations signed off on the database of run flow-53
-(run flow-55), and the full outline and the compact derivative at 1.0 GHz on
-their rebuilt databases (run flow-54). ``make ci`` passed its 26 steps on a
-clean clone in 17.7 minutes on ten cores (``runs/ci-times.rst``).
-
-``make signoff SIGNOFF_FLAGS=--release`` from an empty build with the six
-configurations was not run at the release commit. It is estimated at about
-170 minutes, which did not fit the time left after the derivative's closure.
-Release 1.6 is therefore not signed off under the release bars, and this
-stays open until that run.
+At commit 420c5aa, ``make signoff SIGNOFF_FLAGS=--release`` built the three
+layouts from an empty build folder and gave SIGNOFF PASS with all six
+configurations under the release bars, in 78 minutes on 15 cores (run
+flow-57). Its layouts equal run flow-56's byte for byte, whose figures are
+recorded in ``runs/signoff.csv``, and the drop check judged every
+configuration against the block's 1% (0.58% to 0.96%, estimates). ``make ci``
+passed its 26 steps on a clean clone in 13.4 minutes on 15 cores at 97773bf
+(``runs/ci-times.rst``).
 
 
 Known weaknesses of the derivative

@@ -13,7 +13,7 @@ simulations and the idle power of all three layouts beside them. Every step pass
    SIGNOFF PASS ldpc_dec_parity: 30 passed; not applicable: frozen, antenna, levels, faults
    SIGNOFF PASS ldpc_dec_parity_1g25: 30 passed; not applicable: frozen, antenna, levels, faults
    power_idle: PASS, idle power 23.08 mW is within the limit of 25 mW at 1000 ps
-   power_idle: PASS, idle power 28.71 mW is within the limit of 31 mW at 800 ps
+   power_idle: PASS, idle power 28.76 mW is within the limit of 31 mW at 800 ps
    power_idle: PASS, idle logic power 2.90 mW is within the limit of 3.2 mW at 1000 ps
 
 The final DEF files equalled run flow-56's byte for byte, the record check found every figure
