@@ -244,7 +244,7 @@ configurations under the release bars, in 78 minutes on 15 cores (run
 flow-57). Its layouts equal run flow-56's byte for byte, whose figures are
 recorded in ``runs/signoff.csv``, and the drop check judged every
 configuration against the block's 1% (0.58% to 0.96%, estimates). ``make ci``
-passed its 26 steps on a clean clone in 13.4 minutes on 15 cores at 97773bf
+passed its 26 steps on a clean clone in 14.0 minutes on 15 cores at 42b5931
 (``runs/ci-times.rst``).
 
 

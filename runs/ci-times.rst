@@ -73,3 +73,7 @@ alongside for part of it: a power script on two cores and, for about a minute, o
 seven. The longest steps were ``rtl-equiv-netlist-test`` (332 s), ``ci-function-parity``
 (320 s) and ``ci-function`` (271 s). The later commits of release 1.6 change the compact
 derivative's ECO stage, which CI does not run, its views, the record and documents.
+
+At 42b5931 (release 1.6's README, after the compact derivative's ECO margin, views and record),
+on a clean clone with an empty home folder and 15 idle cores, 26 of 26 passed in 14.0 min
+(842 s).

@@ -84,7 +84,8 @@ Closed: the specification and reviews, the reference model and vectors, the RTL 
 layouts, the testbench and clock-gating check, constraints, synthesis, scan, the three
 floorplans, power grids, placement, clock trees, routing, ECO stages, GDS and hand-off views,
 and the release sign-off of all six configurations (run flow-57). CI passed its 26 steps at
-97773bf ([runs/ci-times.rst](runs/ci-times.rst)).
+42b5931 in 14.0 minutes on 15 cores ([runs/ci-times.rst](runs/ci-times.rst)); the later commits
+change documents and run records only.
 
 Open:
 
