@@ -629,9 +629,10 @@ module iter_ctrl #(
   assign flag1_we   = flag1_write;
   assign flag1_addr = flag1_write ? l3_col : pre_col;
 
-  // the tail keeps a pass's reads and writes of one bank in different cycles
-  flag0_port : assert property (@(posedge clk) disable iff (!rst_n) !(flag0_write && flag0_read));
-  flag1_port : assert property (@(posedge clk) disable iff (!rst_n) !(flag1_write && flag1_read));
+  // The tail keeps a pass's reads and writes of one bank in different cycles. The unit reset is
+  // unknown from power-up until the reset synchronizer has filled, and the check waits for it.
+  flag0_port : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(flag0_write && flag0_read));
+  flag1_port : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(flag1_write && flag1_read));
 
   // the last four columns of a pass keep their flags here, read and rewritten by the next pass
   always_ff @(posedge clk) begin

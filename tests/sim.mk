@@ -62,8 +62,10 @@ xprop-sim: $(SIM_CELLS)
 	$(XPROP_SIM) $(SIM_DIR)/xprop/$(notdir $(basename $(XPROP_NETLIST))) --netlist $(XPROP_NETLIST) \
 	  --cells $(SIM_CELLS) --models $(SIM_MACROS)
 
-# The check must see the X of a register whose reset was taken out of a copy of the RTL, and on the
-# parity derivative also that of the error address in ERR_STATUS.
+# The check must see the X of a register whose reset was taken out of a copy of the RTL, fail on an
+# assertion whose disable term is the unit reset alone, which is unknown from power-up until the
+# reset synchronizer has filled, and on the parity derivative also see the X of the error address
+# in ERR_STATUS.
 ifeq ($(LAYOUT),parity)
 define xprop_error_test
 	rm -rf $(XPROP_TEST)_error
@@ -89,6 +91,16 @@ xprop-sim-test:
 	@grep -q "s_axis_tready x" $(XPROP_TEST)/run.log
 	@grep -q "^xprop-sim FAIL" $(XPROP_TEST)/run.log
 	@echo "xprop-sim-test: PASS, the X of the unreset in_frame reached s_axis_tready"
+	rm -rf $(XPROP_TEST)_assert
+	mkdir -p $(XPROP_TEST)_assert
+	cp -r rtl $(XPROP_TEST)_assert/
+	patch -s -p1 -d $(XPROP_TEST)_assert < tests/cases/xprop_assert_disable.patch
+	-$(XPROP_SIM) $(XPROP_TEST)_assert --rtl-root $(XPROP_TEST)_assert $(XPROP_RTL) > $(XPROP_TEST)_assert/run.log 2>&1
+	@grep "^xprop-sim" $(XPROP_TEST)_assert/run.log || true
+	@grep -q "^XPROP PASS" $(XPROP_TEST)_assert/run.log
+	@grep -q "u_ctrl\.flag0_port" $(XPROP_TEST)_assert/sim.log
+	@grep -q "^xprop-sim FAIL: .*: the simulator exited with 1$$" $(XPROP_TEST)_assert/run.log
+	@echo "xprop-sim-test: PASS, the flag-port assertion disabled by the unit reset alone failed at power-up"
 	$(xprop_error_test)
 
 include tests/gating/gating.mk

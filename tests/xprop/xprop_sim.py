@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Four-state simulation of the block from power-up, on its RTL or on a netlist."""
+"""Four-state simulation of the block from power-up, on its RTL or on a netlist.
+
+The design's assertions run from power-up, and any failure of one fails the run, since the
+simulator then exits with a status other than 0."""
 import argparse
 import json
 import subprocess
@@ -66,6 +69,10 @@ def main():
         if " ns: " in line or line.startswith(("xprop:", "XPROP")):
             print(line)
     print(f"simulation: {seconds:.0f} s, log {log}")
+    if result.returncode != 0:
+        # the head of the log, which holds a compile error or an assertion failure at power-up
+        for line in text.splitlines()[:8]:
+            print(f"log: {line}")
 
     if result.returncode != 0 or "XPROP PASS" not in text:
         reason = "no XPROP PASS" if result.returncode == 0 else f"the simulator exited with {result.returncode}"

@@ -110,13 +110,6 @@ module xprop_tb;
   always @(posedge clk)
     core_edges++;
 
-  // the design's assertions wait for the core reset too, because their disable condition is unknown before it
-  initial begin
-    $assertoff(0, dut);
-    wait (core_edges == CORE_JUDGE_EDGE);
-    $asserton(0, dut);
-  end
-
   always @(posedge apb_clk)
     apb_edges++;
 
