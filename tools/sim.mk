@@ -8,10 +8,8 @@ SIM_RUN = $(SIM_PIN) $(SIM_BIN) sim --threads 2 --build-threads 2 -nospecify -f
 # RTL benches, on the caller's cores
 SIM_RTL_RUN = $(SIM_BIN) sim --threads 2 --build-threads 2 -f
 
-# The gating check runs on one thread. Registers start at zero, as in the sign-off bench's
-# two-state run, because the RTL's flag-port assertions fire on the unknown core reset before
-# it arrives.
-SIM_GATING_RUN = $(SIM_BIN) sim --threads 1 --build-threads 1 --x-initial 0 -f
+# The gating check runs on one thread, in four states from unknown registers.
+SIM_GATING_RUN = $(SIM_BIN) sim --threads 1 --build-threads 1 -f
 
 # A define of the sources is written into the argument file with this option before its name.
 SIM_DEFINE := +define+
