@@ -229,10 +229,10 @@ Status
 
 Every frame gives exactly one record on ``sts_data``, and records leave in
 frame order. The record of a decoded codeword is offered no earlier than the
-cycle after its last data beat has been accepted. A framing-error record is
-offered within three ``clk`` cycles of the later of its frame's close and the
-acceptance of the record before it. A frame closes with its last beat, and a
-long frame with beat 256, before its tlast.
+cycle after its last data beat has been accepted. ``sts_valid`` rises for a
+framing-error record at the latest at the third ``clk`` edge after the later
+of the edge that transfers its frame's last beat (beat 256 of a long frame,
+before its tlast) and the edge that accepts the record before it.
 
 .. list-table::
    :header-rows: 1
