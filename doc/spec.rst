@@ -3066,6 +3066,14 @@ reaches a port, cycle for cycle, and the bench runs unchanged with every one.
        edge after ``apb_rst_n`` rose lost its setup to the reset, which is
        still low there, and ended with PSLVERR after two wait states. Every
        layout's netlist changes, so release 1.6 rebuilds all three.
+   * - aa61caa
+     - ``iter_ctrl``
+     - The flag-port assertions are disabled while the unit reset is low or
+       unknown, as it is from power-up until the reset synchronizer has
+       filled, so that they cannot fail while the block is in reset in a
+       four-state simulation from power-up (``make xprop-sim``, which runs
+       with the design's assertions on). Synthesis drops assertions, and
+       both netlists are unchanged byte for byte.
 
 Release 1.4 changes no RTL. The compact derivative is a second layout of the
 same synthesized netlist (see Compact derivative), and the full outline is
@@ -3282,10 +3290,6 @@ fails a target. The parity derivative's are given in the release notes of releas
   survives the bench, since no port can see it. Sign-off's mutant check and
   ``make mutant-proof`` prove it equivalent, and the control score stays 19 of
   20.
-* The flag-port assertions of ``iter_ctrl`` fail at 0.5 and 1.5 ns in a
-  four-state simulation of the RTL from unknown registers, because their
-  disable term is the unit reset, unknown until the synchronizer fills. The
-  bench still passes, and the gating check starts its registers at zero.
 * An APB host that is not reset with ``apb_rst_n``, against the interface's
   rule, and resumes a cut access phase at the release of a reset of two
   cycles would have the cut access started again, since the slave sees that
