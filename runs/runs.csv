@@ -58,3 +58,4 @@ flow-54,26c0290,sign-off,0.2490,0.000,0.0121,-,0,8072.8,-,"the full outline and 
 flow-55,2023333,sign-off,0.0404,0.000,0.0105,"3 edges in the reserve, none short of tracks",0,8591.8,-,"sign-off of run flow-53's database with both configurations and --record: SIGNOFF PASS with ldpc_dec_parity (+240.4 ps) and ldpc_dec_parity_1g25 (+40.4 ps), 28 passed each; power 92.21 and 114.53 mW, logic 25.31 and 31.60 mW (estimates)"
 flow-56,99948d7,sign-off,0.2547,0.000,0.0120,"7 edges in the reserve",0,8076.3,-,"the three layouts rebuilt on the mended APB slave from an empty folder and recorded (--record on the figure checks); compact derivative 815 hold buffers at the ECO's 10 ps, 448 at 5 ps (454cfe2, +9.9 ps hold, 8,127.2 um2); parity +253.7 ps, +6.9 ps hold, 8,549.9 um2; hand-off scan table follows assigned ports"
 flow-57,420c5aa,sign-off,0.2547,0.000,0.0120,-,0,8076.3,-,"release 1.6: make signoff --release from an empty build, SIGNOFF PASS with all six configurations, drops 0.52% to 0.96% against 1%, DEFs equal to flow-56, 78 minutes on 15 cores"
+flow-58,aa61caa,ECO stage,-,-,-,-,-,-,-,"the assertion mend against release 1.6 (c3fcf0d), both built from empty folders on one machine: both synthesized netlists and all three layouts' final.def and final.v equal byte for byte; four-state run with assertions on from power-up fails c3fcf0d's RTL on both descriptions and passes aa61caa's"
