@@ -77,3 +77,9 @@ derivative's ECO stage, which CI does not run, its views, the record and documen
 At 42b5931 (release 1.6's README, after the compact derivative's ECO margin, views and record),
 on a clean clone with an empty home folder and 15 idle cores, 26 of 26 passed in 14.0 min
 (842 s).
+
+At 8ebabba (the assertion mend, the four-state and clock-gating runs from unknown registers and
+the interface's framing-error bound), on a clean clone with an empty home folder and 15 idle
+cores, 26 of 26 passed in 16.2 min (972 s). The longest steps were ``ci-function-parity``
+(395 s), ``ci-function`` (302 s) and ``ci-parity`` (212 s); ``xprop-sim-test`` ran its new case,
+the old disable term, which failed the four-state run as required.

@@ -59,3 +59,4 @@ flow-55,2023333,sign-off,0.0404,0.000,0.0105,"3 edges in the reserve, none short
 flow-56,99948d7,sign-off,0.2547,0.000,0.0120,"7 edges in the reserve",0,8076.3,-,"the three layouts rebuilt on the mended APB slave from an empty folder and recorded (--record on the figure checks); compact derivative 815 hold buffers at the ECO's 10 ps, 448 at 5 ps (454cfe2, +9.9 ps hold, 8,127.2 um2); parity +253.7 ps, +6.9 ps hold, 8,549.9 um2; hand-off scan table follows assigned ports"
 flow-57,420c5aa,sign-off,0.2547,0.000,0.0120,-,0,8076.3,-,"release 1.6: make signoff --release from an empty build, SIGNOFF PASS with all six configurations, drops 0.52% to 0.96% against 1%, DEFs equal to flow-56, 78 minutes on 15 cores"
 flow-58,aa61caa,ECO stage,-,-,-,-,-,-,-,"the assertion mend against release 1.6 (c3fcf0d), both built from empty folders on one machine: both synthesized netlists and all three layouts' final.def and final.v equal byte for byte; four-state run with assertions on from power-up fails c3fcf0d's RTL on both descriptions and passes aa61caa's"
+flow-59,01f5091,sign-off,0.2547,0.000,0.0120,-,0,8076.3,-,"release 1.7: make signoff --release from an empty build, SIGNOFF PASS with all six configurations, four-state runs with assertions on from power-up, DEFs and netlists equal to flow-58, figures equal to flow-56, parity workload logic power 24.78/30.94 mW judged afterwards on its power folders, 89 minutes on 15 cores"
