@@ -111,7 +111,7 @@ The macros stand 21.6 um lower in the derivative, and its own M8 straps are
 at a 16 um pitch. Neither is visible in the abstract beyond the
 obstructions. The derivative feeds its macros' clocks from a chain of buffers
 at the ``clk`` port, inside the block. The figures come from run flow-56,
-reproduced by the release run flow-57:
+reproduced by the release run flow-59:
 
 .. list-table::
    :header-rows: 1
@@ -558,7 +558,7 @@ cells and counting both grids. It is split as follows.
      - at most 3%
 
 Fed at its M9 pins, the block dropped 0.52% on ``VDD`` and 0.61% on ``VSS``
-at 1.0 GHz and 0.65% and 0.76% at 1.25 GHz in the release run flow-57, within its 1% at
+at 1.0 GHz and 0.65% and 0.76% at 1.25 GHz in the release run flow-59, within its 1% at
 both grades, so the controller's grid keeps its 2% at the grade's current of
 about 100 mA a rail. The figures are estimates, with 3.5 mW assumed for each
 fakeram_256x128 and 2 mW for the fakeram_256x64 at 1.0 GHz, and 4.4 and
@@ -653,7 +653,7 @@ load or unload takes as many shift cycles as the longest chain.
 Figures
 =======
 
-The figures below come from run flow-56, reproduced by the release run flow-57, the
+The figures below come from run flow-56, reproduced by the release run flow-59, the
 idle power from ``scripts/power_idle.sh`` in ``make signoff`` on the same
 layout. Power is taken at TT with the activity of the routed netlist, on
 the testbench's sustained workload and on its idle run (enabled, no frame).

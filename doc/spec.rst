@@ -2138,7 +2138,7 @@ straps from the core found in the database. The macros join
 from their M4 supply bars through the core's M5 straps, as before. The static
 drop is checked with the same macro power (19.5 mW) against the block's share
 of 1% of the 3% limit. The full outline's worst rail drops 0.61% at 1.0 GHz
-and 0.76% at 1.25 GHz (release run flow-57, estimates). The project's estimate at
+and 0.76% at 1.25 GHz (release run flow-59, estimates). The project's estimate at
 placement, with every net at 0.2 activity, puts the derivative's worst points
 at the register file's row clock gates in the channels, 0.86% VDD and 0.67%
 VSS (run flow-33), where the M1 and M2 rails, not the straps, carry the drop.
@@ -3175,16 +3175,20 @@ Release 1.6 builds the three layouts again from the unchanged flow, with the
 APB mend of 03dba76 in their netlists. The full outline is no longer release
 1.3's layout and the compact derivative no longer release 1.5's, and their
 abstracts and pin orders stay equal byte for byte. The README gives the
-figures of all three, from the release run flow-56.
+figures of all three, from run flow-56.
+
+Release 1.7 changes only the assertions' disable term (aa61caa). Both
+netlists and the three layouts are release 1.6's byte for byte (run flow-58),
+and the release run flow-59 signs them off again with the changed source.
 
 Known weaknesses
 ----------------
 
 These are the known weaknesses of the full outline and the compact derivative
-at release 1.6, whose layouts were rebuilt on the mended APB slave (03dba76)
-and are those of run flow-56. Each states what was measured or tried, and none
-fails a target. The parity derivative's are given in the release notes of release
-1.6, section Known weaknesses of the derivative.
+at release 1.7, whose layouts are release 1.6's, rebuilt on the mended APB
+slave (03dba76), and those of run flow-56. Each states what was measured or
+tried, and none fails a target. The parity derivative's are given in the
+release notes of release 1.6, section Known weaknesses of the derivative.
 
 * The setup margin at 0.8 ns rests on the flow's setup margin of 30 ps:
   without it (run flow-29) hold repair padded the paths of ``sts_ready`` down

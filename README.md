@@ -33,6 +33,7 @@ times in [runs/ci-times.rst](runs/ci-times.rst)).
 
 | Release | Commit | Content | Signed off in |
 |---|---|---|---|
+| 1.7 | 01f5091 | assertions' disable term mended, netlists and layouts those of 1.6 | flow-59 (release bars), flow-56 (record) |
 | 1.6 | 420c5aa | parity derivative added, APB slave mended, all three layouts rebuilt | flow-57 (release bars), flow-56 (record) |
 | 1.5 | 99dd984 | full outline of release 1.3 unchanged, compact derivative closed at 0.8 ns | flow-43 (release bars), flow-42 (record) |
 | 1.4 | e3787c1 | full outline unchanged, compact derivative added | flow-35, flow-34 |
@@ -48,11 +49,11 @@ alone.
 
 ## Status
 
-Release 1.6 (commit 420c5aa) is signed off: `make signoff SIGNOFF_FLAGS=--release` built the
+Release 1.7 (commit 01f5091) is signed off: `make signoff SIGNOFF_FLAGS=--release` built the
 three layouts from an empty build folder and gave SIGNOFF PASS with all six configurations under
-the release bars (run flow-57). The figures below come from run flow-56, which built and recorded
-the same layouts, and the release run reproduced them; the drops at 1.0 GHz come from the
-release run. Power and IR drop are estimates, because the SRAM models have a typical view only.
+the release bars (run flow-59). Its netlists and layouts equal release 1.6's byte for byte (run
+flow-58). The figures below come from run flow-56, which built and recorded the same layouts, and
+the release run reproduced them; the drops at 1.0 GHz come from the release run. Power and IR drop are estimates, because the SRAM models have a typical view only.
 
 | Target | Limit, 1.0 / 1.25 GHz | Full outline | Compact derivative | Parity derivative |
 |---|---|---|---|---|
@@ -73,18 +74,20 @@ release run. Power and IR drop are estimates, because the SRAM models have a typ
 | Pins and pin order | release 1.2's | equal byte for byte | `scripts/compare_pins.py` passes, order equal | the same as the compact derivative |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%; 30 of 30, 19 of 20 | the same bench | 100%; 30 of 30, 19 of 20 |
 
-All three layouts carry the APB mend of release 1.6 and were built again by their flows, so the
-full outline is no longer release 1.3's layout nor the compact derivative release 1.5's; every
-abstract and pin order is unchanged. In the parity derivative the 22 macros stand as six blocks
-of two back-to-back columns along the north edge, each memory's clock gate and buffers at its
-block's tier boundary ([picture](doc/images/ldpc_dec_parity_layout.png)).
-[doc/release-1.6.rst](doc/release-1.6.rst) gives its floorplan, power by group and runs.
+The three layouts are release 1.6's, which carried the APB mend and built all three again by
+their flows, so the full outline is no longer release 1.3's layout nor the compact derivative
+release 1.5's; every abstract and pin order is unchanged. In the parity derivative the 22 macros
+stand as six blocks of two back-to-back columns along the north edge, each memory's clock gate and
+buffers at its block's tier boundary ([picture](doc/images/ldpc_dec_parity_layout.png)).
+[doc/release-1.6.rst](doc/release-1.6.rst) gives its floorplan, power by group and runs. Release
+1.7 mends only the disable term of two RTL assertions, which synthesis drops
+([doc/release-1.7.rst](doc/release-1.7.rst)).
 
 Closed: the specification and reviews, the reference model and vectors, the RTL of all three
 layouts, the testbench and clock-gating check, constraints, synthesis, scan, the three
 floorplans, power grids, placement, clock trees, routing, ECO stages, GDS and hand-off views,
-and the release sign-off of all six configurations (run flow-57). CI passed its 26 steps at
-42b5931 in 14.0 minutes on 15 cores ([runs/ci-times.rst](runs/ci-times.rst)); the later commits
+and the release sign-off of all six configurations (run flow-59). CI passed its 26 steps at
+8ebabba in 16.2 minutes on 15 cores ([runs/ci-times.rst](runs/ci-times.rst)); the later commits
 change documents and run records only.
 
 Open:
@@ -114,7 +117,7 @@ passed and failed, and a failed step fails CI. CI aims at 20 minutes on 15 cores
 `make signoff` synthesizes both netlists and builds the three layouts from an empty `build/`,
 writes the views into `build/handoff*`, and runs the whole sign-off with the six
 configurations, the project's scripts at both periods, the scan simulations and the idle power
-(78 minutes on 15 cores with six configurations in run flow-57). `SIGNOFF_FLAGS=--record` writes the figures to
+(89 minutes on 15 cores with six configurations in run flow-59). `SIGNOFF_FLAGS=--record` writes the figures to
 `runs/signoff.csv`, and `--release` adds the release bars. Every flow, check and view target
 takes `LAYOUT=compact` (or `LAYOUT=parity`) for a derivative; without it, it works on the full
 outline. `make views` copies the built views into `views/`.
